@@ -1,0 +1,345 @@
+Interface of the fail-bitmap sort-merge unit
+=============================================
+
+This guide gives what you see at the ports and ring registers of both levels,
+``fmu_top`` and its four ``fmu_part`` instances. Every figure that a test needs
+is given here once. Times count in rising edges of the clock that the port
+belongs to. A *transfer* is a rising edge at which ``valid`` and ``ready`` are
+both 1, unless a port says otherwise.
+
+Records, keys and lines
+-----------------------
+
+A fail record is 32 bits.
+
+========  =======================================
+Bits      Field
+========  =======================================
+31:28     site (site[3:2] selects the partition)
+27:24     bank
+23:10     row
+9:3       column
+2:0       DQ
+========  =======================================
+
+The key of a row-major pass is the record itself. The key of a column-major
+pass is {site, bank, column, DQ, row}. Records and keys compare as unsigned
+numbers. A line is key[31:10] (site, bank, row) in a row-major pass and
+key[31:14] (site, bank, column, DQ) in a column-major pass. The bucket of a
+record is key[29:25], so bucket order is key order within one partition.
+
+Two records are duplicates when all 32 bits are equal. Duplicates in one
+window leave as one entry. Duplicates in two windows of one pass leave once
+in each, and those lists are marked partial (see `Windows and passes`_).
+
+Ports of ``fmu_top``
+--------------------
+
+Fail inputs
+~~~~~~~~~~~
+
+There are four fail ports, ``fail0_*`` to ``fail3_*``. Port p feeds partition
+p and carries sites 4p to 4p+3.
+
+==================  ====  =====  ===============================================
+Port                Dir   Width  Meaning
+==================  ====  =====  ===============================================
+failP_valid         in    1      A record is offered.
+failP_ready         out   1      The partition takes the record at this edge.
+failP_data          in    32     The record.
+failP_last          in    1      The record is the last of its pass.
+failP_colmajor      in    1      The key order of the record's pass (1 = column-major).
+==================  ====  =====  ===============================================
+
+``failP_ready`` comes from a register. It is 0 while ``core_rst_n`` is low,
+during the first 4 edges after its release, while ``mbist_mode`` is 1, and
+while the partition stalls. A record whose site[3:2] is not p is dropped and
+counted, and its ``failP_last`` still ends the pass. Every accepted beat with
+``failP_last`` = 1 produces exactly one pass-end mark at the output.
+
+``failP_colmajor`` must be constant within a pass. A record whose key order
+differs from that of the open window ends the previous pass as if its last
+record had carried ``failP_last``, and starts a new pass.
+
+Line-list output
+~~~~~~~~~~~~~~~~
+
+The output has two lanes. Lane 0 carries the lists of partitions 0 and 1 and
+lane 1 those of partitions 2 and 3. Bits of lane l are the l-th slice of each
+vector (``ll_data[32l+31:32l]``, ``ll_count[16l+15:16l]``, bit l of the
+flags).
+
+==============  ====  =====  ===================================================
+Port            Dir   Width  Meaning
+==============  ====  =====  ===================================================
+ll_valid        out   1      At least one lane holds an entry.
+ll_ready        in    1      The engine takes the beat at this edge.
+ll_keep         out   2      Lane l holds an entry.
+ll_data         out   64     The entry's fail record, in record field order.
+ll_end          out   2      The entry is the last of its list.
+ll_count        out   32     The number of entries of the list, on the last entry; else 0.
+ll_repair       out   2      Must-repair, on the last entry; else 0.
+ll_partial      out   2      The list is partial, on the last entry; else 0.
+ll_pass_end     out   2      The entry is the last of its partition's pass.
+ll_colmajor     out   2      The key order of the entry's pass, on every entry.
+==============  ====  =====  ===================================================
+
+All outputs come from registers and hold their value while ``ll_valid`` is 1
+and ``ll_ready`` is 0. Fields of a lane whose ``ll_keep`` bit is 0 are 0.
+
+In a lane, entries of its two partitions may interleave. The entries of one
+partition leave in the order of its merged stream, and the lists of one
+partition never interleave with each other. The partition of an entry is
+``ll_data`` site[3:2]. Within a list the entries rise in key order, and every
+entry of a list has the same line.
+
+Must-repair is set when the count exceeds the spare threshold of the list's
+key order (ring registers ``THRESH_ROW`` and ``THRESH_COL``), as it stands
+when the last entry leaves. A set must-repair flag is final. A clear one on a
+partial list is not, since the line can have more entries in another list of
+the same pass.
+
+The pass-end mark rides on the last entry of the last list of a pass. A pass
+that leaves no entry at all (only dropped records, or ``failP_last`` on a
+window with no record) gives one *empty entry*: ``ll_keep`` = 1, ``ll_end`` =
+1, ``ll_count`` = 0, ``ll_repair`` = 0, ``ll_pass_end`` = 1 and ``ll_data`` =
+{site[3:2] of the partition, 28'b0}.
+
+Ring
+~~~~
+
+==================  ====  =====  ===============================================
+Port                Dir   Width  Meaning
+==================  ====  =====  ===============================================
+ring_clk            in    1      Ring clock, 25 MHz, asynchronous to ``core_clk``.
+ring_rst_n          in    1      Ring reset, active low.
+ring_in_data        in    8      Byte from the previous node.
+ring_in_frame       in    1      The byte is the header of a frame.
+ring_out_data       out   8      Byte to the next node.
+ring_out_frame      out   1      The byte is the header of a frame.
+==================  ====  =====  ===============================================
+
+A frame is two bytes on consecutive ``ring_clk`` edges: a header with
+``ring_in_frame`` = 1, holding {write, address[6:0]}, and then a data byte
+with ``ring_in_frame`` = 0. The block passes every byte to ``ring_out_*``
+exactly 2 ``ring_clk`` edges later. For a read of one of its addresses it
+replaces the data byte with the register's value. A write to one of its
+addresses takes effect at the edge that captures the data byte, and the frame
+passes on unchanged. Frames to other addresses pass on unchanged. A data byte
+without a header before it passes on unchanged and does nothing.
+
+Clock, reset, test and MBIST
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================  ====  =====  ===============================================
+Port                Dir   Width  Meaning
+==================  ====  =====  ===============================================
+core_clk            in    1      Core clock, 120 MHz (8.333 ns); 25 MHz in shift mode.
+core_rst_n          in    1      Core reset, active low.
+test_mode           in    1      Scan test; puts the ring registers on ``core_clk``.
+scan_en             in    1      Scan shift enable.
+scan_in             in    20     Scan chain inputs.
+scan_out            out   20     Scan chain outputs.
+mbist_mode          in    1      Memory BIST session.
+mbist_done          out   1      The MBIST session has ended.
+mbist_fail          out   1      Some macro failed in this session.
+==================  ====  =====  ===============================================
+
+Chains 0 to 15 are those of the partitions (chain 4p+c is chain c of
+partition p) and chains 16 to 19 are the top's. ``test_mode`` and
+``mbist_mode`` change only while ``core_rst_n`` is 0.
+
+Ring registers
+--------------
+
+Addresses 0x00 to 0x0F belong to the block. Unused bits read 0.
+
+=======  ============  ======  ==========  ========================================
+Address  Name          Access  Reset       Contents
+=======  ============  ======  ==========  ========================================
+0x00     CONTROL       r/w     0x00        bit 0: snapshot request.
+0x01     STATUS        r       0x00        bit 0: snapshot busy; bit 1: snapshot valid; bit 2: MBIST done; bit 3: MBIST fail.
+0x02     THRESH_ROW    r/w     0x08        Spare threshold of row-major lists.
+0x03     THRESH_COL    r/w     0x08        Spare threshold of column-major lists.
+0x04     MBIST_LO      r       0x00        Fail bits of macros 7 to 0.
+0x05     MBIST_HI      r       0x00        Fail bits of macros 11 to 8, in bits 3:0.
+0x08     DROP0_LO      r       0x00        Partition 0 drop count, bits 7:0, from the last snapshot.
+0x09     DROP0_HI      r       0x00        Partition 0 drop count, bits 15:8.
+0x0A-F   DROP1 to 3    r       0x00        Partitions 1 to 3, in the same form.
+=======  ============  ======  ==========  ========================================
+
+Macro numbers: 2p and 2p+1 are ``u_table0`` and ``u_table1`` of partition p,
+8 and 9 are ``u_spill0`` and ``u_spill1``, 10 and 11 are ``u_llbuf0`` and
+``u_llbuf1``.
+
+Writing CONTROL bit 0 = 1 starts a snapshot. The block copies the four drop
+counters at one core clock edge. STATUS bit 0 is 1 from the write until the copy is held in
+the ring domain, then bit 1 is set and DROP registers give the copy. CONTROL
+bit 0 reads 0. A snapshot requested while ``core_rst_n`` is 0 completes after
+the core reset ends. Each drop counter saturates at 0xFFFF and is cleared only
+by the core reset, so the engine works with differences between snapshots.
+The copy reaches the ring domain within 12 ``ring_clk`` edges of the write.
+
+The thresholds reach the line-list builder within 6 core clock edges after
+the write. MBIST_LO, MBIST_HI and STATUS bits 2 and 3 are captured in the ring
+domain when the session ends, and keep their values through a core reset.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a two-stage
+synchronizer in each domain that they clear (one in each partition and one
+in the top for ``core_rst_n``, one in the top for ``ring_rst_n``).
+
+``core_rst_n`` alone clears every core-domain register of the top and the
+partitions: windows, tables' counts, spill slots (all free), line-list queues,
+lanes, drop counters, MBIST controller and collars. Records inside the block
+are lost. The ring registers, including thresholds, MBIST results and the
+last snapshot, keep their values, and the ring passes frames on. During the
+reset and for 4 edges after its release, ``failP_ready``, ``ll_valid``,
+``mbist_done`` and ``mbist_fail`` are 0. The minimum length is 3
+``core_clk`` periods.
+
+``ring_rst_n`` alone clears the ring registers to their reset values and drops
+any frame in progress. During it ``ring_out_frame`` and ``ring_out_data`` are
+0 and input bytes are ignored. The core domain carries on; the line-list
+builder takes the default thresholds within 6 core clock edges, and a snapshot
+in progress is abandoned. The minimum length is 3 ``ring_clk`` periods.
+
+Both resets together clear the whole block. There is no order between their
+releases.
+
+Where requests meet
+-------------------
+
+- Ingest against spill of one table slot: a spill reads slot k of a bucket
+  before the ingest writes slot k again. The ingest waits for that read.
+- Two buckets full at once: the spills run one after the other in the order in
+  which the buckets filled; ingest to a full bucket waits.
+- Refill against the writes of its run: the top serves a refill only after the
+  last word of the run has been written into the spill buffer.
+- Four partitions on one spill bank: each bank serves one word per edge, taken
+  round-robin among the partitions' write and read engines. Requests of one
+  partition for different runs may be served in any order.
+- Two partitions on one lane and on one buffer write port: one entry per edge
+  is written, taken round-robin between the partitions that hold an entry; the
+  order between partitions in a lane is free.
+- Ring access during a core reset: ring reads return the held values, writes
+  to the thresholds and CONTROL take effect, and a snapshot completes after
+  the reset.
+- Ring access during a ring reset: ignored, as above.
+
+Ports of ``fmu_part``
+---------------------
+
+Every port is registered on the partition's side. The ports of the spill link
+and the merged stream use *credit ready*: the sender drives ``valid`` for one
+edge per beat and sends only while its registered copy of ``ready`` is 1,
+and the receiver keeps ``ready`` at 1 only while it can take 8 more beats.
+Every beat that is sent is taken. ``in_*`` uses a plain transfer, as the fail
+port above.
+
+==================  ====  =====  ===============================================
+Port                Dir   Width  Meaning
+==================  ====  =====  ===============================================
+core_clk            in    1      Core clock.
+core_rst_n          in    1      Core reset, active low, unsynchronized.
+part_id             in    2      Partition number, tied at the top.
+test_mode           in    1      Scan test.
+scan_en             in    1      Scan shift enable.
+scan_in             in    4      Scan chain inputs.
+scan_out            out   4      Scan chain outputs.
+mbist_mode          in    1      Memory BIST session; drives the tables' BIST_EN.
+in_valid            in    1      Fail port, as ``failP_valid``.
+in_ready            out   1      Fail port, as ``failP_ready``.
+in_data             in    32     Fail port, as ``failP_data``.
+in_last             in    1      Fail port, as ``failP_last``.
+in_colmajor         in    1      Fail port, as ``failP_colmajor``.
+sp_req_valid        out   1      A spill link request beat.
+sp_req_ready        in    1      Credit ready of the request channel.
+sp_req_write        out   1      1: a write beat; 0: a refill request.
+sp_req_slot         out   7      The run slot.
+sp_req_head         out   2      Refill request: the head (1 to 3) that takes the run.
+sp_req_data         out   64     Write beat: two records of the run.
+sp_rsp_valid        in    1      A refill data beat.
+sp_rsp_head         in    2      The head that the beat is for.
+sp_rsp_data         in    64     Two records of the run.
+sp_rsp_grant        in    1      A slot token.
+sp_rsp_slot         in    7      The slot of the token.
+sp_rsp_noslot       in    1      The top has no slot for this partition now.
+ms_valid            out   1      A merged stream beat.
+ms_ready            in    1      Credit ready of the merged stream.
+ms_data             out   32     The key of the entry.
+ms_last             out   1      The last beat of the window.
+ms_empty            out   1      The beat holds no entry (a pass-end mark alone).
+ms_partial          out   1      The window's lists are partial.
+ms_pass_end         out   1      The window is the last of its pass.
+ms_colmajor         out   1      The window's key order.
+bist_valid          in    1      An MBIST operation.
+bist_port           in    1      0: port A; 1: port B.
+bist_write          in    1      1: write; 0: read and compare.
+bist_addr           in    9      The word.
+bist_data           in    1      The data background, repeated over the word.
+bist_fail           out   2      Sticky fail of ``u_table0`` (bit 0) and ``u_table1``.
+drop_count          out   16     Dropped records, saturating, from a register.
+==================  ====  =====  ===============================================
+
+``ms_partial``, ``ms_pass_end`` and ``ms_colmajor`` are constant over the
+beats of a window.
+
+Spill link
+~~~~~~~~~~
+
+A run is the sorted contents of one full bucket, ``BUCKET_DEPTH`` records in
+``BUCKET_DEPTH``/2 words. Word w holds records 2w (bits 31:0) and 2w+1 (bits
+63:32) in ascending key order. Each run takes one slot of the spill buffer.
+
+- Tokens. The top grants a partition a slot by a one-edge ``sp_rsp_grant``
+  with ``sp_rsp_slot``. A partition holds at most 2 unspent tokens. It spends
+  one by sending the run's write beats with that slot. ``sp_rsp_noslot`` is 1
+  while the partition holds no token from the top's point of view and the top
+  can grant it none: the partition already holds 64 slots, or it holds 16 or
+  more and the shared pool of 64 is spent.
+- Writes. The write beats of a run go in word order. Beats of two runs never
+  interleave, and refill requests may come between them.
+- Refills. A refill request names a slot and a head. The top returns the
+  slot's words in order as ``sp_rsp`` beats for that head, at most one beat
+  per edge, and frees the slot after its last word has been read. A partition
+  has at most one refill outstanding per head and takes every response beat.
+  Without contention the first beat reaches the head's FIFO 9 edges after the
+  request leaves the partition's output register.
+
+Windows and passes
+------------------
+
+A partition fills one run table while it drains the other. A window is the
+set of records in one table and its spilled runs. A window closes:
+
+1. after an accepted beat with ``in_last`` = 1 (its record, if kept, is in the
+   window), and then ``ms_pass_end`` = 1;
+2. before an accepted record whose key order differs from the window's, if the
+   window holds records or an earlier window of the pass has closed, and then
+   ``ms_pass_end`` = 1;
+3. before an accepted record for a full bucket that cannot spill, because the
+   bucket holds 3 runs or the partition holds no token and ``sp_rsp_noslot``
+   is 1. This is an early close.
+
+A window's lists are partial when it closed early, or when an earlier window
+of the same pass closed early. A window closed by 1 or 2 with no record gives
+one beat with ``ms_empty`` = 1 and ``ms_last`` = 1, which becomes the empty
+entry at the output.
+
+A closed window drains only after every spill of its window has left the
+partition and the previous window's last beat has left on ``ms_*``. The
+ingest stalls from the close until the tables have swapped.
+
+MBIST
+-----
+
+With ``mbist_mode`` = 1 at the release of ``core_rst_n``, the controller
+starts 3 edges after the release. It runs March C- (10 operations a word) on
+port A of all twelve macros at once, and then on port B of the ten two-port
+macros. ``mbist_done`` rises when the last compare has been made, with
+``mbist_fail`` = 1 if any macro failed, and both hold until ``core_rst_n``
+falls. While ``mbist_mode`` is 1 the fail ports are not ready and the
+functional logic stays in its reset state.
