@@ -179,10 +179,15 @@ bit 0 reads 0. A snapshot requested while ``core_rst_n`` is 0 completes after
 the core reset ends. Each drop counter saturates at 0xFFFF and is cleared only
 by the core reset, so the engine works with differences between snapshots.
 The copy reaches the ring domain within 12 ``ring_clk`` edges of the write.
+A snapshot requested while one is busy is merged into it. A new request
+clears STATUS bit 1, and the DROP registers keep the last copy until the new
+one is held.
 
 The thresholds reach the line-list builder within 6 core clock edges after
 the write. MBIST_LO, MBIST_HI and STATUS bits 2 and 3 are captured in the ring
 domain when the session ends, and keep their values through a core reset.
+If ``mbist_done`` is still 1 after a ring reset alone, the results are
+captured again within 4 ``ring_clk`` edges.
 
 Resets
 ------
@@ -205,6 +210,8 @@ any frame in progress. During it ``ring_out_frame`` and ``ring_out_data`` are
 0 and input bytes are ignored. The core domain carries on; the line-list
 builder takes the default thresholds within 6 core clock edges, and a snapshot
 in progress is abandoned. The minimum length is 3 ``ring_clk`` periods.
+Bytes sampled at the first 2 ``ring_clk`` edges after the release are ignored,
+so the first frame that the block takes starts at the third edge.
 
 Both resets together clear the whole block. There is no order between their
 releases.

@@ -1,0 +1,107 @@
+{
+  "top": "fmu_top",
+  "files": [
+    "rtl/fmu_pkg.sv",
+    "rtl/fmu_sync.sv",
+    "rtl/fmu_reset_sync.sv",
+    "rtl/fmu_clock_gate.sv",
+    "rtl/fmu_clock_mux.sv",
+    "rtl/fmu_reg_fifo.sv",
+    "rtl/fmu_sram_2p.sv",
+    "rtl/fmu_sram_1p.sv",
+    "rtl/fmu_mbist_collar.sv",
+    "rtl/fmu_mbist_ctrl.sv",
+    "rtl/fmu_ring_snapshot.sv",
+    "rtl/fmu_ring.sv",
+    "rtl/fmu_part_first.sv",
+    "rtl/fmu_part_sorter.sv",
+    "rtl/fmu_part_ingest.sv",
+    "rtl/fmu_part_bucketer.sv",
+    "rtl/fmu_part_spill.sv",
+    "rtl/fmu_part_link.sv",
+    "rtl/fmu_part_drain.sv",
+    "rtl/fmu_part_head.sv",
+    "rtl/fmu_part_merge.sv",
+    "rtl/fmu_part_stream.sv",
+    "rtl/fmu_part.sv",
+    "rtl/fmu_spill_link.sv",
+    "rtl/fmu_spill_bank.sv",
+    "rtl/fmu_spill_alloc.sv",
+    "rtl/fmu_ll_builder.sv",
+    "rtl/fmu_ll_buffer.sv",
+    "rtl/fmu_ll_lane.sv",
+    "rtl/fmu_ll_output.sv",
+    "rtl/fmu_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "fmu_tb",
+    "files": [
+      "model/fmu_model_pkg.sv",
+      "tb/fmu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=mbist",
+      "+test=hotbank",
+      "+test=spill_end",
+      "+test=passes",
+      "+test=foreign",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_min +seed=1",
+      "+test=reset_min +seed=2",
+      "+test=idle"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/fmu_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "fmu_part"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/fmu_top/config.mk",
+    "sdc": [
+      "constraints/fmu_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_ll_entries_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,174 @@
+Design review of the fail-bitmap sort-merge unit
+================================================
+
+Before any design work, the *FMU architecture plan* was reviewed against the
+*Ventnor-FMU requirements* by working concrete cases through it. The findings,
+R1 to R11, are set out in the *FMU architecture review*. A second review of
+the plan found five more cases. Every fix is now part of *Fail-bitmap
+sort-merge unit specification*, where D1 to D7 name the changes against the
+plan. The covers are runs of the testbench (named as in the specification),
+assertions in the RTL and sign-off checks. None of them has run yet.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 36 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - R1
+     - A dead word line (1,024 fails in one bucket) fills the bucket and its
+       three runs after 64 records, so the pass becomes 16 windows whose
+       lines are split and whose last window is not marked partial.
+     - high
+     - The review's merge on the spill path was replaced by D1. A bucket that
+       cannot spill closes the window early, and every list of a pass with an
+       early close is marked partial, the last window included. Lines still
+       split in such a pass, and the engine adds up their lists.
+     - hotbank run
+   * - R2
+     - Pass end arrives one cycle after a slot grant, the table drains at once,
+       and a head reads the slot before its write beats, so the refill
+       returns stale data.
+     - high
+     - A slot is readable only after its last write beat, and a table drains
+       only after every spill of its window has left the partition.
+     - spill_end run, and an assertion that no refill reads an unwritten slot
+   * - R3
+     - ``mbist_mode`` rises while a table is written every cycle. BIST_EN
+       changes with MEN high, records are still taken, and after MBIST the
+       drain gives zeros.
+     - high
+     - The modes change only in core reset, the fail ports are not ready in
+       MBIST, the functional state after MBIST is the reset state and the
+       results are held in the ring domain.
+     - mbist run
+   * - R4
+     - The drain sorter takes bucket 0 of the next window while bucket 31 of
+       the last is still leaving, so lines are cut.
+     - high
+     - The next window enters the sorter and heads only after the final beat
+       of the last window has left on ``ms_*``.
+     - passes run
+   * - R5
+     - With every fail reported twice, a lane that keeps one partition's list
+       whole cannot fill the gaps, and the output falls to about 1.0 entry per
+       clock.
+     - high
+     - Each line-list buffer holds a queue for each partition, and the
+       entries of a lane's two partitions may interleave. The rate holds up
+       to half duplicates.
+     - workload run, goal of 2.0 on ``bench_ll_entries_per_cycle``
+   * - R6
+     - 100 back-to-back foreign records give 4.8 drops per ring cycle, and a
+       ring-clock counter fed by a synchronized pulse reads about 10.
+     - medium
+     - Each partition counts on ``core_clk``, and the ring reads the counts
+       through a snapshot.
+     - foreign run
+   * - R7
+     - With a hot bank in every partition the spill banks carry about 1.5
+       words per clock, and in-order service delays the third refill of a
+       bucket by about 100 cycles.
+     - medium
+     - Ordering per run only, all three refills of a bucket outstanding at
+       once, and every run split word by word over both banks (D7). The
+       output rate holds while the spilled share is at most one minus the
+       duplicate share.
+     - hotbank run, and an assertion on the 9-edge refill latency
+   * - R8
+     - The SRAM data pins need 1.04 to 1.09 ns of hold at the slow corner,
+       and a register alone leaves about -0.5 to -0.8 ns. A clock offset
+       would use 43% of the skew limit.
+     - medium
+     - No clock offset, bit masks tied high, and one delay cell on each of
+       the 2,064 macro inputs, counted in the area estimates.
+     - sign-off hold at every macro pin, slow and fast corners, and the cell
+       count at trial synthesis
+   * - R9
+     - The macro fixes the partition width and so the die width, and at 1.6:1
+       a short partition area lands in the top as 24 to 33% utilization at a
+       bucket depth of 8.
+     - medium
+     - Both outlines are derived together, with each height set by its area
+       at 53% and the ratio as the result. The cell areas are confirmed at
+       trial synthesis before BUCKET_DEPTH is fixed, and the east channel is
+       sized from its net count.
+     - utilization script on both levels at the first full pass, before the
+       outline is frozen
+   * - R10
+     - A partition flop and a top flop share only the trunk, so 5% OCV on the
+       2.0 ns below it costs 0.1 to 0.2 ns of hold on about 900 boundary bits.
+     - medium
+     - Each partition's clock pin and the top registers that face it hang on
+       one buffer, and every boundary bit gets a delay cell on its receiving
+       side.
+     - flat timing across both levels, slow and fast corners, all three
+       modes
+   * - R11
+     - With the outside capture clock taken as having no latency, the
+       insertion delay would be capped at about 3.2 ns.
+     - not a fault
+     - Port budgets count from the mean clock arrival at the registers, so
+       latency costs a port only its 5% derate. The specification states
+       this.
+     - sign-off timing of the port budgets after the clock tree
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Answer
+     - Cover
+   * - 1
+     - Merging the spilled runs of a hot bucket rewrites them and cuts the
+       output to about 0.67 entries per clock with one hot bucket in every
+       partition.
+     - high
+     - Fixed by D1. Runs are never merged on the spill path.
+     - hotbank run on all four partitions, with its output rate check
+   * - 2
+     - A spill merge that runs out of slots halfway hangs the partition.
+     - high
+     - Fixed by D1. With no merge, a bucket that cannot spill closes the
+       window and stays in its table, and the drain needs no slot.
+     - hotbank run, slot-exhaustion phase
+   * - 3
+     - The output carries neither key order nor pass end, so a row-major and
+       a column-major list of the same fail look alike, and the end of a pass
+       is not seen.
+     - high
+     - Fixed by D3 (``ll_pass_end``, ``ll_colmajor`` and the empty entry).
+     - passes run, the same fail in both orders with both thresholds at 0
+   * - 4
+     - The pass end is lost when the last record of a pass is dropped as
+       foreign.
+     - high
+     - Fixed by D4. An accepted ``in_last`` always ends the pass.
+     - foreign run, including an empty window
+   * - 5
+     - A receiving port register on a gated clock loses the first transfer
+       after idle.
+     - high
+     - Fixed by D5. Receiving registers run on the ungated clock, and gate
+       enables come from registers.
+     - idle run, a record after a long idle gap
+
+D1 changed the architecture in place of the fix of R1, so the changed part
+was worked through the R1 case and cases 1 and 2 again. The dead word line
+leaves as 16 windows of 64 records, every list of its pass is partial and
+carries must-repair at the default threshold, no run is rewritten, and a
+partition out of slots closes its window and waits for its own drain, which
+frees slots. Each spilled record costs half a word written and half a word
+read, so in case 1 the spill banks carry 1.5 words per clock of their 2.0.

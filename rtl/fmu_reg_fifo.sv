@@ -1,0 +1,64 @@
+// Register FIFO with fall-through head
+module fmu_reg_fifo #(
+  parameter int WIDTH = 32,
+  parameter int DEPTH = 8
+) (
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         push,
+  input  logic [WIDTH-1:0]             push_data,
+  input  logic                         pop,
+  output logic                         head_valid,
+  output logic [WIDTH-1:0]             head_data,
+  output logic [$clog2(DEPTH+1)-1:0]   count
+);
+
+  // DEPTH must be a power of two, since the pointers wrap by overflow
+  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
+  logic [WIDTH-1:0]        storage [DEPTH];
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic                    empty;
+  logic                    store;
+  logic                    remove;
+
+  // An entry pushed into an empty FIFO is offered at once and only stored when it is not popped
+  assign empty = (count == 0);
+  assign head_valid = !empty || push;
+  assign head_data = empty ? push_data : storage[read_pointer];
+  assign store = push && !(empty && pop);
+  assign remove = pop && !empty;
+
+  // Pointers and count
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else begin
+      if (store)
+        write_pointer <= write_pointer + 1'b1;
+      if (remove)
+        read_pointer <= read_pointer + 1'b1;
+      if (store && !remove)
+        count <= count + 1'b1;
+      else if (remove && !store)
+        count <= count - 1'b1;
+    end
+  end
+
+  // Storage
+  always_ff @(posedge clk) begin
+    if (store)
+      storage[write_pointer] <= push_data;
+  end
+
+  // Overflow
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!rst_n) !(store && !remove && count == COUNT_BITS'(DEPTH)))
+  else $error("fmu_reg_fifo: push into a full FIFO");
+  /* verilator lint_on SYNCASYNCNET */
+
+endmodule

@@ -1,0 +1,187 @@
+// Spill-buffer slot allocator
+module fmu_spill_alloc
+  import fmu_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        enable,
+
+  // Token use and refill candidates of each partition
+  input  logic        token_spent [4],
+  input  logic [6:0]  candidate_slot [4],
+  output logic        candidate_written [4],
+
+  // Tokens
+  output logic        grant [4],
+  output logic [6:0]  grant_slot,
+  output logic        noslot [4],
+
+  // Bank accesses
+  input  logic        bank_read [2],
+  input  logic        bank_write [2],
+  input  logic [8:0]  bank_addr [2],
+  input  logic [1:0]  bank_part [2],
+
+  output logic        busy
+);
+
+  localparam int COUNT_BITS = $clog2(SLOTS_PER_PART_MAX + 1);
+  localparam int WORD_BITS = $clog2(SLOT_WORDS);
+  localparam logic [WORD_BITS-1:0] LAST_WORD = WORD_BITS'(RUN_WORDS - 1);
+
+  logic [SLOTS-1:0]      free;
+  logic [SLOTS-1:0]      written;
+  logic [COUNT_BITS-1:0] owned [4];
+  logic [1:0]            unspent [4];
+  logic [1:0]            last_grant;
+  logic [7:0]            shared_used;
+  logic                  allowed [4];
+  logic                  wants [4];
+  logic                  any_free;
+  logic [6:0]            first_free;
+  logic                  granting;
+  logic [1:0]            grant_index;
+  logic                  last_word [2];
+  logic                  slot_freed [4];
+  logic [SLOTS-1:0]      freed_mask;
+  logic [SLOTS-1:0]      written_mask;
+
+  // Slots taken from the shared pool
+  always_comb begin
+    shared_used = '0;
+    for (int part = 0; part < 4; part++) begin
+      if (32'(owned[part]) > SLOTS_GUARANTEED)
+        shared_used = shared_used + 8'(32'(owned[part]) - SLOTS_GUARANTEED);
+    end
+  end
+
+  // A partition may take a token while it holds fewer than TOKENS_MAX unspent ones
+  always_comb begin
+    for (int part = 0; part < 4; part++) begin
+      allowed[part] = (32'(owned[part]) < SLOTS_GUARANTEED)
+                   || ((32'(owned[part]) < SLOTS_PER_PART_MAX) && (32'(shared_used) < SLOTS_SHARED));
+      wants[part] = enable && allowed[part] && (32'(unspent[part]) < TOKENS_MAX);
+      noslot[part] = (unspent[part] == 0) && !allowed[part];
+    end
+  end
+
+  // Lowest free slot
+  always_comb begin
+    any_free = 1'b0;
+    first_free = '0;
+    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+      if (free[slot]) begin
+        any_free = 1'b1;
+        first_free = 7'(slot);
+      end
+    end
+  end
+
+  // Grant one token per edge, round-robin over the partitions
+  always_comb begin
+    granting = 1'b0;
+    grant_index = last_grant;
+    for (int step = 4; step >= 1; step--) begin
+      logic [1:0] part;
+      part = last_grant + 2'(step);
+      if (wants[part]) begin
+        granting = 1'b1;
+        grant_index = part;
+      end
+    end
+    for (int part = 0; part < 4; part++)
+      grant[part] = granting && (grant_index == 2'(part));
+  end
+
+  assign grant_slot = first_free;
+
+  // A slot is written by the write of its last word and freed by the read of it. Word w lies in
+  // bank w[0], so only one bank ever carries last words.
+  always_comb begin
+    freed_mask = '0;
+    written_mask = '0;
+    for (int part = 0; part < 4; part++)
+      slot_freed[part] = 1'b0;
+    for (int bank = 0; bank < 2; bank++) begin
+      last_word[bank] = (1'(bank) == LAST_WORD[0]) && (bank_addr[bank][WORD_BITS-2:0] == LAST_WORD[WORD_BITS-1:1]);
+      if (last_word[bank] && bank_write[bank])
+        written_mask[bank_addr[bank][8:WORD_BITS-1]] = 1'b1;
+      if (last_word[bank] && bank_read[bank]) begin
+        freed_mask[bank_addr[bank][8:WORD_BITS-1]] = 1'b1;
+        slot_freed[bank_part[bank]] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free <= '1;
+      written <= '0;
+      last_grant <= '0;
+    end else begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (freed_mask[slot])
+          free[slot] <= 1'b1;
+        else if (granting && first_free == 7'(slot))
+          free[slot] <= 1'b0;
+        if (freed_mask[slot])
+          written[slot] <= 1'b0;
+        else if (written_mask[slot])
+          written[slot] <= 1'b1;
+      end
+      if (granting)
+        last_grant <= grant_index;
+    end
+  end
+
+  // Slots owned and tokens unspent, per partition
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int part = 0; part < 4; part++) begin
+        owned[part] <= '0;
+        unspent[part] <= '0;
+      end
+    end else begin
+      for (int part = 0; part < 4; part++) begin
+        if (grant[part] && !slot_freed[part])
+          owned[part] <= owned[part] + 1'b1;
+        else if (slot_freed[part] && !grant[part])
+          owned[part] <= owned[part] - 1'b1;
+        if (grant[part] && !token_spent[part])
+          unspent[part] <= unspent[part] + 1'b1;
+        else if (token_spent[part] && !grant[part])
+          unspent[part] <= unspent[part] - 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int part = 0; part < 4; part++)
+      candidate_written[part] = written[candidate_slot[part]];
+  end
+
+  assign busy = wants[0] || wants[1] || wants[2] || wants[3];
+
+  // Slot and bank rules
+  /* verilator lint_off SYNCASYNCNET */
+  for (genvar bank = 0; bank < 2; bank++) begin : gen_bank_check
+    assert property (@(posedge clk) disable iff (!rst_n) !(bank_read[bank] && bank_write[bank]))
+    else $error("fmu_spill_alloc: bank %0d gets a read and a write in one edge", bank);
+
+    assert property (@(posedge clk) disable iff (!rst_n) !bank_read[bank] || written[bank_addr[bank][8:WORD_BITS-1]])
+    else $error("fmu_spill_alloc: refill read of slot %0d before its last write beat", bank_addr[bank][8:WORD_BITS-1]);
+  end
+
+  for (genvar part = 0; part < 4; part++) begin : gen_part_check
+    assert property (@(posedge clk) disable iff (!rst_n) 32'(unspent[part]) <= TOKENS_MAX)
+    else $error("fmu_spill_alloc: partition %0d holds %0d unspent tokens", part, unspent[part]);
+
+    assert property (@(posedge clk) disable iff (!rst_n) !token_spent[part] || unspent[part] != 0 || grant[part])
+    else $error("fmu_spill_alloc: partition %0d spills without a token", part);
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !granting || any_free)
+  else $error("fmu_spill_alloc: token granted with no free slot");
+  /* verilator lint_on SYNCASYNCNET */
+
+endmodule

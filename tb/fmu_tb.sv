@@ -1,0 +1,1486 @@
+// Fail-bitmap sort-merge testbench
+`timescale 1ns/1ps
+
+module fmu_tb;
+
+  import fmu_pkg::*;
+  import fmu_model_pkg::*;
+
+  // Clocks
+  real  core_period = 8.333;
+  real  ring_period = 40.0;
+  real  ring_phase = 3.71;
+  logic core_clk = 0;
+  logic ring_clk = 0;
+
+  // Resets, test and MBIST
+  logic        core_rst_n = 0;
+  logic        ring_rst_n = 0;
+  logic        mbist_mode = 0;
+  logic        test_mode = 0;
+  logic        scan_en = 0;
+  logic [19:0] scan_in = '0;
+  logic [19:0] scan_out;
+  logic        mbist_done;
+  logic        mbist_fail;
+
+  // Fail ports
+  logic        fail_valid [4];
+  logic        fail_ready [4];
+  logic [31:0] fail_data [4];
+  logic        fail_last [4];
+  logic        fail_colmajor [4];
+
+  // Line-list port
+  logic        ll_valid;
+  logic        ll_ready = 0;
+  logic [1:0]  ll_keep;
+  logic [63:0] ll_data;
+  logic [1:0]  ll_end;
+  logic [31:0] ll_count;
+  logic [1:0]  ll_repair;
+  logic [1:0]  ll_partial;
+  logic [1:0]  ll_pass_end;
+  logic [1:0]  ll_colmajor;
+
+  // Ring
+  logic [7:0] ring_in_data = 0;
+  logic       ring_in_frame = 0;
+  logic [7:0] ring_out_data;
+  logic       ring_out_frame;
+
+  fmu_top dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .fail0_valid    (fail_valid[0]),
+    .fail0_ready    (fail_ready[0]),
+    .fail0_data     (fail_data[0]),
+    .fail0_last     (fail_last[0]),
+    .fail0_colmajor (fail_colmajor[0]),
+    .fail1_valid    (fail_valid[1]),
+    .fail1_ready    (fail_ready[1]),
+    .fail1_data     (fail_data[1]),
+    .fail1_last     (fail_last[1]),
+    .fail1_colmajor (fail_colmajor[1]),
+    .fail2_valid    (fail_valid[2]),
+    .fail2_ready    (fail_ready[2]),
+    .fail2_data     (fail_data[2]),
+    .fail2_last     (fail_last[2]),
+    .fail2_colmajor (fail_colmajor[2]),
+    .fail3_valid    (fail_valid[3]),
+    .fail3_ready    (fail_ready[3]),
+    .fail3_data     (fail_data[3]),
+    .fail3_last     (fail_last[3]),
+    .fail3_colmajor (fail_colmajor[3]),
+    .ll_valid       (ll_valid),
+    .ll_ready       (ll_ready),
+    .ll_keep        (ll_keep),
+    .ll_data        (ll_data),
+    .ll_end         (ll_end),
+    .ll_count       (ll_count),
+    .ll_repair      (ll_repair),
+    .ll_partial     (ll_partial),
+    .ll_pass_end    (ll_pass_end),
+    .ll_colmajor    (ll_colmajor),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_frame  (ring_in_frame),
+    .ring_out_data  (ring_out_data),
+    .ring_out_frame (ring_out_frame),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .mbist_mode     (mbist_mode),
+    .mbist_done     (mbist_done),
+    .mbist_fail     (mbist_fail)
+  );
+
+  // Run bookkeeping
+
+  string  test_name = "";
+  int     errors = 0;
+  longint cycle = 0;
+  int     edges_after_release = 0;
+  longint watchdog_cycles = 200000;
+
+  function automatic void report_error(input string text);
+    errors++;
+    $display("[%0.0f ns] ERROR %s", $realtime, text);
+    if (errors >= 20) begin
+      $display("stopping after %0d errors", errors);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  // xorshift, so that a seed gives the same run on every simulator
+  logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic int unsigned random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[31:0] ^ random_state[63:32];
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'(random_word() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(input int percent);
+    return int'(random_word() % 100) < percent;
+  endfunction
+
+  // Clock generators
+  initial begin
+    real high;
+    void'($value$plusargs("period_ns=%f", core_period));
+    high = core_period / 2.0;
+    forever begin
+      #(high) core_clk = 1;
+      #(core_period - high) core_clk = 0;
+    end
+  end
+
+  initial begin
+    #(ring_phase);
+    forever begin
+      #(ring_period / 2.0) ring_clk = 1;
+      #(ring_period / 2.0) ring_clk = 0;
+    end
+  end
+
+  // Fail ports and model
+
+  typedef struct {
+    logic [31:0] data;
+    bit          last;
+    bit          colmajor;
+    int          gap;
+  } beat_t;
+
+  beat_t         offer [4][$];
+  bit            took [4];
+  longint        accepted [4];
+  fmu_part_model part_model [4];
+
+  // Loops of the steps run to this variable, which Verilator cannot unroll
+  int            partitions = 4;
+  logic          ready_sample [4];
+
+  initial begin
+    for (int p = 0; p < 4; p++) begin
+      fail_valid[p] = 0;
+      fail_data[p] = '0;
+      fail_last[p] = 0;
+      fail_colmajor[p] = 0;
+      took[p] = 0;
+      accepted[p] = 0;
+      part_model[p] = new(p);
+    end
+  end
+
+  // Line-list port and checker
+
+  typedef struct packed {
+    logic        valid;
+    logic [1:0]  keep;
+    logic [63:0] data;
+    logic [1:0]  last;
+    logic [31:0] count;
+    logic [1:0]  repair;
+    logic [1:0]  partial;
+    logic [1:0]  pass_end;
+    logic [1:0]  colmajor;
+  } ll_beat_t;
+
+  ll_beat_t ll_sample;
+  ll_beat_t ll_held;
+  bit       ll_hold_pending = 0;
+  int       ll_ready_percent = 100;
+  int       ll_stall_left = 0;
+  entry_t   leaving [4][$];
+  int       threshold [2] = '{8, 8};
+  int       threshold_alternative [2] = '{8, 8};
+  bit       require_exact = 0;
+  longint   entries_taken = 0;
+  longint   measure_from = -1;
+  longint   measure_to = -1;
+  longint   measured_entries = 0;
+  longint   measured_lane [2] = '{0, 0};
+  longint   measured_records [4] = '{0, 0, 0, 0};
+  int       passes_checked = 0;
+  int       passes_exact = 0;
+  int       passes_partial = 0;
+  int       empty_entries = 0;
+  logic     done_sample;
+
+  function automatic void take_entry(input int part, input entry_t entry);
+    fmu_pass pass;
+    string   result;
+
+    leaving[part].push_back(entry);
+    if (!entry.pass_end)
+      return;
+
+    // Check the whole pass at its pass-end mark
+    if (part_model[part].closed.size() == 0) begin
+      report_error($sformatf("part %0d: pass-end mark with no closed pass (%s)", part, entry_text(entry)));
+      leaving[part].delete();
+      return;
+    end
+    pass = part_model[part].closed.pop_front();
+    result = check_pass(pass, leaving[part], threshold[pass.colmajor], threshold_alternative[pass.colmajor]);
+    if (result != "")
+      report_error(result);
+    passes_checked++;
+    if (pass.fits_one_window())
+      passes_exact++;
+    else if (require_exact)
+      report_error($sformatf("%s does not fit one window, so the run cannot compare it exactly", pass.name()));
+    if (leaving[part][leaving[part].size() - 1].partial)
+      passes_partial++;
+    if (pass.records.size() == 0)
+      empty_entries++;
+    leaving[part].delete();
+  endfunction
+
+  function automatic void check_lanes(input ll_beat_t beat);
+    if (beat.valid != (beat.keep != 0))
+      report_error($sformatf("ll_valid=%0d with ll_keep=%b", beat.valid, beat.keep));
+    for (int lane = 0; lane < 2; lane++) begin
+      if (!beat.keep[lane]) begin
+        if (beat.data[32 * lane +: 32] != 0 || beat.last[lane] || beat.count[16 * lane +: 16] != 0 ||
+            beat.repair[lane] || beat.partial[lane] || beat.pass_end[lane] || beat.colmajor[lane])
+          report_error($sformatf("lane %0d fields not 0 while ll_keep is 0", lane));
+      end else if (beat.data[32 * lane + 31] != lane[0]) begin
+        report_error($sformatf("lane %0d carries an entry of partition %0d", lane, beat.data[32 * lane + 30 +: 2]));
+      end
+    end
+  endfunction
+
+  function automatic void take_beat(input ll_beat_t beat);
+    for (int lane = 0; lane < 2; lane++)
+      if (beat.keep[lane]) begin
+        entry_t entry;
+        entry.data = beat.data[32 * lane +: 32];
+        entry.last = beat.last[lane];
+        entry.count = int'(beat.count[16 * lane +: 16]);
+        entry.repair = beat.repair[lane];
+        entry.partial = beat.partial[lane];
+        entry.pass_end = beat.pass_end[lane];
+        entry.colmajor = beat.colmajor[lane];
+        entries_taken++;
+        if (cycle > measure_from && cycle <= measure_to) begin
+          measured_entries++;
+          measured_lane[lane]++;
+        end
+        take_entry(int'(entry.data[31:30]), entry);
+      end
+  endfunction
+
+  function automatic bit next_ll_ready();
+    if (ll_ready_percent >= 100)
+      return 1;
+    if (ll_stall_left > 0) begin
+      ll_stall_left--;
+      return 0;
+    end
+    if (random_range(0, 999) < 3)
+      ll_stall_left = random_range(20, 120);
+    return chance(ll_ready_percent);
+  endfunction
+
+  // Core clock: sample before the edge, act at the edge, drive after it
+  always @(negedge core_clk) begin
+    bit    blocked;
+    string state;
+
+    blocked = !core_rst_n || edges_after_release < 4;
+    state = $sformatf("%0d edges after core reset", edges_after_release);
+    if (mbist_mode)
+      state = "in MBIST mode";
+
+    for (int p = 0; p < 4; p++)
+      ready_sample[p] = fail_ready[p];
+    ll_sample = '{ll_valid, ll_keep, ll_data, ll_end, ll_count, ll_repair, ll_partial, ll_pass_end, ll_colmajor};
+    done_sample = mbist_done;
+
+    // Check what is closed in reset and MBIST, once the reset has had an edge to act
+    if (cycle >= 2) begin
+      for (int p = 0; p < 4; p++)
+        if (fail_ready[p] && (blocked || mbist_mode))
+          report_error($sformatf("fail%0d_ready is 1 %s", p, state));
+      if (ll_valid && (blocked || mbist_mode))
+        report_error($sformatf("ll_valid is 1 %s", state));
+      if ((mbist_done || mbist_fail) && blocked)
+        report_error("mbist_done or mbist_fail is 1 in core reset");
+      if (mbist_done && !mbist_mode)
+        report_error("mbist_done is 1 outside MBIST mode");
+      if (mbist_fail)
+        report_error("mbist_fail is 1");
+    end
+  end
+
+  function automatic void core_edge();
+    cycle++;
+    if (cycle > watchdog_cycles) begin
+      report_error($sformatf("watchdog: %0d core cycles", cycle));
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (!core_rst_n)
+      return;
+    if (edges_after_release < 1000000)
+      edges_after_release++;
+
+    // Take accepted records into the model
+    for (int p = 0; p < 4; p++) begin
+      took[p] = fail_valid[p] && ready_sample[p];
+      if (took[p]) begin
+        part_model[p].accept(fail_data[p], fail_last[p], fail_colmajor[p]);
+        accepted[p]++;
+        if (cycle > measure_from && cycle <= measure_to)
+          measured_records[p]++;
+      end
+    end
+
+    // Check the line-list beat
+    if (ll_hold_pending && ll_sample != ll_held)
+      report_error("line-list outputs changed while ll_ready was 0");
+    ll_hold_pending = ll_sample.valid && !ll_ready;
+    ll_held = ll_sample;
+    check_lanes(ll_sample);
+    if (ll_sample.valid && ll_ready)
+      take_beat(ll_sample);
+  endfunction
+
+  function automatic void core_drive();
+    for (int p = 0; p < 4; p++) begin
+      if (took[p]) begin
+        void'(offer[p].pop_front());
+        fail_valid[p] = 0;
+        took[p] = 0;
+      end
+      if (!fail_valid[p] && offer[p].size() > 0) begin
+        if (offer[p][0].gap > 0) begin
+          offer[p][0].gap--;
+        end else begin
+          fail_valid[p] = 1;
+          fail_data[p] = offer[p][0].data;
+          fail_last[p] = offer[p][0].last;
+          fail_colmajor[p] = offer[p][0].colmajor;
+        end
+      end
+    end
+    ll_ready = next_ll_ready();
+  endfunction
+
+  initial begin
+    forever begin
+      @(posedge core_clk);
+      core_edge();
+      #1;
+      core_drive();
+    end
+  end
+
+  // Forget everything inside the core, as a core reset does
+  function automatic void flush_core();
+    for (int p = 0; p < 4; p++) begin
+      part_model[p].clear();
+      leaving[p].delete();
+      offer[p].delete();
+      took[p] = 0;
+      fail_valid[p] = 0;
+    end
+    ll_hold_pending = 0;
+    edges_after_release = 0;
+  endfunction
+
+  // Ring master
+
+  typedef struct {
+    bit         frame;
+    logic [7:0] data;
+    int         tag;
+    longint     captured_at;
+    bit         read_own;
+    bit         dropped;
+    bit         header_lost;
+  } ring_byte_t;
+
+  ring_byte_t ring_waiting [$];
+  ring_byte_t ring_flight [$];
+  ring_byte_t ring_current = '{0, 8'h00, -1, 0, 0, 0, 0};
+  ring_byte_t ring_previous = '{0, 8'h00, -1, 0, 0, 0, 0};
+  logic [7:0] ring_reply [int];
+  bit         ring_lost [int];
+  longint     ring_capture [int];
+  longint     ring_edge = 0;
+  int         ring_tags = 0;
+  logic       ring_frame_sample;
+  logic [7:0] ring_data_sample;
+  logic [7:0] status_mbist = 8'h00;
+  bit         ring_idle_random = 0;
+  int         ring_edges_after_release = 0;
+
+  // Edges after the release of ring_rst_n whose input bytes the block may ignore
+  int         ring_release_edges = 0;
+
+  function automatic void ring_flush();
+    ring_edges_after_release = 0;
+    foreach (ring_flight[i])
+      ring_flight[i].dropped = 1;
+    ring_previous.dropped = 1;
+  endfunction
+
+  always @(negedge ring_clk) begin
+    ring_frame_sample = ring_out_frame;
+    ring_data_sample = ring_out_data;
+    if (!ring_rst_n && ring_edge > 1 && (ring_out_frame || ring_out_data != 0))
+      report_error($sformatf("ring output %0d/%02h in ring reset", ring_out_frame, ring_out_data));
+  end
+
+  // Sample again when a ring reset clears the output between a falling edge and the next rising one
+  always @(negedge ring_rst_n) begin
+    #0.01;
+    ring_frame_sample = ring_out_frame;
+    ring_data_sample = ring_out_data;
+  end
+
+  // Compare the byte that leaves at this edge with the one captured two edges before
+  function automatic void ring_check_output();
+    ring_byte_t sent;
+    bit         frame_expected;
+    logic [7:0] data_expected;
+
+    if (ring_flight.size() == 0 || ring_flight[0].captured_at != ring_edge - 2)
+      return;
+    sent = ring_flight.pop_front();
+    frame_expected = sent.dropped ? 0 : sent.frame;
+    data_expected = sent.dropped ? 8'h00 : sent.data;
+    if (ring_frame_sample != frame_expected || ((sent.dropped || !sent.read_own) && ring_data_sample != data_expected))
+      report_error($sformatf("ring byte of edge %0d left as %0d/%02h, expected %0d/%02h", sent.captured_at,
+                             ring_frame_sample, ring_data_sample, frame_expected, data_expected));
+    if (sent.tag >= 0 && !sent.frame) begin
+      ring_reply[sent.tag] = ring_data_sample;
+      ring_lost[sent.tag] = sent.dropped || sent.header_lost;
+    end
+  endfunction
+
+  // Note the byte that this edge captures
+  function automatic void ring_capture_input();
+    ring_byte_t captured = ring_current;
+    captured.captured_at = ring_edge;
+    captured.dropped = !ring_rst_n || ring_edges_after_release <= ring_release_edges;
+    if (!captured.frame) begin
+      bit after_header = ring_previous.frame && !ring_previous.dropped;
+      captured.read_own = after_header && !ring_previous.data[7] && ring_previous.data[6:0] < 7'h10;
+      captured.header_lost = ring_previous.tag == captured.tag && !after_header;
+      if (captured.tag >= 0)
+        ring_capture[captured.tag] = ring_edge;
+    end
+    ring_flight.push_back(captured);
+    ring_previous = captured;
+  endfunction
+
+  function automatic void ring_drive();
+    if (ring_waiting.size() > 0)
+      ring_current = ring_waiting.pop_front();
+    else
+      ring_current = '{0, ring_idle_random ? 8'(random_word()) : 8'h00, -1, 0, 0, 0, 0};
+    ring_in_frame = ring_current.frame;
+    ring_in_data = ring_current.data;
+  endfunction
+
+  initial begin
+    forever begin
+      @(posedge ring_clk);
+      ring_edge++;
+      if (ring_rst_n && ring_edges_after_release < 1000000)
+        ring_edges_after_release++;
+      ring_check_output();
+      ring_capture_input();
+      #3;
+      ring_drive();
+    end
+  end
+
+  // Queue a frame; the reply is there once ring_reply holds the tag
+  function automatic int ring_issue(input bit write, input logic [6:0] address, input logic [7:0] value);
+    int tag = ring_tags++;
+    ring_waiting.push_back('{1, {write, address}, tag, 0, 0, 0, 0});
+    ring_waiting.push_back('{0, value, tag, 0, 0, 0, 0});
+    return tag;
+  endfunction
+
+  // Traffic
+
+  typedef struct {
+    int records;
+    bit colmajor;
+    int duplicate_percent;
+    int foreign_percent;
+    int hot_lines;
+    int hot_percent;
+    int gap_percent;
+    bit close_by_last;
+  } recipe_t;
+
+  // Runs
+
+  // Timed steps are static tasks of a class, because Verilator copies a module task into
+  // every caller and the bench would take minutes to compile.
+  class steps;
+
+    static function automatic logic [31:0] make_record(input int part, input int site, input int bank, input int row,
+                                               input int column, input int dq);
+      return {part[1:0], site[1:0], bank[3:0], row[13:0], column[6:0], dq[2:0]};
+    endfunction
+
+    static function automatic logic [31:0] random_record(input int part);
+      return {part[1:0], 30'(random_word())};
+    endfunction
+
+    // Record on a given line, with the fields that the line leaves free drawn at random
+    static function automatic logic [31:0] line_record(input logic [31:0] line_seed, input bit colmajor);
+      logic [31:0] record = random_word();
+      if (colmajor)
+        return {line_seed[31:24], record[23:10], line_seed[9:0]};
+      return {line_seed[31:10], record[9:0]};
+    endfunction
+
+    static function automatic logic [31:0] foreign_record(input int part);
+      int other = (part + random_range(1, 3)) % 4;
+      return {other[1:0], 30'(random_word())};
+    endfunction
+
+    static function automatic recipe_t short_recipe(input bit colmajor);
+      recipe_t recipe;
+      recipe.records = random_range(1, 60);
+      recipe.colmajor = colmajor;
+      recipe.duplicate_percent = 10;
+      recipe.foreign_percent = 3;
+      recipe.hot_lines = random_range(1, 4);
+      recipe.hot_percent = 60;
+      recipe.gap_percent = 10;
+      recipe.close_by_last = 1;
+      return recipe;
+    endfunction
+
+    // Queue one pass on a fail port
+    static function automatic void queue_pass(input int part, input recipe_t recipe);
+      logic [31:0] hot [$];
+      logic [31:0] recent [$];
+
+      for (int i = 0; i < recipe.hot_lines; i++)
+        hot.push_back(random_record(part));
+      for (int i = 0; i < recipe.records; i++) begin
+        beat_t beat;
+        if (recent.size() > 0 && chance(recipe.duplicate_percent))
+          beat.data = recent[random_range(0, recent.size() - 1)];
+        else if (chance(recipe.foreign_percent))
+          beat.data = foreign_record(part);
+        else if (hot.size() > 0 && chance(recipe.hot_percent))
+          beat.data = line_record(hot[random_range(0, hot.size() - 1)], recipe.colmajor);
+        else
+          beat.data = random_record(part);
+        recent.push_back(beat.data);
+        if (recent.size() > 32)
+          void'(recent.pop_front());
+        beat.last = recipe.close_by_last && (i == recipe.records - 1);
+        beat.colmajor = recipe.colmajor;
+        beat.gap = chance(recipe.gap_percent) ? random_range(1, 6) : 0;
+        offer[part].push_back(beat);
+      end
+    endfunction
+
+    static function automatic void queue_beat(input int part, input logic [31:0] data, input bit last, input bit colmajor,
+                                       input int gap);
+      offer[part].push_back('{data, last, colmajor, gap});
+    endfunction
+
+    // Close passes that a stop left open
+    static function automatic void close_open_passes();
+      for (int p = 0; p < partitions; p++)
+        if (part_model[p].open != null)
+          queue_beat(p, foreign_record(p), 1, part_model[p].open.colmajor, 0);
+    endfunction
+
+    static function automatic bit all_drained();
+      for (int p = 0; p < partitions; p++)
+        if (offer[p].size() > 0 || fail_valid[p] || part_model[p].closed.size() > 0 || leaving[p].size() > 0)
+          return 0;
+      return 1;
+    endfunction
+
+    static task automatic core_reset_assert();
+      core_rst_n = 0;
+      flush_core();
+    endtask
+
+    static task automatic ring_reset_assert();
+      ring_rst_n = 0;
+      ring_flush();
+    endtask
+
+    static task automatic ring_wait(input int tag, output logic [7:0] reply, output bit lost);
+      while (!ring_reply.exists(tag))
+        @(posedge ring_clk);
+      reply = ring_reply[tag];
+      lost = ring_lost[tag];
+    endtask
+
+    static task automatic ring_write(input logic [6:0] address, input logic [7:0] value);
+      logic [7:0] reply;
+      bit         lost;
+      ring_wait(ring_issue(1, address, value), reply, lost);
+      if (lost)
+        report_error($sformatf("ring write of %02h to %02h was lost", value, address));
+    endtask
+
+    static task automatic ring_read(input logic [6:0] address, output logic [7:0] value);
+      bit lost;
+      ring_wait(ring_issue(0, address, 8'(random_word())), value, lost);
+      if (lost)
+        report_error($sformatf("ring read of %02h was lost", address));
+    endtask
+
+    static task automatic ring_expect(input logic [6:0] address, input logic [7:0] expected, input string what);
+      logic [7:0] value;
+      ring_read(address, value);
+      if (value != expected)
+        report_error($sformatf("ring %s (%02h) reads %02h, expected %02h", what, address, value, expected));
+    endtask
+
+    // Read every block register against its reset value
+    static task automatic check_ring_defaults(input string when);
+      $display("[%0.0f ns] ring registers at their reset values (%s)", $realtime, when);
+      ring_expect(RING_CONTROL, 8'h00, "CONTROL");
+      ring_expect(RING_STATUS, 8'h00, "STATUS");
+      ring_expect(RING_THRESH_ROW, THRESH_DEFAULT, "THRESH_ROW");
+      ring_expect(RING_THRESH_COL, THRESH_DEFAULT, "THRESH_COL");
+      ring_expect(RING_MBIST_LO, 8'h00, "MBIST_LO");
+      ring_expect(RING_MBIST_HI, 8'h00, "MBIST_HI");
+      ring_expect(7'h06, 8'h00, "unused 06");
+      ring_expect(7'h07, 8'h00, "unused 07");
+      for (int address = 8; address < 16; address++)
+        ring_expect(7'(address), 8'h00, $sformatf("DROP%0d_%s", (address - 8) / 2, address[0] ? "HI" : "LO"));
+    endtask
+
+    // Write both thresholds and give the builder time to take them
+    static task automatic set_thresholds(input int row, input int column);
+      ring_write(RING_THRESH_ROW, 8'(row));
+      ring_write(RING_THRESH_COL, 8'(column));
+      ring_expect(RING_THRESH_ROW, 8'(row), "THRESH_ROW");
+      ring_expect(RING_THRESH_COL, 8'(column), "THRESH_COL");
+      repeat (8) @(posedge core_clk);
+      threshold = '{row, column};
+      threshold_alternative = '{row, column};
+    endtask
+
+    // Take a snapshot and read the four drop counters
+    static task automatic snapshot(output int counts [4]);
+      int         tag;
+      logic [7:0] reply;
+      logic [7:0] low;
+      logic [7:0] high;
+      bit         lost;
+
+      tag = ring_issue(1, RING_CONTROL, 8'h01);
+      ring_wait(tag, reply, lost);
+      if (lost)
+        report_error("snapshot request was lost");
+      while (ring_edge < ring_capture[tag] + 11)
+        @(posedge ring_clk);
+      ring_expect(RING_STATUS, status_mbist | 8'h02, "STATUS 12 edges after the snapshot request");
+      ring_expect(RING_CONTROL, 8'h00, "CONTROL");
+      for (int p = 0; p < partitions; p++) begin
+        ring_read(7'(RING_DROP_BASE + 2 * p), low);
+        ring_read(7'(RING_DROP_BASE + 2 * p + 1), high);
+        counts[p] = int'({high, low});
+      end
+    endtask
+
+    static task automatic check_drop_counts(input string when);
+      int counts [4];
+      snapshot(counts);
+      for (int p = 0; p < partitions; p++)
+        if (counts[p] != part_model[p].drops)
+          report_error($sformatf("DROP%0d reads %0d after %s, expected %0d", p, counts[p], when, part_model[p].drops));
+      $display("[%0.0f ns] drop counts %0d %0d %0d %0d (%s)", $realtime, counts[0], counts[1], counts[2], counts[3],
+               when);
+    endtask
+
+    // Queue a pass whose lines hold one entry less, as many and one more than a threshold up to 40
+    static function automatic void queue_threshold_pass(input int part, input bit colmajor);
+      int          limit = threshold[colmajor];
+      int          lengths [$] = '{limit - 1, limit, limit + 1, random_range(1, 12)};
+      logic [31:0] records [$];
+      bit          taken [logic [31:0]];
+
+      // Keep a line inside one window above that
+      if (limit > 40)
+        lengths = '{40, random_range(1, 12)};
+
+      foreach (lengths[i]) begin
+        logic [31:0] line = random_record(part);
+        int          length = 0;
+        while (length < lengths[i]) begin
+          logic [31:0] record = line_record(line, colmajor);
+          if (!taken.exists(record)) begin
+            taken[record] = 1;
+            records.push_back(record);
+            length++;
+          end
+        end
+      end
+      repeat (records.size() / 8)
+        records.push_back(records[random_range(0, records.size() - 1)]);
+      records.shuffle();
+      foreach (records[i])
+        queue_beat(part, records[i], i == records.size() - 1, colmajor, 0);
+    endfunction
+
+    // Stop offering at once, between edges, and leave any pass open
+    static task automatic stop_traffic();
+      @(posedge core_clk);
+      #1.5;
+      for (int p = 0; p < partitions; p++) begin
+        offer[p].delete();
+        fail_valid[p] = 0;
+      end
+    endtask
+
+    static task automatic drain(input int timeout_cycles, input string what);
+      longint start = cycle;
+      while (!all_drained()) begin
+        if (cycle - start > timeout_cycles) begin
+          for (int p = 0; p < partitions; p++)
+            $display("  part %0d: %0d beats to offer, %0d passes closed, %0d entries of an open pass left", p,
+                     offer[p].size(), part_model[p].closed.size(), leaving[p].size());
+          report_error($sformatf("%s did not drain within %0d cycles", what, timeout_cycles));
+          return;
+        end
+        @(posedge core_clk);
+      end
+      repeat (4) @(posedge core_clk);
+      $display("[%0.0f ns] %s drained: %0d passes checked (%0d exact, %0d partial, %0d empty), %0d entries", $realtime,
+               what, passes_checked, passes_exact, passes_partial, empty_entries, entries_taken);
+    endtask
+
+    static task automatic wait_ready();
+      while (!core_rst_n || edges_after_release < 8)
+        @(posedge core_clk);
+    endtask
+
+    // Power-up with both resets
+    static task automatic start_up();
+      core_rst_n = 0;
+      ring_rst_n = 0;
+      #(4 * ring_period);
+      @(posedge ring_clk);
+      #3 ring_rst_n = 1;
+      repeat (3) @(posedge core_clk);
+      #2 core_rst_n = 1;
+      wait_ready();
+      repeat (4) @(posedge ring_clk);
+      ring_idle_random = 1;
+    endtask
+
+    // Short exact passes on every partition, checked against the model
+    static task automatic exact_passes(input int passes, input string what);
+      bit saved = require_exact;
+      require_exact = 1;
+      for (int i = 0; i < passes; i++)
+        for (int p = 0; p < partitions; p++)
+          if (i % 2 == 0)
+            queue_threshold_pass(p, random_word() % 2);
+          else
+            queue_pass(p, short_recipe(random_word() % 2));
+      drain(20000, what);
+      require_exact = saved;
+    endtask
+
+    // Sustained load on all four partitions, measured at the output
+    static task automatic run_workload();
+      recipe_t recipe;
+      real     rate;
+
+      start_up();
+      watchdog_cycles = 80000;
+      ll_ready_percent = 100;
+      for (int i = 0; i < 4; i++)
+        for (int p = 0; p < partitions; p++) begin
+          recipe.records = 2000;
+          recipe.colmajor = (i + p) % 2;
+          recipe.duplicate_percent = 10;
+          recipe.foreign_percent = 0;
+          recipe.hot_lines = 16;
+          recipe.hot_percent = 15;
+          recipe.gap_percent = 0;
+          recipe.close_by_last = 1;
+          queue_pass(p, recipe);
+        end
+      $display("[%0.0f ns] workload: 4 passes of 2000 records queued on every partition", $realtime);
+
+      // Let the queues fill, then count entries over 10,000 cycles
+      while (entries_taken == 0)
+        @(posedge core_clk);
+      repeat (1500) @(posedge core_clk);
+      #0.5;
+      measure_from = cycle;
+      measure_to = cycle + 10000;
+      $display("FIGURE workload_start_ns %0d", $realtime);
+      while (cycle < measure_to)
+        @(posedge core_clk);
+      #0.5;
+      $display("FIGURE workload_end_ns %0d", $realtime);
+      for (int p = 0; p < partitions; p++)
+        if (offer[p].size() == 0)
+          report_error($sformatf("partition %0d ran out of records inside the measured window", p));
+      rate = real'(measured_entries) / 10000.0;
+      $display("[%0.0f ns] %0d entries left in 10000 cycles (lane 0 %0d, lane 1 %0d), records taken %0d %0d %0d %0d",
+               $realtime, measured_entries, measured_lane[0], measured_lane[1], measured_records[0],
+               measured_records[1], measured_records[2], measured_records[3]);
+      $display("FIGURE ll_entries_per_cycle %0.4f", rate);
+      drain(60000, "workload");
+    endtask
+
+    // MBIST entered from traffic through a core reset
+    static task automatic run_mbist();
+      int     waiting [4];
+      longint done_edge;
+
+      start_up();
+      watchdog_cycles = 40000;
+      ll_ready_percent = 90;
+      for (int i = 0; i < 3; i++)
+        for (int p = 0; p < partitions; p++)
+          queue_pass(p, short_recipe(i % 2));
+      repeat (150) @(posedge core_clk);
+
+      // Enter MBIST mode in core reset
+      $display("[%0.0f ns] core reset in traffic, mbist_mode set in reset", $realtime);
+      @(posedge core_clk);
+      #2;
+      core_reset_assert();
+      repeat (2) @(posedge core_clk);
+      #2 mbist_mode = 1;
+      repeat (2) @(posedge core_clk);
+      #2 core_rst_n = 1;
+
+      // Offer records all through the session
+      for (int p = 0; p < partitions; p++) begin
+        queue_pass(p, short_recipe(0));
+        waiting[p] = offer[p].size();
+      end
+
+      // Count from the controller start, 3 edges after the release
+      done_edge = -1;
+      while (done_edge < 0) begin
+        @(posedge core_clk);
+        #0.5;
+        if (done_sample)
+          done_edge = edges_after_release - 1;
+        else if (edges_after_release > 25000) begin
+          report_error("mbist_done did not rise within 25000 cycles");
+          return;
+        end
+      end
+      $display("[%0.0f ns] mbist_done after %0d edges", $realtime, done_edge);
+      $display("FIGURE mbist_cycles %0d", done_edge - 3);
+      for (int p = 0; p < partitions; p++)
+        if (offer[p].size() != waiting[p])
+          report_error($sformatf("fail%0d took %0d records in MBIST mode", p, waiting[p] - offer[p].size()));
+
+      // Check that done holds and read the results on the ring
+      repeat (40) @(posedge core_clk);
+      #0.5;
+      if (!done_sample)
+        report_error("mbist_done fell before core reset");
+      status_mbist = 8'h04;
+      ring_expect(RING_MBIST_LO, 8'h00, "MBIST_LO");
+      ring_expect(RING_MBIST_HI, 8'h00, "MBIST_HI");
+      ring_expect(RING_STATUS, status_mbist, "STATUS after MBIST");
+
+      // Leave MBIST mode in core reset and check a pass
+      @(posedge core_clk);
+      #2;
+      core_reset_assert();
+      repeat (2) @(posedge core_clk);
+      #2 mbist_mode = 0;
+      repeat (2) @(posedge core_clk);
+      #2 core_rst_n = 1;
+      wait_ready();
+      ring_expect(RING_STATUS, status_mbist, "STATUS after the core reset that ends MBIST");
+      ring_expect(RING_MBIST_LO, 8'h00, "MBIST_LO after core reset");
+      exact_passes(3, "passes after MBIST");
+    endtask
+
+    // Dead word line and hot bank in every partition
+    static task automatic run_hotbank();
+      logic [31:0] records [$];
+
+      start_up();
+      ll_ready_percent = 90;
+      for (int p = 0; p < partitions; p++) begin
+        int site = random_range(0, 3);
+        int bank = random_range(0, 15);
+        int row = random_range(0, 16383);
+        int hot_bank = (bank + 2 * random_range(1, 7)) % 16;
+        records.delete();
+
+        // Collect the dead word line, a hot bank and a background
+        for (int column = 0; column < 128; column++)
+          for (int dq = 0; dq < 8; dq++)
+            records.push_back(make_record(p, site, bank, row, column, dq));
+        for (int i = 0; i < 300; i++)
+          records.push_back(make_record(p, site, hot_bank, random_range(0, 23), random_range(0, 127), random_range(0, 7)));
+        for (int i = 0; i < 150; i++)
+          records.push_back(random_record(p));
+        for (int i = 0; i < 80; i++)
+          records.push_back(records[random_range(0, records.size() - 1)]);
+
+        // Shuffle and queue as one row-major pass
+        for (int i = records.size() - 1; i > 0; i--) begin
+          int          j = random_range(0, i);
+          logic [31:0] swap = records[i];
+          records[i] = records[j];
+          records[j] = swap;
+        end
+        foreach (records[i])
+          queue_beat(p, records[i], i == records.size() - 1, 0, 0);
+        $display("[%0.0f ns] part %0d: dead word line site %0d bank %0d row %0d, hot bank %0d, %0d records", $realtime,
+                 p, 4 * p + site, bank, row, hot_bank, records.size());
+      end
+      drain(80000, "hot passes");
+      if (passes_partial != 4)
+        report_error($sformatf("%0d of 4 hot passes are marked partial", passes_partial));
+
+      // A following pass is whole again
+      exact_passes(2, "passes after the hot pass");
+    endtask
+
+    // Pass end at every cycle offset of a spill burst
+    static task automatic run_spill_end();
+      start_up();
+      require_exact = 1;
+      ll_ready_percent = 95;
+      for (int offset = -1; offset < 24; offset++) begin
+        for (int p = 0; p < partitions; p++) begin
+          int bucket = random_range(0, 31);
+          int fillers = (offset >= 12) ? offset - 12 : 0;
+          int gap = (offset >= 12) ? 0 : offset;
+
+          // Background in other buckets
+          for (int i = 0; i < 12; i++) begin
+            logic [31:0] record = random_record(p);
+            if (bucket_of(record) != bucket)
+              queue_beat(p, record, 0, offset % 2, 0);
+          end
+
+          // Fill the bucket so that it spills
+          for (int i = 0; i < BUCKET_DEPTH; i++)
+            queue_beat(p, {p[1:0], bucket[4:0], 3'(i), 22'(random_word())}, offset < 0 && i == BUCKET_DEPTH - 1,
+                       offset % 2, 0);
+          if (offset < 0)
+            continue;
+
+          // Put the pass end a chosen number of cycles behind
+          for (int i = 0; i < fillers; i++)
+            queue_beat(p, {p[1:0], 5'((bucket + 1 + i % 8) % 32), 25'(random_word())}, 0, offset % 2, 0);
+          case (offset % 3)
+            0: queue_beat(p, {p[1:0], 5'((bucket + 9) % 32), 25'(random_word())}, 1, offset % 2, gap);
+            1: queue_beat(p, {p[1:0], bucket[4:0], 25'(random_word())}, 1, offset % 2, gap);
+            default: queue_beat(p, foreign_record(p), 1, offset % 2, gap);
+          endcase
+        end
+      end
+      $display("[%0.0f ns] 25 offsets of pass end behind a spill queued on every partition", $realtime);
+      drain(40000, "spill-end passes");
+    endtask
+
+    // Back-to-back short passes with alternating key order
+    static task automatic run_passes();
+      logic [7:0]  value;
+      logic [15:0] sweep [$] = '{16'h0201, 16'h0503, 16'h0D10, 16'hC184};
+
+      start_up();
+      check_ring_defaults("after power-up");
+      for (int address = 16; address < 128; address += 37)
+        ring_read(7'(address), value);
+
+      // Writes to read-only registers, and CONTROL without bit 0, change nothing
+      ring_write(RING_CONTROL, 8'hFE);
+      ring_write(RING_STATUS, 8'hFF);
+      ring_write(RING_MBIST_LO, 8'hFF);
+      ring_write(RING_MBIST_HI, 8'hFF);
+      for (int address = 6; address < 16; address++)
+        ring_write(7'(address), 8'hFF);
+      repeat (16) @(posedge ring_clk);
+      check_ring_defaults("after writes to read-only registers");
+
+      ll_ready_percent = 85;
+      require_exact = 1;
+      for (int i = 0; i < 24; i++)
+        for (int p = 0; p < partitions; p++) begin
+          recipe_t recipe = short_recipe(i % 2);
+          recipe.gap_percent = 0;
+          recipe.close_by_last = (i % 4 != 1);
+          queue_pass(p, recipe);
+        end
+      $display("[%0.0f ns] 24 passes with alternating key order queued on every partition", $realtime);
+
+      // Hold the output until the queues back up into the fail ports
+      ll_ready_percent = 0;
+      repeat (1500) @(posedge core_clk);
+      #0.5;
+      for (int p = 0; p < partitions; p++)
+        if (!fail_valid[p] || ready_sample[p])
+          report_error($sformatf("fail%0d still takes records after 1500 cycles without ll_ready", p));
+      ll_ready_percent = 85;
+      drain(30000, "alternating passes");
+
+      // One fail in both key orders with thresholds 0
+      set_thresholds(0, 0);
+      for (int p = 0; p < partitions; p++) begin
+        logic [31:0] record = random_record(p);
+        queue_beat(p, record, 1, 0, 0);
+        queue_beat(p, record, 1, 1, 0);
+      end
+      drain(2000, "single fail in both orders");
+
+      // Thresholds across their range
+      foreach (sweep[i]) begin
+        set_thresholds(sweep[i][7:0], sweep[i][15:8]);
+        exact_passes(2, $sformatf("passes at thresholds %0d and %0d", sweep[i][7:0], sweep[i][15:8]));
+      end
+      set_thresholds(8, 8);
+      exact_passes(2, "passes at threshold 8");
+    endtask
+
+    // Foreign-site records, empty passes and drop counts
+    static task automatic run_foreign();
+      start_up();
+      watchdog_cycles = 120000;
+      ll_ready_percent = 100;
+      require_exact = 1;
+
+      // Bursts of foreign records inside passes
+      for (int p = 0; p < partitions; p++)
+        for (int i = 0; i < 6; i++) begin
+          recipe_t recipe = short_recipe(i % 2);
+          recipe.foreign_percent = 0;
+          recipe.close_by_last = 0;
+          queue_pass(p, recipe);
+          repeat (random_range(20, 100))
+            queue_beat(p, foreign_record(p), 0, i % 2, 0);
+          queue_beat(p, random_record(p), 1, i % 2, 0);
+        end
+
+      // Foreign last ends a pass with records
+      for (int p = 0; p < partitions; p++) begin
+        recipe_t recipe = short_recipe(1);
+        recipe.close_by_last = 0;
+        queue_pass(p, recipe);
+        queue_beat(p, foreign_record(p), 1, 1, 0);
+      end
+
+      // Foreign records only, in both orders
+      for (int p = 0; p < partitions; p++) begin
+        repeat (30)
+          queue_beat(p, foreign_record(p), 0, 0, 0);
+        queue_beat(p, foreign_record(p), 1, 0, 0);
+        queue_beat(p, foreign_record(p), 1, 1, 0);
+      end
+
+      // Foreign last on a window with no record, right after a pass end
+      for (int p = 0; p < partitions; p++) begin
+        queue_pass(p, short_recipe(0));
+        queue_beat(p, foreign_record(p), 1, 0, 0);
+      end
+      $display("[%0.0f ns] foreign bursts and empty passes queued on every partition", $realtime);
+      drain(20000, "foreign passes");
+      check_drop_counts("foreign bursts");
+
+      // Counting carries on from the snapshot
+      for (int p = 0; p < partitions; p++) begin
+        repeat (p * 50 + 7)
+          queue_beat(p, foreign_record(p), 0, 0, 0);
+        queue_beat(p, random_record(p), 1, 0, 0);
+      end
+      drain(5000, "second foreign burst");
+      check_drop_counts("second foreign burst");
+
+      // Counters saturate at 0xFFFF
+      for (int p = 0; p < partitions; p++) begin
+        repeat (16'hFFFF + 20 - part_model[p].drops)
+          queue_beat(p, foreign_record(p), 0, 0, 0);
+        queue_beat(p, random_record(p), 1, 0, 0);
+      end
+      $display("[%0.0f ns] %0d foreign records queued on every partition", $realtime, offer[0].size());
+      drain(80000, "foreign records past saturation");
+      check_drop_counts("foreign records past saturation");
+    endtask
+
+    // Core reset alone in traffic
+    static task automatic run_reset_core();
+      int         tag;
+      logic [7:0] value;
+      logic [7:0] drop_low [4];
+      longint     waited;
+      longint     release_edge;
+      bit         lost;
+
+      start_up();
+      set_thresholds(5, 3);
+      for (int p = 0; p < partitions; p++) begin
+        repeat (10 + p)
+          queue_beat(p, foreign_record(p), 0, 0, 0);
+        queue_beat(p, random_record(p), 1, 0, 0);
+      end
+      drain(2000, "foreign records before reset");
+      check_drop_counts("foreign records before reset");
+
+      // Traffic that the reset cuts
+      ll_ready_percent = 80;
+      for (int i = 0; i < 4; i++)
+        for (int p = 0; p < partitions; p++) begin
+          recipe_t recipe = short_recipe(i % 2);
+          recipe.records = 200;
+          queue_pass(p, recipe);
+        end
+      repeat (random_range(300, 800)) @(posedge core_clk);
+      $display("[%0.0f ns] core reset in traffic", $realtime);
+      @(posedge core_clk);
+      #2;
+      core_reset_assert();
+
+      // Use the ring during the core reset
+      ring_expect(RING_THRESH_ROW, 8'd5, "THRESH_ROW in core reset");
+      ring_write(RING_THRESH_COL, 8'd6);
+      ring_expect(RING_THRESH_COL, 8'd6, "THRESH_COL written in core reset");
+      threshold = '{5, 6};
+      threshold_alternative = '{5, 6};
+      for (int p = 0; p < partitions; p++)
+        ring_read(7'(RING_DROP_BASE + 2 * p), drop_low[p]);
+      tag = ring_issue(1, RING_CONTROL, 8'h01);
+      ring_wait(tag, value, lost);
+      while (ring_edge < ring_capture[tag] + 14)
+        @(posedge ring_clk);
+      ring_read(RING_STATUS, value);
+      if (!value[0])
+        report_error($sformatf("STATUS reads %02h with a snapshot waiting for the core reset", value));
+      for (int p = 0; p < partitions; p++)
+        ring_expect(7'(RING_DROP_BASE + 2 * p), drop_low[p], "DROP_LO held in core reset");
+
+      // Offer records and read the ring in the first cycle after the release
+      for (int p = 0; p < partitions; p++) begin
+        recipe_t recipe = short_recipe(p % 2);
+        recipe.foreign_percent = 0;
+        recipe.gap_percent = 0;
+        queue_pass(p, recipe);
+      end
+      @(posedge ring_clk);
+      #2.5;
+      core_rst_n = 1;
+      release_edge = ring_edge;
+      tag = ring_issue(0, RING_THRESH_ROW, 8'h5A);
+      ring_wait(tag, value, lost);
+      if (lost || value != 8'd5)
+        report_error($sformatf("THRESH_ROW read at the release gives %02h", value));
+      if (ring_capture[tag] != release_edge + 2)
+        report_error("ring read at the core release was not sent at the first ring edge");
+
+      // The waiting snapshot completes with cleared counters
+      waited = 0;
+      value = 8'h01;
+      while (value[0] && waited < 20) begin
+        ring_read(RING_STATUS, value);
+        waited++;
+      end
+      if (value != 8'h02)
+        report_error($sformatf("STATUS after the core reset reads %02h, expected 02", value));
+      for (int address = 8; address < 16; address++)
+        ring_expect(7'(address), 8'h00, "drop count from the snapshot taken after core reset");
+
+      // Thresholds survive and reach the builder
+      ring_expect(RING_THRESH_ROW, 8'd5, "THRESH_ROW after core reset");
+      require_exact = 1;
+      drain(5000, "passes offered at the release");
+      exact_passes(4, "passes after core reset");
+      for (int p = 0; p < partitions; p++) begin
+        repeat (5 * p + 3)
+          queue_beat(p, foreign_record(p), 0, 1, 0);
+        queue_beat(p, foreign_record(p), 1, 1, 0);
+      end
+      drain(2000, "foreign records after reset");
+      check_drop_counts("foreign records after core reset");
+    endtask
+
+    // Ring reset alone in traffic and in the middle of a frame
+    static task automatic run_reset_ring();
+      int         tag;
+      int         spare;
+      logic [7:0] value;
+      longint     release_edge;
+      bit         lost;
+
+      start_up();
+      set_thresholds(4, 6);
+      check_drop_counts("power-up");
+
+      // Core traffic that runs through the ring reset
+      require_exact = 1;
+      ll_ready_percent = 80;
+      for (int i = 0; i < 12; i++)
+        for (int p = 0; p < partitions; p++)
+          queue_pass(p, short_recipe(i % 2));
+      repeat (200) @(posedge core_clk);
+
+      // Reset between the header and the data byte of a write
+      threshold_alternative = '{8, 8};
+      tag = ring_issue(1, RING_THRESH_ROW, 8'd2);
+      spare = ring_issue(0, RING_THRESH_COL, 8'h33);
+      do begin
+        @(posedge ring_clk);
+        #1;
+      end while (!(ring_previous.tag == tag && ring_previous.frame));
+      $display("[%0.0f ns] ring reset between header and data", $realtime);
+      ring_reset_assert();
+      #1;
+      if (ring_out_frame || ring_out_data != 0)
+        report_error("ring output not cleared at once by ring reset");
+
+      // Frames in the reset are ignored
+      spare = ring_issue(1, RING_THRESH_COL, 8'd1);
+      #(3 * ring_period);
+      while (ring_waiting.size() > 0)
+        @(posedge ring_clk);
+      @(posedge ring_clk);
+      #2.5;
+      ring_rst_n = 1;
+      release_edge = ring_edge;
+      repeat (ring_release_edges) @(posedge ring_clk);
+      #0.5;
+      tag = ring_issue(0, RING_THRESH_ROW, 8'hC3);
+      ring_wait(tag, value, lost);
+      if (lost || value != THRESH_DEFAULT)
+        report_error($sformatf("THRESH_ROW read at the ring release gives %02h (lost %0d)", value, lost));
+      if (ring_capture[tag] != release_edge + ring_release_edges + 2)
+        report_error("ring read at the ring release was not sent at the first ring edge");
+      check_ring_defaults("after ring reset");
+
+      // Core traffic carries on, and the builder takes the default thresholds
+      threshold = '{8, 8};
+      drain(20000, "passes across the ring reset");
+      threshold_alternative = '{8, 8};
+      exact_passes(4, "passes at the default thresholds");
+      check_drop_counts("ring reset");
+    endtask
+
+    // Both resets at their minimum length, alone and together, across clock-crossing transfers
+    static task automatic run_reset_min();
+      int seed_kind = 0;
+
+      void'($value$plusargs("seed=%d", seed_kind));
+      start_up();
+      watchdog_cycles = 400000;
+      for (int transfer = 0; transfer < 22; transfer++)
+        for (int kind = 0; kind < 3; kind++)
+          reset_iteration((kind + seed_kind) % 3, transfer < 14, transfer < 14 ? transfer : transfer - 14);
+    endtask
+
+    static task automatic reset_iteration(input int kind, input bit snapshot_transfer, input int offset);
+      string       kind_name;
+      string       transfer_name;
+      string       clock_name;
+      bit          core_hit = (kind != 1);
+      bit          ring_hit = (kind != 0);
+      int          drops_before [4];
+      int          tag;
+      int          value;
+      logic [7:0]  reply;
+      bit          lost;
+      longint      capture;
+
+      kind_name = (kind == 0) ? "core" : (kind == 1) ? "ring" : "both";
+      transfer_name = "threshold";
+      clock_name = "core";
+      if (snapshot_transfer) begin
+        transfer_name = "snapshot";
+        clock_name = "ring";
+      end
+
+      // Random start state, in which a stalled partition may still hold a record that it counts later
+      ll_ready_percent = random_range(50, 100);
+      for (int p = 0; p < partitions; p++)
+        repeat (random_range(1, 3)) begin
+          recipe_t recipe = short_recipe(random_word() % 2);
+          recipe.records = random_range(1, 150);
+          queue_pass(p, recipe);
+        end
+      repeat (random_range(0, 300)) @(posedge core_clk);
+      stop_traffic();
+      if (!core_hit) begin
+        close_open_passes();
+        if (!snapshot_transfer)
+          drain(20000, "traffic before the threshold write");
+      end
+      repeat (4) @(posedge core_clk);
+      for (int p = 0; p < partitions; p++)
+        drops_before[p] = part_model[p].drops;
+
+      // Start the transfer and wait for the edge that takes it
+      value = (threshold[0] % 6) + 1;
+      tag = snapshot_transfer ? ring_issue(1, RING_CONTROL, 8'h01) : ring_issue(1, RING_THRESH_ROW, 8'(value));
+      do begin
+        @(posedge ring_clk);
+        #1;
+      end while (!ring_capture.exists(tag));
+      capture = ring_capture[tag];
+      if (snapshot_transfer)
+        repeat (offset) @(posedge ring_clk);
+      else
+        repeat (offset) @(posedge core_clk);
+      #1;
+      $display("[%0.0f ns] %s reset %0d %s edges after the %s write", $realtime, kind_name, offset, clock_name,
+               transfer_name);
+
+      // Reset at minimum length
+      if (ring_hit) begin
+        threshold_alternative = threshold;
+        threshold = '{8, 8};
+      end
+      if (core_hit)
+        core_reset_assert();
+      if (ring_hit)
+        ring_reset_assert();
+      for (int p = 0; p < partitions; p++) begin
+        recipe_t recipe = short_recipe(random_word() % 2);
+        recipe.foreign_percent = (snapshot_transfer && core_hit) ? 0 : 10;
+        queue_pass(p, recipe);
+      end
+      if (core_hit) begin
+        #(3.0 * core_period);
+        core_rst_n = 1;
+        if (ring_hit)
+          #(3.0 * ring_period - 3.0 * core_period);
+      end else begin
+        #(3.0 * ring_period);
+      end
+      ring_rst_n = 1;
+
+      // Ring state after the reset
+      if (ring_hit) begin
+        repeat (ring_release_edges) @(posedge ring_clk);
+        threshold_alternative = core_hit ? threshold : threshold_alternative;
+        status_mbist = 8'h00;
+        check_ring_defaults({kind_name, " reset"});
+        repeat (20) @(posedge ring_clk);
+        ring_expect(RING_STATUS, 8'h00, "STATUS after an abandoned snapshot");
+      end else if (snapshot_transfer) begin
+        int waited = 0;
+        reply = 8'h01;
+        while (reply[0] && waited < 40) begin
+          ring_read(RING_STATUS, reply);
+          waited++;
+        end
+        if (reply != 8'h02)
+          report_error($sformatf("STATUS after core reset in a snapshot reads %02h", reply));
+        for (int p = 0; p < partitions; p++) begin
+          logic [7:0] low;
+          logic [7:0] high;
+          ring_read(7'(RING_DROP_BASE + 2 * p), low);
+          ring_read(7'(RING_DROP_BASE + 2 * p + 1), high);
+          if (int'({high, low}) > drops_before[p])
+            report_error($sformatf("DROP%0d reads %0d after a core reset in a snapshot, expected at most %0d", p,
+                                   int'({high, low}), drops_before[p]));
+        end
+      end else begin
+        ring_expect(RING_THRESH_ROW, 8'(value), "THRESH_ROW written before the core reset");
+        threshold[0] = value;
+        threshold_alternative[0] = value;
+      end
+
+      // A short pass must match the model
+      drain(20000, {kind_name, " reset pass"});
+      threshold_alternative = threshold;
+      require_exact = 1;
+      exact_passes(1, {kind_name, " reset check pass"});
+      require_exact = 0;
+      check_drop_counts({kind_name, " reset"});
+    endtask
+
+    // Idle with clocks running, then single records after long gaps
+    static task automatic run_idle();
+      start_up();
+      exact_passes(1, "warm-up");
+
+      // Clocks running, no records
+      $display("FIGURE idle_start_ns %0.0f", $realtime);
+      repeat (3000) @(posedge core_clk);
+      $display("FIGURE idle_end_ns %0.0f", $realtime);
+      $display("FIGURE idle_cycles 3000");
+
+      // One record after the gap wakes the clock gates
+      require_exact = 1;
+      queue_beat(2, random_record(2), 1, 0, 0);
+      drain(500, "one record after idle");
+      repeat (2000) @(posedge core_clk);
+      for (int p = 0; p < partitions; p++)
+        queue_beat(p, random_record(p), 1, 1, 0);
+      drain(500, "one record per partition after idle");
+    endtask
+
+  endclass
+
+  initial begin
+    int seed = 1;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      $display("no +test= given");
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if ($value$plusargs("seed=%d", seed))
+      random_state = random_state ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
+    $display("fmu_tb: test %s, seed %0d, core period %0.3f ns, ring period %0.1f ns", test_name, seed, core_period,
+             ring_period);
+
+    case (test_name)
+      "workload": steps::run_workload();
+      "mbist": steps::run_mbist();
+      "hotbank": steps::run_hotbank();
+      "spill_end": steps::run_spill_end();
+      "passes": steps::run_passes();
+      "foreign": steps::run_foreign();
+      "reset_core": steps::run_reset_core();
+      "reset_ring": steps::run_reset_ring();
+      "reset_min": steps::run_reset_min();
+      "idle": steps::run_idle();
+      default: report_error({"unknown test ", test_name});
+    endcase
+
+    // Nothing may be left behind
+    for (int p = 0; p < 4; p++)
+      if (part_model[p].open != null && part_model[p].open.records.size() > 0)
+        report_error($sformatf("part %0d: run ended with an open pass", p));
+    if (!steps::all_drained())
+      report_error("run ended with entries still expected");
+    if (passes_checked == 0)
+      report_error("no pass was checked");
+    $display("fmu_tb: %0d core cycles, %0d passes checked (%0d exact), %0d entries, %0d records accepted", cycle,
+             passes_checked, passes_exact, entries_taken, accepted[0] + accepted[1] + accepted[2] + accepted[3]);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
