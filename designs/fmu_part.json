@@ -9,6 +9,7 @@
     "rtl/fmu_mbist_collar.sv",
     "rtl/fmu_part_first.sv",
     "rtl/fmu_part_sorter.sv",
+    "rtl/fmu_part_queue.sv",
     "rtl/fmu_part_ingest.sv",
     "rtl/fmu_part_bucketer.sv",
     "rtl/fmu_part_spill.sv",
@@ -68,7 +69,8 @@
       "+test=reset_ring",
       "+test=reset_min +seed=1",
       "+test=reset_min +seed=2",
-      "+test=idle"
+      "+test=idle",
+      "+test=passes +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

@@ -102,8 +102,8 @@ the same pass.
 The pass-end mark rides on the last entry of the last list of a pass. A pass
 that leaves no entry at all (only dropped records, or ``failP_last`` on a
 window with no record) gives one *empty entry*: ``ll_keep`` = 1, ``ll_end`` =
-1, ``ll_count`` = 0, ``ll_repair`` = 0, ``ll_pass_end`` = 1 and ``ll_data`` =
-{site[3:2] of the partition, 28'b0}.
+1, ``ll_count`` = 0, ``ll_repair`` = 0, ``ll_partial`` = 0, ``ll_pass_end`` = 1
+and ``ll_data`` = {site[3:2] of the partition, 30'b0}.
 
 Ring
 ~~~~
@@ -242,7 +242,7 @@ Ports of ``fmu_part``
 Every port is registered on the partition's side. The ports of the spill link
 and the merged stream use *credit ready*: the sender drives ``valid`` for one
 edge per beat and sends only while its registered copy of ``ready`` is 1,
-and the receiver keeps ``ready`` at 1 only while it can take 8 more beats.
+and the receiver keeps ``ready`` at 1 only while it can take 4 more beats.
 Every beat that is sent is taken. ``in_*`` uses a plain transfer, as the fail
 port above.
 
@@ -344,7 +344,7 @@ MBIST
 -----
 
 With ``mbist_mode`` = 1 at the release of ``core_rst_n``, the controller
-starts 3 edges after the release. It runs March C- (10 operations a word) on
+starts 5 edges after the release. It runs March C- (10 operations a word) on
 port A of all twelve macros at once, and then on port B of the ten two-port
 macros. ``mbist_done`` rises when the last compare has been made, with
 ``mbist_fail`` = 1 if any macro failed, and both hold until ``core_rst_n``

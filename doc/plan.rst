@@ -715,9 +715,11 @@ D6, credit ready on the spill link and merged stream
    Both sides register their ports, so a plain valid and ready across the
    boundary would need a skid buffer on each side or a path through both.
    With credit ready the sender acts on its registered copy of ready. The
-   receiver's room of 8 beats covers the beats still in flight when ready
-   falls, four at most, one for each register on the loop, and lets a whole
-   run pass without a check. The fail ports keep plain valid and ready.
+   receiver computes ready from its room after each edge, so at most three
+   beats can still arrive once ready has fallen, and a room of 4 beats covers
+   them. A room of 8 was first planned, and its queues took about 11,400 of
+   the top's cells at trial synthesis. The fail ports keep plain valid and
+   ready.
 
 D7, spill words split over both banks
    With one slot for each run, alternating banks by slot no longer spreads a

@@ -17,7 +17,8 @@ package fmu_model_pkg;
   // Records that a window can take without an early close
   localparam int WINDOW_BUCKET_MAX = BUCKET_DEPTH * (RUNS_PER_BUCKET + 1);
 
-  // Runs that two windows in flight can hold, with the unspent tokens, below the guaranteed slots
+  // Runs per window that keep two windows in flight and the unspent tokens below the guaranteed slots,
+  // so that no shortage of slots can close a window early
   localparam int WINDOW_RUNS_MAX = (SLOTS_GUARANTEED - TOKENS_MAX - 1) / 2;
 
   function automatic logic [21:0] line_of(input logic [31:0] key, input bit colmajor);
@@ -126,7 +127,8 @@ package fmu_model_pkg;
     // Cut into lines
     first = 0;
     for (int i = 0; i < keys.size(); i++) begin
-      bit line_ends = (i == keys.size() - 1) || (line_of(keys[i + 1], pass.colmajor) != line_of(keys[i], pass.colmajor));
+      bit line_ends = (i == keys.size() - 1) ||
+                      (line_of(keys[i + 1], pass.colmajor) != line_of(keys[i], pass.colmajor));
       entry_t entry;
       entry.data = key_to_record(keys[i], pass.colmajor);
       entry.last = line_ends;

@@ -33,58 +33,84 @@ module fmu_ll_buffer
   output logic        busy
 );
 
-  logic [7:0] write_pointer [2];
-  logic [7:0] read_pointer [2];
-  logic       write_queue;
-  logic       write_last;
-  logic       read_last;
-  logic       read_queue_next;
-  logic       queue_filled [2];
-  logic       queue_read [2];
-  logic       read_issue;
-  logic [2:0] flight_valid;
-  logic [2:0] flight_queue;
-  logic [2:0] in_flight;
-  logic       read_window_end;
+  logic [7:0]  write_pointer [2];
+  logic [7:0]  read_pointer [2];
+  logic        queue_filled [2];
+  logic        any_filled;
+  logic        source_valid [2];
+  logic [2:0]  in_flight;
+  logic        issue;
+  logic        issue_queue;
+  logic        issue_last;
+  logic        issue_bypass;
+  logic        queue_read [2];
+  logic        bypass_pop [2];
+  logic        write_candidate [2];
+  logic        write_queue;
+  logic        write_last;
+  logic        queue_write [2];
+  logic [2:0]  flight_valid;
+  logic [2:0]  flight_queue;
+  logic [2:0]  flight_bypass;
+  logic [31:0] flight_data [3];
+  logic        read_window_end;
 
-  // Pick the write queue round-robin
-  always_comb begin
-    if (entry_valid[0] && entry_valid[1])
-      write_queue = !write_last;
-    else
-      write_queue = entry_valid[1];
-  end
-
-  assign a_write = entry_valid[0] || entry_valid[1];
-  assign a_addr = {write_queue, write_pointer[write_queue]};
-  assign a_wdata = entry_data[write_queue];
-  assign entry_pop[0] = a_write && !write_queue;
-  assign entry_pop[1] = a_write && write_queue;
-
-  // Pick the read queue round-robin while the lane has room for the reads in flight
+  // Offer each partition from its queue, or from its builder while the queue is empty
   assign queue_filled[0] = (queue_count[0] != 0);
   assign queue_filled[1] = (queue_count[1] != 0);
+  assign any_filled = queue_filled[0] || queue_filled[1];
+  assign source_valid[0] = queue_filled[0] || entry_valid[0];
+  assign source_valid[1] = queue_filled[1] || entry_valid[1];
+
+  // Pick the issuing partition round-robin while the lane has room for the entries in flight
   assign in_flight = 3'(flight_valid[0]) + 3'(flight_valid[1]) + 3'(flight_valid[2]);
-  assign read_issue = (queue_filled[0] || queue_filled[1])
-                   && (32'(in_flight) + 32'(skid_count) < SKID_DEPTH);
+  assign issue = (source_valid[0] || source_valid[1])
+              && (32'(in_flight) + 32'(skid_count) < SKID_DEPTH);
 
   always_comb begin
-    if (queue_filled[0] && queue_filled[1])
-      read_queue_next = !read_last;
+    if (source_valid[0] && source_valid[1])
+      issue_queue = !issue_last;
     else
-      read_queue_next = queue_filled[1];
+      issue_queue = source_valid[1];
   end
 
-  assign b_read = read_issue;
-  assign b_addr = {read_queue_next, read_pointer[read_queue_next]};
-  assign queue_read[0] = read_issue && !read_queue_next;
-  assign queue_read[1] = read_issue && read_queue_next;
+  // Read the queue, or bypass the macro when the queue holds nothing of that partition
+  assign issue_bypass = !queue_filled[issue_queue];
+  assign b_read = issue && !issue_bypass;
+  assign b_addr = {issue_queue, read_pointer[issue_queue]};
+  assign queue_read[0] = b_read && !issue_queue;
+  assign queue_read[1] = b_read && issue_queue;
+  assign bypass_pop[0] = issue && issue_bypass && !issue_queue;
+  assign bypass_pop[1] = issue && issue_bypass && issue_queue;
+
+  // Write the entries that were not bypassed
+  // A partition whose queue is empty writes only while the other queue is empty too, and its
+  // entries otherwise wait for their bypass turn. At most one queue then holds entries, and an
+  // edge can take one entry from each partition, one bypassed and one written, which is how
+  // the queue builds a reserve for the partitions' gaps.
+  assign write_candidate[0] = entry_valid[0] && !bypass_pop[0] && (queue_filled[0] || !any_filled);
+  assign write_candidate[1] = entry_valid[1] && !bypass_pop[1] && (queue_filled[1] || !any_filled);
+
+  always_comb begin
+    if (write_candidate[0] && write_candidate[1])
+      write_queue = !write_last;
+    else
+      write_queue = write_candidate[1];
+  end
+
+  assign a_write = write_candidate[0] || write_candidate[1];
+  assign a_addr = {write_queue, write_pointer[write_queue]};
+  assign a_wdata = entry_data[write_queue];
+  assign queue_write[0] = a_write && !write_queue;
+  assign queue_write[1] = a_write && write_queue;
+  assign entry_pop[0] = queue_write[0] || bypass_pop[0];
+  assign entry_pop[1] = queue_write[1] || bypass_pop[1];
 
   // Pointers and counts
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_last <= 1'b0;
-      read_last <= 1'b0;
+      issue_last <= 1'b0;
       for (int queue = 0; queue < 2; queue++) begin
         write_pointer[queue] <= '0;
         read_pointer[queue] <= '0;
@@ -93,42 +119,52 @@ module fmu_ll_buffer
     end else begin
       if (a_write)
         write_last <= write_queue;
-      if (read_issue)
-        read_last <= read_queue_next;
+      if (issue)
+        issue_last <= issue_queue;
       for (int queue = 0; queue < 2; queue++) begin
-        if (entry_pop[queue])
+        if (queue_write[queue])
           write_pointer[queue] <= write_pointer[queue] + 1'b1;
         if (queue_read[queue])
           read_pointer[queue] <= read_pointer[queue] + 1'b1;
-        if (entry_pop[queue] && !queue_read[queue])
+        if (queue_write[queue] && !queue_read[queue])
           queue_count[queue] <= queue_count[queue] + 1'b1;
-        else if (queue_read[queue] && !entry_pop[queue])
+        else if (queue_read[queue] && !queue_write[queue])
           queue_count[queue] <= queue_count[queue] - 1'b1;
       end
     end
   end
 
-  // Track reads through the macro: wrapper register, read, capture
+  // Track entries through the macro read: wrapper register, read, capture
+  // A bypassed entry takes the same three edges in its own registers, so it stays behind every
+  // read of its partition that was issued before it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flight_valid <= '0;
       flight_queue <= '0;
+      flight_bypass <= '0;
     end else begin
-      flight_valid <= {flight_valid[1:0], read_issue};
-      flight_queue <= {flight_queue[1:0], read_queue_next};
+      flight_valid <= {flight_valid[1:0], issue};
+      flight_queue <= {flight_queue[1:0], issue_queue};
+      flight_bypass <= {flight_bypass[1:0], issue && issue_bypass};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    flight_data[0] <= entry_data[issue_queue];
+    flight_data[1] <= flight_data[0];
+    flight_data[2] <= flight_data[1];
   end
 
   // Take the window attributes as the entry returns, and pop them at its window end
   assign read_valid = flight_valid[2];
   assign read_queue = flight_queue[2];
-  assign read_data = b_rdata;
+  assign read_data = flight_bypass[2] ? flight_data[2] : b_rdata;
   assign read_attributes = window_attributes[read_queue];
   assign read_window_end = read_data[31];
   assign window_pop[0] = read_valid && read_window_end && !read_queue;
   assign window_pop[1] = read_valid && read_window_end && read_queue;
 
-  assign busy = queue_filled[0] || queue_filled[1] || (flight_valid != 0);
+  assign busy = any_filled || (flight_valid != 0);
 
   // Queue overflow
   /* verilator lint_off SYNCASYNCNET */

@@ -50,11 +50,14 @@ module fmu_part
 );
 
   localparam int CW = $clog2(BUCKET_DEPTH + 1);
-  localparam int HEAD_SPARE = 4;
-  localparam int OTHER_SPARE = 2;
 
-  logic rst_n;
-  logic func_rst_n;
+  // Head 1 replays the first run of every spilled bucket, so it gets the
+  // deepest prefetch. Heads 2 and 3 serve hot buckets only.
+  localparam int FIRST_HEAD_SPARE = 4;
+  localparam int HEAD_SPARE = 2;
+
+  logic       rst_n;
+  logic       func_rst_n;
   logic [1:0] part;
 
   logic        rsp_valid;
@@ -457,7 +460,7 @@ module fmu_part
 
     fmu_part_head #(
       .RUN(h),
-      .SPARE(h == 1 ? HEAD_SPARE : OTHER_SPARE)
+      .SPARE(h == 1 ? FIRST_HEAD_SPARE : HEAD_SPARE)
     ) u_head (
       .clk(core_clk),
       .fifo_clk(heads_clk),

@@ -107,8 +107,8 @@ module fmu_part_drain
     end
   end
 
-  // Register the read data at the macro. A bucket's records share the
-  // bucket bits of the key, so only the lower 25 bits are kept.
+  // Register the read data before the skid buffer. A bucket's records share
+  // the bucket bits of the key, so only the lower 25 bits are kept.
   always_ff @(posedge sort_clk) begin
     if (pipe_valid[2])
       key <= table_rdata;

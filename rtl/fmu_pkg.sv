@@ -2,7 +2,7 @@
 package fmu_pkg;
 
   // Run tables
-  parameter int BUCKET_DEPTH = 16;
+  parameter int BUCKET_DEPTH = 8;
   parameter int BUCKETS = 32;
   parameter int RUNS_PER_BUCKET = 3;
   parameter int RUN_WORDS = BUCKET_DEPTH / 2;
@@ -19,7 +19,7 @@ package fmu_pkg;
   parameter int QUEUE_ENTRIES = 256;
 
   // Credit ready: room that the receiver keeps while ready is 1
-  parameter int CREDIT_ROOM = 8;
+  parameter int CREDIT_ROOM = 4;
 
   // Ring register addresses
   parameter logic [6:0] RING_CONTROL = 7'h00;

@@ -9,8 +9,46 @@ gds = "build/fmu_part/final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# Modes; the constraints read the mode from SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc = ["constraints/fmu_part.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/fmu_part.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fmu_part.sdc"]
+
+# Port budgets derived from the top's in the specification's section on budgets
+[[timing.port]]
+name = ["in_*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 3.7]
+output_ns = [0.0, 3.7]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["sp_*", "ms_*", "bist_*", "drop_count*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 4.58]
+output_ns = [0.0, 4.58]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "mbist", "shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are inserted after synthesis; the RTL ties scan_out low"
+reason = "scan flops are swapped in at the floorplan and stitched after placement; the RTL ties scan_out low"

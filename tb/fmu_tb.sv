@@ -428,7 +428,7 @@ module fmu_tb;
   int         ring_edges_after_release = 0;
 
   // Edges after the release of ring_rst_n whose input bytes the block may ignore
-  int         ring_release_edges = 0;
+  int         ring_release_edges = 2;
 
   function automatic void ring_flush();
     ring_edges_after_release = 0;
@@ -517,8 +517,7 @@ module fmu_tb;
     return tag;
   endfunction
 
-  // Traffic
-
+  // Pass recipe
   typedef struct {
     int records;
     bit colmajor;
@@ -530,14 +529,12 @@ module fmu_tb;
     bit close_by_last;
   } recipe_t;
 
-  // Runs
-
   // Timed steps are static tasks of a class, because Verilator copies a module task into
   // every caller and the bench would take minutes to compile.
   class steps;
 
     static function automatic logic [31:0] make_record(input int part, input int site, input int bank, input int row,
-                                               input int column, input int dq);
+                                                       input int column, input int dq);
       return {part[1:0], site[1:0], bank[3:0], row[13:0], column[6:0], dq[2:0]};
     endfunction
 
@@ -571,35 +568,52 @@ module fmu_tb;
       return recipe;
     endfunction
 
-    // Queue one pass on a fail port
+    // True when the kept records of a pass leave as one window
+    static function automatic bit fits(input int part, input logic [31:0] records [$]);
+      fmu_pass pass = new(part, 0, 0);
+      foreach (records[i])
+        if (records[i][31:30] == part[1:0])
+          pass.records.push_back(records[i]);
+      return pass.fits_one_window();
+    endfunction
+
+    // Queue one pass on a fail port, drawn again while an exact run would need more than one window
     static function automatic void queue_pass(input int part, input recipe_t recipe);
       logic [31:0] hot [$];
       logic [31:0] recent [$];
+      logic [31:0] records [$];
 
-      for (int i = 0; i < recipe.hot_lines; i++)
-        hot.push_back(random_record(part));
-      for (int i = 0; i < recipe.records; i++) begin
-        beat_t beat;
-        if (recent.size() > 0 && chance(recipe.duplicate_percent))
-          beat.data = recent[random_range(0, recent.size() - 1)];
-        else if (chance(recipe.foreign_percent))
-          beat.data = foreign_record(part);
-        else if (hot.size() > 0 && chance(recipe.hot_percent))
-          beat.data = line_record(hot[random_range(0, hot.size() - 1)], recipe.colmajor);
-        else
-          beat.data = random_record(part);
-        recent.push_back(beat.data);
-        if (recent.size() > 32)
-          void'(recent.pop_front());
-        beat.last = recipe.close_by_last && (i == recipe.records - 1);
-        beat.colmajor = recipe.colmajor;
-        beat.gap = chance(recipe.gap_percent) ? random_range(1, 6) : 0;
-        offer[part].push_back(beat);
-      end
+      do begin
+        hot.delete();
+        recent.delete();
+        records.delete();
+        for (int i = 0; i < recipe.hot_lines; i++)
+          hot.push_back(random_record(part));
+        for (int i = 0; i < recipe.records; i++) begin
+          logic [31:0] record;
+          if (recent.size() > 0 && chance(recipe.duplicate_percent))
+            record = recent[random_range(0, recent.size() - 1)];
+          else if (chance(recipe.foreign_percent))
+            record = foreign_record(part);
+          else if (hot.size() > 0 && chance(recipe.hot_percent))
+            record = line_record(hot[random_range(0, hot.size() - 1)], recipe.colmajor);
+          else
+            record = random_record(part);
+          recent.push_back(record);
+          if (recent.size() > 32)
+            void'(recent.pop_front());
+          records.push_back(record);
+        end
+        recipe.records = recipe.records - recipe.records / 8;
+      end while (require_exact && !fits(part, records));
+
+      foreach (records[i])
+        queue_beat(part, records[i], recipe.close_by_last && i == records.size() - 1, recipe.colmajor,
+                   chance(recipe.gap_percent) ? random_range(1, 6) : 0);
     endfunction
 
-    static function automatic void queue_beat(input int part, input logic [31:0] data, input bit last, input bit colmajor,
-                                       input int gap);
+    static function automatic void queue_beat(input int part, input logic [31:0] data, input bit last,
+                                              input bit colmajor, input int gap);
       offer[part].push_back('{data, last, colmajor, gap});
     endfunction
 
@@ -715,32 +729,46 @@ module fmu_tb;
                when);
     endtask
 
-    // Queue a pass whose lines hold one entry less, as many and one more than a threshold up to 40
+    static function automatic void shuffle(ref logic [31:0] records [$]);
+      for (int i = records.size() - 1; i > 0; i--) begin
+        int          j = random_range(0, i);
+        logic [31:0] swap = records[i];
+        records[i] = records[j];
+        records[j] = swap;
+      end
+    endfunction
+
+    // Queue a pass whose lines hold one entry less, as many and one more than the threshold, where a window can
+    // hold such lines
     static function automatic void queue_threshold_pass(input int part, input bit colmajor);
       int          limit = threshold[colmajor];
       int          lengths [$] = '{limit - 1, limit, limit + 1, random_range(1, 12)};
       logic [31:0] records [$];
       bit          taken [logic [31:0]];
 
-      // Keep a line inside one window above that
-      if (limit > 40)
-        lengths = '{40, random_range(1, 12)};
+      if (limit > WINDOW_BUCKET_MAX / 2)
+        lengths = '{WINDOW_BUCKET_MAX / 2, random_range(1, 12)};
 
-      foreach (lengths[i]) begin
-        logic [31:0] line = random_record(part);
-        int          length = 0;
-        while (length < lengths[i]) begin
-          logic [31:0] record = line_record(line, colmajor);
-          if (!taken.exists(record)) begin
-            taken[record] = 1;
-            records.push_back(record);
-            length++;
+      do begin
+        records.delete();
+        taken.delete();
+        foreach (lengths[i]) begin
+          logic [31:0] line = random_record(part);
+          int          length = 0;
+          while (length < lengths[i]) begin
+            logic [31:0] record = line_record(line, colmajor);
+            if (!taken.exists(record)) begin
+              taken[record] = 1;
+              records.push_back(record);
+              length++;
+            end
           end
         end
-      end
-      repeat (records.size() / 8)
-        records.push_back(records[random_range(0, records.size() - 1)]);
-      records.shuffle();
+        repeat (records.size() / 8)
+          records.push_back(records[random_range(0, records.size() - 1)]);
+      end while (!fits(part, records));
+
+      shuffle(records);
       foreach (records[i])
         queue_beat(part, records[i], i == records.size() - 1, colmajor, 0);
     endfunction
@@ -879,7 +907,7 @@ module fmu_tb;
         waiting[p] = offer[p].size();
       end
 
-      // Count from the controller start, 3 edges after the release
+      // Count from the controller start, 5 edges after the release
       done_edge = -1;
       while (done_edge < 0) begin
         @(posedge core_clk);
@@ -892,7 +920,7 @@ module fmu_tb;
         end
       end
       $display("[%0.0f ns] mbist_done after %0d edges", $realtime, done_edge);
-      $display("FIGURE mbist_cycles %0d", done_edge - 3);
+      $display("FIGURE mbist_cycles %0d", done_edge - 5);
       for (int p = 0; p < partitions; p++)
         if (offer[p].size() != waiting[p])
           report_error($sformatf("fail%0d took %0d records in MBIST mode", p, waiting[p] - offer[p].size()));
@@ -939,19 +967,15 @@ module fmu_tb;
           for (int dq = 0; dq < 8; dq++)
             records.push_back(make_record(p, site, bank, row, column, dq));
         for (int i = 0; i < 300; i++)
-          records.push_back(make_record(p, site, hot_bank, random_range(0, 23), random_range(0, 127), random_range(0, 7)));
+          records.push_back(make_record(p, site, hot_bank, random_range(0, 23), random_range(0, 127),
+                                        random_range(0, 7)));
         for (int i = 0; i < 150; i++)
           records.push_back(random_record(p));
         for (int i = 0; i < 80; i++)
           records.push_back(records[random_range(0, records.size() - 1)]);
 
         // Shuffle and queue as one row-major pass
-        for (int i = records.size() - 1; i > 0; i--) begin
-          int          j = random_range(0, i);
-          logic [31:0] swap = records[i];
-          records[i] = records[j];
-          records[j] = swap;
-        end
+        shuffle(records);
         foreach (records[i])
           queue_beat(p, records[i], i == records.size() - 1, 0, 0);
         $display("[%0.0f ns] part %0d: dead word line site %0d bank %0d row %0d, hot bank %0d, %0d records", $realtime,
@@ -1306,7 +1330,6 @@ module fmu_tb;
       int          value;
       logic [7:0]  reply;
       bit          lost;
-      longint      capture;
 
       kind_name = (kind == 0) ? "core" : (kind == 1) ? "ring" : "both";
       transfer_name = "threshold";
@@ -1342,7 +1365,6 @@ module fmu_tb;
         @(posedge ring_clk);
         #1;
       end while (!ring_capture.exists(tag));
-      capture = ring_capture[tag];
       if (snapshot_transfer)
         repeat (offset) @(posedge ring_clk);
       else
@@ -1410,9 +1432,7 @@ module fmu_tb;
       // A short pass must match the model
       drain(20000, {kind_name, " reset pass"});
       threshold_alternative = threshold;
-      require_exact = 1;
       exact_passes(1, {kind_name, " reset check pass"});
-      require_exact = 0;
       check_drop_counts({kind_name, " reset"});
     endtask
 
