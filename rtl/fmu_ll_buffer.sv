@@ -13,7 +13,7 @@ module fmu_ll_buffer
   output logic        entry_pop [2],
   input  logic [2:0]  window_attributes [2],
   output logic        window_pop [2],
-  output logic [8:0]  queue_count [2],
+  output logic [9:0]  queue_count [2],
 
   // Buffer macro, port A writes and port B reads
   output logic        a_write,
@@ -33,63 +33,73 @@ module fmu_ll_buffer
   output logic        busy
 );
 
-  logic [7:0]  write_pointer [2];
-  logic [7:0]  read_pointer [2];
+  localparam int BUFFER_ENTRIES = 2 * QUEUE_ENTRIES;
+
+  logic        queue_partition;
+  logic [9:0]  queue_level;
+  logic [8:0]  write_pointer;
+  logic [8:0]  read_pointer;
+  logic        queue_empty;
+  logic        queue_low;
   logic        queue_filled [2];
-  logic        any_filled;
   logic        source_valid [2];
   logic [2:0]  in_flight;
   logic        issue;
   logic        issue_queue;
   logic        issue_last;
   logic        issue_bypass;
-  logic        queue_read [2];
   logic        bypass_pop [2];
   logic        write_candidate [2];
   logic        write_queue;
   logic        write_last;
-  logic        queue_write [2];
   logic [2:0]  flight_valid;
   logic [2:0]  flight_queue;
   logic [2:0]  flight_bypass;
   logic [31:0] flight_data [3];
   logic        read_window_end;
 
-  // Offer each partition from its queue, or from its builder while the queue is empty
-  assign queue_filled[0] = (queue_count[0] != 0);
-  assign queue_filled[1] = (queue_count[1] != 0);
-  assign any_filled = queue_filled[0] || queue_filled[1];
+  // Show the queue level to the partition that holds the queue
+  assign queue_empty = (queue_level == 0);
+  assign queue_filled[0] = !queue_empty && !queue_partition;
+  assign queue_filled[1] = !queue_empty && queue_partition;
+  assign queue_count[0] = queue_partition ? '0 : queue_level;
+  assign queue_count[1] = queue_partition ? queue_level : '0;
+
+  // Offer each partition from the queue while it holds the queue, else from its builder
   assign source_valid[0] = queue_filled[0] || entry_valid[0];
   assign source_valid[1] = queue_filled[1] || entry_valid[1];
 
-  // Pick the issuing partition round-robin while the lane has room for the entries in flight
+  // Issue one entry an edge while the lane has room for the entries in flight
+  // Below half the buffer a builder entry goes first, so that the other partition can write on
+  // the same edge and the queue grows. Above it the two partitions take turns, so that the
+  // partition that holds the queue is not starved.
   assign in_flight = 3'(flight_valid[0]) + 3'(flight_valid[1]) + 3'(flight_valid[2]);
   assign issue = (source_valid[0] || source_valid[1])
               && (32'(in_flight) + 32'(skid_count) < SKID_DEPTH);
+  assign queue_low = (queue_level < 10'(QUEUE_ENTRIES));
 
   always_comb begin
-    if (source_valid[0] && source_valid[1])
+    if (queue_low && queue_filled[0] && entry_valid[1])
+      issue_queue = 1'b1;
+    else if (queue_low && queue_filled[1] && entry_valid[0])
+      issue_queue = 1'b0;
+    else if (source_valid[0] && source_valid[1])
       issue_queue = !issue_last;
     else
       issue_queue = source_valid[1];
   end
 
-  // Read the queue, or bypass the macro when the queue holds nothing of that partition
   assign issue_bypass = !queue_filled[issue_queue];
   assign b_read = issue && !issue_bypass;
-  assign b_addr = {issue_queue, read_pointer[issue_queue]};
-  assign queue_read[0] = b_read && !issue_queue;
-  assign queue_read[1] = b_read && issue_queue;
+  assign b_addr = read_pointer;
   assign bypass_pop[0] = issue && issue_bypass && !issue_queue;
   assign bypass_pop[1] = issue && issue_bypass && issue_queue;
 
-  // Write the entries that were not bypassed
-  // A partition whose queue is empty writes only while the other queue is empty too, and its
-  // entries otherwise wait for their bypass turn. At most one queue then holds entries, and an
-  // edge can take one entry from each partition, one bypassed and one written, which is how
-  // the queue builds a reserve for the partitions' gaps.
-  assign write_candidate[0] = entry_valid[0] && !bypass_pop[0] && (queue_filled[0] || !any_filled);
-  assign write_candidate[1] = entry_valid[1] && !bypass_pop[1] && (queue_filled[1] || !any_filled);
+  // Write the entries of the partition that holds the queue
+  // The queue belongs to one partition at a time and passes to the other only when it is empty,
+  // so that one edge can take an entry from each partition, one bypassed and one written.
+  assign write_candidate[0] = entry_valid[0] && !bypass_pop[0] && (queue_empty || !queue_partition);
+  assign write_candidate[1] = entry_valid[1] && !bypass_pop[1] && (queue_empty || queue_partition);
 
   always_comb begin
     if (write_candidate[0] && write_candidate[1])
@@ -99,38 +109,35 @@ module fmu_ll_buffer
   end
 
   assign a_write = write_candidate[0] || write_candidate[1];
-  assign a_addr = {write_queue, write_pointer[write_queue]};
+  assign a_addr = write_pointer;
   assign a_wdata = entry_data[write_queue];
-  assign queue_write[0] = a_write && !write_queue;
-  assign queue_write[1] = a_write && write_queue;
-  assign entry_pop[0] = queue_write[0] || bypass_pop[0];
-  assign entry_pop[1] = queue_write[1] || bypass_pop[1];
+  assign entry_pop[0] = (a_write && !write_queue) || bypass_pop[0];
+  assign entry_pop[1] = (a_write && write_queue) || bypass_pop[1];
 
-  // Pointers and counts
+  // Pointers, level and owner
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_last <= 1'b0;
       issue_last <= 1'b0;
-      for (int queue = 0; queue < 2; queue++) begin
-        write_pointer[queue] <= '0;
-        read_pointer[queue] <= '0;
-        queue_count[queue] <= '0;
-      end
+      queue_partition <= 1'b0;
+      queue_level <= '0;
+      write_pointer <= '0;
+      read_pointer <= '0;
     end else begin
       if (a_write)
         write_last <= write_queue;
       if (issue)
         issue_last <= issue_queue;
-      for (int queue = 0; queue < 2; queue++) begin
-        if (queue_write[queue])
-          write_pointer[queue] <= write_pointer[queue] + 1'b1;
-        if (queue_read[queue])
-          read_pointer[queue] <= read_pointer[queue] + 1'b1;
-        if (queue_write[queue] && !queue_read[queue])
-          queue_count[queue] <= queue_count[queue] + 1'b1;
-        else if (queue_read[queue] && !queue_write[queue])
-          queue_count[queue] <= queue_count[queue] - 1'b1;
-      end
+      if (a_write)
+        queue_partition <= write_queue;
+      if (a_write)
+        write_pointer <= write_pointer + 1'b1;
+      if (b_read)
+        read_pointer <= read_pointer + 1'b1;
+      if (a_write && !b_read)
+        queue_level <= queue_level + 1'b1;
+      else if (b_read && !a_write)
+        queue_level <= queue_level - 1'b1;
     end
   end
 
@@ -164,11 +171,11 @@ module fmu_ll_buffer
   assign window_pop[0] = read_valid && read_window_end && !read_queue;
   assign window_pop[1] = read_valid && read_window_end && read_queue;
 
-  assign busy = any_filled || (flight_valid != 0);
+  assign busy = !queue_empty || (flight_valid != 0);
 
   // Queue overflow
   /* verilator lint_off SYNCASYNCNET */
-  assert property (@(posedge clk) disable iff (!rst_n) !a_write || queue_count[write_queue] < 9'(QUEUE_ENTRIES))
+  assert property (@(posedge clk) disable iff (!rst_n) !a_write || queue_level < 10'(BUFFER_ENTRIES))
   else $error("fmu_ll_buffer: write into a full queue");
   /* verilator lint_on SYNCASYNCNET */
 

@@ -25,12 +25,13 @@ module fmu_ll_builder
   output logic [2:0]  window_attributes,
   input  logic        window_pop,
 
-  input  logic [8:0]  queue_count,
+  input  logic [9:0]  queue_count,
   output logic        busy
 );
 
-  localparam int STAGE_DEPTH = CREDIT_ROOM;
+  localparam int STAGE_DEPTH = 2 * CREDIT_ROOM;
   localparam int WINDOW_DEPTH = 2 * CREDIT_ROOM;
+  localparam int BUFFER_ENTRIES = 2 * QUEUE_ENTRIES;
 
   // Code of an entry in the buffer
   localparam logic [1:0] CODE_MIDDLE = 2'd0;
@@ -64,8 +65,9 @@ module fmu_ll_builder
 
   logic [$clog2(STAGE_DEPTH+1)-1:0]  stage_count;
   logic [$clog2(WINDOW_DEPTH+1)-1:0] window_count;
-  logic [9:0]                        pending;
+  logic [10:0]                       pending;
   logic [31:0]                       stage_next;
+  logic                              held_next;
   logic [31:0]                       window_next;
 
   // Port register
@@ -133,10 +135,13 @@ module fmu_ll_builder
     end
   end
 
-  // Entries waiting for the write port
+  // Entries waiting for the buffer
+  // The head comes from the stage registers, so that the buffer arbitration does not start
+  // from the port register and the line compare.
   fmu_reg_fifo #(
     .WIDTH(32),
-    .DEPTH(STAGE_DEPTH)
+    .DEPTH(STAGE_DEPTH),
+    .FALL_THROUGH(1'b0)
   ) u_stage (
     .clk        (gated_clk),
     .rst_n      (rst_n),
@@ -166,20 +171,22 @@ module fmu_ll_builder
   );
 
   // Credit ready
-  // Ready is computed from the state after this edge. It stays 1 while the port register and
-  // the stage hold at most one beat, so that the stage, the window FIFO and the queue each keep
-  // room for CREDIT_ROOM beats and the ones in flight.
-  assign stage_next = 32'(stage_count) + 32'(emit) - 32'(entry_pop);
+  // The stage alone must take every beat in flight, because the buffer can leave a partition
+  // unserved for many edges while the lane is stalled and the queue belongs to the other
+  // partition. A held entry that closes its window moves into the stage without a new beat.
+  // The count ignores a pop on this edge, which keeps the buffer arbitration off this path.
+  assign stage_next = 32'(stage_count) + 32'(emit);
+  assign held_next = in_valid || (held_valid && !held_final);
   assign window_next = 32'(window_count) + 32'(window_push) - 32'(window_pop);
-  assign pending = {1'b0, queue_count} + 10'(stage_count) + 10'(held_valid) + 10'(in_valid);
+  assign pending = {1'b0, queue_count} + 11'(stage_count) + 11'(held_valid) + 11'(in_valid);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       ms_ready <= 1'b0;
     else
-      ms_ready <= (stage_next + 32'(ms_valid) <= STAGE_DEPTH + 1 - CREDIT_ROOM)
+      ms_ready <= (stage_next + 32'(held_next) + 32'(ms_valid) <= STAGE_DEPTH - CREDIT_ROOM)
                && (window_next + 32'(ms_valid) <= WINDOW_DEPTH - CREDIT_ROOM - 1)
-               && (32'(pending) + 32'(ms_valid) <= QUEUE_ENTRIES - CREDIT_ROOM - 2);
+               && (32'(pending) + 32'(ms_valid) <= BUFFER_ENTRIES - CREDIT_ROOM - 2);
   end
 
   assign busy = in_valid || (stage_count != 0) || held_final;

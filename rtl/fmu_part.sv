@@ -57,7 +57,9 @@ module fmu_part
   localparam int HEAD_SPARE = 2;
 
   logic       rst_n;
+  /* verilator lint_off SYNCASYNCNET */
   logic       func_rst_n;
+  /* verilator lint_on SYNCASYNCNET */
   logic [1:0] part;
 
   logic        rsp_valid;
@@ -85,6 +87,8 @@ module fmu_part
   logic [4:0]    spill_start_bucket;
   logic [6:0]    spill_start_slot;
   logic          spill_busy;
+  logic          spill_ready;
+  logic          spill_reading;
   logic [4:0]    spill_bucket;
   logic [CW-1:0] spill_read_count;
   logic          spill_read;
@@ -127,6 +131,8 @@ module fmu_part
   logic [3:1]      request_taken;
 
   logic tables_awake;
+  logic spill_awake;
+  logic merge_awake;
   logic tables_clk;
   logic spill_clk;
   logic drain_clk;
@@ -251,6 +257,8 @@ module fmu_part
     .grant_slot(grant_slot),
     .noslot(noslot),
     .spill_busy(spill_busy),
+    .spill_ready(spill_ready),
+    .spill_reading(spill_reading),
     .spill_bucket(spill_bucket),
     .spill_read_count(spill_read_count),
     .spill_start(spill_start),
@@ -271,9 +279,19 @@ module fmu_part
   );
 
   // Spill sorter
+  // The gate enables below are set in reset, so that every gated register is
+  // clocked while the reset is asserted. A synchronized reset that powers up
+  // low gives no falling edge to clear them otherwise.
+  always_ff @(posedge core_clk or negedge func_rst_n) begin
+    if (!func_rst_n)
+      spill_awake <= 1'b1;
+    else
+      spill_awake <= spill_start || spill_busy;
+  end
+
   fmu_clock_gate u_gate_spill (
     .clk(core_clk),
-    .enable(spill_busy),
+    .enable(spill_awake),
     .test_enable(test_mode),
     .gated_clk(spill_clk)
   );
@@ -286,7 +304,9 @@ module fmu_part
     .start(spill_start),
     .start_bucket(spill_start_bucket),
     .start_slot(spill_start_slot),
+    .ready(spill_ready),
     .busy(spill_busy),
+    .reading(spill_reading),
     .bucket(spill_bucket),
     .read_count(spill_read_count),
     .table_read(spill_read),
@@ -421,9 +441,16 @@ module fmu_part
       merge_active <= 1'b0;
   end
 
+  always_ff @(posedge core_clk or negedge func_rst_n) begin
+    if (!func_rst_n)
+      merge_awake <= 1'b1;
+    else
+      merge_awake <= drain_start || (merge_active && !window_end);
+  end
+
   fmu_clock_gate u_gate_drain (
     .clk(core_clk),
-    .enable(merge_active),
+    .enable(merge_awake),
     .test_enable(test_mode),
     .gated_clk(drain_clk)
   );
@@ -446,7 +473,7 @@ module fmu_part
   // Spill heads
   fmu_clock_gate u_gate_heads (
     .clk(core_clk),
-    .enable(merge_active),
+    .enable(merge_awake),
     .test_enable(test_mode),
     .gated_clk(heads_clk)
   );
@@ -483,7 +510,7 @@ module fmu_part
   // Merge
   fmu_clock_gate u_gate_merge (
     .clk(core_clk),
-    .enable(merge_active),
+    .enable(merge_awake),
     .test_enable(test_mode),
     .gated_clk(merge_clk)
   );

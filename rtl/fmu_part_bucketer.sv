@@ -23,6 +23,8 @@ module fmu_part_bucketer
   input  logic                                       noslot,
 
   input  logic                                       spill_busy,
+  input  logic                                       spill_ready,
+  input  logic                                       spill_reading,
   input  logic [4:0]                                 spill_bucket,
   input  logic [CW-1:0]                              spill_read_count,
   output logic                                       spill_start,
@@ -101,7 +103,7 @@ module fmu_part_bucketer
 
   // The spill must have read a slot before the slot is written again
   assign spill_slot_free = fill_count[spill_bucket] < spill_read_count;
-  assign slot_read = !spill_busy || spill_bucket != bucket || spill_slot_free;
+  assign slot_read = !spill_reading || spill_bucket != bucket || spill_slot_free;
 
   assign started = win_records || pass_early;
   assign order_change = started && head_colmajor != win_colmajor;
@@ -191,9 +193,11 @@ module fmu_part_bucketer
   // Clock the bucket tables only while records arrive or a window is open
   // for spills and swaps. Every change below comes one edge after one of
   // these conditions, which the enable register covers.
+  // The enable is set in reset so that the table registers are cleared even
+  // when the synchronized reset powers up low and never falls.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-      tables_awake <= 1'b0;
+      tables_awake <= 1'b1;
     else
       tables_awake <= arriving || head_valid || queue_pushed || queue_valid || spill_busy || closed;
   end
@@ -259,11 +263,15 @@ module fmu_part_bucketer
     .fill(queue_fill)
   );
 
-  // Each bucket can wait only once, so the queue never overflows
-  assert property (@(posedge clk) !(queue_pushed && queue_fill == 6'(BUCKETS)));
+  // Each bucket can wait only once, so the queue never overflows. The check
+  // starts one edge late because the synchronized reset still holds its
+  // power-up value at the first edge.
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!rst_n) 1'b1 |=> (!(queue_pushed && queue_fill == 6'(BUCKETS))));
+  /* verilator lint_on SYNCASYNCNET */
 
   // Start a spill when a bucket waits and a token is held
-  assign spill_start = !closed && queue_valid && token_count != 2'd0 && !spill_busy;
+  assign spill_start = !closed && queue_valid && token_count != 2'd0 && spill_ready;
   assign spill_start_slot = tokens[0];
 
   // Hold the slot tokens, oldest first

@@ -1,7 +1,8 @@
-// Register FIFO with fall-through head
+// Register FIFO
 module fmu_reg_fifo #(
   parameter int WIDTH = 32,
-  parameter int DEPTH = 8
+  parameter int DEPTH = 8,
+  parameter bit FALL_THROUGH = 1'b1
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
@@ -24,12 +25,14 @@ module fmu_reg_fifo #(
   logic                    store;
   logic                    remove;
 
-  // An entry pushed into an empty FIFO is offered at once and only stored when it is not popped
+  // Offer an entry pushed into an empty FIFO at once, unless the head must come from a register
+  // Every push is stored, even one that is popped on the same edge, so that the storage enables
+  // do not wait for the pop. The pointers then pass over that entry together.
   assign empty = (count == 0);
-  assign head_valid = !empty || push;
-  assign head_data = empty ? push_data : storage[read_pointer];
-  assign store = push && !(empty && pop);
-  assign remove = pop && !empty;
+  assign head_valid = !empty || (FALL_THROUGH && push);
+  assign head_data = (FALL_THROUGH && empty) ? push_data : storage[read_pointer];
+  assign store = push;
+  assign remove = pop && head_valid;
 
   // Pointers and count
   always_ff @(posedge clk or negedge rst_n) begin

@@ -39,6 +39,8 @@ module fmu_spill_alloc
   logic                  wants [4];
   logic                  any_free;
   logic [6:0]            first_free;
+  logic [SLOTS-1:0]      level_valid [8];
+  logic [SLOTS-1:0][6:0] level_index [8];
   logic                  granting;
   logic [1:0]            grant_index;
   logic                  last_word [2];
@@ -66,15 +68,26 @@ module fmu_spill_alloc
   end
 
   // Lowest free slot
+  // A tree of pairwise choices keeps the search at seven levels; the plain
+  // loop was mapped as a ripple through all 128 slots and missed the period.
   always_comb begin
-    any_free = 1'b0;
-    first_free = '0;
-    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
-      if (free[slot]) begin
-        any_free = 1'b1;
-        first_free = 7'(slot);
+    level_valid = '{default: '0};
+    level_index = '{default: '0};
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      level_valid[0][slot] = free[slot];
+      level_index[0][slot] = 7'(slot);
+    end
+    for (int level = 1; level <= 7; level++) begin
+      for (int node = 0; node < (SLOTS >> level); node++) begin
+        level_valid[level][node] = level_valid[level - 1][2 * node] || level_valid[level - 1][2 * node + 1];
+        if (level_valid[level - 1][2 * node])
+          level_index[level][node] = level_index[level - 1][2 * node];
+        else
+          level_index[level][node] = level_index[level - 1][2 * node + 1];
       end
     end
+    any_free = level_valid[7][0];
+    first_free = level_index[7][0];
   end
 
   // Grant one token per edge, round-robin over the partitions
@@ -163,24 +176,26 @@ module fmu_spill_alloc
   assign busy = wants[0] || wants[1] || wants[2] || wants[3];
 
   // Slot and bank rules
+  // Each check starts one edge late because the synchronized reset still holds
+  // its power-up value at the first edge.
   /* verilator lint_off SYNCASYNCNET */
   for (genvar bank = 0; bank < 2; bank++) begin : gen_bank_check
-    assert property (@(posedge clk) disable iff (!rst_n) !(bank_read[bank] && bank_write[bank]))
+    assert property (@(posedge clk) disable iff (!rst_n) 1'b1 |=> (!(bank_read[bank] && bank_write[bank])))
     else $error("fmu_spill_alloc: bank %0d gets a read and a write in one edge", bank);
 
-    assert property (@(posedge clk) disable iff (!rst_n) !bank_read[bank] || written[bank_addr[bank][8:WORD_BITS-1]])
+    assert property (@(posedge clk) disable iff (!rst_n) 1'b1 |=> (!bank_read[bank] || written[bank_addr[bank][8:WORD_BITS-1]]))
     else $error("fmu_spill_alloc: refill read of slot %0d before its last write beat", bank_addr[bank][8:WORD_BITS-1]);
   end
 
   for (genvar part = 0; part < 4; part++) begin : gen_part_check
-    assert property (@(posedge clk) disable iff (!rst_n) 32'(unspent[part]) <= TOKENS_MAX)
+    assert property (@(posedge clk) disable iff (!rst_n) 1'b1 |=> (32'(unspent[part]) <= TOKENS_MAX))
     else $error("fmu_spill_alloc: partition %0d holds %0d unspent tokens", part, unspent[part]);
 
-    assert property (@(posedge clk) disable iff (!rst_n) !token_spent[part] || unspent[part] != 0 || grant[part])
+    assert property (@(posedge clk) disable iff (!rst_n) 1'b1 |=> (!token_spent[part] || unspent[part] != 0 || grant[part]))
     else $error("fmu_spill_alloc: partition %0d spills without a token", part);
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !granting || any_free)
+  assert property (@(posedge clk) disable iff (!rst_n) 1'b1 |=> (!granting || any_free))
   else $error("fmu_spill_alloc: token granted with no free slot");
   /* verilator lint_on SYNCASYNCNET */
 

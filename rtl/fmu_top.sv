@@ -132,7 +132,7 @@ module fmu_top
   logic        entry_pop [4];
   logic [2:0]  window_attributes [4];
   logic        window_pop [4];
-  logic [8:0]  queue_count [4];
+  logic [9:0]  queue_count [4];
   logic        builder_busy [4];
   logic        llbuf_a_write [2];
   logic [8:0]  llbuf_a_addr [2];
@@ -156,6 +156,7 @@ module fmu_top
   // MBIST
   logic        mbist_clk;
   logic        mbist_start;
+  logic        mbist_awake;
   logic        ctrl_valid;
   logic        ctrl_port;
   logic        ctrl_write;
@@ -633,7 +634,7 @@ module fmu_top
     logic        lane_entry_pop [2];
     logic [2:0]  lane_window_attributes [2];
     logic        lane_window_pop [2];
-    logic [8:0]  lane_queue_count [2];
+    logic [9:0]  lane_queue_count [2];
     logic        read_valid;
     logic        read_queue;
     logic [31:0] read_data;
@@ -831,9 +832,18 @@ module fmu_top
     .q     (mbist_start)
   );
 
+  // Open the MBIST clock in reset and for the whole session, so that its registers are cleared
+  // even when the synchronized reset powers up low. mbist_mode changes only in reset.
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n)
+      mbist_awake <= 1'b1;
+    else
+      mbist_awake <= mbist_mode;
+  end
+
   fmu_clock_gate u_mbist_clock_gate (
     .clk         (core_clk),
-    .enable      (mbist_start),
+    .enable      (mbist_awake),
     .test_enable (test_mode),
     .gated_clk   (mbist_clk)
   );
@@ -895,9 +905,12 @@ module fmu_top
   end
 
   // Drop counters towards the ring
-  always_ff @(posedge core_clk) begin
-    for (int part = 0; part < 4; part++)
-      drop_counts[16*part +: 16] <= drop_count[part];
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n)
+      drop_counts <= '0;
+    else
+      for (int part = 0; part < 4; part++)
+        drop_counts[16*part +: 16] <= drop_count[part];
   end
 
   // Register ring

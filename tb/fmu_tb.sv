@@ -843,7 +843,7 @@ module fmu_tb;
       ll_ready_percent = 100;
       for (int i = 0; i < 4; i++)
         for (int p = 0; p < partitions; p++) begin
-          recipe.records = 2000;
+          recipe.records = 3000;
           recipe.colmajor = (i + p) % 2;
           recipe.duplicate_percent = 10;
           recipe.foreign_percent = 0;
@@ -853,7 +853,7 @@ module fmu_tb;
           recipe.close_by_last = 1;
           queue_pass(p, recipe);
         end
-      $display("[%0.0f ns] workload: 4 passes of 2000 records queued on every partition", $realtime);
+      $display("[%0.0f ns] workload: 4 passes of 3000 records queued on every partition", $realtime);
 
       // Let the queues fill, then count entries over 10,000 cycles
       while (entries_taken == 0)
