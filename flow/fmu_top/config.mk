@@ -1,0 +1,50 @@
+# fmu_top flow settings
+
+FMU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+PART_VIEWS ?= $(FMU_ROOT)/build/fmu_top/views
+
+# Design
+export DESIGN_NAME = fmu_top
+export DESIGN_NICKNAME = fmu_top
+export PLATFORM = ihp-sg13g2
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES ?= $(FMU_ROOT)/rtl/fmu_pkg.sv \
+  $(filter-out %/fmu_pkg.sv %/fmu_part.sv $(FMU_ROOT)/rtl/fmu_part_%,$(sort $(wildcard $(FMU_ROOT)/rtl/*.sv))) \
+  $(PART_VIEWS)/fmu_part_stub.v
+export SDC_FILE ?= $(FMU_ROOT)/constraints/fmu_top.sdc
+
+# Macros and the partition as black boxes, mapped at the slow corner
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+  $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+  $(PART_VIEWS)/fmu_part.lef
+export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $(PART_VIEWS)/fmu_part_slow.lib
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
+
+# Synthesis
+# The area script is the one that maps for delay on this kit.
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+export SYNTH_HIERARCHICAL = 0
+
+# Floorplan
+# Until RTL freeze the floorplan derives a trial outline from the partition
+# and the synthesized cells. At freeze DIE_AREA is written here and
+# OUTLINE_FROZEN set to 1.
+export OUTLINE_FROZEN = 0
+export CORE_MARGIN = 20
+export PART_CHANNEL = 15
+export MACRO_HALO = 10
+export UTILIZATION_PLAN = 53
+export PLACE_GROWTH = 1.10
+
+# Layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# Placement
+export PLACE_DENSITY = 0.60
+export SETUP_SLACK_LIMIT = -0.42
+export TOP_CELL_ESTIMATE = 11500

@@ -1,0 +1,77 @@
+# Partition views for the top
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set view $::env(ABSTRACT_VIEW)
+set out $::env(ABSTRACT_DIR)
+file mkdir $out
+
+# Read the partition database
+puts "abstract: reading $::env(PART_DB) for the $view view"
+read_db $::env(PART_DB)
+set block [ord::get_db_block]
+if {[$block getName] ne "fmu_part"} {
+  error "abstract: $::env(PART_DB) holds [$block getName], not fmu_part"
+}
+
+# Write the LEF abstract
+if {$view eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers $out/fmu_part.lef
+  puts "abstract: wrote $out/fmu_part.lef"
+  exit 0
+}
+
+# Load one corner only
+switch $view {
+  slow {
+    read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    read_liberty $sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+  }
+  fast {
+    read_liberty $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+    read_liberty $sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+  }
+  default {
+    error "abstract: unknown view $view (lef, slow or fast)"
+  }
+}
+source $platform/setRC.tcl
+
+# Read the constraints without set_driving_cell, because write_timing_model
+# would add the driver's delay to every arc and hide hold at the top.
+set ::clock_tree_built $::env(PART_CLOCK_TREE_BUILT)
+set sdc_in [open $::env(PART_SDC)]
+set sdc_text [read $sdc_in]
+close $sdc_in
+set sdc_copy $out/fmu_part_$view.sdc
+set sdc_out [open $sdc_copy w]
+foreach line [split $sdc_text "\n"] {
+  if {![regexp {^\s*set_driving_cell\M} $line]} {
+    puts $sdc_out $line
+  }
+}
+close $sdc_out
+utl::teeStringBegin
+read_sdc $sdc_copy
+set sdc_log [utl::teeStringEnd]
+if {[regexp -line {^\[WARNING STA-\d+\].*$} $sdc_log warning]} {
+  error "abstract: $warning"
+}
+
+# Take parasitics from the wires where the database is routed
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+
+write_timing_model -library_name fmu_part_$view -cell_name fmu_part $out/fmu_part_$view.lib
+puts "abstract: wrote $out/fmu_part_$view.lib (routed=$routed, clock_tree_built=$::clock_tree_built)"

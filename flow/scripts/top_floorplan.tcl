@@ -1,0 +1,62 @@
+# Top floorplan
+
+source [file join [file dirname [info script]] top_load.tcl]
+
+# Drop the synthesis buffers, which placement repair replaces
+remove_buffers
+
+# Measure the partition, the macros and the top's own cells
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_width 0.0
+set macro_height 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set width [expr {[$master getWidth] / double($dbu)}]
+  set height [expr {[$master getHeight] / double($dbu)}]
+  if {[$master getName] eq "fmu_part"} {
+    set part_width $width
+    set part_height $height
+  } elseif {[$master isBlock]} {
+    set macro_width [expr {$macro_width + $width}]
+    set macro_height [expr {max($macro_height, $height)}]
+  } else {
+    set cell_area [expr {$cell_area + $width * $height}]
+  }
+}
+
+# Take the frozen outline, or derive a trial one
+# The width holds the partition row, and the spine gets the rows that the
+# placed cells need at the planned utilization, less the rows in the gaps
+# of the macro row.
+set margin $::env(CORE_MARGIN)
+set halo $::env(MACRO_HALO)
+if {$::env(OUTLINE_FROZEN)} {
+  set die_area $::env(DIE_AREA)
+} else {
+  set core_width [expr {max(4 * $part_width + 3 * $::env(PART_CHANNEL), $macro_width + 6 * $halo + 120) + 2}]
+  set die_width [expr {ceil(($core_width + 2 * $margin) / 10.0) * 10}]
+  set rows_needed [expr {$cell_area * $::env(PLACE_GROWTH) / ($::env(UTILIZATION_PLAN) / 100.0)}]
+  set gap_rows [expr {($core_width - $macro_width - 6 * $halo) * ($macro_height - $halo)}]
+  set spine [expr {($rows_needed - $gap_rows) / $core_width + 2 * $halo}]
+  set die_height [expr {ceil((2 * $margin + $macro_height + $spine + $part_height) / 10.0) * 10}]
+  set die_area [list 0 0 $die_width $die_height]
+  puts [format "top: trial outline %.0f x %.0f um (%.2f:1), spine %.1f um for %.0f um2 of cells at %s%%" \
+    $die_width $die_height [expr {$die_width / $die_height}] $spine $cell_area $::env(UTILIZATION_PLAN)]
+}
+
+# Size the die and its rows
+lassign $die_area die_lx die_ly die_ux die_uy
+initialize_floorplan -site CoreSite \
+  -die_area $die_area \
+  -core_area [list [expr {$die_lx + $margin}] [expr {$die_ly + $margin}] \
+                   [expr {$die_ux - $margin}] [expr {$die_uy - $margin}]]
+source $platform/make_tracks.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Share the tie cells out
+repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tielo/L_LO]
+repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tiehi/L_HI]
+
+report_design_area
+write_db $::env(STAGE_OUT)

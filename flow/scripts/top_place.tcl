@@ -1,0 +1,11 @@
+# Top global placement
+
+source [file join [file dirname [info script]] top_load.tcl]
+
+# Spread the cells with timing weights
+global_placement -density $::env(PLACE_DENSITY) -timing_driven
+
+# Report the slack before repair
+estimate_parasitics -placement
+report_worst_slack -max
+write_db $::env(STAGE_OUT)
