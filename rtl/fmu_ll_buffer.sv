@@ -70,13 +70,13 @@ module fmu_ll_buffer
   assign source_valid[1] = queue_filled[1] || entry_valid[1];
 
   // Issue one entry an edge while the lane has room for the entries in flight
-  // Below half the buffer a builder entry goes first, so that the other partition can write on
-  // the same edge and the queue grows. Above it the two partitions take turns, so that the
-  // partition that holds the queue is not starved.
+  // Until the queue fills three quarters of the buffer a builder entry goes first, so that the
+  // other partition can write on the same edge and the queue grows. Above that the partitions
+  // take turns, so that the partition that holds the queue is not starved.
   assign in_flight = 3'(flight_valid[0]) + 3'(flight_valid[1]) + 3'(flight_valid[2]);
   assign issue = (source_valid[0] || source_valid[1])
               && (32'(in_flight) + 32'(skid_count) < SKID_DEPTH);
-  assign queue_low = (queue_level < 10'(QUEUE_ENTRIES));
+  assign queue_low = (queue_level < 10'(BUFFER_ENTRIES - BUFFER_ENTRIES / 4));
 
   always_comb begin
     if (queue_low && queue_filled[0] && entry_valid[1])
@@ -175,7 +175,8 @@ module fmu_ll_buffer
 
   // Queue overflow
   /* verilator lint_off SYNCASYNCNET */
-  assert property (@(posedge clk) disable iff (!rst_n) !a_write || queue_level < 10'(BUFFER_ENTRIES))
+  // Check from the second edge, since the synchronized reset holds its power-up value at the first
+  assert property (@(posedge clk) disable iff (!rst_n) 1'b1 |=> (!a_write || queue_level < 10'(BUFFER_ENTRIES)))
   else $error("fmu_ll_buffer: write into a full queue");
   /* verilator lint_on SYNCASYNCNET */
 

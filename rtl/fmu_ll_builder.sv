@@ -193,7 +193,8 @@ module fmu_ll_builder
 
   // Window FIFO underflow
   /* verilator lint_off SYNCASYNCNET */
-  assert property (@(posedge gated_clk) disable iff (!rst_n) !window_pop || window_valid)
+  // Check from the second edge, since the synchronized reset holds its power-up value at the first
+  assert property (@(posedge gated_clk) disable iff (!rst_n) 1'b1 |=> (!window_pop || window_valid))
   else $error("fmu_ll_builder: window attributes popped while empty");
   /* verilator lint_on SYNCASYNCNET */
 

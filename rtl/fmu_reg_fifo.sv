@@ -60,7 +60,8 @@ module fmu_reg_fifo #(
 
   // Overflow
   /* verilator lint_off SYNCASYNCNET */
-  assert property (@(posedge clk) disable iff (!rst_n) !(store && !remove && count == COUNT_BITS'(DEPTH)))
+  // Check from the second edge, since the synchronized reset holds its power-up value at the first
+  assert property (@(posedge clk) disable iff (!rst_n) 1'b1 |=> (!(store && !remove && count == COUNT_BITS'(DEPTH))))
   else $error("fmu_reg_fifo: push into a full FIFO");
   /* verilator lint_on SYNCASYNCNET */
 

@@ -18,6 +18,11 @@ module fmu_spill_bank (
   output logic        write,
   output logic [8:0]  addr,
   output logic [63:0] wdata,
+
+  // Copy of the access, one edge later, for the slot allocator
+  output logic        access_read,
+  output logic        access_write,
+  output logic [8:0]  access_addr,
   output logic [1:0]  access_part,
 
   // Owner of the read data in the capture register
@@ -75,7 +80,24 @@ module fmu_spill_bank (
   assign write = found && !winner[0];
   assign addr = reading ? read_addr[part] : write_addr[part];
   assign wdata = write_data[part];
-  assign access_part = part;
+
+  // Copy the access for the allocator
+  // The allocator sees each access one edge after the wrapper took it, which keeps the slot
+  // decode off the arbiter path. A slot therefore turns readable and free one edge later.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_read <= 1'b0;
+      access_write <= 1'b0;
+    end else begin
+      access_read <= read;
+      access_write <= write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    access_addr <= addr;
+    access_part <= part;
+  end
 
   // Follow each read through the wrapper register, the macro and the capture register
   always_ff @(posedge clk or negedge rst_n) begin

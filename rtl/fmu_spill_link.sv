@@ -71,17 +71,15 @@ module fmu_spill_link
   logic [WORD_BITS-1:0] in_word;
   logic [WORD_BITS-1:0] out_word;
 
-  logic                 active;
-  logic [1:0]           active_head;
-  logic [6:0]           active_slot;
-  logic [WORD_BITS-1:0] active_word;
+  logic                 write_load;
+  logic                 read_valid;
+  logic                 read_written;
+  logic [6:0]           read_slot;
+  logic [WORD_BITS-1:0] read_word;
+  logic                 read_load;
   logic [1:0]           rotate;
   logic                 candidate_valid;
   logic [1:0]           candidate_index;
-  logic                 start;
-  logic [1:0]           current_head;
-  logic [6:0]           current_slot;
-  logic [WORD_BITS-1:0] current_word;
 
   // Port registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -105,7 +103,7 @@ module fmu_spill_link
       for (int index = 0; index < 3; index++) begin
         if (sp_req_valid && !sp_req_write && sp_req_head == 2'(index + 1))
           pending[index] <= 1'b1;
-        else if (start && candidate_index == 2'(index))
+        else if (read_load && candidate_index == 2'(index))
           pending[index] <= 1'b0;
       end
     end
@@ -127,17 +125,34 @@ module fmu_spill_link
     .rst_n      (rst_n),
     .push       (in_write),
     .push_data  ({in_slot, in_data}),
-    .pop        (write_grant),
+    .pop        (write_load),
     .head_valid (queue_valid),
     .head_data  (queue_head),
     .count      (queue_count)
   );
 
+  // Offer the queue head to its bank from a register
+  // The arbiter then starts from flops, and only the grant crosses back to the queue within one
+  // cycle. The offer refills on the edge of its grant, so a run still moves one word per edge.
+  assign write_load = queue_valid && (!write_request || write_grant);
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n)
+      write_request <= 1'b0;
+    else if (write_load)
+      write_request <= 1'b1;
+    else if (write_grant)
+      write_request <= 1'b0;
+  end
+
   // Word w of a slot lies in bank w[0] at {slot, w[2:1]}
-  assign write_request = queue_valid;
-  assign write_bank = out_word[0];
-  assign write_addr = {queue_head[70:64], out_word[WORD_BITS-1:1]};
-  assign write_data = queue_head[63:0];
+  always_ff @(posedge gated_clk) begin
+    if (write_load) begin
+      write_bank <= out_word[0];
+      write_addr <= {queue_head[70:64], out_word[WORD_BITS-1:1]};
+      write_data <= queue_head[63:0];
+    end
+  end
 
   // Spend a token at the first beat of a run
   assign token_spent = in_write && (in_word == '0);
@@ -149,7 +164,7 @@ module fmu_spill_link
     end else begin
       if (in_write)
         in_word <= (in_word == LAST_WORD) ? '0 : in_word + 1'b1;
-      if (write_grant)
+      if (write_load)
         out_word <= (out_word == LAST_WORD) ? '0 : out_word + 1'b1;
     end
   end
@@ -168,36 +183,43 @@ module fmu_spill_link
     end
   end
 
-  assign candidate_slot = pending_slot[candidate_index];
+  // Ask for the written bit of the waiting offer, else of the candidate
+  assign candidate_slot = (read_valid && !read_written) ? read_slot : pending_slot[candidate_index];
 
-  // Read a run word by word, and start a refill only once its slot is written
-  assign current_head = active ? active_head : candidate_index + 2'd1;
-  assign current_slot = active ? active_slot : candidate_slot;
-  assign current_word = active ? active_word : '0;
-  assign start = !active && read_grant;
+  // Take the next refill when the offer is empty or its last word leaves
+  assign read_load = candidate_valid && (!read_valid || (read_grant && read_word == LAST_WORD));
 
-  assign read_request = active || (candidate_valid && candidate_written);
-  assign read_bank = current_word[0];
-  assign read_addr = {current_slot, current_word[WORD_BITS-1:1]};
-  assign read_head = current_head;
+  // Offer one refill word at a time, and only once the slot is written
+  // The written bit is sampled into a register, so a read reaches the bank at least one edge
+  // after the write of the last word.
+  assign read_request = read_valid && read_written;
+  assign read_bank = read_word[0];
+  assign read_addr = {read_slot, read_word[WORD_BITS-1:1]};
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      active <= 1'b0;
+      read_valid <= 1'b0;
+      read_written <= 1'b0;
+      read_word <= '0;
       rotate <= '0;
-    end else begin
-      if (read_grant)
-        active <= (current_word != LAST_WORD);
-      if (candidate_valid && !active && (read_grant || !candidate_written))
-        rotate <= (candidate_index == 2'd2) ? 2'd0 : candidate_index + 2'd1;
+    end else if (read_load) begin
+      read_valid <= 1'b1;
+      read_written <= candidate_written;
+      read_word <= '0;
+      rotate <= (candidate_index == 2'd2) ? 2'd0 : candidate_index + 2'd1;
+    end else if (read_grant) begin
+      read_valid <= (read_word != LAST_WORD);
+      read_written <= (read_word != LAST_WORD);
+      read_word <= read_word + 1'b1;
+    end else if (read_valid) begin
+      read_written <= read_written || candidate_written;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (read_grant) begin
-      active_head <= current_head;
-      active_slot <= current_slot;
-      active_word <= current_word + 1'b1;
+    if (read_load) begin
+      read_head <= candidate_index + 2'd1;
+      read_slot <= pending_slot[candidate_index];
     end
   end
 
@@ -225,7 +247,7 @@ module fmu_spill_link
   // Ready is computed from the state after this edge. It stays 1 while the port register and the
   // write queue hold at most one beat, which leaves room for CREDIT_ROOM more. Refill requests
   // have a register per head and always fit.
-  assign queue_next = 32'(queue_count) + 32'(in_write) - 32'(write_grant);
+  assign queue_next = 32'(queue_count) + 32'(in_write) - 32'(write_load);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -234,6 +256,6 @@ module fmu_spill_link
       sp_req_ready <= (queue_next + 32'(sp_req_valid && sp_req_write) <= QUEUE_DEPTH + 1 - CREDIT_ROOM);
   end
 
-  assign busy = in_write || queue_valid || (pending != 0) || active || sp_rsp_valid || sp_rsp_grant;
+  assign busy = in_write || queue_valid || write_request || (pending != 0) || read_valid || sp_rsp_valid || sp_rsp_grant;
 
 endmodule

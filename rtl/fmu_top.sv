@@ -118,6 +118,9 @@ module fmu_top
   logic [8:0]  bank_addr [2];
   logic [63:0] bank_wdata [2];
   logic [63:0] bank_rdata [2];
+  logic        bank_access_read [2];
+  logic        bank_access_write [2];
+  logic [8:0]  bank_access_addr [2];
   logic [1:0]  bank_part [2];
   logic        bank_response_valid [2];
   logic [1:0]  bank_response_part [2];
@@ -458,9 +461,9 @@ module fmu_top
     .grant              (token_grant),
     .grant_slot         (token_slot),
     .noslot             (token_noslot),
-    .bank_read          (bank_read),
-    .bank_write         (bank_write),
-    .bank_addr          (bank_addr),
+    .bank_read          (bank_access_read),
+    .bank_write         (bank_access_write),
+    .bank_addr          (bank_access_addr),
     .bank_part          (bank_part),
     .busy               (alloc_busy)
   );
@@ -494,6 +497,9 @@ module fmu_top
       .write          (bank_write[bank]),
       .addr           (bank_addr[bank]),
       .wdata          (bank_wdata[bank]),
+      .access_read    (bank_access_read[bank]),
+      .access_write   (bank_access_write[bank]),
+      .access_addr    (bank_access_addr[bank]),
       .access_part    (bank_part[bank]),
       .response_valid (bank_response_valid[bank]),
       .response_part  (bank_response_part[bank]),
@@ -588,7 +594,7 @@ module fmu_top
   // Line-list clock
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n)
-      ll_clock_enable <= 1'b0;
+      ll_clock_enable <= 1'b1;
     else
       ll_clock_enable <= ms_valid[0] || ms_valid[1] || ms_valid[2] || ms_valid[3]
                       || builder_busy[0] || builder_busy[1] || builder_busy[2] || builder_busy[3]
