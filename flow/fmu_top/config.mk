@@ -38,7 +38,8 @@ export CORE_MARGIN = 20
 export PART_CHANNEL = 15
 export MACRO_HALO = 10
 export UTILIZATION_PLAN = 53
-export PLACE_GROWTH = 1.10
+# Repair buffers took the first placed top to 1.34 times its synthesized area.
+export PLACE_GROWTH = 1.34
 
 # Layers
 export MIN_ROUTING_LAYER = Metal2

@@ -61,12 +61,21 @@ set band 80.0
 set channel [expr {150 * 0.48 / (2 * 0.5)}]
 set core_width [expr {ceil(($table_width + $halo + $channel) / $site_width) * $site_width}]
 
+# Widen the partition beyond the channel's need, so that four partitions and
+# the spine keep the die near 1.6:1 instead of growing tall.
+set partition_width 850.0
+set core_width [expr {max($core_width, ceil($partition_width / $site_width) * $site_width)}]
+
+# Scan flops, tie cells and repair buffers add about 18% to the synthesized
+# area by the end of placement, and utilization counts the placed cells.
+set placement_growth 1.18
+
 set table0_rows [expr {int(ceil(($table_height + $halo) / $row_height))}]
 set table1_top [expr {$table_height + $band - $halo}]
 set table1_bottom [expr {2 * $table_height + $band + $halo}]
 set table1_rows [expr {int(ceil($table1_bottom / $row_height)) - int(floor($table1_top / $row_height))}]
 set blocked [expr {($table0_rows + $table1_rows) * $row_height * ($table_width + $halo)}]
-set rows [expr {int(ceil(($cell_area / $utilization + $blocked) / $core_width / $row_height))}]
+set rows [expr {int(ceil(($cell_area * $placement_growth / $utilization + $blocked) / $core_width / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 puts [format "floorplan: core %.2f x %.2f um, %d rows, channel %.1f um" $core_width $core_height $rows $channel]
 

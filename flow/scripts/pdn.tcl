@@ -25,4 +25,5 @@ add_pdn_stripe -grid table_grid -layer Metal5 -width 2.0 -pitch 30.0 -offset 10.
 add_pdn_connect -grid table_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid table_grid -layers {Metal5 TopMetal1}
 
+# Build the grid
 pdngen

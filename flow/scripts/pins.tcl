@@ -18,6 +18,8 @@ proc place_group {names x y pitch} {
   return $x
 }
 
+# Silence the track snap notes
+suppress_message PPL 70
 set die [$block getDieArea]
 set die_top [expr {[$die yMax] / double($dbu)}]
 

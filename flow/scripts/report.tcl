@@ -31,6 +31,7 @@ set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set total_setup [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
+# Summarize the placement
 set summary [open $reports/place_summary.txt w]
 puts $summary [format "die_um %.2f x %.2f" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
 puts $summary [format "cells %d" $cell_count]

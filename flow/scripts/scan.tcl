@@ -6,6 +6,7 @@
 set_dft_config -max_chains 4 -clock_mixing no_mix
 scan_replace
 
+# Count the scan flops
 set scan_count 0
 foreach inst [$block getInsts] {
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {

@@ -30,5 +30,5 @@ foreach inst [$block getInsts] {
 puts "top: $cells cells of its own ($flops flops, $buffers buffers, inverters and delay cells) against an estimate of $::env(TOP_CELL_ESTIMATE)"
 report_design_area
 
-# Draw the placed top
-save_image -width 800 $::env(TOP_IMAGE)
+# Draw the placed top without the grid, which would hide the cells
+save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(TOP_IMAGE)
