@@ -34,7 +34,9 @@ module fmu_spill_alloc
   logic [COUNT_BITS-1:0] owned [4];
   logic [1:0]            unspent [4];
   logic [1:0]            last_grant;
-  logic [7:0]            shared_used;
+  logic [6:0]            shared_used;
+  logic                  pool_take;
+  logic                  pool_return;
   logic                  allowed [4];
   logic                  wants [4];
   logic                  any_free;
@@ -48,21 +50,19 @@ module fmu_spill_alloc
   logic [SLOTS-1:0]      freed_mask;
   logic [SLOTS-1:0]      written_mask;
 
-  // Slots taken from the shared pool
-  always_comb begin
-    shared_used = '0;
-    for (int part = 0; part < 4; part++) begin
-      if (32'(owned[part]) > SLOTS_GUARANTEED)
-        shared_used = shared_used + 8'(32'(owned[part]) - SLOTS_GUARANTEED);
-    end
-  end
+  // Count the shared-pool slots of one partition
+  function automatic int pool_use(input logic [COUNT_BITS-1:0] count);
+    if (32'(count) > SLOTS_GUARANTEED)
+      return 32'(count) - SLOTS_GUARANTEED;
+    return 0;
+  endfunction
 
   // A partition may take a token while it holds fewer than TOKENS_MAX unspent ones
   always_comb begin
     for (int part = 0; part < 4; part++) begin
-      allowed[part] = (32'(owned[part]) < SLOTS_GUARANTEED)
-                   || ((32'(owned[part]) < SLOTS_PER_PART_MAX) && (32'(shared_used) < SLOTS_SHARED));
-      wants[part] = enable && allowed[part] && (32'(unspent[part]) < TOKENS_MAX);
+      allowed[part] = (owned[part] < COUNT_BITS'(SLOTS_GUARANTEED))
+                   || ((owned[part] < COUNT_BITS'(SLOTS_PER_PART_MAX)) && (shared_used < 7'(SLOTS_SHARED)));
+      wants[part] = enable && allowed[part] && (unspent[part] < 2'(TOKENS_MAX));
       noslot[part] = (unspent[part] == 0) && !allowed[part];
     end
   end
@@ -147,14 +147,35 @@ module fmu_spill_alloc
     end
   end
 
+  // Track the shared pool by its changes
+  // A grant takes from the pool when its partition already owns the guaranteed slots, and a free
+  // returns to it when the partition owns more. Only one bank carries last words, so at most one
+  // slot is freed per edge. The running count replaces a sum over the four counts, which sat on
+  // the grant loop.
+  always_comb begin
+    pool_take = 1'b0;
+    pool_return = 1'b0;
+    for (int part = 0; part < 4; part++) begin
+      if (grant[part] && !slot_freed[part] && owned[part] >= COUNT_BITS'(SLOTS_GUARANTEED))
+        pool_take = 1'b1;
+      if (slot_freed[part] && !grant[part] && owned[part] > COUNT_BITS'(SLOTS_GUARANTEED))
+        pool_return = 1'b1;
+    end
+  end
+
   // Slots owned and tokens unspent, per partition
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      shared_used <= '0;
       for (int part = 0; part < 4; part++) begin
         owned[part] <= '0;
         unspent[part] <= '0;
       end
     end else begin
+      if (pool_take && !pool_return)
+        shared_used <= shared_used + 1'b1;
+      else if (pool_return && !pool_take)
+        shared_used <= shared_used - 1'b1;
       for (int part = 0; part < 4; part++) begin
         if (grant[part] && !slot_freed[part])
           owned[part] <= owned[part] + 1'b1;
@@ -197,6 +218,9 @@ module fmu_spill_alloc
 
   assert property (@(posedge clk) disable iff (!rst_n) 1'b1 |=> (!granting || any_free))
   else $error("fmu_spill_alloc: token granted with no free slot");
+
+  assert property (@(posedge clk) disable iff (!rst_n) 1'b1 |=> (32'(shared_used) == pool_use(owned[0]) + pool_use(owned[1]) + pool_use(owned[2]) + pool_use(owned[3])))
+  else $error("fmu_spill_alloc: shared pool count %0d differs from the owned slots", shared_used);
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule
