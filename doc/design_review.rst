@@ -60,9 +60,11 @@ Review of the plan
        whole cannot fill the gaps, and the output falls to about 1.0 entry per
        clock.
      - high
-     - Each line-list buffer holds a queue for each partition, and the
-       entries of a lane's two partitions may interleave. The rate holds up
-       to half duplicates.
+     - Entries of a lane's two partitions may interleave. Each line-list
+       buffer holds one queue that belongs to one partition at a time, and
+       the other partition's entries pass the macro on a cut-through path,
+       so a lane can take two entries an edge and build a reserve. The rate
+       holds up to half duplicates.
      - workload run, goal of 2.0 on ``bench_ll_entries_per_cycle``
    * - R6
      - 100 back-to-back foreign records give 4.8 drops per ring cycle, and a

@@ -228,9 +228,9 @@ Where requests meet
 - Four partitions on one spill bank: each bank serves one word per edge, taken
   round-robin among the partitions' write and read engines. Requests of one
   partition for different runs may be served in any order.
-- Two partitions on one lane and on one buffer write port: one entry per edge
-  is written, taken round-robin between the partitions that hold an entry; the
-  order between partitions in a lane is free.
+- Two partitions on one lane: the lane takes entries of both, and the order
+  between partitions in a lane is free. Neither partition is held back for
+  long while the other keeps offering entries.
 - Ring access during a core reset: ring reads return the held values, writes
   to the thresholds and CONTROL take effect, and a snapshot completes after
   the reset.

@@ -154,10 +154,22 @@ Line-list buffer and lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Buffer ``u_llbuf0`` serves lane 0 (partitions 0 and 1) and ``u_llbuf1``
-serves lane 1 (partitions 2 and 3). Each buffer holds two queues of
-QUEUE_ENTRIES, one for each partition, at address {partition[0],
-pointer[7:0]}. Port A writes one entry per edge, taken round-robin between
-the two builders. Port B reads one entry per edge for the lane.
+serves lane 1 (partitions 2 and 3). Each buffer holds one queue of 512
+entries (twice QUEUE_ENTRIES), which belongs to one of the lane's two
+partitions at a time and passes to the other only when it is empty. Port A
+writes one entry per edge into the queue and port B reads one per edge for
+the lane. Entries of the other partition skip the macro: they ride three
+registers beside the macro read, so that they reach the output in the order
+in which they were built. In one edge a lane can therefore take two
+entries, one written and one passed by, and the queue builds a reserve that
+covers the gaps of either partition. A passed-by entry goes first until the
+queue is three quarters full, and the two partitions then take turns, so
+neither is starved.
+
+A plain queue for each partition, written round-robin, was built first. It
+wrote exactly one entry per edge against one read, so an edge without a
+write was lost output, the queues never held a reserve, and the workload
+gave 1.68 to 1.77 entries per clock.
 
 A buffer word holds only 32 bits. Because site[3:2] is the same for every
 entry of a queue, those two bits carry a code instead (inside a list, end of
@@ -547,9 +559,10 @@ clock or 240 M entries per second. Each lane serves two partitions, and each
 partition's merge gives at most one record per clock. With a duplicate share
 d in the merged stream, a lane is offered 2(1 - d) entries per clock against
 a capacity of one, so the lanes stay full while d is at most one half. The
-256-entry queues absorb the stalls of one partition at a window swap, and
-because entries of the two partitions may interleave, one partition fills the
-gaps that the other leaves.
+buffer's queue and its cut-through path let a lane take up to two entries
+per clock, so the queue builds a reserve that covers the stalls of one
+partition at a window swap, and because entries of the two partitions may
+interleave, one partition fills the gaps that the other leaves.
 
 Spill bank load
 ~~~~~~~~~~~~~~~

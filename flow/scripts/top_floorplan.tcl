@@ -10,6 +10,7 @@ set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set macro_width 0.0
 set macro_height 0.0
+set macro_sizes {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set width [expr {[$master getWidth] / double($dbu)}]
@@ -20,26 +21,32 @@ foreach inst [$block getInsts] {
   } elseif {[$master isBlock]} {
     set macro_width [expr {$macro_width + $width}]
     set macro_height [expr {max($macro_height, $height)}]
+    lappend macro_sizes [list $width $height]
   } else {
     set cell_area [expr {$cell_area + $width * $height}]
   }
 }
 
 # Take the frozen outline, or derive a trial one
-# The width holds the partition row, and the spine gets the rows that the
-# placed cells need at the planned utilization, less the rows in the gaps
-# of the macro row.
+# The width holds the partition row. The rows that the placed cells need at
+# the planned utilization come first from the macro row, less each macro and
+# its halo, and the rest from the spine above it.
 set margin $::env(CORE_MARGIN)
 set halo $::env(MACRO_HALO)
 if {$::env(OUTLINE_FROZEN)} {
   set die_area $::env(DIE_AREA)
 } else {
   set core_width [expr {max(4 * $part_width + 3 * $::env(PART_CHANNEL), $macro_width + 6 * $halo + 120) + 2}]
-  set die_width [expr {ceil(($core_width + 2 * $margin) / 10.0) * 10}]
+  set die_width [expr {ceil($core_width + 2 * $margin)}]
   set rows_needed [expr {$cell_area * $::env(PLACE_GROWTH) / ($::env(UTILIZATION_PLAN) / 100.0)}]
-  set gap_rows [expr {($core_width - $macro_width - 6 * $halo) * ($macro_height - $halo)}]
-  set spine [expr {($rows_needed - $gap_rows) / $core_width + 2 * $halo}]
-  set die_height [expr {ceil((2 * $margin + $macro_height + $spine + $part_height) / 10.0) * 10}]
+  set macro_band [expr {$macro_height + $halo}]
+  set macro_rows [expr {$core_width * $macro_band}]
+  foreach size $macro_sizes {
+    lassign $size width height
+    set macro_rows [expr {$macro_rows - ($width + 2 * $halo) * ($height + $halo)}]
+  }
+  set spine [expr {$halo + ($rows_needed - $macro_rows) / $core_width + $halo}]
+  set die_height [expr {ceil(2 * $margin + $macro_height + $spine + $part_height)}]
   set die_area [list 0 0 $die_width $die_height]
   puts [format "top: trial outline %.0f x %.0f um (%.2f:1), spine %.1f um for %.0f um2 of cells at %s%%" \
     $die_width $die_height [expr {$die_width / $die_height}] $spine $cell_area $::env(UTILIZATION_PLAN)]
