@@ -2,36 +2,66 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 export TMPDIR := /tmp
+export QT_QPA_PLATFORM := offscreen
 
 # Pin the thread count so that runs repeat exactly
 THREADS ?= 4
-SIGNOFF_CHECKS ?= lock,design,bench
+SIGNOFF_JOBS ?= 8
+CHECKS ?= lock,design,bench,mutants
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: ci bench bench-part bench-top early early-part early-top targets targets-selftest signoff clean
+.PHONY: pictures ci results bench bench-part bench-top early early-part early-top targets targets-selftest clean
 
-# Continuous integration
+# Continuous integration: the README's test command
 ci: bench part-place early targets targets-selftest
+
+# Every result from committed files
+results: bench part-place part-abstract top-place early targets top-check
 
 # Testbench, mutants and design checks of each level
 bench: bench-part bench-top
 
 bench-part:
-	signoff run signoff/fmu_part.toml -j $(THREADS) --only $(SIGNOFF_CHECKS) --out build/signoff/fmu_part.ci
+	signoff run signoff/fmu_part.toml -j $(SIGNOFF_JOBS) --only $(CHECKS) --out build/signoff/fmu_part.ci
 
 bench-top:
-	signoff run signoff/fmu_top.toml -j $(THREADS) --only $(SIGNOFF_CHECKS) --out build/signoff/fmu_top.ci
+	signoff run signoff/fmu_top.toml -j $(SIGNOFF_JOBS) --only $(CHECKS) --out build/signoff/fmu_top.ci
 
 # Constraints and taps before routing
 early: early-part early-top
 
 early-part: build/fmu_part/placed.odb
-	signoff run signoff/fmu_part.toml -j $(THREADS) --early build/fmu_part/placed.odb --out build/signoff/fmu_part.early
+	signoff run signoff/fmu_part.toml -j $(SIGNOFF_JOBS) --early build/fmu_part/placed.odb --out build/signoff/fmu_part.early
 
 early-top: build/fmu_top/synth.v
-	signoff run signoff/fmu_top.toml -j $(THREADS) --early build/fmu_top/synth.v --out build/signoff/fmu_top.early
+	signoff run signoff/fmu_top.toml -j $(SIGNOFF_JOBS) --early build/fmu_top/synth.v --out build/signoff/fmu_top.early
+
+# Floorplan and scan targets of the placed partition
+targets: build/fmu_part/placed.odb
+	CHECK_LEVEL=part CHECK_DB=build/fmu_part/placed.odb CHECK_CONFIG=flow/fmu_part/config.mk \
+	  $(OPENROAD) scripts/check_targets.tcl
+
+# The target check must fail on a turned macro and a misplaced pin
+targets-selftest: build/fmu_part/placed.odb
+	mkdir -p build/selftest
+	MUTATE_IN=build/fmu_part/placed.odb MUTATE_OUT=build/selftest/bad_part.odb \
+	  $(OPENROAD) tests/cases/check_targets_mutate.tcl
+	if CHECK_LEVEL=part CHECK_DB=build/selftest/bad_part.odb CHECK_CONFIG=flow/fmu_part/config.mk \
+	  $(OPENROAD) scripts/check_targets.tcl > build/selftest/targets.log 2>&1; then \
+	  echo "targets-selftest: the target check passed a broken database"; exit 1; fi
+	grep -q "^FAIL macros" build/selftest/targets.log
+	grep -q "^FAIL pins" build/selftest/targets.log
+	echo "targets-selftest: the target check failed the broken database, as it must"
 
 include flow/fmu_part.mk
 include flow/fmu_top.mk
 
 clean:
-	rm -rf build/fmu_part build/fmu_top build/signoff
+	rm -rf build/fmu_part build/fmu_top build/signoff build/selftest
+
+# Small layout pictures for the README, made from the placed databases
+pictures: build/fmu_part/placed.odb build/fmu_top/placed.odb
+	PICTURE_DB=build/fmu_top/placed.odb PICTURE_PNG=doc/images/fmu_top_placed.png PICTURE_WIDTH=800 \
+	  $(OPENROAD) scripts/picture.tcl
+	PICTURE_DB=build/fmu_part/placed.odb PICTURE_PNG=doc/images/fmu_part_placed.png PICTURE_WIDTH=300 \
+	  $(OPENROAD) scripts/picture.tcl
