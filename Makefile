@@ -33,7 +33,7 @@ early: early-part early-top
 early-part: build/fmu_part/placed.odb
 	signoff run signoff/fmu_part.toml -j $(SIGNOFF_JOBS) --early build/fmu_part/placed.odb --out build/signoff/fmu_part.early
 
-early-top: build/fmu_top/synth.v
+early-top: build/fmu_top/synth.odb
 	signoff run signoff/fmu_top.toml -j $(SIGNOFF_JOBS) --early build/fmu_top/synth.v --out build/signoff/fmu_top.early
 
 # Floorplan and scan targets of the placed partition
