@@ -10,7 +10,7 @@ TOP_VIEWS ?= $(TOP_BUILD)/views
 TOP_PART_SDC ?= constraints/fmu_part.sdc
 TOP_PART_DB ?= $(firstword $(wildcard build/fmu_part/placed.odb) build/fmu_part/floorplan.odb)
 TOP_RTL := $(filter-out rtl/fmu_part%,$(sort $(wildcard rtl/*.sv)))
-TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS)/,fmu_part.lef fmu_part_slow.lib fmu_part_fast.lib fmu_part_stub.v)
+TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS)/,fmu_part.lef fmu_part_slow.lib fmu_part_typ.lib fmu_part_fast.lib fmu_part_stub.v)
 
 TOP_OPENROAD := TOP_CONFIG=$(TOP_CONFIG) TOP_SDC=$(TOP_SDC) TOP_VIEWS=$(TOP_VIEWS) TOP_IMAGE=$(TOP_BUILD)/placed.png \
   QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
@@ -47,7 +47,7 @@ $(TOP_BUILD)/%.digest:
 # partition's RTL, whose local parameters the black box would otherwise carry.
 $(TOP_VIEW_FILES) &: $(TOP_BUILD)/abstract.digest
 	@mkdir -p $(TOP_VIEWS)
-	for view in lef slow fast; do \
+	for view in lef slow typ fast; do \
 	  ABSTRACT_VIEW=$$view ABSTRACT_DIR=$(TOP_VIEWS) PART_DB=$(TOP_PART_DB) PART_SDC=$(TOP_PART_SDC) \
 	  PART_CLOCK_TREE_BUILT=$(if $(findstring placed,$(TOP_PART_DB))$(findstring floorplan,$(TOP_PART_DB)),0,1) \
 	  openroad -no_init -no_splash -threads $(TOP_THREADS) -exit -log $(TOP_VIEWS)/abstract_$$view.log \

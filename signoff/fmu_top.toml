@@ -16,7 +16,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 name = "fmu_part"
 lef = "build/fmu_top/views/fmu_part.lef"
 gds = "build/fmu_part/final.gds"
-lib = { slow = "build/fmu_top/views/fmu_part_slow.lib", fast = "build/fmu_top/views/fmu_part_fast.lib" }
+lib = { slow = "build/fmu_top/views/fmu_part_slow.lib", typical = "build/fmu_top/views/fmu_part_typ.lib", fast = "build/fmu_top/views/fmu_part_fast.lib" }
 
 # Modes; the constraints read the mode from SIGNOFF_MODE
 [[mode]]

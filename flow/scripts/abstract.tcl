@@ -31,8 +31,12 @@ switch $view {
     read_liberty $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
     read_liberty $sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
   }
+  typ {
+    read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+    read_liberty $sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+  }
   default {
-    error "abstract: unknown view $view (lef, slow or fast)"
+    error "abstract: unknown view $view (lef, slow, typ or fast)"
   }
 }
 source $platform/setRC.tcl
