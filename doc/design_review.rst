@@ -7,7 +7,12 @@ R1 to R11, are set out in the *FMU architecture review*. A second review of
 the plan found five more cases. Every fix is now part of *Fail-bitmap
 sort-merge unit specification*, where D1 to D7 name the changes against the
 plan. The covers are runs of the testbench (named as in the specification),
-assertions in the RTL and sign-off checks. None of them has run yet.
+assertions in the RTL and sign-off checks. Every testbench run passes on the
+current RTL, also from random start states, and the RTL assertions hold in
+those runs. The sign-off checks named below (hold, flat timing, port budgets
+after the clock tree) have not run yet, because no clock tree has been
+built. Runs are named as in *Run records of the fail-bitmap sort-merge
+unit*.
 
 Review of the plan
 ------------------
@@ -29,8 +34,9 @@ Review of the plan
      - The review's merge on the spill path was replaced by D1. A bucket that
        cannot spill closes the window early, and every list of a pass with an
        early close is marked partial, the last window included. Lines still
-       split in such a pass, and the engine adds up their lists.
-     - hotbank run
+       split in such a pass, and the engine adds up their lists. At a bucket
+       depth of 8 the dead word line leaves as 32 windows of 32 records.
+     - hotbank run (passes)
    * - R2
      - Pass end arrives one cycle after a slot grant, the table drains at once,
        and a head reads the slot before its write beats, so the refill
@@ -63,9 +69,12 @@ Review of the plan
      - Entries of a lane's two partitions may interleave. Each line-list
        buffer holds one queue that belongs to one partition at a time, and
        the other partition's entries pass the macro on a cut-through path,
-       so a lane can take two entries an edge and build a reserve. The rate
-       holds up to half duplicates.
-     - workload run, goal of 2.0 on ``bench_ll_entries_per_cycle``
+       so a lane can take two entries an edge and build a reserve. The
+       passing entries go first until the queue is three quarters full, and
+       the two partitions then take turns. The rate holds up to half
+       duplicates.
+     - workload run, goal of 2.0 on ``bench_ll_entries_per_cycle``: 2.0000
+       (bench run at 09bd46b with the lane queue)
    * - R6
      - 100 back-to-back foreign records give 4.8 drops per ring cycle, and a
        ring-clock counter fed by a synchronized pulse reads about 10.
@@ -78,31 +87,39 @@ Review of the plan
        words per clock, and in-order service delays the third refill of a
        bucket by about 100 cycles.
      - medium
-     - Ordering per run only, all three refills of a bucket outstanding at
-       once, and every run split word by word over both banks (D7). The
-       output rate holds while the spilled share is at most one minus the
-       duplicate share.
-     - hotbank run, and an assertion on the 9-edge refill latency
+     - Ordering per run only, with one refill outstanding for each head.
+       Each partition's link serves its refills one at a time, taking heads
+       1 to 3 in turn, and every run is split word by word over both banks
+       (D7), so a refill alternates banks word by word. The head FIFOs hold
+       spare words beyond one run, so a head asks for its next run before it
+       runs dry. The output rate holds while the spilled share is at most
+       one minus the duplicate share.
+     - hotbank run (passes), and an assertion on the 9-edge refill latency
    * - R8
      - The SRAM data pins need 1.04 to 1.09 ns of hold at the slow corner,
        and a register alone leaves about -0.5 to -0.8 ns. A clock offset
        would use 43% of the skew limit.
      - medium
      - No clock offset, bit masks tied high, and one delay cell on each of
-       the 2,064 macro inputs, counted in the area estimates.
-     - sign-off hold at every macro pin, slow and fast corners, and the cell
-       count at trial synthesis
+       the 2,064 macro inputs. The delay cells come with the clock tree and
+       are not placed yet. Until then the placed partition shows -0.709 ns
+       of hold at the table input registers with ideal clocks (run
+       part-place of 22:44).
+     - sign-off hold at every macro pin, slow and fast corners (not run
+       yet)
    * - R9
      - The macro fixes the partition width and so the die width, and at 1.6:1
        a short partition area lands in the top as 24 to 33% utilization at a
        bucket depth of 8.
      - medium
-     - Both outlines are derived together, with each height set by its area
-       at 53% and the ratio as the result. The cell areas are confirmed at
-       trial synthesis before BUCKET_DEPTH is fixed, and the east channel is
-       sized from its net count.
-     - utilization script on both levels at the first full pass, before the
-       outline is frozen
+     - Both outlines are derived together, with each height set by its
+       placed area at 53% and the ratio as the result. Trial synthesis set
+       BUCKET_DEPTH to 8. The floorplan reserves 72 um for the east channel,
+       and the partition is widened to 880 um so that the trial outline of 3,647 x 2,315 um comes
+       to 1.58:1. The outline is fixed at RTL freeze.
+     - target check on both levels: 53.0% in the partition (run part-place
+       of 22:44) and 53.1% in the top (run top-place of 22:48), on the
+       trial outline
    * - R10
      - A partition flop and a top flop share only the trunk, so 5% OCV on the
        2.0 ns below it costs 0.1 to 0.2 ns of hold on about 900 boundary bits.
@@ -111,7 +128,7 @@ Review of the plan
        one buffer, and every boundary bit gets a delay cell on its receiving
        side.
      - flat timing across both levels, slow and fast corners, all three
-       modes
+       modes (not run yet)
    * - R11
      - With the outside capture clock taken as having no latency, the
        insertion delay would be capped at about 3.2 ns.
@@ -119,7 +136,8 @@ Review of the plan
      - Port budgets count from the mean clock arrival at the registers, so
        latency costs a port only its 5% derate. The specification states
        this.
-     - sign-off timing of the port budgets after the clock tree
+     - sign-off timing of the port budgets after the clock tree (not run
+       yet)
 
 Second review of the plan
 -------------------------
@@ -140,12 +158,13 @@ Second review of the plan
      - high
      - Fixed by D1. Runs are never merged on the spill path.
      - hotbank run on all four partitions, with its output rate check
+       (passes)
    * - 2
      - A spill merge that runs out of slots halfway hangs the partition.
      - high
      - Fixed by D1. With no merge, a bucket that cannot spill closes the
        window and stays in its table, and the drain needs no slot.
-     - hotbank run, slot-exhaustion phase
+     - hotbank run, slot-exhaustion phase (passes)
    * - 3
      - The output carries neither key order nor pass end, so a row-major and
        a column-major list of the same fail look alike, and the end of a pass
@@ -153,23 +172,24 @@ Second review of the plan
      - high
      - Fixed by D3 (``ll_pass_end``, ``ll_colmajor`` and the empty entry).
      - passes run, the same fail in both orders with both thresholds at 0
+       (passes)
    * - 4
      - The pass end is lost when the last record of a pass is dropped as
        foreign.
      - high
      - Fixed by D4. An accepted ``in_last`` always ends the pass.
-     - foreign run, including an empty window
+     - foreign run, including an empty window (passes)
    * - 5
      - A receiving port register on a gated clock loses the first transfer
        after idle.
      - high
      - Fixed by D5. Receiving registers run on the ungated clock, and gate
-       enables come from registers.
-     - idle run, a record after a long idle gap
+       enables come from registers, which reset to 1.
+     - idle run, a record after a long idle gap (passes)
 
 D1 changed the architecture in place of the fix of R1, so the changed part
 was worked through the R1 case and cases 1 and 2 again. The dead word line
-leaves as 16 windows of 64 records, every list of its pass is partial and
+leaves as 32 windows of 32 records at a depth of 8, every list of its pass is partial and
 carries must-repair at the default threshold, no run is rewritten, and a
 partition out of slots closes its window and waits for its own drain, which
 frees slots. Each spilled record costs half a word written and half a word

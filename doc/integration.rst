@@ -11,8 +11,9 @@ specification*.
 Placement and power
 -------------------
 
-The fail ports are on the north edge, each group above its partition, so
-place the tester's capture logic to the north. The line-list output is on the
+The block's outline is a trial outline of 3,647 x 2,315 um until RTL freeze,
+when it is fixed. The fail ports are on the north edge, each group above its
+partition, so place the tester's capture logic to the north. The line-list output is on the
 east edge, and its budget assumes that the repair-analysis engine is across
 the die. Clock, reset, ring, scan and MBIST pins are on the south edge.
 
@@ -39,7 +40,9 @@ Bringing the block up
    lengths, with ``test_mode``, ``scan_en`` and ``mbist_mode`` at 0.
 2. Release both resets, in either order.
 3. Write THRESH_ROW and THRESH_COL over the ring if the defaults do not suit
-   your spare rows and columns.
+   your spare rows and columns. The ring ignores the bytes of the first 2
+   ``ring_clk`` edges after ``ring_rst_n`` rises, so start the first frame
+   at the third edge or later.
 4. Send passes on the fail ports once ``failP_ready`` rises.
 
 Running MBIST

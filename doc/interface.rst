@@ -221,8 +221,10 @@ Where requests meet
 
 - Ingest against spill of one table slot: a spill reads slot k of a bucket
   before the ingest writes slot k again. The ingest waits for that read.
-- Two buckets full at once: the spills run one after the other in the order in
-  which the buckets filled; ingest to a full bucket waits.
+- Two buckets full at once: the spills start one after the other in the order
+  in which the buckets filled, and their runs leave in that order; ingest to a
+  full bucket waits. Buckets still waiting for a spill when their window
+  closes do not spill, and their records leave with the drain.
 - Refill against the writes of its run: the top serves a refill only after the
   last word of the run has been written into the spill buffer.
 - Four partitions on one spill bank: each bank serves one word per edge, taken
@@ -313,8 +315,9 @@ A run is the sorted contents of one full bucket, ``BUCKET_DEPTH`` records in
   slot's words in order as ``sp_rsp`` beats for that head, at most one beat
   per edge, and frees the slot after its last word has been read. A partition
   has at most one refill outstanding per head and takes every response beat.
-  Without contention the first beat reaches the head's FIFO 9 edges after the
-  request leaves the partition's output register.
+  Without contention the first beat is written into the head's FIFO at the
+  9th edge, counting the edge at which the partition's output register takes
+  the request as edge 1.
 
 Windows and passes
 ------------------

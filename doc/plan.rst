@@ -7,14 +7,17 @@ in the IHP SG13G2 PDK for a core clock of 120 MHz (8.333 ns). Four identical
 hardened partitions (``fmu_part``, instances ``u_part0`` to ``u_part3``) each
 sort the records of four sites. The top level (``fmu_top``) holds the shared
 spill buffer and its allocator, the line-list builder and buffer, the MBIST
-controller and the register ring. The block has twelve SRAM macros and about
-75,000 cells.
+controller and the register ring. The block has twelve SRAM macros. The
+requirements estimate about 75,000 cells. The trial placements hold about
+195,000, four partitions of 40,531 cells and 33,102 cells of the top's own
+(see `Trial synthesis`_).
 
 You will find the ports, the ring registers, the behaviour seen at the ports
 during resets and the rules where requests meet in *Interface of the
 fail-bitmap sort-merge unit*. This specification cites that guide by section
 and does not repeat it. Figures that have not been measured yet are marked as
-estimates.
+estimates. A measured figure names the run that gave it, and the runs are
+kept in *Run records of the fail-bitmap sort-merge unit*.
 
 Sizes
 -----
@@ -24,19 +27,22 @@ The package ``fmu_pkg`` holds the sizes that both levels share.
 ==================  =====  ====================================================
 Name                Value  Meaning
 ==================  =====  ====================================================
-BUCKET_DEPTH        16     Records of one bucket in a run table (8 to 16 allowed)
+BUCKET_DEPTH        8      Records of one bucket in a run table (8 to 16 allowed)
 BUCKETS             32     Buckets of one run table
 RUNS_PER_BUCKET     3      Runs that one bucket may spill in a window
-RUN_WORDS           8      64-bit words of one run
+RUN_WORDS           4      64-bit words of one run (BUCKET_DEPTH / 2)
 SLOTS               128    Run slots in the spill buffer
+SLOT_WORDS          8      64-bit words of one slot
 SLOTS_GUARANTEED    16     Slots reserved for each partition
 SLOTS_SHARED        64     Slots that every partition may draw on
-QUEUE_ENTRIES       256    Line-list buffer entries for each partition
+TOKENS_MAX          2      Unspent slot tokens that a partition may hold
+CREDIT_ROOM         4      Beats a credit receiver can still take while ready is 1
+QUEUE_ENTRIES       256    Half of a lane queue, which holds 512 entries
 ==================  =====  ====================================================
 
-BUCKET_DEPTH is fixed after trial synthesis (see `Floorplan`_). It changes
-the window size and the spill rate. With a depth of 8 a run fills only half of
-its slot.
+BUCKET_DEPTH was set to 8 at trial synthesis (see `Trial synthesis`_). It
+changes the window size and the spill rate. With a depth of 8 a run fills
+only half of its slot, so words 4 to 7 of every slot stay unused.
 
 Partition
 ---------
@@ -68,26 +74,35 @@ Spill
 
 A bucket is full when its count reaches BUCKET_DEPTH. A full bucket spills
 when it holds fewer than RUNS_PER_BUCKET runs in the window and the partition
-holds a slot token. When its burst starts, its count returns to 0, port B
-reads its slots in one burst into the spill sorter (an insertion sorter one bucket deep), and the
+holds a slot token. Full buckets wait in a queue in the order in which they
+filled, and the push into that queue is registered, so a burst starts 2 edges
+after the write that fills its bucket. When the burst starts, the count of
+the bucket returns to 0 and port B reads its slots, one an edge, into one of
+two spill sorters. Each sorter is an insertion sorter one bucket deep. The
 sorted run leaves on the spill link as RUN_WORDS write beats with the
-token's slot.
+token's slot, and the runs leave in the order in which their bursts started.
 
-The burst reads slot k at least one edge before the ingest can write slot k
-again, because the wrapper leaves the read data undefined when both ports
-meet on one address in one cycle. Issue the read of slot 0 in the cycle of the
-write that fills the bucket. If a second bucket fills during a burst, its
-burst follows the first, and records for it wait.
+The two sorters let the next bucket be read while the last run is still
+being sent. With one sorter, a spill kept the sorter busy for about 18 edges
+(8 reads, the pipeline, the sort and 4 beats), and the ingest stalled behind
+it on the next full bucket (see `Throughput`_).
+
+The ingest may write slot k of a spilling bucket only after the burst has
+read slot k, because the wrapper leaves the read data undefined when both
+ports meet on one address in one cycle. A record for a full bucket waits
+until the burst of that bucket has started.
 
 A full bucket with no token waits while ``sp_rsp_noslot`` is 0, because a
 grant is coming. A full bucket that cannot spill at all closes the window
 early, as set out in the interface guide, section *Windows and passes*.
+Buckets that are still queued for a spill when their window closes are taken
+off the queue. Their records stay in the table and leave with its drain.
 
 Windows
 ~~~~~~~
 
-A window holds at most (RUNS_PER_BUCKET + 1) x BUCKET_DEPTH = 64 records of
-one bucket, three runs and a full table bucket, and so at most 2,048 records
+A window holds at most (RUNS_PER_BUCKET + 1) x BUCKET_DEPTH = 32 records of
+one bucket, three runs and a full table bucket, and so at most 1,024 records
 in all. A longer pass, or one whose records gather in a few buckets, is cut
 into several windows. The slot supply can cut it sooner. Once one window of a
 pass has closed early, the lists of every later window of that pass are
@@ -117,10 +132,15 @@ in the next stage. A head may be passed over only once it is known to hold
 nothing lower, so an empty head with a run still to come stalls the merge
 until its refill arrives.
 
-Each head has a prefetch FIFO of RUN_WORDS beats. A head requests the next
-run only when its FIFO can take all of it, because the partition must take
-every response beat. The merged stream leaves on ``ms_*`` with its window
-marks.
+Each head has a prefetch FIFO of RUN_WORDS + 4 words for head 1 and
+RUN_WORDS + 2 words for heads 2 and 3, which is 8 and 6 words at a depth of 8.
+A head requests the next run only when its FIFO can take all of it, because
+the partition must take every response beat. The spare words let the
+request go out while the last run is still being read. With a FIFO of
+RUN_WORDS alone, a head waits out the whole refill latency between two runs
+and the merge falls well short of one record per clock. Head 1 gets the
+larger FIFO because it replays the first run of every spilled bucket. The
+merged stream leaves on ``ms_*`` with its window marks.
 
 Top
 ---
@@ -140,6 +160,27 @@ readable after its last write beat and is freed after its last word has been
 read. Every run is one slot, so the allocator keeps no chains. The token and
 ``sp_rsp_noslot`` rules are in the interface guide, section *Spill link*.
 
+The allocator grants at most one token an edge, round-robin over the
+partitions. The lowest free slot is found by a tree of pairwise choices,
+seven levels deep. A plain loop over the 128 free bits was mapped as a
+ripple of about 120 levels and missed the period by 4.30 ns (run top-place
+of 21:45). The count of shared-pool slots in use is a register that follows
+each grant and free, because a sum over the four partition counts sat on
+the grant loop and missed by 0.66 ns (run top-place of 22:31). Word w of a run lies in bank w[0], so
+only bank 1 carries last words, and at most one slot is freed an edge.
+
+Each partition's link end at the top (``fmu_spill_link``) queues the write
+beats of its runs in order and offers the head of the queue to its bank from
+a register, so that the bank arbiter starts from flops. Without that
+register the path from the write queue through the arbiter into the
+wrapper's input register missed by 1.25 ns after repair (run top-place of
+22:08). The link serves the refill requests of its partition one at a time.
+It loads one request into its refill register, taking heads 1 to 3 in turn,
+and offers the words of that slot to the banks from the register. A word is
+offered only once the written bit of the slot has been sampled into a
+register, so a refill read reaches the bank at least one edge after the
+write of the last word of the run.
+
 Line-list builder
 ~~~~~~~~~~~~~~~~~
 
@@ -149,6 +190,13 @@ column-major passes) and holds one entry back until the next beat shows
 whether that entry ends its line. It turns each key back into a record with
 ``key_to_record`` and writes it into the partition's queue. The two spare
 thresholds reach the builders from the ring through registered copies.
+
+Each builder takes the merged stream into a stage of 2 x CREDIT_ROOM = 8
+entries. It keeps ``ms_ready`` at 1 only while the stage, the entry held
+back and the beat in the port register leave room for CREDIT_ROOM more
+beats. The port register must be counted, because a non-owner partition's
+stage is not drained while its lane is stalled, and up to 3 beats still
+arrive after ready falls.
 
 Line-list buffer and lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -168,8 +216,9 @@ neither is starved.
 
 A plain queue for each partition, written round-robin, was built first. It
 wrote exactly one entry per edge against one read, so an edge without a
-write was lost output, the queues never held a reserve, and the workload
-gave 1.68 to 1.77 entries per clock.
+write was lost output and the queues held a reserve of 0.8 entries on
+average. Together with the single spill sorter it held the workload to 1.68
+entries per clock (bench run at 5f4c240).
 
 A buffer word holds only 32 bits. Because site[3:2] is the same for every
 entry of a queue, those two bits carry a code instead (inside a list, end of
@@ -189,9 +238,11 @@ The controller (``fmu_mbist_ctrl``) broadcasts a pipelined command bus
 (``fmu_mbist_collar``) beside each macro. The collar drives the macro's BIST
 pins from registers, compares the captured read data and keeps a sticky fail
 bit. The controller runs March C- on port A of all twelve macros at once and
-then on port B of the ten two-port macros. The results are captured in the
-ring domain when the session ends, so they survive the core reset that ends
-it.
+then on port B of the ten two-port macros. It starts 5 edges after the
+core reset is released, because the synchronizer that carries
+``mbist_mode`` to it is itself cleared by the synchronized reset. The
+results are captured in the ring domain when the session ends, so they
+survive the core reset that ends it.
 
 Register ring
 ~~~~~~~~~~~~~
@@ -281,6 +332,146 @@ handshake has seen the ring's request fall and returned to idle, which takes
 about 3 core periods (25 ns), well inside one ring period. Otherwise the ring
 could take a stale acknowledge after its release.
 
+Trial synthesis
+---------------
+
+The partition and the top were synthesized with the flow's own stages at the
+slow corner (1.08 V, 125 C). The ABC area script is used, because it is the
+one that maps for delay in this PDK. Cell counts below are standard cells
+without the SRAM macros.
+
+Partition
+~~~~~~~~~
+
+BUCKET_DEPTH was tried at 8, 12 and 16 before it was set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 12 11 10 14 19
+
+   * - Run
+     - Depth
+     - Cells
+     - Buffers
+     - Flops
+     - Area (um2)
+     - RTL
+   * - part-synth of 21:00
+     - 16
+     - 45,935
+     - 4,721
+     - 7,177
+     - 718,800
+     - of 20:41
+   * - part-synth of 21:00
+     - 12
+     - 39,741
+     - 3,388
+     - 6,377
+     - 623,800
+     - of 20:41
+   * - part-synth of 21:00
+     - 8
+     - 33,640
+     - 2,946
+     - 5,641
+     - 540,500
+     - of 20:41
+   * - part-synth of 22:12
+     - 16
+     - 49,016
+     -
+     - 7,040
+     - 735,500
+     - of 21:55
+   * - part-synth of 22:12
+     - 8
+     - 35,826
+     - 3,154
+     - 5,415
+     - 544,800
+     - of 21:55
+   * - part-place of 22:44
+     - 8
+     - 35,450
+     - 3,141
+     -
+     - 547,432
+     - current
+
+The requirements estimate 16,000 cells for a partition, and no depth from 8
+to 16 comes near it. BUCKET_DEPTH is set to 8, the depth nearest the
+estimate. The sign-off size check allows 1.5 times the planned 32,000 cells
+of a partition, which is 48,000 cells. Depth 8 passes that bar with room, and
+depth 16 (49,016 cells in run part-synth of 22:12) would fail it. A depth of
+8 halves every run, so a partition spills twice as often and a window holds
+half as many records of one bucket. The output rate does not depend on it
+(see `Measured rate`_).
+
+The counts exceed the estimate for these reasons:
+
+- Flip-flops take about a third of the area. At depth 16 the largest units
+  were the bucketer (149,000 um2), the spill sorter (78,000 um2), the drain
+  sorter (74,000 um2), each of the three heads (72,000 um2), the drain
+  (72,000 um2) and the merge (45,000 um2).
+- Mapping for delay at the slow corner gives many small cells. With the
+  stock ABC script the RTL of 21:55 maps to 26,940 cells at almost the same
+  area (542,100 um2).
+- Scan replacement adds about 15 um2 to each flop, and each flop without a
+  reset gets its own tie cell (4,672 tie-high cells in run part-place of
+  22:44).
+- Repair and timing-driven placement add buffers.
+
+A plain synthesis with Yosys (flattened, slow library, no scan, no buffers)
+gives 21,412 cells and 438,000 um2 at depth 8, and 28,533 cells at depth 16.
+Even that floor is above the estimate. From the synthesized netlist to the
+placed one, scan, ties and repair raise the partition from 35,450 cells and
+547,432 um2 to 40,531 cells and 645,919 um2, a growth of 1.18 in area (run
+part-place of 22:44). The partition floorplan sizes its rows with that
+factor.
+
+Top
+~~~
+
+The top's own logic counts every cell outside the partitions and the
+macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 38 20
+
+   * - Design
+     - Method
+     - Cells
+   * - CREDIT_ROOM 8
+     - Yosys by module, typical library
+     - 22,702
+   * - CREDIT_ROOM 4
+     - Yosys by module, typical library
+     - 15,266
+   * - CREDIT_ROOM 4, lane queue with cut-through
+     - Yosys by module, typical library
+     - 17,594
+   * - Current RTL
+     - placed, run top-place of 22:48
+     - 33,102
+
+The requirements estimate 11,500 cells. The credit queues of D6 took about
+11,400 cells at a room of 8, which is why the room is 4 (see `Changes
+against the architecture plan`_). The lane queue added about 2,300 cells,
+mainly the builder stages of 8 entries. The placed top holds 5,709 flops and
+5,856 buffers, inverters and delay cells, and the same causes as in the
+partition (mapping for delay, scan flops, ties and repair) take it from the
+Yosys count to 33,102 cells. The first placed top grew to 1.34 times its
+synthesized area (run top-place of 22:25), and the top floorplan uses that
+factor.
+
+The size check has not been run on either level. At 1.5 times the planned
+23,000 cells the top may hold 34,500 cells in its synthesized netlist.
+
+The delay cells of `Hold budgets`_ (about 480 in each partition and 1,190 in
+the top) are inserted with the clock tree and are not in any count above.
+
 Floorplan
 ---------
 
@@ -292,9 +483,10 @@ edge.
 
 Inside a partition, ``u_table0`` is placed at the north-west corner and
 ``u_table1`` below it, both R0 with their pins facing south. A band of 80 um
-between them holds the port registers and collar of ``u_table0``. Because
-Metal1 to Metal4 are blocked over the macros and Metal5 runs east-west, every
-north-south net passes through a channel on the east side of the macros. The
+between them holds the port registers and collar of ``u_table0``. The
+tables block Metal1 to Metal3 and carry their supply columns on Metal4, and
+Metal5 runs east-west, so every north-south net passes through a channel on
+the east side of the macros. The
 ingest, bucketer, sorters, merge and link logic fill the band below
 ``u_table1``, next to the south edge where the spill link, merged stream,
 BIST bus, scan, clock and reset pins are.
@@ -312,21 +504,36 @@ Cell area
 
 Utilization here is standard-cell area, without fill and decap, over the row
 area that no macro, partition or hard blockage covers. The plain channels
-between partitions are blocked. The cell areas are to be confirmed at trial
-synthesis. Until then they are estimates from the cell counts of the
-Ventnor-FMU requirements (section *Function*) at a mean of 26 um\ :sup:`2` a
-cell. That mean assumes about 30% scan flip-flops of 63.5 um\ :sup:`2` and
-the rest near 9 um\ :sup:`2`.
+between partitions are blocked. Both levels count the placed cells, after
+scan replacement, ties and repair, and each floorplan sizes its rows from the
+synthesized area times the growth measured at placement.
 
-=====================  ======  ====================  ===========================
-Level                  Cells   Cell area (estimate)  Row area at 53%
-=====================  ======  ====================  ===========================
-Partition (A_p)        16,000  416,000 um2           784,900 um2
-Top, own cells (A_t)   11,500  299,000 um2           564,200 um2
-=====================  ======  ====================  ===========================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 12 16 12 20
 
-Both estimates include the delay cells of `Hold budgets`_, about 480 in each
-partition and 1,190 in the top.
+   * - Level
+     - Synthesized area
+     - Growth
+     - Placed area
+     - Placed utilization
+     - Run
+   * - Partition
+     - 547,432 um2
+     - 1.18
+     - 645,919 um2
+     - 53.0%
+     - part-place of 22:44
+   * - Top, own cells
+     - 450,049 um2
+     - 1.34
+     - not reported
+     - 53.1%
+     - top-place of 22:48
+
+The partition's placed cells cover 1,219,404 um2 of free rows. Sizing the
+partition from its synthesized area alone left it at 62.5% (run part-place
+of 22:12).
 
 East channel
 ~~~~~~~~~~~~
@@ -350,57 +557,75 @@ Clock branch                                                 1      north
 **Total**                                                    142
 ===========================================================  =====  ============
 
-Metal2 and Metal4 carry the vertical tracks, each at a pitch of 0.42 um, which
-gives 4.76 tracks per um. Half of them are counted as free for through nets,
-because the channel also holds the fail port registers and repeaters, and
-their pins, vias and the macro halo take the rest. That leaves 2.38 nets per
-um, so 142 nets need 59.6 um, and the channel is 60 um wide. Each further net
-costs 0.42 um.
+Metal2 and Metal4 carry the vertical tracks. Half of them are counted as free
+for through nets, because the channel also holds the fail port registers and
+repeaters, and their pins, vias and the macro halo take the rest. The
+floorplan reserves 72 um for 150 nets at a pitch of 0.48 um, which leaves
+room for 8 nets more than the count above. That channel alone would make the
+partition die 777 um wide. The partition is wider than that for the outline
+(see `Outline`_), and the tables end at x = 690.29 um while the core ends at
+x = 885.12 um, so the channel beside them is 194.8 um wide.
 
 Outline
 ~~~~~~~
 
 The outline follows from the relations below. A two-port macro is 685.49 x
-219.77 um (150,650 um\ :sup:`2`) and a single-port macro is 784.48 x 191.34
-um (150,102 um\ :sup:`2`). The sizes are core dimensions, and the
-floorplan script adds its own edge margin.
+219.77 um and a single-port macro is 784.48 x 191.34 um. The partition core
+sits on the 0.48 um site and 3.78 um rows, with a margin of 10 sites at each
+side and one row at the top and bottom. The top core has a margin of 20 um
+and a halo of 10 um around each macro and partition.
 
 ::
 
-   east channel      C_e = 60 um
-   partition width   W_p = 685.49 + C_e                  = 745.49 um
-   partition height  H_p = (A_p / 0.53 + 2 x 150,650) / W_p
-   die width         W   = 4 W_p + 3 x 25 (channels)      = 3,056.96 um
-   spine height      H_s = (A_t / 0.53 + 2 x 150,650 + 2 x 150,102) / W
-   die height        H   = H_p + H_s
-   aspect ratio      W / H
+   partition core width    W_c = 880.32 um (880 um on the site grid)
+   partition die width     W_p = W_c + 2 x 4.80                         = 889.92 um
+   table rows blocked      B   = 126 rows x 3.78 x (685.49 + 10)        = 331,246 um2
+   partition core height   H_c = (1.18 A_p / 0.53 + B) / W_c            = 1,761.48 um (466 rows)
+   partition die height    H_p = H_c + 2 x 3.78                         = 1,769.04 um
+   top core width          W_t = 4 W_p + 3 x 15 + 2                     = 3,606.68 um
+   die width               W   = W_t + 2 x 20                           = 3,647 um
+   rows in the macro row   M   = W_t x 229.77 - macros with their halos = 180,559 um2
+   spine above the macros  H_s = 2 x 10 + (1.34 A_t / 0.53 - M) / W_t    = 285.4 um
+   die height              H   = 2 x 20 + 219.77 + H_s + H_p            = 2,315 um
+   aspect ratio            W / H                                        = 1.58
 
-With the estimates above:
+A_p is the partition's synthesized area of 547,432 um2 (run part-place of
+22:44) and A_t the top's synthesized area of 450,049 um2 (run top-place of
+22:48). The channels between partitions are 15 um, below the
+specification's 25 um. The four top macros take 2,939.94 um of the 3,606.68
+um core width, and the south pins pass through the gaps between them.
 
-==================  ===================  =================================
-Quantity            Value (estimate)     Note
-==================  ===================  =================================
-H_p                 1,457 um             937 um below the table band
-H_s                 381 um               162 um of logic above the macros
-H                   1,838 um
-W / H               1.66                 Requirement: about 1.6
-Die area            5.62 mm2
-==================  ===================  =================================
+The die width is set by the partition width, and the height then follows
+from the two areas at 53%. With the partition only as wide as its channel
+needs, the partitions grow tall and the die comes out near 1.36:1 (run
+top-place of 22:25, with partitions still sized from their synthesized
+area). The partition core width is therefore set to 880 um, so that four
+partitions and the spine keep the die near the required 1.6:1.
 
-If you set the die height from 1.6:1 instead (1,911 um) and take the spine as
-the rest, the spine becomes 454 um tall and the top's utilization falls to
-38%, below the specification's 53%. Both levels must sit at 53%, so the
-heights come from the areas and the ratio is the result. The ratio is
-sensitive to the partition area. Each 10% less partition cell area raises it
-by about 0.1 (1.76 at 90%), while 10% on the top's area moves it by only
-0.02. A smaller BUCKET_DEPTH shrinks the partition, which is why the depth is
-fixed only after trial synthesis. When the trial areas are in, put them into
-the relations above, and fix the outline at RTL freeze.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 22 30
 
-The four top macros take 2,939.94 um of the 3,056.96 um die width, which
-leaves 117 um for the gaps. The 67 south pins need about 28 um of gap at the
-same track figure, and the widest gap, at the centre, also takes the clock
-trunk.
+   * - Partition width
+     - Partition die (um)
+     - Top die (um)
+     - Runs
+   * - 768 um
+     - 777.12 x 1,780.38
+     - 3,200 x 2,350 (1.36:1)
+     - part-place of 22:12, top-place of 22:25
+   * - 850 um
+     - 859.68 x 1,833.30
+     - 3,526 x 2,396 (1.47:1)
+     - part-place of 22:31, top-place of 22:41
+   * - 880 um
+     - 889.92 x 1,769.04
+     - 3,647 x 2,315 (1.58:1)
+     - part-place of 22:44, top-place of 22:48
+
+This is a trial outline. It follows the areas of the current RTL and is
+fixed at RTL freeze, when the die size is written into the top's flow
+settings and the floorplan stops deriving it.
 
 Clock tree and power
 --------------------
@@ -432,6 +657,14 @@ idle. The gates sit near the root and see an early clock, so every enable
 comes straight from a register. Receiving port registers stay on the ungated
 clock so that the first transfer after idle is never lost.
 
+Every enable register resets to 1, so that the gates are open while the core
+reset is asserted. A synchronized reset that powers up low never falls, and
+a flop behind a closed gate would then keep its power-up state. Where an
+enable is a state flag (such as the merge or spill activity), a separate
+enable register follows the flag and resets to 1. The assertions in the RTL
+check from the second edge after power-up, since the synchronized reset
+still holds its power-up value at the first.
+
 Partitions route on Metal1 to Metal5, put their grid on TopMetal1 with Metal5
 straps over the macros, and present their supply pins on TopMetal1. The top
 routes signals up to TopMetal1 and distributes power on TopMetal2, which
@@ -453,6 +686,11 @@ clock slew (up to 0.19 ns), and 0.40 ns at the fast corner. One delay cell
 (``sg13g2_dlygate4sd3_1``) is therefore placed on every macro input. Its
 output edge of about 0.18 ns lowers the slow-corner requirement to about 0.93
 ns. All figures are from the kit's Liberty before layout.
+
+The delay cells are inserted after the clock tree, so the placed partition
+still shows the bare register. Its worst hold slack is -0.709 ns at the
+table input registers with ideal clocks (run part-place of 22:44), in line
+with the slack without the delay cell below.
 
 ===============================  ==========  ==========
 Macro input pin                  Slow        Fast
@@ -496,57 +734,72 @@ Port budgets of the partition
 
 The partition's budgets are derived from those of the top. Each budget is the
 delay outside the partition, counted from the mean clock arrival at the
-registers. The minimum delay is 0 for every port.
+registers. The minimum delay is 0 for every port, which takes the outside
+path as having no delay for hold.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 32 32
+   :widths: 30 34 18 18
 
    * - Partition ports
-     - Budget at the top
-     - Budget at the partition
+     - Derivation
+     - Func, mbist
+     - Shift
    * - ``in_*`` in, ``in_ready`` out
-     - ``fail*``, 3.3 ns in and out
-     - 3.8 ns (3.3 ns and 0.5 ns for the top's wire and buffer)
-   * - ``sp_req_*``, ``sp_rsp_*``, ``ms_*``, ``bist_*``, ``drop_count``
-     - none, registered in the top
-     - 40% of the period, 3.33 ns
-   * - ``core_rst_n``, ``test_mode``, ``scan_en``, ``mbist_mode``
-     - 40% of the period
-     - 3.33 ns (16 ns in shift)
-   * - ``scan_in``, ``scan_out``
-     - 40% of the shift period
-     - 16 ns
-   * - ``part_id``
-     - tied in the top
-     - constant
+     - The top's fail budget of 3.3 ns, plus 0.4 ns for the top's port
+       buffer and under 100 um of wire from the north pin
+     - 3.7 ns
+     - 16.4 ns
+   * - ``sp_req_*``, ``sp_rsp_*``, ``ms_*``, ``bist_*``, ``bist_fail``,
+       ``drop_count``
+     - Registered on both sides. Of the period, 0.25 ns go to uncertainty,
+       0.7 ns to skew and 0.3 ns to derate on the diverging clock paths.
+       Each level keeps 3.5 ns of the 7.08 ns left.
+     - 4.583 ns
+     - 36.25 ns
+   * - ``part_id``, ``test_mode``, ``scan_en``, ``mbist_mode``,
+       ``scan_in`` in, ``scan_out`` out
+     - The top's 40% of the period, plus 1.0 ns for about 500 um of buffered
+       wire across the spine and the macro row
+     - 4.333 ns
+     - 17.0 ns
+   * - ``core_rst_n``
+     - Asynchronous. A maximum delay of 4.0 ns inside the partition, and no
+       hold check. The top takes the other 4.333 ns of the period.
+     - 4.0 ns inside
+     - 4.0 ns inside
 
-The line-list output (4.2 ns) and the ring (16 ns on ``ring_clk``) are ports
-of the top only and have no partition budget.
+The top must fit its half of each registered path, port register included,
+in 3.5 ns. The line-list output (4.2 ns) and the ring (16 ns on
+``ring_clk``) are ports of the top only and have no partition budget.
 
 Refill latency
 ~~~~~~~~~~~~~~
 
 The specification's limit is 9 cycles from a refill request to the head's
-FIFO without contention. Edge 0 is the edge at which the partition's output
-register takes the request.
+FIFO without contention. Edge 1 is the edge at which the partition's output
+register takes the request, and the first word is written into the FIFO at
+edge 9.
 
 ====  =========================================================
 Edge  Stage
 ====  =========================================================
-1     Top input register
-2     Allocator stage (bank, address and arbitration)
-3     Wrapper input register, which drives the macro pins
-4     SRAM read at the macro's clock edge
-5     Capture register against the macro pins
-6     Response register, which carries the beat along the spine
-7     Top output register
+1     Partition output register
+2     Top input register of the link
+3     Refill register of the link, which offers the word to its bank
+4     Wrapper input register, which drives the macro pins
+5     SRAM read at the macro's clock edge
+6     Capture register against the macro pins
+7     Response register of the link, which drives the partition pin
 8     Partition input register
 9     FIFO write
 ====  =========================================================
 
-Edges 2 and 6 give the farthest partitions a register each way along the
-spine. Every partition sees the same 9 edges.
+The refill register was added to the first design, which wrote the FIFO at
+edge 8, so that the bank arbiter starts from flops for refills as well as
+for writes. The budget
+is therefore spent, and any further register on this path breaks the limit.
+Every partition sees the same 9 edges.
 
 Throughput
 ----------
@@ -563,6 +816,25 @@ buffer's queue and its cut-through path let a lane take up to two entries
 per clock, so the queue builds a reserve that covers the stalls of one
 partition at a window swap, and because entries of the two partitions may
 interleave, one partition fills the gaps that the other leaves.
+
+Measured rate
+~~~~~~~~~~~~~
+
+The workload run prints the output rate over 10,000 cycles. Two limits were
+found and removed before it reached the goal.
+
+=============================================  ============================  =================
+Design                                         Bench run                     Entries per clock
+=============================================  ============================  =================
+One spill sorter, one queue per partition      5f4c240                       1.6773
+Two spill sorters, one queue per partition     09bd46b                       1.9838
+Two spill sorters, lane queue and cut-through  09bd46b with the lane queue   2.0000
+=============================================  ============================  =================
+
+With one spill sorter the ingest waited behind each spill, and a fail port
+took about 0.53 records per clock. Even with ``ms_ready`` held at 1 the
+partitions then gave only 1.92 entries per clock. In the last row lanes 0
+and 1 each carry 10,000 entries in 10,000 cycles.
 
 Spill bank load
 ~~~~~~~~~~~~~~~
@@ -660,6 +932,16 @@ beat, and an uncontended refill reaches its head's FIFO within 9 edges.
 The fail path of the MBIST is not reached from the testbench, because the
 testbench cannot put a fault into a macro.
 
+Every testbench run is also made from a random start state. The RTL is built
+with unknown bits set at random, and the twelve runs are repeated with seeds
+1 to 8 and with every bit at 1. All 120 runs pass once the clock-gate
+enables reset to 1 (see `Clock tree and power`_).
+
+The first mutant run caught 23 of 30 mutants over all modules against a bar
+of 26, and 16 of 20 in control logic against a bar of 14. The survivors are
+listed in *Run records of the fail-bitmap sort-merge unit*, and the
+testbench is being extended to catch them.
+
 Scan and MBIST
 ~~~~~~~~~~~~~~
 
@@ -671,8 +953,8 @@ simulation passes a pattern through every chain.
 March C- makes 10 operations on each of the 512 words. Port A of all twelve
 macros takes 5,120 cycles and port B of the ten two-port macros another
 5,120, so 10,240 cycles in all. The command bus, the collar registers, the
-read and the compare add about 10 edges of pipeline, which gives about 10,250
-cycles (estimate) against the specification's limit of 20,000.
+read and the compare add 9 edges of pipeline. The mbist run counts 10,249
+cycles (bench run at 5f4c240) against the specification's limit of 20,000.
 
 Changes against the architecture plan
 -------------------------------------
@@ -680,7 +962,9 @@ Changes against the architecture plan
 This specification departs from the *FMU architecture plan* in seven places.
 D1, D3, D4 and D5 answer the five cases of a second review of the plan, which
 are kept with the first review in *Design review of the fail-bitmap sort-merge
-unit*.
+unit*. The units also differ from the plan where trial runs showed a need:
+two spill sorters, one queue for each lane with a cut-through path, and a
+refill register that brings the refill latency to the limit of 9 edges.
 
 D1, no spill-path merge and no run chains
    A run is one full bucket in exactly one slot, a bucket spills at most
@@ -691,7 +975,7 @@ D1, no spill-path merge and no run chains
    partition, and a merge that ran out of slots halfway could hang the
    partition. With one run per slot the allocator keeps no chains. When the
    R1 case is worked through again, a dead word line of 1,024 fails leaves
-   as 16 windows of 64 records. At the default threshold its lists all carry
+   as 32 windows of 32 records at a depth of 8. At the default threshold its lists all carry
    must-repair, which is final, and every list of the pass is marked
    partial, the last one included. The drain never needs a slot, so a
    partition out of slots closes its window and waits for its own drain,

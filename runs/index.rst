@@ -1,0 +1,222 @@
+Run records of the fail-bitmap sort-merge unit
+==============================================
+
+Every run below was made on the full design in this repository. A run is
+named by its flow target and the time at which it finished (for example
+part-place of 22:44), and a testbench run by the commit that it ran on.
+Placement runs are at the slow corner (1.08 V, 125 C) with 5% OCV derate,
+0.25 ns of setup uncertainty and ideal clocks, with the scan flops swapped
+in and the chains not stitched. No clock tree, routing, hold repair, IR drop
+analysis, GDS or full sign-off has been run yet, so the overflow and DRC
+columns are "not run" throughout. Hold is the worst hold slack before any
+delay cell is inserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 7 11 8 8 8 7 6 16 16
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area or cells
+     - Note
+   * - part-synth of 21:00
+     - part
+     - synthesis
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 33,640 cells at depth 8, 45,935 at 16
+     - depth trial, RTL of 20:41
+   * - part-place of 21:20
+     - part
+     - placement
+     - -0.245
+     - -17.1
+     - -0.71
+     - not run
+     - not run
+     - 51,315 cells, 61.9%
+     - first run, depth 16
+   * - part-place of 21:42
+     - part
+     - placement
+     - +0.244
+     - 0
+     - -0.715
+     - not run
+     - not run
+     - 49,151 cells, 62.7%
+     - depth 16
+   * - part-place of 22:12
+     - part
+     - placement
+     - +0.577
+     - 0
+     - -0.70
+     - not run
+     - not run
+     - 41,120 cells, 62.5%
+     - depth 8, rows from synthesized area
+   * - part-place of 22:31
+     - part
+     - placement
+     - +0.596
+     - 0
+     - -0.709
+     - not run
+     - not run
+     - 40,584 cells, 53.0%
+     - rows from placed area, width 850 um
+   * - part-place of 22:44
+     - part
+     - placement
+     - +0.628
+     - 0
+     - -0.709
+     - not run
+     - not run
+     - 40,531 cells, 645,919 um2, 53.0%
+     - current, width 880 um
+   * - top-place of 21:45
+     - top
+     - global placement
+     - -4.30
+     - not reported
+     - not reported
+     - not run
+     - not run
+     - not reported
+     - allocator search as a ripple
+   * - top-place of 22:08
+     - top
+     - repair
+     - -1.25
+     - not reported
+     - not reported
+     - not run
+     - not run
+     - not reported
+     - link write queue into the bank
+   * - top-place of 22:25
+     - top
+     - placement
+     - -0.127
+     - -3.54
+     - not reported
+     - not run
+     - not run
+     - 32,826 cells, 60.7%
+     - outline 3,200 x 2,350 um
+   * - top-place of 22:31
+     - top
+     - placement
+     - -0.663
+     - -12.22
+     - not reported
+     - not run
+     - not run
+     - 33,458 cells, 51.3%
+     - shared-pool sum
+   * - top-place of 22:39
+     - top
+     - placement
+     - +0.252
+     - not reported
+     - not reported
+     - not run
+     - not run
+     - not reported
+     - working tree, spill paths +1.50 or more
+   * - top-place of 22:41
+     - top
+     - placement
+     - +0.024
+     - 0
+     - not reported
+     - not run
+     - not run
+     - 33,146 cells, 53.5%
+     - outline 3,526 x 2,396 um
+   * - top-place of 22:48
+     - top
+     - placement
+     - +0.242
+     - 0
+     - not reported
+     - not run
+     - not run
+     - 33,102 cells, 53.1%
+     - current, outline 3,647 x 2,315 um
+   * - bench at 5f4c240
+     - top
+     - RTL simulation
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 12 runs pass, workload 1.6773
+   * - bench at 09bd46b
+     - top
+     - RTL simulation
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - workload 1.9838, 2.0000 with the lane queue
+   * - random starts
+     - top
+     - RTL simulation
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 120 of 120 pass after the reset fixes
+   * - first mutants
+     - top
+     - mutant run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 23 of 30 (bar 26), control 16 of 20 (bar 14)
+   * - mutants on the RTL of 22:25
+     - top
+     - mutant run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 24 of 30, control about 18 of 20
+
+The percentages are the utilization of the free rows by the placed cells.
+The cells of a top run are the top's own cells, without the partitions.
+
+Records
+-------
+
+The runs that decided something have a record of their own:
+
+- *Trial synthesis and the bucket depth*
+- *Partition placement and its outline basis*
+- *Top placement and the spill-path fixes*
+- *Workload rate from 1.68 to 2.0*
+- *Random starts and the reset fixes*
+- *First mutant run*
