@@ -194,3 +194,89 @@ carries must-repair at the default threshold, no run is rewritten, and a
 partition out of slots closes its window and waits for its own drain, which
 frees slots. Each spilled record costs half a word written and half a word
 read, so in case 1 the spill banks carry 1.5 words per clock of their 2.0.
+
+Review of the changes
+---------------------
+
+The changes made while the design was built (D1 to D7, the two spill
+sorters, the lane queue with its cut-through path, the refill register and
+the registered shared-pool count) were reviewed in the same way, from the
+requirements, the plan, this specification and the interface guide alone.
+The reviewer worked cases through the documents and ran nothing, so every
+figure below is an estimate from the documents' own numbers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Answer
+     - Cover
+   * - C1
+     - Windows drain one after another, and each pays the refill latency
+       again. A dead word line with a quarter duplicates in all four
+       partitions gives about 0.62 records per clock per partition, about
+       1.85 entries per clock at the output (1.23 with every fail sent
+       twice), so depth 8 moves the rate.
+     - high
+     - Open. The fix is to load the next window into the sorter and heads
+       while the last one finishes, and to start its first refills on both
+       banks at once.
+     - not built yet; a workload run with a dead word line in every
+       partition is to be added
+   * - C2
+     - After a core reset alone the builders could lose the thresholds that
+       the ring holds.
+     - high
+     - Already handled. The core copies of the thresholds are cleared only
+       by the ring reset, brought into the core domain inside the ring node,
+       so they survive a core reset.
+     - reset_core run (ring registers survive)
+   * - C3
+     - MBIST results can be lost when the core reset that ends the session
+       comes less than about 120 ns after ``mbist_done`` rises, and a second
+       session shows the first one's results until it ends.
+     - high
+     - Open. Until it is fixed, end a session no earlier than 4
+       ``ring_clk`` periods after ``mbist_done`` rises. The fix is to raise
+       ``mbist_done`` only once the ring holds the results and to clear them
+       when a session starts.
+     - mbist run (waits for the ring before the reset)
+   * - C4
+     - Early closes for want of a spill slot depend on timing, so the same
+       input can give different windows.
+     - medium
+     - Already handled by the partial flag: every list of such a pass is
+       marked partial, and the engine adds the lists of the pass up to its
+       pass-end mark.
+     - hotbank and workload runs (property checks)
+   * - C5
+     - A core reset during a drop-count snapshot can give a torn value.
+     - medium
+     - Open. The copy register is cleared only by the ring reset; the
+       counters themselves are cleared by the core reset, so a copy taken
+       at the edge of the reset can mix old and cleared bits.
+     - not covered
+   * - C6
+     - A grant and a free for one partition in one edge could leak a slot
+       from the shared-pool count.
+     - medium
+     - Already handled. An RTL assertion holds the registered count to the
+       recomputed sum at every edge.
+     - every run (assertion)
+   * - C7
+     - The interface guide disagrees with itself on a foreign record
+       followed by a record of the other key order.
+     - low
+     - Fixed in the interface guide: the first accepted beat, kept or
+       dropped, sets the window's key order.
+     - foreign run
+   * - C8
+     - At a depth of 8 a run fills 4 of its slot's 8 words, so half of the
+       spill buffer is never used and windows run out of slots sooner.
+     - low
+     - Open. The fix is 256 slots of 4 words with 8-bit slot numbers on the
+       spill link.
+     - not built yet
