@@ -53,7 +53,8 @@ failP_colmajor      in    1      The key order of the record's pass (1 = column-
 
 ``failP_ready`` comes from a register. It is 0 while ``core_rst_n`` is low,
 during the first 4 edges after its release, while ``mbist_mode`` is 1, and
-while the partition stalls. A record whose site[3:2] is not p is dropped and
+while the partition stalls. With ``mbist_mode`` = 0 and nothing held in the
+partition it is 1 from the 5th edge after the release. A record whose site[3:2] is not p is dropped and
 counted, and its ``failP_last`` still ends the pass. Every accepted beat with
 ``failP_last`` = 1 produces exactly one pass-end mark at the output.
 
@@ -152,6 +153,14 @@ mbist_fail          out   1      Some macro failed in this session.
 Chains 0 to 15 are those of the partitions (chain 4p+c is chain c of
 partition p) and chains 16 to 19 are the top's. ``test_mode`` and
 ``mbist_mode`` change only while ``core_rst_n`` is 0.
+
+With ``test_mode`` = 1 and ``scan_en`` = 0 every reset synchronizer passes
+its reset port straight through. ``failP_ready`` is then 0 during the reset
+and the first 2 edges after its release, and 1 from the 3rd edge for an idle
+partition. The ring runs on ``core_clk``: bytes at the first ``core_clk``
+edge after the release of ``ring_rst_n`` may be ignored, and a frame whose
+header comes at the 2nd edge is taken. Every other ring and snapshot rule
+holds with ``core_clk`` edges in place of ``ring_clk`` edges.
 
 Ring registers
 --------------
@@ -353,7 +362,10 @@ MBIST
 With ``mbist_mode`` = 1 at the release of ``core_rst_n``, the controller
 starts 5 edges after the release. It runs March C- (10 operations a word) on
 port A of all twelve macros at once, and then on port B of the ten two-port
-macros. ``mbist_done`` rises when the last compare has been made, with
-``mbist_fail`` = 1 if any macro failed, and both hold until ``core_rst_n``
-falls. While ``mbist_mode`` is 1 the fail ports are not ready and the
+macros. ``mbist_done`` rises when the last compare has been made, and both
+it and ``mbist_fail`` hold until ``core_rst_n`` falls. ``mbist_fail`` is 1 at
+``mbist_done`` if any macro failed, and may rise earlier. A macro with a
+stuck cell sets its own bit in MBIST_LO or MBIST_HI and no other, and STATUS
+then reads 0x0C after the session; both are kept through the core reset that
+ends it. While ``mbist_mode`` is 1 the fail ports are not ready and the
 functional logic stays in its reset state.

@@ -240,12 +240,12 @@ package fmu_model_pkg;
       return $sformatf("%s: a bucket holds more than %0d records but no list is partial", where,
                        WINDOW_BUCKET_MAX);
 
-    // Compare with the model where the windows are known
-    if (pass.fits_one_window()) begin
+    // Compare with the model, since a pass without partial lists left as one window
+    if (pass.fits_one_window() && partial_lists != 0)
+      return {where, ": lists are partial but the pass fits one window"};
+    if (partial_lists == 0) begin
       entry_t expected[$];
       expected_entries(pass, threshold, expected);
-      if (partial_lists != 0)
-        return {where, ": lists are partial but the pass fits one window"};
       if (observed.size() != expected.size())
         return $sformatf("%s: %0d entries left, model gives %0d", where, observed.size(), expected.size());
       foreach (expected[i]) begin

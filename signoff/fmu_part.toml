@@ -8,10 +8,12 @@ gds = "build/fmu_part/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
 
 # The top-level testbench also holds the spill buffer macros
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
 
 # Modes; the constraints read the mode from SIGNOFF_MODE
 [[mode]]

@@ -43,11 +43,12 @@ module fmu_tb;
   logic [1:0]  ll_pass_end;
   logic [1:0]  ll_colmajor;
 
-  // Ring
+  // Ring, which test mode puts on core_clk
   logic [7:0] ring_in_data = 0;
   logic       ring_in_frame = 0;
   logic [7:0] ring_out_data;
   logic       ring_out_frame;
+  wire        ring_node_clk = test_mode ? core_clk : ring_clk;
 
   fmu_top dut (
     .core_clk       (core_clk),
@@ -103,7 +104,56 @@ module fmu_tb;
   int     errors = 0;
   longint cycle = 0;
   int     edges_after_release = 0;
+
+  // Edges after the release of core_rst_n in which the fail ports stay closed, and the edge from which an
+  // idle port is ready
+  int     core_closed_edges = 4;
+  int     core_open_edge = 4;
+
+  // The same in test mode, where the reset synchronizers pass the reset through. Verilator settles that path
+  // only at the next clock edge, so a transfer at the first edge after a release may be ignored.
+  localparam int TEST_CLOSED_EDGES = 2;
+  localparam int TEST_OPEN_EDGE = 3;
+  localparam int TEST_RELEASE_EDGES = 1;
   longint watchdog_cycles = 200000;
+
+  // Macros that +sram_fault gives a stuck cell, by macro number
+  logic [11:0] faulty_macros = '0;
+
+  function automatic int macro_number(input string name);
+    for (int i = 0; i + 8 <= name.len(); i++) begin
+      string word = name.substr(i, i + 7);
+      int    index = int'(name.getc(i + 7)) - int'("0");
+      if (word.substr(0, 6) == "u_spill" && (index == 0 || index == 1))
+        return 8 + index;
+      if (word.substr(0, 6) == "u_llbuf" && (index == 0 || index == 1))
+        return 10 + index;
+      if (word.substr(0, 6) == "u_table" && (index == 0 || index == 1))
+        for (int j = 0; j + 7 <= i; j++)
+          if (name.substr(j, j + 5) == "u_part" && name.getc(j + 6) >= "0" && name.getc(j + 6) <= "3")
+            return 2 * (int'(name.getc(j + 6)) - int'("0")) + index;
+    end
+    return -1;
+  endfunction
+
+  // Read +sram_fault=INSTANCE:ADDRESS:BIT:VALUE[,...], which the SRAM models also read
+  function automatic void read_faults();
+    string faults;
+    int    start = 0;
+    if (!$value$plusargs("sram_fault=%s", faults))
+      return;
+    for (int i = 0; i <= faults.len(); i++)
+      if (i == faults.len() || faults.getc(i) == ",") begin
+        string fault = faults.substr(start, i - 1);
+        int    number = macro_number(fault);
+        if (number < 0)
+          report_error($sformatf("fault '%s' names no macro", fault));
+        else
+          faulty_macros[number] = 1'b1;
+        start = i + 1;
+      end
+    $display("faults in macros %03h", faulty_macros);
+  endfunction
 
   function automatic void report_error(input string text);
     errors++;
@@ -166,6 +216,12 @@ module fmu_tb;
   longint        accepted [4];
   fmu_part_model part_model [4];
 
+  // Drops that the model holds when a snapshot is seen valid, and whether the fail ports take records in the
+  // same cycles
+  int            drops_at_valid [4];
+  bit            lockstep_watch = 0;
+  bit            lockstep_broken = 0;
+
   // Loops of the steps run to this variable, which Verilator cannot unroll
   int            partitions = 4;
   logic          ready_sample [4];
@@ -212,10 +268,12 @@ module fmu_tb;
   longint   measured_lane [2] = '{0, 0};
   longint   measured_records [4] = '{0, 0, 0, 0};
   int       passes_checked = 0;
+  bit       passes_skipped = 0;
   int       passes_exact = 0;
   int       passes_partial = 0;
   int       empty_entries = 0;
   logic     done_sample;
+  logic     fail_sample;
 
   function automatic void take_entry(input int part, input entry_t entry);
     fmu_pass pass;
@@ -236,11 +294,11 @@ module fmu_tb;
     if (result != "")
       report_error(result);
     passes_checked++;
-    if (pass.fits_one_window())
+    if (!entry.partial)
       passes_exact++;
     else if (require_exact)
-      report_error($sformatf("%s does not fit one window, so the run cannot compare it exactly", pass.name()));
-    if (leaving[part][leaving[part].size() - 1].partial)
+      report_error($sformatf("%s left as partial lists, so the run cannot compare it exactly", pass.name()));
+    if (entry.partial)
       passes_partial++;
     if (pass.records.size() == 0)
       empty_entries++;
@@ -298,7 +356,7 @@ module fmu_tb;
     bit    blocked;
     string state;
 
-    blocked = !core_rst_n || edges_after_release < 4;
+    blocked = !core_rst_n || edges_after_release < core_closed_edges;
     state = $sformatf("%0d edges after core reset", edges_after_release);
     if (mbist_mode)
       state = "in MBIST mode";
@@ -307,6 +365,7 @@ module fmu_tb;
       ready_sample[p] = fail_ready[p];
     ll_sample = '{ll_valid, ll_keep, ll_data, ll_end, ll_count, ll_repair, ll_partial, ll_pass_end, ll_colmajor};
     done_sample = mbist_done;
+    fail_sample = mbist_fail;
 
     // Check what is closed in reset and MBIST, once the reset has had an edge to act
     if (cycle >= 2) begin
@@ -319,8 +378,13 @@ module fmu_tb;
         report_error("mbist_done or mbist_fail is 1 in core reset");
       if (mbist_done && !mbist_mode)
         report_error("mbist_done is 1 outside MBIST mode");
-      if (mbist_fail)
-        report_error("mbist_fail is 1");
+      if (mbist_fail && !mbist_mode)
+        report_error("mbist_fail is 1 outside MBIST mode");
+      if (mbist_fail && faulty_macros == 0)
+        report_error("mbist_fail is 1 with no faulty macro");
+      for (int p = 0; p < 4; p++)
+        if (!fail_ready[p] && core_rst_n && !mbist_mode && edges_after_release == core_open_edge)
+          report_error($sformatf("fail%0d_ready is still 0 %0d edges after core reset", p, core_open_edge));
     end
   end
 
@@ -346,6 +410,8 @@ module fmu_tb;
           measured_records[p]++;
       end
     end
+    if (lockstep_watch && (took[0] != took[1] || took[0] != took[2] || took[0] != took[3]))
+      lockstep_broken = 1;
 
     // Check the line-list beat
     if (ll_hold_pending && ll_sample != ll_held)
@@ -437,7 +503,7 @@ module fmu_tb;
     ring_previous.dropped = 1;
   endfunction
 
-  always @(negedge ring_clk) begin
+  always @(negedge ring_node_clk) begin
     ring_frame_sample = ring_out_frame;
     ring_data_sample = ring_out_data;
     if (!ring_rst_n && ring_edge > 1 && (ring_out_frame || ring_out_data != 0))
@@ -498,7 +564,7 @@ module fmu_tb;
 
   initial begin
     forever begin
-      @(posedge ring_clk);
+      @(posedge ring_node_clk);
       ring_edge++;
       if (ring_rst_n && ring_edges_after_release < 1000000)
         ring_edges_after_release++;
@@ -643,7 +709,7 @@ module fmu_tb;
 
     static task automatic ring_wait(input int tag, output logic [7:0] reply, output bit lost);
       while (!ring_reply.exists(tag))
-        @(posedge ring_clk);
+        @(posedge ring_node_clk);
       reply = ring_reply[tag];
       lost = ring_lost[tag];
     endtask
@@ -709,8 +775,10 @@ module fmu_tb;
       if (lost)
         report_error("snapshot request was lost");
       while (ring_edge < ring_capture[tag] + 11)
-        @(posedge ring_clk);
+        @(posedge ring_node_clk);
       ring_expect(RING_STATUS, status_mbist | 8'h02, "STATUS 12 edges after the snapshot request");
+      for (int p = 0; p < partitions; p++)
+        drops_at_valid[p] = part_model[p].drops;
       ring_expect(RING_CONTROL, 8'h00, "CONTROL");
       for (int p = 0; p < partitions; p++) begin
         ring_read(7'(RING_DROP_BASE + 2 * p), low);
@@ -925,14 +993,20 @@ module fmu_tb;
         if (offer[p].size() != waiting[p])
           report_error($sformatf("fail%0d took %0d records in MBIST mode", p, waiting[p] - offer[p].size()));
 
-      // Check that done holds and read the results on the ring
+      if (fail_sample != (faulty_macros != 0))
+        report_error($sformatf("mbist_fail is %0d at mbist_done with faults in macros %03h", fail_sample,
+                               faulty_macros));
+
+      // Check that done and fail hold, and read the results on the ring
       repeat (40) @(posedge core_clk);
       #0.5;
       if (!done_sample)
         report_error("mbist_done fell before core reset");
-      status_mbist = 8'h04;
-      ring_expect(RING_MBIST_LO, 8'h00, "MBIST_LO");
-      ring_expect(RING_MBIST_HI, 8'h00, "MBIST_HI");
+      if (fail_sample != (faulty_macros != 0))
+        report_error("mbist_fail changed before core reset");
+      status_mbist = (faulty_macros != 0) ? 8'h0C : 8'h04;
+      ring_expect(RING_MBIST_LO, faulty_macros[7:0], "MBIST_LO");
+      ring_expect(RING_MBIST_HI, {4'h0, faulty_macros[11:8]}, "MBIST_HI");
       ring_expect(RING_STATUS, status_mbist, "STATUS after MBIST");
 
       // Leave MBIST mode in core reset and check a pass
@@ -945,9 +1019,61 @@ module fmu_tb;
       #2 core_rst_n = 1;
       wait_ready();
       ring_expect(RING_STATUS, status_mbist, "STATUS after the core reset that ends MBIST");
-      ring_expect(RING_MBIST_LO, 8'h00, "MBIST_LO after core reset");
-      exact_passes(3, "passes after MBIST");
+      ring_expect(RING_MBIST_LO, faulty_macros[7:0], "MBIST_LO after core reset");
+      ring_expect(RING_MBIST_HI, {4'h0, faulty_macros[11:8]}, "MBIST_HI after core reset");
+      if (faulty_macros == 0)
+        exact_passes(3, "passes after MBIST");
+      else
+        passes_around_faults(3, "passes clear of the faulty macros");
     endtask
+
+    // Exact passes on the partitions whose tables and line-list buffer are sound, without spills when a spill
+    // macro is faulty
+    static task automatic passes_around_faults(input int passes, input string what);
+      bit saved = require_exact;
+      int used = 0;
+
+      require_exact = 1;
+      for (int p = 0; p < partitions; p++)
+        if (faulty_macros[2 * p +: 2] == 0 && !faulty_macros[10 + p / 2]) begin
+          used++;
+          for (int i = 0; i < passes; i++)
+            if (faulty_macros[9:8] == 0)
+              queue_pass(p, short_recipe(i % 2));
+            else
+              queue_unspilled_pass(p, i % 2);
+        end
+      if (used == 0) begin
+        $display("[%0.0f ns] every partition passes through a faulty macro, so no pass follows MBIST", $realtime);
+        passes_skipped = 1;
+      end
+      drain(20000, what);
+      require_exact = saved;
+    endtask
+
+    // Queue a pass in which no bucket fills, so that nothing spills
+    static function automatic void queue_unspilled_pass(input int part, input bit colmajor);
+      logic [31:0] records [$];
+      logic [31:0] hot = random_record(part);
+      int          load [BUCKETS];
+      int          count = random_range(10, 60);
+
+      foreach (load[bucket])
+        load[bucket] = 0;
+      while (records.size() < count) begin
+        logic [31:0] record = random_record(part);
+        if (chance(30))
+          record = line_record(hot, colmajor);
+        else if (records.size() > 0 && chance(10))
+          record = records[random_range(0, records.size() - 1)];
+        if (load[bucket_of(record)] < BUCKET_DEPTH - 1) begin
+          load[bucket_of(record)]++;
+          records.push_back(record);
+        end
+      end
+      foreach (records[i])
+        queue_beat(part, records[i], i == records.size() - 1, colmajor, chance(10) ? random_range(1, 6) : 0);
+    endfunction
 
     // Dead word line and hot bank in every partition
     static task automatic run_hotbank();
@@ -1026,7 +1152,71 @@ module fmu_tb;
       end
       $display("[%0.0f ns] 25 offsets of pass end behind a spill queued on every partition", $realtime);
       drain(40000, "spill-end passes");
+
+      // Many buckets full on consecutive beats, one partition at a time and then all together
+      for (int p = 0; p < partitions; p++) begin
+        queue_burst_pass(p, BUCKETS - 4 * p, p % 2);
+        drain(5000, $sformatf("burst of %0d full buckets on partition %0d", BUCKETS - 4 * p, p));
+      end
+      for (int p = 0; p < partitions; p++)
+        queue_burst_pass(p, 12, 0);
+      drain(10000, "bursts of 12 full buckets on every partition");
+
+      // Pass end on the beat that fills the lowest bucket last, so that its refill follows its own write beats
+      // while the spill banks are loaded from all four partitions
+      for (int i = 0; i < 6; i++) begin
+        for (int p = 0; p < partitions; p++)
+          queue_racing_pass(p, random_range(6, 16), i % 2);
+        drain(10000, "pass ends on the last spill of every partition");
+      end
     endtask
+
+    // Queue a pass that fills many buckets on consecutive beats, highest bucket first, and ends on the beat
+    // that fills the lowest one
+    static function automatic void queue_racing_pass(input int part, input int buckets, input bit colmajor);
+      logic [31:0] order [$];
+      logic [31:0] records [$];
+
+      for (int bucket = 0; bucket < BUCKETS; bucket++)
+        order.push_back(bucket);
+      shuffle(order);
+      order = order[0:buckets - 1];
+      order.rsort();
+      foreach (order[i])
+        repeat (BUCKET_DEPTH - 1)
+          records.push_back({part[1:0], order[i][4:0], 25'(random_word())});
+      shuffle(records);
+      foreach (records[i])
+        queue_beat(part, records[i], 0, colmajor, 0);
+      foreach (order[i])
+        queue_beat(part, {part[1:0], order[i][4:0], 25'(random_word())}, i == buckets - 1, colmajor, 0);
+    endfunction
+
+    // Queue a pass that brings many buckets to one record short of full and then fills them on consecutive
+    // beats, so that the spill queue holds most of them at once. One more record for each bucket follows,
+    // which waits for ever behind a bucket that the queue lost.
+    static function automatic void queue_burst_pass(input int part, input int buckets, input bit colmajor);
+      logic [31:0] order [$];
+      logic [31:0] records [$];
+      logic [31:0] tail [$];
+
+      for (int bucket = 0; bucket < BUCKETS; bucket++)
+        order.push_back(bucket);
+      shuffle(order);
+      for (int i = 0; i < buckets; i++)
+        repeat (BUCKET_DEPTH - 1)
+          records.push_back({part[1:0], order[i][4:0], 25'(random_word())});
+      shuffle(records);
+      foreach (records[i])
+        queue_beat(part, records[i], 0, colmajor, 0);
+      for (int i = 0; i < buckets; i++) begin
+        queue_beat(part, {part[1:0], order[i][4:0], 25'(random_word())}, 0, colmajor, 0);
+        tail.push_back({part[1:0], order[i][4:0], 25'(random_word())});
+      end
+      shuffle(tail);
+      foreach (tail[i])
+        queue_beat(part, tail[i], i == tail.size() - 1, colmajor, 0);
+    endfunction
 
     // Back-to-back short passes with alternating key order
     static task automatic run_passes();
@@ -1140,6 +1330,8 @@ module fmu_tb;
       drain(5000, "second foreign burst");
       check_drop_counts("second foreign burst");
 
+      snapshots_in_drops();
+
       // Counters saturate at 0xFFFF
       for (int p = 0; p < partitions; p++) begin
         repeat (16'hFFFF + 20 - part_model[p].drops)
@@ -1149,6 +1341,50 @@ module fmu_tb;
       $display("[%0.0f ns] %0d foreign records queued on every partition", $realtime, offer[0].size());
       drain(80000, "foreign records past saturation");
       check_drop_counts("foreign records past saturation");
+    endtask
+
+    // Snapshots while foreign records arrive on all four ports in the same cycles. Each copy lies between the
+    // last copy and the drops accepted before it was seen valid, and gives the same increase on every partition.
+    static task automatic snapshots_in_drops();
+      int counts [4];
+      int previous [4];
+      int start [4];
+      int gap;
+
+      snapshot(previous);
+      for (int p = 0; p < partitions; p++)
+        start[p] = previous[p];
+      for (int i = 0; i < 1500; i++) begin
+        gap = chance(30) ? random_range(1, 3) : 0;
+        for (int p = 0; p < partitions; p++)
+          queue_beat(p, foreign_record(p), 0, 0, gap);
+      end
+      lockstep_broken = 0;
+      lockstep_watch = 1;
+      $display("[%0.0f ns] snapshots while 1500 foreign records arrive on every partition", $realtime);
+      repeat (random_range(2, 10)) @(posedge ring_node_clk);
+      while (offer[0].size() > 200) begin
+        snapshot(counts);
+        for (int p = 0; p < partitions; p++) begin
+          if (counts[p] < previous[p] || counts[p] > drops_at_valid[p])
+            report_error($sformatf("DROP%0d reads %0d in traffic, outside %0d to %0d", p, counts[p], previous[p],
+                                   drops_at_valid[p]));
+          if (counts[p] - start[p] != counts[0] - start[0])
+            report_error($sformatf("snapshot in traffic is torn: DROP%0d rose by %0d and DROP0 by %0d", p,
+                                   counts[p] - start[p], counts[0] - start[0]));
+          previous[p] = counts[p];
+        end
+        $display("[%0.0f ns] drop counts %0d %0d %0d %0d in traffic", $realtime, counts[0], counts[1], counts[2],
+                 counts[3]);
+        repeat (random_range(0, 7)) @(posedge ring_node_clk);
+      end
+      lockstep_watch = 0;
+      if (lockstep_broken)
+        report_error("the fail ports did not take the foreign records in the same cycles, so no copy was compared");
+      for (int p = 0; p < partitions; p++)
+        queue_beat(p, random_record(p), 1, 0, 0);
+      drain(5000, "foreign records under snapshots");
+      check_drop_counts("snapshots in traffic");
     endtask
 
     // Core reset alone in traffic
@@ -1244,6 +1480,21 @@ module fmu_tb;
       end
       drain(2000, "foreign records after reset");
       check_drop_counts("foreign records after core reset");
+
+      // Core resets while every partition sends runs back to back
+      for (int i = 0; i < 4; i++) begin
+        for (int p = 0; p < partitions; p++)
+          queue_burst_pass(p, BUCKETS, i % 2);
+        repeat (random_range(240, 340)) @(posedge core_clk);
+        $display("[%0.0f ns] core reset while runs are sent", $realtime);
+        @(posedge core_clk);
+        #2;
+        core_reset_assert();
+        repeat (3) @(posedge core_clk);
+        #2 core_rst_n = 1;
+        wait_ready();
+        exact_passes(1, "pass after a reset in a spill");
+      end
     endtask
 
     // Ring reset alone in traffic and in the middle of a frame
@@ -1305,6 +1556,76 @@ module fmu_tb;
       threshold_alternative = '{8, 8};
       exact_passes(4, "passes at the default thresholds");
       check_drop_counts("ring reset");
+      run_test_mode();
+    endtask
+
+    // Test mode with scan_en low, entered and left in both resets
+    static task automatic run_test_mode();
+      int         tag;
+      logic [7:0] value;
+      longint     release_edge;
+      bit         lost;
+
+      $display("[%0.0f ns] test mode set in both resets", $realtime);
+      @(posedge core_clk);
+      #2;
+      core_reset_assert();
+      ring_reset_assert();
+      repeat (2) @(posedge core_clk);
+      #2 test_mode = 1;
+      core_closed_edges = TEST_CLOSED_EDGES;
+      core_open_edge = TEST_OPEN_EDGE;
+      ring_release_edges = TEST_RELEASE_EDGES;
+      ring_idle_random = 0;
+      repeat (3) @(posedge core_clk);
+
+      // The ring takes the frame whose header comes at the second core_clk edge after the release. Idle bytes
+      // are 0 here, because a byte at the first edge may pass or be ignored.
+      #2.5;
+      ring_rst_n = 1;
+      core_rst_n = 1;
+      release_edge = ring_edge;
+      repeat (TEST_RELEASE_EDGES) @(posedge core_clk);
+      #0.5;
+      tag = ring_issue(0, RING_THRESH_ROW, 8'h96);
+      ring_wait(tag, value, lost);
+      if (lost || value != THRESH_DEFAULT)
+        report_error($sformatf("THRESH_ROW read at the release in test mode gives %02h (lost %0d)", value, lost));
+      if (ring_capture[tag] != release_edge + TEST_RELEASE_EDGES + 2)
+        report_error("ring read at the release in test mode was not sent at the second edge");
+      ring_idle_random = 1;
+      threshold = '{8, 8};
+      threshold_alternative = '{8, 8};
+      check_ring_defaults("in test mode");
+
+      // Passes, thresholds and drop counts with the ring on core_clk
+      wait_ready();
+      set_thresholds(3, 9);
+      exact_passes(2, "passes in test mode");
+      for (int p = 0; p < partitions; p++) begin
+        repeat (3 * p + 2)
+          queue_beat(p, foreign_record(p), 0, 0, 0);
+        queue_beat(p, random_record(p), 1, 0, 0);
+      end
+      drain(2000, "foreign records in test mode");
+      check_drop_counts("test mode");
+
+      // Leave test mode in both resets
+      @(posedge core_clk);
+      #2;
+      core_reset_assert();
+      ring_reset_assert();
+      repeat (2) @(posedge core_clk);
+      #2 test_mode = 0;
+      core_closed_edges = 4;
+      core_open_edge = 4;
+      ring_release_edges = 2;
+      status_mbist = 8'h00;
+      threshold = '{8, 8};
+      threshold_alternative = '{8, 8};
+      start_up();
+      check_ring_defaults("after test mode");
+      exact_passes(1, "pass after test mode");
     endtask
 
     // Both resets at their minimum length, alone and together, across clock-crossing transfers
@@ -1455,7 +1776,30 @@ module fmu_tb;
       for (int p = 0; p < partitions; p++)
         queue_beat(p, random_record(p), 1, 1, 0);
       drain(500, "one record per partition after idle");
+
+      // The same passes on every partition in the same cycles, after gaps, so that the four partitions and
+      // their top logic go idle together
+      ll_ready_percent = 100;
+      for (int i = 0; i < 40; i++) begin
+        queue_mirrored_pass(random_range(1, 3 * BUCKET_DEPTH), i % 2);
+        if (i % 8 == 7) begin
+          drain(5000, "mirrored passes");
+          repeat (random_range(50, 400)) @(posedge core_clk);
+        end
+      end
+      drain(5000, "mirrored passes");
     endtask
+
+    // Queue one pass on every fail port, with the same records but for the partition bits and the same gaps
+    static function automatic void queue_mirrored_pass(input int records, input bit colmajor);
+      logic [31:0] line = random_record(0);
+      for (int i = 0; i < records; i++) begin
+        logic [29:0] record = chance(50) ? 30'(line_record(line, colmajor)) : 30'(random_word());
+        int          gap = chance(20) ? random_range(1, 4) : 0;
+        for (int p = 0; p < partitions; p++)
+          queue_beat(p, {p[1:0], record}, i == records - 1, colmajor, gap);
+      end
+    endfunction
 
   endclass
 
@@ -1469,6 +1813,7 @@ module fmu_tb;
     end
     if ($value$plusargs("seed=%d", seed))
       random_state = random_state ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
+    read_faults();
     $display("fmu_tb: test %s, seed %0d, core period %0.3f ns, ring period %0.1f ns", test_name, seed, core_period,
              ring_period);
 
@@ -1492,7 +1837,7 @@ module fmu_tb;
         report_error($sformatf("part %0d: run ended with an open pass", p));
     if (!steps::all_drained())
       report_error("run ended with entries still expected");
-    if (passes_checked == 0)
+    if (passes_checked == 0 && !passes_skipped)
       report_error("no pass was checked");
     $display("fmu_tb: %0d core cycles, %0d passes checked (%0d exact), %0d entries, %0d records accepted", cycle,
              passes_checked, passes_exact, entries_taken, accepted[0] + accepted[1] + accepted[2] + accepted[3]);
