@@ -367,5 +367,6 @@ it and ``mbist_fail`` hold until ``core_rst_n`` falls. ``mbist_fail`` is 1 at
 ``mbist_done`` if any macro failed, and may rise earlier. A macro with a
 stuck cell sets its own bit in MBIST_LO or MBIST_HI and no other, and STATUS
 then reads 0x0C after the session; both are kept through the core reset that
-ends it. While ``mbist_mode`` is 1 the fail ports are not ready and the
+ends it. A fault in the read data of one port of a macro sets that macro's bit
+just as a stuck cell does. While ``mbist_mode`` is 1 the fail ports are not ready and the
 functional logic stays in its reset state.

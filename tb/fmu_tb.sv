@@ -268,6 +268,7 @@ module fmu_tb;
   longint   measured_lane [2] = '{0, 0};
   longint   measured_records [4] = '{0, 0, 0, 0};
   int       passes_checked = 0;
+  bit       discard_entries = 0;
   bit       passes_skipped = 0;
   int       passes_exact = 0;
   int       passes_partial = 0;
@@ -335,7 +336,8 @@ module fmu_tb;
           measured_entries++;
           measured_lane[lane]++;
         end
-        take_entry(int'(entry.data[31:30]), entry);
+        if (!discard_entries)
+          take_entry(int'(entry.data[31:30]), entry);
       end
   endfunction
 
@@ -957,6 +959,9 @@ module fmu_tb;
       for (int i = 0; i < 3; i++)
         for (int p = 0; p < partitions; p++)
           queue_pass(p, short_recipe(i % 2));
+
+      // Leave the lists before the session unchecked when they pass through faulty macros
+      discard_entries = faulty_macros != 0;
       repeat (150) @(posedge core_clk);
 
       // Enter MBIST mode in core reset
@@ -964,6 +969,7 @@ module fmu_tb;
       @(posedge core_clk);
       #2;
       core_reset_assert();
+      discard_entries = 0;
       repeat (2) @(posedge core_clk);
       #2 mbist_mode = 1;
       repeat (2) @(posedge core_clk);
@@ -1113,7 +1119,27 @@ module fmu_tb;
 
       // A following pass is whole again
       exact_passes(2, "passes after the hot pass");
+
+      // Three runs in every bucket of one half of the table, one partition at a time
+      for (int p = 0; p < partitions; p++)
+        for (int half = 0; half < 2; half++) begin
+          queue_three_run_pass(p, 16 * half, p % 2);
+          drain(8000, $sformatf("three runs in buckets %0d to %0d of partition %0d", 16 * half, 16 * half + 15, p));
+        end
+      if (passes_partial != 4)
+        report_error($sformatf("%0d passes are marked partial, expected only the 4 hot passes", passes_partial));
     endtask
+
+    // Queue a pass that spills three runs from each of 16 buckets and leaves a few records in the table
+    static function automatic void queue_three_run_pass(input int part, input int first_bucket, input bit colmajor);
+      logic [31:0] records [$];
+      for (int bucket = first_bucket; bucket < first_bucket + 16; bucket++)
+        repeat (RUNS_PER_BUCKET * BUCKET_DEPTH + random_range(1, BUCKET_DEPTH - 1))
+          records.push_back({part[1:0], 5'(bucket), 25'(random_word())});
+      shuffle(records);
+      foreach (records[i])
+        queue_beat(part, records[i], i == records.size() - 1, colmajor, 0);
+    endfunction
 
     // Pass end at every cycle offset of a spill burst
     static task automatic run_spill_end();

@@ -23,6 +23,8 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   logic [63:0] stuck_mask = '0;
   logic [63:0] stuck_value = '0;
   int          stuck_address = -1;
+  logic [63:0] a_stuck_mask = '0;
+  logic [63:0] a_stuck_value = '0;
 
   // Pins after the BIST select
   logic        a_clk;
@@ -62,7 +64,18 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
     return 1;
   endfunction
 
-  // Read the faults from +sram_fault=INSTANCE:ADDRESS:BIT:VALUE[,...], one stuck word per macro
+  // True for a port name or a word number
+  function automatic bit address_known(input string text);
+    if (text == "A" || text == "B")
+      return 1;
+    for (int i = 0; i < text.len(); i++)
+      if (text.getc(i) < "0" || text.getc(i) > "9")
+        return 0;
+    return text.len() > 0 && text.atoi() < 512;
+  endfunction
+
+  // Read the faults from +sram_fault=INSTANCE:ADDRESS:BIT:VALUE[,...], one stuck word per macro. An address of A
+  // sticks the bit in the read data at every address instead.
   function automatic void read_faults(input string macro_path);
     string faults;
     if ($value$plusargs("sram_fault=%s", faults)) begin
@@ -77,11 +90,17 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
               fields.push_back(fault.substr(field_start, j - 1));
               field_start = j + 1;
             end
-          if (fields.size() != 4 || fields[1].atoi() > 511 || fields[3].atoi() > 1)
+          if (fields.size() != 4 || !address_known(fields[1]) || fields[3].atoi() > 1)
             $error("%s: cannot read fault '%s'", macro_path, fault);
           else if (path_matches(macro_path, fields[0]) && fields[2].atoi() > 63)
             $error("%s: no bit %0d in fault '%s'", macro_path, fields[2].atoi(), fault);
-          else if (path_matches(macro_path, fields[0]) && stuck_address >= 0 && stuck_address != fields[1].atoi())
+          else if (path_matches(macro_path, fields[0]) && fields[1] == "B")
+            $error("%s: no port B in fault '%s'", macro_path, fault);
+          else if (path_matches(macro_path, fields[0]) && fields[1] == "A") begin
+            a_stuck_mask[fields[2].atoi()] = 1'b1;
+            a_stuck_value[fields[2].atoi()] = fields[3].atoi() != 0;
+            $display("%s: bit %0d of the read data stuck at %0d", macro_path, fields[2].atoi(), fields[3].atoi());
+          end else if (path_matches(macro_path, fields[0]) && stuck_address >= 0 && stuck_address != fields[1].atoi())
             $error("%s: a second stuck word in fault '%s'", macro_path, fault);
           else if (path_matches(macro_path, fields[0])) begin
             stuck_address = fields[1].atoi();
@@ -108,7 +127,7 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   // Read at the edge of a write gives the old word
   always @(posedge a_clk) begin
     if (a_men && a_ren)
-      A_DOUT <= stored(a_addr, memory[a_addr]);
+      A_DOUT <= (stored(a_addr, memory[a_addr]) & ~a_stuck_mask) | (a_stuck_value & a_stuck_mask);
     if (a_men && a_wen)
       memory[a_addr] <= stored(a_addr, (memory[a_addr] & ~a_bm) | (a_din & a_bm));
   end
