@@ -51,9 +51,21 @@ counts and what drives them.
   low in the RTL and listed as inserted.
 - Hold is not repaired: the tables' inputs read -0.709 ns with ideal clocks,
   which the delay cells planned with the clock tree will cover.
-- The mutant bars are being reached: the first run caught 23 of 30 over all
-  modules against a bar of 26 (control logic 16 of 20 against 14).
+- Mutants: the top's reach 27 of 30 over all modules (bar 26) and 19 of 20
+  in control logic (bar 14), the partition's 26 of 30 and 19 of 20. The
+  survivors and why no port-level test reaches them are in the run records.
+- The review of the changes made while building (in the review table) left
+  four items open: the drain does not overlap windows, so a dead word line
+  with many duplicates is estimated to cost output rate; MBIST results need 4
+  ring periods after `mbist_done` before the ending reset; a snapshot taken
+  at the edge of a core reset can mix bits; and at a depth of 8 half of the
+  spill buffer is unused.
 - Routing, GDS, DRC, LVS, IR drop and flat timing have not been run.
+
+The records of the runs are in `runs/index.rst`, with the worst paths of
+both placed levels in `runs/excerpts/`. The review table is
+`doc/design_review.rst`; the specification is `doc/plan.rst` and the port
+contract `doc/interface.rst`.
 
 ## Using the repository
 
