@@ -62,10 +62,9 @@ counts and what drives them.
   spill buffer is unused.
 - Routing, GDS, DRC, LVS, IR drop and flat timing have not been run.
 
-The records of the runs are in `runs/index.rst`, with the worst paths of
-both placed levels in `runs/excerpts/`. The review table is
-`doc/design_review.rst`; the specification is `doc/plan.rst` and the port
-contract `doc/interface.rst`.
+The run records, with the worst paths of both placed levels, are in
+`runs/`. The specification, the interface guide and the review table are in
+`doc/`.
 
 ## Using the repository
 
