@@ -239,11 +239,10 @@ figure below is an estimate from the documents' own numbers.
        comes less than about 120 ns after ``mbist_done`` rises, and a second
        session shows the first one's results until it ends.
      - high
-     - Open. Until it is fixed, end a session no earlier than 4
-       ``ring_clk`` periods after ``mbist_done`` rises. The fix is to raise
-       ``mbist_done`` only once the ring holds the results and to clear them
-       when a session starts.
-     - mbist run (waits for the ring before the reset)
+     - Fixed. ``mbist_done`` now rises only once the ring holds the
+       results, and the ring clears them while a session runs.
+     - mbist run (passes; a reset in the first edge after ``mbist_done`` is
+       not yet a directed case)
    * - C4
      - Early closes for want of a spill slot depend on timing, so the same
        input can give different windows.

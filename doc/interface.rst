@@ -362,8 +362,12 @@ MBIST
 With ``mbist_mode`` = 1 at the release of ``core_rst_n``, the controller
 starts 5 edges after the release. It runs March C- (10 operations a word) on
 port A of all twelve macros at once, and then on port B of the ten two-port
-macros. ``mbist_done`` rises when the last compare has been made, and both
-it and ``mbist_fail`` hold until ``core_rst_n`` falls. ``mbist_fail`` is 1 at
+macros. ``mbist_done`` rises once the last compare has been made and the
+ring holds the results (about 3 ``ring_clk`` periods later), so the core
+reset that ends the session may come in the first edge after it. Both it
+and ``mbist_fail`` hold until ``core_rst_n`` falls. MBIST_LO, MBIST_HI and
+STATUS bits 2 and 3 are cleared while a session runs, so they always give
+the last session that ended. ``mbist_fail`` is 1 at
 ``mbist_done`` if any macro failed, and may rise earlier. A macro with a
 stuck cell sets its own bit in MBIST_LO or MBIST_HI and no other, and STATUS
 then reads 0x0C after the session; both are kept through the core reset that

@@ -13,8 +13,10 @@ module fmu_ring
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic [63:0] drop_counts,
+  input  logic        mbist_running,
   input  logic        mbist_done,
   input  logic [11:0] mbist_fails,
+  output logic        mbist_held,
   output logic [7:0]  thresh_row,
   output logic [7:0]  thresh_col
 );
@@ -35,6 +37,7 @@ module fmu_ring
   logic        snapshot_valid;
   logic [63:0] drop_copy;
   logic        done_seen;
+  logic        running_seen;
   logic        mbist_captured;
   logic        mbist_ended;
   logic [11:0] mbist_result;
@@ -136,8 +139,20 @@ module fmu_ring
     .q     (done_seen)
   );
 
+  // Clear the last session's results when a new session runs
+  fmu_sync u_running_sync (
+    .clk   (ring_clk),
+    .rst_n (ring_reset_n),
+    .d     (mbist_running),
+    .q     (running_seen)
+  );
+
   always_ff @(posedge ring_clk or negedge ring_reset_n) begin
     if (!ring_reset_n) begin
+      mbist_captured <= 1'b0;
+      mbist_ended <= 1'b0;
+      mbist_result <= 12'd0;
+    end else if (running_seen) begin
       mbist_captured <= 1'b0;
       mbist_ended <= 1'b0;
       mbist_result <= 12'd0;
@@ -149,6 +164,14 @@ module fmu_ring
       mbist_result <= mbist_fails;
     end
   end
+
+  // Tell the core domain that the results are held
+  fmu_sync u_held_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (mbist_captured),
+    .q     (mbist_held)
+  );
 
   // Copy the thresholds into the core domain. The toggle carries no
   // acknowledge: two threshold writes are at least two ring edges (80 ns)

@@ -166,6 +166,9 @@ module fmu_top
   logic [8:0]  ctrl_addr;
   logic        ctrl_data;
   logic        ctrl_done;
+  logic        session_done;
+  logic        mbist_running;
+  logic        mbist_held;
   logic        bist_valid;
   logic        bist_port;
   logic        bist_write;
@@ -902,13 +905,25 @@ module fmu_top
   // registers, so no further delay is needed here.
   always_ff @(posedge mbist_clk or negedge rst_n) begin
     if (!rst_n) begin
-      mbist_done <= 1'b0;
+      session_done <= 1'b0;
       mbist_fail <= 1'b0;
     end else begin
-      mbist_done <= ctrl_done;
+      session_done <= ctrl_done;
       mbist_fail <= ctrl_done && (mbist_fails != 0);
     end
   end
+
+  // Raise mbist_done only once the ring holds the results, so that the core
+  // reset which ends the session cannot come before the ring has captured
+  // them. The pin then holds until the reset, even across a ring reset.
+  always_ff @(posedge mbist_clk or negedge rst_n) begin
+    if (!rst_n)
+      mbist_done <= 1'b0;
+    else if (session_done && mbist_held)
+      mbist_done <= 1'b1;
+  end
+
+  assign mbist_running = mbist_start && !session_done;
 
   // Drop counters towards the ring
   always_ff @(posedge core_clk or negedge rst_n) begin
@@ -940,8 +955,10 @@ module fmu_top
     .core_clk       (core_clk),
     .core_rst_n     (rst_n),
     .drop_counts    (drop_counts),
-    .mbist_done     (mbist_done),
+    .mbist_running  (mbist_running),
+    .mbist_done     (session_done),
     .mbist_fails    (mbist_fails),
+    .mbist_held     (mbist_held),
     .thresh_row     (thresh_row),
     .thresh_col     (thresh_col)
   );
