@@ -220,3 +220,4 @@ The runs that decided something have a record of their own:
 - *Workload rate from 1.68 to 2.0*
 - *Random starts and the reset fixes*
 - *First mutant run*
+- *CI on a clean clone*

@@ -1,0 +1,40 @@
+CI on a clean clone
+===================
+
+The test command was run as CI runs it (``.ci/run``, which calls ``make
+ci``) on a fresh clone of commit ``24d77c1``, with an empty home folder and
+an empty build folder, on a 15-core machine with other work running. It
+ended with exit code 0 after 14 min 21 s.
+
+=====================================  ==========================  ==========
+Step                                   Result                      Time
+=====================================  ==========================  ==========
+fmu_part: lock, design, bench,         PARTIAL (lock N/A in the    about 3 min
+mutants                                clone), mutants PASS
+fmu_top: lock, design, bench,          PARTIAL, mutants PASS       about 6 min
+mutants
+part-place (synthesis to placement)    checks pass                 about 3 min
+signoff --early, both levels           PARTIAL: sdc, constrained,  about 2 min
+                                       exceptions pass
+floorplan and scan target check        6 of 6 PASS                 under 1 min
+target check self-test                 fails the broken copy, as   under 1 min
+                                       it must
+=====================================  ==========================  ==========
+
+Lines from the run::
+
+   PASS  mutants      2 of 2 items passed, 144 s        (fmu_part)
+   PASS  mutants      2 of 2 items passed, 342 s        (fmu_top)
+   targets: 6 passed, 0 failed
+   targets-selftest: the target check failed the broken database, as it must
+
+An earlier run on commit ``137a76c`` showed two faults of the CI itself,
+both fixed before this one: the partition's testbench lacked the single-port
+macro's entry, so its bench did not build, and the top's early check had no
+rule to make the top's synthesized netlist. The top's early check then also
+failed once on a real fault of the inputs: the partition had no typical
+timing view (``a macro's lib has no entry for typ_1p20V_25C``), which the
+abstract stage now writes.
+
+Not checked here: the lock comparison, which needs the locked limits beside
+the clone and reads N/A without them.
