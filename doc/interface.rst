@@ -280,14 +280,14 @@ in_colmajor         in    1      Fail port, as ``failP_colmajor``.
 sp_req_valid        out   1      A spill link request beat.
 sp_req_ready        in    1      Credit ready of the request channel.
 sp_req_write        out   1      1: a write beat; 0: a refill request.
-sp_req_slot         out   7      The run slot.
+sp_req_slot         out   8      The run slot.
 sp_req_head         out   2      Refill request: the head (1 to 3) that takes the run.
 sp_req_data         out   64     Write beat: two records of the run.
 sp_rsp_valid        in    1      A refill data beat.
 sp_rsp_head         in    2      The head that the beat is for.
 sp_rsp_data         in    64     Two records of the run.
 sp_rsp_grant        in    1      A slot token.
-sp_rsp_slot         in    7      The slot of the token.
+sp_rsp_slot         in    8      The slot of the token.
 sp_rsp_noslot       in    1      The top has no slot for this partition now.
 ms_valid            out   1      A merged stream beat.
 ms_ready            in    1      Credit ready of the merged stream.
@@ -314,14 +314,15 @@ Spill link
 
 A run is the sorted contents of one full bucket, ``BUCKET_DEPTH`` records in
 ``BUCKET_DEPTH``/2 words. Word w holds records 2w (bits 31:0) and 2w+1 (bits
-63:32) in ascending key order. Each run takes one slot of the spill buffer.
+63:32) in ascending key order. Each run takes one slot of the spill buffer,
+which holds 1024 / ``RUN_WORDS`` slots (256, numbered 0 to 255).
 
 - Tokens. The top grants a partition a slot by a one-edge ``sp_rsp_grant``
   with ``sp_rsp_slot``. A partition holds at most 2 unspent tokens. It spends
   one by sending the run's write beats with that slot. ``sp_rsp_noslot`` is 1
   while the partition holds no token from the top's point of view and the top
-  can grant it none: the partition already holds 64 slots, or it holds 16 or
-  more and the shared pool of 64 is spent.
+  can grant it none: the partition already holds 128 slots, or it holds 32
+  or more and the shared pool of 128 is spent.
 - Writes. The write beats of a run go in word order. Beats of two runs never
   interleave, and refill requests may come between them.
 - Refills. A refill request names a slot and a head. The top returns the

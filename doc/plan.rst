@@ -31,18 +31,22 @@ BUCKET_DEPTH        8      Records of one bucket in a run table (8 to 16 allowed
 BUCKETS             32     Buckets of one run table
 RUNS_PER_BUCKET     3      Runs that one bucket may spill in a window
 RUN_WORDS           4      64-bit words of one run (BUCKET_DEPTH / 2)
-SLOTS               128    Run slots in the spill buffer
-SLOT_WORDS          8      64-bit words of one slot
-SLOTS_GUARANTEED    16     Slots reserved for each partition
-SLOTS_SHARED        64     Slots that every partition may draw on
+SLOT_WORDS          4      64-bit words of one slot (RUN_WORDS)
+SLOTS               256    Run slots in the spill buffer (1024 / SLOT_WORDS)
+SLOT_BITS           8      Width of a slot number (log2 SLOTS)
+SLOTS_GUARANTEED    32     Slots reserved for each partition (SLOTS / 8)
+SLOTS_SHARED        128    Slots that every partition may draw on (SLOTS / 2)
+SLOTS_PER_PART_MAX  128    Slots that one partition may hold (SLOTS_GUARANTEED + 3 SLOTS / 8)
 TOKENS_MAX          2      Unspent slot tokens that a partition may hold
 CREDIT_ROOM         4      Beats a credit receiver can still take while ready is 1
 QUEUE_ENTRIES       256    Half of a lane queue, which holds 512 entries
 ==================  =====  ====================================================
 
 BUCKET_DEPTH was set to 8 at trial synthesis (see `Trial synthesis`_). It
-changes the window size and the spill rate. With a depth of 8 a run fills
-only half of its slot, so words 4 to 7 of every slot stay unused.
+changes the window size and the spill rate. A slot holds exactly one run, so
+the 1,024 words of the spill buffer give 256 slots at a depth of 8 and 128 at
+a depth of 16. The slot number, the guaranteed slots and the shared pool
+follow from the depth.
 
 Partition
 ---------
@@ -150,21 +154,23 @@ Spill-buffer allocator
 
 The spill buffer is two single-port banks (``u_spill0`` and ``u_spill1``,
 each an ``fmu_sram_1p`` of 512 x 64). Word w of slot s is held in bank w[0] at
-address {s[6:0], w[2:1]}. Every run is therefore split evenly over both banks,
-and a burst alternates banks beat by beat. Each bank serves one word per edge,
-taken round-robin among the write and read engines of the four partitions.
+address {s, w[k-1:1]} with k = log2(SLOT_WORDS), which is {s[7:0], w[1]} at a
+depth of 8. A slot fills its rows in both banks and no word is left unused.
+Every run is split evenly over both banks, and a burst alternates banks beat
+by beat. Each bank serves one word per edge, taken round-robin among the
+write and read engines of the four partitions.
 
 The allocator grants tokens ahead of need. It draws a partition's slots from
-its 16 guaranteed slots first and then from the shared pool. A slot becomes
+its 32 guaranteed slots first and then from the shared pool. A slot becomes
 readable after its last write beat and is freed after its last word has been
 read. Every run is one slot, so the allocator keeps no chains. The token and
 ``sp_rsp_noslot`` rules are in the interface guide, section *Spill link*.
 
 The allocator grants at most one token an edge, round-robin over the
 partitions. The lowest free slot is found by a tree of pairwise choices,
-seven levels deep. A plain loop over the 128 free bits was mapped as a
-ripple of about 120 levels and missed the period by 4.30 ns (run top-place
-of 21:45). The count of shared-pool slots in use is a register that follows
+one level per slot bit (eight levels for 256 slots). A plain loop over the
+free bits, then 128, was mapped as a ripple of about 120 levels and missed
+the period by 4.30 ns (run top-place of 21:45). The count of shared-pool slots in use is a register that follows
 each grant and free, because a sum over the four partition counts sat on
 the grant loop and missed by 0.66 ns (run top-place of 22:31). Word w of a run lies in bank w[0], so
 only bank 1 carries last words, and at most one slot is freed an edge.

@@ -21,7 +21,7 @@ module fmu_part
   output logic        sp_req_valid,
   input  logic        sp_req_ready,
   output logic        sp_req_write,
-  output logic [6:0]  sp_req_slot,
+  output logic [SLOT_BITS-1:0] sp_req_slot,
   output logic [1:0]  sp_req_head,
   output logic [63:0] sp_req_data,
   input  logic        sp_rsp_valid,
@@ -30,7 +30,7 @@ module fmu_part
   input  logic [63:0] sp_rsp_data,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic        sp_rsp_grant,
-  input  logic [6:0]  sp_rsp_slot,
+  input  logic [SLOT_BITS-1:0] sp_rsp_slot,
   input  logic        sp_rsp_noslot,
   output logic        ms_valid,
   input  logic        ms_ready,
@@ -66,7 +66,7 @@ module fmu_part
   logic [1:0]  rsp_head;
   logic [59:0] rsp_data;
   logic        grant;
-  logic [6:0]  grant_slot;
+  logic [SLOT_BITS-1:0] grant_slot;
   logic        noslot;
 
   logic       test_valid;
@@ -85,7 +85,7 @@ module fmu_part
 
   logic          spill_start;
   logic [4:0]    spill_start_bucket;
-  logic [6:0]    spill_start_slot;
+  logic [SLOT_BITS-1:0] spill_start_slot;
   logic          spill_busy;
   logic          spill_ready;
   logic          spill_reading;
@@ -95,7 +95,7 @@ module fmu_part
   logic [8:0]    spill_addr;
   logic [24:0]   spill_rdata;
   logic          beat_valid;
-  logic [6:0]    beat_slot;
+  logic [SLOT_BITS-1:0] beat_slot;
   logic [63:0]   beat_data;
   logic          beat_taken;
 
@@ -107,7 +107,7 @@ module fmu_part
   logic                                         drain_start;
   logic [BUCKETS-1:0][CW-1:0]                   drain_count;
   logic [BUCKETS-1:0][1:0]                      drain_runs;
-  logic [BUCKETS-1:0][RUNS_PER_BUCKET-1:0][6:0] drain_slots;
+  logic [BUCKETS-1:0][RUNS_PER_BUCKET-1:0][SLOT_BITS-1:0] drain_slots;
   logic                                         drain_partial;
   logic                                         drain_pass_end;
   logic                                         drain_colmajor;
@@ -127,7 +127,7 @@ module fmu_part
   logic [29:0]     emit_key;
 
   logic [3:1]      request_valid;
-  logic [3:1][6:0] request_slot;
+  logic [3:1][SLOT_BITS-1:0] request_slot;
   logic [3:1]      request_taken;
 
   logic tables_awake;
@@ -479,7 +479,7 @@ module fmu_part
   );
 
   for (genvar h = 1; h <= RUNS_PER_BUCKET; h++) begin : g_head
-    logic [BUCKETS-1:0][6:0] slots;
+    logic [BUCKETS-1:0][SLOT_BITS-1:0] slots;
 
     for (genvar b = 0; b < BUCKETS; b++) begin : g_slot
       assign slots[b] = drain_slots[b][h-1];

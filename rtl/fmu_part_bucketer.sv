@@ -19,7 +19,7 @@ module fmu_part_bucketer
   output logic                                       head_pop,
 
   input  logic                                       grant,
-  input  logic [6:0]                                 grant_slot,
+  input  logic [SLOT_BITS-1:0]                       grant_slot,
   input  logic                                       noslot,
 
   input  logic                                       spill_busy,
@@ -29,7 +29,7 @@ module fmu_part_bucketer
   input  logic [CW-1:0]                              spill_read_count,
   output logic                                       spill_start,
   output logic [4:0]                                 spill_start_bucket,
-  output logic [6:0]                                 spill_start_slot,
+  output logic [SLOT_BITS-1:0]                       spill_start_slot,
 
   output logic                                       fill_select,
   output logic                                       table_write,
@@ -39,7 +39,7 @@ module fmu_part_bucketer
   output logic                                       drain_start,
   output logic [BUCKETS-1:0][CW-1:0]                 drain_count,
   output logic [BUCKETS-1:0][1:0]                    drain_runs,
-  output logic [BUCKETS-1:0][RUNS_PER_BUCKET-1:0][6:0] drain_slots,
+  output logic [BUCKETS-1:0][RUNS_PER_BUCKET-1:0][SLOT_BITS-1:0] drain_slots,
   output logic                                       drain_partial,
   output logic                                       drain_pass_end,
   output logic                                       drain_colmajor,
@@ -48,7 +48,7 @@ module fmu_part_bucketer
 
   logic [BUCKETS-1:0][CW-1:0]                   fill_count;
   logic [BUCKETS-1:0][1:0]                      fill_runs;
-  logic [BUCKETS-1:0][RUNS_PER_BUCKET-1:0][6:0] fill_slots;
+  logic [BUCKETS-1:0][RUNS_PER_BUCKET-1:0][SLOT_BITS-1:0] fill_slots;
 
   logic [4:0]         bucket;
   logic [BUCKETS-1:0] full_flags;
@@ -82,7 +82,7 @@ module fmu_part_bucketer
   logic               queue_valid;
   logic [5:0]         queue_fill;
 
-  logic [1:0][6:0]    tokens;
+  logic [1:0][SLOT_BITS-1:0] tokens;
   logic [1:0]         token_count;
 
   // Compare every bucket at once so that the head record only selects a flag

@@ -1,18 +1,20 @@
 // Spill link sender
-module fmu_part_link (
+module fmu_part_link
+  import fmu_pkg::*;
+(
   input  logic            clk,
   input  logic            rst_n,
   input  logic [3:1]      request_valid,
-  input  logic [3:1][6:0] request_slot,
+  input  logic [3:1][SLOT_BITS-1:0] request_slot,
   output logic [3:1]      request_taken,
   input  logic            beat_valid,
-  input  logic [6:0]      beat_slot,
+  input  logic [SLOT_BITS-1:0] beat_slot,
   input  logic [63:0]     beat_data,
   output logic            beat_taken,
   output logic            sp_req_valid,
   input  logic            sp_req_ready,
   output logic            sp_req_write,
-  output logic [6:0]      sp_req_slot,
+  output logic [SLOT_BITS-1:0] sp_req_slot,
   output logic [1:0]      sp_req_head,
   output logic [63:0]     sp_req_data
 );

@@ -10,7 +10,7 @@ module fmu_part_spill
   input  logic [1:0]    part_id,
   input  logic          start,
   input  logic [4:0]    start_bucket,
-  input  logic [6:0]    start_slot,
+  input  logic [SLOT_BITS-1:0] start_slot,
   output logic          ready,
   output logic          busy,
   output logic          reading,
@@ -20,7 +20,7 @@ module fmu_part_spill
   output logic [8:0]    table_addr,
   input  logic [24:0]   table_rdata,
   output logic          beat_valid,
-  output logic [6:0]    beat_slot,
+  output logic [SLOT_BITS-1:0] beat_slot,
   output logic [63:0]   beat_data,
   input  logic          beat_taken
 );
@@ -36,7 +36,7 @@ module fmu_part_spill
 
   logic [1:0]                          lane_busy;
   logic [1:0][4:0]                     lane_bucket;
-  logic [1:0][6:0]                     lane_slot;
+  logic [1:0][SLOT_BITS-1:0]           lane_slot;
   logic [1:0][CW-1:0]                  sorted_count;
   logic [1:0]                          sorted;
   logic [1:0]                          clear;

@@ -8,11 +8,14 @@ package fmu_pkg;
   parameter int RUN_WORDS = BUCKET_DEPTH / 2;
 
   // Spill buffer
-  parameter int SLOTS = 128;
-  parameter int SLOT_WORDS = 8;
-  parameter int SLOTS_GUARANTEED = 16;
-  parameter int SLOTS_SHARED = 64;
-  parameter int SLOTS_PER_PART_MAX = SLOTS_GUARANTEED + 48;
+  // A slot is exactly one run, so the two 512-word banks hold 1024 / RUN_WORDS runs.
+  parameter int SPILL_WORDS = 1024;
+  parameter int SLOT_WORDS = RUN_WORDS;
+  parameter int SLOTS = SPILL_WORDS / SLOT_WORDS;
+  parameter int SLOT_BITS = $clog2(SLOTS);
+  parameter int SLOTS_GUARANTEED = SLOTS / 8;
+  parameter int SLOTS_SHARED = SLOTS / 2;
+  parameter int SLOTS_PER_PART_MAX = SLOTS_GUARANTEED + 3 * SLOTS / 8;
   parameter int TOKENS_MAX = 2;
 
   // Line-list buffer

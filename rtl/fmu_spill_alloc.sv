@@ -8,12 +8,12 @@ module fmu_spill_alloc
 
   // Token use and refill candidates of each partition
   input  logic        token_spent [4],
-  input  logic [6:0]  candidate_slot [4],
+  input  logic [SLOT_BITS-1:0] candidate_slot [4],
   output logic        candidate_written [4],
 
   // Tokens
   output logic        grant [4],
-  output logic [6:0]  grant_slot,
+  output logic [SLOT_BITS-1:0] grant_slot,
   output logic        noslot [4],
 
   // Bank accesses
@@ -26,6 +26,7 @@ module fmu_spill_alloc
 );
 
   localparam int COUNT_BITS = $clog2(SLOTS_PER_PART_MAX + 1);
+  localparam int POOL_BITS = $clog2(SLOTS_SHARED + 1);
   localparam int WORD_BITS = $clog2(SLOT_WORDS);
   localparam logic [WORD_BITS-1:0] LAST_WORD = WORD_BITS'(RUN_WORDS - 1);
 
@@ -34,15 +35,15 @@ module fmu_spill_alloc
   logic [COUNT_BITS-1:0] owned [4];
   logic [1:0]            unspent [4];
   logic [1:0]            last_grant;
-  logic [6:0]            shared_used;
+  logic [POOL_BITS-1:0]  shared_used;
   logic                  pool_take;
   logic                  pool_return;
   logic                  allowed [4];
   logic                  wants [4];
   logic                  any_free;
-  logic [6:0]            first_free;
-  logic [SLOTS-1:0]      level_valid [8];
-  logic [SLOTS-1:0][6:0] level_index [8];
+  logic [SLOT_BITS-1:0] first_free;
+  logic [SLOTS-1:0]      level_valid [SLOT_BITS+1];
+  logic [SLOTS-1:0][SLOT_BITS-1:0] level_index [SLOT_BITS+1];
   logic                  granting;
   logic [1:0]            grant_index;
   logic                  last_word [2];
@@ -61,23 +62,23 @@ module fmu_spill_alloc
   always_comb begin
     for (int part = 0; part < 4; part++) begin
       allowed[part] = (owned[part] < COUNT_BITS'(SLOTS_GUARANTEED))
-                   || ((owned[part] < COUNT_BITS'(SLOTS_PER_PART_MAX)) && (shared_used < 7'(SLOTS_SHARED)));
+                   || ((owned[part] < COUNT_BITS'(SLOTS_PER_PART_MAX)) && (shared_used < POOL_BITS'(SLOTS_SHARED)));
       wants[part] = enable && allowed[part] && (unspent[part] < 2'(TOKENS_MAX));
       noslot[part] = (unspent[part] == 0) && !allowed[part];
     end
   end
 
   // Lowest free slot
-  // A tree of pairwise choices keeps the search at seven levels; the plain
-  // loop was mapped as a ripple through all 128 slots and missed the period.
+  // A tree of pairwise choices keeps the search at one level per slot bit (eight at 256 slots).
+  // The plain loop was mapped as a ripple through every slot and missed the period.
   always_comb begin
     level_valid = '{default: '0};
     level_index = '{default: '0};
     for (int slot = 0; slot < SLOTS; slot++) begin
       level_valid[0][slot] = free[slot];
-      level_index[0][slot] = 7'(slot);
+      level_index[0][slot] = SLOT_BITS'(slot);
     end
-    for (int level = 1; level <= 7; level++) begin
+    for (int level = 1; level <= SLOT_BITS; level++) begin
       for (int node = 0; node < (SLOTS >> level); node++) begin
         level_valid[level][node] = level_valid[level - 1][2 * node] || level_valid[level - 1][2 * node + 1];
         if (level_valid[level - 1][2 * node])
@@ -86,8 +87,8 @@ module fmu_spill_alloc
           level_index[level][node] = level_index[level - 1][2 * node + 1];
       end
     end
-    any_free = level_valid[7][0];
-    first_free = level_index[7][0];
+    any_free = level_valid[SLOT_BITS][0];
+    first_free = level_index[SLOT_BITS][0];
   end
 
   // Grant one token per edge, round-robin over the partitions
@@ -135,7 +136,7 @@ module fmu_spill_alloc
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (freed_mask[slot])
           free[slot] <= 1'b1;
-        else if (granting && first_free == 7'(slot))
+        else if (granting && first_free == SLOT_BITS'(slot))
           free[slot] <= 1'b0;
         if (freed_mask[slot])
           written[slot] <= 1'b0;

@@ -10,7 +10,7 @@ module fmu_spill_link
   input  logic        sp_req_valid,
   output logic        sp_req_ready,
   input  logic        sp_req_write,
-  input  logic [6:0]  sp_req_slot,
+  input  logic [SLOT_BITS-1:0] sp_req_slot,
   input  logic [1:0]  sp_req_head,
   input  logic [63:0] sp_req_data,
 
@@ -19,7 +19,7 @@ module fmu_spill_link
   output logic [1:0]  sp_rsp_head,
   output logic [63:0] sp_rsp_data,
   output logic        sp_rsp_grant,
-  output logic [6:0]  sp_rsp_slot,
+  output logic [SLOT_BITS-1:0] sp_rsp_slot,
   output logic        sp_rsp_noslot,
 
   // Write engine towards the banks
@@ -38,12 +38,12 @@ module fmu_spill_link
 
   // Token use and the written bit of the refill candidate
   output logic        token_spent,
-  output logic [6:0]  candidate_slot,
+  output logic [SLOT_BITS-1:0] candidate_slot,
   input  logic        candidate_written,
 
   // Token from the allocator
   input  logic        grant,
-  input  logic [6:0]  grant_slot,
+  input  logic [SLOT_BITS-1:0] grant_slot,
   input  logic        noslot,
 
   // Refill data from the banks, on the edge after the capture
@@ -55,17 +55,18 @@ module fmu_spill_link
 );
 
   localparam int QUEUE_DEPTH = CREDIT_ROOM;
+  localparam int QUEUE_WIDTH = SLOT_BITS + 64;
   localparam int WORD_BITS = $clog2(SLOT_WORDS);
   localparam logic [WORD_BITS-1:0] LAST_WORD = WORD_BITS'(RUN_WORDS - 1);
 
   logic                 in_write;
-  logic [6:0]           in_slot;
+  logic [SLOT_BITS-1:0] in_slot;
   logic [63:0]          in_data;
   logic [2:0]           pending;
-  logic [6:0]           pending_slot [3];
+  logic [SLOT_BITS-1:0] pending_slot [3];
 
   logic                 queue_valid;
-  logic [70:0]          queue_head;
+  logic [QUEUE_WIDTH-1:0] queue_head;
   logic [$clog2(QUEUE_DEPTH+1)-1:0] queue_count;
   logic [31:0]          queue_next;
   logic [WORD_BITS-1:0] in_word;
@@ -74,7 +75,7 @@ module fmu_spill_link
   logic                 write_load;
   logic                 read_valid;
   logic                 read_written;
-  logic [6:0]           read_slot;
+  logic [SLOT_BITS-1:0] read_slot;
   logic [WORD_BITS-1:0] read_word;
   logic                 read_load;
   logic [1:0]           rotate;
@@ -118,7 +119,7 @@ module fmu_spill_link
 
   // Write beats wait in order for their bank
   fmu_reg_fifo #(
-    .WIDTH(71),
+    .WIDTH(QUEUE_WIDTH),
     .DEPTH(QUEUE_DEPTH)
   ) u_write_queue (
     .clk        (gated_clk),
@@ -145,11 +146,11 @@ module fmu_spill_link
       write_request <= 1'b0;
   end
 
-  // Word w of a slot lies in bank w[0] at {slot, w[2:1]}
+  // Word w of a slot lies in bank w[0] at {slot, w[WORD_BITS-1:1]}
   always_ff @(posedge gated_clk) begin
     if (write_load) begin
       write_bank <= out_word[0];
-      write_addr <= {queue_head[70:64], out_word[WORD_BITS-1:1]};
+      write_addr <= {queue_head[64 +: SLOT_BITS], out_word[WORD_BITS-1:1]};
       write_data <= queue_head[63:0];
     end
   end

@@ -63,14 +63,14 @@ module fmu_top
   logic        sp_req_valid [4];
   logic        sp_req_ready [4];
   logic        sp_req_write [4];
-  logic [6:0]  sp_req_slot [4];
+  logic [SLOT_BITS-1:0] sp_req_slot [4];
   logic [1:0]  sp_req_head [4];
   logic [63:0] sp_req_data [4];
   logic        sp_rsp_valid [4];
   logic [1:0]  sp_rsp_head [4];
   logic [63:0] sp_rsp_data [4];
   logic        sp_rsp_grant [4];
-  logic [6:0]  sp_rsp_slot [4];
+  logic [SLOT_BITS-1:0] sp_rsp_slot [4];
   logic        sp_rsp_noslot [4];
 
   // Merged streams
@@ -105,10 +105,10 @@ module fmu_top
   logic        link_read_grant [4];
   logic        link_busy [4];
   logic        token_spent [4];
-  logic [6:0]  candidate_slot [4];
+  logic [SLOT_BITS-1:0] candidate_slot [4];
   logic        candidate_written [4];
   logic        token_grant [4];
-  logic [6:0]  token_slot;
+  logic [SLOT_BITS-1:0] token_slot;
   logic        token_noslot [4];
   logic        alloc_busy;
   logic        bank_write_grant [2][4];
