@@ -63,7 +63,7 @@ set core_width [expr {ceil(($table_width + $halo + $channel) / $site_width) * $s
 
 # Widen the partition beyond the channel's need, so that four partitions and
 # the spine keep the die near 1.6:1 instead of growing tall.
-set partition_width 880.0
+set partition_width 910.0
 set core_width [expr {max($core_width, ceil($partition_width / $site_width) * $site_width)}]
 
 # Scan flops, tie cells and repair buffers add about 18% to the synthesized
