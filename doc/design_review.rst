@@ -276,6 +276,10 @@ figure below is an estimate from the documents' own numbers.
      - At a depth of 8 a run fills 4 of its slot's 8 words, so half of the
        spill buffer is never used and windows run out of slots sooner.
      - low
-     - Open. The fix is 256 slots of 4 words with 8-bit slot numbers on the
-       spill link.
-     - not built yet
+     - Fixed. The spill buffer holds 1024 / RUN_WORDS slots of one run each
+       (256 slots of 4 words at a depth of 8) with 8-bit slot numbers on the
+       spill link, and the guarantees scale with it (32 for each partition,
+       a shared pool of 128). In the workload run the early closes for want
+       of a slot fell from 115 to 0.
+     - workload run (passes); a slot-exhaustion phase is being added to the
+       testbench

@@ -959,8 +959,10 @@ simulation passes a pattern through every chain.
 March C- makes 10 operations on each of the 512 words. Port A of all twelve
 macros takes 5,120 cycles and port B of the ten two-port macros another
 5,120, so 10,240 cycles in all. The command bus, the collar registers, the
-read and the compare add 9 edges of pipeline. The mbist run counts 10,249
-cycles (bench run at 5f4c240) against the specification's limit of 20,000.
+read and the compare add 9 edges of pipeline, and ``mbist_done`` then waits
+about 3 ``ring_clk`` periods until the ring holds the results. The mbist run
+counts 10,263 cycles (bench run at c440c96; 10,249 before the wait was
+added) against the specification's limit of 20,000.
 
 Changes against the architecture plan
 -------------------------------------

@@ -10,7 +10,7 @@ buffer with two output lanes, the shared memory BIST controller and a
 register ring on its own clock. The design targets IHP SG13G2 at 120 MHz,
 with twelve SRAM macros and its own MBIST and scan.
 
-![Placed top level, trial outline 3,647 x 2,315 um](doc/images/fmu_top_placed.png)
+![Placed top level, trial outline 3,766 x 2,310 um](doc/images/fmu_top_placed.png)
 
 The design is at its trial netlist: both levels are synthesized and placed
 on a designed floorplan, and the testbench passes. Clock trees, routing, GDS
@@ -19,47 +19,46 @@ and the full sign-off are the next stage. **The design is not signed off.**
 ## Targets
 
 Figures come from the runs named in the last column (records in `runs/`),
-made at commit `137a76c` unless stated. Timing is at the slow corner
+made on commit `dc66153` unless stated. Timing is at the slow corner
 (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty, on placed
 databases with ideal clocks and estimated wires.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Output rate, all four partitions loaded | at least 2.0 entries per cycle | 2.0 | testbench `test=workload` |
-| MBIST of all twelve macros | under 20,000 cycles | 10,249 | testbench `test=mbist` |
-| Partition setup slack, placed | at least -0.42 ns | +0.628 ns | part-place 22:44 |
-| Top setup slack, placed | at least -0.42 ns | +0.242 ns | top-place 22:48 |
-| Partition standard-cell utilization | 53% | 53.0% | part-place 22:44 |
-| Top standard-cell utilization | 53% | 53.1% | top-place 22:48 |
-| Outline | about 1.6:1 | 3,647 x 2,315 um, 1.58:1 (trial) | top-place 22:48 |
-| Channels between partitions | at most 25 um | 15 um | top-place 22:48 |
-| Partition cells (synthesized) | estimate 16,000, size bar 48,000 | 35,450 | part-synth 22:44 |
-| Top's own cells (placed) | estimate 11,500, size bar 34,500 | 33,102 | top-place 22:48 |
+| MBIST of all twelve macros | under 20,000 cycles | 10,263 | testbench `test=mbist` |
+| Partition setup slack, placed | at least -0.42 ns | +0.214 ns | part-place 00:36 |
+| Top setup slack, placed | at least -0.42 ns | +0.002 ns | top-place 00:39 |
+| Partition standard-cell utilization | 53% | 53.0% | part-place 00:36 |
+| Top standard-cell utilization | 53% | 53.7% | top-place 00:39 |
+| Outline | about 1.6:1 | 3,766 x 2,310 um, 1.63:1 (trial) | top-place 00:39 |
+| Channels between partitions | at most 25 um | 15 um | top-place 00:39 |
+| Partition cells (synthesized) | estimate 16,000, size bar 48,000 | 36,243 | part-synth 00:36 |
+| Top's own cells | estimate 11,500, size bar 34,500 | 30,077 synthesized (with the 8 macros and partitions), 36,457 placed | top-synth and top-place 00:39 |
 | Hold, clock insertion and skew, idle power, IR drop, scan balance | see the specification | not run | needs clock trees and routing |
 
 `BUCKET_DEPTH` is 8. Of the allowed 8 to 16 it comes nearest the estimate
 of 16,000 cells per partition, although none reaches it (depth 16 gives
-49,016 cells). The specification's section on trial synthesis gives the
-counts and what drives them.
+49,016 cells on an earlier RTL). The specification's section on trial
+synthesis gives the counts and what drives them.
 
 ## Open items
 
-- The partition and the top exceed their cell estimates by about 2.2 and
-  2.9 times; both stay under the size bar of the sign-off limits, the top
-  with little margin.
+- The partition and the top exceed their cell estimates by about 2.3 and
+  2.6 times (synthesized); both stay under the size bar of the sign-off
+  limits, which counts the synthesized netlist.
 - Scan flops are in, but the chains are not stitched, so `scan_out` is tied
   low in the RTL and listed as inserted.
-- Hold is not repaired: the tables' inputs read -0.709 ns with ideal clocks,
+- Hold is not repaired: the tables' inputs read -0.745 ns with ideal clocks,
   which the delay cells planned with the clock tree will cover.
 - Mutants: the top's reach 27 of 30 over all modules (bar 26) and 19 of 20
   in control logic (bar 14), the partition's 26 of 30 and 19 of 20. The
   survivors and why no port-level test reaches them are in the run records.
 - The review of the changes made while building (in the review table) left
-  four items open: the drain does not overlap windows, so a dead word line
-  with many duplicates is estimated to cost output rate; MBIST results need 4
-  ring periods after `mbist_done` before the ending reset; a snapshot taken
-  at the edge of a core reset can mix bits; and at a depth of 8 half of the
-  spill buffer is unused.
+  two items open: the drain does not overlap windows, so a dead word line
+  with many duplicates is estimated to cost output rate, and a snapshot
+  taken at the edge of a core reset can mix bits. Its findings on the MBIST
+  result capture and on the unused half of the spill buffer are fixed.
 - Routing, GDS, DRC, LVS, IR drop and flat timing have not been run.
 
 The run records, with the worst paths of both placed levels, are in
