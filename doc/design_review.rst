@@ -102,9 +102,9 @@ Review of the plan
      - medium
      - No clock offset, bit masks tied high, and one delay cell on each of
        the 2,064 macro inputs. The delay cells come with the clock tree and
-       are not placed yet. Until then the placed partition shows -0.709 ns
+       are not placed yet. Until then the placed partition shows -0.745 ns
        of hold at the table input registers with ideal clocks (run
-       part-place of 22:44).
+       part-place of 00:36).
      - sign-off hold at every macro pin, slow and fast corners (not run
        yet)
    * - R9
@@ -115,10 +115,11 @@ Review of the plan
      - Both outlines are derived together, with each height set by its
        placed area at 53% and the ratio as the result. Trial synthesis set
        BUCKET_DEPTH to 8. The floorplan reserves 72 um for the east channel,
-       and the partition is widened to 880 um so that the trial outline of 3,647 x 2,315 um comes
-       to 1.58:1. The outline is fixed at RTL freeze.
+       and the partition is widened to 910 um so that the trial outline
+       of 3,766 x 2,310 um comes to 1.63:1. The outline is fixed at RTL
+       freeze.
      - target check on both levels: 53.0% in the partition (run part-place
-       of 22:44) and 53.1% in the top (run top-place of 22:48), on the
+       of 00:36) and 53.7% in the top (run top-place of 00:39), on the
        trial outline
    * - R10
      - A partition flop and a top flop share only the trunk, so 5% OCV on the
@@ -241,8 +242,9 @@ figure below is an estimate from the documents' own numbers.
      - high
      - Fixed. ``mbist_done`` now rises only once the ring holds the
        results, and the ring clears them while a session runs.
-     - mbist run (passes; a reset in the first edge after ``mbist_done`` is
-       not yet a directed case)
+     - mbist run and mbist run with faults (pass at c440c96, 10,263
+       cycles; a reset in the first edge after ``mbist_done`` is not yet a
+       directed case)
    * - C4
      - Early closes for want of a spill slot depend on timing, so the same
        input can give different windows.
@@ -254,7 +256,7 @@ figure below is an estimate from the documents' own numbers.
    * - C5
      - A core reset during a drop-count snapshot can give a torn value.
      - medium
-     - Open. The copy register is cleared only by the ring reset; the
+     - Open. The copy register is cleared only by the ring reset, while the
        counters themselves are cleared by the core reset, so a copy taken
        at the edge of the reset can mix old and cleared bits.
      - not covered
@@ -280,6 +282,7 @@ figure below is an estimate from the documents' own numbers.
        (256 slots of 4 words at a depth of 8) with 8-bit slot numbers on the
        spill link, and the guarantees scale with it (32 for each partition,
        a shared pool of 128). In the workload run the early closes for want
-       of a slot fell from 115 to 0.
-     - workload run (passes); a slot-exhaustion phase is being added to the
-       testbench
+       of a slot fell from 115 to 0, and those at three runs rose from 10
+       to 79 (probe in a private build of the workload run).
+     - workload run (passes), and hotbank passes with three runs in each of
+       16 buckets of every partition (pass)

@@ -11,7 +11,7 @@ specification*.
 Placement and power
 -------------------
 
-The block's outline is a trial outline of 3,647 x 2,315 um until RTL freeze,
+The block's outline is a trial outline of 3,766 x 2,310 um until RTL freeze,
 when it is fixed. The fail ports are on the north edge, each group above its
 partition, so place the tester's capture logic to the north. The line-list output is on the
 east edge, and its budget assumes that the repair-analysis engine is across

@@ -9,7 +9,7 @@ sort the records of four sites. The top level (``fmu_top``) holds the shared
 spill buffer and its allocator, the line-list builder and buffer, the MBIST
 controller and the register ring. The block has twelve SRAM macros. The
 requirements estimate about 75,000 cells. The trial placements hold about
-195,000, four partitions of 40,531 cells and 33,102 cells of the top's own
+203,000, four partitions of 41,691 cells and 36,457 cells of the top's own
 (see `Trial synthesis`_).
 
 You will find the ports, the ring registers, the behaviour seen at the ports
@@ -102,6 +102,21 @@ early, as set out in the interface guide, section *Windows and passes*.
 Buckets that are still queued for a spill when their window closes are taken
 off the queue. Their records stay in the table and leave with its drain.
 
+With 256 slots the workload run no longer closes a window for want of a
+slot. The table below was counted by a probe in a private build of the
+workload run, on the RTL before and after commit d0ecf7b. More buckets now
+reach their third run, which is the expected limit of a hot bucket.
+
+========================================  ==========  ==========
+Workload run                              128 slots   256 slots
+========================================  ==========  ==========
+Window closes                             141         95
+Early closes for want of a slot           115         0
+Early closes at three runs                10          79
+Passes marked partial                     16 of 16    16 of 16
+Output rate (entries per clock)           2.0         2.0
+========================================  ==========  ==========
+
 Windows
 ~~~~~~~
 
@@ -170,7 +185,10 @@ The allocator grants at most one token an edge, round-robin over the
 partitions. The lowest free slot is found by a tree of pairwise choices,
 one level per slot bit (eight levels for 256 slots). A plain loop over the
 free bits, then 128, was mapped as a ripple of about 120 levels and missed
-the period by 4.30 ns (run top-place of 21:45). The count of shared-pool slots in use is a register that follows
+the period by 4.30 ns (run top-place of 21:45). Synthesized alone (Yosys
+and ABC at the slow corner, no wires), the allocator went from 34,382 um2
+and 4.978 ns register to register at 128 slots to 62,023 um2 and 5.077 ns
+at 256 slots. The count of shared-pool slots in use is a register that follows
 each grant and free, because a sum over the four partition counts sat on
 the grant loop and missed by 0.66 ns (run top-place of 22:31). Word w of a run lies in bank w[0], so
 only bank 1 carries last words, and at most one slot is freed an edge.
@@ -403,7 +421,14 @@ BUCKET_DEPTH was tried at 8, 12 and 16 before it was set.
      - 3,141
      -
      - 547,432
-     - current
+     - 128 slots
+   * - part-place of 00:36
+     - 8
+     - 36,243
+     - 3,189
+     -
+     - 566,193
+     - dc66153
 
 The requirements estimate 16,000 cells for a partition, and no depth from 8
 to 16 comes near it. BUCKET_DEPTH is set to 8, the depth nearest the
@@ -431,10 +456,10 @@ The counts exceed the estimate for these reasons:
 A plain synthesis with Yosys (flattened, slow library, no scan, no buffers)
 gives 21,412 cells and 438,000 um2 at depth 8, and 28,533 cells at depth 16.
 Even that floor is above the estimate. From the synthesized netlist to the
-placed one, scan, ties and repair raise the partition from 35,450 cells and
-547,432 um2 to 40,531 cells and 645,919 um2, a growth of 1.18 in area (run
-part-place of 22:44). The partition floorplan sizes its rows with that
-factor.
+placed one, scan, ties and repair raise the partition from 36,243 cells and
+566,193 um2 to 41,691 cells and 668,185 um2, a growth of 1.18 in area (run
+part-place of 00:36, the same factor as in run part-place of 22:44). The
+partition floorplan sizes its rows with that factor.
 
 Top
 ~~~
@@ -458,22 +483,29 @@ macros.
    * - CREDIT_ROOM 4, lane queue with cut-through
      - Yosys by module, typical library
      - 17,594
-   * - Current RTL
+   * - 128 slots
      - placed, run top-place of 22:48
      - 33,102
+   * - 256 slots, current RTL
+     - placed, run top-place of 00:39
+     - 36,457
 
 The requirements estimate 11,500 cells. The credit queues of D6 took about
 11,400 cells at a room of 8, which is why the room is 4 (see `Changes
 against the architecture plan`_). The lane queue added about 2,300 cells,
-mainly the builder stages of 8 entries. The placed top holds 5,709 flops and
-5,856 buffers, inverters and delay cells, and the same causes as in the
-partition (mapping for delay, scan flops, ties and repair) take it from the
-Yosys count to 33,102 cells. The first placed top grew to 1.34 times its
-synthesized area (run top-place of 22:25), and the top floorplan uses that
-factor.
+mainly the builder stages of 8 entries. Between runs top-place of 22:48 and
+00:39 the top grew by 3,355 placed cells, mostly for the 256-slot allocator
+and the wider slot numbers in the link queues. The
+placed top holds 6,003 flops and 6,886 buffers, inverters and delay cells,
+and the same causes as in the partition (mapping for delay, scan flops, ties
+and repair) take it from the Yosys count to 36,457 cells (run top-place of
+00:39). The first placed top grew to 1.34 times its synthesized area (run
+top-place of 22:25), and the top floorplan uses that factor.
 
 The size check has not been run on either level. At 1.5 times the planned
-23,000 cells the top may hold 34,500 cells in its synthesized netlist.
+23,000 cells the top may hold 34,500 cells in its synthesized netlist, which
+holds 30,077 cells, the four macros and the four partition instances
+included (run top-place of 00:39).
 
 The delay cells of `Hold budgets`_ (about 480 in each partition and 1,190 in
 the top) are inserted with the clock tree and are not in any count above.
@@ -525,19 +557,19 @@ synthesized area times the growth measured at placement.
      - Placed utilization
      - Run
    * - Partition
-     - 547,432 um2
+     - 566,193 um2
      - 1.18
-     - 645,919 um2
+     - 668,185 um2
      - 53.0%
-     - part-place of 22:44
+     - part-place of 00:36
    * - Top, own cells
-     - 450,049 um2
+     - 483,169 um2
      - 1.34
      - not reported
-     - 53.1%
-     - top-place of 22:48
+     - 53.7%
+     - top-place of 00:39
 
-The partition's placed cells cover 1,219,404 um2 of free rows. Sizing the
+The partition's placed cells cover 1,261,505 um2 of free rows. Sizing the
 partition from its synthesized area alone left it at 62.5% (run part-place
 of 22:12).
 
@@ -570,7 +602,7 @@ floorplan reserves 72 um for 150 nets at a pitch of 0.48 um, which leaves
 room for 8 nets more than the count above. That channel alone would make the
 partition die 777 um wide. The partition is wider than that for the outline
 (see `Outline`_), and the tables end at x = 690.29 um while the core ends at
-x = 885.12 um, so the channel beside them is 194.8 um wide.
+x = 914.88 um, so the channel beside them is 224.6 um wide.
 
 Outline
 ~~~~~~~
@@ -583,30 +615,34 @@ and a halo of 10 um around each macro and partition.
 
 ::
 
-   partition core width    W_c = 880.32 um (880 um on the site grid)
-   partition die width     W_p = W_c + 2 x 4.80                         = 889.92 um
+   partition core width    W_c = 910.08 um (910 um on the site grid)
+   partition die width     W_p = W_c + 2 x 4.80                         = 919.68 um
    table rows blocked      B   = 126 rows x 3.78 x (685.49 + 10)        = 331,246 um2
-   partition core height   H_c = (1.18 A_p / 0.53 + B) / W_c            = 1,761.48 um (466 rows)
-   partition die height    H_p = H_c + 2 x 3.78                         = 1,769.04 um
-   top core width          W_t = 4 W_p + 3 x 15 + 2                     = 3,606.68 um
-   die width               W   = W_t + 2 x 20                           = 3,647 um
-   rows in the macro row   M   = W_t x 229.77 - macros with their halos = 180,559 um2
-   spine above the macros  H_s = 2 x 10 + (1.34 A_t / 0.53 - M) / W_t    = 285.4 um
-   die height              H   = 2 x 20 + 219.77 + H_s + H_p            = 2,315 um
-   aspect ratio            W / H                                        = 1.58
+   partition core height   H_c = (1.18 A_p / 0.53 + B) / W_c            = 1,750.14 um (463 rows)
+   partition die height    H_p = H_c + 2 x 3.78                         = 1,757.70 um
+   top core width          W_t = 4 W_p + 3 x 15 + 2                     = 3,725.72 um
+   die width               W   = W_t + 2 x 20                           = 3,766 um
+   rows in the macro row   M   = W_t x 229.77 - macros with their halos = 207,911 um2
+   spine above the macros  H_s = 2 x 10 + (1.34 A_t / 0.53 - M) / W_t    = 292.1 um
+   die height              H   = 2 x 20 + 219.77 + H_s + H_p            = 2,310 um
+   aspect ratio            W / H                                        = 1.63
 
-A_p is the partition's synthesized area of 547,432 um2 (run part-place of
-22:44) and A_t the top's synthesized area of 450,049 um2 (run top-place of
-22:48). The channels between partitions are 15 um, below the
+A_p is the partition's synthesized area of 566,193 um2 (run part-place of
+00:36) and A_t the top's synthesized area of 483,169 um2 (run top-place of
+00:39). The channels between partitions are 15 um, below the
 specification's 25 um. The four top macros take 2,939.94 um of the 3,606.68
 um core width, and the south pins pass through the gaps between them.
+The top place run checks the outline against its targets, and run top-place
+of 00:39 passes all 6 of them.
 
 The die width is set by the partition width, and the height then follows
 from the two areas at 53%. With the partition only as wide as its channel
 needs, the partitions grow tall and the die comes out near 1.36:1 (run
 top-place of 22:25, with partitions still sized from their synthesized
-area). The partition core width is therefore set to 880 um, so that four
-partitions and the spine keep the die near the required 1.6:1.
+area). The partition core width is therefore set by hand, so that four
+partitions and the spine keep the die near the required 1.6:1. It was 880
+um until the 256-slot allocator and the wider link queues grew the top.
+At 880 um the larger top fell to 1.53:1, and the width is now 910 um.
 
 .. list-table::
    :header-rows: 1
@@ -628,6 +664,14 @@ partitions and the spine keep the die near the required 1.6:1.
      - 889.92 x 1,769.04
      - 3,647 x 2,315 (1.58:1)
      - part-place of 22:44, top-place of 22:48
+   * - 880 um, 256 slots
+     - 889.92 x 1,818.18
+     - 3,647 x 2,387 (1.53:1)
+     - part-place of 00:26, top-place of 00:29
+   * - 910 um, 256 slots
+     - 919.68 x 1,757.70
+     - 3,766 x 2,310 (1.63:1)
+     - part-place of 00:36, top-place of 00:39
 
 This is a trial outline. It follows the areas of the current RTL and is
 fixed at RTL freeze, when the die size is written into the top's flow
@@ -694,8 +738,8 @@ output edge of about 0.18 ns lowers the slow-corner requirement to about 0.93
 ns. All figures are from the kit's Liberty before layout.
 
 The delay cells are inserted after the clock tree, so the placed partition
-still shows the bare register. Its worst hold slack is -0.709 ns at the
-table input registers with ideal clocks (run part-place of 22:44), in line
+still shows the bare register. Its worst hold slack is -0.745 ns at the
+table input registers with ideal clocks (run part-place of 00:36), in line
 with the slack without the delay cell below.
 
 ===============================  ==========  ==========
@@ -893,12 +937,20 @@ interface guide. Each run ends with BENCH PASS or BENCH FAIL.
        and MBIST_LO and MBIST_HI on the ring, and prints ``FIGURE
        mbist_cycles``. After leaving MBIST it sends a pass
        whose output must match the model.
+   * - mbist with faults
+     - The same session with a fault in each of the twelve macros, either a
+       stuck cell or one bit of one port's read data stuck at every
+       address. ``mbist_fail`` and MBIST_LO and MBIST_HI must show exactly
+       the faulty macros, STATUS must read 0x0C after the session, and all
+       of them must hold through the core reset. The lists sent before the
+       session are not checked.
    * - hotbank
      - A dead word line (1,024 fails in one bucket) and a hot bank on all four
        partitions, then spills until the shared pool is spent and
-       ``sp_rsp_noslot`` closes windows. Checks lists, counts, flags,
-       duplicates and partial marks against the model, and that no partition
-       hangs. In the hot-bank phase, which sends no duplicates, the output
+       ``sp_rsp_noslot`` closes windows. Passes with three runs in each of
+       16 buckets of every partition are compared exactly. Checks lists,
+       counts, flags, duplicates and partial marks against the model, and
+       that no partition hangs. In the hot-bank phase, which sends no duplicates, the output
        must carry 2 entries per clock.
    * - spill_end
      - Pass end in every cycle of a spill burst. Checks the output against the
@@ -935,18 +987,26 @@ Two rules are checked by assertions in the RTL rather than by the testbench,
 which sees only the top's ports: no refill reads a slot before its last write
 beat, and an uncontended refill reaches its head's FIFO within 9 edges.
 
-The fail path of the MBIST is not reached from the testbench, because the
-testbench cannot put a fault into a macro.
+The testbench uses its own models of the two SRAM macros. They take faults
+from the plusarg ``+sram_fault=INSTANCE:ADDRESS:BIT:VALUE``, where ADDRESS
+is a word address for a stuck cell, or A or B for one port's read data.
+Unlike the kit model, they return the old word on a write with the read
+enable set, which catches a collar that compares on write cycles.
 
 Every testbench run is also made from a random start state. The RTL is built
-with unknown bits set at random, and the twelve runs are repeated with seeds
-1 to 8 and with every bit at 1. All 120 runs pass once the clock-gate
-enables reset to 1 (see `Clock tree and power`_).
+with unknown bits set at random. On the first testbench, the twelve runs
+were repeated with seeds 1 to 8 and with every bit at 1, and all 120 runs
+passed once the clock-gate enables reset to 1 (see `Clock tree and
+power`_). The current testbench passes 60 of 60 runs with every bit at 0,
+seeds 1 to 3 and every bit at 1 (random-start run of 23:35).
 
-The first mutant run caught 23 of 30 mutants over all modules against a bar
-of 26, and 16 of 20 in control logic against a bar of 14. The survivors are
-listed in *Run records of the fail-bitmap sort-merge unit*, and the
-testbench is being extended to catch them.
+The mutant check has bars of 26 of 30 over all modules and 14 of 20 in
+control logic. The first run caught 23 and 16. On commit c440c96 the top
+caught 27 of 30 and 19 of 20, and the partition 26 of 30 and 19 of 20. On
+commit d0ecf7b the top caught 26 of 30, exactly at the bar, and the
+partition 27 of 30, both 19 of 20 in control logic. The survivors and the
+reasons no port test reaches them are listed in *Run records of the
+fail-bitmap sort-merge unit*.
 
 Scan and MBIST
 ~~~~~~~~~~~~~~

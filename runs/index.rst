@@ -3,7 +3,7 @@ Run records of the fail-bitmap sort-merge unit
 
 Every run below was made on the full design in this repository. A run is
 named by its flow target and the time at which it finished (for example
-part-place of 22:44), and a testbench run by the commit that it ran on.
+part-place of 00:36), and a testbench run by the commit that it ran on.
 Placement runs are at the slow corner (1.08 V, 125 C) with 5% OCV derate,
 0.25 ns of setup uncertainty and ideal clocks, with the scan flops swapped
 in and the chains not stitched. No clock tree, routing, hold repair, IR drop
@@ -84,7 +84,27 @@ delay cell is inserted.
      - not run
      - not run
      - 40,531 cells, 645,919 um2, 53.0%
-     - current, width 880 um
+     - width 880 um, 128 slots
+   * - part-place of 00:26
+     - part
+     - placement
+     - +0.600
+     - 0
+     - -0.710
+     - not run
+     - not run
+     - 41,619 cells, 52.9%
+     - width 880 um, 256 slots
+   * - part-place of 00:36
+     - part
+     - placement
+     - +0.214
+     - 0
+     - -0.745
+     - not run
+     - not run
+     - 41,691 cells, 668,185 um2, 53.0%
+     - current, width 910 um
    * - top-place of 21:45
      - top
      - global placement
@@ -154,7 +174,27 @@ delay cell is inserted.
      - not run
      - not run
      - 33,102 cells, 53.1%
-     - current, outline 3,647 x 2,315 um
+     - outline 3,647 x 2,315 um, 128 slots
+   * - top-place of 00:29
+     - top
+     - placement
+     - +0.231
+     - not reported
+     - not reported
+     - not run
+     - not run
+     - 36,413 cells, 53.3%
+     - outline 3,647 x 2,387 um (1.53:1)
+   * - top-place of 00:39
+     - top
+     - placement
+     - +0.002
+     - not reported
+     - not reported
+     - not run
+     - not run
+     - 36,457 cells, 53.7%
+     - current, outline 3,766 x 2,310 um
    * - bench at 5f4c240
      - top
      - RTL simulation
@@ -205,6 +245,56 @@ delay cell is inserted.
      - not run
      - not run
      - 24 of 30, control about 18 of 20
+   * - random starts of 23:35
+     - top
+     - RTL simulation
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 60 of 60 pass on the new testbench
+   * - mutants at c440c96
+     - top
+     - mutant run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 27 of 30, control 19 of 20
+   * - mutants on the RTL of 23:40
+     - part
+     - mutant run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 26 of 30, control 19 of 20
+   * - mutants at d0ecf7b
+     - both
+     - mutant run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - top 26 of 30, part 27 of 30, control 19 of 20 each
+   * - bench at c440c96
+     - top
+     - RTL simulation
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - mbist 10,263 cycles (10,249 before)
 
 The percentages are the utilization of the free rows by the placed cells.
 The cells of a top run are the top's own cells, without the partitions.
@@ -221,3 +311,5 @@ The runs that decided something have a record of their own:
 - *Random starts and the reset fixes*
 - *First mutant run*
 - *CI on a clean clone*
+- *Spill slots of one run and the 910 um partition*
+- *Mutant survivors after the testbench work*

@@ -79,4 +79,6 @@ from one floorplan gave byte-identical databases with 4 threads.
 Not run: clock tree, hold repair and routing. The early sign-off check was
 last run on the database of 22:28 (SIGNOFF PARTIAL, 4 of 4 checks pass),
 not on that of 22:44. The growth of 1.18 is measured on one RTL and must be checked
-again at RTL freeze.
+again at RTL freeze. It held at 1.18 after the slot change, when the
+partition was widened to 910 um (see *Spill slots of one run and the 910 um
+partition*).

@@ -40,5 +40,5 @@ test cases were then added to the testbench. A baseline run on the RTL of
 22:25 caught 24 of 30 over all modules and about 18 of 20 in control logic,
 still below the bar of 26.
 
-Not checked: the mutant run has not been repeated with the new test cases,
-and coverage has not been run.
+Not checked: coverage has not been run. The mutant runs on the new test
+cases are in *Mutant survivors after the testbench work*.
