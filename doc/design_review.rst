@@ -222,11 +222,15 @@ figure below is an estimate from the documents' own numbers.
        1.85 entries per clock at the output (1.23 with every fail sent
        twice), so depth 8 moves the rate.
      - high
-     - Open. The fix is to load the next window into the sorter and heads
-       while the last one finishes, and to start its first refills on both
-       banks at once.
-     - not built yet; a workload run with a dead word line in every
-       partition is to be added
+     - Wrong for this load. The hotbank run puts a dead word line with
+       about a quarter duplicates in all four partitions and measures 2.0
+       entries per clock over 6,000 cycles (FIGURE
+       hotbank_entries_per_cycle, bench at the commit that adds this row),
+       with the fail ports taking about 0.5 records per clock each, so the
+       lanes and not the drains are the limit. The case with every fail
+       sent twice was not measured. Overlapping windows in the drain stays
+       a possible improvement.
+     - hotbank run (passes; the figure has no bar)
    * - C2
      - After a core reset alone the builders could lose the thresholds that
        the ring holds.

@@ -982,28 +982,38 @@ module fmu_tb;
       end
 
       // Count from the controller start, 5 edges after the release
-      done_edge = -1;
-      while (done_edge < 0) begin
-        @(posedge core_clk);
-        #0.5;
-        if (done_sample)
-          done_edge = edges_after_release - 1;
-        else if (edges_after_release > 25000) begin
-          report_error("mbist_done did not rise within 25000 cycles");
-          return;
-        end
-      end
-      $display("[%0.0f ns] mbist_done after %0d edges", $realtime, done_edge);
+      wait_mbist_done(done_edge);
+      if (done_edge < 0)
+        return;
       $display("FIGURE mbist_cycles %0d", done_edge - 5);
       for (int p = 0; p < partitions; p++)
         if (offer[p].size() != waiting[p])
           report_error($sformatf("fail%0d took %0d records in MBIST mode", p, waiting[p] - offer[p].size()));
 
-      if (fail_sample != (faulty_macros != 0))
-        report_error($sformatf("mbist_fail is %0d at mbist_done with faults in macros %03h", fail_sample,
-                               faulty_macros));
+      // Assert the core reset before the first edge after mbist_done, since the ring already holds the results
+      core_reset_assert();
+      status_mbist = (faulty_macros != 0) ? 8'h0C : 8'h04;
+      check_mbist_results("in the core reset right after mbist_done");
 
-      // Check that done and fail hold, and read the results on the ring
+      // Start a second session and read the cleared results while it runs
+      repeat (3) @(posedge core_clk);
+      #2 core_rst_n = 1;
+      $display("[%0.0f ns] second MBIST session", $realtime);
+      for (int p = 0; p < partitions; p++) begin
+        queue_pass(p, short_recipe(1));
+        waiting[p] = offer[p].size();
+      end
+      repeat (200) @(posedge core_clk);
+      status_mbist = 8'h00;
+      check_mbist_results("while the second session runs");
+      wait_mbist_done(done_edge);
+      if (done_edge < 0)
+        return;
+      for (int p = 0; p < partitions; p++)
+        if (offer[p].size() != waiting[p])
+          report_error($sformatf("fail%0d took %0d records in the second session", p, waiting[p] - offer[p].size()));
+
+      // Check that done and fail hold, and read the second result on the ring
       repeat (40) @(posedge core_clk);
       #0.5;
       if (!done_sample)
@@ -1011,9 +1021,7 @@ module fmu_tb;
       if (fail_sample != (faulty_macros != 0))
         report_error("mbist_fail changed before core reset");
       status_mbist = (faulty_macros != 0) ? 8'h0C : 8'h04;
-      ring_expect(RING_MBIST_LO, faulty_macros[7:0], "MBIST_LO");
-      ring_expect(RING_MBIST_HI, {4'h0, faulty_macros[11:8]}, "MBIST_HI");
-      ring_expect(RING_STATUS, status_mbist, "STATUS after MBIST");
+      check_mbist_results("after the second session");
 
       // Leave MBIST mode in core reset and check a pass
       @(posedge core_clk);
@@ -1024,13 +1032,38 @@ module fmu_tb;
       repeat (2) @(posedge core_clk);
       #2 core_rst_n = 1;
       wait_ready();
-      ring_expect(RING_STATUS, status_mbist, "STATUS after the core reset that ends MBIST");
-      ring_expect(RING_MBIST_LO, faulty_macros[7:0], "MBIST_LO after core reset");
-      ring_expect(RING_MBIST_HI, {4'h0, faulty_macros[11:8]}, "MBIST_HI after core reset");
+      check_mbist_results("after the core reset that ends MBIST");
       if (faulty_macros == 0)
         exact_passes(3, "passes after MBIST");
       else
         passes_around_faults(3, "passes clear of the faulty macros");
+    endtask
+
+    // Wait for mbist_done and check mbist_fail with it. The edge is counted from the core release.
+    static task automatic wait_mbist_done(output longint done_edge);
+      done_edge = -1;
+      while (done_edge < 0) begin
+        @(negedge core_clk);
+        #0.5;
+        if (mbist_done)
+          done_edge = edges_after_release;
+        else if (edges_after_release > 25000) begin
+          report_error("mbist_done did not rise within 25000 cycles");
+          return;
+        end
+      end
+      $display("[%0.0f ns] mbist_done after %0d edges", $realtime, done_edge);
+      if (mbist_fail != (faulty_macros != 0))
+        report_error($sformatf("mbist_fail is %0d at mbist_done with faults in macros %03h", mbist_fail,
+                               faulty_macros));
+    endtask
+
+    // Read the MBIST results
+    static task automatic check_mbist_results(input string when);
+      logic [11:0] expected = status_mbist[2] ? faulty_macros : 12'h000;
+      ring_expect(RING_MBIST_LO, expected[7:0], {"MBIST_LO ", when});
+      ring_expect(RING_MBIST_HI, {4'h0, expected[11:8]}, {"MBIST_HI ", when});
+      ring_expect(RING_STATUS, status_mbist, {"STATUS ", when});
     endtask
 
     // Exact passes on the partitions whose tables and line-list buffer are sound, without spills when a spill
@@ -1128,7 +1161,66 @@ module fmu_tb;
         end
       if (passes_partial != 4)
         report_error($sformatf("%0d passes are marked partial, expected only the 4 hot passes", passes_partial));
+
+      measure_dead_line_rate();
     endtask
+
+    // Measure output rate on dead word lines
+    static task automatic measure_dead_line_rate();
+      localparam int WINDOW = 6000;
+      longint first_entries;
+      real    rate;
+
+      ll_ready_percent = 100;
+      for (int p = 0; p < partitions; p++)
+        for (int pass = 0; pass < 8; pass++)
+          queue_dead_line_pass(p);
+      $display("[%0.0f ns] 8 dead word line passes queued on every partition", $realtime);
+
+      // Let the queues fill, then count entries over the window
+      first_entries = entries_taken;
+      while (entries_taken == first_entries)
+        @(posedge core_clk);
+      repeat (500) @(posedge core_clk);
+      #0.5;
+      measured_entries = 0;
+      measured_lane = '{0, 0};
+      measure_from = cycle;
+      measure_to = cycle + WINDOW;
+      while (cycle < measure_to)
+        @(posedge core_clk);
+      #0.5;
+      for (int p = 0; p < partitions; p++)
+        if (offer[p].size() == 0)
+          report_error($sformatf("partition %0d ran out of dead word line records inside the measured window", p));
+      rate = real'(measured_entries) / real'(WINDOW);
+      $display("[%0.0f ns] %0d entries left in %0d cycles (lane 0 %0d, lane 1 %0d), records taken %0d %0d %0d %0d",
+               $realtime, measured_entries, WINDOW, measured_lane[0], measured_lane[1], measured_records[0],
+               measured_records[1], measured_records[2], measured_records[3]);
+      $display("FIGURE hotbank_entries_per_cycle %0.4f", rate);
+
+      // Cut the rest and close the open passes
+      stop_traffic();
+      close_open_passes();
+      drain(120000, "dead word line passes");
+    endtask
+
+    // Queue one row-major pass of a whole word line, all columns and DQs of one bank, with a quarter duplicates
+    static function automatic void queue_dead_line_pass(input int part);
+      logic [31:0] records [$];
+      int          site = random_range(0, 3);
+      int          bank = random_range(0, 15);
+      int          row = random_range(0, 16383);
+
+      for (int column = 0; column < 128; column++)
+        for (int dq = 0; dq < 8; dq++)
+          records.push_back(make_record(part, site, bank, row, column, dq));
+      repeat (records.size() / 3)
+        records.push_back(records[random_range(0, records.size() - 1)]);
+      shuffle(records);
+      foreach (records[i])
+        queue_beat(part, records[i], i == records.size() - 1, 0, 0);
+    endfunction
 
     // Queue a pass that spills three runs from each of 16 buckets and leaves a few records in the table
     static function automatic void queue_three_run_pass(input int part, input int first_bucket, input bit colmajor);
@@ -1195,7 +1287,81 @@ module fmu_tb;
           queue_racing_pass(p, random_range(6, 16), i % 2);
         drain(10000, "pass ends on the last spill of every partition");
       end
+
+      slot_exhaustion();
     endtask
+
+    // Windows that close early for want of a slot. With ll_ready low no window drains past the output buffers,
+    // so spilled runs keep their slots. Partition 0 takes two passes of three runs in every bucket, and then
+    // the other three take the same at once, which together need more slots than the buffer has.
+    static task automatic slot_exhaustion();
+      int partial_before = passes_partial;
+      int checked_before = passes_checked;
+
+      require_exact = 0;
+      ll_ready_percent = 0;
+      for (int pass = 0; pass < 2; pass++)
+        queue_full_table_pass(0, pass);
+      $display("[%0.0f ns] two passes of 96 runs on partition 0 with ll_ready low", $realtime);
+      wait_for_stall(0, 1);
+
+      for (int p = 1; p < partitions; p++)
+        for (int pass = 0; pass < 2; pass++)
+          queue_full_table_pass(p, pass);
+      $display("[%0.0f ns] two passes of 96 runs on partitions 1 to 3 with ll_ready low", $realtime);
+      wait_for_stall(1, partitions);
+
+      ll_ready_percent = 95;
+      drain(60000, "passes short of slots");
+      if (passes_checked - checked_before != 8)
+        report_error($sformatf("%0d of 8 passes short of slots were checked", passes_checked - checked_before));
+      if (passes_partial == partial_before)
+        report_error("no pass short of slots closed a window early");
+      $display("[%0.0f ns] %0d of 8 passes short of slots left as partial lists", $realtime,
+               passes_partial - partial_before);
+      require_exact = 1;
+    endtask
+
+    // Wait for the fail ports to stall
+    static task automatic wait_for_stall(input int first, input int last);
+      int     quiet = 0;
+      longint start = cycle;
+      while (quiet < 400 && cycle - start < 20000) begin
+        bit moving = 0;
+        @(posedge core_clk);
+        #0.5;
+        for (int p = first; p < last; p++)
+          moving |= took[p] || (offer[p].size() > 0 && ready_sample[p]);
+        quiet = moving ? 0 : quiet + 1;
+      end
+      for (int p = first; p < last; p++)
+        $display("[%0.0f ns] part %0d: %0d beats still to offer after %0d cycles", $realtime, p, offer[p].size(),
+                 cycle - start);
+    endtask
+
+    // Queue a pass of distinct records that fills every bucket three times and leaves a few in the table, so
+    // that no bucket alone can close a window early
+    static function automatic void queue_full_table_pass(input int part, input bit colmajor);
+      logic [31:0] records [$];
+      bit          taken [logic [31:0]];
+
+      for (int bucket = 0; bucket < BUCKETS; bucket++) begin
+        int count = RUNS_PER_BUCKET * BUCKET_DEPTH + random_range(1, BUCKET_DEPTH - 1);
+        while (count > 0) begin
+          logic [31:0] record = {part[1:0], 5'(bucket), 25'(random_word())};
+          if (colmajor)
+            record = key_to_record(record, 1);
+          if (!taken.exists(record)) begin
+            taken[record] = 1;
+            records.push_back(record);
+            count--;
+          end
+        end
+      end
+      shuffle(records);
+      foreach (records[i])
+        queue_beat(part, records[i], i == records.size() - 1, colmajor, 0);
+    endfunction
 
     // Queue a pass that fills many buckets on consecutive beats, highest bucket first, and ends on the beat
     // that fills the lowest one

@@ -27,6 +27,7 @@ databases with ideal clocks and estimated wires.
 |---|---|---|---|
 | Output rate, all four partitions loaded | at least 2.0 entries per cycle | 2.0 | testbench `test=workload` |
 | MBIST of all twelve macros | under 20,000 cycles | 10,263 | testbench `test=mbist` |
+| Output rate with a dead word line in every partition | no bar | 2.0 | testbench `test=hotbank` |
 | Partition setup slack, placed | at least -0.42 ns | +0.214 ns | part-place 00:36 |
 | Top setup slack, placed | at least -0.42 ns | +0.002 ns | top-place 00:39 |
 | Partition standard-cell utilization | 53% | 53.0% | part-place 00:36 |
@@ -55,10 +56,14 @@ synthesis gives the counts and what drives them.
   in control logic (bar 14), the partition's 26 of 30 and 19 of 20. The
   survivors and why no port-level test reaches them are in the run records.
 - The review of the changes made while building (in the review table) left
-  two items open: the drain does not overlap windows, so a dead word line
-  with many duplicates is estimated to cost output rate, and a snapshot
-  taken at the edge of a core reset can mix bits. Its findings on the MBIST
-  result capture and on the unused half of the spill buffer are fixed.
+  one item open: a snapshot taken at the edge of a core reset can mix bits.
+  Its findings on the MBIST result capture and on the unused half of the
+  spill buffer are fixed, and its estimate of a lower output rate with a
+  dead word line did not hold (the hotbank run measures 2.0 entries per
+  cycle).
+- The top's worst placed path (+0.002 ns) runs from a spill link through the
+  bank select into a spill macro's input register; registering the
+  arbiter's winner is the next step if it tightens.
 - Routing, GDS, DRC, LVS, IR drop and flat timing have not been run.
 
 The run records, with the worst paths of both placed levels, are in
