@@ -225,7 +225,7 @@ figure below is an estimate from the documents' own numbers.
      - Wrong for this load. The hotbank run puts a dead word line with
        about a quarter duplicates in all four partitions and measures 2.0
        entries per clock over 6,000 cycles (FIGURE
-       hotbank_entries_per_cycle, bench at the commit that adds this row),
+       hotbank_entries_per_cycle, bench run of 01:00 on RTL d0ecf7b),
        with the fail ports taking about 0.5 records per clock each, so the
        lanes and not the drains are the limit. The case with every fail
        sent twice was not measured. Overlapping windows in the drain stays
