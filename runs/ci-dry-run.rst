@@ -38,3 +38,14 @@ abstract stage now writes.
 
 Not checked here: the lock comparison, which needs the locked limits beside
 the clone and reads N/A without them.
+
+The last run before hand-off, on a fresh clone of commit ``7b3e568`` with an
+empty home folder, ended with exit code 0 after 16 min 44 s. Both mutant
+checks passed (partition 162 s, top 398 s), the partition was placed with
+its checks passing, both early checks gave PARTIAL with sdc, constrained and
+exceptions passing, and the target check and its self-test passed::
+
+   PASS  mutants      2 of 2 items passed, 162 s        (fmu_part)
+   PASS  mutants      2 of 2 items passed, 398 s        (fmu_top)
+   targets: 6 passed, 0 failed
+   targets-selftest: the target check failed the broken database, as it must
