@@ -165,7 +165,7 @@ Second review of the plan
      - high
      - Fixed by D1. With no merge, a bucket that cannot spill closes the
        window and stays in its table, and the drain needs no slot.
-     - hotbank run, slot-exhaustion phase (passes)
+     - spill_end run, slot-exhaustion phase (passes)
    * - 3
      - The output carries neither key order nor pass end, so a row-major and
        a column-major list of the same fail look alike, and the end of a pass
@@ -288,5 +288,6 @@ figure below is an estimate from the documents' own numbers.
        a shared pool of 128). In the workload run the early closes for want
        of a slot fell from 115 to 0, and those at three runs rose from 10
        to 79 (probe in a private build of the workload run).
-     - workload run (passes), and hotbank passes with three runs in each of
-       16 buckets of every partition (pass)
+     - workload run (passes), hotbank passes with three runs in each of 16
+       buckets of every partition, and the spill_end run's slot-exhaustion
+       phase (pass)

@@ -946,15 +946,18 @@ interface guide. Each run ends with BENCH PASS or BENCH FAIL.
        session are not checked.
    * - hotbank
      - A dead word line (1,024 fails in one bucket) and a hot bank on all four
-       partitions, then spills until the shared pool is spent and
-       ``sp_rsp_noslot`` closes windows. Passes with three runs in each of
-       16 buckets of every partition are compared exactly. Checks lists,
-       counts, flags, duplicates and partial marks against the model, and
-       that no partition hangs. In the hot-bank phase, which sends no duplicates, the output
-       must carry 2 entries per clock.
+       partitions. Passes with three runs in each of 16 buckets of every
+       partition are compared exactly. Checks lists, counts, flags,
+       duplicates and partial marks against the model, and that no
+       partition hangs. Then all four partitions are loaded with a dead word
+       line and about a quarter duplicates, and the output rate is printed
+       as FIGURE hotbank_entries_per_cycle (no bar).
    * - spill_end
-     - Pass end in every cycle of a spill burst. Checks the output against the
-       model.
+     - Pass end in every cycle of a spill burst, and bursts of full buckets.
+       Then ``ll_ready`` is held low while the partitions spill until the
+       slots run out and windows close early for want of a slot; every list
+       of such a pass must be partial and end with its pass mark, and no
+       record may be lost or doubled. Checks the output against the model.
    * - passes
      - Back-to-back short passes with alternating key order, and the same fail
        in both orders with both thresholds at 0. Checks ``ll_colmajor``,
