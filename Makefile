@@ -7,7 +7,7 @@ export QT_QPA_PLATFORM := offscreen
 # Pin the thread count so that runs repeat exactly
 THREADS ?= 4
 SIGNOFF_JOBS ?= 8
-CHECKS ?= lock,design,bench,mutants
+CHECKS ?= lock,design,bench,coverage,mutants
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: pictures ci results bench bench-part bench-top early early-part early-top targets targets-selftest clean
@@ -55,6 +55,9 @@ targets-selftest: build/fmu_part/placed.odb
 
 include flow/fmu_part.mk
 include flow/fmu_top.mk
+-include flow/scan.mk
+-include flow/targets.mk
+-include flow/activity.mk
 
 clean:
 	rm -rf build/fmu_part build/fmu_top build/signoff build/selftest

@@ -260,10 +260,12 @@ figure below is an estimate from the documents' own numbers.
    * - C5
      - A core reset during a drop-count snapshot can give a torn value.
      - medium
-     - Open. The copy register is cleared only by the ring reset, while the
-       counters themselves are cleared by the core reset, so a copy taken
-       at the edge of the reset can mix old and cleared bits.
-     - not covered
+     - Fixed. The core side holds its copy for three core edges before it
+       acknowledges it. A core reset that arrives in that time shows on the
+       synchronized reset, and the copy is then dropped and taken again
+       after the reset ends.
+     - reset_core run, snapshots around a core reset (26 offsets, short and
+       long resets). The RTL before the fix fails it.
    * - C6
      - A grant and a free for one partition in one edge could leak a slot
        from the shared-pool count.

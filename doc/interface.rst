@@ -189,7 +189,10 @@ Writing CONTROL bit 0 = 1 starts a snapshot. The block copies the four drop
 counters at one core clock edge. STATUS bit 0 is 1 from the write until the copy is held in
 the ring domain, then bit 1 is set and DROP registers give the copy. CONTROL
 bit 0 reads 0. A snapshot requested while ``core_rst_n`` is 0 completes after
-the core reset ends. Each drop counter saturates at 0xFFFF and is cleared only
+the core reset ends. A core reset that meets a snapshot gives either the
+counts from before the reset or a copy taken after it ends, never a mix of
+the two, and a copy that is already held when the reset starts is the one
+from before it. Each drop counter saturates at 0xFFFF and is cleared only
 by the core reset, so the engine works with differences between snapshots.
 The copy reaches the ring domain within 12 ``ring_clk`` edges of the write.
 A snapshot requested while one is busy is merged into it. A new request

@@ -18,6 +18,8 @@ module fmu_ring_snapshot (
   logic        core_request;
   logic        core_running;
   logic        core_ack;
+  logic        copy_take;
+  logic [1:0]  copy_age;
   logic [63:0] core_hold;
 
   // Request and collect the copy on the ring side
@@ -72,17 +74,31 @@ module fmu_ring_snapshot (
     .q     (core_running)
   );
 
+  // Hold a copy for three edges before acknowledging it. The counters are
+  // cleared asynchronously by the core reset, so a copy taken at the edge of
+  // that reset can mix old and cleared bits. Such a reset has reached
+  // core_running by the third edge, and the copy is then dropped and taken
+  // again once the core runs.
   always_ff @(posedge core_clk or negedge core_ring_rst_n) begin
-    if (!core_ring_rst_n)
+    if (!core_ring_rst_n) begin
       core_ack <= 1'b0;
-    else if (core_request && !core_ack && core_running)
+      copy_age <= 2'd0;
+    end else if (!core_request) begin
+      core_ack <= 1'b0;
+    end else if (!core_running) begin
+      copy_age <= 2'd0;
+    end else if (copy_age == 2'd3) begin
+      copy_age <= 2'd0;
       core_ack <= 1'b1;
-    else if (!core_request)
-      core_ack <= 1'b0;
+    end else if (copy_age != 2'd0 || !core_ack) begin
+      copy_age <= copy_age + 2'd1;
+    end
   end
 
+  assign copy_take = core_request && core_running && !core_ack && (copy_age == 2'd0);
+
   always_ff @(posedge core_clk) begin
-    if (core_request && !core_ack && core_running)
+    if (copy_take)
       core_hold <= drop_counts;
   end
 

@@ -38,3 +38,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched after placement; the RTL ties scan_out low"
+
+# Scan lockup latch
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch holds the last bit of the core_clk flops for half a cycle where a chain passes to the ring registers, whose clock arrives through the clock mux on another branch of the tree"

@@ -1673,6 +1673,8 @@ module fmu_tb;
       drain(2000, "foreign records after reset");
       check_drop_counts("foreign records after core reset");
 
+      snapshots_around_reset();
+
       // Core resets while every partition sends runs back to back
       for (int i = 0; i < 4; i++) begin
         for (int p = 0; p < partitions; p++)
@@ -1686,6 +1688,135 @@ module fmu_tb;
         #2 core_rst_n = 1;
         wait_ready();
         exact_passes(1, "pass after a reset in a spill");
+      end
+    endtask
+
+    // Core resets at every core edge of a snapshot, from the write to the copy. The copy must be wholly from
+    // before the reset or wholly from after it, where the same drops reach all four partitions in the same cycles.
+    // A long reset is read on the ring while it lasts, and a copy held by then must be the one from before it.
+    static task automatic snapshots_around_reset();
+      int         counts [4];
+      int         counts_before [4];
+      int         tag;
+      int         waited;
+      int         copies_before = 0;
+      int         copies_after = 0;
+      int         copies_in_reset = 0;
+      real        phases [5] = '{0.0, 0.4, 2.0, 4.5, 7.9};
+      logic [7:0] reply;
+      bit         lost;
+      bit         whole_before;
+      bit         whole_after;
+      string      outcome;
+
+      for (int step = 0; step < 52; step++) begin
+        int offset = step % 26;
+        bit long_reset = step >= 26;
+
+        // Give every partition its own count
+        for (int p = 0; p < partitions; p++) begin
+          repeat (20 + 7 * p + offset % 5)
+            queue_beat(p, foreign_record(p), 0, 0, 0);
+          queue_beat(p, foreign_record(p), 1, 0, 0);
+        end
+        drain(2000, "foreign records before a snapshot");
+        for (int p = 0; p < partitions; p++)
+          counts_before[p] = part_model[p].drops;
+
+        // Request the snapshot and reset the core a chosen number of core edges after the write
+        tag = ring_issue(1, RING_CONTROL, 8'h01);
+        do begin
+          @(posedge ring_clk);
+          #1;
+        end while (!ring_capture.exists(tag));
+        repeat (offset) @(posedge core_clk);
+        #(phases[offset % 5]);
+        core_reset_assert();
+        #(3.0 * core_period);
+
+        // Read the ring in a long reset, once any copy taken before it would be held
+        if (long_reset) begin
+          while (ring_edge < ring_capture[tag] + 14)
+            @(posedge ring_clk);
+          ring_read(RING_STATUS, reply);
+          if (reply[1]) begin
+            read_drop_copy(counts);
+            copies_in_reset++;
+            if (counts != counts_before)
+              report_error($sformatf("copy held in a core reset %0d edges after the write reads %0d %0d %0d %0d, %s",
+                                     offset, counts[0], counts[1], counts[2], counts[3],
+                                     "not the counts from before it"));
+          end else if (reply != 8'h01) begin
+            report_error($sformatf("STATUS reads %02h in a core reset %0d edges after a snapshot write", reply,
+                                   offset));
+          end
+        end
+        core_rst_n = 1;
+
+        // Drops after the release arrive on all four ports in the same cycles
+        for (int i = 0; i < 12; i++)
+          for (int p = 0; p < partitions; p++)
+            queue_beat(p, foreign_record(p), i == 11, 0, 0);
+        lockstep_broken = 0;
+        lockstep_watch = 1;
+
+        // Wait for the copy
+        ring_wait(tag, reply, lost);
+        waited = 0;
+        reply = 8'h01;
+        while (reply[0] && waited < 40) begin
+          ring_read(RING_STATUS, reply);
+          waited++;
+        end
+        if (reply != 8'h02)
+          report_error($sformatf("STATUS reads %02h after a core reset %0d edges into a snapshot", reply, offset));
+        for (int p = 0; p < partitions; p++)
+          drops_at_valid[p] = part_model[p].drops;
+        read_drop_copy(counts);
+
+        // Compare with the counts before the reset and with those after it
+        whole_before = 1;
+        whole_after = 1;
+        for (int p = 0; p < partitions; p++) begin
+          whole_before &= counts[p] == counts_before[p];
+          whole_after &= counts[p] == counts[0] && counts[p] <= drops_at_valid[p];
+        end
+        outcome = "torn";
+        if (whole_after)
+          outcome = "after the reset";
+        if (whole_before)
+          outcome = "before the reset";
+        $display("[%0.0f ns] %s core reset %0d core edges after the snapshot write: copy %0d %0d %0d %0d, %s",
+                 $realtime, long_reset ? "long" : "short", offset, counts[0], counts[1], counts[2], counts[3],
+                 outcome);
+        if (whole_before)
+          copies_before++;
+        else if (whole_after)
+          copies_after++;
+        else
+          report_error($sformatf("snapshot torn by a core reset %0d edges after the write: %0d %0d %0d %0d, %s",
+                                 offset, counts[0], counts[1], counts[2], counts[3],
+                                 $sformatf("counts before it %0d %0d %0d %0d", counts_before[0], counts_before[1],
+                                           counts_before[2], counts_before[3])));
+        drain(2000, "foreign records after the reset");
+        lockstep_watch = 0;
+        if (lockstep_broken)
+          report_error("the fail ports did not take the drops after the reset in the same cycles");
+      end
+      $display("[%0.0f ns] snapshots around a core reset: %0d copies from before it (%0d held in the reset), %0d %s",
+               $realtime, copies_before, copies_in_reset, copies_after, "from after it");
+      if (copies_before == 0 || copies_after == 0 || copies_in_reset == 0)
+        report_error("the resets did not fall on both sides of the copy");
+    endtask
+
+    // Read the four drop counters of the last copy
+    static task automatic read_drop_copy(output int counts [4]);
+      logic [7:0] low;
+      logic [7:0] high;
+      for (int p = 0; p < partitions; p++) begin
+        ring_read(7'(RING_DROP_BASE + 2 * p), low);
+        ring_read(7'(RING_DROP_BASE + 2 * p + 1), high);
+        counts[p] = int'({high, low});
       end
     endtask
 
