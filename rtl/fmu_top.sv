@@ -923,7 +923,13 @@ module fmu_top
       mbist_done <= 1'b1;
   end
 
-  assign mbist_running = mbist_start && !session_done;
+  // Register the running flag, because it crosses into the ring domain
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n)
+      mbist_running <= 1'b0;
+    else
+      mbist_running <= mbist_start && !session_done;
+  end
 
   // Drop counters towards the ring
   always_ff @(posedge core_clk or negedge rst_n) begin

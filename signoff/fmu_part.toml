@@ -58,3 +58,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched after placement; the RTL ties scan_out low"
+
+# Reset synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+reason = "the core reset is asserted asynchronously and released through the partition's two-stage reset synchronizer"
+
+# Site bits of returned records
+[[allow]]
+what = "unread_input"
+names = ["sp_rsp_data[30]", "sp_rsp_data[31]", "sp_rsp_data[62]", "sp_rsp_data[63]"]
+reason = "bits 31:30 of each returned record are site[3:2], which equal part_id for every record that the partition spilled, so the partition restores them from part_id"

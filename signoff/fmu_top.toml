@@ -44,3 +44,60 @@ reason = "scan flops are swapped in at the floorplan and stitched after placemen
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch holds the last bit of the core_clk flops for half a cycle where a chain passes to the ring registers, whose clock arrives through the clock mux on another branch of the tree"
+
+# Lane 0 site bit
+[[allow]]
+what = "constant_output"
+names = ["ll_data[31]"]
+reason = "ll_data[31] is site[3] of lane 0, which carries only partitions 0 and 1, so it is always 0"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset_sync.u_sync.meta", "u_reset_sync.u_sync.q"]
+reason = "the core reset is asserted asynchronously and released through the top's two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring.u_core_ring_reset.u_sync.meta", "u_ring.u_core_ring_reset.u_sync.q", "u_ring.u_ring_reset.u_sync.meta", "u_ring.u_ring_reset.u_sync.q"]
+reason = "the ring reset is released through one reset synchronizer on ring_clk and one on core_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_part*.core_rst_n"]
+reason = "each partition releases the core reset through its own reset synchronizer, which the partition's own run checks"
+
+# Handshakes between core_clk and ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["session_done", "mbist_running", "u_ring.mbist_captured", "u_ring.thresh_toggle", "u_ring.u_snapshot.core_ack", "u_ring.u_snapshot.ring_request"]
+reason = "single-bit levels and toggles of the MBIST result capture, the threshold copy and the snapshot handshake, each taken through a two-stage synchronizer"
+
+# Data held across the handshakes
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_snapshot.core_hold"]
+to = ["u_ring.u_snapshot.drop_copy"]
+reason = "the snapshot copy is held on the core side from before the acknowledge until the request falls, and the ring side loads it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.thresh_row_ring", "u_ring.thresh_col_ring"]
+to = ["u_ring.thresh_row", "u_ring.thresh_col"]
+reason = "the thresholds are written on ring_clk at least two ring edges apart and copied on core_clk when the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["mbist_fails", "u_llbuf0_collar.fail", "u_llbuf1_collar.fail", "u_spill0_collar.fail", "u_spill1_collar.fail"]
+to = ["u_ring.mbist_result"]
+reason = "the fail bits are sticky and stop changing before the session ends, and the ring captures them on the synchronized end of the session"
+
+# Scan outputs
+[[crossing]]
+scheme = "other"
+from = ["u_part*.scan_out", "u_ring.thresh_row_ring"]
+to = ["scan_out"]
+reason = "scan_out is read only in shift mode, where every scan flop, the ring registers included, shifts on core_clk"
