@@ -9,14 +9,30 @@ THREADS ?= 4
 SIGNOFF_JOBS ?= 8
 CHECKS ?= lock,design,bench,coverage,mutants
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+# The kit's layout scripts need a Python with the klayout module
+PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: pictures ci results bench bench-part bench-top early early-part early-top targets targets-selftest clean
+.PHONY: pictures ci results signoff signoff-part signoff-top own-targets bench bench-part bench-top early early-part early-top targets targets-selftest clean
 
 # Continuous integration: the README's test command
-ci: bench part-place early targets targets-selftest
+ci: bench part-place early targets targets-selftest own-selftest
 
 # Every result from committed files
 results: bench part-place part-abstract top-place early targets top-check
+
+# Both levels to GDS, the sign-off command on each, and the own checks
+# The partition's run must come first, because the top's levels check reads
+# its report.
+signoff: signoff-part signoff-top own-targets
+
+signoff-part: build/fmu_part/final.gds
+	signoff run signoff/fmu_part.toml -j $(SIGNOFF_JOBS) --out build/signoff/fmu_part
+
+signoff-top: build/fmu_top/final.gds signoff-part
+	signoff run signoff/fmu_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/fmu_top
+
+own-targets: signoff-top
+	scripts/own_checks.sh
 
 # Testbench, mutants and design checks of each level
 bench: bench-part bench-top

@@ -3,23 +3,42 @@
 PART_BUILD := build/fmu_part
 PART_ORFS := $(PART_BUILD)/orfs
 PART_RESULTS := $(PART_ORFS)/results/ihp-sg13g2/fmu_part/base
-PART_THREADS := 4
 PART_SDC ?= constraints/fmu_part.sdc
+
+# Threads of each stage
+# Synthesis, floorplan and placement run on 4 threads and the layout stages on
+# 8. Results repeat exactly only at the same counts.
+PART_EARLY_THREADS := 4
+PART_THREADS := 8
+PART_EARLY_OPENROAD := PART_BUILD=$(PART_BUILD) PART_SDC=$(PART_SDC) QT_QPA_PLATFORM=offscreen \
+  openroad -no_init -no_splash -threads $(PART_EARLY_THREADS) -exit
 PART_OPENROAD := PART_BUILD=$(PART_BUILD) PART_SDC=$(PART_SDC) QT_QPA_PLATFORM=offscreen \
   openroad -no_init -no_splash -threads $(PART_THREADS) -exit
 PART_ORFS_MAKE := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/fmu_part/config.mk \
-  WORK_HOME=$(CURDIR)/$(PART_ORFS) NUM_CORES=$(PART_THREADS)
+  WORK_HOME=$(CURDIR)/$(PART_ORFS) NUM_CORES=$(PART_EARLY_THREADS)
 
 PART_RTL := rtl/fmu_pkg.sv $(sort $(wildcard rtl/fmu_part*.sv)) rtl/fmu_sram_2p.sv \
   rtl/fmu_mbist_collar.sv rtl/fmu_clock_gate.sv rtl/fmu_reset_sync.sv rtl/fmu_sync.sv
 PART_FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,kit.tcl floorplan.tcl macros.tcl pins.tcl scan.tcl pdn.tcl)
 PART_PLACE_SCRIPTS := $(addprefix flow/scripts/,kit.tcl place.tcl checks.tcl global_place.tcl repair.tcl report.tcl)
+# The tree is built on the placed database until the scan stitcher exists
+PART_CTS_INPUT := $(if $(wildcard flow/scripts/scan_stitch.tcl),$(PART_BUILD)/stitched.odb,$(PART_BUILD)/placed.odb)
+PART_STITCH_SCRIPTS := $(addprefix flow/scripts/,kit.tcl stitch.tcl scan_stitch.tcl)
+PART_CTS_SCRIPTS := $(addprefix flow/scripts/,corners.tcl cts.tcl cts_repair.tcl repair_test_mode.tcl stage_report.tcl)
+PART_GROUTE_SCRIPTS := $(addprefix flow/scripts/,corners.tcl global_route.tcl repair_test_mode.tcl stage_report.tcl)
+PART_ROUTE_SCRIPTS := $(addprefix flow/scripts/,corners.tcl route.tcl route_antennas.tcl stage_report.tcl)
+PART_FINAL_SCRIPTS := $(addprefix flow/scripts/,corners.tcl final.tcl repair_test_mode.tcl route_antennas.tcl stage_report.tcl stream.py)
 
-.PHONY: part-synth part-floorplan part-place part-force
+.PHONY: part-synth part-floorplan part-place part-stitch part-cts part-groute part-route part-final part-force
 
 part-synth: $(PART_BUILD)/synth.v
 part-floorplan: $(PART_BUILD)/floorplan.odb
 part-place: $(PART_BUILD)/placed.odb
+part-stitch: $(PART_BUILD)/stitched.odb
+part-cts: $(PART_BUILD)/cts.odb
+part-groute: $(PART_BUILD)/grouted.odb
+part-route: $(PART_BUILD)/routed.odb
+part-final: $(PART_BUILD)/final.gds
 
 # Stage inputs by content
 # Each digest is rewritten only when a file that it lists changes, so make
@@ -27,6 +46,11 @@ part-place: $(PART_BUILD)/placed.odb
 $(PART_BUILD)/synth.digest: $(PART_RTL) flow/fmu_part/config.mk part-force
 $(PART_BUILD)/floorplan.digest: $(PART_BUILD)/synth.v $(PART_FLOORPLAN_SCRIPTS) part-force
 $(PART_BUILD)/place.digest: $(PART_BUILD)/floorplan.odb $(PART_PLACE_SCRIPTS) $(PART_SDC) part-force
+$(PART_BUILD)/stitch.digest: $(PART_BUILD)/placed.odb $(PART_STITCH_SCRIPTS) part-force
+$(PART_BUILD)/cts.digest: $(PART_CTS_INPUT) $(PART_CTS_SCRIPTS) $(PART_SDC) part-force
+$(PART_BUILD)/groute.digest: $(PART_BUILD)/cts.odb $(PART_GROUTE_SCRIPTS) $(PART_SDC) part-force
+$(PART_BUILD)/route.digest: $(PART_BUILD)/grouted.odb $(PART_ROUTE_SCRIPTS) $(PART_SDC) part-force
+$(PART_BUILD)/final.digest: $(PART_BUILD)/routed.odb $(PART_FINAL_SCRIPTS) $(PART_SDC) part-force
 
 $(PART_BUILD)/%.digest:
 	@mkdir -p $(@D)
@@ -42,8 +66,31 @@ $(PART_BUILD)/synth.v: $(PART_BUILD)/synth.digest
 
 # Floorplan, pins, scan flops and power grid
 $(PART_BUILD)/floorplan.odb: $(PART_BUILD)/floorplan.digest
-	$(PART_OPENROAD) -log $(PART_BUILD)/floorplan.log flow/scripts/floorplan.tcl
+	$(PART_EARLY_OPENROAD) -log $(PART_BUILD)/floorplan.log flow/scripts/floorplan.tcl
 
 # Placement, repair, checks and report
 $(PART_BUILD)/placed.odb: $(PART_BUILD)/place.digest
-	$(PART_OPENROAD) -log $(PART_BUILD)/place.log flow/scripts/place.tcl
+	$(PART_EARLY_OPENROAD) -log $(PART_BUILD)/place.log flow/scripts/place.tcl
+
+# Scan chains, stitched by location
+$(PART_BUILD)/stitched.odb: $(PART_BUILD)/stitch.digest
+	$(PART_OPENROAD) -log $(PART_BUILD)/stitch.log flow/scripts/stitch.tcl
+
+# Clock tree and repair at both corners
+$(PART_BUILD)/cts.odb: $(PART_BUILD)/cts.digest
+	PART_CTS_DB=$(PART_CTS_INPUT) $(PART_OPENROAD) -log $(PART_BUILD)/cts.log flow/scripts/cts.tcl
+	$(PART_OPENROAD) -log $(PART_BUILD)/cts_repair.log flow/scripts/cts_repair.tcl
+
+# Input diodes, global routes and antenna repair
+$(PART_BUILD)/grouted.odb: $(PART_BUILD)/groute.digest
+	$(PART_OPENROAD) -log $(PART_BUILD)/groute.log flow/scripts/global_route.tcl
+
+# Fill and detailed routes
+$(PART_BUILD)/routed.odb: $(PART_BUILD)/route.digest
+	$(PART_OPENROAD) -log $(PART_BUILD)/route.log flow/scripts/route.tcl
+
+# Timing repair on the routes, netlist, parasitics and GDS
+PART_ECO ?= 1
+$(PART_BUILD)/final.gds: $(PART_BUILD)/final.digest
+	PART_ECO=$(PART_ECO) $(PART_OPENROAD) -log $(PART_BUILD)/final.log flow/scripts/final.tcl
+	$(PYTHON_EXE) flow/scripts/stream.py $(PART_BUILD)/final.def $@

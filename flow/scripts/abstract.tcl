@@ -63,6 +63,7 @@ if {[regexp -line {^\[WARNING STA-\d+\].*$} $sdc_log warning]} {
 }
 
 # Take parasitics from the wires where the database is routed
+# A routed database comes with the SPEF of each corner beside it.
 set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -71,8 +72,12 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef [file rootname $::env(PART_DB)]_$view.spef
+  if {![file exists $spef]} {
+    error "abstract: $::env(PART_DB) is routed but $spef is missing"
+  }
+  read_spef $spef
+  puts "abstract: read $spef"
 } else {
   estimate_parasitics -placement
 }

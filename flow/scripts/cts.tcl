@@ -1,0 +1,101 @@
+# Partition clock tree
+
+set scripts [file dirname [info script]]
+set build $::env(PART_BUILD)
+source $scripts/corners.tcl
+read_db $::env(PART_CTS_DB)
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+read_sdc $::env(PART_SDC)
+
+# Build the tree
+# Liberty's fanout limit of 8 binds the clock nets too, so leaf clusters
+# hold 8 sinks at most and the root is buffered every 100 um. Root nets get
+# no non-default rule, because repair after the tree stops on it (ODB-0445).
+estimate_parasitics -placement
+clock_tree_synthesis \
+  -root_buf sg13g2_buf_16 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_enable \
+  -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 100 \
+  -apply_ndr none \
+  -repair_clock_nets
+
+# Legalize the clock buffers
+detailed_placement
+
+# Time with the built tree
+# The port delays then count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(PART_SDC)
+estimate_parasitics -placement
+
+# Find the earliest register clock arrival
+lassign [::clock_arrival::measure core_clk] clock_name register_arrivals arrival_means
+set earliest 1e9
+dict for {pin corners} $register_arrivals {
+  set earliest [expr {min($earliest, [sta::time_sta_ui [dict get $corners slow]])}]
+}
+puts [format "cts: earliest register clock arrival %.3f ns" $earliest]
+
+# Clock the tables early
+# The tree builder balances the tables against the gated branches, so they
+# are clocked about 0.6 ns after the registers that capture their read data,
+# and the read path misses setup. Each table clock pin moves up its buffer
+# chain to the net whose slow arrival is nearest the earliest register's.
+# Table inputs have ns of setup to spare, and their hold improves.
+set old_nets {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "CLOCK" && ![string match *_CLK [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set best $net
+    set best_arrival [get_property [get_pins $pin_name] arrival_max_rise]
+    set walk $net
+    while 1 {
+      set driver [$walk getFirstOutput]
+      if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+      set input [[$driver getInst] findITerm A]
+      set walk [$input getNet]
+      set arrival [get_property [get_pins "[[$driver getInst] getName]/A"] arrival_max_rise]
+      if {abs($arrival - $earliest) < abs($best_arrival - $earliest)} {
+        set best $walk
+        set best_arrival $arrival
+      }
+    }
+    if {$best ne $net} {
+      $iterm disconnect
+      $iterm connect $best
+      lappend old_nets $net
+      puts [format "cts: moved %s to %s at %.3f ns" $pin_name [$best getName] $best_arrival]
+    }
+  }
+}
+
+# Remove the buffers left without loads
+foreach net $old_nets {
+  while {[$net getITerms] ne "" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set upstream [[$inst findITerm A] getNet]
+    puts "cts: removed [$inst getName], left without loads"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+}
+
+# Save the tree
+# The timer keeps a stale graph after the edits above, and repair then
+# crashes, so repair runs in a session of its own.
+file mkdir $build/reports
+report_cts -out_file $build/reports/cts_tree.txt
+write_db $build/tree.odb

@@ -1,0 +1,110 @@
+# Partition timing repair and hand-off views
+
+set scripts [file dirname [info script]]
+set build $::env(PART_BUILD)
+source $scripts/corners.tcl
+read_db $build/routed.odb
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set ::clock_tree_built 1
+read_sdc $::env(PART_SDC)
+
+# Read the routed slack
+# The route stage's parasitics are read for each corner. Extraction in a
+# session with two corners annotated the clock about 0.6 ns short of a
+# one-corner session, and extraction also drops the router's patches, so
+# this session extracts only after the views are written.
+read_spef -corner slow $build/routed.spef
+read_spef -corner fast $build/routed.spef
+set stage routed
+source $scripts/stage_report.tcl
+set setup_miss 0
+set hold_miss 0
+foreach corner {slow fast} {
+  if {[sta::worst_slack_scene [sta::find_scene $corner] max] < 0} {
+    set setup_miss 1
+  }
+  if {[sta::worst_slack_scene [sta::find_scene $corner] min] < 0} {
+    set hold_miss 1
+  }
+}
+
+# Repair the misses left on the routes
+# Repair reads the route stage's parasitics, which are nominal. Sign-off
+# scales their capacitance by 1.12 at the slow corner and 0.88 at the fast
+# one, so slew and capacitance keep a 20% margin and hold 0.05 ns. New and
+# moved cells' nets lose their wires, and the router joins them again.
+# PART_ECO=0 skips the repair, which gives the top its views one detailed
+# route sooner.
+set repair [expr {![info exists ::env(PART_ECO)] || $::env(PART_ECO)}]
+if {($setup_miss || $hold_miss) && !$repair} {
+  puts "final: repair on the routes skipped (setup miss $setup_miss, hold miss $hold_miss)"
+}
+if {($setup_miss || $hold_miss) && $repair} {
+  puts "final: repairing on the routes (setup miss $setup_miss, hold miss $hold_miss)"
+  remove_fillers
+
+  # Note each cell's place and size
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+
+  # Repair and legalize
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  global_route -start_incremental
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+  source $scripts/repair_test_mode.tcl
+  detailed_placement
+
+  # Unroute the nets of new, moved and resized cells
+  set unrouted 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+  }
+  puts "final: $unrouted nets unrouted for the repair"
+
+  # Route the changes
+  global_route -end_incremental
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route \
+    -droute_end_iter 64 \
+    -output_drc $build/reports/final_drc.rpt \
+    -verbose 1
+  set stage final
+  source $scripts/route_antennas.tcl
+  check_antennas -report_file $build/reports/final_antenna.rpt
+  puts "final: [drt::detailed_route_num_drvs] router markers, [ant::antenna_violation_count] nets over the antenna ratio after repair"
+}
+
+# Write the database, netlist and DEF
+write_db $build/final.odb
+write_verilog $build/final.v
+write_def $build/final.def
+
+# Extract and write the parasitics
+# The platform's extraction rules hold one nominal corner, so every
+# corner's file carries the same extraction.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final_slow.spef
+file copy -force $build/final_slow.spef $build/final_typ.spef
+file copy -force $build/final_slow.spef $build/final_fast.spef
+read_spef -corner slow $build/final_slow.spef
+read_spef -corner fast $build/final_fast.spef
+
+# Report the final timing
+set stage final
+source $scripts/stage_report.tcl

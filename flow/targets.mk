@@ -1,0 +1,108 @@
+# Own checks of the targets that sign-off does not measure
+
+CHECKS_BUILD := build/checks
+CHECKS_SELFTEST := $(CHECKS_BUILD)/selftest
+CHECKS_THREADS := 2
+CHECKS_OPENROAD := openroad -no_init -no_splash -threads $(CHECKS_THREADS) -exit
+CHECKS_STA := sta -no_init -no_splash -threads $(CHECKS_THREADS) -exit
+FLAT_MODES := func mbist shift
+FLAT_CORNERS := slow fast
+
+.PHONY: own-checks own-selftest own-utilization own-channels own-clock-tree own-metal-spacing own-clock-slew flat-timing
+
+# Run every check, and fail at the end if any failed
+# The routed top is made here if it is out of date. Each level's sign-off
+# netlist and parasitics are read where sign-off leaves them, and a check
+# fails when its input is missing.
+own-checks:
+	$(MAKE) -k own-utilization own-channels own-clock-tree flat-timing own-metal-spacing own-clock-slew
+
+# Utilization of each level on its placed cells
+own-utilization: build/fmu_part/placed.odb build/fmu_top/placed.odb
+	@mkdir -p $(CHECKS_BUILD)
+	status=0; \
+	for level in fmu_part fmu_top; do \
+	  UTIL_LEVEL=$$level $(CHECKS_OPENROAD) scripts/check_utilization.tcl 2>&1 | tee $(CHECKS_BUILD)/utilization_$$level.log || status=1; \
+	done; \
+	exit $$status
+
+# Channels between the partitions of the routed top
+own-channels: build/fmu_top/final.gds
+	@mkdir -p $(CHECKS_BUILD)
+	$(CHECKS_OPENROAD) scripts/check_channels.tcl 2>&1 | tee $(CHECKS_BUILD)/channels.log
+
+# Clock insertion and skew over both levels, flat
+own-clock-tree:
+	@mkdir -p $(CHECKS_BUILD)
+	status=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  FLAT_CORNER=$$corner $(CHECKS_STA) scripts/check_clock_tree.tcl 2>&1 | tee $(CHECKS_BUILD)/clock_tree_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+# Flat setup and hold in every mode at both corners
+flat-timing:
+	@mkdir -p $(CHECKS_BUILD)/flat
+	status=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    FLAT_OUT=$(CHECKS_BUILD)/flat FLAT_MODE=$$mode FLAT_CORNER=$$corner $(CHECKS_STA) scripts/flat_timing.tcl 2>&1 | tee $(CHECKS_BUILD)/flat/$${mode}_$$corner.log || status=1; \
+	  done; \
+	done; \
+	FLAT_OUT=$(CHECKS_BUILD)/flat FLAT_MODES="$(FLAT_MODES)" tclsh scripts/flat_summary.tcl || status=1; \
+	cat $(CHECKS_BUILD)/flat/summary.txt; \
+	exit $$status
+
+# TopMetal2 spacing beside wide lines in the top's GDS
+own-metal-spacing: build/fmu_top/final.gds
+	@mkdir -p $(CHECKS_BUILD)
+	$(PYTHON) scripts/check_metal_spacing.py 2>&1 | tee $(CHECKS_BUILD)/metal_spacing.log
+
+# Clock-path slew of each level, where its constraints limit it
+own-clock-slew:
+	@mkdir -p $(CHECKS_BUILD)/clock_slew
+	status=0; \
+	for level in fmu_part fmu_top; do \
+	  for mode in $(FLAT_MODES); do \
+	    for corner in $(FLAT_CORNERS); do \
+	      SLEW_OUT=$(CHECKS_BUILD)/clock_slew SLEW_LEVEL=$$level SLEW_MODE=$$mode SLEW_CORNER=$$corner $(CHECKS_STA) scripts/check_clock_slew.tcl 2>&1 \
+	        | tee $(CHECKS_BUILD)/clock_slew/$${level}_$${mode}_$$corner.log || status=1; \
+	    done; \
+	  done; \
+	done; \
+	exit $$status
+
+# Run a check on a bad input and require its failure line
+# Arguments: the command, its log, the check's name and the line expected.
+expect_failure = if $(1) > $(2) 2>&1; then echo "own-selftest: $(3) passed a bad input"; exit 1; fi; \
+  if ! grep -q '$(4)' $(2); then echo "own-selftest: $(3) failed without '$(4)', see $(2)"; exit 1; fi; \
+  echo "own-selftest: $(3) failed as it must: $$(grep -m1 '$(4)' $(2))"
+
+SMALL_FLAT := FLAT_TOP_NETLIST=$(CHECKS_SELFTEST)/flat_small_top.v FLAT_PART_NETLIST=$(CHECKS_SELFTEST)/flat_small_part.v \
+  FLAT_TOP_SPEF=$(CHECKS_SELFTEST)/flat_small_top.spef FLAT_PART_SPEF=$(CHECKS_SELFTEST)/flat_small_part.spef \
+  FLAT_SDC=tests/cases/flat_small.sdc FLAT_OUT=$(CHECKS_SELFTEST)/flat
+SMALL_SLEW := SLEW_LEVEL=fmu_part SLEW_MODE=func SLEW_CORNER=slow SLEW_OUT=$(CHECKS_SELFTEST)/clock_slew \
+  SLEW_NETLIST=$(CHECKS_SELFTEST)/flat_small_part.v SLEW_SPEF=$(CHECKS_SELFTEST)/flat_small_part.spef
+
+# Show every check failing on a bad input and on a missing one
+own-selftest: build/fmu_part/placed.odb
+	rm -rf $(CHECKS_SELFTEST)
+	mkdir -p $(CHECKS_SELFTEST)
+	MUTATE_IN=build/fmu_part/placed.odb MUTATE_OUT=$(CHECKS_SELFTEST)/part_blocked.odb \
+	  $(CHECKS_OPENROAD) tests/cases/utilization_blockage.tcl
+	$(call expect_failure,UTIL_LEVEL=fmu_part UTIL_DB=$(CHECKS_SELFTEST)/part_blocked.odb $(CHECKS_OPENROAD) scripts/check_utilization.tcl,$(CHECKS_SELFTEST)/utilization.log,utilization,^FAIL utilization_fmu_part:)
+	$(call expect_failure,UTIL_LEVEL=fmu_top UTIL_DB=$(CHECKS_SELFTEST)/missing.odb $(CHECKS_OPENROAD) scripts/check_utilization.tcl,$(CHECKS_SELFTEST)/utilization_missing.log,utilization,^FAIL utilization: cannot measure)
+	CASE_OUT=$(CHECKS_SELFTEST)/channel_wide.odb $(CHECKS_OPENROAD) tests/cases/channel_layout.tcl
+	$(call expect_failure,CHANNEL_DB=$(CHECKS_SELFTEST)/channel_wide.odb $(CHECKS_OPENROAD) scripts/check_channels.tcl,$(CHECKS_SELFTEST)/channels.log,channels,^FAIL channel: u_part2 to u_part3)
+	$(PYTHON) tests/cases/flat_small.py $(CHECKS_SELFTEST)
+	$(call expect_failure,$(SMALL_FLAT) FLAT_CORNER=slow $(CHECKS_STA) scripts/check_clock_tree.tcl,$(CHECKS_SELFTEST)/clock_tree.log,clock tree,^FAIL clock_skew_slow:)
+	grep -q '^FAIL clock_insertion_slow:' $(CHECKS_SELFTEST)/clock_tree.log
+	$(call expect_failure,$(SMALL_FLAT) FLAT_MODE=func FLAT_CORNER=slow $(CHECKS_STA) scripts/flat_timing.tcl,$(CHECKS_SELFTEST)/flat_slow.log,flat timing,^FAIL flat_setup_func_slow:)
+	$(call expect_failure,$(SMALL_FLAT) FLAT_MODE=func FLAT_CORNER=fast FLAT_PART_SPEF=$(CHECKS_SELFTEST)/missing.spef $(CHECKS_STA) scripts/flat_timing.tcl,$(CHECKS_SELFTEST)/flat_missing.log,flat timing,^FAIL flat_timing: cannot run)
+	$(call expect_failure,$(SMALL_FLAT) FLAT_MODE=func FLAT_CORNER=fast FLAT_PART_SPEF=$(CHECKS_SELFTEST)/flat_small_part_open.spef $(CHECKS_STA) scripts/flat_timing.tcl,$(CHECKS_SELFTEST)/flat_open.log,flat timing,drivers without parasitics)
+	$(call expect_failure,FLAT_OUT=$(CHECKS_SELFTEST)/flat FLAT_MODES=func tclsh scripts/flat_summary.tcl,$(CHECKS_SELFTEST)/flat_summary.log,flat summary,^FAIL flat_func_fast: no report)
+	$(call expect_failure,$(SMALL_SLEW) SLEW_SDC=tests/cases/flat_small_slew.sdc $(CHECKS_STA) scripts/check_clock_slew.tcl,$(CHECKS_SELFTEST)/clock_slew.log,clock slew,^FAIL clock_slew_fmu_part_func_slow:)
+	$(PYTHON) tests/cases/metal_spacing_layout.py $(CHECKS_SELFTEST)/metal_good.gds $(CHECKS_SELFTEST)/metal_bad.gds
+	METAL_GDS=$(CHECKS_SELFTEST)/metal_good.gds $(PYTHON) scripts/check_metal_spacing.py
+	$(call expect_failure,METAL_GDS=$(CHECKS_SELFTEST)/metal_bad.gds $(PYTHON) scripts/check_metal_spacing.py,$(CHECKS_SELFTEST)/metal_spacing.log,metal spacing,^FAIL metal_spacing:)
+	@echo "own-selftest: every check failed its bad input"

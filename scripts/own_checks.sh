@@ -1,0 +1,44 @@
+#!/bin/bash
+# Own target checks
+# Each check runs as its make target. A check that fails is open only when
+# signoff/pending lists its key; otherwise the whole run fails.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/own
+checks=(
+  "utilization own-utilization"
+  "channels own-channels"
+  "clock_tree own-clock-tree"
+  "flat_timing flat-timing"
+  "metal_spacing own-metal-spacing"
+  "clock_slew own-clock-slew"
+  "idle_power idle-power"
+  "four_state four-state"
+  "scan_shift_part scan-shift-part"
+  "scan_shift_top scan-shift-top"
+  "netlist_mbist netlist-mbist"
+)
+status=0
+summary=build/own/summary.txt
+: > $summary
+
+for entry in "${checks[@]}"; do
+  read -r key target <<< "$entry"
+  echo "own-checks: $key ($target)"
+  if make --no-print-directory $target > build/own/$key.log 2>&1; then
+    verdict=PASS
+  elif grep -q "^$key[[:space:]]" "${OWN_PENDING:-signoff/pending}" 2>/dev/null; then
+    verdict=OPEN
+  else
+    verdict=FAIL
+    status=1
+  fi
+  echo "$verdict $key, log build/own/$key.log" | tee -a $summary
+done
+
+if [ $status -ne 0 ]; then
+  echo "own-checks: FAIL, a check failed that signoff/pending does not list"
+else
+  echo "own-checks: every check passed or is listed in signoff/pending"
+fi
+exit $status
