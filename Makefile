@@ -12,27 +12,47 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 # The kit's layout scripts need a Python with the klayout module
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: pictures ci results signoff signoff-part signoff-top own-targets bench bench-part bench-top early early-part early-top targets targets-selftest clean
+.PHONY: pictures ci results signoff signoff-part signoff-top own-targets own-targets-selftest own-probe-miss bench bench-part bench-top early early-part early-top targets targets-selftest clean
 
 # Continuous integration: the README's test command
-ci: bench part-place early targets targets-selftest own-selftest
+ci: bench part-place early targets targets-selftest own-selftest own-targets-selftest
 
 # Every result from committed files
-results: bench part-place part-abstract top-place early targets top-check
+results: signoff pictures
 
 # Both levels to GDS, the sign-off command on each, and the own checks
 # The partition's run must come first, because the top's levels check reads
 # its report.
 signoff: signoff-part signoff-top own-targets
 
-signoff-part: build/fmu_part/final.gds
+# The top's flow runs in a make of its own, which finds the routed
+# partition and writes its views from it.
+signoff-part:
+	$(MAKE) part-final
 	signoff run signoff/fmu_part.toml -j $(SIGNOFF_JOBS) --out build/signoff/fmu_part
 
-signoff-top: build/fmu_top/final.gds signoff-part
+signoff-top: signoff-part
+	$(MAKE) top-final
 	signoff run signoff/fmu_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/fmu_top
 
 own-targets: signoff-top
 	scripts/own_checks.sh
+
+# The own-check run must fail on a miss that the pending list does not hold
+own-targets-selftest:
+	mkdir -p build/selftest
+	if OWN_CHECKS="probe:own-probe-miss" OWN_PENDING=/dev/null OWN_SUMMARY=build/selftest/own_summary.txt \
+	  scripts/own_checks.sh > build/selftest/own_unlisted.log 2>&1; then \
+	  echo "own-targets-selftest: an unlisted miss passed"; exit 1; fi
+	grep -q "^FAIL probe" build/selftest/own_unlisted.log
+	OWN_CHECKS="probe:own-probe-miss" OWN_PENDING=tests/cases/own_pending_probe OWN_SUMMARY=build/selftest/own_summary.txt \
+	  scripts/own_checks.sh > build/selftest/own_listed.log 2>&1
+	grep -q "^OPEN probe" build/selftest/own_listed.log
+	echo "own-targets-selftest: an unlisted miss fails and a listed one stays open, as they must"
+
+own-probe-miss:
+	@echo "probe: FAIL, a miss made on purpose"
+	@exit 1
 
 # Testbench, mutants and design checks of each level
 bench: bench-part bench-top
@@ -78,9 +98,9 @@ include flow/fmu_top.mk
 clean:
 	rm -rf build/fmu_part build/fmu_top build/signoff build/selftest
 
-# Small layout pictures for the README, made from the placed databases
-pictures: build/fmu_part/placed.odb build/fmu_top/placed.odb
-	PICTURE_DB=build/fmu_top/placed.odb PICTURE_PNG=doc/images/fmu_top_placed.png PICTURE_WIDTH=800 \
+# Small layout pictures for the README, made from the routed databases
+pictures: build/fmu_part/final.odb build/fmu_top/final.odb
+	PICTURE_DB=build/fmu_top/final.odb PICTURE_PNG=doc/images/fmu_top_routed.png PICTURE_WIDTH=800 \
 	  $(OPENROAD) scripts/picture.tcl
-	PICTURE_DB=build/fmu_part/placed.odb PICTURE_PNG=doc/images/fmu_part_placed.png PICTURE_WIDTH=300 \
+	PICTURE_DB=build/fmu_part/final.odb PICTURE_PNG=doc/images/fmu_part_routed.png PICTURE_WIDTH=300 \
 	  $(OPENROAD) scripts/picture.tcl

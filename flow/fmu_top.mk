@@ -1,41 +1,61 @@
 # Top flow
 
-TOP_BUILD := build/fmu_top
+TOP_BUILD ?= build/fmu_top
 TOP_ORFS := $(TOP_BUILD)/orfs
 TOP_RESULTS := $(TOP_ORFS)/results/ihp-sg13g2/fmu_top/base
-TOP_THREADS := 4
+TOP_REPORTS := $(TOP_BUILD)/reports
+TOP_THREADS ?= 4
 TOP_CONFIG := flow/fmu_top/config.mk
 TOP_SDC ?= constraints/fmu_top.sdc
 TOP_VIEWS ?= $(TOP_BUILD)/views
 TOP_PART_SDC ?= constraints/fmu_part.sdc
-TOP_PART_DB ?= $(firstword $(wildcard build/fmu_part/placed.odb) build/fmu_part/floorplan.odb)
+TOP_PART_DB ?= $(firstword $(wildcard build/fmu_part/final.odb build/fmu_part/placed.odb) build/fmu_part/floorplan.odb)
+TOP_PART_GDS ?= build/fmu_part/final.gds
 TOP_RTL := $(filter-out rtl/fmu_part%,$(sort $(wildcard rtl/*.sv)))
 TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS)/,fmu_part.lef fmu_part_slow.lib fmu_part_typ.lib fmu_part_fast.lib fmu_part_stub.v)
 
 TOP_OPENROAD := TOP_CONFIG=$(TOP_CONFIG) TOP_SDC=$(TOP_SDC) TOP_VIEWS=$(TOP_VIEWS) TOP_IMAGE=$(TOP_BUILD)/placed.png \
-  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
+  TOP_REPORTS=$(TOP_REPORTS) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 TOP_ORFS_MAKE := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) \
   WORK_HOME=$(CURDIR)/$(TOP_ORFS) NUM_CORES=$(TOP_THREADS) SDC_FILE=$(CURDIR)/$(TOP_SDC) \
   PART_VIEWS=$(CURDIR)/$(TOP_VIEWS)
 TOP_FLOORPLAN_STAGES := floorplan macros pins scan pdn
 TOP_PLACE_STAGES := place repair
 
-.PHONY: part-abstract top-synth top-floorplan top-place top-check top-force
+.PHONY: part-abstract top-synth top-floorplan top-place top-stitch top-cts top-groute top-route top-final top-check top-force
 
 part-abstract: $(TOP_VIEW_FILES)
 top-synth: $(TOP_BUILD)/synth.odb
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-place: $(TOP_BUILD)/placed.odb
+top-stitch: $(TOP_BUILD)/stitched.odb
+top-cts: $(TOP_BUILD)/cts.odb
+top-groute: $(TOP_BUILD)/grouted.odb
+top-route: $(TOP_BUILD)/routed.odb
+top-final: $(TOP_BUILD)/final.gds
 
 # Digest the stage inputs
 # A digest is rewritten only when the files that it lists change, so a stage
 # runs again when its inputs differ, whatever their dates.
-$(TOP_BUILD)/abstract.digest: $(TOP_PART_DB) $(TOP_PART_SDC) flow/scripts/abstract.tcl top-force
+$(TOP_BUILD)/abstract.digest: $(TOP_PART_DB) $(wildcard $(basename $(TOP_PART_DB))_*.spef) $(TOP_PART_SDC) \
+  flow/scripts/abstract.tcl top-force
 $(TOP_BUILD)/synth.digest: $(TOP_RTL) $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEW_FILES) top-force
 $(TOP_BUILD)/floorplan.digest: $(TOP_BUILD)/synth.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEW_FILES) \
   flow/scripts/top_load.tcl $(foreach stage,$(TOP_FLOORPLAN_STAGES),flow/scripts/top_$(stage).tcl) top-force
 $(TOP_BUILD)/place.digest: $(TOP_BUILD)/floorplan.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEW_FILES) \
   flow/scripts/top_load.tcl $(foreach stage,$(TOP_PLACE_STAGES) report,flow/scripts/top_$(stage).tcl) top-force
+
+$(TOP_BUILD)/stitch.digest: $(TOP_BUILD)/placed.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEW_FILES) \
+  flow/scripts/top_load.tcl flow/scripts/top_stitch.tcl flow/scripts/scan_stitch.tcl top-force
+$(TOP_BUILD)/cts.digest: $(TOP_BUILD)/stitched.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEW_FILES) \
+  $(addprefix flow/scripts/top_,load.tcl clock.tcl cts.tcl balance.tcl cts_repair.tcl timing.tcl) top-force
+$(TOP_BUILD)/groute.digest: $(TOP_BUILD)/cts.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEW_FILES) \
+  $(addprefix flow/scripts/top_,load.tcl groute.tcl timing.tcl) top-force
+$(TOP_BUILD)/route.digest: $(TOP_BUILD)/grouted.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEW_FILES) \
+  $(addprefix flow/scripts/top_,load.tcl route.tcl timing.tcl) top-force
+
+$(TOP_BUILD)/final.digest: $(TOP_BUILD)/routed.odb $(TOP_PART_GDS) $(TOP_VIEWS)/fmu_part.lef $(TOP_CONFIG) $(TOP_SDC) \
+  $(TOP_VIEW_FILES) $(addprefix flow/scripts/top_,load.tcl final.tcl timing.tcl stream.py) top-force
 
 $(TOP_BUILD)/%.digest:
 	@mkdir -p $(@D)
@@ -83,6 +103,49 @@ $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/place.digest
 	done
 	STAGE_IN=$(TOP_BUILD)/3_repair.odb $(TOP_OPENROAD) -log $(TOP_BUILD)/3_report.log flow/scripts/top_report.tcl
 	cp $(TOP_BUILD)/3_repair.odb $@
+
+# Stitch the top's own scan chains
+$(TOP_BUILD)/stitched.odb: $(TOP_BUILD)/stitch.digest
+	STAGE_IN=$(TOP_BUILD)/placed.odb STAGE_OUT=$(TOP_BUILD)/4_stitch.odb \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/4_stitch.log flow/scripts/top_stitch.tcl
+	cp $(TOP_BUILD)/4_stitch.odb $@
+
+# Build and balance the clock tree, then repair both corners
+# Each step runs in a session of its own. The tree builder fails when run
+# twice in one session, and repair_design can fail on a timing graph that
+# has seen the tree's database edits.
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.digest
+	STAGE_IN=$(TOP_BUILD)/stitched.odb STAGE_OUT=$(TOP_BUILD)/4_tree.odb \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/4_tree.log flow/scripts/top_cts.tcl
+	STAGE_IN=$(TOP_BUILD)/4_tree.odb STAGE_OUT=$(TOP_BUILD)/4_balance.odb \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/4_balance.log flow/scripts/top_balance.tcl
+	STAGE_IN=$(TOP_BUILD)/4_balance.odb STAGE_OUT=$(TOP_BUILD)/4_cts.odb TOP_STAGE=cts \
+	  TOP_CORNERS="slow fast" TOP_CLOCK_TREE_BUILT=1 \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/4_cts.log flow/scripts/top_cts_repair.tcl
+	cp $(TOP_BUILD)/4_cts.odb $@
+
+# Route globally, repair and protect the partition pins
+$(TOP_BUILD)/grouted.odb: $(TOP_BUILD)/groute.digest
+	STAGE_IN=$(TOP_BUILD)/cts.odb STAGE_OUT=$(TOP_BUILD)/5_groute.odb TOP_STAGE=groute \
+	  TOP_CORNERS="slow fast" TOP_CLOCK_TREE_BUILT=1 \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/5_groute.log flow/scripts/top_groute.tcl
+	cp $(TOP_BUILD)/5_groute.odb $@
+
+# Fill and route in detail
+$(TOP_BUILD)/routed.odb: $(TOP_BUILD)/route.digest
+	STAGE_IN=$(TOP_BUILD)/grouted.odb STAGE_OUT=$(TOP_BUILD)/5_route.odb TOP_STAGE=route \
+	  TOP_CORNERS="slow fast" TOP_CLOCK_TREE_BUILT=1 \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/5_route.log flow/scripts/top_route.tcl
+	cp $(TOP_BUILD)/5_route.spef $(TOP_BUILD)/routed.spef
+	cp $(TOP_BUILD)/5_route.odb $@
+
+# Repair the last misses on the routes, write the hand-off files and
+# stream the GDS with the partition's own layout in its four instances
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.digest
+	STAGE_IN=$(TOP_BUILD)/routed.odb STAGE_OUT=$(TOP_BUILD)/final.odb TOP_STAGE=final \
+	  TOP_CORNERS="slow fast" TOP_CLOCK_TREE_BUILT=1 \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/6_final.log flow/scripts/top_final.tcl
+	$(PYTHON_EXE) flow/scripts/top_stream.py $(TOP_BUILD)/final.def $(TOP_PART_GDS) $(TOP_VIEWS)/fmu_part.lef $@
 
 # Hold the placed top to its floorplan and scan targets
 top-check: $(TOP_BUILD)/placed.odb

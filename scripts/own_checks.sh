@@ -18,8 +18,16 @@ checks=(
   "scan_shift_top scan-shift-top"
   "netlist_mbist netlist-mbist"
 )
+
+# Run a chosen set instead, as key:target pairs
+if [ -n "${OWN_CHECKS:-}" ]; then
+  checks=()
+  for pair in $OWN_CHECKS; do
+    checks+=("${pair%%:*} ${pair#*:}")
+  done
+fi
 status=0
-summary=build/own/summary.txt
+summary=${OWN_SUMMARY:-build/own/summary.txt}
 : > $summary
 
 for entry in "${checks[@]}"; do

@@ -38,6 +38,7 @@ export CORE_MARGIN = 20
 export PART_CHANNEL = 15
 export MACRO_HALO = 10
 export UTILIZATION_PLAN = 53
+export NORTH_ROWS = 4
 # Repair buffers took the first placed top to 1.34 times its synthesized area.
 export PLACE_GROWTH = 1.34
 
@@ -49,3 +50,22 @@ export MAX_ROUTING_LAYER = TopMetal1
 export PLACE_DENSITY = 0.60
 export SETUP_SLACK_LIMIT = -0.42
 export TOP_CELL_ESTIMATE = 11500
+
+# Clock tree
+# Liberty's fanout limit of 8 binds the clock nets too. The trunk buffers
+# stand at most CTS_TRUNK_STEP apart, and each branch buffer sits
+# CTS_BRANCH_OFFSET below its partition's clock pin.
+export CTS_TRUNK_BUFFER = sg13g2_buf_16
+export CTS_TRUNK_STEP = 500
+export CTS_BRANCH_OFFSET = 20
+export CTS_FACE_REACH = 300
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export CTS_DELAY_BUFFER = sg13g2_buf_4
+export CTS_DELAY_STEP = 0.1
+export CTS_BALANCE_TOLERANCE = 0.04
+
+# Repair after the tree
+export SETUP_MARGIN = 0.05
+export HOLD_MARGIN = 0.05

@@ -16,8 +16,8 @@ read_sdc $::env(PART_SDC)
 # session with two corners annotated the clock about 0.6 ns short of a
 # one-corner session, and extraction also drops the router's patches, so
 # this session extracts only after the views are written.
-read_spef -corner slow $build/routed.spef
-read_spef -corner fast $build/routed.spef
+read_spef -corner slow $build/routed_slow.spef
+read_spef -corner fast $build/routed_fast.spef
 set stage routed
 source $scripts/stage_report.tcl
 set setup_miss 0
@@ -32,12 +32,11 @@ foreach corner {slow fast} {
 }
 
 # Repair the misses left on the routes
-# Repair reads the route stage's parasitics, which are nominal. Sign-off
-# scales their capacitance by 1.12 at the slow corner and 0.88 at the fast
-# one, so slew and capacitance keep a 20% margin and hold 0.05 ns. New and
-# moved cells' nets lose their wires, and the router joins them again.
-# PART_ECO=0 skips the repair, which gives the top its views one detailed
-# route sooner.
+# Repair reads the route stage's parasitics. New nets have none until they
+# are routed, so slew and capacitance keep a 20% margin, setup 0.1 ns and
+# hold 0.05 ns. New and moved cells' nets lose their wires, and the router
+# joins them again. PART_ECO=0 skips the repair, which gives the top its
+# views one detailed route sooner.
 set repair [expr {![info exists ::env(PART_ECO)] || $::env(PART_ECO)}]
 if {($setup_miss || $hold_miss) && !$repair} {
   puts "final: repair on the routes skipped (setup miss $setup_miss, hold miss $hold_miss)"
@@ -56,7 +55,7 @@ if {($setup_miss || $hold_miss) && $repair} {
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
   global_route -start_incremental
   repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
   source $scripts/repair_test_mode.tcl
   detailed_placement
@@ -95,13 +94,11 @@ write_verilog $build/final.v
 write_def $build/final.def
 
 # Extract and write the parasitics
-# The platform's extraction rules hold one nominal corner, so every
-# corner's file carries the same extraction.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final_slow.spef
-file copy -force $build/final_slow.spef $build/final_typ.spef
-file copy -force $build/final_slow.spef $build/final_fast.spef
+write_spef $build/final.spef
+set spef_base $build/final
+source $scripts/spef_corners.tcl
 read_spef -corner slow $build/final_slow.spef
 read_spef -corner fast $build/final_fast.spef
 

@@ -40,8 +40,10 @@ write_db $build/routed.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/routed.spef
-read_spef -corner slow $build/routed.spef
-read_spef -corner fast $build/routed.spef
+set spef_base $build/routed
+source $scripts/spef_corners.tcl
+read_spef -corner slow $build/routed_slow.spef
+read_spef -corner fast $build/routed_fast.spef
 set stage route
 source $scripts/stage_report.tcl
 set summary [open $reports/route_summary.txt a]

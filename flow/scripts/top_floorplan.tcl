@@ -30,7 +30,8 @@ foreach inst [$block getInsts] {
 # Take the frozen outline, or derive a trial one
 # The width holds the partition row. The rows that the placed cells need at
 # the planned utilization come first from the macro row, less each macro and
-# its halo, and the rest from the spine above it.
+# its halo, and the rest from the spine above it. A few rows above the
+# partitions hold the fail inputs' hold buffers and diodes.
 set margin $::env(CORE_MARGIN)
 set halo $::env(MACRO_HALO)
 if {$::env(OUTLINE_FROZEN)} {
@@ -46,7 +47,8 @@ if {$::env(OUTLINE_FROZEN)} {
     set macro_rows [expr {$macro_rows - ($width + 2 * $halo) * ($height + $halo)}]
   }
   set spine [expr {$halo + ($rows_needed - $macro_rows) / $core_width + $halo}]
-  set die_height [expr {ceil(2 * $margin + $macro_height + $spine + $part_height)}]
+  set north_band [expr {$halo + $::env(NORTH_ROWS) * 3.78}]
+  set die_height [expr {ceil(2 * $margin + $macro_height + $spine + $part_height + $north_band)}]
   set die_area [list 0 0 $die_width $die_height]
   puts [format "top: trial outline %.0f x %.0f um (%.2f:1), spine %.1f um for %.0f um2 of cells at %s%%" \
     $die_width $die_height [expr {$die_width / $die_height}] $spine $cell_area $::env(UTILIZATION_PLAN)]
@@ -58,7 +60,15 @@ initialize_floorplan -site CoreSite \
   -die_area $die_area \
   -core_area [list [expr {$die_lx + $margin}] [expr {$die_ly + $margin}] \
                    [expr {$die_ux - $margin}] [expr {$die_uy - $margin}]]
-source $platform/make_tracks.tcl
+
+# Lay tracks on the cells' grid
+# The platform's tracks miss the site grid on Metal1 to Metal5, which slows
+# detailed routing, so those layers take the site width and row pitch.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Share the tie cells out

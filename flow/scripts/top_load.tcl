@@ -12,11 +12,26 @@ foreach line [split [read $config] "\n"] {
 }
 close $config
 
-# Read the slow corner
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $sram_lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $sram_lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $::env(TOP_VIEWS)/fmu_part_slow.lib
+# Read the slow corner, and the fast one for the stages that repair hold
+set corners slow
+if {[info exists ::env(TOP_CORNERS)]} {
+  set corners $::env(TOP_CORNERS)
+}
+set corner_files [dict create \
+  slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $sram_lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+             $sram_lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+             $::env(TOP_VIEWS)/fmu_part_slow.lib] \
+  fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+             $sram_lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+             $sram_lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib \
+             $::env(TOP_VIEWS)/fmu_part_fast.lib]]
+define_corners {*}$corners
+foreach corner $corners {
+  foreach file [dict get $corner_files $corner] {
+    read_liberty -corner $corner $file
+  }
+}
 
 # Open the previous stage
 puts "top: reading $::env(STAGE_IN)"
@@ -26,11 +41,79 @@ set tech [ord::get_db_tech]
 source $platform/setRC.tcl
 
 # Read the constraints and stop on any name that matches nothing
+# Once the tree is built, the clocks are propagated and the port delays
+# count from the registers' mean clock arrival.
 set ::clock_tree_built 0
+if {[info exists ::env(TOP_CLOCK_TREE_BUILT)]} {
+  set ::clock_tree_built $::env(TOP_CLOCK_TREE_BUILT)
+}
 utl::teeStringBegin
 read_sdc $::env(TOP_SDC)
 set sdc_log [utl::teeStringEnd]
 set sdc_warnings [regexp -all -line {^\[WARNING STA-\d+\].*$} $sdc_log]
 if {$sdc_warnings > 0} {
   error "top: $sdc_warnings warnings while reading $::env(TOP_SDC)"
+}
+
+# Read the partition's clock insertion delay from its view at one corner
+proc view_insertion {corner} {
+  set file $::env(TOP_VIEWS)/fmu_part_$corner.lib
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {![regexp {pin\("core_clk"\)(.*?)pin\(} $text -> pin_text] ||
+      ![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $pin_text -> low] ||
+      ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $pin_text -> high]} {
+    error "top: no clock tree insertion delay on core_clk in $file"
+  }
+  return [list $low $high]
+}
+
+# Take the wires off the nets that reach a block pin or a port
+# The router makes a jog at such an off-grid pin and stops on it when it
+# reads its own route back (DRT-1010), so these nets are routed afresh
+# whenever the router runs on a routed database.
+proc unroute_boundary_nets {} {
+  set count 0
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set boundary [expr {[llength [$net getBTerms]] > 0}]
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set boundary 1
+        break
+      }
+    }
+    if {$boundary} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  puts "top: $count nets at block pins and ports to route again"
+}
+
+# Route in detail, then repair antennas on the routes
+# Each round takes the fillers out to make room for diodes, fills again
+# and lets the router join the diodes.
+proc detail_route {tag} {
+  set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  detailed_route -droute_end_iter 64 -output_drc $::env(TOP_REPORTS)/${tag}_drc.rpt -verbose 1
+  check_antennas -report_file $::env(TOP_REPORTS)/${tag}_antenna.rpt
+  for {set round 1} {$round <= 2 && [ant::antenna_violation_count] > 0} {incr round} {
+    puts "top: antenna repair round $round on [ant::antenna_violation_count] nets"
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+    detailed_placement
+    filler_placement $fillers
+    global_connect
+    unroute_boundary_nets
+    detailed_route -droute_end_iter 64 -output_drc $::env(TOP_REPORTS)/${tag}_drc_antenna$round.rpt -verbose 1
+    check_antennas -report_file $::env(TOP_REPORTS)/${tag}_antenna_after$round.rpt
+  }
+  set markers [drt::detailed_route_num_drvs]
+  set antenna_nets [ant::antenna_violation_count]
+  puts "top: $markers router markers, $antenna_nets nets over the antenna ratio"
+  return [list $markers $antenna_nets]
 }

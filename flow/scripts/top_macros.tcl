@@ -33,7 +33,6 @@ if {[llength $partitions] != 4 || [llength $macros] != 4} {
   error "top: expected 4 partitions and 4 macros, found [llength $partitions] and [llength $macros]"
 }
 
-# Place the partitions side by side along the north, all R0
 set channel $::env(PART_CHANNEL)
 set part_master [[lindex $partitions 0 1] getMaster]
 set part_width [expr {[$part_master getWidth] / double($dbu)}]
@@ -42,7 +41,12 @@ set row_width [expr {4 * $part_width + 3 * $channel}]
 if {$row_width > $core_ux - $core_lx} {
   error [format "top: partitions and channels need %.2f um of core width, the core has %.2f" $row_width [expr {$core_ux - $core_lx}]]
 }
-set part_y [snap [expr {$core_uy - $part_height}] $row_height]
+
+# Place the partitions side by side along the north, all R0
+# A band of NORTH_ROWS rows beyond the halo stays free above them for the
+# cells on the fail inputs.
+set north_band [expr {$::env(MACRO_HALO) + $::env(NORTH_ROWS) * $row_height}]
+set part_y [snap [expr {$core_uy - $north_band - $part_height}] $row_height]
 set x [snap [expr {($core_lx + $core_ux - $row_width) / 2.0}] $site_width]
 foreach entry $partitions {
   set inst [lindex $entry 1]
@@ -93,7 +97,7 @@ if {$part_band_ly - $macro_uy < 4 * $::env(MACRO_HALO)} {
 }
 
 # Block the partition band, since its channels carry only wires
-create_blockage -region [list $core_lx $part_band_ly $core_ux $core_uy]
+create_blockage -region [list $core_lx $part_band_ly $core_ux [expr {$part_y + $part_height}]]
 
 # Cut rows under the partitions and macros with the halo
 set halo $::env(MACRO_HALO)
