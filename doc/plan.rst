@@ -673,9 +673,52 @@ At 880 um the larger top fell to 1.53:1, and the width is now 910 um.
      - 3,766 x 2,310 (1.63:1)
      - part-place of 00:36, top-place of 00:39
 
-This is a trial outline. It follows the areas of the current RTL and is
-fixed at RTL freeze, when the die size is written into the top's flow
-settings and the floorplan stops deriving it.
+The first layout pass of both levels was built on this trial outline, with
+a north band of 10 um and 4 rows added above the partitions for the fail
+inputs' hold buffers and diodes, which made the die 3,766 x 2,335 um (1.61:1,
+run top-final of 04:27). See `RTL freeze and the derived outline`_.
+
+RTL freeze and the derived outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at the commit that the first layout pass was built on,
+with the registered MBIST running flag and the snapshot fix of that pass.
+A later RTL change needs a reason from a report, a review or a failing test.
+The idle power check of that pass is such a reason (see `Open items of the
+first layout pass`_).
+
+The outline of the next pass is derived from the final cell areas of the
+first one, at 53% and about 1.6:1. The final areas count every standard
+cell of the routed database (scan, ties, clock tree, repair, hold and
+antenna cells) and leave fill out. The relations are those of `Outline`_,
+with the partition core width chosen for the aspect ratio and a north band
+of 10 um plus 4 rows above the partitions, which holds the hold buffers and
+diodes of the fail inputs.
+
+::
+
+   partition final area    A_pf = 743,895 um2 (part-final of 05:07, 58.97% of the trial rows)
+   top final area          A_tf = 739,163 um2 (top-final of 04:27 after repair at global route)
+   partition core width    W_c  = 950.40 um
+   partition core height   H_c  = (A_pf / 0.53 + B) / W_c, on whole rows   = 1,825.74 um (483 rows)
+   partition die           W_p x H_p                                      = 960.00 x 1,833.30 um
+   top core width          W_t  = 4 W_p + 3 x 15 + 2                       = 3,887.00 um
+   spine above the macros  H_s  = 2 x 10 + (A_tf / 0.53 - M) / W_t         = 315.8 um
+   die                     W x H = (W_t + 40) x (40 + 219.77 + H_s + H_p + 25.12)
+                                                                          = 3,927 x 2,434 um
+   aspect ratio            W / H                                          = 1.61
+   die area                                                               = 9,558,318 um2
+
+M is the row area of the macro band, 244,967 um2 at this width. The top's
+area is taken from its database after the repair at global route, because
+its final stage had not ended when this outline was derived, and the final
+repair adds few cells. The channels between partitions stay at 15 um.
+
+The top's sign-off configuration holds the die area to at most this figure
+as a goal. The next pass writes the die into the top's flow settings with
+``OUTLINE_FROZEN`` set and the partition core width into its floorplan. The
+first pass keeps the trial outline in its settings, so that the committed
+flow rebuilds the layout of that pass.
 
 Clock tree and power
 --------------------
@@ -818,6 +861,11 @@ path as having no delay for hold.
        hold check. The top takes the other 4.333 ns of the period.
      - 4.0 ns inside
      - 4.0 ns inside
+
+The partition's SDC applies every budget of the table. Its sign-off
+configuration holds the fail ports to 3.7 ns and the registered ports to
+4.58 ns, and the rest to 40% of the period, which the SDC's 4.333 ns for
+the static and scan ports exceeds.
 
 The top must fit its half of each registered path, port register included,
 in 3.5 ns. The line-list output (4.2 ns) and the ring (16 ns on
@@ -1026,6 +1074,49 @@ read and the compare add 9 edges of pipeline, and ``mbist_done`` then waits
 about 3 ``ring_clk`` periods until the ring holds the results. The mbist run
 counts 10,263 cycles (bench run at c440c96; 10,249 before the wait was
 added) against the specification's limit of 20,000.
+
+First layout pass
+-----------------
+
+Both levels went from the frozen RTL through detailed routing in one pass,
+with the trial outline of `Outline`_, and the partition to GDS. The partition was routed first, and its timing
+views were written from the routed database, one corner a session, with
+the parasitics of that corner. The top was then built on those views, and
+its GDS holds the partition's layout in each of the four instances. The
+run records *Partition layout, first pass*, *Top layout, first pass* and
+*Own checks, scan and netlist runs of the first pass* give the rounds, the
+causes and the figures.
+
+Open items of the first layout pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each item below stands in the pending list of the sign-off configuration,
+with its figure.
+
+- Partition setup misses by 0.308 ns on seven paths from the spill unit's
+  bucket number into the ingest queue. The final repair placed size-1
+  buffers on a queue select net that crosses the east channel. The next
+  pass bars that buffer from repair and keeps the queue's logic on one side
+  of ``u_table1``.
+- Three data pins of ``u_table1`` exceed the macro's slew limit of 0.595 ns
+  at the slow corner, on nets that the same repair buffered.
+- The test-mode phase of the ``reset_ring`` run fails on both partition
+  netlists in gate-level simulation, while the RTL passes. The cause is not
+  found yet.
+- Idle standard-cell power is 30.6% of full load, against 15%. It is all
+  the clock power of the 5,611 registers that stay clocked in idle. The
+  table wrappers' registers, the ingest queue, the heads, the merged stream
+  and the links must move behind gates whose enables come from registers,
+  as the clock gating above requires, which is an RTL change with this
+  report as its reason.
+- The top's routed database misses setup by 1.183 ns at the slow corner in
+  the spill allocator's free-slot search over 256 slots, where size-1 gates
+  drive long wires. Global-route parasitics read those wires short, so the
+  repair at that stage did not see the miss. The search needs stronger
+  drivers placed close together, or a register stage whose cost in grant
+  rate is still to be measured.
+- The top's final repair, its GDS, its sign-off run and flat timing across
+  both levels had not ended when this pass closed.
 
 Changes against the architecture plan
 -------------------------------------

@@ -6,10 +6,11 @@ named by its flow target and the time at which it finished (for example
 part-place of 00:36), and a testbench run by the commit that it ran on.
 Placement runs are at the slow corner (1.08 V, 125 C) with 5% OCV derate,
 0.25 ns of setup uncertainty and ideal clocks, with the scan flops swapped
-in and the chains not stitched. No clock tree, routing, hold repair, IR drop
-analysis, GDS or full sign-off has been run yet, so the overflow and DRC
-columns are "not run" throughout. Hold is the worst hold slack before any
-delay cell is inserted.
+in and the chains not stitched, and their hold column is the worst hold
+slack before any delay cell is inserted. Runs of the first layout pass
+(part-final, top-final and the sign-off runs) are timed per corner on
+extracted parasitics with propagated clocks, and their hold column is the
+worst over the slow and fast corners.
 
 .. list-table::
    :header-rows: 1
@@ -295,6 +296,86 @@ delay cell is inserted.
      - not run
      - not run
      - mbist 10,263 cycles (10,249 before)
+   * - part-final of 02:46
+     - part
+     - GDS, round 1
+     - +0.576
+     - 0
+     - -0.090
+     - 0
+     - 0 router markers
+     - 44,740 cells, 58.8%
+     - 7 antenna nets; flow figures read with two corners in one session
+   * - part-final of 03:56
+     - part
+     - GDS, round 2
+     - +0.152
+     - 0
+     - -0.003
+     - 0
+     - 0 router markers
+     - 44,760 cells, 58.9%
+     - 2 antenna nets, 6 pins over slew
+   * - part-final of 05:07
+     - part
+     - GDS, round 4
+     - -0.308
+     - -1.035
+     - +0.021
+     - 0
+     - DRC and LVS clean
+     - 44,836 cells, 59.0%
+     - the partition of this pass
+   * - top-final of 04:27
+     - top
+     - global route, repaired
+     - +0.007
+     - 0
+     - +0.051
+     - 0
+     - not run
+     - 40,058 cells, 58.5%
+     - views of part-final of 04:32
+   * - signoff fmu_part of 06:04
+     - part
+     - sign-off
+     - -0.308
+     - -1.035
+     - +0.021
+     - 0
+     - 0
+     - 745,023 um2 of cells
+     - FAIL, a gatesim item not yet listed
+   * - scan-shift-part of 06:11
+     - part
+     - shift simulation
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 4 chains of 1,425
+     - PASS on the final netlist
+   * - netlist-mbist of 06:25
+     - both
+     - netlist simulation
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 10,263 cycles
+     - 12 macros pass, 12 flagged with stuck cells
+   * - CI dry run of 06:25
+     - both
+     - make ci
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 20 min 45 s with 4 sign-off jobs
+     - exit 0 on a clean clone of 8ab8a0e
 
 The percentages are the utilization of the free rows by the placed cells.
 The cells of a top run are the top's own cells, without the partitions.
@@ -313,3 +394,6 @@ The runs that decided something have a record of their own:
 - *CI on a clean clone*
 - *Spill slots of one run and the 910 um partition*
 - *Mutant survivors after the testbench work*
+- *Partition layout, first pass*
+- *Top layout, first pass*
+- *Own checks, scan and netlist runs of the first pass*

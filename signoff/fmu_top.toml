@@ -101,3 +101,8 @@ scheme = "other"
 from = ["u_part*.scan_out", "u_ring.thresh_row_ring"]
 to = ["scan_out"]
 reason = "scan_out is read only in shift mode, where every scan flop, the ring registers included, shifts on core_clk"
+
+# Outline derived at RTL freeze, in the specification's section on the floorplan
+[[goal]]
+figure = "die_area_um2"
+max = 9558318
