@@ -346,6 +346,16 @@ worst over the slow and fast corners.
      - 0
      - 745,023 um2 of cells
      - FAIL, a gatesim item not yet listed
+   * - signoff fmu_part of 06:41
+     - part
+     - sign-off
+     - -0.308
+     - -1.035
+     - +0.021
+     - 0
+     - 0
+     - 745,023 um2 of cells
+     - OPEN, 25 checks pass; gatesim, slack and electrical listed
    * - scan-shift-part of 06:11
      - part
      - shift simulation

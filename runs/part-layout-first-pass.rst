@@ -114,9 +114,12 @@ deeper cause is placement: the queue's logic sits on both sides of
      - not recorded
      - 44,836, 59.0%
 
-Round 4 passes DRC (0 violations), LVS, antenna, routing, IR drop (0.16%,
-1.92 mV) and power (57.3 mW on the workload) in the sign-off run of the
-partition. Stage times of the last rebuild on 8 threads: stitch 20 s,
+In the sign-off run of the partition (signoff fmu_part of 06:41, verdict
+OPEN) round 4 passes 25 checks, among them DRC (0 violations), LVS,
+antenna, routing, IR drop (0.16%, 1.92 mV), power (57.3 mW on the
+workload), clocks (mean arrival 2.26 ns, skew 0.55 ns, clock slew 63 ps),
+crossings, equivalence and mutants. Slack, electrical and one gate-level
+run are open, each with its row in the pending list. Stage times of the last rebuild on 8 threads: stitch 20 s,
 clock tree 2 min 34 s, global route 2 min 20 s, detailed route 41 min 36 s
 (about 30 of them in the router's first two passes), final repair 23 min
 and the GDS 1 min 20 s.

@@ -32,10 +32,10 @@ fast (1.32 V, -40 C) corners.
 | Output rate, all four partitions loaded | at least 2.0 entries per cycle | 2.0 | testbench `test=workload` |
 | MBIST of all twelve macros | under 20,000 cycles | 10,263 on the RTL and on the netlists (top synthesized, partition final) | testbench `test=mbist`, netlist-mbist |
 | Output rate with a dead word line in every partition | no bar | 2.0 | testbench `test=hotbank` |
-| Partition setup slack | at least 0 | -0.308 ns (7 endpoints, slow corner) | signoff fmu_part of 06:04 |
-| Partition hold slack | at least 0 | +0.021 ns (fast corner) | signoff fmu_part of 06:04 |
-| Partition DRC, LVS, antenna, IR drop | clean, drop at most 2.0% | clean, clean, clean, 0.16% | signoff fmu_part of 06:04 |
-| Partition clock | insertion and skew inside both levels' budget | mean arrival 2.26 ns, skew 0.55 ns (slow) | signoff fmu_part of 06:04 |
+| Partition setup slack | at least 0 | -0.308 ns (7 endpoints, slow corner) | signoff fmu_part of 06:41 |
+| Partition hold slack | at least 0 | +0.021 ns (fast corner) | signoff fmu_part of 06:41 |
+| Partition DRC, LVS, antenna, IR drop | clean, drop at most 2.0% | clean, clean, clean, 0.16% | signoff fmu_part of 06:41 |
+| Partition clock | insertion and skew inside both levels' budget | mean arrival 2.26 ns, skew 0.55 ns (slow) | signoff fmu_part of 06:41 |
 | Top setup and hold slack, routed | at least 0 | setup -1.183 ns, hold -0.071 ns (slow) and -0.017 ns (fast), before the final repair | top-final route stage of 06:32 |
 | Top routing | clean | 0 router markers, 1 antenna net | top-final route stage of 06:32 |
 | Clock insertion and skew across both levels | at most 5.1 ns and 0.7 ns | 3.383 ns and 0.596 ns (slow), 1.630 ns and 0.327 ns (fast), the flow's measure on extracted routes | top-final route stage of 06:32 |
