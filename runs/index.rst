@@ -336,6 +336,16 @@ worst over the slow and fast corners.
      - not run
      - 40,058 cells, 58.5%
      - views of part-final of 04:32
+   * - top-final route stage of 06:32
+     - top
+     - detailed route
+     - -1.183
+     - -120.0
+     - -0.071
+     - 0
+     - 0 router markers
+     - 40,058 cells, 58.5%
+     - 1 antenna net; spill allocator search
    * - signoff fmu_part of 06:04
      - part
      - sign-off
