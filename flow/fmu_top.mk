@@ -54,12 +54,14 @@ $(TOP_BUILD)/groute.digest: $(TOP_BUILD)/cts.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_
 $(TOP_BUILD)/route.digest: $(TOP_BUILD)/grouted.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEW_FILES) \
   $(addprefix flow/scripts/top_,load.tcl route.tcl timing.tcl) top-force
 
-$(TOP_BUILD)/final.digest: $(TOP_BUILD)/routed.odb $(TOP_PART_GDS) $(TOP_VIEWS)/fmu_part.lef $(TOP_CONFIG) $(TOP_SDC) \
+$(TOP_BUILD)/final.digest: $(TOP_BUILD)/routed.odb $(TOP_VIEWS)/fmu_part.lef $(TOP_CONFIG) $(TOP_SDC) \
   $(TOP_VIEW_FILES) $(addprefix flow/scripts/top_,load.tcl final.tcl timing.tcl stream.py) top-force
 
+# The partition's GDS is read where it lies, never built from here, so it is
+# digested without being a prerequisite.
 $(TOP_BUILD)/%.digest:
 	@mkdir -p $(@D)
-	@md5sum $(filter-out top-force,$^) > $@.new
+	@md5sum $(filter-out top-force,$^) $(if $(filter final,$*),$(TOP_PART_GDS)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "top $*: inputs changed"; fi
 
 # Write the partition views, one session each

@@ -92,3 +92,12 @@ Its launch clock also arrives 0.34 ns after its capture clock. The search
 over 256 slots is the deepest logic of the top. Global-route parasitics
 read the allocator's long nets short, so repair at that stage did not see
 the miss.
+
+The make run was stopped after the route stage, because the final stage
+listed the partition's GDS as a prerequisite and make began to route the
+partition again; the partition's GDS is now digested without being a
+prerequisite. The final stage was then started by hand with the recipe's
+command on 8 threads. Its repair of 204 cells brought the estimated setup
+slack to -0.045 ns before rerouting, and its incremental routes were
+still converging (88 router markers in the antenna round) when this pass
+closed, so the top has no final database, GDS or sign-off run yet.
