@@ -101,3 +101,12 @@ command on 8 threads. Its repair of 204 cells brought the estimated setup
 slack to -0.045 ns before rerouting, and its incremental routes were
 still converging (88 router markers in the antenna round) when this pass
 closed, so the top has no final database, GDS or sign-off run yet.
+
+The hand-run final stage ended at 07:21 after all: 0 router markers, 0
+antenna nets, 40,120 cells (58.6%), and on the flow's nominal parasitics
+setup -0.034 ns, hold +0.051 / +0.044 ns, insertion 3.39 / 1.63 ns and skew
+0.603 / 0.323 ns at slow and fast. The GDS holds the four partitions. A
+sign-off run of the layout and timing checks on it (07:25) read setup
+-0.590 ns at the slow corner on its scaled parasitics, in the same
+allocator search, and failed electrical on the BIST enables of
+``u_llbuf1`` and some link registers; the pending list holds each item.

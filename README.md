@@ -16,8 +16,9 @@ The RTL is frozen. Both levels have been through a first layout pass from
 the frozen RTL, with scan stitched by location, clock trees, detailed
 routing and antenna repair. The partition is filled and streamed to GDS,
 its GDS passes DRC and LVS, and the sign-off command has run on it in full.
-The top is routed in detail; its final repair, GDS and sign-off run are the
-next step. **The design is not signed off**: the misses are listed below
+The top is routed and streamed to GDS with the four partitions in it (final
+stage of 07:21); a first sign-off run of its layout and timing checks is
+recorded, and its full run, DRC and LVS are the next step. **The design is not signed off**: the misses are listed below
 and, with their causes, in `signoff/pending`.
 
 ## Targets
@@ -75,11 +76,15 @@ stands in `signoff/pending` with its figure and cause. In short:
   registers, the ingest queue, the heads and the links) make all of it.
   Stopping about half of them needs an RTL change, which the frozen RTL
   allows on this report.
-- The top's routed database misses setup by 1.183 ns at the slow corner,
-  in the spill allocator's free-slot search, where size-1 gates drive long
-  wires and one gate alone takes 1.59 ns. The top's final repair and GDS,
-  its sign-off run, flat timing across both levels and the own clock check
-  on extracted routes were still to run when this pass closed.
+- The top's final database (07:21) misses setup by 0.590 ns at the slow
+  corner in sign-off's timing (218 endpoints), in the spill allocator's
+  free-slot search, where size-1 gates drive long wires; the flow read
+  -0.032 ns on nominal parasitics. Sign-off's subset run of 07:25 also
+  fails slew and capacitance on some BIST enables and link registers, a
+  15 ps shift-mode hold miss and one scan-output crossing; placement, grid,
+  routing, antenna, macros, parasitics, corners and structure pass. The
+  top's full sign-off run, DRC, LVS, flat timing across both levels and
+  the own clock check on extracted routes were not run in this pass.
 - The partition flow's final stage of this pass was run by hand on the routed
   database; `route.tcl` changed after that database was written, so a clean
   `make signoff` routes the partition again and can give slightly different
