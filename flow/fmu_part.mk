@@ -90,7 +90,12 @@ $(PART_BUILD)/routed.odb: $(PART_BUILD)/route.digest
 	$(PART_OPENROAD) -log $(PART_BUILD)/route.log flow/scripts/route.tcl
 
 # Timing repair on the routes, netlist, parasitics and GDS
+# Two rounds, each in a session of its own: the first on the route stage's
+# extraction, the second on the first one's.
 PART_ECO ?= 1
 $(PART_BUILD)/final.gds: $(PART_BUILD)/final.digest
-	PART_ECO=$(PART_ECO) $(PART_OPENROAD) -log $(PART_BUILD)/final.log flow/scripts/final.tcl
+	PART_ECO=$(PART_ECO) PART_FINAL_IN=routed PART_FINAL_OUT=repaired \
+	  $(PART_OPENROAD) -log $(PART_BUILD)/repaired.log flow/scripts/final.tcl
+	PART_ECO=$(PART_ECO) PART_FINAL_IN=repaired PART_FINAL_OUT=final \
+	  $(PART_OPENROAD) -log $(PART_BUILD)/final.log flow/scripts/final.tcl
 	$(PYTHON_EXE) flow/scripts/stream.py $(PART_BUILD)/final.def $@

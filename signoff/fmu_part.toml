@@ -1,10 +1,13 @@
 include = "signoff/fmu_part.limits.toml"
 design = "designs/fmu_part.json"
 
+[vars]
+layout = "build/fmu_part"
+
 [files]
 synth = "build/fmu_part/synth.v"
-odb = "build/fmu_part/final.odb"
-gds = "build/fmu_part/final.gds"
+odb = "$layout/final.odb"
+gds = "$layout/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

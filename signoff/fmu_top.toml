@@ -98,9 +98,9 @@ reason = "the fail bits are sticky and stop changing before the session ends, an
 # Scan outputs
 [[crossing]]
 scheme = "other"
-from = ["u_part*.scan_out", "u_ring.thresh_row_ring"]
+from = ["u_ring.*"]
 to = ["scan_out"]
-reason = "scan_out is read only in shift mode, where every scan flop, the ring registers included, shifts on core_clk"
+reason = "scan_out is read only in shift mode, where the ring registers shift on core_clk like every other scan flop; chain 18 may end on any ring register that the stitcher places last"
 
 # Outline derived at RTL freeze, in the specification's section on the floorplan
 [[goal]]

@@ -50,9 +50,22 @@ module fmu_tb;
   logic       ring_out_frame;
   wire        ring_node_clk = test_mode ? core_clk : ring_clk;
 
+  // Copy the resets and modes to the DUT in processes of this module. Verilator orders no
+  // combinational logic after a write from a class task, so a gate that only these pins drive
+  // (the test-mode reset bypass of a netlist) would keep its power-up value.
+  logic       dut_core_rst_n = 0;
+  logic       dut_ring_rst_n = 0;
+  logic       dut_mbist_mode = 0;
+  logic       dut_test_mode = 0;
+
+  initial forever @(core_rst_n) dut_core_rst_n = core_rst_n;
+  initial forever @(ring_rst_n) dut_ring_rst_n = ring_rst_n;
+  initial forever @(mbist_mode) dut_mbist_mode = mbist_mode;
+  initial forever @(test_mode) dut_test_mode = test_mode;
+
   fmu_top dut (
     .core_clk       (core_clk),
-    .core_rst_n     (core_rst_n),
+    .core_rst_n     (dut_core_rst_n),
     .fail0_valid    (fail_valid[0]),
     .fail0_ready    (fail_ready[0]),
     .fail0_data     (fail_data[0]),
@@ -84,16 +97,16 @@ module fmu_tb;
     .ll_pass_end    (ll_pass_end),
     .ll_colmajor    (ll_colmajor),
     .ring_clk       (ring_clk),
-    .ring_rst_n     (ring_rst_n),
+    .ring_rst_n     (dut_ring_rst_n),
     .ring_in_data   (ring_in_data),
     .ring_in_frame  (ring_in_frame),
     .ring_out_data  (ring_out_data),
     .ring_out_frame (ring_out_frame),
-    .test_mode      (test_mode),
+    .test_mode      (dut_test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in),
     .scan_out       (scan_out),
-    .mbist_mode     (mbist_mode),
+    .mbist_mode     (dut_mbist_mode),
     .mbist_done     (mbist_done),
     .mbist_fail     (mbist_fail)
   );
@@ -110,8 +123,7 @@ module fmu_tb;
   int     core_closed_edges = 4;
   int     core_open_edge = 4;
 
-  // The same in test mode, where the reset synchronizers pass the reset through. Verilator settles that path
-  // only at the next clock edge, so a transfer at the first edge after a release may be ignored.
+  // The same in test mode, where the reset synchronizers pass the reset through
   localparam int TEST_CLOSED_EDGES = 2;
   localparam int TEST_OPEN_EDGE = 3;
   localparam int TEST_RELEASE_EDGES = 1;

@@ -1,9 +1,17 @@
 # Partition timing repair and hand-off views
 
+# One round of repair on a routed database
+# PART_FINAL_IN names the routed database and its extraction (routed, or
+# the previous round's output) and PART_FINAL_OUT the files written. The
+# final stage runs two rounds: the first on the route stage's extraction,
+# the second on the first round's own extraction, which times the nets
+# that the first round made.
 set scripts [file dirname [info script]]
 set build $::env(PART_BUILD)
+set in [expr {[info exists ::env(PART_FINAL_IN)] ? $::env(PART_FINAL_IN) : "routed"}]
+set out [expr {[info exists ::env(PART_FINAL_OUT)] ? $::env(PART_FINAL_OUT) : "final"}]
 source $scripts/corners.tcl
-read_db $build/routed.odb
+read_db $build/$in.odb
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -16,9 +24,9 @@ read_sdc $::env(PART_SDC)
 # session with two corners annotated the clock about 0.6 ns short of a
 # one-corner session, and extraction also drops the router's patches, so
 # this session extracts only after the views are written.
-read_spef -corner slow $build/routed_slow.spef
-read_spef -corner fast $build/routed_fast.spef
-set stage routed
+read_spef -corner slow $build/${in}_slow.spef
+read_spef -corner fast $build/${in}_fast.spef
+set stage $in
 source $scripts/stage_report.tcl
 set setup_miss 0
 set hold_miss 0
@@ -38,6 +46,12 @@ foreach corner {slow fast} {
 # joins them again. PART_ECO=0 skips the repair, which gives the top its
 # views one detailed route sooner.
 set repair [expr {![info exists ::env(PART_ECO)] || $::env(PART_ECO)}]
+# A slew or capacitance miss calls for the repair as well
+set electrical_miss [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$electrical_miss} {
+  puts "final: $electrical_miss slew and capacitance misses on the routes"
+  set setup_miss 1
+}
 if {($setup_miss || $hold_miss) && !$repair} {
   puts "final: repair on the routes skipped (setup miss $setup_miss, hold miss $hold_miss)"
 }
@@ -52,6 +66,9 @@ if {($setup_miss || $hold_miss) && $repair} {
   }
 
   # Repair and legalize
+  # A size-1 buffer on a net without parasitics looked fast to the first
+  # repair and read 0.68 ns once routed, so repair on the routes uses none.
+  set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
   global_route -start_incremental
   repair_design -slew_margin 20 -cap_margin 20
@@ -80,28 +97,28 @@ if {($setup_miss || $hold_miss) && $repair} {
   global_connect
   detailed_route \
     -droute_end_iter 64 \
-    -output_drc $build/reports/final_drc.rpt \
+    -output_drc $build/reports/${out}_drc.rpt \
     -verbose 1
-  set stage final
+  set stage $out
   source $scripts/route_antennas.tcl
-  check_antennas -report_file $build/reports/final_antenna.rpt
+  check_antennas -report_file $build/reports/${out}_antenna.rpt
   puts "final: [drt::detailed_route_num_drvs] router markers, [ant::antenna_violation_count] nets over the antenna ratio after repair"
 }
 
 # Write the database, netlist and DEF
-write_db $build/final.odb
-write_verilog $build/final.v
-write_def $build/final.def
+write_db $build/$out.odb
+write_verilog $build/$out.v
+write_def $build/$out.def
 
 # Extract and write the parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-set spef_base $build/final
+write_spef $build/$out.spef
+set spef_base $build/$out
 source $scripts/spef_corners.tcl
-read_spef -corner slow $build/final_slow.spef
-read_spef -corner fast $build/final_fast.spef
+read_spef -corner slow $build/${out}_slow.spef
+read_spef -corner fast $build/${out}_fast.spef
 
-# Report the final timing
-set stage final
+# Report the round's timing
+set stage $out
 source $scripts/stage_report.tcl
