@@ -55,7 +55,7 @@ $(TOP_BUILD)/route.digest: $(TOP_BUILD)/grouted.odb $(TOP_CONFIG) $(TOP_SDC) $(T
   $(addprefix flow/scripts/top_,load.tcl route.tcl timing.tcl) top-force
 
 $(TOP_BUILD)/final.digest: $(TOP_BUILD)/routed.odb $(TOP_VIEWS)/fmu_part.lef $(TOP_CONFIG) $(TOP_SDC) \
-  $(TOP_VIEW_FILES) $(addprefix flow/scripts/top_,load.tcl final.tcl timing.tcl stream.py) top-force
+  $(TOP_VIEW_FILES) $(addprefix flow/scripts/top_,load.tcl final.tcl timing.tcl stream.py) flow/scripts/spef_corners.tcl top-force
 
 # The partition's GDS is read where it lies, never built from here, so it is
 # digested without being a prerequisite.

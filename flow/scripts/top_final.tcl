@@ -5,13 +5,17 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set build [file dirname $::env(STAGE_OUT)]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Time on the routed stage's extraction, read for each corner
-set routed_spef [file rootname $::env(STAGE_IN)].spef
-if {![file exists $routed_spef]} {
-  error "top: $::env(STAGE_IN) has no extraction beside it ($routed_spef)"
+# Time on the routed stage's extraction, scaled to each corner
+# The platform's rules are nominal, and sign-off takes 1.12 times their
+# capacitance at the slow corner and 0.88 at the fast one. Repair on the
+# nominal file left 218 setup misses at sign-off's slow corner.
+set spef_base [file rootname $::env(STAGE_IN)]
+if {![file exists $spef_base.spef]} {
+  error "top: $::env(STAGE_IN) has no extraction beside it ($spef_base.spef)"
 }
+source [file join [file dirname [info script]] spef_corners.tcl]
 foreach corner $corners {
-  read_spef -corner $corner $routed_spef
+  read_spef -corner $corner ${spef_base}_$corner.spef
 }
 set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -20,16 +24,100 @@ puts [format "top: routed setup %.3f ns, hold %.3f ns" $setup_worst $hold_worst]
 # Repair the last misses on the routed database
 # The nets of new, moved or resized cells lose their wires and are routed
 # again with those at block pins and ports, while every other wire stays.
-if {$setup_worst < 0 || $hold_worst < 0} {
+set electrical_miss [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "top: $electrical_miss slew and capacitance misses on the routes"
+
+# Find the register clock pins with a slow edge
+# Sign-off holds register clock pins to 150 ps at the typical corner. The
+# tree builder left some ring-clock leaves over 1 mm long, so each such pin
+# and its close neighbours get a buffer of their own beside them.
+set clock_slew_limit 0.15
+set slow_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  set vertex [lindex [$pin vertices] 0]
+  set slew [sta::time_sta_ui [expr {max([$vertex slew rise max], [$vertex slew fall max])}]]
+  if {$slew > $clock_slew_limit} {
+    lappend slow_clock_pins $pin
+  }
+}
+puts "top: [llength $slow_clock_pins] register clock pins over $clock_slew_limit ns at the slow corner"
+
+if {$setup_worst < 0 || $hold_worst < 0 || $electrical_miss > 0 || [llength $slow_clock_pins] > 0} {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
   remove_fillers
   global_route -start_incremental
-  repair_design -match_cell_footprint
-  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp -skip_gate_cloning
+
+  # Buffer the slow clock pins in groups of neighbours
+  set dbu [$block getDbUnitsPerMicron]
+  set taken [dict create]
+  set leaf_buffers 0
+  foreach pin $slow_clock_pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[dict exists $taken "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]} {
+      continue
+    }
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    set group {}
+    set sum_x 0
+    set sum_y 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        continue
+      }
+      lassign [$other getAvgXY] found other_x other_y
+      set other_name "[[$other getInst] getName]/[[$other getMTerm] getName]"
+      if {[dict exists $taken $other_name] || abs($other_x - $x) + abs($other_y - $y) > 60 * $dbu} {
+        continue
+      }
+      dict set taken $other_name 1
+      lappend group [sta::find_pin $other_name]
+      incr sum_x $other_x
+      incr sum_y $other_y
+    }
+    set count [llength $group]
+    if {$count == 0} {
+      error "top: no clock pin found beside [get_full_name $pin]"
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $group \
+      -location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]] \
+      -buffer_name clock_leaf_buffer_$leaf_buffers -net_name clock_leaf_net_$leaf_buffers
+    incr leaf_buffers
+  }
+  puts "top: $leaf_buffers buffers put beside slow clock pins"
+
+  # The test pins' nets are repaired free of the flow mode's case
+  # analysis, since mbist_mode drives the macros' BIST_EN across the die.
+  # Size-1 buffers on nets without parasitics look fast until routed, so
+  # repair on the routes uses none.
+  set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
+  unset_case_analysis [get_ports {test_mode mbist_mode}]
+  repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
+  set_case_analysis 0 [get_ports {test_mode mbist_mode}]
+  repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_last_gasp -skip_gate_cloning
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
+
+  # Repair hold in shift mode
+  # The flow's mode runs the ring registers on ring_clk, while in shift mode
+  # the ring clock mux gives them core_clk, so their chain paths are timed
+  # here with the mux switched as the shift constraints switch it.
+  set ring_mux [get_cells {u_ring_clock_mux?u_cell}]
+  unset_disable_timing -from A1 -to X $ring_mux
+  set_disable_timing -from A0 -to X $ring_mux
+  unset_case_analysis [get_ports test_mode]
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 1 [get_ports scan_en]
+  puts [format "top: shift-mode hold %.3f ns before repair" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  set_case_analysis 0 [get_ports test_mode]
+  unset_disable_timing -from A0 -to X $ring_mux
+  set_disable_timing -from A1 -to X $ring_mux
+  puts [format "top: flow-mode setup %.3f ns, hold %.3f ns after repair" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
   detailed_placement
   set changed 0
   foreach inst [$block getInsts] {
@@ -59,12 +147,15 @@ write_verilog $build/final.v
 write_def $build/final.def
 
 # Extract and write the parasitics
-# The platform's rules hold one nominal corner, so one SPEF serves both.
+# The platform's rules hold one nominal corner, which is scaled to each of
+# sign-off's corners.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
+set spef_base $build/final
+write_spef $spef_base.spef
+source [file join [file dirname [info script]] spef_corners.tcl]
 foreach corner $corners {
-  read_spef -corner $corner $build/final.spef
+  read_spef -corner $corner ${spef_base}_$corner.spef
 }
 
 # Report the final timing
