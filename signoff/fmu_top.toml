@@ -1,10 +1,13 @@
 include = "signoff/fmu_top.limits.toml"
 design = "designs/fmu_top.json"
 
+[vars]
+layout = "build/fmu_top"
+
 [files]
 synth = "build/fmu_top/synth.v"
-odb = "build/fmu_top/final.odb"
-gds = "build/fmu_top/final.gds"
+odb = "$layout/final.odb"
+gds = "$layout/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

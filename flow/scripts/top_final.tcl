@@ -2,7 +2,6 @@
 
 source [file join [file dirname [info script]] top_load.tcl]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-set build [file dirname $::env(STAGE_OUT)]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Time on the routed stage's extraction, scaled to each corner
@@ -143,15 +142,15 @@ if {$setup_worst < 0 || $hold_worst < 0 || $electrical_miss > 0 || [llength $slo
 
 # Write the database, netlist and DEF before extraction, which drops the router's patches
 write_db $::env(STAGE_OUT)
-write_verilog $build/final.v
-write_def $build/final.def
+write_verilog [file rootname $::env(STAGE_OUT)].v
+write_def [file rootname $::env(STAGE_OUT)].def
 
 # Extract and write the parasitics
 # The platform's rules hold one nominal corner, which is scaled to each of
 # sign-off's corners.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef_base $build/final
+set spef_base [file rootname $::env(STAGE_OUT)]
 write_spef $spef_base.spef
 source [file join [file dirname [info script]] spef_corners.tcl]
 foreach corner $corners {

@@ -1,0 +1,129 @@
+# Top ECO on the final routes
+
+source [file join [file dirname [info script]] top_load.tcl]
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
+set build [file dirname $::env(STAGE_OUT)]
+set out [file rootname $::env(STAGE_OUT)]
+set dbu [$block getDbUnitsPerMicron]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Read the previous round's extraction for each corner
+set spef_base [file rootname $::env(STAGE_IN)]
+foreach corner $corners {
+  if {![file exists ${spef_base}_$corner.spef]} {
+    error "top: $::env(STAGE_IN) has no extraction for $corner beside it"
+  }
+  read_spef -corner $corner ${spef_base}_$corner.spef
+}
+puts [format "top: setup %.3f ns, hold %.3f ns before the ECO" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# Note each cell's place and size
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+remove_fillers
+global_route -start_incremental
+
+# Find the drivers over their capacitance limit
+# repair_design estimates wires and passes over these routed nets, so each
+# driver gets a buffer beside it for the loads more than 20 um away.
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set violators [sta::redirect_string_end]
+set heavy_drivers {}
+foreach line [split $violators "\n"] {
+  if {[regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+    lappend heavy_drivers $name
+  }
+}
+set heavy_drivers [lsort -unique $heavy_drivers]
+puts "top: [llength $heavy_drivers] drivers over their capacitance limit"
+
+# Buffer the far loads of each heavy driver
+set load_buffers 0
+foreach name $heavy_drivers {
+  set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
+  set net [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  set far {}
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      continue
+    }
+    lassign [$other getAvgXY] found other_x other_y
+    if {abs($other_x - $x) + abs($other_y - $y) > 20 * $dbu} {
+      lappend far [sta::find_pin "[[$other getInst] getName]/[[$other getMTerm] getName]"]
+    }
+  }
+  if {[llength $far] == 0} {
+    error "top: $name is over its capacitance limit with no load far from it"
+  }
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $far \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_load_buffer_$load_buffers -net_name eco_load_net_$load_buffers
+  incr load_buffers
+}
+puts "top: $load_buffers buffers put after heavy drivers"
+
+# Repair hold in shift mode on the routed parasitics
+set ring_mux [get_cells {u_ring_clock_mux?u_cell}]
+unset_disable_timing -from A1 -to X $ring_mux
+set_disable_timing -from A0 -to X $ring_mux
+unset_case_analysis [get_ports test_mode]
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+puts [format "top: shift-mode hold %.3f ns before repair" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 2
+unset_case_analysis [get_ports {test_mode scan_en}]
+set_case_analysis 0 [get_ports test_mode]
+unset_disable_timing -from A0 -to X $ring_mux
+set_disable_timing -from A1 -to X $ring_mux
+
+# Repair setup and hold in the flow's mode
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 2
+puts [format "top: setup %.3f ns, hold %.3f ns after the edits" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+detailed_placement
+
+# Unroute the nets of new, moved and resized cells
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+puts "top: $changed cells new, moved or resized by the ECO"
+
+# Route the changes and repair antennas
+unroute_boundary_nets
+global_route -end_incremental -congestion_report_file $::env(TOP_REPORTS)/congestion_eco.rpt
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+detail_route eco
+
+# Write the database, netlist and DEF before extraction, which drops the router's patches
+write_db $::env(STAGE_OUT)
+write_verilog $out.v
+write_def $out.def
+
+# Extract, scale to the corners and time
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef_base $out
+write_spef $spef_base.spef
+source [file join [file dirname [info script]] spef_corners.tcl]
+foreach corner $corners {
+  read_spef -corner $corner ${spef_base}_$corner.spef
+}
+source [file join [file dirname [info script]] top_timing.tcl]
