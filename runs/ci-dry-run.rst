@@ -49,3 +49,15 @@ exceptions passing, and the target check and its self-test passed::
    PASS  mutants      2 of 2 items passed, 398 s        (fmu_top)
    targets: 6 passed, 0 failed
    targets-selftest: the target check failed the broken database, as it must
+
+After the repair rounds on the routes, which changed the testbench's reset
+and mode drive, a fresh clone of ``834c19f`` with an empty home folder ended
+with exit code 0 after 19 min 57 s, with 4 sign-off jobs. The bench, coverage
+and mutant checks of both levels passed (mutants 249 s for the partition,
+560 s for the top), and so did the placement's target check and every
+self-test::
+
+   SIGNOFF PARTIAL fmu_part (not signed off): 4 passed; not applicable: lock
+   SIGNOFF PARTIAL fmu_top (not signed off): 4 passed; not applicable: lock
+   targets: 6 passed, 0 failed
+   own-selftest: every check failed its bad input

@@ -57,8 +57,22 @@ case $variant in
       write_verilog -noattr $build/fmu_top.v"
     design=("$build/fmu_top.v")
     ;;
-  synth|final)
-    design=("build/fmu_top/$variant.v" "build/fmu_part/$variant.v")
+  synth)
+    design=("build/fmu_top/synth.v" "build/fmu_part/synth.v")
+    ;;
+  final)
+    # Give every flop a clock-to-output delay
+    # The kit's models switch Q in the same time step as the clock, so
+    # behind a clock tree a flop can take its neighbour's new value. The
+    # run reads copies with 0.1 ns after each flop's Q, as the shift run does.
+    design=()
+    for level in fmu_top fmu_part; do
+      [ -f "build/$level/final.v" ] || { echo "four-state: FAIL no netlist build/$level/final.v"; exit 1; }
+      python3 -c "import sys; sys.path.insert(0, 'scripts'); import scan_shift; scan_shift.delay_outputs(sys.argv[1], sys.argv[2])" \
+        "build/$level/final.v" "$build/$level.v"
+      design+=("$build/$level.v")
+    done
+    echo "four-state: flop outputs delayed by 0.1 ns in copies of the final netlists"
     ;;
   *)
     echo "four-state: FAIL unknown variant $variant"
