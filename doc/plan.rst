@@ -1079,13 +1079,20 @@ First layout pass
 -----------------
 
 Both levels went from the frozen RTL through detailed routing in one pass,
-with the trial outline of `Outline`_, and the partition to GDS. The partition was routed first, and its timing
-views were written from the routed database, one corner a session, with
-the parasitics of that corner. The top was then built on those views, and
-its GDS holds the partition's layout in each of the four instances. The
-run records *Partition layout, first pass*, *Top layout, first pass* and
-*Own checks, scan and netlist runs of the first pass* give the rounds, the
-causes and the figures.
+with the trial outline of `Outline`_, and to GDS. The partition was routed
+first, and its timing views were written from its final database, one
+corner a session, with the parasitics of that corner. The top was then
+built on those views, and its GDS holds the partition's layout in each of
+the four instances. Both levels were then repaired on their routes: the
+partition in two rounds on its own extractions, the top in one round on
+the scaled extraction of its routes and one ECO round on its final
+database. The run records *Partition layout, first pass*, *Top layout,
+first pass*, *Repair rounds on the routes* and *Own checks, scan and
+netlist runs of the first pass* give the rounds, the causes and the
+figures.
+
+The partition passes the sign-off command in full. The top passes it except
+for the two items below, which keep its run open.
 
 Open items of the first layout pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1093,30 +1100,26 @@ Open items of the first layout pass
 Each item below stands in the pending list of the sign-off configuration,
 with its figure.
 
-- Partition setup misses by 0.308 ns on seven paths from the spill unit's
-  bucket number into the ingest queue. The final repair placed size-1
-  buffers on a queue select net that crosses the east channel. The next
-  pass bars that buffer from repair and keeps the queue's logic on one side
-  of ``u_table1``.
-- Three data pins of ``u_table1`` exceed the macro's slew limit of 0.595 ns
-  at the slow corner, on nets that the same repair buffered.
-- The test-mode phase of the ``reset_ring`` run fails on both partition
-  netlists in gate-level simulation, while the RTL passes. The cause is not
-  found yet.
-- Idle standard-cell power is 30.6% of full load, against 15%. It is all
-  the clock power of the 5,611 registers that stay clocked in idle. The
-  table wrappers' registers, the ingest queue, the heads, the merged stream
-  and the links must move behind gates whose enables come from registers,
-  as the clock gating above requires, which is an RTL change with this
-  report as its reason.
-- The top's routed database misses setup by 1.183 ns at the slow corner in
-  the spill allocator's free-slot search over 256 slots, where size-1 gates
-  drive long wires. Global-route parasitics read those wires short, so the
-  repair at that stage did not see the miss. The search needs stronger
-  drivers placed close together, or a register stage whose cost in grant
-  rate is still to be measured.
-- The top's final repair, its GDS, its sign-off run and flat timing across
-  both levels had not ended when this pass closed.
+- The top misses setup by 0.140 ns at the slow corner on 43 endpoints, all
+  in the spill allocator's free-slot search over 256 slots. On the worst
+  path a ``sg13g2_a221oi_1``, the only size of that cell, drives 93 fF in
+  1.73 ns, and repair on the scaled extraction of the routes reaches no
+  further. The search must find
+  the next free slot a cycle ahead, from a registered copy of the free
+  mask, which is an RTL change with this report as its reason.
+- One response register of link 3 (``sp_rsp_data[25]``) drives 328.5 fF at
+  the slow corner against 300 fF, on its 1.1 mm net to partition 3. Each
+  ECO round routes the nets at the partition pins again, and the link-3
+  response nets move around the limit with them. The next pass places the
+  link-3 response registers near partition 3, or buffers every net of that
+  bus.
+- Idle standard-cell power is 23.3% of full load on the final netlists
+  with their parasitics (30.6% on the synthesized ones), against 15%. It is
+  the clock power of the 5,611 registers that stay clocked in idle and of
+  the tree branches that feed them. The table wrappers' registers, the ingest
+  queue, the heads, the merged stream and the links must move behind gates
+  whose enables come from registers, as the clock gating above requires,
+  which is an RTL change with this report as its reason.
 
 Changes against the architecture plan
 -------------------------------------

@@ -396,6 +396,116 @@ worst over the slow and fast corners.
      - not run
      - 20 min 45 s with 4 sign-off jobs
      - exit 0 on a clean clone of 8ab8a0e
+   * - part-final of 09:02
+     - part
+     - repair on the routes
+     - +0.114
+     - 0
+     - +0.050
+     - 0
+     - 0 router markers
+     - 44,843 cells, 59.0%
+     - two rounds, size-1 buffers barred
+   * - signoff fmu_part of 09:39
+     - part
+     - sign-off
+     - +0.151
+     - 0
+     - +0.020
+     - 0
+     - 0
+     - 745,176 um2 of cells
+     - PASS, every check
+   * - scan-shift-part of 09:04
+     - part
+     - shift simulation
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 4 chains of 1,425
+     - PASS on the final netlist of 09:02
+   * - top-final of 09:32
+     - top
+     - repair on the routes
+     - -0.298
+     - -22.2
+     - +0.045
+     - 0
+     - 0 router markers
+     - 40,201 cells, 58.8%
+     - scaled extraction, 2 antenna nets
+   * - top ECO of 10:15
+     - top
+     - ECO on the final routes
+     - -0.248
+     - -11.2
+     - +0.050
+     - 0
+     - 0 router markers
+     - 40,217 cells, 58.8%
+     - 0 antenna nets; the top of record
+   * - top ECO of 10:40
+     - top
+     - second ECO
+     - -0.253
+     - -15.1
+     - +0.051
+     - 0
+     - 0 router markers
+     - 40,221 cells, 58.8%
+     - set aside, sign-off subset -0.181
+   * - scan-shift-top of 10:27
+     - both
+     - shift simulation
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 20 chains of 1,425 to 1,502
+     - PASS on the final netlists
+   * - netlist-mbist of 10:34
+     - both
+     - netlist simulation
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 10,263 cycles
+     - 12 macros pass, 12 flagged with stuck cells
+   * - flat-timing of 10:59
+     - both
+     - flat timing, 3 modes
+     - -0.140
+     - -2.165
+     - +0.037
+     - not run
+     - not run
+     - 65,295 endpoints
+     - FAIL in func and mbist at slow
+   * - signoff fmu_top of 11:39
+     - top
+     - sign-off
+     - -0.140
+     - -2.165
+     - +0.040
+     - 0
+     - 0
+     - 742,970 um2 of cells
+     - OPEN, 28 checks pass; slack and electrical listed
+   * - CI dry run of 11:06
+     - both
+     - make ci
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 19 min 57 s with 4 sign-off jobs
+     - exit 0 on a clean clone of 834c19f
 
 The percentages are the utilization of the free rows by the placed cells.
 The cells of a top run are the top's own cells, without the partitions.
@@ -417,3 +527,4 @@ The runs that decided something have a record of their own:
 - *Partition layout, first pass*
 - *Top layout, first pass*
 - *Own checks, scan and netlist runs of the first pass*
+- *Repair rounds on the routes*

@@ -124,3 +124,25 @@ interlock is not reachable with the present latencies.
 
 Not checked: partition survivor 30 is open, and the survivors of the runs
 at d0ecf7b have not been listed.
+
+Survivors after the repair rounds
+---------------------------------
+
+The sign-off runs of 09:39 (partition) and 11:39 (top), on the testbench
+that drives the resets and modes from module processes, drew the same
+counts: 27 of 30 and 19 of 20 at each level. The partition's survivors are
+9, 13, 20 and 93 above. The top's are 10, 30 and 99 above, and one not met
+before:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - No.
+     - Mutant
+     - Why no port test sees it
+   * - 11
+     - ``fmu_spill_alloc.sv:142``, the value after ``written[slot] <= 1'b1``
+       inverted
+     - Not explained. No test has been written for it yet; it stays open
+       for a better test.

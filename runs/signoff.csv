@@ -7,16 +7,37 @@ fmu_part,bench_ll_entries_per_cycle,2
 fmu_part,bench_mbist_cycles,10263
 fmu_part,bench_workload_end_ns,102054
 fmu_part,bench_workload_start_ns,18706
-fmu_part,cell_area_um2,745023
+fmu_part,cell_area_um2,745176
 fmu_part,core_area_um2,1.59277e+06
 fmu_part,die_area_um2,1.61652e+06
 fmu_part,excepted_endpoints,2210
 fmu_part,exceptions,11
-fmu_part,hold_slack_ns,0.02097
+fmu_part,hold_slack_ns,0.019725
 fmu_part,max_delays_ns,4
 fmu_part,period_ns,8.333
-fmu_part,power_mw,57.2781
-fmu_part,setup_slack_ns,-0.307883
+fmu_part,power_mw,57.2788
+fmu_part,setup_slack_ns,0.151199
 fmu_part,synth_cells,36243
 fmu_part,timed_endpoints,37698
-fmu_part,wire_length_um,2.08245e+06
+fmu_part,wire_length_um,2.0826e+06
+fmu_top,bench_hotbank_entries_per_cycle,2
+fmu_top,bench_idle_cycles,3000
+fmu_top,bench_idle_end_ns,26781
+fmu_top,bench_idle_start_ns,1779
+fmu_top,bench_ll_entries_per_cycle,2
+fmu_top,bench_mbist_cycles,10263
+fmu_top,bench_workload_end_ns,102054
+fmu_top,bench_workload_start_ns,18706
+fmu_top,cell_area_um2,742970
+fmu_top,core_area_um2,8.53452e+06
+fmu_top,die_area_um2,8.79361e+06
+fmu_top,excepted_endpoints,3138
+fmu_top,exceptions,18
+fmu_top,hold_slack_ns,0.040051
+fmu_top,max_delays_ns,12.666
+fmu_top,period_ns,8.333
+fmu_top,power_mw,317.059
+fmu_top,setup_slack_ns,-0.139952
+fmu_top,synth_cells,29968
+fmu_top,timed_endpoints,43748
+fmu_top,wire_length_um,2.93811e+06

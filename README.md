@@ -12,14 +12,19 @@ with twelve SRAM macros and its own MBIST and scan.
 
 ![Routed partition, 919.68 x 1,757.70 um](doc/images/fmu_part_routed.png)
 
-The RTL is frozen. Both levels have been through a first layout pass from
-the frozen RTL, with scan stitched by location, clock trees, detailed
-routing and antenna repair. The partition is filled and streamed to GDS,
-its GDS passes DRC and LVS, and the sign-off command has run on it in full.
-The top is routed and streamed to GDS with the four partitions in it (final
-stage of 07:21); a first sign-off run of its layout and timing checks is
-recorded, and its full run, DRC and LVS are the next step. **The design is not signed off**: the misses are listed below
-and, with their causes, in `signoff/pending`.
+![Routed top, 3,766 x 2,335 um, with the four partitions](doc/images/fmu_top_routed.png)
+
+The RTL is frozen. Both levels have been through a layout pass from the
+frozen RTL, with scan stitched by location, clock trees, detailed routing,
+antenna repair and repair rounds on the routes, and both are streamed to
+GDS. The partition passes the sign-off command in full (SIGNOFF PASS,
+signoff fmu_part of 09:39). The top, with the four partitions in its GDS,
+passes DRC, LVS and every other check of the command except setup at the
+slow corner (-0.140 ns on 43 endpoints in the spill allocator) and the
+output load of one link register, which stand in the pending list (signoff
+fmu_top of 11:39, OPEN). Idle power misses its own target. **The design
+is not signed off**: the misses are listed below and, with their causes, in
+`signoff/pending`.
 
 ## Targets
 
@@ -31,24 +36,26 @@ fast (1.32 V, -40 C) corners.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Output rate, all four partitions loaded | at least 2.0 entries per cycle | 2.0 | testbench `test=workload` |
-| MBIST of all twelve macros | under 20,000 cycles | 10,263 on the RTL and on the netlists (top synthesized, partition final) | testbench `test=mbist`, netlist-mbist |
+| MBIST of all twelve macros | under 20,000 cycles | 10,263 on the RTL and on the final netlists of both levels | testbench `test=mbist`, netlist-mbist of 10:34 |
 | Output rate with a dead word line in every partition | no bar | 2.0 | testbench `test=hotbank` |
-| Partition setup slack | at least 0 | -0.308 ns (7 endpoints, slow corner) | signoff fmu_part of 06:41 |
-| Partition hold slack | at least 0 | +0.021 ns (fast corner) | signoff fmu_part of 06:41 |
-| Partition DRC, LVS, antenna, IR drop | clean, drop at most 2.0% | clean, clean, clean, 0.16% | signoff fmu_part of 06:41 |
-| Partition clock | insertion and skew inside both levels' budget | mean arrival 2.26 ns, skew 0.55 ns (slow) | signoff fmu_part of 06:41 |
-| Top setup and hold slack, routed | at least 0 | setup -1.183 ns, hold -0.071 ns (slow) and -0.017 ns (fast), before the final repair | top-final route stage of 06:32 |
-| Top routing | clean | 0 router markers, 1 antenna net | top-final route stage of 06:32 |
-| Clock insertion and skew across both levels | at most 5.1 ns and 0.7 ns | 3.383 ns and 0.596 ns (slow), 1.630 ns and 0.327 ns (fast), the flow's measure on extracted routes | top-final route stage of 06:32 |
-| Partition standard-cell utilization | 53% at placement | 53.0% placed, 59.0% final | part-place 00:36, part-final 05:07 |
+| Partition setup slack | at least 0 | +0.151 ns (slow corner, shift-mode reset bypass) | signoff fmu_part of 09:39 |
+| Partition hold slack | at least 0 | +0.020 ns (fast corner) | signoff fmu_part of 09:39 |
+| Partition DRC, LVS, antenna, IR drop | clean, drop at most 2.0% | clean, clean, clean, 0.16% | signoff fmu_part of 09:39 |
+| Partition clock | insertion and skew inside both levels' budget | mean arrival 2.26 ns, skew 0.557 ns (slow) | signoff fmu_part of 09:39 |
+| Top setup and hold slack | at least 0 | setup -0.140 ns (43 endpoints, slow corner), hold +0.040 ns (typical corner) | signoff fmu_top of 11:39 |
+| Top DRC, LVS, antenna, IR drop | clean, drop at most 1.0% | clean, clean, clean, 0.16% | signoff fmu_top of 11:39 |
+| Clock insertion and skew across both levels | at most 5.1 ns and 0.7 ns | 3.656 ns and 0.647 ns (slow), 1.701 ns and 0.357 ns (fast), flat on sign-off's extraction | own-clock-tree of 11:03 |
+| Standard-cell utilization | 53% at placement | partition 53.0% placed, 59.0% final; top 51.3% placed, 58.8% final | own-utilization of 10:18, part-final 09:02, top ECO 10:15 |
 | Outline | about 1.6:1 | 3,766 x 2,335 um, 1.61:1 (trial); 3,927 x 2,434 um (1.61:1) derived for the next pass | top-place of 04:04 |
-| Channels between partitions | at most 25 um | 15 um | top-place of 04:04 |
-| Scan chains | 4 a level, balanced within 10% | partition 4 x 1,425; top 1,501, 1,501, 1,501, 1,500 | part-final 05:07, top stitch of 04:04 |
-| Scan shift through every chain | every chain returns its pattern | partition final netlist passes; the top with its partitions passes on the stitched placed copies; not yet run on the routed top | scan-shift-part, scan-shift-top |
-| Idle standard-cell power | at most 15% of full load | 30.6% (36.4 of 118.7 mW), synthesized netlists | idle-power on synthesized netlists |
-| Control outputs after reset | never unknown | known on the RTL and the synthesized netlists | four-state |
-| Coverage | 90% of lines and branches | lines 100%, branches 99.8% top and 99.6% partition | CI |
-| Mutants | 85% of 30, 70% of 20 | top 27 of 30 and 19 of 20, partition 27 of 30 and 19 of 20 | CI |
+| Channels between partitions | at most 25 um | 15.36 um | own-channels of 10:18 |
+| Scan chains | 4 a level, balanced within 10% | partition 4 x 1,425; top 1,502, 1,502, 1,501, 1,501 | scan-shift-part of 09:04, scan-shift-top of 10:27 |
+| Scan shift through every chain | every chain returns its pattern | all 20 chains pass on the final netlists | scan-shift-part of 09:04, scan-shift-top of 10:27 |
+| Idle standard-cell power | at most 15% of full load | 23.3% (71.4 of 306.7 mW) on the final netlists with parasitics; 30.6% on the synthesized ones | idle-power of 11:18 |
+| Flat timing across both levels | at least 0 | setup -0.140 ns in func and mbist at slow; hold +0.037 ns; shift passes | flat-timing of 10:59 |
+| TopMetal2 spacing beside wide lines | 5 um | no pair closer | own-metal-spacing of 10:19 |
+| Control outputs after reset | never unknown | known on the RTL, the synthesized and the final netlists | four-state of 11:34 |
+| Coverage | 90% of lines and branches | lines 100%, branches 99.8% top and 99.6% partition | signoff fmu_part of 09:39, signoff fmu_top of 11:39, CI |
+| Mutants | 85% of 30, 70% of 20 | top 27 of 30 and 19 of 20, partition 27 of 30 and 19 of 20 | signoff fmu_part of 09:39, signoff fmu_top of 11:39, CI |
 | Partition cells (synthesized) | estimate 16,000, size bar 48,000 | 36,243 | part-synth 00:36 |
 | Top's own cells | estimate 11,500, size bar 34,500 | 30,077 synthesized (with the 8 macros and partitions) | top-synth |
 
@@ -62,38 +69,33 @@ drives them.
 Every failing item of the sign-off command and every own check that misses
 stands in `signoff/pending` with its figure and cause. In short:
 
-- Partition setup misses by 0.308 ns on seven paths from the spill unit's
-  bucket number into the ingest queue. The final repair chained size-1
-  buffers on one select net of the queue, and the repair on routed wires
-  did not converge.
-- Three data pins of `u_table1` exceed the macro's slew limit, on nets that
-  the same repair buffered.
-- The test-mode phase of the `reset_ring` run fails on both partition
-  netlists in the sign-off command's gate-level simulation, while the RTL
-  passes. The cause is not found yet.
-- Idle power is 30.6% of full load against 15%. The 5,611 registers that
-  stay clocked in idle (the SRAM wrappers' registers, receiving port
-  registers, the ingest queue, the heads and the links) make all of it.
+- The top misses setup by 0.140 ns at the slow corner on 43 endpoints, all
+  in the spill allocator's free-slot search over 256 slots (func and mbist
+  modes; flat timing across both levels reads the same). Repair on the
+  routes reaches no further, and finding the next free slot a cycle ahead
+  is an RTL change, which the frozen RTL allows on this report.
+- One response register of link 3 drives 328.5 fF against its 300 fF limit
+  on its long net to partition 3. Each ECO round routes the nets at the
+  partition pins again, and a second round traded it for another register
+  of the same bus and worse setup, so it was set aside.
+- Idle power is 23.3% of full load on the final netlists (30.6% on the
+  synthesized ones) against 15%. The 5,611 registers that stay clocked in
+  idle (the SRAM wrappers' registers, receiving port registers, the ingest
+  queue, the heads and the links) and the tree branches that feed them
+  make all of it.
   Stopping about half of them needs an RTL change, which the frozen RTL
   allows on this report.
-- The top's final database (07:21) misses setup by 0.590 ns at the slow
-  corner in sign-off's timing (218 endpoints), in the spill allocator's
-  free-slot search, where size-1 gates drive long wires; the flow read
-  -0.032 ns on nominal parasitics. Sign-off's subset run of 07:25 also
-  fails slew and capacitance on some BIST enables and link registers, a
-  15 ps shift-mode hold miss and one scan-output crossing; placement, grid,
-  routing, antenna, macros, parasitics, corners and structure pass. The
-  top's full sign-off run, DRC, LVS, flat timing across both levels and
-  the own clock check on extracted routes were not run in this pass.
-- The partition flow's final stage of this pass was run by hand on the routed
-  database; `route.tcl` changed after that database was written, so a clean
-  `make signoff` routes the partition again and can give slightly different
-  figures.
-- The four-state and idle power checks ran on the synthesized netlists; on
-  the final netlists they have not run yet (each simulator build takes about
-  half an hour).
+- The final stages of both levels in this pass were run by hand with the
+  recipes' commands, on routed databases from before the last script
+  changes, and the top's on partition views written after its routes. A
+  clean `make signoff` therefore runs every stage again from synthesis and
+  can give slightly different figures; it has not been run end to end.
+  The own checks of this pass were run one by one with the commands of
+  their make targets, because those targets' prerequisites would have
+  rebuilt both levels.
 - Mutant survivors that no port-level test reaches are listed with their
-  reasons in the run records.
+  reasons in the run records. One top survivor (the spill allocator's
+  written flag) is not explained and has no better test yet.
 - The lock check reads N/A on a clone without the locked limits beside it;
   it passes in the working checkout.
 
