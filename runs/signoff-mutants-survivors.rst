@@ -144,5 +144,9 @@ before:
    * - 11
      - ``fmu_spill_alloc.sv:142``, the value after ``written[slot] <= 1'b1``
        inverted
-     - Not explained. No test has been written for it yet; it stays open
-       for a better test.
+     - Not shown by a run. With the flag never cleared, a reused slot reads
+       as written before its new last word lands, which matters only to a
+       refill that reaches the slot that early. The debug monitor above
+       counted no such refill, so the mutant most likely changes no port.
+       This is reasoning from that count, not a run on this mutant, and no
+       test reaches it yet; it stays open for a better test.
