@@ -506,6 +506,16 @@ worst over the slow and fast corners.
      - not run
      - 19 min 57 s with 4 sign-off jobs
      - exit 0 on a clean clone of 834c19f
+   * - CI dry run of 12:01
+     - both
+     - make ci
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 14 min 30 s with 8 sign-off jobs
+     - exit 0 on a clean clone of 0e6be60
 
 The percentages are the utilization of the free rows by the placed cells.
 The cells of a top run are the top's own cells, without the partitions.
