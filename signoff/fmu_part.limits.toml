@@ -21,3 +21,8 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# Outline fixed at RTL freeze: 960.00 x 1,833.30 um, the partition rows at 53%
+[[goal]]
+figure = "die_area_um2"
+max = 1759968

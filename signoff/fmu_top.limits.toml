@@ -67,3 +67,8 @@ min = 2.0
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 19999
+
+# Outline fixed at RTL freeze: 3,927 x 2,434 um (1.61:1), every level at 53%
+[[goal]]
+figure = "die_area_um2"
+max = 9558318

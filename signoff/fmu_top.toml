@@ -105,7 +105,3 @@ from = ["u_ring.*"]
 to = ["scan_out"]
 reason = "scan_out is read only in shift mode, where the ring registers shift on core_clk like every other scan flop; chain 18 may end on any ring register that the stitcher places last"
 
-# Outline derived at RTL freeze, in the specification's section on the floorplan
-[[goal]]
-figure = "die_area_um2"
-max = 9558318
