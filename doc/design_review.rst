@@ -293,3 +293,39 @@ figure below is an estimate from the documents' own numbers.
      - workload run (passes), hotbank passes with three runs in each of 16
        buckets of every partition, and the spill_end run's slot-exhaustion
        phase (pass)
+
+Changes after the first full pass
+---------------------------------
+
+The reports of the first full pass called for the RTL changes below, which
+the freeze allows on a report. Each was read against the requirements, the
+plan and this specification by a reader who had not written it, before the
+RTL landed. The reader worked cases through the RTL and ran nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 16 30 18
+
+   * - Id
+     - Change
+     - Report
+     - Review
+     - Cover
+   * - F1
+     - The spill allocator registers the lowest and the highest free slot a
+       cycle ahead of the grant, and grants the lowest unless the previous
+       edge granted it. A grant waits for a known free slot.
+     - sign-off of the top, 11:39 of the first pass: setup -0.140 ns on 43
+       endpoints in the free-slot search
+     - Accepted with changes. No slot is granted twice, including grants on
+       consecutive edges, after the gated clock stops and for a slot freed
+       and granted again quickly. A waiting partition loses at most one
+       edge, and the pool counts do not move while it waits. No rule
+       depends on the slot number, and the refill bound of 9 cycles does not
+       wait on a grant. The reader found the check that a grant has a free
+       slot vacuous after the change, so it was replaced by a check that a
+       partition allowed a token finds a free slot in the mask, and a check
+       that a grant follows an edge after the candidates run out.
+     - RTL assertions in every run (a grant takes a free slot, a free slot
+       exists while a token is wanted, a grant follows within an edge), and
+       the spill_end run's slot exhaustion and refill

@@ -182,8 +182,19 @@ read. Every run is one slot, so the allocator keeps no chains. The token and
 ``sp_rsp_noslot`` rules are in the interface guide, section *Spill link*.
 
 The allocator grants at most one token an edge, round-robin over the
-partitions. The lowest free slot is found by a tree of pairwise choices,
-one level per slot bit (eight levels for 256 slots). A plain loop over the
+partitions. Two trees of pairwise choices, one level per slot bit (eight
+levels for 256 slots), find the lowest and the highest free slot of the
+registered free mask, and both results are registered a cycle ahead of the
+grant. A grant takes the lowest candidate unless the previous edge granted
+that slot, and the highest one otherwise. Both candidates were free one edge
+before, and only the previous grant can have taken a slot since, so the
+chosen one is free. A slot freed at an edge becomes a candidate at the next
+one. When the buffer is full or nearly so, a free can therefore reach a
+waiting partition one edge later than before, and slots are handed out in
+the order 0, 255, 1, 254 and so on from reset. No rule of the spill link
+depends on the slot number or on when a token arrives. The search in the
+grant's own cycle missed setup by 0.140 ns at the slow corner on the routed
+top (sign-off run of 11:39 of the first pass). A plain loop over the
 free bits, then 128, was mapped as a ripple of about 120 levels and missed
 the period by 4.30 ns (run top-place of 21:45). Synthesized alone (Yosys
 and ABC at the slow corner, no wires), the allocator went from 34,382 um2

@@ -42,8 +42,18 @@ module fmu_spill_alloc
   logic                  wants [4];
   logic                  any_free;
   logic [SLOT_BITS-1:0] first_free;
-  logic [SLOTS-1:0]      level_valid [SLOT_BITS+1];
-  logic [SLOTS-1:0][SLOT_BITS-1:0] level_index [SLOT_BITS+1];
+  logic [SLOTS-1:0]      low_valid [SLOT_BITS+1];
+  logic [SLOTS-1:0][SLOT_BITS-1:0] low_index [SLOT_BITS+1];
+  logic [SLOTS-1:0]      high_valid [SLOT_BITS+1];
+  logic [SLOTS-1:0][SLOT_BITS-1:0] high_index [SLOT_BITS+1];
+  logic                  low_ok;
+  logic                  high_ok;
+  logic                  low_q_valid;
+  logic [SLOT_BITS-1:0] low_q;
+  logic                  high_q_valid;
+  logic [SLOT_BITS-1:0] high_q;
+  logic                  granted_q;
+  logic [SLOT_BITS-1:0] granted_slot_q;
   logic                  granting;
   logic [1:0]            grant_index;
   logic                  last_word [2];
@@ -68,28 +78,60 @@ module fmu_spill_alloc
     end
   end
 
-  // Lowest free slot
-  // A tree of pairwise choices keeps the search at one level per slot bit (eight at 256 slots).
-  // The plain loop was mapped as a ripple through every slot and missed the period.
+  // Free-slot candidates
+  // The lowest and highest free slots are registered a cycle ahead of the grant, which takes
+  // the lowest unless the previous edge granted it. The search in the grant's own cycle missed
+  // setup at the slow corner on the routed top.
   always_comb begin
-    level_valid = '{default: '0};
-    level_index = '{default: '0};
+    low_valid = '{default: '0};
+    low_index = '{default: '0};
+    high_valid = '{default: '0};
+    high_index = '{default: '0};
     for (int slot = 0; slot < SLOTS; slot++) begin
-      level_valid[0][slot] = free[slot];
-      level_index[0][slot] = SLOT_BITS'(slot);
+      low_valid[0][slot] = free[slot];
+      low_index[0][slot] = SLOT_BITS'(slot);
+      high_valid[0][slot] = free[slot];
+      high_index[0][slot] = SLOT_BITS'(slot);
     end
     for (int level = 1; level <= SLOT_BITS; level++) begin
       for (int node = 0; node < (SLOTS >> level); node++) begin
-        level_valid[level][node] = level_valid[level - 1][2 * node] || level_valid[level - 1][2 * node + 1];
-        if (level_valid[level - 1][2 * node])
-          level_index[level][node] = level_index[level - 1][2 * node];
+        low_valid[level][node] = low_valid[level - 1][2 * node] || low_valid[level - 1][2 * node + 1];
+        if (low_valid[level - 1][2 * node])
+          low_index[level][node] = low_index[level - 1][2 * node];
         else
-          level_index[level][node] = level_index[level - 1][2 * node + 1];
+          low_index[level][node] = low_index[level - 1][2 * node + 1];
+        high_valid[level][node] = high_valid[level - 1][2 * node] || high_valid[level - 1][2 * node + 1];
+        if (high_valid[level - 1][2 * node + 1])
+          high_index[level][node] = high_index[level - 1][2 * node + 1];
+        else
+          high_index[level][node] = high_index[level - 1][2 * node];
       end
     end
-    any_free = level_valid[SLOT_BITS][0];
-    first_free = level_index[SLOT_BITS][0];
   end
+
+  // Register the candidates and the last grant
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      low_q_valid <= 1'b1;
+      low_q <= '0;
+      high_q_valid <= 1'b1;
+      high_q <= SLOT_BITS'(SLOTS - 1);
+      granted_q <= 1'b0;
+      granted_slot_q <= '0;
+    end else begin
+      low_q_valid <= low_valid[SLOT_BITS][0];
+      low_q <= low_index[SLOT_BITS][0];
+      high_q_valid <= high_valid[SLOT_BITS][0];
+      high_q <= high_index[SLOT_BITS][0];
+      granted_q <= granting;
+      granted_slot_q <= first_free;
+    end
+  end
+
+  assign low_ok = low_q_valid && !(granted_q && low_q == granted_slot_q);
+  assign high_ok = high_q_valid && !(granted_q && high_q == granted_slot_q);
+  assign any_free = low_ok || high_ok;
+  assign first_free = low_ok ? low_q : high_q;
 
   // Grant one token per edge, round-robin over the partitions
   always_comb begin
@@ -98,7 +140,7 @@ module fmu_spill_alloc
     for (int step = 4; step >= 1; step--) begin
       logic [1:0] part;
       part = last_grant + 2'(step);
-      if (wants[part]) begin
+      if (wants[part] && any_free) begin
         granting = 1'b1;
         grant_index = part;
       end
@@ -217,8 +259,14 @@ module fmu_spill_alloc
     else $error("fmu_spill_alloc: partition %0d spills without a token", part);
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) 1'b1 |=> (!granting || any_free))
-  else $error("fmu_spill_alloc: token granted with no free slot");
+  assert property (@(posedge clk) disable iff (!rst_n) 1'b1 |=> (!busy || free != '0))
+  else $error("fmu_spill_alloc: a partition may take a token but no slot is free");
+
+  assert property (@(posedge clk) disable iff (!rst_n) (busy && !any_free) |=> granting)
+  else $error("fmu_spill_alloc: no token granted an edge after the candidates ran out");
+
+  assert property (@(posedge clk) disable iff (!rst_n) 1'b1 |=> (!granting || free[first_free]))
+  else $error("fmu_spill_alloc: token granted for slot %0d, which is in use", first_free);
 
   assert property (@(posedge clk) disable iff (!rst_n) 1'b1 |=> (32'(shared_used) == pool_use(owned[0]) + pool_use(owned[1]) + pool_use(owned[2]) + pool_use(owned[3])))
   else $error("fmu_spill_alloc: shared pool count %0d differs from the owned slots", shared_used);
