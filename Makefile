@@ -7,6 +7,8 @@ export QT_QPA_PLATFORM := offscreen
 # Pin the thread count so that runs repeat exactly
 THREADS ?= 4
 SIGNOFF_JOBS ?= 8
+# The partition's sign-off run shares the machine with the top's flow
+PART_SIGNOFF_JOBS ?= 4
 CHECKS ?= lock,design,bench,coverage,mutants
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 # The kit's layout scripts need a Python with the klayout module
@@ -21,18 +23,25 @@ ci: bench part-place early targets targets-selftest own-selftest own-targets-sel
 results: signoff pictures
 
 # Both levels to GDS, the sign-off command on each, and the own checks
-# The partition's run must come first, because the top's levels check reads
-# its report.
-signoff: signoff-part signoff-top own-targets
+# Two jobs: once the partition is routed, its sign-off run overlaps the top's
+# flow. The top's sign-off run waits for both, because its levels check reads
+# the partition's report.
+signoff:
+	$(MAKE) -j 2 own-targets
 
-# The top's flow runs in a make of its own, which finds the routed
-# partition and writes its views from it.
-signoff-part:
+# Each level's flow runs in a make of its own: the top's make finds the
+# routed partition and writes its views from it.
+.PHONY: part-built top-built
+part-built:
 	$(MAKE) part-final
-	signoff run signoff/fmu_part.toml -j $(SIGNOFF_JOBS) --out build/signoff/fmu_part
 
-signoff-top: signoff-part
+top-built: part-built
 	$(MAKE) top-final
+
+signoff-part: part-built
+	signoff run signoff/fmu_part.toml -j $(PART_SIGNOFF_JOBS) --out build/signoff/fmu_part
+
+signoff-top: signoff-part top-built
 	signoff run signoff/fmu_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/fmu_top
 
 own-targets: signoff-top

@@ -4,7 +4,8 @@ TOP_BUILD ?= build/fmu_top
 TOP_ORFS := $(TOP_BUILD)/orfs
 TOP_RESULTS := $(TOP_ORFS)/results/ihp-sg13g2/fmu_top/base
 TOP_REPORTS := $(TOP_BUILD)/reports
-TOP_THREADS ?= 4
+# The top's stages run on 8 threads; results repeat exactly only at that count.
+TOP_THREADS ?= 8
 TOP_CONFIG := flow/fmu_top/config.mk
 TOP_SDC ?= constraints/fmu_top.sdc
 TOP_VIEWS ?= $(TOP_BUILD)/views
@@ -43,7 +44,8 @@ $(TOP_BUILD)/synth.digest: $(TOP_RTL) $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEW_FILES)
 $(TOP_BUILD)/floorplan.digest: $(TOP_BUILD)/synth.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEW_FILES) \
   flow/scripts/top_load.tcl $(foreach stage,$(TOP_FLOORPLAN_STAGES),flow/scripts/top_$(stage).tcl) top-force
 $(TOP_BUILD)/place.digest: $(TOP_BUILD)/floorplan.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEW_FILES) \
-  flow/scripts/top_load.tcl $(foreach stage,$(TOP_PLACE_STAGES) report,flow/scripts/top_$(stage).tcl) top-force
+  flow/scripts/top_load.tcl flow/scripts/top_interface.tcl \
+  $(foreach stage,$(TOP_PLACE_STAGES) report,flow/scripts/top_$(stage).tcl) top-force
 
 $(TOP_BUILD)/stitch.digest: $(TOP_BUILD)/placed.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEW_FILES) \
   flow/scripts/top_load.tcl flow/scripts/top_stitch.tcl flow/scripts/scan_stitch.tcl top-force

@@ -17,8 +17,9 @@ FLAT_CORNERS := slow fast
 own-checks:
 	$(MAKE) -k own-utilization own-channels own-clock-tree flat-timing own-metal-spacing own-clock-slew
 
-# Utilization of each level on its placed cells
-own-utilization: build/fmu_part/placed.odb build/fmu_top/placed.odb
+# Utilization of each level on its final database, by the specification's
+# definition: standard cells without fill over the free rows
+own-utilization: build/fmu_part/final.gds build/fmu_top/final.gds
 	@mkdir -p $(CHECKS_BUILD)
 	status=0; \
 	for level in fmu_part fmu_top; do \

@@ -13,7 +13,7 @@ if {[catch {
   if {$level ni {fmu_part fmu_top}} {
     error "UTIL_LEVEL is $level, not fmu_part or fmu_top"
   }
-  set db_file build/$level/placed.odb
+  set db_file build/$level/final.odb
   if {[info exists ::env(UTIL_DB)]} {
     set db_file $::env(UTIL_DB)
   }

@@ -30,10 +30,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 8333
 export SYNTH_HIERARCHICAL = 0
 
 # Floorplan
-# Until RTL freeze the floorplan derives a trial outline from the partition
-# and the synthesized cells. At freeze DIE_AREA is written here and
-# OUTLINE_FROZEN set to 1.
-export OUTLINE_FROZEN = 0
+# The outline was fixed at RTL freeze, in the specification's section on
+# sizes and outline at RTL freeze: 3,927 x 2,434 um (1.61:1). Before it the
+# floorplan derived a trial outline from the partition and the synthesized
+# cells, which OUTLINE_FROZEN = 0 still gives.
+export OUTLINE_FROZEN = 1
+export DIE_AREA = 0 0 3927 2434
 export CORE_MARGIN = 20
 export PART_CHANNEL = 15
 export MACRO_HALO = 10

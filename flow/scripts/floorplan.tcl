@@ -84,6 +84,21 @@ set margin_x [expr {10 * $site_width}]
 set margin_y $row_height
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
+puts [format "floorplan: derived die %.2f x %.2f um" $die_width $die_height]
+
+# Take the outline fixed at RTL freeze
+# The specification's section on sizes and outline at RTL freeze fixes the
+# partition at 960.00 x 1,833.30 um, from the first full pass at 53%. The
+# core keeps the same margins: 1,980 sites by 483 rows.
+set outline_frozen 1
+set frozen_die {960.00 1833.30}
+if {$outline_frozen} {
+  lassign $frozen_die die_width die_height
+  set core_width [expr {round(($die_width - 2 * $margin_x) / $site_width) * $site_width}]
+  set rows [expr {int(floor(($die_height - 2 * $margin_y) / $row_height + 1e-6))}]
+  set core_height [expr {$rows * $row_height}]
+  puts [format "floorplan: frozen core %.2f x %.2f um, %d rows" $core_width $core_height $rows]
+}
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

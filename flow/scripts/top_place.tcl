@@ -5,6 +5,9 @@ source [file join [file dirname [info script]] top_load.tcl]
 # Spread the cells with timing weights
 global_placement -density $::env(PLACE_DENSITY) -timing_driven
 
+# Move the interface registers under their partitions' pins
+source [file join [file dirname [info script]] top_interface.tcl]
+
 # Report the slack before repair
 estimate_parasitics -placement
 report_worst_slack -max
