@@ -8,14 +8,14 @@ CHECKS_STA := sta -no_init -no_splash -threads $(CHECKS_THREADS) -exit
 FLAT_MODES := func mbist shift
 FLAT_CORNERS := slow fast
 
-.PHONY: own-checks own-selftest own-utilization own-channels own-clock-tree own-metal-spacing own-clock-slew flat-timing
+.PHONY: own-checks own-selftest own-utilization own-channels own-clock-tree own-metal-spacing own-clock-slew own-link-loads flat-timing
 
 # Run every check, and fail at the end if any failed
 # The routed top is made here if it is out of date. Each level's sign-off
 # netlist and parasitics are read where sign-off leaves them, and a check
 # fails when its input is missing.
 own-checks:
-	$(MAKE) -k own-utilization own-channels own-clock-tree flat-timing own-metal-spacing own-clock-slew
+	$(MAKE) -k own-utilization own-channels own-clock-tree flat-timing own-metal-spacing own-clock-slew own-link-loads
 
 # Utilization of each level on its final database, by the specification's
 # definition: standard cells without fill over the free rows
@@ -53,6 +53,11 @@ flat-timing:
 	FLAT_OUT=$(CHECKS_BUILD)/flat FLAT_MODES="$(FLAT_MODES)" tclsh scripts/flat_summary.tcl || status=1; \
 	cat $(CHECKS_BUILD)/flat/summary.txt; \
 	exit $$status
+
+# Spill-link capacitance and slew at the slow corner, flat
+own-link-loads:
+	@mkdir -p $(CHECKS_BUILD)
+	$(CHECKS_STA) scripts/link_loads.tcl 2>&1 | tee $(CHECKS_BUILD)/link_loads.log
 
 # TopMetal2 spacing beside wide lines in the top's GDS
 own-metal-spacing: build/fmu_top/final.gds
@@ -102,6 +107,7 @@ own-selftest: build/fmu_part/placed.odb
 	$(call expect_failure,$(SMALL_FLAT) FLAT_MODE=func FLAT_CORNER=fast FLAT_PART_SPEF=$(CHECKS_SELFTEST)/missing.spef $(CHECKS_STA) scripts/flat_timing.tcl,$(CHECKS_SELFTEST)/flat_missing.log,flat timing,^FAIL flat_timing: cannot run)
 	$(call expect_failure,$(SMALL_FLAT) FLAT_MODE=func FLAT_CORNER=fast FLAT_PART_SPEF=$(CHECKS_SELFTEST)/flat_small_part_open.spef $(CHECKS_STA) scripts/flat_timing.tcl,$(CHECKS_SELFTEST)/flat_open.log,flat timing,drivers without parasitics)
 	$(call expect_failure,FLAT_OUT=$(CHECKS_SELFTEST)/flat FLAT_MODES=func tclsh scripts/flat_summary.tcl,$(CHECKS_SELFTEST)/flat_summary.log,flat summary,^FAIL flat_func_fast: no report)
+	$(call expect_failure,$(SMALL_FLAT) FLAT_SDC=tests/cases/link_small_cap.sdc LINK_PINS="din dout" $(CHECKS_STA) scripts/link_loads.tcl,$(CHECKS_SELFTEST)/link_loads.log,link loads,^FAIL link_loads_u_part0_max_capacitance:)
 	$(call expect_failure,$(SMALL_SLEW) SLEW_SDC=tests/cases/flat_small_slew.sdc $(CHECKS_STA) scripts/check_clock_slew.tcl,$(CHECKS_SELFTEST)/clock_slew.log,clock slew,^FAIL clock_slew_fmu_part_func_slow:)
 	$(PYTHON) tests/cases/metal_spacing_layout.py $(CHECKS_SELFTEST)/metal_good.gds $(CHECKS_SELFTEST)/metal_bad.gds
 	METAL_GDS=$(CHECKS_SELFTEST)/metal_good.gds $(PYTHON) scripts/check_metal_spacing.py

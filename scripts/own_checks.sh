@@ -12,6 +12,7 @@ checks=(
   "flat_timing flat-timing"
   "metal_spacing own-metal-spacing"
   "clock_slew own-clock-slew"
+  "link_loads own-link-loads"
   "idle_power idle-power"
   "four_state four-state"
   "scan_shift_part scan-shift-part"
