@@ -94,7 +94,8 @@ Review of the plan
        spare words beyond one run, so a head asks for its next run before it
        runs dry. The output rate holds while the spilled share is at most
        one minus the duplicate share.
-     - hotbank run (passes), and an assertion on the 9-edge refill latency
+     - hotbank run (passes), and the testbench's timing of uncontended
+       refills against 9 cycles at the end of every run
    * - R8
      - The SRAM data pins need 1.04 to 1.09 ns of hold at the slow corner,
        and a register alone leaves about -0.5 to -0.8 ns. A clock offset

@@ -1045,9 +1045,19 @@ interface guide. Each run ends with BENCH PASS or BENCH FAIL.
      - A long idle gap with the clock running, then one record. The record
        must not be lost. Gives the idle activity for the power figure.
 
-Two rules are checked by assertions in the RTL rather than by the testbench,
-which sees only the top's ports: no refill reads a slot before its last write
-beat, and an uncontended refill reaches its head's FIFO within 9 edges.
+An assertion in the RTL checks that no refill reads a slot before its last
+write beat, since the testbench sees only the top's ports. The testbench
+times the refill latency on the line-list port. At the end of every run
+except the one with faulty macros, it sends one partition a pass that
+spills one run from each of several low buckets and fills only higher
+buckets otherwise, so that head 1 alone feeds the merge, one run after
+another. No other partition takes records and each run is requested only
+after the one before has returned, so no refill meets contention. The first
+entries of two such runs leave the port the refill latency plus 4 cycles
+apart (the run's 3 later words and the head's request register). Every
+timed refill must take at most 9 cycles (``+refill_bound`` changes the
+bound), and a run that times none fails. The spill_end run also times a
+refill from slot 63, whose written flag no other run reaches.
 
 The testbench uses its own models of the two SRAM macros. They take faults
 from the plusarg ``+sram_fault=INSTANCE:ADDRESS:BIT:VALUE``, where ADDRESS

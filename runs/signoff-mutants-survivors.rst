@@ -150,3 +150,51 @@ before:
        counted no such refill, so the mutant most likely changes no port.
        This is reasoning from that count, not a run on this mutant, and no
        test reaches it yet; it stays open for a better test.
+
+Survivors after the allocator's change
+--------------------------------------
+
+The allocator now registers its free-slot candidates a cycle ahead of the
+grant, which moved its line numbers and drew one new mutant. A mutants run
+of the top on that RTL and the testbench before the refill timing (7
+minutes at 8 jobs) killed 27 of 30 and 19 of 20, with survivors 10, 11, 30,
+99 and 103. Survivor 11 is now the written flag at ``fmu_spill_alloc.sv:184``.
+
+The mutated netlist shows that survivor 11 is one bit: when slot 63 is not
+freed, its next written flag is the inverse of its present one, so the flag
+toggles at every edge. A refill from slot 63 can then find the flag low
+and start one edge late, which moves the line-list output by one cycle. The
+testbench now times uncontended refills at the end of every run and, in the
+spill_end run, fills slots 0 to 62 from partition 1 before partition 0
+spills into slot 63, at both parities of the edge count. On a copy of the
+RTL with the mutation made by hand, spill_end failed with this line:
+
+::
+
+   ERROR refill of run 3 of partition 0 (bucket 6) took 10 cycles, limit 9
+
+A mutants run of the top with the new testbench (743 s at 3 jobs) reported
+``11,all,caught,test=spill_end`` and killed 28 of 30 and 18 of 20. Its
+survivors are 10, 30, 99 and 103.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - No.
+     - Mutant
+     - Why no port test sees it
+   * - 103
+     - ``fmu_spill_alloc.sv:103``, ``high_valid`` of the node over slots 90
+       and 91 stuck at 0
+     - The node then hides slot 91 from the search for the highest free
+       slot while slot 90 is in use. The highest candidate is used only
+       when the previous edge granted the lowest one, so the mutant either
+       hands out another free slot or, when slot 91 and the slot just
+       granted are the only free ones, withholds the grant for one edge,
+       after which slot 91 is the lowest candidate. Slot numbers never reach
+       the top's ports, since every run is read back from the slot that its
+       token names, and ``sp_rsp_noslot`` does not depend on the candidates,
+       so no window closes differently. The only trace is a later output
+       by one cycle, for which the specification gives no bound. A copy
+       with the mutation passed all 12 runs.

@@ -288,6 +288,13 @@ module fmu_tb;
   logic     done_sample;
   logic     fail_sample;
 
+  // Refill latency, timed on the line-list port
+  int       refill_bound = 9;
+  int       refills_timed = 0;
+  int       refill_worst = 0;
+  int       timed_part = -1;
+  longint   first_out [BUCKETS];
+
   function automatic void take_entry(input int part, input entry_t entry);
     fmu_pass pass;
     string   result;
@@ -348,6 +355,8 @@ module fmu_tb;
           measured_entries++;
           measured_lane[lane]++;
         end
+        if (int'(entry.data[31:30]) == timed_part && first_out[bucket_of(entry.data)] < 0)
+          first_out[bucket_of(entry.data)] = cycle;
         if (!discard_entries)
           take_entry(int'(entry.data[31:30]), entry);
       end
@@ -1126,6 +1135,98 @@ module fmu_tb;
         queue_beat(part, records[i], i == records.size() - 1, colmajor, chance(10) ? random_range(1, 6) : 0);
     endfunction
 
+    // Time the refills of one partition on the line-list port. A pass spills one run from each of several
+    // low buckets and leaves its other records in higher buckets, so head 1 alone feeds the merge, one run
+    // after another. Head 1 requests a run when the last word of the run before is written into its FIFO,
+    // through its request register and the partition's output register (edge 1). The first entries of two
+    // runs therefore leave the line-list port the refill latency plus 4 cycles apart: the 3 later words of
+    // the run before, and the head's request register.
+    // Without contention holds by construction, in the three places where the RTL can hold a refill back.
+    // No other partition takes records, so no other write or read meets the refill at its bank. The
+    // fillers end the pass at least 80 edges after the last spilled bucket fills, while a write beat is
+    // granted within 50 edges even behind a full link queue, so every slot's written flag is set when
+    // the link samples it. A run is requested only once the run before has returned its last word, so
+    // the link's refill register is free.
+    static task automatic time_refills(input int part, input int runs, input int fillers);
+      logic [31:0] order [$];
+      int          load [BUCKETS];
+      int          saved_ready = ll_ready_percent;
+      bit          saved_exact = require_exact;
+
+      // Spilled buckets below 16, fillers above
+      for (int bucket = 0; bucket < BUCKETS / 2; bucket++)
+        order.push_back(bucket);
+      shuffle(order);
+      order = order[0:runs - 1];
+      order.sort();
+      foreach (order[i])
+        for (int j = 0; j < BUCKET_DEPTH; j++)
+          queue_beat(part, {part[1:0], order[i][4:0], 25'(random_word())}, 0, 0, 0);
+      foreach (load[bucket])
+        load[bucket] = 0;
+      for (int i = 0; i < fillers; i++) begin
+        int bucket;
+        do
+          bucket = random_range(BUCKETS / 2, BUCKETS - 1);
+        while (load[bucket] >= BUCKET_DEPTH - 1);
+        load[bucket]++;
+        queue_beat(part, {part[1:0], 5'(bucket), 25'(random_word())}, i == fillers - 1, 0, 0);
+      end
+
+      // Note the first entry of every bucket on the port
+      foreach (first_out[bucket])
+        first_out[bucket] = -1;
+      timed_part = part;
+      ll_ready_percent = 100;
+      require_exact = 1;
+      drain(5000, $sformatf("%0d spilled runs on partition %0d", runs, part));
+      timed_part = -1;
+      ll_ready_percent = saved_ready;
+      require_exact = saved_exact;
+
+      for (int i = 1; i < runs; i++) begin
+        int latency = int'(first_out[order[i]] - first_out[order[i - 1]]) - 4;
+        if (first_out[order[i]] < 0 || first_out[order[i - 1]] < 0) begin
+          report_error($sformatf("no entry of bucket %0d or %0d of partition %0d left", order[i - 1], order[i], part));
+          return;
+        end
+        refills_timed++;
+        if (latency > refill_worst)
+          refill_worst = latency;
+        if (latency > refill_bound)
+          report_error($sformatf("refill of run %0d of partition %0d (bucket %0d) took %0d cycles, limit %0d", i + 1,
+                                 part, order[i], latency, refill_bound));
+      end
+      $display("[%0.0f ns] %0d refills of partition %0d timed, worst so far %0d cycles", $realtime, runs - 1, part,
+               refill_worst);
+    endtask
+
+    // Time a refill from slot 63, which the allocator hands out only while the slots below it are held.
+    // After a core reset the eight tokens are slots 0, 255, 1, 254, 2, 253, 3 and 252, granted to partitions
+    // 1, 2, 3, 0, 1, 2, 3 and 0, and every later grant that does not follow another one takes the lowest free
+    // slot. Partition 1 spills 59 runs into an open pass, which holds slots 0 to 62. The first spill of
+    // partition 0 then draws slot 63, and its third spill, which the timing covers, spends it.
+    static task automatic refill_from_slot_63(input int fillers);
+      $display("[%0.0f ns] core reset ahead of a refill from slot 63", $realtime);
+      @(posedge core_clk);
+      #2;
+      core_reset_assert();
+      repeat (3) @(posedge core_clk);
+      #2 core_rst_n = 1;
+      wait_ready();
+
+      for (int i = 0; i < 59; i++)
+        for (int j = 0; j < BUCKET_DEPTH; j++)
+          queue_beat(1, {2'd1, 5'(i % BUCKETS), 25'(random_word())}, 0, 0, 0);
+      while (offer[1].size() > 0)
+        @(posedge core_clk);
+      repeat (300) @(posedge core_clk);
+      time_refills(0, 5, fillers);
+
+      close_open_passes();
+      drain(20000, "59 runs held in slots 0 to 62");
+    endtask
+
     // Dead word line and hot bank in every partition
     static task automatic run_hotbank();
       logic [31:0] records [$];
@@ -1301,6 +1402,10 @@ module fmu_tb;
       end
 
       slot_exhaustion();
+
+      // Slot 63 at both parities of the edge count from its last write to its refill
+      refill_from_slot_63(80);
+      refill_from_slot_63(81);
     endtask
 
     // Windows that close early for want of a slot. With ll_ready low no window drains past the output buffers,
@@ -2149,6 +2254,7 @@ module fmu_tb;
     if ($value$plusargs("seed=%d", seed))
       random_state = random_state ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
     read_faults();
+    void'($value$plusargs("refill_bound=%d", refill_bound));
     $display("fmu_tb: test %s, seed %0d, core period %0.3f ns, ring period %0.1f ns", test_name, seed, core_period,
              ring_period);
 
@@ -2166,6 +2272,10 @@ module fmu_tb;
       default: report_error({"unknown test ", test_name});
     endcase
 
+    // Time refills once the test has drained, unless its macros are faulty
+    if (faulty_macros == 0)
+      steps::time_refills(random_range(0, partitions - 1), 4, 80);
+
     // Nothing may be left behind
     for (int p = 0; p < 4; p++)
       if (part_model[p].open != null && part_model[p].open.records.size() > 0)
@@ -2174,6 +2284,11 @@ module fmu_tb;
       report_error("run ended with entries still expected");
     if (passes_checked == 0 && !passes_skipped)
       report_error("no pass was checked");
+    $display("FIGURE refills_timed %0d", refills_timed);
+    if (refills_timed > 0)
+      $display("FIGURE refill_worst_cycles %0d", refill_worst);
+    else if (faulty_macros == 0)
+      report_error("no refill was timed");
     $display("fmu_tb: %0d core cycles, %0d passes checked (%0d exact), %0d entries, %0d records accepted", cycle,
              passes_checked, passes_exact, entries_taken, accepted[0] + accepted[1] + accepted[2] + accepted[3]);
     if (errors == 0)
