@@ -119,15 +119,24 @@ if {[catch {
     error "no free row area"
   }
   set utilization [expr {100.0 * $cell_area / $row_area}]
-  set frozen 0
+  # Hold placement below the target on the frozen outline
+  # The outline holds 53% of the final cells, and the clock tree and the
+  # repairs on the routes add to the placed ones. The first full pass grew
+  # from 53.0% placed to 59.0% final in the partition and from 51.3% to
+  # 58.8% in the top. The partition's floorplan always takes the frozen
+  # outline.
+  set frozen [expr {$level eq "part"}]
   if {[dict exists $settings OUTLINE_FROZEN]} {
     set frozen [setting OUTLINE_FROZEN]
   }
+  set final_growth [dict get {part 1.113 top 1.146} $level]
   set intended $utilization_target
-  if {!$frozen && [dict exists $settings UTILIZATION_PLAN]} {
+  if {$frozen} {
+    set intended [expr {$utilization_target / $final_growth}]
+  } elseif {[dict exists $settings UTILIZATION_PLAN]} {
     set intended [setting UTILIZATION_PLAN]
   }
-  set detail [format "%.1f%% (cells %.0f um2 over free rows %.0f um2), floorplan intends %.1f%%, target %.0f%% at the frozen outline" \
+  set detail [format "%.1f%% (cells %.0f um2 over free rows %.0f um2), floorplan intends %.1f%% at placement, target %.0f%% on the final database" \
     $utilization [expr {$cell_area / $dbu / $dbu}] [expr {$row_area / $dbu / $dbu}] $intended $utilization_target]
   if {abs($utilization - $intended) <= $utilization_tolerance} {
     pass utilization $detail
