@@ -36,9 +36,12 @@ proc bare_nets {} {
 # The builder splits a gate or mux whose registers lie far apart and leaves
 # the clone's registers without a tree. A second run of the builder in the
 # session that cloned fails (CTS-0065), so the clones get theirs here.
+# They are built without dummy loads: placing one on the ring clock's clone
+# crashed the builder (signal 11 in placeDummyCell), and these small trees
+# are balanced below.
 set clones [bare_nets]
 if {[llength $clones] > 0} {
-  build_trees $clones
+  build_trees $clones -dont_use_dummy_load
   if {[llength [bare_nets]] > 0} {
     error "top: the tree builder left [join [bare_nets] {, }] without a tree"
   }

@@ -92,10 +92,10 @@ proc driver_of {net} {
 # Liberty's fanout limit of 8 binds the clock nets too, so leaf clusters
 # hold CTS_CLUSTER_SIZE sinks at most. The nets get no non-default rule,
 # because repair after the tree stops on one (ODB-0445).
-proc build_trees {nets} {
+proc build_trees {nets args} {
   puts "top: trees on [join $nets {, }]"
   estimate_parasitics -placement
-  clock_tree_synthesis \
+  clock_tree_synthesis {*}$args \
     -clk_nets [join $nets " "] \
     -root_buf sg13g2_buf_16 \
     -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
