@@ -72,6 +72,27 @@ if {($setup_miss || $hold_miss) && $repair} {
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
   global_route -start_incremental
   repair_design -slew_margin 20 -cap_margin 20
+
+  # Buffer the macro pins left over their slew limit
+  # repair_design sees no wire parasitics on the routed database (EST-0027).
+  # It left a hold delay cell in the east channel driving a table's data pin
+  # through a long wire, 0.681 ns against the pin's 0.595 ns.
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set violators [sta::redirect_string_end]
+  set pin_buffers 0
+  foreach line [split $violators "\n"] {
+    if {![regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [sta::find_pin $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isBlock]} continue
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name ${out}_pin_buffer_$pin_buffers -net_name ${out}_pin_net_$pin_buffers
+    incr pin_buffers
+  }
+  puts "final: $pin_buffers macro pins over their slew limit buffered"
   repair_timing -setup -setup_margin 0.1 -repair_tns 100
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
   source $scripts/repair_test_mode.tcl
