@@ -1,6 +1,6 @@
 # Put the partitions' interface registers under their pins
 #
-# Sourced by top_place.tcl after global placement. The specification's
+# Sourced by top_place.tcl before global placement. The specification's
 # floorplan puts each partition's interface registers in the spine under its
 # pins. A register that drives only partition pins, or that a partition pin
 # alone drives, is moved under that pin, so that the long wire of a link to a
@@ -10,8 +10,8 @@
 # link-3 response register drove 328.5 fF to partition 3 against 300 fF.
 #
 # The registers go in rows a little below the partition's edge, packed from
-# their pins' x outwards at about two thirds density, and detailed placement
-# legalizes them in the repair step.
+# their pins' x outwards at about two thirds density. They stay FIRM while
+# the timing-driven placer places their logic around them.
 
 set interface_gap 12.0
 set interface_rows 8
@@ -23,6 +23,7 @@ proc interface_flop {inst} {
 }
 
 set dbu [$block getDbUnitsPerMicron]
+set ::interface_registers {}
 set site_width 0.48
 set row_height 3.78
 set moves {}
@@ -104,7 +105,8 @@ foreach part [$block getInsts] {
     lassign [$inst getLocation] old_x old_y
     set distance [expr {abs($old_x / double($dbu) - $x) + abs($old_y / double($dbu) - $y)}]
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $inst setPlacementStatus PLACED
+    $inst setPlacementStatus FIRM
+    lappend ::interface_registers $inst
     lappend moves $distance
   }
   puts [format "top: %d interface registers of %s placed under its pins" [dict size $found] [$part getName]]

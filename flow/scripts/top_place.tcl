@@ -2,11 +2,16 @@
 
 source [file join [file dirname [info script]] top_load.tcl]
 
+# Put the interface registers under their partitions' pins
+source [file join [file dirname [info script]] top_interface.tcl]
+
 # Spread the cells with timing weights
 global_placement -density $::env(PLACE_DENSITY) -timing_driven
 
-# Move the interface registers under their partitions' pins
-source [file join [file dirname [info script]] top_interface.tcl]
+# Let legalization move the interface registers again
+foreach inst $::interface_registers {
+  $inst setPlacementStatus PLACED
+}
 
 # Report the slack before repair
 estimate_parasitics -placement
