@@ -11,8 +11,7 @@ specification*.
 Placement and power
 -------------------
 
-The first layout pass uses a trial outline of 3,766 x 2,335 um. The outline
-derived at RTL freeze, 3,927 x 2,434 um, is the one to plan for, and the
+The block is 3,927 x 2,434 um, the outline fixed at RTL freeze, and the
 specification's section on the floorplan gives its derivation. The fail ports are on the north edge, each group above its
 partition, so place the tester's capture logic to the north. The line-list output is on the
 east edge, and its budget assumes that the repair-analysis engine is across

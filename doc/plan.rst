@@ -725,11 +725,14 @@ area is taken from its database after the repair at global route, because
 its final stage had not ended when this outline was derived, and the final
 repair adds few cells. The channels between partitions stay at 15 um.
 
-The top's sign-off configuration holds the die area to at most this figure
-as a goal. The next pass writes the die into the top's flow settings with
-``OUTLINE_FROZEN`` set and the partition core width into its floorplan. The
-first pass keeps the trial outline in its settings, so that the committed
-flow rebuilds the layout of that pass.
+The locked limits hold both die areas to at most these figures as goals.
+The top's flow settings carry the die with ``OUTLINE_FROZEN`` set, and the
+partition's floorplan takes 960.00 x 1,833.30 um (core 950.40 x 1,825.74
+um, 1,980 sites by 483 rows) and still prints the outline that its
+synthesized area alone would derive. The outline holds 53% of the final
+cells, so placement fills less: the first pass grew from placement to its
+final database by 59.0 / 53.0 in the partition and 58.8 / 51.3 in the top,
+and the placement check expects 47.6% and 46.2% on this outline.
 
 Clock tree and power
 --------------------

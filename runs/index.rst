@@ -516,6 +516,56 @@ worst over the slow and fast corners.
      - not run
      - 14 min 30 s with 8 sign-off jobs
      - exit 0 on a clean clone of 0e6be60
+   * - CI dry run of 14:05
+     - both
+     - make ci
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - stopped at the target check after about 20 minutes
+     - exit 2 on a clean clone of 385aff0: placement utilization 47.6% on the frozen outline against the old 53% bar; the bar was fixed in the next commit
+   * - make-results of 8589f42, partition (12:45 to 14:26)
+     - part
+     - final, two repair rounds
+     - +0.066 after round 1
+     - 0
+     - +0.049 (fast, round 1)
+     - 0
+     - 0 markers
+     - 44,719 cells, 52.8% (flow)
+     - frozen outline 960.00 x 1,833.30 um; round 2 read -0.681 in the flow's own mode on a scan_en path
+   * - make-results of 8589f42, top (to 14:35)
+     - top
+     - clock tree
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 36,757 placed cells of its own
+     - stopped: signal 11 in the tree builder's dummy-load placement
+   * - signoff fmu_part of 15:10
+     - part
+     - sign-off
+     - +0.136
+     - 0
+     - +0.044
+     - not run
+     - 0
+     - 44,932 placed cells
+     - FAIL on one table data pin's slew and on the record; 28 checks pass
+   * - make-results of 4b8e1f3, top route (to 16:14)
+     - top
+     - detailed route
+     - -1.266 (func)
+     - not run
+     - -0.058 (func, slow)
+     - 0
+     - 0 markers
+     - 40,419 cells, 51.5% (flow)
+     - link paths and response-register slews after the interface registers were moved late
 
 The percentages are the utilization of the free rows by the placed cells.
 The cells of a top run are the top's own cells, without the partitions.
@@ -538,3 +588,4 @@ The runs that decided something have a record of their own:
 - *Top layout, first pass*
 - *Own checks, scan and netlist runs of the first pass*
 - *Repair rounds on the routes*
+- *Second layout pass, on the frozen outline*

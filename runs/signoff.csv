@@ -5,12 +5,14 @@ fmu_part,bench_idle_end_ns,26781
 fmu_part,bench_idle_start_ns,1779
 fmu_part,bench_ll_entries_per_cycle,2
 fmu_part,bench_mbist_cycles,10263
+fmu_part,bench_refill_worst_cycles,9
+fmu_part,bench_refills_timed,3
 fmu_part,bench_workload_end_ns,102054
 fmu_part,bench_workload_start_ns,18706
-fmu_part,cell_area_um2,745176
-fmu_part,core_area_um2,1.59277e+06
-fmu_part,die_area_um2,1.61652e+06
-fmu_part,excepted_endpoints,2210
+fmu_part,cell_area_um2,742197
+fmu_part,core_area_um2,1.73518e+06
+fmu_part,die_area_um2,1.75997e+06
+fmu_part,excepted_endpoints,2212
 fmu_part,exceptions,11
 fmu_part,hold_slack_ns,0.019725
 fmu_part,max_delays_ns,4
@@ -19,7 +21,7 @@ fmu_part,power_mw,57.2788
 fmu_part,setup_slack_ns,0.151199
 fmu_part,synth_cells,36243
 fmu_part,timed_endpoints,37698
-fmu_part,wire_length_um,2.0826e+06
+fmu_part,wire_length_um,2.02005e+06
 fmu_top,bench_hotbank_entries_per_cycle,2
 fmu_top,bench_idle_cycles,3000
 fmu_top,bench_idle_end_ns,26781
