@@ -130,9 +130,15 @@ module fmu_part
   logic [3:1][SLOT_BITS-1:0] request_slot;
   logic [3:1]      request_taken;
 
+  logic window_busy;
+  logic ingest_awake;
+  logic window_awake;
   logic tables_awake;
   logic spill_awake;
   logic merge_awake;
+  logic ingest_clk;
+  logic window_clk;
+  logic [1:0] table_clk;
   logic tables_clk;
   logic spill_clk;
   logic drain_clk;
@@ -213,8 +219,26 @@ module fmu_part
   end
 
   // Ingest
+  // The queue enable samples in_valid itself, because a beat reaches the queue
+  // one edge after the port register takes it, and the gate needs that edge
+  // of warning.
+  always_ff @(posedge core_clk or negedge func_rst_n) begin
+    if (!func_rst_n)
+      ingest_awake <= 1'b1;
+    else
+      ingest_awake <= in_valid || arriving || head_valid;
+  end
+
+  fmu_clock_gate u_gate_ingest (
+    .clk(core_clk),
+    .enable(ingest_awake),
+    .test_enable(test_mode),
+    .gated_clk(ingest_clk)
+  );
+
   fmu_part_ingest u_ingest (
     .clk(core_clk),
+    .queue_clk(ingest_clk),
     .rst_n(func_rst_n),
     .part_id(part),
     .in_valid(in_valid),
@@ -275,7 +299,27 @@ module fmu_part
     .drain_partial(drain_partial),
     .drain_pass_end(drain_pass_end),
     .drain_colmajor(drain_colmajor),
+    .window_busy(window_busy),
     .window_done(window_done)
+  );
+
+  // Window clock for the table port registers, the collars and the control of
+  // the spill, drain, heads, link and merged stream
+  // Every term rises at least an edge before the work that it covers, from a
+  // beat entering the queue to the last beat of a window on ms_*. The
+  // functional reset holds the gate open in MBIST.
+  always_ff @(posedge core_clk or negedge func_rst_n) begin
+    if (!func_rst_n)
+      window_awake <= 1'b1;
+    else
+      window_awake <= arriving || head_valid || tables_awake || spill_start || spill_busy || window_busy;
+  end
+
+  fmu_clock_gate u_gate_window (
+    .clk(core_clk),
+    .enable(window_awake),
+    .test_enable(test_mode),
+    .gated_clk(window_clk)
   );
 
   // Spill sorter
@@ -297,7 +341,7 @@ module fmu_part
   );
 
   fmu_part_spill u_spill (
-    .clk(core_clk),
+    .clk(window_clk),
     .sort_clk(spill_clk),
     .rst_n(func_rst_n),
     .part_id(part),
@@ -328,8 +372,19 @@ module fmu_part
   assign spill_rdata = fill_select ? table_b_rdata[1][24:0] : table_b_rdata[0][24:0];
   assign drain_rdata = fill_select ? table_b_rdata[0][24:0] : table_b_rdata[1][24:0];
 
+  // Gate each table's port registers and collar
+  for (genvar t = 0; t < 2; t++) begin : g_table_gate
+    fmu_clock_gate u_gate (
+      .clk(core_clk),
+      .enable(window_awake),
+      .test_enable(test_mode),
+      .gated_clk(table_clk[t])
+    );
+  end
+
   fmu_sram_2p u_table0 (
     .clk(core_clk),
+    .gated_clk(table_clk[0]),
     .bist_en(mbist_mode),
     .a_read(1'b0),
     .a_write(table_a_write[0]),
@@ -355,6 +410,7 @@ module fmu_part
 
   fmu_sram_2p u_table1 (
     .clk(core_clk),
+    .gated_clk(table_clk[1]),
     .bist_en(mbist_mode),
     .a_read(1'b0),
     .a_write(table_a_write[1]),
@@ -383,7 +439,7 @@ module fmu_part
     .WIDTH(32),
     .TWO_PORT(1)
   ) u_collar0 (
-    .clk(core_clk),
+    .clk(table_clk[0]),
     .rst_n(rst_n),
     .bist_valid(test_valid),
     .bist_port(test_port),
@@ -409,7 +465,7 @@ module fmu_part
     .WIDTH(32),
     .TWO_PORT(1)
   ) u_collar1 (
-    .clk(core_clk),
+    .clk(table_clk[1]),
     .rst_n(rst_n),
     .bist_valid(test_valid),
     .bist_port(test_port),
@@ -456,7 +512,7 @@ module fmu_part
   );
 
   fmu_part_drain u_drain (
-    .clk(core_clk),
+    .clk(window_clk),
     .sort_clk(drain_clk),
     .rst_n(func_rst_n),
     .start(drain_start),
@@ -489,7 +545,7 @@ module fmu_part
       .RUN(h),
       .SPARE(h == 1 ? FIRST_HEAD_SPARE : HEAD_SPARE)
     ) u_head (
-      .clk(core_clk),
+      .clk(window_clk),
       .fifo_clk(heads_clk),
       .rst_n(func_rst_n),
       .start(drain_start),
@@ -532,6 +588,7 @@ module fmu_part
   // Merged stream
   fmu_part_stream u_stream (
     .clk(core_clk),
+    .gated_clk(window_clk),
     .rst_n(func_rst_n),
     .part_id(part),
     .emit_valid(emit_valid),
@@ -555,6 +612,7 @@ module fmu_part
   // Spill link
   fmu_part_link u_link (
     .clk(core_clk),
+    .gated_clk(window_clk),
     .rst_n(func_rst_n),
     .request_valid(request_valid),
     .request_slot(request_slot),

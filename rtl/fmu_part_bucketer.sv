@@ -43,6 +43,7 @@ module fmu_part_bucketer
   output logic                                       drain_partial,
   output logic                                       drain_pass_end,
   output logic                                       drain_colmajor,
+  output logic                                       window_busy,
   input  logic                                       window_done
 );
 
@@ -73,7 +74,6 @@ module fmu_part_bucketer
   logic               closed_partial;
   logic               closed_pass_end;
   logic               closed_colmajor;
-  logic               window_busy;
   logic               swap;
 
   logic               queue_push;

@@ -3,6 +3,7 @@ module fmu_part_ingest
   import fmu_pkg::*;
 (
   input  logic        clk,
+  input  logic        queue_clk,
   input  logic        rst_n,
   input  logic [1:0]  part_id,
   input  logic        in_valid,
@@ -56,7 +57,7 @@ module fmu_part_ingest
     .WIDTH(33),
     .DEPTH(ENTRIES)
   ) u_queue (
-    .clk(clk),
+    .clk(queue_clk),
     .rst_n(rst_n),
     .flush(1'b0),
     .push(port_valid),
@@ -82,7 +83,7 @@ module fmu_part_ingest
   end
 
   // Count dropped records
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n)
       drop_count <= '0;
     else if (head_pop && head_foreign && drop_count != 16'hFFFF)

@@ -3,6 +3,7 @@ module fmu_part_link
   import fmu_pkg::*;
 (
   input  logic            clk,
+  input  logic            gated_clk,
   input  logic            rst_n,
   input  logic [3:1]      request_valid,
   input  logic [3:1][SLOT_BITS-1:0] request_slot,
@@ -46,7 +47,7 @@ module fmu_part_link
   end
 
   // Drive the port
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       sp_req_valid <= 1'b0;
       sp_req_write <= 1'b0;

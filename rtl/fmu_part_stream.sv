@@ -1,6 +1,7 @@
 // Duplicate drop and merged-stream sender
 module fmu_part_stream (
   input  logic        clk,
+  input  logic        gated_clk,
   input  logic        rst_n,
   input  logic [1:0]  part_id,
   input  logic        emit_valid,
@@ -38,7 +39,7 @@ module fmu_part_stream (
   end
 
   // Register the merge output
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       merged_valid <= 1'b0;
       merged_end <= 1'b0;
@@ -48,7 +49,7 @@ module fmu_part_stream (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (go && emit_valid)
       merged_key <= emit_key;
   end
@@ -59,7 +60,7 @@ module fmu_part_stream (
   assign send_last = merged_end;
   assign window_done = send && send_last;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       held <= 1'b0;
     end else if (go) begin
@@ -70,13 +71,13 @@ module fmu_part_stream (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (go && merged_valid)
       held_key <= merged_key;
   end
 
   // Drive the port
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       ms_valid <= 1'b0;
       ms_data <= '0;

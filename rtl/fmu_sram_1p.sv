@@ -1,6 +1,7 @@
 // Single-port 512x64 SRAM wrapper
 module fmu_sram_1p (
   input  logic        clk,
+  input  logic        gated_clk,
   input  logic        bist_en,
 
   input  logic        read,
@@ -25,7 +26,9 @@ module fmu_sram_1p (
   logic        capture;
 
   // Register the functional inputs at the pins
-  always_ff @(posedge clk) begin
+  // The registers run on the gated clock and the macro on the ungated one, so
+  // that the tree can still clock the macro early for its read path.
+  always_ff @(posedge gated_clk) begin
     men <= read | write;
     wen <= write;
     ren <= read;
@@ -34,12 +37,12 @@ module fmu_sram_1p (
   end
 
   // Note a read at this edge
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     capture <= bist_en ? (bist_men & bist_ren) : (men & ren);
   end
 
   // Capture read data against the macro outputs
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (capture)
       rdata <= dout;
   end

@@ -1,6 +1,7 @@
 // Two-port 512x32 SRAM wrapper
 module fmu_sram_2p (
   input  logic        clk,
+  input  logic        gated_clk,
   input  logic        bist_en,
 
   input  logic        a_read,
@@ -43,7 +44,9 @@ module fmu_sram_2p (
   logic        b_capture;
 
   // Register the functional inputs at the pins
-  always_ff @(posedge clk) begin
+  // The registers run on the gated clock and the macro on the ungated one, so
+  // that the tree can still clock the macro early for its read path.
+  always_ff @(posedge gated_clk) begin
     a_men <= a_read | a_write;
     a_wen <= a_write;
     a_ren <= a_read;
@@ -57,13 +60,13 @@ module fmu_sram_2p (
   end
 
   // Note which port read at this edge
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     a_capture <= bist_en ? (bist_a_men & bist_a_ren) : (a_men & a_ren);
     b_capture <= bist_en ? (bist_b_men & bist_b_ren) : (b_men & b_ren);
   end
 
   // Capture read data against the macro outputs
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (a_capture)
       a_rdata <= a_dout;
     if (b_capture)

@@ -93,6 +93,7 @@ module fmu_top
   // Spill engines and banks
   logic        spill_clk;
   logic        spill_clock_enable;
+  logic        spill_port_clk [2];
   logic        link_write_request [4];
   logic        link_write_bank [4];
   logic [8:0]  link_write_addr [4];
@@ -130,6 +131,7 @@ module fmu_top
   // Line-list path
   logic        ll_clk;
   logic        ll_clock_enable;
+  logic        llbuf_port_clk [2];
   logic        entry_valid [4];
   logic [31:0] entry_data [4];
   logic        entry_pop [4];
@@ -388,13 +390,15 @@ module fmu_top
   assign scan_out[19:16] = '0;
 
   // Spill clock
+  // It also opens the gates of the spill buffer's port registers, which the
+  // collars need for their reads in MBIST.
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n)
       spill_clock_enable <= 1'b1;
     else
       spill_clock_enable <= sp_req_valid[0] || sp_req_valid[1] || sp_req_valid[2] || sp_req_valid[3]
                          || link_busy[0] || link_busy[1] || link_busy[2] || link_busy[3]
-                         || bank_busy[0] || bank_busy[1] || alloc_busy;
+                         || bank_busy[0] || bank_busy[1] || alloc_busy || mbist_mode;
   end
 
   fmu_clock_gate u_spill_clock_gate (
@@ -512,8 +516,21 @@ module fmu_top
   end
 
   // Spill buffer
+  // Give each bank's port registers a gate of their own. Behind spill_clk,
+  // synthesis would merge the address register with the arbiter's copy of the
+  // access, which is not placed at the macro.
+  for (genvar bank = 0; bank < 2; bank++) begin : gen_spill_port_gate
+    fmu_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (spill_clock_enable),
+      .test_enable (test_mode),
+      .gated_clk   (spill_port_clk[bank])
+    );
+  end
+
   fmu_sram_1p u_spill0 (
     .clk       (core_clk),
+    .gated_clk (spill_port_clk[0]),
     .bist_en   (mbist_mode),
     .read      (bank_read[0]),
     .write     (bank_write[0]),
@@ -555,6 +572,7 @@ module fmu_top
 
   fmu_sram_1p u_spill1 (
     .clk       (core_clk),
+    .gated_clk (spill_port_clk[1]),
     .bist_en   (mbist_mode),
     .read      (bank_read[1]),
     .write     (bank_write[1]),
@@ -595,6 +613,8 @@ module fmu_top
   );
 
   // Line-list clock
+  // It also opens the gates of the line-list buffer's port registers, as the
+  // spill clock does for the spill buffer.
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n)
       ll_clock_enable <= 1'b1;
@@ -602,7 +622,7 @@ module fmu_top
       ll_clock_enable <= ms_valid[0] || ms_valid[1] || ms_valid[2] || ms_valid[3]
                       || builder_busy[0] || builder_busy[1] || builder_busy[2] || builder_busy[3]
                       || buffer_busy[0] || buffer_busy[1]
-                      || (skid_count[0] != 0) || (skid_count[1] != 0) || ll_valid;
+                      || (skid_count[0] != 0) || (skid_count[1] != 0) || ll_valid || mbist_mode;
   end
 
   fmu_clock_gate u_ll_clock_gate (
@@ -706,8 +726,18 @@ module fmu_top
   end
 
   // Line-list buffer
+  for (genvar lane = 0; lane < 2; lane++) begin : gen_llbuf_port_gate
+    fmu_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (ll_clock_enable),
+      .test_enable (test_mode),
+      .gated_clk   (llbuf_port_clk[lane])
+    );
+  end
+
   fmu_sram_2p u_llbuf0 (
     .clk         (core_clk),
+    .gated_clk   (llbuf_port_clk[0]),
     .bist_en     (mbist_mode),
     .a_read      (1'b0),
     .a_write     (llbuf_a_write[0]),
@@ -759,6 +789,7 @@ module fmu_top
 
   fmu_sram_2p u_llbuf1 (
     .clk         (core_clk),
+    .gated_clk   (llbuf_port_clk[1]),
     .bist_en     (mbist_mode),
     .a_read      (1'b0),
     .a_write     (llbuf_a_write[1]),
