@@ -330,3 +330,28 @@ RTL landed. The reader worked cases through the RTL and ran nothing.
      - RTL assertions in every run (a grant takes a free slot, a free slot
        exists while a token is wanted, a grant follows within an edge), and
        the spill_end run's slot exhaustion and refill
+   * - F2
+     - Clock gates near the root cut the ingest queue and drop counter, the
+       window logic (spill sorter control, drain, heads, sending registers
+       of the link and the stream) and each table's port registers and
+       collar in the partition, and each spill and line-list wrapper's port
+       registers at the top. Enables come from registers that reset to 1,
+       and receiving port registers stay on the ungated clock.
+     - own idle-power check of 11:18 of the first pass: 23.3% of full load
+       on the final netlists, 5,611 registers clocked in idle
+     - Accepted with changes. No gated register needs to change in an edge
+       where its gate is closed, for the first record after a long gap, a
+       record every cycle, back-pressure, refills, grants, pass end, the
+       swap and drain and early closes, and every enable stays high through
+       the trailing edges. The refill latency keeps its 9 edges. The reader
+       asked for the hold of the macro pins to be read again, since the
+       wrappers' registers and the macros now diverge at a gate, for the
+       wrapper comment that spoke of clocking the macros early to be
+       rewritten, and for the documents to list the gates. Adding
+       ``mbist_mode`` to the top's spill and line-list enables also clocks
+       the allocator, links and builders in MBIST, which changes nothing
+       there.
+     - idle run and a record after a long idle gap, every bench run from
+       four start states, and a bench built without each enable term in
+       turn, which failed every time. Idle power on the synthesized
+       netlists 8.1% (9.770 of 120.869 mW); not yet measured on a layout

@@ -59,7 +59,8 @@ pins, so the input budget is spent on a short wire and the path down to the
 bucketer has a whole cycle. The key of each record is formed with
 ``record_to_key`` and the key order of its pass. A record whose site[3:2]
 differs from ``part_id`` is dropped and counted by a saturating 16-bit counter
-on ``core_clk``, which drives ``drop_count`` from a register. The
+on the ingest queue's gated clock, which drives ``drop_count`` from a
+register. The
 ``in_last`` of a dropped record still ends the pass. The bucket of a record is key[29:25], that is
 {site[1:0], bank[3:1]}, so bucket order is key order.
 
@@ -761,6 +762,24 @@ idle. The gates sit near the root and see an early clock, so every enable
 comes straight from a register. Receiving port registers stay on the ungated
 clock so that the first transfer after idle is never lost.
 
+Each partition has three more gates. ``u_gate_ingest`` clocks the ingest
+queue and the drop counter, from ``ingest_awake``, which follows
+``in_valid``, a beat entering the queue and a valid queue head.
+``u_gate_window`` clocks the control of the spill sorter, the drain, the
+three heads and the sending registers of the spill link and the merged
+stream, from ``window_awake``. That enable follows a beat entering or
+leaving the queue, the tables' own enable, a spill that has started and has
+not sent its last beat, and ``window_busy``, which holds from a window's
+swap until its last beat has left on ``ms_*``. The same enable drives one
+gate for each table's port registers and collar. At the top, each spill and
+line-list wrapper's port registers have a gate of their own, from the
+enables of the spill and line-list logic, which include ``mbist_mode`` so
+that the collars capture read data in MBIST. The macros themselves stay on
+the ungated clock. In idle only the receiving port registers, the
+bucketer's window state and slot tokens, the gate enables, the
+synchronizers and the ring keep a running clock: 1,526 flops on the
+synthesized netlists, against 5,611 before these gates.
+
 Every enable register resets to 1, so that the gates are open while the core
 reset is asserted. A synchronized reset that powers up low never falls, and
 a flop behind a closed gate would then keep its power-up state. Where an
@@ -790,6 +809,11 @@ clock slew (up to 0.19 ns), and 0.40 ns at the fast corner. One delay cell
 (``sg13g2_dlygate4sd3_1``) is therefore placed on every macro input. Its
 output edge of about 0.18 ns lowers the slow-corner requirement to about 0.93
 ns. All figures are from the kit's Liberty before layout.
+
+The wrappers' port registers and the macros are clocked from different
+branches, the registers behind a gate and the macros on the ungated clock,
+so a macro pin's hold check diverges at the gate and carries its OCV. The
+hold of every macro pin is read at sign-off at the slow and fast corners.
 
 The delay cells are inserted after the clock tree, so the placed partition
 still shows the bare register. Its worst hold slack is -0.745 ns at the

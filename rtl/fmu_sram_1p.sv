@@ -26,8 +26,8 @@ module fmu_sram_1p (
   logic        capture;
 
   // Register the functional inputs at the pins
-  // The registers run on the gated clock and the macro on the ungated one, so
-  // that the tree can still clock the macro early for its read path.
+  // The registers run on the gated clock. The macro stays on the ungated one,
+  // where the partition's tree moves its clock pin up the buffer chain.
   always_ff @(posedge gated_clk) begin
     men <= read | write;
     wen <= write;

@@ -198,3 +198,24 @@ survivors are 10, 30, 99 and 103.
        so no window closes differently. The only trace is a later output
        by one cycle, for which the specification gives no bound. A copy
        with the mutation passed all 12 runs.
+
+Survivors after the idle clock gates
+------------------------------------
+
+A mutants run of the partition on the RTL with the idle clock gates (CI's
+set at 6 jobs) killed 90% and 95%, with survivors 9, 20, 31 and 93. 9, 20
+and 93 are as above. Survivor 31 is new:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - No.
+     - Mutant
+     - Why no port test sees it
+   * - 31
+     - ``fmu_part_bucketer.sv:202``, ``closed`` stuck at 1 in
+       ``tables_awake``
+     - The term only holds the tables' clock gate open. With it stuck at
+       1 the gate never closes, so the tables' registers are clocked in
+       idle and only power changes, which no port shows.
