@@ -1145,8 +1145,8 @@ for the two items below, which keep its run open.
 Open items of the first layout pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each item below stands in the pending list of the sign-off configuration,
-with its figure.
+Each item below stood in the pending list of the sign-off configuration,
+with its figure. The second pass took up all three.
 
 - The top misses setup by 0.140 ns at the slow corner on 43 endpoints, all
   in the spill allocator's free-slot search over 256 slots. On the worst
@@ -1168,6 +1168,21 @@ with its figure.
   queue, the heads, the merged stream and the links must move behind gates
   whose enables come from registers, as the clock gating above requires,
   which is an RTL change with this report as its reason.
+
+Second layout pass
+~~~~~~~~~~~~~~~~~~
+
+The second pass built both levels on the frozen outline from a clean
+checkout with ``make results``, with the allocator's registered candidates
+and the interface registers under the partitions' pins. The run record
+*Second layout pass, on the frozen outline* gives its stages and figures.
+The partition met timing in every mode and corner at sign-off, and missed
+only one table data pin's slew limit, which the repair rounds now buffer.
+The allocator is not among the five worst func-mode endpoints of the routed top. Moving the
+interface registers after global placement left long nets behind small
+gates on the links, so they are now placed before it. The clock gates for
+idle power were added to the RTL after this pass and have not been
+through a layout.
 
 Changes against the architecture plan
 -------------------------------------

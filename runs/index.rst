@@ -526,6 +526,16 @@ worst over the slow and fast corners.
      - not run
      - stopped at the target check after about 20 minutes
      - exit 2 on a clean clone of 385aff0: placement utilization 47.6% on the frozen outline against the old 53% bar; the bar was fixed in the next commit
+   * - CI dry run of 17:31
+     - both
+     - make ci
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 14 min 35 s with 8 sign-off jobs
+     - exit 0 on a clean clone of c58a873 (with the idle clock gates)
    * - make-results of 8589f42, partition (12:45 to 14:26)
      - part
      - final, two repair rounds

@@ -10,54 +10,59 @@ buffer with two output lanes, the shared memory BIST controller and a
 register ring on its own clock. The design targets IHP SG13G2 at 120 MHz,
 with twelve SRAM macros and its own MBIST and scan.
 
-![Routed partition, 919.68 x 1,757.70 um](doc/images/fmu_part_routed.png)
+![Routed partition, 960.00 x 1,833.30 um](doc/images/fmu_part_routed.png)
 
-![Routed top, 3,766 x 2,335 um, with the four partitions](doc/images/fmu_top_routed.png)
+![Routed top, 3,927 x 2,434 um, with the four partitions](doc/images/fmu_top_routed.png)
 
-The RTL is frozen. Both levels have been through a layout pass from the
-frozen RTL, with scan stitched by location, clock trees, detailed routing,
-antenna repair and repair rounds on the routes, and both are streamed to
-GDS. The partition passes the sign-off command in full (SIGNOFF PASS,
-signoff fmu_part of 09:39). The top, with the four partitions in its GDS,
-passes DRC, LVS and every other check of the command except setup at the
-slow corner (-0.140 ns on 43 endpoints in the spill allocator) and the
-output load of one link register, which stand in the pending list (signoff
-fmu_top of 11:39, OPEN). Idle power misses its own target. **The design
-is not signed off**: the misses are listed below and, with their causes, in
-`signoff/pending`.
+The RTL is frozen. Both levels have been built on the outline fixed at RTL
+freeze by one `make results` from a clean checkout (run make-results of
+4b8e1f3, record *Second layout pass, on the frozen outline* in `runs/`),
+with scan stitched by location, clock trees, detailed routing, antenna
+repair and repair rounds on the routes, and both are streamed to GDS.
+**The design is not signed off.** The partition's sign-off run passes 28 checks and
+fails on the slew of one table data pin and on the run record, whose area
+figures the new outline moved. The top's final stage and its sign-off run
+had not ended when this page was written, so the top's figures below are
+from its flow. The layout of this pass predates four later changes, none
+of which has been through a layout yet: the partition's repair rounds now
+buffer macro pins over their slew limit, the top's interface registers are
+placed before global placement, and clock gates for idle power were added
+to both levels' RTL (see Open items).
 
 ## Targets
 
-Figures come from the runs named in the last column (records in `runs/`).
-Timing is the sign-off command's, on extracted parasitics, with 5% OCV and
-the specification's uncertainty, at the slow (1.08 V, 125 C), typical and
-fast (1.32 V, -40 C) corners.
+Figures come from the run named in the last column. Timing is the sign-off
+command's, on extracted parasitics, with 5% OCV and the specification's
+uncertainty, at the slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C)
+corners. "Second pass" is the make-results run of 4b8e1f3 (partition
+sign-off of 15:10, top sign-off after it); "first pass" figures are from the
+trial outline and are kept only where the second pass has none.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Output rate, all four partitions loaded | at least 2.0 entries per cycle | 2.0 | testbench `test=workload` |
-| MBIST of all twelve macros | under 20,000 cycles | 10,263 on the RTL and on the final netlists of both levels | testbench `test=mbist`, netlist-mbist of 10:34 |
+| Output rate, all four partitions loaded | at least 2.0 entries per cycle | 2.0 | testbench `test=workload`, both sign-off runs of the second pass |
+| Refill latency without contention | at most 9 cycles | 9 (3 refills timed in each run, 11 in spill_end) | testbench, both sign-off runs of the second pass |
+| MBIST of all twelve macros | under 20,000 cycles | 10,263 on the RTL | testbench `test=mbist`; netlist-mbist of 10:34 (first pass, 10,263 on the final netlists) |
 | Output rate with a dead word line in every partition | no bar | 2.0 | testbench `test=hotbank` |
-| Partition setup slack | at least 0 | +0.151 ns (slow corner, shift-mode reset bypass) | signoff fmu_part of 09:39 |
-| Partition hold slack | at least 0 | +0.020 ns (fast corner) | signoff fmu_part of 09:39 |
-| Partition DRC, LVS, antenna, IR drop | clean, drop at most 2.0% | clean, clean, clean, 0.16% | signoff fmu_part of 09:39 |
-| Partition clock | insertion and skew inside both levels' budget | mean arrival 2.26 ns, skew 0.557 ns (slow) | signoff fmu_part of 09:39 |
-| Top setup and hold slack | at least 0 | setup -0.140 ns (43 endpoints, slow corner), hold +0.040 ns (typical corner) | signoff fmu_top of 11:39 |
-| Top DRC, LVS, antenna, IR drop | clean, drop at most 1.0% | clean, clean, clean, 0.16% | signoff fmu_top of 11:39 |
-| Clock insertion and skew across both levels | at most 5.1 ns and 0.7 ns | 3.656 ns and 0.647 ns (slow), 1.701 ns and 0.357 ns (fast), flat on sign-off's extraction | own-clock-tree of 11:03 |
-| Standard-cell utilization | 53% at placement | partition 53.0% placed, 59.0% final; top 51.3% placed, 58.8% final | own-utilization of 10:18, part-final 09:02, top ECO 10:15 |
-| Outline | about 1.6:1 | 3,766 x 2,335 um, 1.61:1 (trial); 3,927 x 2,434 um (1.61:1) derived for the next pass | top-place of 04:04 |
-| Channels between partitions | at most 25 um | 15.36 um | own-channels of 10:18 |
-| Scan chains | 4 a level, balanced within 10% | partition 4 x 1,425; top 1,502, 1,502, 1,501, 1,501 | scan-shift-part of 09:04, scan-shift-top of 10:27 |
-| Scan shift through every chain | every chain returns its pattern | all 20 chains pass on the final netlists | scan-shift-part of 09:04, scan-shift-top of 10:27 |
-| Idle standard-cell power | at most 15% of full load | 23.3% (71.4 of 306.7 mW) on the final netlists with parasitics; 30.6% on the synthesized ones | idle-power of 11:18 |
-| Flat timing across both levels | at least 0 | setup -0.140 ns in func and mbist at slow; hold +0.037 ns; shift passes | flat-timing of 10:59 |
-| TopMetal2 spacing beside wide lines | 5 um | no pair closer | own-metal-spacing of 10:19 |
-| Control outputs after reset | never unknown | known on the RTL, the synthesized and the final netlists | four-state of 11:34 |
-| Coverage | 90% of lines and branches | lines 100%, branches 99.8% top and 99.6% partition | signoff fmu_part of 09:39, signoff fmu_top of 11:39, CI |
-| Mutants | 85% of 30, 70% of 20 | top 27 of 30 and 19 of 20, partition 27 of 30 and 19 of 20 | signoff fmu_part of 09:39, signoff fmu_top of 11:39, CI |
-| Partition cells (synthesized) | estimate 16,000, size bar 48,000 | 36,243 | part-synth 00:36 |
-| Top's own cells | estimate 11,500, size bar 34,500 | 30,077 synthesized (with the 8 macros and partitions) | top-synth |
+| Partition setup slack | at least 0 | +0.136 ns (slow corner, shift mode), +0.159 ns in func | signoff fmu_part, second pass |
+| Partition hold slack | at least 0 | +0.044 ns (fast corner) | signoff fmu_part, second pass |
+| Partition slew, capacitance, fanout | Liberty's and the SDC's limits | **one table data pin over: 0.681 ns against 0.595 ns** | signoff fmu_part, second pass |
+| Partition DRC, LVS, antenna, IR drop | clean, drop at most 2.0% | clean, clean, clean, 0.136% | signoff fmu_part, second pass |
+| Partition clock | insertion and skew inside both levels' budget | mean arrival 2.30 ns, skew 0.547 ns (slow) | signoff fmu_part, second pass |
+| Partition power | no bar | 56.27 mW (typical, workload activity) | signoff fmu_part, second pass |
+| Top setup slack, func mode | at least 0 | -1.266 ns at the route stage (slow, scaled extraction), before the final repair | flow of the second pass |
+| Top sign-off | SIGNOFF PASS | not ended when this page was written | second pass |
+| Clock insertion and skew, top flow | at most 5.1 ns and 0.7 ns | 3.449 ns and 0.663 ns (slow), 1.656 ns and 0.418 ns (fast), at the route stage | flow of the second pass |
+| Idle standard-cell power | at most 15% of full load | 23.3% on the first pass's final netlists; 8.1% on the synthesized netlists with the clock gates added since (no layout yet) | idle-power of 11:18 (first pass); idle-power on synthesized netlists of the gated RTL |
+| Channels between partitions | at most 25 um | 15.36 um by construction (partitions at x = 20.64, 996.00, 1,971.36 and 2,946.72 um) | top floorplan of the second pass |
+| Standard-cell utilization | 53% on the final database | partition 52.8%, top 51.5% at the route stage (flow figures); the own check on the final databases did not run in this pass | flow of the second pass |
+| Scan chains | 4 a level, balanced within 10% | partition 4 x 1,425; top 1,509, 1,508, 1,508, 1,508 (stitch reports); shift runs through the chains not run in this pass, all 20 passed on the first pass | flow of the second pass; scan-shift of the first pass |
+| Flat timing, TopMetal2 spacing, four-state, netlist MBIST, link loads | the specification's limits | not run in this pass; first pass: flat setup -0.140 ns (func, mbist), hold +0.037 ns; spacing, four-state and MBIST passed | first pass run records |
+| Top's own cells | estimate 11,500, size bar 34,500 | 27,827 logic cells synthesized (36,087 with buffers and ties), 40,419 placed cells at the route stage | sign-off size check on the second pass's synthesized netlist; flow |
+| Outline | the specification's frozen outline | top 3,927 x 2,434 um (9,558,318 um2), partition 960.00 x 1,833.30 um (1,759,968 um2), both at their goals | signoff fmu_part, second pass; top floorplan of the second pass |
+| Coverage | 90% of lines and branches | lines 100%, branches 99.6% partition; top lines 100%, branches 99.8% (CI set) | signoff runs of the second pass, CI |
+| Mutants | 85% of 30, 70% of 20 | partition 90% and 95%; top 28 of 30 and 18 of 20 (CI set) | signoff runs of the second pass, CI |
+| Partition cells (synthesized) | estimate 16,000, size bar 48,000 | 36,243 | signoff fmu_part, second pass |
 
 `BUCKET_DEPTH` is 8. Of the allowed 8 to 16 it comes nearest the estimate
 of 16,000 cells per partition, although none reaches it. The
@@ -67,37 +72,40 @@ drives them.
 ## Open items
 
 Every failing item of the sign-off command and every own check that misses
-stands in `signoff/pending` with its figure and cause. In short:
+stands in `signoff/pending` with its figure and cause, or in this list.
 
-- The top misses setup by 0.140 ns at the slow corner on 43 endpoints, all
-  in the spill allocator's free-slot search over 256 slots (func and mbist
-  modes; flat timing across both levels reads the same). Repair on the
-  routes reaches no further, and finding the next free slot a cycle ahead
-  is an RTL change, which the frozen RTL allows on this report.
-- One response register of link 3 drives 328.5 fF against its 300 fF limit
-  on its long net to partition 3. Each ECO round routes the nets at the
-  partition pins again, and a second round traded it for another register
-  of the same bus and worse setup, so it was set aside.
-- Idle power is 23.3% of full load on the final netlists (30.6% on the
-  synthesized ones) against 15%. The 5,611 registers that stay clocked in
-  idle (the SRAM wrappers' registers, receiving port registers, the ingest
-  queue, the heads and the links) and the tree branches that feed them
-  make all of it.
-  Stopping about half of them needs an RTL change, which the frozen RTL
-  allows on this report.
-- The final stages of both levels in this pass were run by hand with the
-  recipes' commands, on routed databases from before the last script
-  changes, and the top's on partition views written after its routes. A
-  clean `make signoff` therefore runs every stage again from synthesis and
-  can give slightly different figures; it has not been run end to end.
-  The own checks of this pass were run one by one with the commands of
-  their make targets, because those targets' prerequisites would have
-  rebuilt both levels.
+- Partition slew: one table data pin (`u_table1/u_macro/A_DIN[26]`) reads
+  0.681 ns at the slow corner against 0.595 ns. A hold delay cell in the
+  east channel drives it through a long wire, and repair on the routed
+  database sees no wire parasitics. The repair rounds now put a buffer at
+  every macro pin over its limit; on a copy of this run's first-round
+  database that left no slew or capacitance violator. It is not in this
+  run, so the partition's run is FAIL, not OPEN, and the top's levels check
+  cannot pass on it.
+- Top timing after the route: moving the interface registers under the
+  partitions' pins after global placement left their logic where the
+  placer had put it, and the routed top misses func-mode setup by 1.27 ns
+  on a link-1 path, with slew misses on link 0's response registers and
+  on the macros' BIST enables. The registers are now placed before global
+  placement; that is judged at placement only.
+- The flow's own mode times `scan_en` at the functional period. The
+  partition's second repair round left a slow `scan_en` tree, which is met
+  in sign-off's shift mode at 40 ns but enters the partition's timing view
+  with 1.97 ns of setup, so the top's flow reports read `scan_en` as their
+  worst path. The flow mode should time `scan_en` at the shift period.
+- Idle power: clock gates near the root of the partition's ingest queue,
+  window logic and table wrappers, and of the top's SRAM wrappers, were
+  added after this pass's layout and reviewed. On the synthesized netlists
+  idle power is 8.1% of full load; the final netlists with parasitics have
+  not been measured, so the pending row keeps the first pass's 23.3%.
+- `make signoff` ran from a clean clone, but stopped once in the top's
+  clock tree (a tree-builder crash, fixed) and was started again in the
+  same clone, which reran only the stages whose inputs had changed. The own
+  checks of this run come after the top's sign-off run and had not run
+  when this page was written; the own-check figures above are from the
+  first pass where the table says so.
 - Mutant survivors that no port-level test reaches are listed with their
-  reasons in the run records. One top survivor (the spill allocator's
-  written flag) is not explained and has no better test yet.
-- The lock check reads N/A on a clone without the locked limits beside it;
-  it passes in the working checkout.
+  reasons in the run records.
 
 The run records, with the worst paths, are in `runs/`. The specification,
 the interface guide and the review table are in `doc/`. The own checks
@@ -117,10 +125,10 @@ to a scratch folder if you want the build outside the checkout.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants` on both levels, the partition flow through placement with its checks, `signoff run --early` on both levels, the floorplan and scan target check, and the self-tests of the own checks |
-| `make signoff` | Every level from a clean checkout to GDS, `signoff run` of both levels and every own check (`scripts/own_checks.sh`) |
+| `make signoff` | Every level from a clean checkout to GDS, `signoff run` of both levels and every own check (`scripts/own_checks.sh`). It runs two jobs, so that the partition's sign-off run overlaps the top's flow; the partition's layout stages run on 8 threads (synthesis, floorplan and placement on 4), the top's on 8 |
 | `make results` | The same as `make signoff`, then the layout pictures |
 | `make part-final`, `make top-final` | The flow of one level to GDS; a stage reruns only when the content of its inputs changes |
-| `make own-checks`, `make flat-timing` | The own target checks and flat timing across both levels, on the files that sign-off leaves in `build/signoff` |
+| `make own-checks`, `make flat-timing`, `make own-link-loads` | The own target checks, flat timing across both levels, and the spill links' capacitance and slew, on the files that sign-off leaves in `build/signoff` |
 | `make scan-shift-part`, `make scan-shift-top`, `make netlist-mbist` | Shift runs through every chain, and the MBIST runs of the testbench on the netlists |
 | `make idle-power`, `make four-state` | Idle against full-load power, and the four-state simulation after reset |
 | `make pictures` | The small layout pictures in `doc/images` |
