@@ -38,14 +38,28 @@ part-built:
 top-built: part-built
 	$(MAKE) top-final
 
+# A sign-off run that does not pass leaves a note and lets the rest run, so
+# that the top's run and the own checks still give their figures. The last
+# step fails if any note is there.
 signoff-part: part-built
-	signoff run signoff/fmu_part.toml -j $(PART_SIGNOFF_JOBS) --out build/signoff/fmu_part
+	@mkdir -p build/signoff
+	rm -f build/signoff/fmu_part.verdict
+	signoff run signoff/fmu_part.toml -j $(PART_SIGNOFF_JOBS) --out build/signoff/fmu_part \
+	  || echo "signoff fmu_part did not pass, see build/signoff/fmu_part" > build/signoff/fmu_part.verdict
 
 signoff-top: signoff-part top-built
-	signoff run signoff/fmu_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/fmu_top
+	@mkdir -p build/signoff
+	rm -f build/signoff/fmu_top.verdict
+	signoff run signoff/fmu_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/fmu_top \
+	  || echo "signoff fmu_top did not pass, see build/signoff/fmu_top" > build/signoff/fmu_top.verdict
 
 own-targets: signoff-top
-	scripts/own_checks.sh
+	status=0; \
+	scripts/own_checks.sh || status=1; \
+	for level in fmu_part fmu_top; do \
+	  if [ -s build/signoff/$$level.verdict ]; then cat build/signoff/$$level.verdict; status=1; fi; \
+	done; \
+	exit $$status
 
 # The own-check run must fail on a miss that the pending list does not hold
 own-targets-selftest:
