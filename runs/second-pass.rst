@@ -200,3 +200,69 @@ placement and holding them there lets the placer place their logic around
 them. Judged at placement on the same floorplan, that cut the total net
 bounding length from 2.414 to 2.352 Mum and the nets over 1,000 um from
 296 to 274 (commit after this run, not in the recorded run).
+
+The final stage's first session (``top_final.tcl``) repaired on the scaled
+extraction of the routes. It started from 99 slew and capacitance misses
+and inserted 81 buffers, 33 and 3 hold buffers and resized 54 cells (511
+cells new, moved or resized), then rerouted about 2,500 nets at the
+partitions' pins three times for antenna repair, ending with 0 router
+markers and one net over the antenna ratio. Read in func mode on its own
+extraction, the repaired top meets setup by +0.054 ns at slow (link 1's
+``read_written`` again the worst) and hold by +0.055 and +0.027 ns at slow
+and fast, with no slew or capacitance violator. Its insertion delay and
+skew in the flow's report are 3.488 and 0.671 ns at slow.
+
+The ECO session (``top_eco.tcl``) then stopped, and with it the run:
+
+::
+
+   0* |  0 |  0 |  0 |  0 |  0 |  +0.0% |  -0.587 |  -13.9 |  -42.4 |  128 | u_part3/scan_en
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'fanout16604/X' and net 'net16604' at grid (716400, 435600): found route to 1 pins, expected 5
+   Error: top_eco.tcl, 85 RSZ-0074
+
+Its setup repair ran in the flow's mode, where the 128 failing endpoints
+were ``scan_en`` paths into the partitions, and the repair stopped on a net
+whose global route the incremental router did not hold. The ECO now
+repairs setup with ``scan_en`` held low and reports such a stop and goes
+on (commit after this run). By then the partition's sign-off run had
+failed, and make would not have started the top's sign-off run, because
+it depended on the partition's run passing; make now lets the rest run and
+fails at the end.
+
+The top therefore has no final database from make in this pass. To read
+the top at sign-off, its repaired database was streamed by hand with the
+stage's own command (``top_stream.py`` on ``repaired.def`` with the
+partition's final GDS) and given to ``signoff run`` with
+``-D layout=`` pointing at it. That run is a reading of the layout, not the
+make run's result.
+
+Placement before global placement, judged at the route
+------------------------------------------------------
+
+The interface registers placed before global placement (the change above)
+were taken through the top's flow to its route on 6 threads from the same
+floorplan, by hand with the stages' commands. Read in func mode on each
+route's own extraction without corner scaling:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Route of
+     - Setup slow (ns)
+     - Hold slow / fast (ns)
+     - Report lines over a limit
+   * - registers moved after global placement (this pass)
+     - -0.721 (links 0, 1, 3)
+     - -0.008 / -0.015
+     - 80
+   * - registers placed before global placement
+     - -0.949 (``u_spill0.din``, 3 endpoints)
+     - -0.098 / -0.022
+     - 47
+
+The link paths left the worst list. The new worst path ends in one
+``sg13g2_buf_1`` that placement repair put on a 431 fF net (1.88 ns), which
+the final stage's repair bars and resizes. The change halves the lines over
+a limit but does not improve the worst slack before the final repair, so
+it is kept as a better start for the repair, not as a proven fix.

@@ -81,8 +81,18 @@ set_case_analysis 0 [get_ports test_mode]
 unset_disable_timing -from A0 -to X $ring_mux
 set_disable_timing -from A1 -to X $ring_mux
 
-# Repair setup and hold in the flow's mode
-repair_timing -setup -setup_margin 0.1 -repair_tns 100
+# Repair setup with scan_en held low, then hold in the flow's mode
+# In the flow's mode scan_en is timed at the functional period, and the
+# partition's view sets it up 1.97 ns early, so setup repair chased those
+# pins. Sign-off times scan_en only in the shift mode at 40 ns. On the
+# second pass's database repair_timing also stopped with RSZ-0074 (no
+# global route tree for a net that the hold repair had split); the stage
+# reports such a stop and goes on, and sign-off judges what is left.
+set_case_analysis 0 [get_ports scan_en]
+if {[catch {repair_timing -setup -setup_margin 0.1 -repair_tns 100} message]} {
+  puts "top: setup repair stopped: $message"
+}
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 2
 puts [format "top: setup %.3f ns, hold %.3f ns after the edits" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]

@@ -21,9 +21,11 @@ with scan stitched by location, clock trees, detailed routing, antenna
 repair and repair rounds on the routes, and both are streamed to GDS.
 **The design is not signed off.** The partition's sign-off run passes 28 checks and
 fails on the slew of one table data pin and on the run record, whose area
-figures the new outline moved. The top's final stage and its sign-off run
-had not ended when this page was written, so the top's figures below are
-from its flow. The layout of this pass predates four later changes, none
+figures the new outline moved. The top's final stage repaired the routes
+and then stopped in its ECO session on a tool error (RSZ-0074), so make left
+the top without a final database. Its repaired database was given to the
+sign-off command by hand for a reading, which meets setup and hold in every
+mode and corner and is described under Open items. The layout of this pass predates four later changes, none
 of which has been through a layout yet: the partition's repair rounds now
 buffer macro pins over their slew limit, the top's interface registers are
 placed before global placement, and clock gates for idle power were added
@@ -50,8 +52,9 @@ trial outline and are kept only where the second pass has none.
 | Partition DRC, LVS, antenna, IR drop | clean, drop at most 2.0% | clean, clean, clean, 0.136% | signoff fmu_part, second pass |
 | Partition clock | insertion and skew inside both levels' budget | mean arrival 2.30 ns, skew 0.547 ns (slow) | signoff fmu_part, second pass |
 | Partition power | no bar | 56.27 mW (typical, workload activity) | signoff fmu_part, second pass |
-| Top setup slack, func mode | at least 0 | -1.266 ns at the route stage (slow, scaled extraction), before the final repair | flow of the second pass |
-| Top sign-off | SIGNOFF PASS | not ended when this page was written | second pass |
+| Top setup and hold slack | at least 0 | all 60 items met in func, mbist and shift at slow, typical and fast | sign-off reading of the repaired top (by hand, second pass) |
+| Top setup slack on the routes before repair | at least 0 | -1.266 ns (func, slow, scaled extraction) | flow of the second pass |
+| Top sign-off | SIGNOFF PASS | no make result: the ECO session stopped (RSZ-0074); the hand reading fails on four clock buffers' fanout (16 against 8), one 300.1 fF load and one antenna ratio (227.95 against 200) | sign-off reading of the repaired top |
 | Clock insertion and skew, top flow | at most 5.1 ns and 0.7 ns | 3.449 ns and 0.663 ns (slow), 1.656 ns and 0.418 ns (fast), at the route stage | flow of the second pass |
 | Idle standard-cell power | at most 15% of full load | 23.3% on the first pass's final netlists; 8.1% on the synthesized netlists with the clock gates added since (no layout yet) | idle-power of 11:18 (first pass); idle-power on synthesized netlists of the gated RTL |
 | Channels between partitions | at most 25 um | 15.36 um by construction (partitions at x = 20.64, 996.00, 1,971.36 and 2,946.72 um) | top floorplan of the second pass |
@@ -82,6 +85,16 @@ stands in `signoff/pending` with its figure and cause, or in this list.
   database that left no slew or capacitance violator. It is not in this
   run, so the partition's run is FAIL, not OPEN, and the top's levels check
   cannot pass on it.
+- Top final stage: the ECO session's setup repair ran in the flow's mode,
+  chased the partitions' `scan_en` pins and stopped on RSZ-0074 (no global
+  route tree for a net that hold repair had split), which ended the make
+  run. The ECO now repairs setup with `scan_en` held low and reports such
+  a stop and goes on. The sign-off reading of the repaired top (before
+  the ECO) meets every slack item, routing, gatesim, power and IR, and
+  fails on four first-level face clock buffers that drive 16 buffers each
+  against the fanout limit of 8, on one load of 300.1 fF against 300 fF
+  and on one antenna ratio of 227.95 against 200; the ECO buffers such
+  loads and repairs antennas, and the face trees need a split.
 - Top timing after the route: moving the interface registers under the
   partitions' pins after global placement left their logic where the
   placer had put it, and the routed top misses func-mode setup by 1.27 ns
