@@ -48,6 +48,43 @@ if {[llength $clones] > 0} {
 }
 set gates [hub_gates]
 
+# Split tree buffers over the fanout limit
+# Where the face registers stand in a few rows under a partition's pins,
+# the builder gave the first-level buffer of two face trees 16 buffers to
+# drive, against the kit's fanout limit of 8. Such a buffer now drives
+# twins of itself, each taking at most 8 of its loads in order of x.
+set split_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set out [[$inst findITerm X] getNet]
+  if {$out eq "NULL"} {
+    continue
+  }
+  set loads [lmap iterm [$out getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] <= $::env(CTS_CLUSTER_SIZE)} {
+    continue
+  }
+  set loads [lsort -command {apply {{a b} {
+    expr {[lindex [pin_center $a] 0] < [lindex [pin_center $b] 0] ? -1 : 1}
+  }}} $loads]
+  set groups [expr {int(ceil([llength $loads] / double($::env(CTS_CLUSTER_SIZE))))}]
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    lassign [centroid $members] x y
+    set twin [add_buffer [$inst getName]_split$group [[$inst getMaster] getName] $x $y $out]
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $twin
+    }
+  }
+  puts "top: [$inst getName] drove [llength $loads] loads, now $groups twins"
+  incr split_buffers
+}
+puts "top: $split_buffers tree buffers over the fanout limit split"
+
 # Clock each SRAM beside its own port registers
 # The tree builder would put the SRAMs on a tree of their own, clocked
 # apart from the registers that face them, so they are left off the taps
