@@ -229,6 +229,13 @@ failed, and make would not have started the top's sign-off run, because
 it depended on the partition's run passing; make now lets the rest run and
 fails at the end.
 
+The changed ECO was run by hand on the same repaired database (6 threads).
+Its setup repair, with ``scan_en`` held low, found 1 endpoint instead of
+128 and did not stop, 20 cells changed, and after one antenna round it
+ended with 0 router markers and 0 nets over the antenna ratio, hold +0.055
+and +0.051 ns at slow and fast on its extraction. That database was not
+given to sign-off.
+
 The top therefore has no final database from make in this pass. To read
 the top at sign-off, its repaired database was streamed by hand with the
 stage's own command (``top_stream.py`` on ``repaired.def`` with the
