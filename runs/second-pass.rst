@@ -273,3 +273,62 @@ The link paths left the worst list. The new worst path ends in one
 the final stage's repair bars and resizes. The change halves the lines over
 a limit but does not improve the worst slack before the final repair, so
 it is kept as a better start for the repair, not as a proven fix.
+
+Sign-off reading of the repaired top
+------------------------------------
+
+The reading (``signoff run signoff/fmu_top.toml -D layout=`` on the
+repaired database, 8 jobs, started 17:57, run signoff fmu_top of 17:57)
+gave:
+
+::
+
+   PASS  slack        60 of 60 items passed, 214 s
+   FAIL  antenna      0 of 1 items passed, 107 s
+           fail nets: 1 nets break an antenna rule: net16001 on Metal3 at _35474_/A1 (ratio 227.95, at most 200.00)
+   FAIL  electrical   16 of 28 items passed, 209 s
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst place16004/X 300.1 fF (at most 300)
+           fail fanout/func/slow_1p08V_125C: 4 pins over; worst clkbuf_1_0_0_clock_face1_net/X 16 (at most 8), clkbuf_1_0_0_clock_face3_net/X 16 (at most 8)
+
+It passed lock, design, size, placement, bench, structure, grid, equiv,
+crossings, coverage, parasitics, corners, clocks, exceptions, constrained,
+sdc, macros, routing, gatesim (24 items), power, IR, RTL, LVS (12 items)
+and mutants. The levels check cannot pass while the partition's run is
+FAIL. The four fanout misses are first-level buffers of the face trees of
+partitions 1 and 3, each driving 16 buffers; the balance session now
+splits such buffers (commit after this run), and on the run's tree
+database it split exactly these four. The ECO, which did not run in the
+make run, buffers heavy loads and repairs antennas, and its hand run above
+ended with 0 nets over the antenna ratio.
+
+Own checks on the same files (the make targets, run by hand in the run's
+clone):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Check
+     - Result
+     - Verdict
+   * - own-link-loads
+     - worst load 0.216 pF of 0.300 pF (link 3, ``sp_rsp_slot[0]``), worst
+       slew 1.44 ns of 2.51 ns (link 3); the link-3 load of the first pass
+       (328.5 fF) is gone
+     - PASS, all 8 items
+   * - own-clock-tree
+     - insertion 3.691 ns and skew 0.703 ns at slow, 1.717 ns and 0.355 ns
+       at fast, from the core_clk pin to every flop and macro of both
+       levels
+     - FAIL, skew at slow over 0.7 ns by 3 ps
+   * - flat-timing
+     - func and mbist: setup +0.054 ns and hold +0.033 ns at slow, +2.455
+       and +0.027 ns at fast. shift: setup +1.574 ns, hold -0.057 ns at
+       slow on 9 endpoints, all from ``ring_in_data`` and ``ring_in_frame``
+       to the ring's input registers; +0.027 ns at fast
+     - FAIL, shift hold at slow
+
+The top's own sign-off reading met the same shift-mode port paths, so the
+flat session and the top's view-based session differ on them. The cause
+has not been found; the port budgets count from the mean clock arrival at
+the registers, which the flat session takes over both levels.

@@ -54,13 +54,15 @@ trial outline and are kept only where the second pass has none.
 | Partition power | no bar | 56.27 mW (typical, workload activity) | signoff fmu_part, second pass |
 | Top setup and hold slack | at least 0 | all 60 items met in func, mbist and shift at slow, typical and fast | sign-off reading of the repaired top (by hand, second pass) |
 | Top setup slack on the routes before repair | at least 0 | -1.266 ns (func, slow, scaled extraction) | flow of the second pass |
-| Top sign-off | SIGNOFF PASS | no make result: the ECO session stopped (RSZ-0074); the hand reading fails on four clock buffers' fanout (16 against 8), one 300.1 fF load and one antenna ratio (227.95 against 200) | sign-off reading of the repaired top |
-| Clock insertion and skew, top flow | at most 5.1 ns and 0.7 ns | 3.449 ns and 0.663 ns (slow), 1.656 ns and 0.418 ns (fast), at the route stage | flow of the second pass |
+| Top sign-off | SIGNOFF PASS | no make result: the ECO session stopped (RSZ-0074); the hand reading fails on four clock buffers' fanout (16 against 8), one 300.1 fF load and one antenna ratio (227.95 against 200), and levels; passes LVS, gatesim, routing, power, IR and the rest; its DRC had not ended when this page was written | sign-off reading of the repaired top |
+| Flat timing across both levels | at least 0 in every mode | func and mbist: setup +0.054 ns, hold +0.033 ns (slow), +0.027 ns (fast); shift: hold -0.057 ns at slow on 9 ring input ports | flat-timing on the sign-off reading's files |
+| Clock insertion and skew across both levels | at most 5.1 ns and 0.7 ns | 3.691 ns and **0.703 ns** (slow), 1.717 ns and 0.355 ns (fast) | own-clock-tree on the sign-off reading's files |
+| Spill-link loads | Liberty's limits | worst 0.216 of 0.300 pF and 1.44 of 2.51 ns (link 3); all four links pass | own-link-loads on the sign-off reading's files |
 | Idle standard-cell power | at most 15% of full load | 23.3% on the first pass's final netlists; 8.1% on the synthesized netlists with the clock gates added since (no layout yet) | idle-power of 11:18 (first pass); idle-power on synthesized netlists of the gated RTL |
 | Channels between partitions | at most 25 um | 15.36 um by construction (partitions at x = 20.64, 996.00, 1,971.36 and 2,946.72 um) | top floorplan of the second pass |
 | Standard-cell utilization | 53% on the final database | partition 52.8%, top 51.5% at the route stage (flow figures); the own check on the final databases did not run in this pass | flow of the second pass |
 | Scan chains | 4 a level, balanced within 10% | partition 4 x 1,425; top 1,509, 1,508, 1,508, 1,508 (stitch reports); shift runs through the chains not run in this pass, all 20 passed on the first pass | flow of the second pass; scan-shift of the first pass |
-| Flat timing, TopMetal2 spacing, four-state, netlist MBIST, link loads | the specification's limits | not run in this pass; first pass: flat setup -0.140 ns (func, mbist), hold +0.037 ns; spacing, four-state and MBIST passed | first pass run records |
+| TopMetal2 spacing, four-state, netlist MBIST, idle power, scan shift | the specification's limits | not run in this pass; on the first pass spacing, four-state, MBIST and all 20 shift runs passed | first pass run records |
 | Top's own cells | estimate 11,500, size bar 34,500 | 27,827 logic cells synthesized (36,087 with buffers and ties), 40,419 placed cells at the route stage | sign-off size check on the second pass's synthesized netlist; flow |
 | Outline | the specification's frozen outline | top 3,927 x 2,434 um (9,558,318 um2), partition 960.00 x 1,833.30 um (1,759,968 um2), both at their goals | signoff fmu_part, second pass; top floorplan of the second pass |
 | Coverage | 90% of lines and branches | lines 100%, branches 99.6% partition; top lines 100%, branches 99.8% (CI set) | signoff runs of the second pass, CI |
@@ -95,6 +97,11 @@ stands in `signoff/pending` with its figure and cause, or in this list.
   against the fanout limit of 8, on one load of 300.1 fF against 300 fF
   and on one antenna ratio of 227.95 against 200; the ECO buffers such
   loads and repairs antennas, and the face trees need a split.
+- Across both levels, read flat on the sign-off reading's files, clock
+  skew is 0.703 ns at slow against 0.7 ns, and shift-mode hold misses by
+  0.057 ns at slow on 9 ring input ports that the top's own sign-off
+  reading meets; the flat session takes the ports' mean clock arrival over
+  both levels' registers, and the cause has not been found.
 - Top timing after the route: moving the interface registers under the
   partitions' pins after global placement left their logic where the
   placer had put it, and the routed top misses func-mode setup by 1.27 ns
