@@ -10,9 +10,9 @@ buffer with two output lanes, the shared memory BIST controller and a
 register ring on its own clock. The design targets IHP SG13G2 at 120 MHz,
 with twelve SRAM macros and its own MBIST and scan.
 
-![Routed partition, 960.00 x 1,833.30 um](doc/images/fmu_part_routed.png)
+![Routed partition of the second pass, 960.00 x 1,833.30 um](doc/images/fmu_part_routed.png)
 
-![Routed top, 3,927 x 2,434 um, with the four partitions](doc/images/fmu_top_routed.png)
+![Routed top of the second pass (its repaired database), 3,927 x 2,434 um, with the four partitions](doc/images/fmu_top_routed.png)
 
 The RTL is frozen. Both levels have been built on the outline fixed at RTL
 freeze by one `make results` from a clean checkout (run make-results of
