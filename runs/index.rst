@@ -536,6 +536,16 @@ worst over the slow and fast corners.
      - not run
      - 14 min 35 s with 8 sign-off jobs
      - exit 0 on a clean clone of c58a873 (with the idle clock gates)
+   * - CI dry run of 19:04
+     - both
+     - make ci
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 16 min 14 s with 8 sign-off jobs
+     - exit 0 on a clean clone of 3d710a7
    * - make-results of 8589f42, partition (12:45 to 14:26)
      - part
      - final, two repair rounds
