@@ -20,8 +20,8 @@ the die. Clock, reset, ring, scan and MBIST pins are on the south edge.
 The block presents its supplies on TopMetal2. Connect your grid to them on
 TopMetal2 and keep the kit's TM2.bR spacing where your straps run beside the
 block's. The block's share of the 3% static IR drop is 2.0% in each
-partition and 1.0% at the top, of which the routed layout uses 0.16% at
-each level. Budget the drop of your grid up to the block's pins on top of
+partition and 1.0% at the top, of which the routed layout of the second
+pass uses 0.136% in the partition and 0.189% at the top. Budget the drop of your grid up to the block's pins on top of
 that share.
 
 Clocks and constraints

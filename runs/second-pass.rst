@@ -290,10 +290,23 @@ gave:
            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst place16004/X 300.1 fF (at most 300)
            fail fanout/func/slow_1p08V_125C: 4 pins over; worst clkbuf_1_0_0_clock_face1_net/X 16 (at most 8), clkbuf_1_0_0_clock_face3_net/X 16 (at most 8)
 
-It passed lock, design, size, placement, bench, structure, grid, equiv,
+Its verdict, after 85 minutes (DRC 5,112 s):
+
+::
+
+   PASS  drc          3 of 3 items passed, 5112 s
+   FAIL  levels       0 of 1 items passed, 0 s
+   FAIL  record       16 of 23 items passed, 0 s
+   SIGNOFF FAIL fmu_top (not signed off): 27 passed; failed: antenna, electrical, levels, record; not applicable: frozen, rebuilt, faults
+
+Setup slack is +0.054 ns and hold +0.027 ns, IR drop 0.189%, power 312.4
+mW, insertion 3.32 ns and skew 0.549 ns over the top's own registers. The
+record fails because the outline, the allocator and the testbench moved
+its figures; the top's figures were not renewed in this pass. It passed
+lock, design, size, placement, bench, structure, grid, equiv,
 crossings, coverage, parasitics, corners, clocks, exceptions, constrained,
-sdc, macros, routing, gatesim (24 items), power, IR, RTL, LVS (12 items)
-and mutants. The levels check cannot pass while the partition's run is
+sdc, macros, routing, gatesim (24 items), power, IR, RTL, LVS (12 items),
+mutants, DRC and goals. The levels check cannot pass while the partition's run is
 FAIL. The four fanout misses are first-level buffers of the face trees of
 partitions 1 and 3, each driving 16 buffers; the balance session now
 splits such buffers (commit after this run), and on the run's tree

@@ -24,8 +24,9 @@ fails on the slew of one table data pin and on the run record, whose area
 figures the new outline moved. The top's final stage repaired the routes
 and then stopped in its ECO session on a tool error (RSZ-0074), so make left
 the top without a final database. Its repaired database was given to the
-sign-off command by hand for a reading, which meets setup and hold in every
-mode and corner and is described under Open items. The layout of this pass predates four later changes, none
+sign-off command by hand for a reading: SIGNOFF FAIL with 27 checks
+passing, DRC and LVS clean, setup and hold met in every mode and corner,
+and four items open, which are described under Open items. The layout of this pass predates four later changes, none
 of which has been through a layout yet: the partition's repair rounds now
 buffer macro pins over their slew limit, the top's interface registers are
 placed before global placement, and clock gates for idle power were added
@@ -52,9 +53,10 @@ trial outline and are kept only where the second pass has none.
 | Partition DRC, LVS, antenna, IR drop | clean, drop at most 2.0% | clean, clean, clean, 0.136% | signoff fmu_part, second pass |
 | Partition clock | insertion and skew inside both levels' budget | mean arrival 2.30 ns, skew 0.547 ns (slow) | signoff fmu_part, second pass |
 | Partition power | no bar | 56.27 mW (typical, workload activity) | signoff fmu_part, second pass |
-| Top setup and hold slack | at least 0 | all 60 items met in func, mbist and shift at slow, typical and fast | sign-off reading of the repaired top (by hand, second pass) |
+| Top setup and hold slack | at least 0 | all 60 items met in func, mbist and shift at slow, typical and fast: setup +0.054 ns (slow), hold +0.027 ns (fast) | sign-off reading of the repaired top (by hand, second pass) |
+| Top DRC, LVS, IR drop, power | clean, drop at most 1.0% | 0 violations, clean, 0.189%, 312.4 mW | sign-off reading of the repaired top |
 | Top setup slack on the routes before repair | at least 0 | -1.266 ns (func, slow, scaled extraction) | flow of the second pass |
-| Top sign-off | SIGNOFF PASS | no make result: the ECO session stopped (RSZ-0074); the hand reading fails on four clock buffers' fanout (16 against 8), one 300.1 fF load and one antenna ratio (227.95 against 200), and levels; passes LVS, gatesim, routing, power, IR and the rest; its DRC had not ended when this page was written | sign-off reading of the repaired top |
+| Top sign-off | SIGNOFF PASS | no make result: the ECO session stopped (RSZ-0074); the hand reading fails on four clock buffers' fanout (16 against 8), one 300.1 fF load and one antenna ratio (227.95 against 200), levels (the partition's run is FAIL) and the record (the outline moved its figures); passes 27 checks, DRC (0) and LVS among them | sign-off reading of the repaired top, SIGNOFF FAIL |
 | Flat timing across both levels | at least 0 in every mode | func and mbist: setup +0.054 ns, hold +0.033 ns (slow), +0.027 ns (fast); shift: hold -0.057 ns at slow on 9 ring input ports | flat-timing on the sign-off reading's files |
 | Clock insertion and skew across both levels | at most 5.1 ns and 0.7 ns | 3.691 ns and **0.703 ns** (slow), 1.717 ns and 0.355 ns (fast) | own-clock-tree on the sign-off reading's files |
 | Spill-link loads | Liberty's limits | worst 0.216 of 0.300 pF and 1.44 of 2.51 ns (link 3); all four links pass | own-link-loads on the sign-off reading's files |
@@ -65,8 +67,8 @@ trial outline and are kept only where the second pass has none.
 | TopMetal2 spacing, four-state, netlist MBIST, idle power, scan shift | the specification's limits | not run in this pass; on the first pass spacing, four-state, MBIST and all 20 shift runs passed | first pass run records |
 | Top's own cells | estimate 11,500, size bar 34,500 | 27,827 logic cells synthesized (36,087 with buffers and ties), 40,419 placed cells at the route stage | sign-off size check on the second pass's synthesized netlist; flow |
 | Outline | the specification's frozen outline | top 3,927 x 2,434 um (9,558,318 um2), partition 960.00 x 1,833.30 um (1,759,968 um2), both at their goals | signoff fmu_part, second pass; top floorplan of the second pass |
-| Coverage | 90% of lines and branches | lines 100%, branches 99.6% partition; top lines 100%, branches 99.8% (CI set) | signoff runs of the second pass, CI |
-| Mutants | 85% of 30, 70% of 20 | partition 90% and 95%; top 28 of 30 and 18 of 20 (CI set) | signoff runs of the second pass, CI |
+| Coverage | 90% of lines and branches | lines 100%, branches 99.6% partition; top lines 100%, branches 99.8% | signoff runs of the second pass, CI |
+| Mutants | 85% of 30, 70% of 20 | partition 90% and 95%; top 93% and 90% | signoff runs of the second pass, CI |
 | Partition cells (synthesized) | estimate 16,000, size bar 48,000 | 36,243 | signoff fmu_part, second pass |
 
 `BUCKET_DEPTH` is 8. Of the allowed 8 to 16 it comes nearest the estimate
