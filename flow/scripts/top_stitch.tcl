@@ -51,6 +51,41 @@ foreach bterm [$block getBTerms] {
 }
 puts "top: $buffered ports buffered"
 
+# Pad the ring inputs for hold in shift mode
+# In shift mode the ring registers run on core_clk behind the ring clock
+# mux, and the ring inputs' budget counts from the mean arrival at all of
+# the block's registers, most of which lie in the partitions. Read flat
+# with 5% OCV on the whole insertion delay, the second pass missed hold on
+# these 9 inputs by 0.057 ns at the slow corner, while the top alone,
+# which sees only its own registers, met it. Setup on these ports has over
+# 20 ns to spare in every mode, so each gets a delay cell after its buffer.
+set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set padded 0
+foreach bterm [$block getBTerms] {
+  if {![string match ring_in_* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set name [regsub -all {\W+} [$bterm getName] _]
+  set buffer [$block findInst ${name}_port_buffer]
+  if {$buffer eq "NULL"} {
+    error "top: [$bterm getName] has no port buffer to pad"
+  }
+  set inner_net [[$buffer findITerm X] getNet]
+  set padded_net [odb::dbNet_create $block ${name}_hold]
+  [$buffer findITerm X] disconnect
+  [$buffer findITerm X] connect $padded_net
+  set inst [odb::dbInst_create $block $delay_master ${name}_hold_delay]
+  [$inst findITerm A] connect $padded_net
+  [$inst findITerm X] connect $inner_net
+  $inst setLocation {*}[$buffer getLocation]
+  $inst setPlacementStatus PLACED
+  incr padded
+}
+if {$padded != 9} {
+  error "top: $padded ring inputs padded, not 9"
+}
+puts "top: $padded ring inputs padded with a delay cell"
+
 # Legalize the lockup latch, its tie cell and the port buffers
 detailed_placement
 check_placement -verbose
