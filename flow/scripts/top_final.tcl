@@ -97,7 +97,7 @@ if {$setup_worst < 0 || $hold_worst < 0 || $electrical_miss > 0 || [llength $slo
   repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
   set_case_analysis 0 [get_ports {test_mode mbist_mode}]
   repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
-  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_last_gasp -skip_gate_cloning
+  repair_setup -setup_margin 0.1 -repair_tns 100 -skip_last_gasp -skip_gate_cloning
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
 
   # Repair hold in shift mode

@@ -117,3 +117,15 @@ proc detail_route {tag} {
   puts "top: $markers router markers, $antenna_nets nets over the antenna ratio"
   return [list $markers $antenna_nets]
 }
+
+# Repair setup with scan_en held low
+# The flow's mode leaves scan_en free so that shift paths get hold repair,
+# but it times them at the functional period, and the partition's view sets
+# scan_en up to 2 ns early. Setup repair then spent its rounds on the
+# partitions' scan_en pins (546 rounds ending at u_part3/scan_en in the
+# second pass). Sign-off times scan_en only in shift mode at 40 ns.
+proc repair_setup {args} {
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup {*}$args
+  unset_case_analysis [get_ports scan_en]
+}

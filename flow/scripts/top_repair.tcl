@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] top_load.tcl]
 estimate_parasitics -placement
 repair_design -match_cell_footprint
 estimate_parasitics -placement
-repair_timing -setup -skip_last_gasp
+repair_setup -skip_last_gasp
 detailed_placement
 check_placement -verbose
 global_connect
