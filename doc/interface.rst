@@ -54,9 +54,12 @@ failP_colmajor      in    1      The key order of the record's pass (1 = column-
 ``failP_ready`` comes from a register. It is 0 while ``core_rst_n`` is low,
 during the first 4 edges after its release, while ``mbist_mode`` is 1, and
 while the partition stalls. With ``mbist_mode`` = 0 and nothing held in the
-partition it is 1 from the 5th edge after the release. A record whose site[3:2] is not p is dropped and
-counted, and its ``failP_last`` still ends the pass. Every accepted beat with
-``failP_last`` = 1 produces exactly one pass-end mark at the output.
+partition it is 1 from the 5th edge after the release, or from the 6th when
+the release comes so close to an edge that the partition's reset
+synchronizer resolves one edge late. A record whose site[3:2] is not p is
+dropped and counted, and its ``failP_last`` still ends the pass. Every
+accepted beat with ``failP_last`` = 1 produces exactly one pass-end mark at
+the output.
 
 ``failP_colmajor`` must be constant within a pass. A window's key order is
 that of its first kept record, and a window that holds no kept record takes
@@ -199,7 +202,7 @@ A snapshot requested while one is busy is merged into it. A new request
 clears STATUS bit 1, and the DROP registers keep the last copy until the new
 one is held.
 
-The thresholds reach the line-list builder within 6 core clock edges after
+The thresholds reach the line-list lanes within 6 core clock edges after
 the write. MBIST_LO, MBIST_HI and STATUS bits 2 and 3 are captured in the ring
 domain when the session ends, and keep their values through a core reset.
 If ``mbist_done`` is still 1 after a ring reset alone, the results are
@@ -209,8 +212,9 @@ Resets
 ------
 
 Both resets are asserted asynchronously and released through a two-stage
-synchronizer in each domain that they clear (one in each partition and one
-in the top for ``core_rst_n``, one in the top for ``ring_rst_n``).
+synchronizer in each domain that they clear: one in each partition and one
+in the top for ``core_rst_n``, and for ``ring_rst_n`` one on ``ring_clk``
+and one on ``core_clk`` in the top.
 
 ``core_rst_n`` alone clears every core-domain register of the top and the
 partitions: windows, tables' counts, spill slots (all free), line-list queues,
@@ -223,8 +227,8 @@ reset and for 4 edges after its release, ``failP_ready``, ``ll_valid``,
 
 ``ring_rst_n`` alone clears the ring registers to their reset values and drops
 any frame in progress. During it ``ring_out_frame`` and ``ring_out_data`` are
-0 and input bytes are ignored. The core domain carries on; the line-list
-builder takes the default thresholds within 6 core clock edges, and a snapshot
+0 and input bytes are ignored. The core domain carries on. The line-list
+lanes take the default thresholds within 6 core clock edges, and a snapshot
 in progress is abandoned. The minimum length is 3 ``ring_clk`` periods.
 Bytes sampled at the first 2 ``ring_clk`` edges after the release are ignored,
 so the first frame that the block takes starts at the third edge.
@@ -257,10 +261,13 @@ Where requests meet
 Ports of ``fmu_part``
 ---------------------
 
-Every port is registered on the partition's side. The ports of the spill link
-and the merged stream use *credit ready*: the sender drives ``valid`` for one
-edge per beat and sends only while its registered copy of ``ready`` is 1,
-and the receiver keeps ``ready`` at 1 only while it can take 4 more beats.
+The ports ``in_*``, ``sp_*``, ``ms_*``, ``bist_*``, ``part_id`` and
+``drop_count`` are registered on the partition's side. ``core_rst_n`` goes
+to the reset synchronizer, and ``test_mode``, ``scan_en`` and
+``mbist_mode`` are static selects. The ports of the spill link and the
+merged stream use *credit ready*: the sender drives ``valid`` for one edge
+per beat and sends only while its registered copy of ``ready`` is 1, and
+the receiver keeps ``ready`` at 1 only while it can take 4 more beats.
 Every beat that is sent is taken. ``in_*`` uses a plain transfer, as the fail
 port above.
 
@@ -285,10 +292,10 @@ sp_req_ready        in    1      Credit ready of the request channel.
 sp_req_write        out   1      1: a write beat; 0: a refill request.
 sp_req_slot         out   8      The run slot.
 sp_req_head         out   2      Refill request: the head (1 to 3) that takes the run.
-sp_req_data         out   64     Write beat: two records of the run.
+sp_req_data         out   64     Write beat: two keys of the run.
 sp_rsp_valid        in    1      A refill data beat.
 sp_rsp_head         in    2      The head that the beat is for.
-sp_rsp_data         in    64     Two records of the run.
+sp_rsp_data         in    64     Two keys of the run.
 sp_rsp_grant        in    1      A slot token.
 sp_rsp_slot         in    8      The slot of the token.
 sp_rsp_noslot       in    1      The top has no slot for this partition now.
@@ -315,10 +322,12 @@ beats of a window.
 Spill link
 ~~~~~~~~~~
 
-A run is the sorted contents of one full bucket, ``BUCKET_DEPTH`` records in
-``BUCKET_DEPTH``/2 words. Word w holds records 2w (bits 31:0) and 2w+1 (bits
-63:32) in ascending key order. Each run takes one slot of the spill buffer,
-which holds 1024 / ``RUN_WORDS`` slots (256, numbered 0 to 255).
+A run is the sorted contents of one full bucket, the keys of
+``BUCKET_DEPTH`` records in ``BUCKET_DEPTH``/2 words. Word w holds keys 2w
+(bits 31:0) and 2w+1 (bits 63:32) in ascending order. Bits 31:30 of each
+key (bits 31:30 and 63:62 of a word) hold the partition number, which the
+partition ignores on ``sp_rsp_data``. Each run takes one slot of the spill
+buffer, which holds 1024 / ``RUN_WORDS`` slots (256, numbered 0 to 255).
 
 - Tokens. The top grants a partition a slot by a one-edge ``sp_rsp_grant``
   with ``sp_rsp_slot``. A partition holds at most 2 unspent tokens. It spends
@@ -368,11 +377,13 @@ starts 5 edges after the release. It runs March C- (10 operations a word) on
 port A of all twelve macros at once, and then on port B of the ten two-port
 macros. ``mbist_done`` rises once the last compare has been made and the
 ring holds the results (about 3 ``ring_clk`` periods later), so the core
-reset that ends the session may come in the first edge after it. Both it
-and ``mbist_fail`` hold until ``core_rst_n`` falls. MBIST_LO, MBIST_HI and
-STATUS bits 2 and 3 are cleared while a session runs, so they always give
-the last session that ended. ``mbist_fail`` is 1 at
-``mbist_done`` if any macro failed, and may rise earlier. A macro with a
+reset that ends the session may come in the first edge after it. A session
+therefore needs ``ring_clk`` running and ``ring_rst_n`` released before
+``mbist_done`` can rise. ``mbist_done`` and ``mbist_fail`` hold until
+``core_rst_n`` falls. MBIST_LO, MBIST_HI and STATUS bits 2 and 3 are
+cleared while a session runs, so they always give the last session that
+ended. ``mbist_fail`` is 1 at ``mbist_done`` if any macro failed, and may
+rise earlier. A macro with a
 stuck cell sets its own bit in MBIST_LO or MBIST_HI and no other, and STATUS
 then reads 0x0C after the session; both are kept through the core reset that
 ends it. A fault in the read data of one port of a macro sets that macro's bit

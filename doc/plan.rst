@@ -9,8 +9,9 @@ sort the records of four sites. The top level (``fmu_top``) holds the shared
 spill buffer and its allocator, the line-list builder and buffer, the MBIST
 controller and the register ring. The block has twelve SRAM macros. The
 requirements estimate about 75,000 cells. The trial placements hold about
-203,000, four partitions of 41,691 cells and 36,457 cells of the top's own
-(see `Trial synthesis`_).
+203,000, four partitions of 41,691 cells (run part-place of 00:36) and 36,457
+cells of the top's own (run top-place of 00:39), as set out in `Trial
+synthesis`_.
 
 You will find the ports, the ring registers, the behaviour seen at the ports
 during resets and the rules where requests meet in *Interface of the
@@ -47,6 +48,24 @@ changes the window size and the spill rate. A slot holds exactly one run, so
 the 1,024 words of the spill buffer give 256 slots at a depth of 8 and 128 at
 a depth of 16. The slot number, the guaranteed slots and the shared pool
 follow from the depth.
+
+The block holds twelve SRAM macros of the kit, each behind a wrapper.
+
+==================  ==============  ================================  =================
+Instances           Level           Macro (wrapper)                   Use
+==================  ==============  ================================  =================
+u_table0, u_table1  each partition  RM_IHPSG13_2P_512x32_c2_bm_bist    Run tables
+                                    (``fmu_sram_2p``)
+u_spill0, u_spill1  top             RM_IHPSG13_1P_512x64_c2_bm_bist    Spill buffer
+                                    (``fmu_sram_1p``)
+u_llbuf0, u_llbuf1  top             RM_IHPSG13_2P_512x32_c2_bm_bist    Line-list buffer
+                                    (``fmu_sram_2p``)
+==================  ==============  ================================  =================
+
+Ten macros are two-port and two are single-port. Each wrapper drives the
+macro's functional pins from registers on a gated clock, captures the read
+data in a register against the macro pins, ties A_DLY, B_DLY and every
+bit mask high, and clocks the BIST port with the functional clock.
 
 Partition
 ---------
@@ -105,8 +124,9 @@ off the queue. Their records stay in the table and leave with its drain.
 
 With 256 slots the workload run no longer closes a window for want of a
 slot. The table below was counted by a probe in a private build of the
-workload run, on the RTL before and after commit d0ecf7b. More buckets now
-reach their third run, which is the expected limit of a hot bucket.
+workload run, on the RTL before and after commit d0ecf7b (run record *Spill
+slots of one run and the 910 um partition*). More buckets now reach their
+third run, which is the expected limit of a hot bucket.
 
 ========================================  ==========  ==========
 Workload run                              128 slots   256 slots
@@ -195,12 +215,13 @@ waiting partition one edge later than before, and slots are handed out in
 the order 0, 255, 1, 254 and so on from reset. No rule of the spill link
 depends on the slot number or on when a token arrives. The search in the
 grant's own cycle missed setup by 0.140 ns at the slow corner on the routed
-top (sign-off run of 11:39 of the first pass). A plain loop over the
+top of the first pass (run signoff fmu_top of 11:39). A plain loop over the
 free bits, then 128, was mapped as a ripple of about 120 levels and missed
 the period by 4.30 ns (run top-place of 21:45). Synthesized alone (Yosys
 and ABC at the slow corner, no wires), the allocator went from 34,382 um2
 and 4.978 ns register to register at 128 slots to 62,023 um2 and 5.077 ns
-at 256 slots. The count of shared-pool slots in use is a register that follows
+at 256 slots (run record *Spill slots of one run and the 910 um
+partition*). The count of shared-pool slots in use is a register that follows
 each grant and free, because a sum over the four partition counts sat on
 the grant loop and missed by 0.66 ns (run top-place of 22:31). Word w of a run lies in bank w[0], so
 only bank 1 carries last words, and at most one slot is freed an edge.
@@ -225,7 +246,8 @@ the merged stream (key[31:10] for row-major passes and key[31:14] for
 column-major passes) and holds one entry back until the next beat shows
 whether that entry ends its line. It turns each key back into a record with
 ``key_to_record`` and writes it into the partition's queue. The two spare
-thresholds reach the builders from the ring through registered copies.
+thresholds reach the lanes, which form the counts and flags, from the ring
+through registered copies.
 
 Each builder takes the merged stream into a stage of 2 x CREDIT_ROOM = 8
 entries. It keeps ``ms_ready`` at 1 only while the stage, the entry held
@@ -260,11 +282,12 @@ A buffer word holds only 32 bits. Because site[3:2] is the same for every
 entry of a queue, those two bits carry a code instead (inside a list, end of
 a list, end of a window, or an empty entry), and the read side puts the site
 back. The window flags (partial, pass end and key order) go into a small
-flip-flop queue beside each buffer queue. The count and the must-repair flag are formed on the read side
-as a list leaves, which is why the threshold applies as it stands when the
-last entry leaves. A read takes two edges, so each lane keeps a short skid
-buffer in front of its output register and can read ahead while ``ll_ready``
-is 0. The output registers sit at the east edge.
+flip-flop queue beside each buffer queue. The count and the must-repair
+flag are formed in the lane as a list leaves, which is why the threshold
+applies as it stands when the last entry leaves. A read takes three edges
+(wrapper register, macro read and capture register), so each lane keeps a
+skid buffer of 4 entries in front of its output register and can read
+ahead while ``ll_ready`` is 0. The output registers sit at the east edge.
 
 MBIST
 ~~~~~
@@ -306,8 +329,10 @@ core_clk    8.333 ns (func, mbist), 40 ns (shift)       Everything but the ring
 ring_clk    40 ns, asynchronous to core_clk             The ring node
 ==========  ==========================================  ===============================
 
-In shift mode the ring registers are moved onto ``core_clk`` through
-``fmu_clock_mux``, so that every scan flop shifts on one clock.
+In shift mode (``test_mode`` = 1) the ring registers are moved onto
+``core_clk`` through the ring clock mux (``fmu_clock_mux``, an
+``sg13g2_mux2_1``), so that every scan flop shifts on one clock at 25 MHz.
+The timing constraints disable the mux input that ``test_mode`` deselects.
 
 =======  ======================================  =============================================
 Mode     Static inputs                           Timed paths
@@ -320,14 +345,19 @@ shift    test_mode 1, scan_en 1, mbist_mode 0    Scan chains at 40 ns
 ``mbist_mode`` drives the macros' BIST_EN pins as a static select and starts
 the controller through a synchronizer. It is changed only while the core
 reset is asserted, so that no macro is accessed around a change of BIST_EN.
+The layout flow times a fourth setting of its own, func with ``scan_en``
+left free, so that shift paths get hold repair too. Sign-off times the
+three modes above.
 
 Resets
 ~~~~~~
 
 Both resets are asserted asynchronously and released through an
 ``fmu_reset_sync`` in each place they clear: one in each partition and one in
-the top for ``core_rst_n``, and one in the top for ``ring_rst_n``. In test mode
-the synchronizers pass the reset straight through, so that scan controls it.
+the top for ``core_rst_n``, and two in the ring node for ``ring_rst_n``, one
+on ``ring_clk`` for the ring registers and one on ``core_clk`` for the
+threshold copies and the core half of the snapshot. In test mode the
+synchronizers pass the reset straight through, so that scan controls it.
 
 .. list-table::
    :header-rows: 1
@@ -351,18 +381,20 @@ the synchronizers pass the reset straight through, so that scan controls it.
      - The ring registers, which return to their reset values. A frame in
        progress is dropped, the ring outputs stay 0 and input bytes are
        ignored. A snapshot in progress is abandoned.
-     - The core domain. The builders take the default thresholds within 6
+     - The core domain. The lanes take the default thresholds within 6
        core edges.
      - 3 ``ring_clk`` periods
 
 With both resets asserted the whole block is cleared, and the two may be
 released in either order.
 
-The 4 edges after the core release cover the two synchronizer stages, one
-edge for a partition whose synchronizer resolves one edge later than the
-top's, and the ready register. The core reset clears its registers at once,
-so its length only has to outlast an SRAM access in flight at the assertion
-and let every clock-gate latch take its cleared enable. Both take under two
+The 4 edges after the core release cover the two synchronizer stages, the
+register that marks the first edge out of reset, and the ready register. A
+release so close to an edge that a synchronizer resolves one edge late
+delays ready by one more edge, and the partitions and the top may differ by
+that edge. The core reset clears its registers at once, so its length only
+has to outlast an SRAM access in flight at the assertion and let every
+clock-gate latch take its cleared enable. Both take under two
 periods. The ring reset must last until the core half of the snapshot
 handshake has seen the ring's request fall and returned to idle, which takes
 about 3 core periods (25 ns), well inside one ring period. Otherwise the ring
@@ -486,38 +518,32 @@ macros.
    * - Design
      - Method
      - Cells
-   * - CREDIT_ROOM 8
-     - Yosys by module, typical library
-     - 22,702
-   * - CREDIT_ROOM 4
-     - Yosys by module, typical library
-     - 15,266
-   * - CREDIT_ROOM 4, lane queue with cut-through
-     - Yosys by module, typical library
-     - 17,594
    * - 128 slots
      - placed, run top-place of 22:48
      - 33,102
-   * - 256 slots, current RTL
+   * - 256 slots
      - placed, run top-place of 00:39
      - 36,457
+   * - 256 slots, registered free-slot candidates
+     - placed, run make-results of 8589f42
+     - 36,757
 
 The requirements estimate 11,500 cells. The credit queues of D6 took about
 11,400 cells at a room of 8, which is why the room is 4 (see `Changes
-against the architecture plan`_). The lane queue added about 2,300 cells,
-mainly the builder stages of 8 entries. Between runs top-place of 22:48 and
-00:39 the top grew by 3,355 placed cells, mostly for the 256-slot allocator
-and the wider slot numbers in the link queues. The
-placed top holds 6,003 flops and 6,886 buffers, inverters and delay cells,
-and the same causes as in the partition (mapping for delay, scan flops, ties
-and repair) take it from the Yosys count to 36,457 cells (run top-place of
-00:39). The first placed top grew to 1.34 times its synthesized area (run
-top-place of 22:25), and the top floorplan uses that factor.
+against the architecture plan`_ and the run record *Top placement and the
+spill-path fixes*). Between runs top-place of 22:48 and 00:39 the top grew
+by 3,355 placed cells, mostly for the 256-slot allocator and the wider slot
+numbers in the link queues. The placed top of run top-place of 00:39 holds
+6,003 flops, and the same causes as in the partition (mapping for delay,
+scan flops, ties and repair) take it far above the estimate. The first
+placed top grew to 1.34 times its synthesized area (run top-place of 22:25),
+and the top floorplan uses that factor.
 
-The size check has not been run on either level. At 1.5 times the planned
-23,000 cells the top may hold 34,500 cells in its synthesized netlist, which
-holds 30,077 cells, the four macros and the four partition instances
-included (run top-place of 00:39).
+The sign-off size check allows 1.5 times the planned 23,000 cells in the
+top's synthesized netlist, which is 34,500 cells. In run top-place of 00:39
+that netlist held 30,077 cells, the four macros and the four partition
+instances included. The size check passed on both levels in the second
+pass (runs signoff fmu_part of 15:10 and signoff fmu_top of 17:57).
 
 The delay cells of `Hold budgets`_ (about 480 in each partition and 1,190 in
 the top) are inserted with the clock tree and are not in any count above.
@@ -536,18 +562,28 @@ Inside a partition, ``u_table0`` is placed at the north-west corner and
 between them holds the port registers and collar of ``u_table0``. The
 tables block Metal1 to Metal3 and carry their supply columns on Metal4, and
 Metal5 runs east-west, so every north-south net passes through a channel on
-the east side of the macros. The
+the east side of the macros. A soft blockage keeps the placer out of that
+channel beside the tables, while repair may still put buffers there. The
+fail port pins (``in_*``) are on the north edge above the channel. The
 ingest, bucketer, sorters, merge and link logic fill the band below
-``u_table1``, next to the south edge where the spill link, merged stream,
-BIST bus, scan, clock and reset pins are.
+``u_table1``, next to the south edge where the other pins are, in groups
+from west to east: the BIST bus with ``bist_fail`` and ``drop_count``, the
+merged stream, clock, reset and test pins, the spill requests and the spill
+responses.
 
 In the spine the four macros stand in one row along the south edge, facing
 north (MX): ``u_llbuf0`` west, ``u_spill0`` and ``u_spill1`` in the middle
 and ``u_llbuf1`` east. The allocator sits above the spill buffer, the lane
 logic above each line-list buffer and the output registers at the east edge.
-Each partition's interface registers sit under its south pins. The south
-pins pass through the gaps between the macros, and ``core_clk`` enters in the
-central gap.
+Each partition's interface registers sit under its south pins. Each fail
+pin of the top stands straight above the partition pin that it drives, in a
+band of 10 um and 4 rows above the partitions that holds the fail inputs'
+hold buffers and diodes. The partition band, channels included, is blocked
+for placement. The south pins pass through the gaps between the macros:
+``scan_in``, ``scan_en`` and ``test_mode`` in the west gap, ``core_clk`` in
+the middle of the central gap with ``core_rst_n`` and the MBIST pins, and
+``scan_out`` and the ring pins in the east gap. The ``ll_*`` pins are on the
+east edge beside the spine.
 
 Cell area
 ~~~~~~~~~
@@ -613,8 +649,9 @@ repeaters, and their pins, vias and the macro halo take the rest. The
 floorplan reserves 72 um for 150 nets at a pitch of 0.48 um, which leaves
 room for 8 nets more than the count above. That channel alone would make the
 partition die 777 um wide. The partition is wider than that for the outline
-(see `Outline`_), and the tables end at x = 690.29 um while the core ends at
-x = 914.88 um, so the channel beside them is 224.6 um wide.
+(see `RTL freeze and the derived outline`_). The tables end at x = 690.29 um
+and the frozen core at x = 955.20 um, so the channel beside them is 264.9 um
+wide.
 
 Outline
 ~~~~~~~
@@ -642,7 +679,7 @@ and a halo of 10 um around each macro and partition.
 A_p is the partition's synthesized area of 566,193 um2 (run part-place of
 00:36) and A_t the top's synthesized area of 483,169 um2 (run top-place of
 00:39). The channels between partitions are 15 um, below the
-specification's 25 um. The four top macros take 2,939.94 um of the 3,606.68
+specification's 25 um. The four top macros take 2,939.94 um of the 3,725.72
 um core width, and the south pins pass through the gaps between them.
 The top place run checks the outline against its targets, and run top-place
 of 00:39 passes all 6 of them.
@@ -696,8 +733,10 @@ RTL freeze and the derived outline
 The RTL is frozen at the commit that the first layout pass was built on,
 with the registered MBIST running flag and the snapshot fix of that pass.
 A later RTL change needs a reason from a report, a review or a failing test.
-The idle power check of that pass is such a reason (see `Open items of the
-first layout pass`_).
+Two changes have been made since, each with a report of that pass as its
+reason (see `Open items of the first layout pass`_): the allocator's
+registered free-slot candidates, for the top's setup, and the idle clock
+gates, for idle power.
 
 The outline of the next pass is derived from the final cell areas of the
 first one, at 53% and about 1.6:1. The final areas count every standard
@@ -724,7 +763,13 @@ diodes of the fail inputs.
 M is the row area of the macro band, 244,967 um2 at this width. The top's
 area is taken from its database after the repair at global route, because
 its final stage had not ended when this outline was derived, and the final
-repair adds few cells. The channels between partitions stay at 15 um.
+repair adds few cells. The flow asks for channels of 15 um between the
+partitions. Each partition is placed on the 0.48 um site grid, which makes
+the channels 15.36 um, and the four partitions and three channels take
+3,886.08 um of the 3,887 um core width. The partitions stand at y = 551.88
+um, and the spine between the macro row and the partitions runs from 242.45
+to 551.88 um. The four macros take 2,939.94 um of the core width and leave
+three gaps of about 315.7 um.
 
 The locked limits hold both die areas to at most these figures as goals.
 The top's flow settings carry the die with ``OUTLINE_FROZEN`` set, and the
@@ -740,10 +785,21 @@ Clock tree and power
 
 The specification's limits are 5.1 ns of insertion delay and 0.7 ns of skew
 from the ``core_clk`` pin to every flop and macro across both levels. The top
-tree runs a trunk from the pin into the spine and branches to the four
-partition clock pins and to the top's clusters, so that the common path is
-long and pessimism removal covers most of it. Each partition's clock pin and
-the top registers that face that partition hang on one buffer.
+tree is laid out by the flow's own script, so that the common path is long
+and pessimism removal covers most of it. A trunk of ``sg13g2_buf_16``
+buffers, at most 500 um apart, runs from the ``core_clk`` pin up the central
+macro gap to a hub in the middle of the spine. From the hub, branches with
+the same number of buffers run west and east along the spine and up to the
+four partition clock pins, so that the pins see the same delay. The last
+buffer of each branch also drives a face buffer for the top registers that
+face only that partition and stand within 300 um of its sides, so each
+partition's clock pin and its facing registers hang on one buffer. A second
+hub beside the first feeds the other top registers, the clock gates and the
+ring clock mux. A clock gate with at least a quarter of its registers
+across the middle of the die gets a twin that clocks those registers. The
+tree builder then builds the trees below the face and spine buffers and the
+gates, in clusters of at most 8 sinks, because the kit's fanout limit of 8
+binds the clock nets too.
 
 =====================================================  ===================
 Budget                                                  Value
@@ -755,33 +811,99 @@ Total skew across both levels                           0.5 ns (0.2 spare)
 =====================================================  ===================
 
 The top's own flops and macros are balanced into the window of latency that
-the partitions' timing views give. Port budgets count from the mean clock
-arrival at the registers, so latency costs a port only its 5% derate, about
-0.2 ns.
+the partitions' timing views give. A balance session splits every tree
+buffer that drives more than 8 loads into twins, and clocks each top macro
+from a twin of the leaf buffer nearest its clock pin that clocks the
+wrapper's own registers. It then puts chains of ``sg13g2_buf_4`` ahead of
+each tap until the mean clock arrival of the tap's registers at the slow
+corner is within 0.04 ns of the partitions' registers, which lie at the
+arrival on the partition pin plus the mean insertion delay of the
+partition's timing view. A face buffer is matched to its own partition and
+every other tap to the mean of the four. If a tap is already later than the
+partitions, chains go ahead of the partition pins first. Port budgets count
+from the mean clock arrival at the registers, so latency costs a port only
+its 5% derate, about 0.2 ns.
 
-Clock gates (``fmu_clock_gate``, test enable on ``test_mode``) cut the clock to
-the sorters, heads, merge, builders, allocator and MBIST logic when they are
-idle. The gates sit near the root and see an early clock, so every enable
-comes straight from a register. Receiving port registers stay on the ungated
-clock so that the first transfer after idle is never lost.
+Inside the partition the tree builder builds one tree in clusters of at most
+8 sinks with a buffer every 100 um. It would clock the tables later than the
+registers that capture their read data, so the clock stage then moves each
+table clock pin up its buffer chain to the net whose slow-corner arrival is
+nearest that of the earliest register. The table inputs have setup to spare,
+and their hold improves.
 
-Each partition has three more gates. ``u_gate_ingest`` clocks the ingest
-queue and the drop counter, from ``ingest_awake``, which follows
-``in_valid``, a beat entering the queue and a valid queue head.
-``u_gate_window`` clocks the control of the spill sorter, the drain, the
-three heads and the sending registers of the spill link and the merged
-stream, from ``window_awake``. That enable follows a beat entering or
-leaving the queue, the tables' own enable, a spill that has started and has
-not sent its last beat, and ``window_busy``, which holds from a window's
-swap until its last beat has left on ``ms_*``. The same enable drives one
-gate for each table's port registers and collar. At the top, each spill and
-line-list wrapper's port registers have a gate of their own, from the
-enables of the spill and line-list logic, which include ``mbist_mode`` so
-that the collars capture read data in MBIST. The macros themselves stay on
-the ungated clock. In idle only the receiving port registers, the
-bucketer's window state and slot tokens, the gate enables, the
-synchronizers and the ring keep a running clock: 1,526 flops on the
-synthesized netlists, against 5,611 before these gates.
+Clock gates cut the clock to every group of registers that has nothing to do
+in idle. Each is an ``sg13g2_slgcp_1`` behind ``fmu_clock_gate``, with its
+test enable on ``test_mode``, so every gate is open in scan. The gates sit
+near the root and see an early clock, so every enable comes straight from a
+register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Gate
+     - Enable, and the terms it follows
+     - Registers clocked
+   * - ``u_gate_ingest`` (partition)
+     - ``ingest_awake``: ``in_valid``, a beat in the port register, a valid
+       queue head
+     - Ingest queue and drop counter
+   * - ``u_gate_tables`` (partition)
+     - ``tables_awake``: a beat in the port register or the queue, a full
+       bucket entering or waiting in the spill queue, a spill in progress, a
+       closed window
+     - Bucket counts and run slots of both tables, queue of full buckets
+   * - ``u_gate_window`` (partition)
+     - ``window_awake``: a beat in the port register or the queue,
+       ``tables_awake``, a spill starting or in progress, ``window_busy``
+       (from a window's swap until its last beat has left on ``ms_*``)
+     - Control of the spill sorters, the drain and the heads, and the
+       sending registers of the spill link and the merged stream
+   * - ``g_table_gate`` (partition, one for each table)
+     - ``window_awake``
+     - The table wrapper's port and capture registers, and the table's
+       collar
+   * - ``u_gate_spill`` (partition)
+     - ``spill_awake``: a spill starting or in progress
+     - Spill sorters and their input register
+   * - ``u_gate_drain``, ``u_gate_heads``, ``u_gate_merge`` (partition)
+     - ``merge_awake``: a drain starting, or a window in the merge until its
+       end
+     - Drain sorter with its skid queue and emit buffer, the words of the
+       heads' prefetch FIFOs, and the merge-compare loop
+   * - ``u_spill_clock_gate`` (top)
+     - ``spill_clock_enable``: a request beat from any partition, a busy
+       link or bank, a partition that may take a token, ``mbist_mode``
+     - Spill links behind their receiving registers (write queue, bank
+       offers, refill register, response registers), bank arbiters and
+       allocator
+   * - ``gen_spill_port_gate`` (top, one for each bank)
+     - ``spill_clock_enable``
+     - The spill wrapper's port and capture registers
+   * - ``u_ll_clock_gate`` (top)
+     - ``ll_clock_enable``: a merged-stream beat from any partition, a busy
+       builder or buffer, entries in a lane's skid buffer, ``ll_valid``,
+       ``mbist_mode``
+     - Builders behind their port registers, line-list buffer control,
+       lanes and output registers
+   * - ``gen_llbuf_port_gate`` (top, one for each buffer)
+     - ``ll_clock_enable``
+     - The line-list wrapper's port and capture registers
+   * - ``u_mbist_clock_gate`` (top)
+     - ``mbist_awake``: ``mbist_mode``
+     - MBIST controller, command register, the top's four collars,
+       ``mbist_done`` and ``mbist_fail``
+
+The top's spill and line-list enables include ``mbist_mode``, so that the
+collars capture read data in MBIST. The macros themselves stay on the
+ungated clock. So do the receiving port registers on both sides of every
+boundary, so that the first transfer after idle is never lost (see D5), and
+with them the credit-ready registers, the bucketer's window state and slot
+tokens, the enable registers, the synchronizers and the top's copies of the
+drop counts and the partitions' MBIST fail bits. The ring runs on its own
+clock. Before these gates, 5,611 registers kept a running clock in idle (run
+idle-power of 11:18). No idle power has yet been measured on a layout with
+them.
 
 Every enable register resets to 1, so that the gates are open while the core
 reset is asserted. A synchronized reset that powers up low never falls, and
@@ -791,11 +913,12 @@ enable register follows the flag and resets to 1. The assertions in the RTL
 check from the second edge after power-up, since the synchronized reset
 still holds its power-up value at the first.
 
-Partitions route on Metal1 to Metal5, put their grid on TopMetal1 with Metal5
-straps over the macros, and present their supply pins on TopMetal1. The top
-routes signals up to TopMetal1 and distributes power on TopMetal2, which
-joins the partitions' pins. The static IR drop of 3% is shared as 2.0% inside
-a partition and 1.0% in the top. Where a TopMetal2 line is wider than 5 um
+Partitions route signals on Metal2 to Metal5, with Metal1 for the cell rails,
+put their grid on TopMetal1 with Metal5 straps over the macros, and present
+their supply pins on TopMetal1. The top routes signals on Metal2 up to
+TopMetal1 and distributes power on TopMetal2, which joins the partitions'
+pins. The static IR drop of 3% is shared as 2.0% inside a partition and
+1.0% in the top. Where a TopMetal2 line is wider than 5 um
 and runs beside another for more than 50 um, the grid keeps 5 um between them
 (the kit's TM2.bR), rings and straps included.
 
@@ -845,9 +968,9 @@ A partition flop and the top flop that faces it share the clock only down to
 the common buffer. Below it each side has about 2.0 ns of tree at the slow
 corner and about 0.9 ns at the fast corner, and 5% of OCV on each side costs
 0.2 ns and 0.09 ns of hold. One delay cell is placed on every boundary bit on
-the receiving side: 91 partition inputs and 131 partition outputs, 888 bits
-for the four partitions. The 35 fail input bits of each partition also get
-one, because their minimum input delay is 0.
+the receiving side: 92 partition inputs and 132 partition outputs with 8-bit
+slot numbers, 896 bits for the four partitions. The 35 fail input bits of
+each partition also get one, because their minimum input delay is 0.
 
 =========================================  ==========  ==========
 Boundary bit                               Slow        Fast
@@ -859,6 +982,53 @@ Skew allowed between facing registers      0.79 ns     0.30 ns
 =========================================  ==========  ==========
 
 The flops' own hold time is negative in both corners and is taken as 0.
+
+Port budgets of the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each budget is the delay outside the block, counted from the mean clock
+arrival at the registers, and the minimum delay is 0 for every port. Ports
+that the requirements give no budget get 40% of their clock's period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Top ports
+     - Func, mbist
+     - Shift
+   * - ``failP_valid``, ``failP_data``, ``failP_last``, ``failP_colmajor``
+       in, ``failP_ready`` out
+     - 3.3 ns
+     - 16.0 ns
+   * - ``ll_ready`` in, every other ``ll_*`` out
+     - 4.2 ns
+     - 16.0 ns
+   * - ``ring_in_data``, ``ring_in_frame`` in, ``ring_out_data``,
+       ``ring_out_frame`` out
+     - 16 ns on ``ring_clk``
+     - 16 ns on ``core_clk``
+   * - ``test_mode``, ``scan_en``, ``mbist_mode``, ``scan_in`` in,
+       ``scan_out``, ``mbist_done``, ``mbist_fail`` out
+     - 3.333 ns
+     - 16.0 ns
+   * - ``core_rst_n``, ``ring_rst_n``
+     - At most 8.333 ns to any endpoint and 4.333 ns to the partition
+       pins, no hold check
+     - As in func
+
+In shift mode the ring registers run on ``core_clk`` through the ring clock
+mux, so the ring ports are timed against ``core_clk``. Their budget counts
+from the mean arrival over all registers of the block, most of which lie in
+the partitions, while the ring registers sit behind the mux on a branch of
+their own. Read flat across both levels with 5% OCV on the whole insertion
+delay, the second pass missed hold in shift mode by 0.057 ns at the slow
+corner on the nine ring inputs, where the top's own sign-off session met it
+(run record *Second layout pass, on the frozen outline*). The top's stitch
+stage therefore puts a delay cell (``sg13g2_dlygate4sd3_1``) after the port
+buffer of each ring input. The budget leaves 24 ns of the 40 ns period
+inside the block, so the cell costs setup little. No recorded run includes
+these delay cells yet.
 
 Port budgets of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -906,8 +1076,8 @@ configuration holds the fail ports to 3.7 ns and the registered ports to
 the static and scan ports exceeds.
 
 The top must fit its half of each registered path, port register included,
-in 3.5 ns. The line-list output (4.2 ns) and the ring (16 ns on
-``ring_clk``) are ports of the top only and have no partition budget.
+in 3.5 ns. The line-list output and the ring are ports of the top only and
+have no partition budget.
 
 Refill latency
 ~~~~~~~~~~~~~~
@@ -1095,33 +1265,39 @@ enable set, which catches a collar that compares on write cycles.
 Every testbench run is also made from a random start state. The RTL is built
 with unknown bits set at random. On the first testbench, the twelve runs
 were repeated with seeds 1 to 8 and with every bit at 1, and all 120 runs
-passed once the clock-gate enables reset to 1 (see `Clock tree and
-power`_). The current testbench passes 60 of 60 runs with every bit at 0,
-seeds 1 to 3 and every bit at 1 (random-start run of 23:35).
+passed once the clock-gate enables reset to 1 (run random starts, and see
+`Clock tree and power`_). A later testbench passed 60 of 60 runs with every
+bit at 0, seeds 1 to 3 and every bit at 1 (run random starts of 23:35).
 
 The mutant check has bars of 26 of 30 over all modules and 14 of 20 in
-control logic. The first run caught 23 and 16. On commit c440c96 the top
-caught 27 of 30 and 19 of 20, and the partition 26 of 30 and 19 of 20. On
-commit d0ecf7b the top caught 26 of 30, exactly at the bar, and the
-partition 27 of 30, both 19 of 20 in control logic. The survivors and the
-reasons no port test reaches them are listed in *Run records of the
-fail-bitmap sort-merge unit*.
+control logic. The first run caught 23 and 16 (run first mutants). The top
+caught 27 of 30 and 19 of 20 (run mutants at c440c96), and the partition 26
+of 30 and 19 of 20 (run mutants on the RTL of 23:40). On commit d0ecf7b the
+top caught 26 of 30, exactly at the bar, and the partition 27 of 30, both
+19 of 20 in control logic (run mutants at d0ecf7b). On the RTL with the idle
+clock gates the partition caught 90% and 95% (run record *Mutant survivors
+after the testbench work*). The survivors and the reasons no port test
+reaches them are listed in that record.
 
 Scan and MBIST
 ~~~~~~~~~~~~~~
 
 Each partition has four scan chains and the top four, balanced so that the
 longest chain of a level is at most 10% longer than its shortest. Chains are
-stitched by location after placement and shift at 25 MHz. A scan shift
-simulation passes a pattern through every chain.
+stitched by location after placement and shift at 25 MHz. Each clock
+branch other than the main one goes whole to one chain behind a lockup
+latch. At the top that is the ring registers, which shift behind the ring
+clock mux. A scan shift simulation passes a pattern through every chain.
 
 March C- makes 10 operations on each of the 512 words. Port A of all twelve
 macros takes 5,120 cycles and port B of the ten two-port macros another
 5,120, so 10,240 cycles in all. The command bus, the collar registers, the
 read and the compare add 9 edges of pipeline, and ``mbist_done`` then waits
 about 3 ``ring_clk`` periods until the ring holds the results. The mbist run
-counts 10,263 cycles (bench run at c440c96; 10,249 before the wait was
-added) against the specification's limit of 20,000.
+counts 10,263 cycles (run bench at c440c96; 10,249 before the wait was
+added) against the specification's limit of 20,000. ``mbist_done`` rises
+only after the ring has captured the results, so a session needs
+``ring_clk`` running and ``ring_rst_n`` released.
 
 First layout pass
 -----------------
@@ -1139,8 +1315,10 @@ first pass*, *Repair rounds on the routes* and *Own checks, scan and
 netlist runs of the first pass* give the rounds, the causes and the
 figures.
 
-The partition passes the sign-off command in full. The top passes it except
-for the two items below, which keep its run open.
+The partition passes the sign-off command in full (run signoff fmu_part of
+09:39). The top passes it except for the first two items below, which keep
+its run open (run signoff fmu_top of 11:39, on the top ECO of 10:15), and
+the own idle-power check fails on the third.
 
 Open items of the first layout pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1152,9 +1330,9 @@ with its figure. The second pass took up all three.
   in the spill allocator's free-slot search over 256 slots. On the worst
   path a ``sg13g2_a221oi_1``, the only size of that cell, drives 93 fF in
   1.73 ns, and repair on the scaled extraction of the routes reaches no
-  further. The search must find
-  the next free slot a cycle ahead, from a registered copy of the free
-  mask, which is an RTL change with this report as its reason.
+  further. The search must find the next free slot a cycle ahead, from a
+  registered copy of the free mask, which is an RTL change with this report
+  as its reason.
 - One response register of link 3 (``sp_rsp_data[25]``) drives 328.5 fF at
   the slow corner against 300 fF, on its 1.1 mm net to partition 3. Each
   ECO round routes the nets at the partition pins again, and the link-3
@@ -1162,7 +1340,9 @@ with its figure. The second pass took up all three.
   link-3 response registers near partition 3, or buffers every net of that
   bus.
 - Idle standard-cell power is 23.3% of full load on the final netlists
-  with their parasitics (30.6% on the synthesized ones), against 15%. It is
+  with their parasitics (run idle-power of 11:18), and 30.6% on the
+  synthesized ones (run record *Own checks, scan and netlist runs of the
+  first pass*), against 15%. It is
   the clock power of the 5,611 registers that stay clocked in idle and of
   the tree branches that feed them. The table wrappers' registers, the ingest
   queue, the heads, the merged stream and the links must move behind gates
@@ -1173,16 +1353,38 @@ Second layout pass
 ~~~~~~~~~~~~~~~~~~
 
 The second pass built both levels on the frozen outline from a clean
-checkout with ``make results``, with the allocator's registered candidates
-and the interface registers under the partitions' pins. The run record
-*Second layout pass, on the frozen outline* gives its stages and figures.
-The partition met timing in every mode and corner at sign-off, and missed
-only one table data pin's slew limit, which the repair rounds now buffer.
-The allocator is not among the five worst func-mode endpoints of the routed top. Moving the
-interface registers after global placement left long nets behind small
-gates on the links, so they are now placed before it. The clock gates for
-idle power were added to the RTL after this pass and have not been
-through a layout.
+checkout with ``make results`` (runs make-results of 8589f42 and of
+4b8e1f3), with the allocator's registered candidates and the interface
+registers under the partitions' pins. The run record *Second layout pass,
+on the frozen outline* gives its stages and figures.
+
+The partition met timing in every mode and corner at sign-off (run signoff
+fmu_part of 15:10). It failed on one table data pin's slew limit, which the
+repair rounds now buffer, and on its record of figures. The make run
+stopped in the top's ECO session, so the top has no final database from
+it. Its repaired database, streamed by hand and read by the sign-off
+command (run signoff fmu_top of 17:57), meets every slack item in every
+mode and corner, with setup +0.054 ns and hold +0.027 ns, and its worst
+func-mode path is in link 1 rather than in the allocator. That reading
+fails on one antenna ratio, on four face clock buffers that each drive 16
+loads, on one load of 300.1 fF, and on the levels and record checks. The own
+checks on the same files read 3.691 ns of insertion delay and 0.703 ns of
+skew at the slow corner across both levels, 3 ps over the limit, and flat
+timing missed shift-mode hold at the slow corner by 0.057 ns on the nine
+ring inputs.
+
+These changes came after the pass and are not in its make run:
+
+- The interface registers are placed before the top's global placement,
+  because moving them after it left long nets behind small gates on the
+  links.
+- The balance session splits tree buffers that drive more than 8 loads,
+  which are the four face buffers above.
+- The ECO repairs setup with ``scan_en`` held low and goes on past a stop
+  of the incremental router.
+- The top's stitch stage pads the ring inputs (see `Port budgets of the
+  top`_).
+- The idle clock gates are in the RTL.
 
 Changes against the architecture plan
 -------------------------------------
