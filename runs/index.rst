@@ -586,6 +586,36 @@ worst over the slow and fast corners.
      - 0 markers
      - 40,419 cells, 51.5% (flow)
      - link paths and response-register slews after the interface registers were moved late
+   * - make-results of 4b8e1f3, top final (to 17:18)
+     - top
+     - repair on the routes; ECO stopped
+     - -0.587 (flow's mode)
+     - -42.4
+     - +0.027 (fast)
+     - 0
+     - 0 markers
+     - not counted
+     - the ECO stopped on RSZ-0074, so make wrote no final database
+   * - signoff fmu_top of 17:57
+     - top
+     - sign-off of the repaired database
+     - +0.054
+     - 0
+     - +0.027
+     - not run
+     - 0
+     - 41,774 placed cells
+     - FAIL on antenna, electrical, levels and record; 27 checks pass
+   * - flat-timing of 18:45
+     - both
+     - flat timing
+     - +0.054
+     - 0
+     - -0.057 (shift, slow)
+     - not run
+     - not run
+     - not counted
+     - on the files of signoff fmu_top of 17:57; 9 ring inputs miss hold in shift mode
 
 The percentages are the utilization of the free rows by the placed cells.
 The cells of a top run are the top's own cells, without the partitions.
@@ -609,3 +639,4 @@ The runs that decided something have a record of their own:
 - *Own checks, scan and netlist runs of the first pass*
 - *Repair rounds on the routes*
 - *Second layout pass, on the frozen outline*
+- *Layout misses by class*

@@ -191,9 +191,9 @@ whose path runs through a ``sg13g2_nand3_1`` driving 67 fF and a
    ...
                                     -1.266   slack (VIOLATED)
 
-The route also read slew misses on the D pins of link 0's response
-registers (4.41 ns against 2.51 ns) and on the macros' BIST enables (2.98
-ns against 1.00 ns). Placement parasitics had shown neither: the moved
+The route stage's report also shows slew misses on the D pins of link 0's
+response registers (3.94 ns against 2.51 ns) and on the macros' BIST
+enables (2.68 ns against 1.00 ns). Placement parasitics had shown neither: the moved
 registers pulled long nets behind small gates that the placer had sized
 for the registers' old places. Moving the registers before global
 placement and holding them there lets the placer place their logic around
