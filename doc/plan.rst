@@ -967,10 +967,14 @@ delay cells for the twelve macros. A second cell on every pin would cost
 A partition flop and the top flop that faces it share the clock only down to
 the common buffer. Below it each side has about 2.0 ns of tree at the slow
 corner and about 0.9 ns at the fast corner, and 5% of OCV on each side costs
-0.2 ns and 0.09 ns of hold. One delay cell is placed on every boundary bit on
-the receiving side: 92 partition inputs and 132 partition outputs with 8-bit
-slot numbers, 896 bits for the four partitions. The 35 fail input bits of
-each partition also get one, because their minimum input delay is 0.
+0.2 ns and 0.09 ns of hold. The budget below allows one delay cell on every
+boundary bit on the receiving side: 92 partition inputs and 132 partition
+outputs with 8-bit slot numbers, 896 bits for the four partitions, and the
+35 fail input bits of each partition, whose minimum input delay is 0. The
+flow does not place these cells ahead of time. The hold repair after each
+level's clock tree adds a delay cell where the timer finds a path short,
+and flat timing across both levels checks the boundary paths as a group of
+their own (+0.033 ns at the fast corner in run flat-timing of 18:45).
 
 =========================================  ==========  ==========
 Boundary bit                               Slow        Fast

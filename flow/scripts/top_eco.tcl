@@ -26,20 +26,32 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Find the drivers over their capacitance limit
+# Find the drivers near their capacitance limit
 # repair_design estimates wires and passes over these routed nets, so each
-# driver gets a buffer beside it for the loads more than 20 um away.
+# driver gets a buffer beside it for the loads more than 20 um away. The
+# repairs leave many data drivers at 0.28 to 0.30 pF against 0.30 pF, and
+# sign-off's own extraction read 300.1 fF on one that this session's
+# extraction put under the limit, so drivers above 90% of their limit count.
+# Clock nets are left to the tree.
 sta::redirect_string_begin
-report_check_types -max_capacitance -violators
-set violators [sta::redirect_string_end]
+report_check_types -max_capacitance -max_count 2000 -digits 5
+set capacitance_report [sta::redirect_string_end]
 set heavy_drivers {}
-foreach line [split $violators "\n"] {
-  if {[regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-    lappend heavy_drivers $name
+foreach line [split $capacitance_report "\n"] {
+  if {![regexp {^(\S+/\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \((VIOLATED|MET)\)} $line -> name limit load]} {
+    continue
   }
+  if {$load <= 0.9 * $limit} {
+    continue
+  }
+  set net [[sta::sta_to_db_pin [sta::find_pin $name]] getNet]
+  if {[$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  lappend heavy_drivers $name
 }
 set heavy_drivers [lsort -unique $heavy_drivers]
-puts "top: [llength $heavy_drivers] drivers over their capacitance limit"
+puts "top: [llength $heavy_drivers] drivers above 90% of their capacitance limit"
 
 # Buffer the far loads of each heavy driver
 set load_buffers 0
@@ -58,7 +70,8 @@ foreach name $heavy_drivers {
     }
   }
   if {[llength $far] == 0} {
-    error "top: $name is over its capacitance limit with no load far from it"
+    puts "top: $name has no load more than 20 um away, left to the repair"
+    continue
   }
   insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $far \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
