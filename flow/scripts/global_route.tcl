@@ -105,12 +105,16 @@ global_connect
 # Set the routing layers
 # Signals and the clock stay on Metal2 to Metal5, because TopMetal1 carries
 # the grid. Metal2 and Metal3 keep room for pin access, which more than
-# halves detailed routing against a flat adjustment.
+# halves detailed routing against a flat adjustment. Every net between the
+# band of table 0's registers and the logic below leaves the band at its
+# east end, 80 um high. With the idle clock gates, 209 nets took the
+# channel detour instead of 151, and at 0.5 on Metal3 and 0.15 on Metal5
+# that mouth overflowed by 125. Both horizontal layers give up less there.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal5 0.05
 
 # Route globally and stop on overflow
 global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion.rpt -verbose
