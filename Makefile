@@ -14,7 +14,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 # The kit's layout scripts need a Python with the klayout module
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: pictures ci results signoff signoff-part signoff-top own-targets own-targets-selftest own-probe-miss bench bench-part bench-top early early-part early-top targets targets-selftest clean
+.PHONY: pictures views ci results signoff signoff-part signoff-top own-targets own-targets-selftest own-probe-miss bench bench-part bench-top early early-part early-top targets targets-selftest clean
 
 # Continuous integration: the README's test command
 ci: bench part-place early targets targets-selftest own-selftest own-targets-selftest
@@ -53,7 +53,12 @@ signoff-top: signoff-part top-built
 	signoff run signoff/fmu_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/fmu_top \
 	  || echo "signoff fmu_top did not pass, see build/signoff/fmu_top" > build/signoff/fmu_top.verdict
 
-own-targets: signoff-top
+# The hand-off views are written beside the top's sign-off run
+.PHONY: signoff-views
+signoff-views: top-built
+	$(MAKE) views
+
+own-targets: signoff-top signoff-views
 	status=0; \
 	scripts/own_checks.sh || status=1; \
 	for level in fmu_part fmu_top; do \
@@ -114,8 +119,10 @@ targets-selftest: build/fmu_part/placed.odb
 
 include flow/fmu_part.mk
 include flow/fmu_top.mk
+include flow/views.mk
 -include flow/scan.mk
 -include flow/targets.mk
+-include flow/budgets.mk
 -include flow/activity.mk
 
 clean:

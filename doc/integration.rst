@@ -8,6 +8,60 @@ registers are described in *Interface of the fail-bitmap sort-merge unit*,
 and the sizes, budgets and floorplan in *Fail-bitmap sort-merge unit
 specification*.
 
+Hand-off views
+--------------
+
+``make views``, which ``make signoff`` runs, writes the views of both levels
+from the final databases of the release run. The views of ``fmu_top`` are in
+``build/views/fmu_top/`` and those of the partition in
+``build/views/fmu_part/``, each file named after its level. You integrate
+``fmu_top``. Use the partition's views where you time or verify below the
+top, since the top's netlist instantiates ``fmu_part`` as a cell and its SPEF
+holds the top's own nets only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Use
+   * - ``fmu_top.gds``
+     - Layout for the chip's stream, with the layout of the partitions and
+       SRAMs merged in.
+   * - ``fmu_top.lef``
+     - Abstract for floorplanning and routing. Metal1 to TopMetal2 are
+       blocked over the block, and the supplies are pins on TopMetal2.
+   * - ``fmu_top_slow.lib``, ``fmu_top_typ.lib``, ``fmu_top_fast.lib``
+     - Timing models at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
+       fast (1.32 V, -40 C, SRAMs at -55 C) corners, for timing the chip with
+       the block as one cell.
+   * - ``fmu_top.v``
+     - Netlist for gate-level simulation, equivalence and LVS.
+   * - ``fmu_top_slow.spef``, ``fmu_top_typ.spef``, ``fmu_top_fast.spef``
+     - Parasitics of the block's nets at each corner, for timing the chip
+       with the block's netlist.
+   * - ``fmu_top_func.sdc``, ``fmu_top_mbist.sdc``, ``fmu_top_shift.sdc``
+     - Constraints of the functional, MBIST and scan-shift modes.
+
+The timing models are written in the functional mode with ``scan_en`` left
+free, so the scan pins have arcs as well. ``test_mode`` and ``mbist_mode`` are
+held at 0 and have none, so time the test modes with the netlist, the SPEF
+and that mode's SDC. The minimum and maximum clock tree paths of ``core_clk``
+in a model include the partitions' own trees.
+
+The corner SPEF files are one nominal extraction with its capacitance scaled
+by 1.12 at the slow corner and by 0.88 at the fast one. To time the block flat,
+read the top's SPEF and the partition's SPEF once for each instance
+(``u_part0`` to ``u_part3``).
+
+In the SDC files the port delays count from the register whose clock arrival
+is nearest the mean at all three corners, named with ``-reference_pin``. That
+pin lies inside the block, so read these files with the block's netlist,
+never with its Liberty model.
+
+Every view is checked as it is written, and ``make views`` fails on a missing
+input and on a netlist or SPEF that does not match the database.
+
 Placement and power
 -------------------
 
@@ -34,6 +88,164 @@ its ring registers onto it. The block's insertion delay from the
 ``core_clk`` pin is given in its Liberty view, so balance your tree to that
 figure. The port budgets in the block's SDC count from the mean clock
 arrival at its registers.
+
+Partition port budgets
+----------------------
+
+Each partition is hardened and signed off on its own, so its SDC gives
+every port a budget. The budget is the delay outside the partition, counted
+from the clock arrival at the partition's reference register, which is the
+register nearest the mean clock arrival of the partition's registers. A latest
+time counts from its late arrival and an earliest time from its early
+arrival. The data ports are registered on the partition's side, and the
+test pins and the core reset are static or bounded apart. The budgets
+follow from the top's own budgets, from the wire between the top's pin or
+register and the partition pin, and from the clock plan of the
+specification.
+
+The fail ports have 3.3 ns outside the block in func and mbist mode and
+40% of the 40 ns period in shift mode. No register of the top stands
+between a ``failP_*`` pin and its partition. The path is a port buffer and
+less than 100 um of wire across the north band, which is given 0.4 ns, so
+the partition gets 3.7 ns (16.4 ns in shift mode). The same holds for
+``in_ready`` on its way to ``failP_ready``. The top's flops are balanced to
+the partition's clock latency, so the two levels' mean arrivals are taken as
+equal. Any offset between them comes off the 0.4 ns.
+
+The spill link, the merged stream, the MBIST bus and the drop count run
+from a register in one level to a register in the other. Of the 8.333 ns
+period, 0.25 ns go to setup uncertainty, 0.7 ns to the skew allowed between
+the two registers (the specification's skew limit across both levels) and
+0.3 ns to the 5% derate on their clock paths below the buffer that they
+share. Each level keeps 3.5 ns of the 7.08 ns left for its register, logic
+and part of the wire, and 0.08 ns is spare. The partition's budget is
+therefore 8.333 - 0.25 - 3.5 = 4.583 ns. In shift mode the partition keeps
+the same 3.5 ns, which leaves 36.25 ns outside.
+
+The test and static pins get 40% of the period at the south pins of the
+block. Their path crosses the spine and the macro row, about 500 um of
+buffered wire, which is given 1.0 ns, so the partition gets 4.333 ns (17.0
+ns in shift mode). In each mode ``test_mode``, ``scan_en`` and
+``mbist_mode`` are held by case analysis and ``part_id`` is tied, so only
+``scan_in`` and ``scan_out`` carry timed paths.
+
+The core reset is asserted asynchronously and has no hold check. The top
+bounds it to one period from the ``core_rst_n`` pin, with clock latency
+ignored. The partition keeps 4.0 ns from its pin to its reset synchronizer
+(in test mode, to every flop it clears), which leaves the top 4.333 ns up to
+each partition pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 14 14 8 8 18
+
+   * - Group
+     - Partition ports
+     - Top's budget
+     - Wire and clock
+     - Func, mbist
+     - Shift
+     - The top must meet
+   * - Fail port
+     - ``in_valid``, ``in_data``, ``in_last``, ``in_colmajor`` in,
+       ``in_ready`` out
+     - 3.3 ns at ``failP_*`` (shift 16.0 ns)
+     - 0.4 ns for the port buffer and the north wire
+     - 3.7 ns
+     - 16.4 ns
+     - 0.4 ns from ``failP_*`` to the partition pin and from ``in_ready``
+       to ``failP_ready``
+   * - Spill link
+     - ``sp_req_ready``, ``sp_rsp_*`` in, ``sp_req_valid``,
+       ``sp_req_write``, ``sp_req_slot``, ``sp_req_head``, ``sp_req_data``
+       out
+     - 3.5 ns for the top's register, logic and wire
+     - 0.25 ns uncertainty, 0.7 ns skew, 0.3 ns derate
+     - 4.583 ns
+     - 36.25 ns
+     - Inputs at the pin within 4.583 ns of the partition's clock, outputs
+       taken in 4.583 ns before the next edge
+   * - Merged stream
+     - ``ms_ready`` in, ``ms_valid``, ``ms_data``, ``ms_last``,
+       ``ms_empty``, ``ms_partial``, ``ms_pass_end``, ``ms_colmajor`` out
+     - As the spill link
+     - As the spill link
+     - 4.583 ns
+     - 36.25 ns
+     - As the spill link
+   * - MBIST bus
+     - ``bist_valid``, ``bist_port``, ``bist_write``, ``bist_addr``,
+       ``bist_data`` in, ``bist_fail`` out
+     - As the spill link
+     - As the spill link
+     - 4.583 ns
+     - 36.25 ns
+     - As the spill link
+   * - Drop count
+     - ``drop_count`` out, read by the ring through the top's snapshot
+       register
+     - As the spill link
+     - As the spill link
+     - 4.583 ns
+     - 36.25 ns
+     - As the spill link
+   * - Test
+     - ``test_mode``, ``scan_en``, ``mbist_mode``, ``scan_in``,
+       ``part_id`` in, ``scan_out`` out
+     - 40% of the period at the south pins (3.333 ns, shift 16.0 ns)
+     - 1.0 ns for about 500 um across the spine
+     - 4.333 ns
+     - 17.0 ns
+     - 1.0 ns from the south pin to the partition pin and back
+   * - Core reset
+     - ``core_rst_n`` in
+     - 8.333 ns from the ``core_rst_n`` pin
+     - Clock latency ignored
+     - 4.0 ns inside
+     - 4.0 ns inside
+     - 4.333 ns from the ``core_rst_n`` pin to each partition pin
+
+A partition output of a registered group settles 3.5 ns after the
+partition's clock (8.333 - 0.25 - 4.583), and the top's wire, logic, setup
+time and clock skew at its capturing register must fit into the 4.583 ns
+that remain. Every minimum delay is 0. The top must therefore never change
+a partition input before the early clock arrival at the partition's
+reference register. A partition output can change 0.05 ns after the late
+arrival, and the top's receiving register covers the rest of its hold time
+with the delay cells that the hold repair adds where a boundary path is
+short (see the specification's section on hold budgets).
+
+Checking the budgets
+~~~~~~~~~~~~~~~~~~~~
+
+``make own-port-budgets`` reads both levels flat, as the flat timing check
+does, from the netlists and parasitics that their sign-off runs leave, and
+fails if any of them is missing. You can name other files in
+``FLAT_TOP_NETLIST``, ``FLAT_PART_NETLIST``, ``FLAT_TOP_SPEF`` and
+``FLAT_PART_SPEF``, one corner at a time. It runs func mode at the slow and
+fast corners. ``BUDGET_MODES="func mbist"`` adds mbist mode, and
+``BUDGET_CORNERS`` picks the corners. Shift mode is not judged, because the
+scan enable cuts every functional port path there, and the scan pins are
+timed in func mode.
+
+For every path that crosses a partition pin, the check splits the flat slack
+at the pin. On an input the top's side ends at the time that the partition's
+budget gives it, and on an output the partition's side ends at the time
+that its budget requires. The other side takes the rest, so the two add up
+to the flat slack. Those times count from the partition's reference register
+as the partition's own sign-off sees it, with no derate above its clock pin,
+so the derate on the top's tree is left on the top's side. The flat
+parasitics give no arrival at the hierarchical pin itself, so the whole net
+that crosses the boundary counts on the top's side too.
+
+The check reports both sides of setup and hold for each group in
+``build/checks/port_budgets/MODE_CORNER.txt``. It fails when either side is
+negative, when a group's pattern matches no pin, when a pin that the other
+level reads carries no timed path, or when a partition pin is in no group.
+Pins held by case analysis or a tie and pins that nothing reads are counted
+but not judged. ``make own-port-budgets-selftest`` shows the check failing
+on a missing netlist and on the budgets of
+``tests/cases/port_budgets_tight.tcl``.
 
 Bringing the block up
 ---------------------

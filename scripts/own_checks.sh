@@ -13,6 +13,7 @@ checks=(
   "metal_spacing own-metal-spacing"
   "clock_slew own-clock-slew"
   "link_loads own-link-loads"
+  "port_budgets own-port-budgets"
   "idle_power idle-power"
   "four_state four-state"
   "scan_shift_part scan-shift-part"

@@ -41,27 +41,6 @@ switch $view {
 }
 source $platform/setRC.tcl
 
-# Read the constraints without set_driving_cell, because write_timing_model
-# would add the driver's delay to every arc and hide hold at the top.
-set ::clock_tree_built $::env(PART_CLOCK_TREE_BUILT)
-set sdc_in [open $::env(PART_SDC)]
-set sdc_text [read $sdc_in]
-close $sdc_in
-set sdc_copy $out/fmu_part_$view.sdc
-set sdc_out [open $sdc_copy w]
-foreach line [split $sdc_text "\n"] {
-  if {![regexp {^\s*set_driving_cell\M} $line]} {
-    puts $sdc_out $line
-  }
-}
-close $sdc_out
-utl::teeStringBegin
-read_sdc $sdc_copy
-set sdc_log [utl::teeStringEnd]
-if {[regexp -line {^\[WARNING STA-\d+\].*$} $sdc_log warning]} {
-  error "abstract: $warning"
-}
-
 # Take parasitics from the wires where the database is routed
 # A routed database comes with the SPEF of each corner beside it.
 set routed 0
@@ -80,6 +59,34 @@ if {$routed} {
   puts "abstract: read $spef"
 } else {
   estimate_parasitics -placement
+}
+
+# Read the constraints without set_driving_cell, because write_timing_model
+# would add the driver's delay to every arc and hide hold at the top. They
+# come after the parasitics, so that the port budgets count from the same
+# register nearest the mean arrival that sign-off picks, and the parasitics
+# are read again after them, since the timer misjudges a later set_load
+# until then.
+set ::clock_tree_built $::env(PART_CLOCK_TREE_BUILT)
+set sdc_in [open $::env(PART_SDC)]
+set sdc_text [read $sdc_in]
+close $sdc_in
+set sdc_copy $out/fmu_part_$view.sdc
+set sdc_out [open $sdc_copy w]
+foreach line [split $sdc_text "\n"] {
+  if {![regexp {^\s*set_driving_cell\M} $line]} {
+    puts $sdc_out $line
+  }
+}
+close $sdc_out
+utl::teeStringBegin
+read_sdc $sdc_copy
+set sdc_log [utl::teeStringEnd]
+if {[regexp -line {^\[WARNING STA-\d+\].*$} $sdc_log warning]} {
+  error "abstract: $warning"
+}
+if {$routed} {
+  read_spef $spef
 }
 
 write_timing_model -library_name fmu_part_$view -cell_name fmu_part $out/fmu_part_$view.lib
