@@ -49,6 +49,38 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
+name = ["part_id*", "test_mode", "scan_en", "mbist_mode", "scan_in*", "scan_out*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 4.33]
+output_ns = [0.0, 4.33]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["in_*"]
+modes = ["shift"]
+input_ns = [0.0, 16.4]
+output_ns = [0.0, 16.4]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["sp_*", "ms_*", "bist_*", "drop_count*"]
+modes = ["shift"]
+input_ns = [0.0, 36.25]
+output_ns = [0.0, 36.25]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["part_id*", "test_mode", "scan_en", "mbist_mode", "scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 17.0]
+output_ns = [0.0, 17.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
 name = ["*"]
 modes = ["func", "mbist", "shift"]
 input_pct = [0.0, 40.0]
