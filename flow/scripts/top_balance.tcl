@@ -85,12 +85,14 @@ foreach inst [$block getInsts] {
 }
 puts "top: $split_buffers tree buffers over the fanout limit split"
 
-# Clock each SRAM beside its own port registers
+# Clock each SRAM from a buffer of its own
 # The tree builder would put the SRAMs on a tree of their own, clocked
-# apart from the registers that face them, so they are left off the taps
-# and each gets a twin of the leaf buffer nearest its clock pin that
-# clocks the wrapper's registers.
-set spine [tree_sinks [$block findNet clock_spine_net]]
+# apart from the registers that face them, so they are left off the taps.
+# The wrappers' port registers sit behind the idle clock gates while the
+# macros stay on the ungated clock, so no leaf of the spine's tree stands
+# near a macro. Each macro gets a buffer beside its clock pins on the spine
+# hub, and that buffer is balanced below as a tap.
+set sram_taps {}
 foreach sram [$block getInsts] {
   if {![[$sram getMaster] isBlock] || [[$sram getMaster] getName] eq "fmu_part"} {
     continue
@@ -104,32 +106,12 @@ foreach sram [$block getInsts] {
   }
   set wrapper [lindex [split $name .] 0]
   lassign [pin_center [$sram findITerm [lindex $pins 0]]] sram_x sram_y
-  set best ""
-  set best_distance 1e9
-  foreach iterm $spine {
-    if {![string match $wrapper.* [[$iterm getInst] getName]]} {
-      continue
-    }
-    set leaf [driver_of [$iterm getNet]]
-    set parent [[$leaf findITerm A] getNet]
-    if {[llength [$parent getITerms]] > 8} {
-      continue
-    }
-    lassign [inst_center $leaf] x y
-    set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
-    if {$distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "top: no leaf buffer of $wrapper can take $name"
-  }
-  set net [add_buffer clock_$wrapper [[$best getMaster] getName] $sram_x [expr {$sram_y + 4.0}] [[$best findITerm A] getNet]]
+  set net [add_buffer clock_$wrapper sg13g2_buf_8 $sram_x [expr {$sram_y + 4.0}] $hub_net]
   foreach pin $pins {
     [$sram findITerm $pin] connect $net
   }
-  puts [format "top: %s clocked by a twin of %s, %.0f um away" $name [$best getName] $best_distance]
+  lappend sram_taps [list clock_$wrapper clock_$wrapper/A clock_$wrapper/A core_clk [$net getName]]
+  puts "top: $name clocked by clock_$wrapper on the spine hub"
 }
 
 # Balance the taps to the partitions' own registers
@@ -159,6 +141,9 @@ proc arrival {pin_name clock} {
 proc tap_latency {tap} {
   lassign $tap name load reference clock net
   set times [lmap iterm [tree_sinks [$::block findNet $net]] {arrival [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName] $clock}]
+  if {[llength $times] == 0} {
+    error "top: tap $name clocks no register"
+  }
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   return [list [expr {[arrival $load core_clk] + $mean - [arrival $reference $clock]}] \
     [expr {[tcl::mathfunc::min {*}$times] - $mean}] [expr {[tcl::mathfunc::max {*}$times] - $mean}]]
@@ -174,7 +159,7 @@ proc update_timing {} {
 # They stand along the line from the net's driver to the pin, so that the
 # chain also repeats a long wire and the driver's net stays short.
 proc delay_chain {load_name count prefix} {
-  set iterm [$::block findITerm $load_name]
+  set iterm [sta::sta_to_db_pin [get_pins $load_name]]
   set net [$iterm getNet]
   lassign [inst_center [driver_of $net]] x0 y0
   lassign [pin_center $iterm] x1 y1
@@ -185,7 +170,7 @@ proc delay_chain {load_name count prefix} {
 
 # Take out up to count chain buffers next to a load pin, and return how many
 proc shorten_chain {load_name count} {
-  set iterm [$::block findITerm $load_name]
+  set iterm [sta::sta_to_db_pin [get_pins $load_name]]
   for {set removed 0} {$removed < $count} {incr removed} {
     set net [$iterm getNet]
     set buffer [driver_of $net]
@@ -229,6 +214,7 @@ foreach iterm $gates {
     lappend taps [list $name $load $load core_clk $out_net]
   }
 }
+lappend taps {*}$sram_taps
 
 # Delay the partition pins first if some tap is later than its partition
 update_timing

@@ -57,7 +57,7 @@ proc centroid {iterms} {
   return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
 }
 
-# Find the register clock pins below a net, through the tree's buffers
+# Find the register and macro clock pins below a net, through the tree's buffers
 proc tree_sinks {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -71,7 +71,7 @@ proc tree_sinks {net} {
           lappend found {*}[tree_sinks [$output getNet]]
         }
       }
-    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+    } elseif {[string match *CLK [[$iterm getMTerm] getName]]} {
       lappend found $iterm
     }
   }

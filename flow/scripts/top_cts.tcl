@@ -204,6 +204,13 @@ foreach iterm $gates {
     continue
   }
   lassign [centroid $far] x y
+
+  # Move a gate whose registers all lie across the middle
+  if {[llength $far] == [llength [$gated getITerms]] - 1} {
+    $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    puts "top: [$gate getName] moved across the middle to its [llength $far] registers"
+    continue
+  }
   set twin [odb::dbInst_create $block [$gate getMaster] [$gate getName]_twin]
   $twin setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $twin setPlacementStatus PLACED
