@@ -10,6 +10,69 @@ set dbu [$block getDbUnitsPerMicron]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 read_sdc $::env(PART_SDC)
 
+# Keep each clock gate's registers on one side of the lower table
+# Metal2 to Metal4 are blocked over the tables, so every clock net that
+# crosses the lower table takes a buffer in the east channel at global
+# route, which the tree was not balanced for. With a table gate in the band
+# above the lower table and most of its registers below it, the band's
+# trees arrived 1.5 ns after the rest on the routes. A gate whose registers
+# lie on both sides gets a twin for the smaller side, and each gate stands
+# at the middle of its own registers.
+set table [[$block findInst u_table1/u_macro] getBBox]
+proc table_side {iterm} {
+  lassign [[$iterm getInst] getLocation] x y
+  if {$x > [$::table xMax]} {
+    return channel
+  }
+  return [expr {$y > [$::table yMax] ? "north" : ($y < [$::table yMin] ? "south" : "west")}]
+}
+proc middle {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] ix iy
+    incr x $ix
+    incr y $iy
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+foreach gate [$block getInsts] {
+  if {![string match sg13g2_slgcp* [[$gate getMaster] getName]]} continue
+  set gated [[$gate findITerm GCLK] getNet]
+  set sides [dict create north {} south {} other {}]
+  foreach sink [$gated getITerms] {
+    if {![$sink isInputSignal]} continue
+    set side [table_side $sink]
+    dict lappend sides [expr {$side in {north south} ? $side : "other"}] $sink
+  }
+  set north [dict get $sides north]
+  set south [dict get $sides south]
+  if {[llength $north] && [llength $south]} {
+    set far [expr {[llength $north] < [llength $south] ? $north : $south}]
+    set twin [odb::dbInst_create $block [$gate getMaster] [$gate getName]_twin]
+    foreach pin {CLK GATE SCE} {
+      [$twin findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set twin_net [odb::dbNet_create $block [$gated getName]_twin]
+    $twin_net setSigType CLOCK
+    [$twin findITerm GCLK] connect $twin_net
+    foreach sink $far {
+      $sink disconnect
+      $sink connect $twin_net
+    }
+    lassign [middle $far] x y
+    $twin setLocation $x $y
+    $twin setPlacementStatus PLACED
+    puts "cts: [$twin getName] takes [llength $far] registers across the lower table from [$gate getName]"
+  }
+  set kept [lmap sink [$gated getITerms] {expr {[$sink isInputSignal] ? $sink : [continue]}}]
+  lassign [middle $kept] x y
+  $gate setLocation $x $y
+  puts "cts: [$gate getName] placed among its [llength $kept] registers"
+}
+detailed_placement
+global_connect
+
 # Build the tree
 # Liberty's fanout limit of 8 binds the clock nets too, so leaf clusters
 # hold 8 sinks at most and the root is buffered every 100 um. Root nets get
