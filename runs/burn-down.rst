@@ -298,14 +298,20 @@ The four buffers are the first level of the face trees of partitions 1
 and 3, whose registers now stand in a few rows under the partitions' pins.
 Commit afb0e44 makes the balance session split any tree buffer with more
 than 8 loads into twins, and on the second pass's tree database it split
-exactly these four. No landed change aims at the 300.1 fF
-load. Before it stopped, the make run's ECO found no driver over its limit
-on its own extraction:
+exactly these four. Before it stopped, the make run's ECO found no driver
+over its limit on its own extraction, although sign-off's read one:
 
 ::
 
    top: 0 drivers over their capacitance limit
    top: 0 buffers put after heavy drivers
+
+The repairs leave many data drivers at 0.28 to 0.30 pF against 0.30 pF, so
+a small difference between the two extractions decides. Since commit
+6eb9fc1 (which also carries the hold-budget wording of the specification)
+the ECO buffers every non-clock driver above 90% of its limit. Run by hand
+on the second pass's repaired top, it buffered 24 drivers, eleven of them
+link-3 write-data registers, and routed with 0 markers and 0 antenna nets.
 
 .. list-table::
    :header-rows: 1
@@ -336,7 +342,7 @@ on its own extraction:
        (sign-off subset on top-final of 09:32), 1 at 328.5 fF (signoff
        fmu_top of 11:39)
      - 1, at 300.1 fF against 300 fF (signoff fmu_top of 17:57)
-     - none
+     - 6eb9fc1, 24 drivers buffered in the hand ECO
    * - Top fanout
      - 0 (signoff fmu_top of 11:39)
      - 4 clock buffers at 16 against 8 (signoff fmu_top of 17:57)
