@@ -15,6 +15,7 @@ CYCLE_LIMIT = 20000
 MACROS = ["u_part0.u_table0", "u_part0.u_table1", "u_part1.u_table0", "u_part1.u_table1",
           "u_part2.u_table0", "u_part2.u_table1", "u_part3.u_table0", "u_part3.u_table1",
           "u_spill0", "u_spill1", "u_llbuf0", "u_llbuf1"]
+SINGLE_FAULT_RUN = "+test=mbist +sram_fault=u_part2.u_table1:B:9:1"
 
 # Liberty gives the clock gate no function, so it gets this model
 CLOCK_GATE = """
@@ -60,6 +61,11 @@ def main():
     if not runs:
         say("FAIL designs/fmu_top.json has no MBIST run")
         return 1
+
+    # Add a run with one stuck cell in one macro
+    # The bench is held to 12 runs, so this one is made here only. The bench
+    # then checks that MBIST_LO and MBIST_HI name u_part2's u_table1 alone.
+    runs.append(SINGLE_FAULT_RUN)
 
     # Model the cells from the kit's Liberty
     cells = os.path.join(arguments.work, "cells.v")
@@ -113,6 +119,8 @@ def main():
             failures.append(f"run {number} gave no mbist_cycles")
         elif cycles[0] > CYCLE_LIMIT:
             failures.append(f"run {number} took {cycles[0]} cycles, over {CYCLE_LIMIT}")
+        if plusargs == SINGLE_FAULT_RUN and faulty != 1 << MACROS.index("u_part2.u_table1"):
+            failures.append(f"run {number} placed stuck cells in macros {faulty:03x}, not in u_part2.u_table1 alone")
         say(f"run {number}: {'pass' if passed else 'FAIL'}, {cycles[0] if cycles else 'no'} cycles")
         outcomes.append((plusargs, passed, cycles[0] if cycles else None, faulty))
 
