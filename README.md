@@ -150,7 +150,8 @@ to a scratch folder if you want the build outside the checkout.
 | `make signoff` | Every level from a clean checkout to GDS, `signoff run` of both levels and every own check (`scripts/own_checks.sh`). It runs two jobs, so that the partition's sign-off run overlaps the top's flow; the partition's layout stages run on 8 threads (synthesis, floorplan and placement on 4), the top's on 8 |
 | `make results` | The same as `make signoff`, then the layout pictures |
 | `make part-final`, `make top-final` | The flow of one level to GDS; a stage reruns only when the content of its inputs changes |
-| `make own-checks`, `make flat-timing`, `make own-link-loads` | The own target checks, flat timing across both levels, and the spill links' capacitance and slew, on the files that sign-off leaves in `build/signoff` |
+| `make own-checks`, `make flat-timing`, `make own-link-loads`, `make own-port-budgets` | The own target checks, flat timing across both levels, the spill links' capacitance and slew, and both sides of every partition port budget, on the files that sign-off leaves in `build/signoff` |
+| `make views` | The hand-off views of both levels in `build/views`: GDS, LEF, Liberty at slow, typical and fast, the final netlist, SPEF per corner and SDC per mode (part of `make signoff`) |
 | `make scan-shift-part`, `make scan-shift-top`, `make netlist-mbist` | Shift runs through every chain, and the MBIST runs of the testbench on the netlists |
 | `make idle-power`, `make four-state` | Idle against full-load power, and the four-state simulation after reset |
 | `make pictures` | The small layout pictures in `doc/images` |
