@@ -4,8 +4,9 @@ TOP_BUILD ?= build/fmu_top
 TOP_ORFS := $(TOP_BUILD)/orfs
 TOP_RESULTS := $(TOP_ORFS)/results/ihp-sg13g2/fmu_top/base
 TOP_REPORTS := $(TOP_BUILD)/reports
-# The top's stages run on 8 threads; results repeat exactly only at that count.
-TOP_THREADS ?= 8
+# The top's stages run on 12 threads, beside the partition's sign-off run on
+# 4; results repeat exactly only at that count.
+TOP_THREADS ?= 12
 TOP_CONFIG := flow/fmu_top/config.mk
 TOP_SDC ?= constraints/fmu_top.sdc
 TOP_VIEWS ?= $(TOP_BUILD)/views

@@ -147,7 +147,7 @@ to a scratch folder if you want the build outside the checkout.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants` on both levels, the partition flow through placement with its checks, `signoff run --early` on both levels, the floorplan and scan target check, and the self-tests of the own checks |
-| `make signoff` | Every level from a clean checkout to GDS, `signoff run` of both levels and every own check (`scripts/own_checks.sh`). It runs two jobs, so that the partition's sign-off run overlaps the top's flow; the partition's layout stages run on 8 threads (synthesis, floorplan and placement on 4), the top's on 8 |
+| `make signoff` | Every level from a clean checkout to GDS, `signoff run` of both levels and every own check (`scripts/own_checks.sh`). It runs two jobs, so that the partition's sign-off run overlaps the top's flow; the partition's layout stages run on 8 threads (synthesis, floorplan and placement on 4), the top's on 12 |
 | `make results` | The same as `make signoff`, then the layout pictures |
 | `make part-final`, `make top-final` | The flow of one level to GDS; a stage reruns only when the content of its inputs changes |
 | `make own-checks`, `make flat-timing`, `make own-link-loads`, `make own-port-budgets` | The own target checks, flat timing across both levels, the spill links' capacitance and slew, and both sides of every partition port budget, on the files that sign-off leaves in `build/signoff` |
