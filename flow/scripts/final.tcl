@@ -52,6 +52,26 @@ if {$electrical_miss} {
   puts "final: $electrical_miss slew and capacitance misses on the routes"
   set setup_miss 1
 }
+
+# Find the register clock pins with a slow edge
+# Sign-off holds register clock pins to 150 ps at the typical corner. A
+# leaf of the ingest gate's tree reached a drop-count register 1 mm from
+# its buffer (207 ps at typical), so each such pin and its close neighbours
+# get a buffer of their own beside them. The limit is taken at the slow
+# corner, which leaves a margin.
+set clock_slew_limit 0.15
+set slow_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  set vertex [lindex [$pin vertices] 0]
+  set slew [sta::time_sta_ui [expr {max([$vertex slew rise max], [$vertex slew fall max])}]]
+  if {$slew > $clock_slew_limit} {
+    lappend slow_clock_pins $pin
+  }
+}
+if {[llength $slow_clock_pins]} {
+  puts "final: [llength $slow_clock_pins] register clock pins over $clock_slew_limit ns at the slow corner"
+  set setup_miss 1
+}
 if {($setup_miss || $hold_miss) && !$repair} {
   puts "final: repair on the routes skipped (setup miss $setup_miss, hold miss $hold_miss)"
 }
@@ -71,6 +91,38 @@ if {($setup_miss || $hold_miss) && $repair} {
   set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
   global_route -start_incremental
+
+  # Buffer the slow clock pins in groups of neighbours
+  set taken [dict create]
+  set leaf_buffers 0
+  foreach pin $slow_clock_pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[dict exists $taken "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]} continue
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    set group {}
+    set sum_x 0
+    set sum_y 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} continue
+      lassign [$other getAvgXY] found other_x other_y
+      set other_name "[[$other getInst] getName]/[[$other getMTerm] getName]"
+      if {[dict exists $taken $other_name] || abs($other_x - $x) + abs($other_y - $y) > 60 * $dbu} continue
+      dict set taken $other_name 1
+      lappend group [sta::find_pin $other_name]
+      incr sum_x $other_x
+      incr sum_y $other_y
+    }
+    set count [llength $group]
+    if {$count == 0} {
+      error "final: no clock pin found beside [get_full_name $pin]"
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $group \
+      -location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]] \
+      -buffer_name ${out}_clock_buffer_$leaf_buffers -net_name ${out}_clock_net_$leaf_buffers
+    incr leaf_buffers
+  }
+  puts "final: $leaf_buffers buffers put beside slow clock pins"
   repair_design -slew_margin 20 -cap_margin 20
 
   # Buffer the macro pins left over their slew limit
