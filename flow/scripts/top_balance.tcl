@@ -53,18 +53,14 @@ set gates [hub_gates]
 # the builder gave the first-level buffer of two face trees 16 buffers to
 # drive, against the kit's fanout limit of 8. Such a buffer now drives
 # twins of itself, each taking at most 8 of its loads in order of x.
-set split_buffers 0
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} {
-    continue
-  }
+proc split_loads {inst} {
   set out [[$inst findITerm X] getNet]
   if {$out eq "NULL"} {
-    continue
+    return 0
   }
   set loads [lmap iterm [$out getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   if {[llength $loads] <= $::env(CTS_CLUSTER_SIZE)} {
-    continue
+    return 0
   }
   set loads [lsort -command {apply {{a b} {
     expr {[lindex [pin_center $a] 0] < [lindex [pin_center $b] 0] ? -1 : 1}
@@ -81,7 +77,13 @@ foreach inst [$block getInsts] {
     }
   }
   puts "top: [$inst getName] drove [llength $loads] loads, now $groups twins"
-  incr split_buffers
+  return 1
+}
+set split_buffers 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    incr split_buffers [split_loads $inst]
+  }
 }
 puts "top: $split_buffers tree buffers over the fanout limit split"
 
@@ -113,6 +115,12 @@ foreach sram [$block getInsts] {
   lappend sram_taps [list clock_$wrapper clock_$wrapper/A clock_$wrapper/A core_clk [$net getName]]
   puts "top: $name clocked by clock_$wrapper on the spine hub"
 }
+
+# Split the spine hub over the fanout limit
+# The hub drives the spine tap, every clock gate and twin, the ring clock
+# muxes and the four macros' buffers, 16 loads in the third pass against
+# the fanout limit of 8, so it drives twins of itself as above.
+split_loads [$block findInst clock_spine_hub]
 
 # Balance the taps to the partitions' own registers
 # Every tap gets a chain of buffers ahead of it until its registers' mean
