@@ -351,3 +351,45 @@ top's hold repair put a delay cell of about 0.6 ns after each port buffer
 leaves the top, and on the scan pins, whose wire across the spine takes
 about 1.3 ns against the 1.0 ns budgeted. Flat timing meets because the
 partition leaves slack on the same paths.
+
+Scan and MBIST on the final netlists
+------------------------------------
+
+Run by hand with the make targets on the final netlists of both levels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Run
+     - Result
+     - Time
+   * - scan-shift-part
+     - PASS, 4 chains of 1,425 to 1,426 flops
+     - 1 min 5 s
+   * - scan-shift-top
+     - PASS, 20 chains of 1,425 to 1,509 flops, 28,842 scan flops, all on
+       chains
+     - 11 min 36 s
+   * - netlist-mbist
+     - PASS, 10,263 cycles in each of three runs: clean (all twelve
+       macros pass), a stuck cell in every macro (all twelve read fail),
+       and a stuck cell in ``u_part2.u_table1`` alone (only that macro
+       reads fail on the ring)
+     - 12 min 3 s
+
+The third MBIST run is made by the netlist MBIST only, because the
+sign-off command holds a bench to 12 runs. The same run on the second
+pass's repaired top and final partition also passed (netlist-mbist of
+21:50).
+
+Not run or not finished
+-----------------------
+
+The top's sign-off run, the hand-off views and the make run's own checks
+had not ended when this record was written. Idle power on the final
+netlists, four-state, TopMetal2 spacing, clock slew, utilization and
+channels were not run by hand. The partition's clock fix (66caec8) was
+taken through its final stage and a sign-off run in a second clone
+(``make signoff-part`` on the same routed database), which had not ended
+either.

@@ -10,66 +10,62 @@ buffer with two output lanes, the shared memory BIST controller and a
 register ring on its own clock. The design targets IHP SG13G2 at 120 MHz,
 with twelve SRAM macros and its own MBIST and scan.
 
-![Routed partition of the second pass, 960.00 x 1,833.30 um](doc/images/fmu_part_routed.png)
+![Routed partition of the third pass, 960.00 x 1,833.30 um](doc/images/fmu_part_routed.png)
 
-![Routed top of the second pass (its repaired database), 3,927 x 2,434 um, with the four partitions](doc/images/fmu_top_routed.png)
+![Routed top of the third pass, 3,927 x 2,434 um, with the four partitions](doc/images/fmu_top_routed.png)
 
-The RTL is frozen. Both levels have been built on the outline fixed at RTL
-freeze by one `make results` from a clean checkout (run make-results of
-4b8e1f3, record *Second layout pass, on the frozen outline* in `runs/`),
-with scan stitched by location, clock trees, detailed routing, antenna
-repair and repair rounds on the routes, and both are streamed to GDS.
-**The design is not signed off.** The partition's sign-off run passes 28 checks and
-fails on the slew of one table data pin and on the run record, whose area
-figures the new outline moved. The top's final stage repaired the routes
-and then stopped in its ECO session on a tool error (RSZ-0074), so make left
-the top without a final database. Its repaired database was given to the
-sign-off command by hand for a reading: SIGNOFF FAIL with 27 checks
-passing, DRC and LVS clean, setup and hold met in every mode and corner,
-and four items open, which are described under Open items. The layout of this pass predates four later changes, none
-of which has been through a layout yet: the partition's repair rounds now
-buffer macro pins over their slew limit, the top's interface registers are
-placed before global placement, and clock gates for idle power were added
-to both levels' RTL (see Open items).
+**The design is not signed off.** The figures below come from the third
+layout pass, one `make signoff` from a clean checkout with the idle clock
+gates in the RTL (record *Third layout pass, with the idle clock gates* in
+`runs/`). The run stopped twice in the partition, each time on a cause
+that was then fixed and the run resumed in the same clone, and both levels
+then reached their final GDS. The partition's sign-off run passes 29
+checks, DRC, LVS and timing in every mode among them, and fails on the
+clock slew of two registers (207.2 ps against 150 ps), which the repair
+rounds now buffer. The top met timing across both levels in every mode at
+both corners on its flow files, and its own sign-off run was still running
+when these figures were written; it had passed every slack item and
+failed on the fanout of the spine hub (16 against 8), which the balance
+session now splits. Neither fix has been through a whole run yet. The
+figures are from commit d9f80ea and the top-level pulls listed in the
+record, up to 733c98a.
 
 ## Targets
 
 Figures come from the run named in the last column. Timing is the sign-off
 command's, on extracted parasitics, with 5% OCV and the specification's
 uncertainty, at the slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C)
-corners. "Second pass" is the make-results run of 4b8e1f3 (partition
-sign-off of 15:10, top sign-off after it); "first pass" figures are from the
-trial outline and are kept only where the second pass has none.
+corners, except where a row names the flow's files. "Third pass" is the
+make signoff run of the record above: signoff fmu_part of 23:39 and the
+own checks on the top's flow files of 00:55.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Output rate, all four partitions loaded | at least 2.0 entries per cycle | 2.0 | testbench `test=workload`, both sign-off runs of the second pass |
-| Refill latency without contention | at most 9 cycles | 9 (3 refills timed in each run, 11 in spill_end) | testbench, both sign-off runs of the second pass |
-| MBIST of all twelve macros | under 20,000 cycles | 10,263 on the RTL | testbench `test=mbist`; netlist-mbist of 10:34 (first pass, 10,263 on the final netlists) |
+| Output rate, all four partitions loaded | at least 2.0 entries per cycle | 2.0 | testbench `test=workload`, signoff fmu_part of 23:39 |
+| Refill latency without contention | at most 9 cycles | 9 (3 refills timed in each run, 11 in spill_end) | testbench, signoff fmu_part of 23:39 |
+| MBIST of all twelve macros | under 20,000 cycles | 10,263 on the RTL and on the final netlists; a clean run passes all twelve, a stuck cell in each fails all twelve, and one in `u_part2.u_table1` is read on the ring as that macro alone | testbench `test=mbist`; netlist-mbist on the third pass's final netlists |
 | Output rate with a dead word line in every partition | no bar | 2.0 | testbench `test=hotbank` |
-| Partition setup slack | at least 0 | +0.136 ns (slow corner, shift mode), +0.159 ns in func | signoff fmu_part, second pass |
-| Partition hold slack | at least 0 | +0.044 ns (fast corner) | signoff fmu_part, second pass |
-| Partition slew, capacitance, fanout | Liberty's and the SDC's limits | **one table data pin over: 0.681 ns against 0.595 ns** | signoff fmu_part, second pass |
-| Partition DRC, LVS, antenna, IR drop | clean, drop at most 2.0% | clean, clean, clean, 0.136% | signoff fmu_part, second pass |
-| Partition clock | insertion and skew inside both levels' budget | mean arrival 2.30 ns, skew 0.547 ns (slow) | signoff fmu_part, second pass |
-| Partition power | no bar | 56.27 mW (typical, workload activity) | signoff fmu_part, second pass |
-| Top setup and hold slack | at least 0 | all 60 items met in func, mbist and shift at slow, typical and fast: setup +0.054 ns (slow), hold +0.027 ns (fast) | sign-off reading of the repaired top (by hand, second pass) |
-| Top DRC, LVS, IR drop, power | clean, drop at most 1.0% | 0 violations, clean, 0.189%, 312.4 mW | sign-off reading of the repaired top |
-| Top setup slack on the routes before repair | at least 0 | -1.266 ns (func, slow, scaled extraction) | flow of the second pass |
-| Top sign-off | SIGNOFF PASS | no make result: the ECO session stopped (RSZ-0074); the hand reading fails on four clock buffers' fanout (16 against 8), one 300.1 fF load and one antenna ratio (227.95 against 200), levels (the partition's run is FAIL) and the record (the outline moved its figures); passes 27 checks, DRC (0) and LVS among them | sign-off reading of the repaired top, SIGNOFF FAIL |
-| Flat timing across both levels | at least 0 in every mode | func and mbist: setup +0.054 ns, hold +0.033 ns (slow), +0.027 ns (fast); shift: hold -0.057 ns at slow on 9 ring input ports | flat-timing on the sign-off reading's files |
-| Clock insertion and skew across both levels | at most 5.1 ns and 0.7 ns | 3.691 ns and **0.703 ns** (slow), 1.717 ns and 0.355 ns (fast) | own-clock-tree on the sign-off reading's files |
-| Spill-link loads | Liberty's limits | worst 0.216 of 0.300 pF and 1.44 of 2.51 ns (link 3); all four links pass | own-link-loads on the sign-off reading's files |
-| Idle standard-cell power | at most 15% of full load | 23.3% on the first pass's final netlists; 8.1% on the synthesized netlists with the clock gates added since (no layout yet) | idle-power of 11:18 (first pass); idle-power on synthesized netlists of the gated RTL |
-| Channels between partitions | at most 25 um | 15.36 um by construction (partitions at x = 20.64, 996.00, 1,971.36 and 2,946.72 um) | top floorplan of the second pass |
-| Standard-cell utilization | 53% on the final database | partition 52.8%, top 51.5% at the route stage (flow figures); the own check on the final databases did not run in this pass | flow of the second pass |
-| Scan chains | 4 a level, balanced within 10% | partition 4 x 1,425; top 1,509, 1,508, 1,508, 1,508 (stitch reports); shift runs through the chains not run in this pass, all 20 passed on the first pass | flow of the second pass; scan-shift of the first pass |
-| TopMetal2 spacing, four-state, netlist MBIST, idle power, scan shift | the specification's limits | not run in this pass; on the first pass spacing, four-state, MBIST and all 20 shift runs passed | first pass run records |
-| Top's own cells | estimate 11,500, size bar 34,500 | 27,827 logic cells synthesized (36,087 with buffers and ties), 40,419 placed cells at the route stage | sign-off size check on the second pass's synthesized netlist; flow |
-| Outline | the specification's frozen outline | top 3,927 x 2,434 um (9,558,318 um2), partition 960.00 x 1,833.30 um (1,759,968 um2), both at their goals | signoff fmu_part, second pass; top floorplan of the second pass |
-| Coverage | 90% of lines and branches | lines 100%, branches 99.6% partition; top lines 100%, branches 99.8% | signoff runs of the second pass, CI |
-| Mutants | 85% of 30, 70% of 20 | partition 90% and 95%; top 93% and 90% | signoff runs of the second pass, CI |
-| Partition cells (synthesized) | estimate 16,000, size bar 48,000 | 36,243 | signoff fmu_part, second pass |
+| Partition setup slack | at least 0 | +0.178 ns (shift, slow), +0.332 ns in func at slow | signoff fmu_part of 23:39 |
+| Partition hold slack | at least 0 | +0.043 ns (func, fast) | signoff fmu_part of 23:39 |
+| Partition slew, capacitance, fanout | Liberty's and the SDC's limits | all 28 items pass | signoff fmu_part of 23:39 |
+| Partition clock-pin slew | at most 150 ps at typical | **207.2 ps on 2 of 5,702 pins**; 104 ps after the fix, by hand | signoff fmu_part of 23:39; final round by hand on its database |
+| Partition DRC, LVS, antenna, IR drop | clean, drop at most 2.0% | clean, clean, clean, 0.150% | signoff fmu_part of 23:39 |
+| Partition power | no bar | 60.24 mW (typical, workload activity) | signoff fmu_part of 23:39 |
+| Top setup and hold slack | at least 0 | met in every mode and corner across both levels: func setup +0.019 ns (slow), hold +0.036 ns (fast); shift hold +0.036 ns | flat-timing on the top's flow files, third pass |
+| Top sign-off | SIGNOFF PASS | not finished when written; 60 of 60 slack items, clocks, sdc and 13 other checks passed; electrical fails on the spine hub's fanout (16 against 8) | top's sign-off run of the third pass, partial |
+| Clock insertion and skew across both levels | at most 5.1 ns and 0.7 ns | 3.705 ns and 0.689 ns (slow), 1.658 ns and 0.299 ns (fast) | own-clock-tree on the top's flow files, third pass |
+| Spill-link loads | Liberty's limits | worst 0.2248 of 0.300 pF (link 3) and 2.135 of 2.507 ns (link 0) | own-link-loads on the top's flow files, third pass |
+| Partition port budgets | both sides at least 0 | every partition side holds; the top's side misses on the fail inputs (-0.628 ns slow, -0.015 ns hold at fast) and the scan pins (-0.344 ns) | own-port-budgets on the top's flow files, third pass |
+| Scan chains | 4 a level, balanced within 10% | partition 4 x 1,425 to 1,426, top chains 16 to 19 of 1,508 to 1,509; shift through all 20 chains passes on the final netlists | scan-shift-part and scan-shift-top, third pass |
+| Idle standard-cell power | at most 15% of full load | 23.3% on the first pass's final netlists; 8.1% on the synthesized netlists with the clock gates; the third pass's final netlists were being measured when this was written | idle-power of 11:18 (first pass); idle-power on synthesized netlists of the gated RTL |
+| Channels between partitions | at most 25 um | 15.36 um by construction (partitions at x = 20.64, 996.00, 1,971.36 and 2,946.72 um) | top floorplan |
+| Standard-cell utilization | 53% on the final database | partition 53.1%, top 52.3% (flow figures on the final databases); the own check was not run in this pass | flow of the third pass |
+| TopMetal2 spacing, four-state | the specification's limits | not run in this pass; both passed on the first pass | first pass run records |
+| Top's own cells | estimate 11,500, size bar 34,500 | 36,958 placed cells (6,034 flops), 41,065 at the final stage | top placement report and final stage, third pass |
+| Outline | the specification's frozen outline | top 3,927 x 2,434 um (9,558,318 um2), partition 960.00 x 1,833.30 um (1,759,968 um2), both at their goals | signoff fmu_part of 23:39; top floorplan |
+| Coverage | 90% of lines and branches | partition lines 100%, branches 99.64%; top lines 100%, branches 99.82% | signoff fmu_part of 23:39; CI dry run of 2085fff |
+| Mutants | 85% of 30, 70% of 20 | partition 90% and 95%; top 93% and 90% | signoff fmu_part of 23:39; CI dry run of 2085fff |
+| Partition cells (synthesized) | estimate 16,000, size bar 48,000 | 36,096 | signoff fmu_part of 23:39 |
 
 `BUCKET_DEPTH` is 8. Of the allowed 8 to 16 it comes nearest the estimate
 of 16,000 cells per partition, although none reaches it. The
@@ -81,51 +77,37 @@ drives them.
 Every failing item of the sign-off command and every own check that misses
 stands in `signoff/pending` with its figure and cause, or in this list.
 
-- Partition slew: one table data pin (`u_table1/u_macro/A_DIN[26]`) reads
-  0.681 ns at the slow corner against 0.595 ns. A hold delay cell in the
-  east channel drives it through a long wire, and repair on the routed
-  database sees no wire parasitics. The repair rounds now put a buffer at
-  every macro pin over its limit; on a copy of this run's first-round
-  database that left no slew or capacitance violator. It is not in this
-  run, so the partition's run is FAIL, not OPEN, and the top's levels check
-  cannot pass on it.
-- Top final stage: the ECO session's setup repair ran in the flow's mode,
-  chased the partitions' `scan_en` pins and stopped on RSZ-0074 (no global
-  route tree for a net that hold repair had split), which ended the make
-  run. The ECO now repairs setup with `scan_en` held low and reports such
-  a stop and goes on. The sign-off reading of the repaired top (before
-  the ECO) meets every slack item, routing, gatesim, power and IR, and
-  fails on four first-level face clock buffers that drive 16 buffers each
-  against the fanout limit of 8, on one load of 300.1 fF against 300 fF
-  and on one antenna ratio of 227.95 against 200; the ECO buffers such
-  loads and repairs antennas, and the face trees need a split.
-- Across both levels, read flat on the sign-off reading's files, clock
-  skew is 0.703 ns at slow against 0.7 ns, and shift-mode hold misses by
-  0.057 ns at slow on 9 ring input ports that the top's own sign-off
-  reading meets; the flat session takes the ports' mean clock arrival over
-  both levels' registers, and the cause has not been found.
-- Top timing after the route: moving the interface registers under the
-  partitions' pins after global placement left their logic where the
-  placer had put it, and the routed top misses func-mode setup by 1.27 ns
-  on a link-1 path, with slew misses on link 0's response registers and
-  on the macros' BIST enables. The registers are now placed before global
-  placement; that is judged at placement only.
-- The flow's own mode times `scan_en` at the functional period. The
-  partition's second repair round left a slow `scan_en` tree, which is met
-  in sign-off's shift mode at 40 ns but enters the partition's timing view
-  with 1.97 ns of setup, so the top's flow reports read `scan_en` as their
-  worst path. The flow mode should time `scan_en` at the shift period.
-- Idle power: clock gates near the root of the partition's ingest queue,
-  window logic and table wrappers, and of the top's SRAM wrappers, were
-  added after this pass's layout and reviewed. On the synthesized netlists
-  idle power is 8.1% of full load; the final netlists with parasitics have
-  not been measured, so the pending row keeps the first pass's 23.3%.
-- `make signoff` ran from a clean clone, but stopped once in the top's
-  clock tree (a tree-builder crash, fixed) and was started again in the
-  same clone, which reran only the stages whose inputs had changed. The own
-  checks of this run come after the top's sign-off run and had not run
-  when this page was written; the own-check figures above are from the
-  first pass where the table says so.
+- Partition clock-pin slew: two drop-count registers read 207.2 ps at the
+  typical corner, on a leaf of the ingest gate's tree that runs 1 mm to
+  them. The repair rounds now buffer such pins (commit 66caec8); one round
+  by hand on the pass's final database left 104 ps at worst. Not yet
+  through a whole run, so the partition's sign-off run of this pass is
+  FAIL and the top's levels check cannot pass on it.
+- Top spine hub: it drives 16 loads against the fanout limit of 8 since
+  the idle gates and the macros' own clock buffers joined it. The balance
+  session now splits it (commit 94493ba), tried on a trial database only.
+- Partition port budgets: the top's side misses on the fail inputs,
+  because the top's hold repair puts a delay cell of about 0.6 ns after
+  each fail port buffer (the ports' minimum input delay is 0) into the 0.4
+  ns that the budget leaves the top, and on the scan pins, whose wire
+  across the spine takes about 1.3 ns against 1.0 ns. Flat timing across
+  both levels meets on the same paths because the partition leaves slack.
+  Either the budgets move that share to the top or the top places the
+  hold delay inside the partition's share.
+- The top's macros now have clock buffers of their own, balanced to the
+  same target as their wrappers' port gates; the latest clock pin across
+  both levels is a spill macro's (3.705 ns at slow), and the top's last
+  setup endpoints before its ECO were line-list read data, so the macros
+  could be clocked ahead of their capture registers as the partition's
+  tables are.
+- Idle power on the final netlists with parasitics: the run on this pass's
+  netlists had not ended when this page was written, so the pending row
+  keeps the first pass's 23.3%.
+- `make signoff` has not yet run end to end in one invocation. In this pass
+  it stopped twice in the partition and was resumed in the same clone, and
+  the top's sign-off run, the views and the own checks of the make run had
+  not ended when this page was written; the own checks quoted above were
+  run by hand on the run's files.
 - Mutant survivors that no port-level test reaches are listed with their
   reasons in the run records.
 
@@ -133,8 +115,8 @@ The run records, with the worst paths, are in `runs/`. The specification,
 the interface guide and the review table are in `doc/`. The own checks
 that stand in for targets that the sign-off command does not measure are
 the make targets below; each is shown to fail on a bad input by
-`make own-selftest`, `make scan-selftest`, `make activity-selftest` and
-`make own-targets-selftest`.
+`make own-selftest`, `make scan-selftest`, `make activity-selftest`,
+`make own-port-budgets-selftest` and `make own-targets-selftest`.
 
 ## Using the repository
 
