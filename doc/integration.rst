@@ -12,7 +12,8 @@ Hand-off views
 --------------
 
 ``make views``, which ``make signoff`` runs, writes the views of both levels
-from the final databases of the release run. The views of ``fmu_top`` are in
+from the final databases of that run. No view is committed, and no release
+has been made yet, so build them from the commit that you take. The views of ``fmu_top`` are in
 ``build/views/fmu_top/`` and those of the partition in
 ``build/views/fmu_part/``, each file named after its level. You integrate
 ``fmu_top``. Use the partition's views where you time or verify below the

@@ -616,6 +616,96 @@ worst over the slow and fast corners.
      - not run
      - not counted
      - on the files of signoff fmu_top of 17:57; 9 ring inputs miss hold in shift mode
+   * - make signoff of 847957f, partition (19:43 to 19:53)
+     - part
+     - global route
+     - not run
+     - not run
+     - not run
+     - 125
+     - not run
+     - 44,662 cells (flow)
+     - stopped: GRT-0116 at the band's east end; Metal3 and Metal5 adjustments lowered
+   * - make signoff of c3bb161, partition (20:02 to 21:14)
+     - part
+     - first repair round
+     - -0.332 (flow)
+     - -2.300
+     - -0.181
+     - 0
+     - 0 markers
+     - 44,815 cells, 53.3% (flow)
+     - stopped by hand: insertion 4.48 ns and spread 2.18 ns from clock nets across the lower table
+   * - netlist-mbist of 21:50
+     - both
+     - netlist simulation
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - second pass's repaired top and final partition
+     - PASS, three runs of 10,263 cycles, one faulty macro read alone
+   * - make signoff of d9f80ea, partition (21:34 to 22:44)
+     - part
+     - final, two repair rounds
+     - +0.081 (flow)
+     - 0
+     - +0.050 (fast)
+     - 0
+     - 0 markers
+     - 44,704 cells, 53.1% (flow)
+     - insertion 2.615 ns, spread 0.534 ns at slow
+   * - signoff-record fmu_part of 23:10
+     - part
+     - figures recorded
+     - +0.178
+     - 0
+     - +0.043
+     - not run
+     - not run
+     - 747,114 um2 cell area
+     - signoff --record on the build of d9f80ea; 23 figures renewed
+   * - signoff fmu_part of 23:39
+     - part
+     - sign-off
+     - +0.178
+     - 0
+     - +0.043
+     - not run
+     - 0
+     - 44,917 placed cells
+     - FAIL on clocks only: 2 register clock pins at 207.2 ps against 150 ps; 29 checks pass
+   * - make signoff of 733c98a, top (22:45 to 00:41)
+     - top
+     - final, repair and ECO
+     - +0.075 func after the ECO's repair (flow)
+     - not run
+     - +0.050 (fast)
+     - 0
+     - 0 markers
+     - 41,065 cells, 52.3% (flow)
+     - skew 0.646 ns at slow (flow); 12 threads
+   * - flow-files checks of 00:55
+     - both
+     - flat timing and own checks
+     - +0.019 (func, slow)
+     - 0
+     - +0.036 (fast)
+     - not run
+     - not run
+     - not counted
+     - on the top's final netlist and scaled extraction; skew 0.689 ns; port budgets fail on the top's side
+   * - CI dry run of 2085fff
+     - both
+     - CI
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 18 min 2 s with 8 sign-off jobs
+     - exit 0 on a clean clone
 
 The percentages are the utilization of the free rows by the placed cells.
 The cells of a top run are the top's own cells, without the partitions.
@@ -640,3 +730,4 @@ The runs that decided something have a record of their own:
 - *Repair rounds on the routes*
 - *Second layout pass, on the frozen outline*
 - *Layout misses by class*
+- *Third layout pass, with the idle clock gates*
