@@ -9,10 +9,18 @@ sort-merge unit specification*, where D1 to D7 name the changes against the
 plan. The covers are runs of the testbench (named as in the specification),
 assertions in the RTL and sign-off checks. Every testbench run passes on the
 current RTL, also from random start states, and the RTL assertions hold in
-those runs. The sign-off checks named below (hold, flat timing, port budgets
-after the clock tree) have not run yet, because no clock tree has been
-built. Runs are named as in *Run records of the fail-bitmap sort-merge
+those runs. Runs are named as in *Run records of the fail-bitmap sort-merge
 unit*.
+
+On the final design, the third layout pass, these covers have run: the
+partition's sign-off run (signoff fmu_part of 23:39, which passes every
+check but the clock slew of two registers), flat timing across both levels
+in every mode at both corners, clock skew, link loads and the partition
+port budgets on the top's flow files (flow-files checks of 00:55), scan
+shift through all 20 chains and the netlist MBIST. The top's own sign-off
+run, idle power on the final netlists and the four-state run on the final
+netlists had not ended or not run when this page was written. Where a cover
+below names an earlier pass, its figure is from that pass.
 
 Review of the plan
 ------------------
