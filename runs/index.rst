@@ -706,6 +706,26 @@ worst over the slow and fast corners.
      - not run
      - 18 min 2 s with 8 sign-off jobs
      - exit 0 on a clean clone
+   * - idle-power of 01:30
+     - both
+     - power on final netlists
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 568,359 cells linked
+     - 10.3% of full load (33.715 of 326.269 mW), PASS
+   * - signoff-record fmu_top of 01:30
+     - top
+     - figures recorded
+     - +0.019
+     - 0
+     - +0.050
+     - not run
+     - not run
+     - 750,082 um2 cell area
+     - signoff --record on the top's final files of the third pass
 
 The percentages are the utilization of the free rows by the placed cells.
 The cells of a top run are the top's own cells, without the partitions.

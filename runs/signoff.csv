@@ -28,18 +28,20 @@ fmu_top,bench_idle_end_ns,26781
 fmu_top,bench_idle_start_ns,1779
 fmu_top,bench_ll_entries_per_cycle,2
 fmu_top,bench_mbist_cycles,10263
+fmu_top,bench_refill_worst_cycles,9
+fmu_top,bench_refills_timed,3
 fmu_top,bench_workload_end_ns,102054
 fmu_top,bench_workload_start_ns,18706
-fmu_top,cell_area_um2,742970
-fmu_top,core_area_um2,8.53452e+06
-fmu_top,die_area_um2,8.79361e+06
-fmu_top,excepted_endpoints,3138
+fmu_top,cell_area_um2,750082
+fmu_top,core_area_um2,9.28484e+06
+fmu_top,die_area_um2,9.55832e+06
+fmu_top,excepted_endpoints,3204
 fmu_top,exceptions,18
-fmu_top,hold_slack_ns,0.040051
+fmu_top,hold_slack_ns,0.049865
 fmu_top,max_delays_ns,12.666
 fmu_top,period_ns,8.333
-fmu_top,power_mw,317.059
-fmu_top,setup_slack_ns,-0.139952
-fmu_top,synth_cells,29968
-fmu_top,timed_endpoints,43748
-fmu_top,wire_length_um,2.93811e+06
+fmu_top,power_mw,331.887
+fmu_top,setup_slack_ns,0.019224
+fmu_top,synth_cells,36230
+fmu_top,timed_endpoints,44006
+fmu_top,wire_length_um,3.06354e+06

@@ -387,9 +387,33 @@ Not run or not finished
 -----------------------
 
 The top's sign-off run, the hand-off views and the make run's own checks
-had not ended when this record was written. Idle power on the final
-netlists, four-state, TopMetal2 spacing, clock slew, utilization and
-channels were not run by hand. The partition's clock fix (66caec8) was
+had not ended when this record was written. Four-state, TopMetal2 spacing,
+clock slew, utilization and channels were not run by hand. The partition's clock fix (66caec8) was
 taken through its final stage and a sign-off run in a second clone
 (``make signoff-part`` on the same routed database), which had not ended
 either.
+
+Idle power and the top's sign-off figures
+-----------------------------------------
+
+Idle power on the final netlists of both levels, at the typical corner with
+extracted parasitics and propagated clocks, run by hand with
+``scripts/idle_power.sh final`` (idle-power of 01:30):
+
+::
+
+   idle-power: workload cells 326.269 mW (sequential 129.944, combinational 22.987, clock 173.417), macros 25.558 mW left out
+   idle-power: idle     cells 33.715 mW (sequential 7.473, combinational 0.090, clock 26.152), macros 0.864 mW left out
+   idle-power: idle     1538 registers still clocked, 7.455 mW of the cells' 33.715 mW (22%)
+   idle-power: idle 33.715 mW / full load 326.269 mW = 10.3% (limit 15%)
+   idle-power: PASS
+
+Against 23.3% on the first pass's final netlists, with 5,611 registers
+clocked in idle, the gates stop 27,317 registers. The registers that still
+run are those that the specification's section on clock gates lists.
+
+A ``signoff --record`` run on the top's final files (signoff-record fmu_top
+of 01:30) renewed the top's recorded figures: setup +0.019 ns and hold
++0.050 ns over every mode and corner, 331.9 mW, 36,230 synthesized cells.
+The make run's own top sign-off had passed 26 checks and failed electrical
+on the spine hub when this record was written, with DRC still running.

@@ -52,12 +52,12 @@ own checks on the top's flow files of 00:55.
 | Partition DRC, LVS, antenna, IR drop | clean, drop at most 2.0% | clean, clean, clean, 0.150% | signoff fmu_part of 23:39 |
 | Partition power | no bar | 60.24 mW (typical, workload activity) | signoff fmu_part of 23:39 |
 | Top setup and hold slack | at least 0 | met in every mode and corner across both levels: func setup +0.019 ns (slow), hold +0.036 ns (fast); shift hold +0.036 ns | flat-timing on the top's flow files, third pass |
-| Top sign-off | SIGNOFF PASS | not finished when written; 60 of 60 slack items, clocks, sdc and 13 other checks passed; electrical fails on the spine hub's fanout (16 against 8) | top's sign-off run of the third pass, partial |
+| Top sign-off | SIGNOFF PASS | not finished when written: 26 checks passed, slack 60 of 60 (setup +0.019 ns, hold +0.050 ns), LVS, IR, power (331.9 mW), gatesim and routing among them; electrical fails on the spine hub's fanout (16 against 8); DRC had not ended | top's sign-off run of the third pass, partial; signoff-record fmu_top of 01:30 |
 | Clock insertion and skew across both levels | at most 5.1 ns and 0.7 ns | 3.705 ns and 0.689 ns (slow), 1.658 ns and 0.299 ns (fast) | own-clock-tree on the top's flow files, third pass |
 | Spill-link loads | Liberty's limits | worst 0.2248 of 0.300 pF (link 3) and 2.135 of 2.507 ns (link 0) | own-link-loads on the top's flow files, third pass |
 | Partition port budgets | both sides at least 0 | every partition side holds; the top's side misses on the fail inputs (-0.628 ns slow, -0.015 ns hold at fast) and the scan pins (-0.344 ns) | own-port-budgets on the top's flow files, third pass |
 | Scan chains | 4 a level, balanced within 10% | partition 4 x 1,425 to 1,426, top chains 16 to 19 of 1,508 to 1,509; shift through all 20 chains passes on the final netlists | scan-shift-part and scan-shift-top, third pass |
-| Idle standard-cell power | at most 15% of full load | 23.3% on the first pass's final netlists; 8.1% on the synthesized netlists with the clock gates; the third pass's final netlists were being measured when this was written | idle-power of 11:18 (first pass); idle-power on synthesized netlists of the gated RTL |
+| Idle standard-cell power | at most 15% of full load | 10.3% (33.715 of 326.269 mW, typical corner, extracted parasitics, 99.4% of pins annotated), with 1,538 registers still clocked in idle | idle-power on the third pass's final netlists |
 | Channels between partitions | at most 25 um | 15.36 um by construction (partitions at x = 20.64, 996.00, 1,971.36 and 2,946.72 um) | top floorplan |
 | Standard-cell utilization | 53% on the final database | partition 53.1%, top 52.3% (flow figures on the final databases); the own check was not run in this pass | flow of the third pass |
 | TopMetal2 spacing, four-state | the specification's limits | not run in this pass; both passed on the first pass | first pass run records |
@@ -100,9 +100,6 @@ stands in `signoff/pending` with its figure and cause, or in this list.
   setup endpoints before its ECO were line-list read data, so the macros
   could be clocked ahead of their capture registers as the partition's
   tables are.
-- Idle power on the final netlists with parasitics: the run on this pass's
-  netlists had not ended when this page was written, so the pending row
-  keeps the first pass's 23.3%.
 - `make signoff` has not yet run end to end in one invocation. In this pass
   it stopped twice in the partition and was resumed in the same clone, and
   the top's sign-off run, the views and the own checks of the make run had
