@@ -17,9 +17,10 @@ partition's sign-off run (signoff fmu_part of 23:39, which passes every
 check but the clock slew of two registers), flat timing across both levels
 in every mode at both corners, clock skew, link loads and the partition
 port budgets on the top's flow files (flow-files checks of 00:55), scan
-shift through all 20 chains and the netlist MBIST. The top's own sign-off
-run, idle power on the final netlists and the four-state run on the final
-netlists had not ended or not run when this page was written. Where a cover
+shift through all 20 chains, the netlist MBIST and idle power on the final
+netlists (10.3% of full load, idle-power of 01:30). The top's own sign-off
+run and the four-state run on the final netlists had not ended or not run
+when this page was written. Where a cover
 below names an earlier pass, its figure is from that pass.
 
 Review of the plan

@@ -902,8 +902,9 @@ with them the credit-ready registers, the bucketer's window state and slot
 tokens, the enable registers, the synchronizers and the top's copies of the
 drop counts and the partitions' MBIST fail bits. The ring runs on its own
 clock. Before these gates, 5,611 registers kept a running clock in idle (run
-idle-power of 11:18). No idle power has yet been measured on a layout with
-them.
+idle-power of 11:18). On the third pass's final netlists with parasitics
+idle power is 10.3% of full load, with 1,538 registers still clocked
+(idle-power of 01:30).
 
 Every enable register resets to 1, so that the gates are open while the core
 reset is asserted. A synchronized reset that powers up low never falls, and
