@@ -65,28 +65,35 @@ set_load 0.020 [all_outputs]
 # or its share of a path that is registered on both sides.
 #
 #   in_* (north)        fail pin straight to the partition pin through a port
-#                       buffer and under 100 um of wire: 3.3 + 0.4 = 3.7 ns
-#                       (shift 16.0 + 0.4 = 16.4 ns)
+#   inputs              buffer, under 100 um of wire and the delay cells that
+#                       hold under OCV needs: 3.3 + 1.2 = 4.5 ns (shift 16.0 +
+#                       1.2 = 17.2 ns). The partition holds data that changes
+#                       up to 0.1 ns before its reference register's clock.
+#   in_ready (north)    partition pin to the fail pin through wire and a port
+#                       buffer: 3.3 + 0.4 = 3.7 ns (shift 16.4 ns)
 #   test and scan pins  south pin across the spine and the macro row, about
-#   part_id (south)     500 um buffered: 40% + 1.0 = 4.33 ns (shift 17.0 ns)
+#   part_id (south)     500 um buffered: 40% + 1.6 = 4.933 ns (shift 17.6 ns)
 #   sp_*, ms_*, bist_*  registered on both sides. Of 8.333 ns, 0.25 ns go to
 #   drop_count          uncertainty, 0.7 ns to skew between the two ends and
 #                       0.3 ns to derate on their diverging clock paths. Each
 #                       level keeps 3.5 ns of the 7.08 ns left, so the delay
 #                       outside is 8.333 - 0.25 - 3.5 = 4.58 ns (shift 36.25 ns)
 #
-# Every -min is 0, which takes the outside path as having no delay for hold.
+# Every other -min is 0, which takes the outside path as having no delay for
+# hold.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-set fail_budget [expr {$mode eq "shift" ? 0.4 * $period + 0.4 : 3.7}]
+set fail_budget [expr {$mode eq "shift" ? 0.4 * $period + 1.2 : 4.5}]
 set fail_inputs [get_ports {in_valid in_data[*] in_last in_colmajor}]
 set_input_delay {*}$outside -max $fail_budget $fail_inputs
-set_input_delay {*}$outside -min 0.0 $fail_inputs
-set_output_delay {*}$outside -max $fail_budget [get_ports in_ready]
+set_input_delay {*}$outside -min -0.1 $fail_inputs
+
+set ready_budget [expr {$mode eq "shift" ? 0.4 * $period + 0.4 : 3.7}]
+set_output_delay {*}$outside -max $ready_budget [get_ports in_ready]
 set_output_delay {*}$outside -min 0.0 [get_ports in_ready]
 
-set south_budget [expr {0.4 * $period + 1.0}]
+set south_budget [expr {0.4 * $period + 1.6}]
 set south_inputs [get_ports {part_id[*] test_mode scan_en mbist_mode scan_in[*]}]
 set_input_delay {*}$outside -max $south_budget $south_inputs
 set_input_delay {*}$outside -min 0.0 $south_inputs

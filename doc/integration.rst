@@ -106,12 +106,18 @@ specification.
 
 The fail ports have 3.3 ns outside the block in func and mbist mode and
 40% of the 40 ns period in shift mode. No register of the top stands
-between a ``failP_*`` pin and its partition. The path is a port buffer and
-less than 100 um of wire across the north band, which is given 0.4 ns, so
-the partition gets 3.7 ns (16.4 ns in shift mode). The same holds for
-``in_ready`` on its way to ``failP_ready``. The top's flops are balanced to
-the partition's clock latency, so the two levels' mean arrivals are taken as
-equal. Any offset between them comes off the 0.4 ns.
+between a ``failP_*`` pin and its partition. The path is a port buffer,
+less than 100 um of wire across the north band and the delay cells that hold
+under OCV needs there (about 0.6 ns at the slow corner on the third pass).
+It is given 1.2 ns, so the partition gets 4.5 ns on its fail inputs (17.2 ns
+in shift mode). Their minimum is -0.1 ns: the partition holds data that
+changes up to 0.1 ns before the early clock arrival at its reference
+register, which covers the derate on the top's tree below the buffer that
+the two share. ``in_ready`` on its way to ``failP_ready`` needs no delay
+cell, so the top keeps 0.4 ns there and the partition gets 3.7 ns (16.4 ns).
+The top's flops are balanced to the partition's clock latency, so the two
+levels' mean arrivals are taken as equal. Any offset between them comes off
+the top's share.
 
 The spill link, the merged stream, the MBIST bus and the drop count run
 from a register in one level to a register in the other. Of the 8.333 ns
@@ -125,8 +131,9 @@ the same 3.5 ns, which leaves 36.25 ns outside.
 
 The test and static pins get 40% of the period at the south pins of the
 block. Their path crosses the spine and the macro row, about 500 um of
-buffered wire, which is given 1.0 ns, so the partition gets 4.333 ns (17.0
-ns in shift mode). In each mode ``test_mode``, ``scan_en`` and
+buffered wire, which is given 1.6 ns, so the partition gets 4.933 ns (17.6
+ns in shift mode). The third pass measured 1.27 to 1.34 ns on that wire at
+the slow corner. In each mode ``test_mode``, ``scan_en`` and
 ``mbist_mode`` are held by case analysis and ``part_id`` is tied, so only
 ``scan_in`` and ``scan_out`` carry timed paths.
 
@@ -148,14 +155,20 @@ each partition pin.
      - Shift
      - The top must meet
    * - Fail port
-     - ``in_valid``, ``in_data``, ``in_last``, ``in_colmajor`` in,
-       ``in_ready`` out
+     - ``in_valid``, ``in_data``, ``in_last``, ``in_colmajor`` in
      - 3.3 ns at ``failP_*`` (shift 16.0 ns)
-     - 0.4 ns for the port buffer and the north wire
+     - 1.2 ns for the port buffer, hold delay cells and the north wire
+     - 4.5 ns, minimum -0.1 ns
+     - 17.2 ns
+     - 1.2 ns from ``failP_*`` to the partition pin, and no change earlier
+       than 0.1 ns before the partition's early clock arrival
+   * - Fail ready
+     - ``in_ready`` out
+     - 3.3 ns at ``failP_ready`` (shift 16.0 ns)
+     - 0.4 ns for the north wire and the port buffer
      - 3.7 ns
      - 16.4 ns
-     - 0.4 ns from ``failP_*`` to the partition pin and from ``in_ready``
-       to ``failP_ready``
+     - 0.4 ns from ``in_ready`` to ``failP_ready``
    * - Spill link
      - ``sp_req_ready``, ``sp_rsp_*`` in, ``sp_req_valid``,
        ``sp_req_write``, ``sp_req_slot``, ``sp_req_head``, ``sp_req_data``
@@ -194,10 +207,10 @@ each partition pin.
      - ``test_mode``, ``scan_en``, ``mbist_mode``, ``scan_in``,
        ``part_id`` in, ``scan_out`` out
      - 40% of the period at the south pins (3.333 ns, shift 16.0 ns)
-     - 1.0 ns for about 500 um across the spine
-     - 4.333 ns
-     - 17.0 ns
-     - 1.0 ns from the south pin to the partition pin and back
+     - 1.6 ns for about 500 um across the spine
+     - 4.933 ns
+     - 17.6 ns
+     - 1.6 ns from the south pin to the partition pin and back
    * - Core reset
      - ``core_rst_n`` in
      - 8.333 ns from the ``core_rst_n`` pin
@@ -209,9 +222,10 @@ each partition pin.
 A partition output of a registered group settles 3.5 ns after the
 partition's clock (8.333 - 0.25 - 4.583), and the top's wire, logic, setup
 time and clock skew at its capturing register must fit into the 4.583 ns
-that remain. Every minimum delay is 0. The top must therefore never change
-a partition input before the early clock arrival at the partition's
-reference register. A partition output can change 0.05 ns after the late
+that remain. Every minimum delay but the fail inputs' is 0. The top must
+therefore never change a partition input before the early clock arrival at
+the partition's reference register, or a fail input more than 0.1 ns before
+it. A partition output can change 0.05 ns after the late
 arrival, and the top's receiving register covers the rest of its hold time
 with the delay cells that the hold repair adds where a boundary path is
 short (see the specification's section on hold budgets).

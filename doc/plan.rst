@@ -1040,8 +1040,20 @@ Port budgets of the partition
 
 The partition's budgets are derived from those of the top. Each budget is the
 delay outside the partition, counted from the mean clock arrival at the
-registers. The minimum delay is 0 for every port, which takes the outside
-path as having no delay for hold.
+registers. The minimum delay is 0 for every port but the fail inputs, which
+takes the outside path as having no delay for hold. The fail inputs have a
+minimum of -0.1 ns: the partition holds data that changes up to 0.1 ns before
+the early clock arrival at its reference register, which leaves the top room
+for the derate on its own tree.
+
+The first split gave the top 0.4 ns on the fail inputs and 1.0 ns on the test
+pins. Read flat on the third pass's layout, the top's side took 1.03 ns on
+the fail inputs, of which about 0.6 ns are the delay cells that hold under
+OCV needs after each fail port buffer (one delay cell for each boundary bit,
+as the clock plan reserves), and 1.27 to 1.34 ns on the scan pins across the
+spine, while the partition's side kept 1.05 ns and 1.18 ns to spare (run
+record *Third layout pass, with the idle clock gates*). The split below gives
+the top those delays with margin and leaves the partition the rest.
 
 .. list-table::
    :header-rows: 1
@@ -1051,9 +1063,15 @@ path as having no delay for hold.
      - Derivation
      - Func, mbist
      - Shift
-   * - ``in_*`` in, ``in_ready`` out
-     - The top's fail budget of 3.3 ns, plus 0.4 ns for the top's port
-       buffer and under 100 um of wire from the north pin
+   * - ``in_valid``, ``in_data``, ``in_last``, ``in_colmajor`` in
+     - The top's fail budget of 3.3 ns, plus 1.2 ns for the top's port
+       buffer, its hold delay cells and under 100 um of wire from the north
+       pin. Minimum -0.1 ns.
+     - 4.5 ns
+     - 17.2 ns
+   * - ``in_ready`` out
+     - The top's fail budget of 3.3 ns, plus 0.4 ns for under 100 um of
+       wire and the top's port buffer
      - 3.7 ns
      - 16.4 ns
    * - ``sp_req_*``, ``sp_rsp_*``, ``ms_*``, ``bist_*``, ``bist_fail``,
@@ -1065,10 +1083,10 @@ path as having no delay for hold.
      - 36.25 ns
    * - ``part_id``, ``test_mode``, ``scan_en``, ``mbist_mode``,
        ``scan_in`` in, ``scan_out`` out
-     - The top's 40% of the period, plus 1.0 ns for about 500 um of buffered
+     - The top's 40% of the period, plus 1.6 ns for about 500 um of buffered
        wire across the spine and the macro row
-     - 4.333 ns
-     - 17.0 ns
+     - 4.933 ns
+     - 17.6 ns
    * - ``core_rst_n``
      - Asynchronous. A maximum delay of 4.0 ns inside the partition, and no
        hold check. The top takes the other 4.333 ns of the period.
@@ -1076,9 +1094,9 @@ path as having no delay for hold.
      - 4.0 ns inside
 
 The partition's SDC applies every budget of the table. Its sign-off
-configuration holds the fail ports to 3.7 ns and the registered ports to
-4.58 ns, and the rest to 40% of the period, which the SDC's 4.333 ns for
-the static and scan ports exceeds.
+configuration holds the fail inputs to 4.5 ns and -0.1 ns, ``in_ready`` to
+3.7 ns, the registered ports to 4.58 ns and the static and scan ports to
+4.93 ns, and the rest to 40% of the period.
 
 The top must fit its half of each registered path, port register included,
 in 3.5 ns. The line-list output and the ring are ports of the top only and

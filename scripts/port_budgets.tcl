@@ -13,16 +13,18 @@ if {[catch {
 
   # Budget the partition's port groups
   # Each budget is the delay outside the partition, as the partition's SDC
-  # sets it. The core reset has a maximum delay instead, 4.0 ns inside the
-  # partition and 4.333 ns in the top.
+  # sets it: budget for -max and hold_budget for -min (0 unless given). The
+  # core reset has a maximum delay instead, 4.0 ns inside the partition and
+  # 4.333 ns in the top.
   set period 8.333
   set setup_uncertainty 0.25
   set hold_uncertainty 0.05
   set link_budget [expr {$period - $setup_uncertainty - 3.5}]
-  set south_budget [expr {0.4 * $period + 1.0}]
+  set south_budget [expr {0.4 * $period + 1.6}]
   set groups [dict create]
-  dict set groups fail [dict create budget 3.7 \
-    inputs {in_valid in_data[*] in_last in_colmajor} outputs {in_ready}]
+  dict set groups fail [dict create budget 4.5 hold_budget -0.1 \
+    inputs {in_valid in_data[*] in_last in_colmajor} outputs {}]
+  dict set groups ready [dict create budget 3.7 inputs {} outputs {in_ready}]
   dict set groups spill [dict create budget $link_budget \
     inputs {sp_req_ready sp_rsp_valid sp_rsp_head[*] sp_rsp_data[*] sp_rsp_grant sp_rsp_slot[*] sp_rsp_noslot} \
     outputs {sp_req_valid sp_req_write sp_req_slot[*] sp_req_head[*] sp_req_data[*]}]
@@ -210,6 +212,7 @@ if {[catch {
   set covered [dict create]
   dict for {group settings} $groups {
     set budget [dict get $settings budget]
+    set hold_budget [expr {[dict exists $settings hold_budget] ? [dict get $settings hold_budget] : 0.0}]
     set problems {}
     set summary {}
     foreach direction {inputs outputs} {
@@ -308,7 +311,7 @@ if {[catch {
               set part_slack [expr {$slack - $top_slack}]
               set figure [expr {$at - $latest}]
             } elseif {$direction eq "inputs"} {
-              set top_slack [expr {$at - $earliest}]
+              set top_slack [expr {$at - $earliest - $hold_budget}]
               set part_slack [expr {$slack - $top_slack}]
               set figure [expr {$at - $earliest}]
             } elseif {$side eq "max"} {
@@ -350,7 +353,7 @@ if {[catch {
       set short [expr {$direction eq "inputs" ? "in" : "out"}]
       foreach side $sides {
         set check [expr {$side eq "max" ? "setup" : "hold"}]
-        set side_budget [expr {$side eq "max" ? $budget : 0.0}]
+        set side_budget [expr {$side eq "max" ? $budget : $hold_budget}]
         if {$group eq "reset"} {
           set check delay
         }

@@ -35,7 +35,7 @@ sdc = ["constraints/fmu_part.sdc"]
 [[timing.port]]
 name = ["in_*"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 3.7]
+input_ns = [-0.1, 4.5]
 output_ns = [0.0, 3.7]
 driver = "sg13g2_buf_4"
 load_ff = 20
@@ -51,15 +51,15 @@ load_ff = 20
 [[timing.port]]
 name = ["part_id*", "test_mode", "scan_en", "mbist_mode", "scan_in*", "scan_out*"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 4.33]
-output_ns = [0.0, 4.33]
+input_ns = [0.0, 4.93]
+output_ns = [0.0, 4.93]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = ["in_*"]
 modes = ["shift"]
-input_ns = [0.0, 16.4]
+input_ns = [-0.1, 17.2]
 output_ns = [0.0, 16.4]
 driver = "sg13g2_buf_4"
 load_ff = 20
@@ -75,8 +75,8 @@ load_ff = 20
 [[timing.port]]
 name = ["part_id*", "test_mode", "scan_en", "mbist_mode", "scan_in*", "scan_out*"]
 modes = ["shift"]
-input_ns = [0.0, 17.0]
-output_ns = [0.0, 17.0]
+input_ns = [0.0, 17.6]
+output_ns = [0.0, 17.6]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
