@@ -14,7 +14,8 @@ TOP_PART_SDC ?= constraints/fmu_part.sdc
 TOP_PART_DB ?= $(firstword $(wildcard build/fmu_part/final.odb build/fmu_part/placed.odb) build/fmu_part/floorplan.odb)
 TOP_PART_GDS ?= build/fmu_part/final.gds
 TOP_RTL := $(filter-out rtl/fmu_part%,$(sort $(wildcard rtl/*.sv)))
-TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS)/,fmu_part.lef fmu_part_slow.lib fmu_part_typ.lib fmu_part_fast.lib fmu_part_stub.v)
+TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS)/,fmu_part.lef fmu_part_slow.lib fmu_part_typ.lib fmu_part_fast.lib fmu_part_stub.v \
+  fmu_part_slow.latency fmu_part_typ.latency fmu_part_fast.latency)
 
 TOP_OPENROAD := TOP_CONFIG=$(TOP_CONFIG) TOP_SDC=$(TOP_SDC) TOP_VIEWS=$(TOP_VIEWS) TOP_IMAGE=$(TOP_BUILD)/placed.png \
   TOP_REPORTS=$(TOP_REPORTS) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(TOP_THREADS) -exit

@@ -706,6 +706,16 @@ worst over the slow and fast corners.
      - not run
      - 18 min 2 s with 8 sign-off jobs
      - exit 0 on a clean clone
+   * - CI dry run of 71737e9
+     - both
+     - CI
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 40 min with 8 sign-off jobs
+     - exit 0 on a clean clone, on a machine loaded by both sign-off runs
    * - idle-power of 01:30
      - both
      - power on final netlists

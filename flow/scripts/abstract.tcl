@@ -91,3 +91,32 @@ if {$routed} {
 
 write_timing_model -library_name fmu_part_$view -cell_name fmu_part $out/fmu_part_$view.lib
 puts "abstract: wrote $out/fmu_part_$view.lib (routed=$routed, clock_tree_built=$::clock_tree_built)"
+
+# Write the mean clock latency of the registers
+# The port budgets count from the mean clock arrival at the registers, and
+# the top balances its own registers to it. The Liberty gives only the
+# least and greatest insertion delay, whose midpoint lies later than the
+# mean where a few registers are late. Macros are left out, as in the
+# budgets' reference.
+set macros {}
+foreach cell [get_lib_cells -quiet */*] {
+  if {[get_property $cell is_memory]} {
+    lappend macros [get_name $cell]
+  }
+}
+# Before the tree is built the clock is ideal and has no latency.
+set latencies [::clock_arrival::latencies [lsort -unique $macros]]
+if {![dict exists $latencies core_clk]} {
+  error "abstract: core_clk reaches no register"
+}
+set times {}
+dict for {pin corners} [dict get $latencies core_clk] {
+  lappend times [expr {$::clock_tree_built ? [lindex [dict values $corners] 0] * 1e9 : 0.0}]
+}
+set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+set latency_out [open $out/fmu_part_$view.latency w]
+puts $latency_out "# Mean clock latency of the partition's registers from its core_clk pin"
+puts $latency_out "# Written by flow/scripts/abstract.tcl from $::env(PART_DB)"
+puts $latency_out [format "core_clk %.4f %d" $mean [llength $times]]
+close $latency_out
+puts [format "abstract: wrote $out/fmu_part_$view.latency, %.3f ns mean over %d registers" $mean [llength $times]]

@@ -124,14 +124,18 @@ split_loads [$block findInst clock_spine_hub]
 
 # Balance the taps to the partitions' own registers
 # Every tap gets a chain of buffers ahead of it until its registers' mean
-# clock arrival at the slow corner matches the partitions' registers, which
-# lie at the arrival on the partition pin plus the mean of the view's
-# insertion delays. A tap is described by the pin that its chain drives,
-# the pin and clock from which its registers' delay counts, and the net
-# below which the registers lie.
+# clock arrival at the slow corner matches the partitions' registers, whose
+# mean lies at the arrival on the partition pin plus the mean register
+# latency that the views give. The midpoint of the least and greatest
+# insertion delay lay 0.08 ns later than that mean in the third pass, and
+# the top's registers, balanced to it, set the skew across both levels.
+# A tap is described by the pin that its chain drives, the pin and clock
+# from which its registers' delay counts, and the net below which the
+# registers lie.
 lassign [view_insertion slow] insertion_min insertion_max
-set insertion [expr {($insertion_min + $insertion_max) / 2.0}]
-puts [format "top: the partition view gives %.3f to %.3f ns of insertion delay at the slow corner" $insertion_min $insertion_max]
+set insertion [view_register_latency slow]
+puts [format "top: the partition view gives %.3f to %.3f ns of insertion delay at the slow corner, %.3f ns at the mean register" \
+  $insertion_min $insertion_max $insertion]
 
 # Read a pin's rising clock arrival at the balancing corner in ns
 proc arrival {pin_name clock} {

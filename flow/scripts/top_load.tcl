@@ -69,6 +69,18 @@ proc view_insertion {corner} {
   return [list $low $high]
 }
 
+# Read the mean clock latency of the partition's registers at one corner
+proc view_register_latency {corner} {
+  set file $::env(TOP_VIEWS)/fmu_part_$corner.latency
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^core_clk ([0-9.]+) ([0-9]+)$} $text -> mean count] || $count == 0} {
+    error "top: no mean register latency of core_clk in $file"
+  }
+  return $mean
+}
+
 # Take the wires off the nets that reach a block pin or a port
 # The router makes a jog at such an off-grid pin and stops on it when it
 # reads its own route back (DRT-1010), so these nets are routed afresh
