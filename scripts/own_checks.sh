@@ -1,7 +1,8 @@
 #!/bin/bash
 # Own target checks
-# Each check runs as its make target. A check that fails is open only when
-# signoff/pending lists its key; otherwise the whole run fails.
+# Each check runs as its make target, four at a time unless OWN_JOBS says
+# otherwise. A check that fails is open only when signoff/pending lists its
+# key; otherwise the whole run fails.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/own
@@ -32,10 +33,25 @@ status=0
 summary=${OWN_SUMMARY:-build/own/summary.txt}
 : > $summary
 
+# Run the checks side by side, at most OWN_JOBS at once
+# Each check writes its exit code beside its log; a check without one
+# counts as failed.
+jobs=${OWN_JOBS:-4}
 for entry in "${checks[@]}"; do
   read -r key target <<< "$entry"
-  echo "own-checks: $key ($target)"
-  if make --no-print-directory $target > build/own/$key.log 2>&1; then
+  rm -f build/own/$key.rc
+  echo "own-checks: $key ($target) started"
+  ( make --no-print-directory $target > build/own/$key.log 2>&1; echo $? > build/own/$key.rc ) &
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+    wait -n
+  done
+done
+wait
+
+# Judge each check
+for entry in "${checks[@]}"; do
+  read -r key target <<< "$entry"
+  if [ "$(cat build/own/$key.rc 2>/dev/null)" = 0 ]; then
     verdict=PASS
   elif grep -q "^$key[[:space:]]" "${OWN_PENDING:-signoff/pending}" 2>/dev/null; then
     verdict=OPEN
