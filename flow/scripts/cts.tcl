@@ -72,6 +72,13 @@ foreach gate [$block getInsts] {
 }
 detailed_placement
 global_connect
+set gates [lmap inst [$block getInsts] {
+  expr {[string match sg13g2_slgcp* [[$inst getMaster] getName]] ? $inst : [continue]}
+}]
+set gate_places [dict create]
+foreach gate $gates {
+  dict set gate_places $gate [list {*}[$gate getLocation] [$gate getOrient]]
+}
 
 # Build the tree
 # Liberty's fanout limit of 8 binds the clock nets too, so leaf clusters
@@ -88,8 +95,51 @@ clock_tree_synthesis \
   -apply_ndr none \
   -repair_clock_nets
 
-# Legalize the clock buffers
+# Legalize the clock buffers, with no gate over a table or across one
+# The tree builder moves each gate towards its tree. It put a gate of the
+# lower table over that table, and legalizing then moved it 270 um into the
+# band above, so that its tree crossed the table twice through the east
+# channel (1.28 ns of clock spread on the routes). A gate that the builder
+# left over a macro, or on another side of the lower table than before,
+# returns to its legal place from before the tree and stays firm while the
+# buffers are made legal around it. The others stay where the builder put
+# them.
+proc place_side {x y} {
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return macro
+    }
+  }
+  if {$y > [$::table yMax]} {
+    return north
+  }
+  if {$y < [$::table yMin]} {
+    return south
+  }
+  return [expr {$x > [$::table xMax] ? "channel" : "west"}]
+}
+set firm {}
+foreach gate $gates {
+  lassign [dict get $gate_places $gate] x y orient
+  lassign [$gate getLocation] tree_x tree_y
+  set before [place_side $x $y]
+  set after [place_side $tree_x $tree_y]
+  if {$after eq "macro" || $after ne $before} {
+    puts [format "cts: %s returns from (%.1f, %.1f), %s, to (%.1f, %.1f), %s" [$gate getName] \
+      [expr {double($tree_x) / $dbu}] [expr {double($tree_y) / $dbu}] $after \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $before]
+    $gate setOrient $orient
+    $gate setLocation $x $y
+    $gate setPlacementStatus FIRM
+    lappend firm $gate
+  }
+}
 detailed_placement
+foreach gate $firm {
+  $gate setPlacementStatus PLACED
+}
 
 # Time with the built tree
 # The port delays then count from the registers' mean clock arrival.
