@@ -4,24 +4,28 @@ Design review of the fail-bitmap sort-merge unit
 Before any design work, the *FMU architecture plan* was reviewed against the
 *Ventnor-FMU requirements* by working concrete cases through it. The findings,
 R1 to R11, are set out in the *FMU architecture review*. A second review of
-the plan found five more cases. Every fix is now part of *Fail-bitmap
+the plan found five more cases. Each fix is now part of *Fail-bitmap
 sort-merge unit specification*, where D1 to D7 name the changes against the
 plan. The covers are runs of the testbench (named as in the specification),
-assertions in the RTL and sign-off checks. Every testbench run passes on the
+assertions in the RTL and sign-off checks. All testbench runs pass on the
 current RTL, also from random start states, and the RTL assertions hold in
 those runs. Runs are named as in *Run records of the fail-bitmap sort-merge
 unit*.
 
-On the final design, the third layout pass, these covers have run: the
-partition's sign-off run (signoff fmu_part of 23:39, which passes every
-check but the clock slew of two registers), flat timing across both levels
-in every mode at both corners, clock skew, link loads and the partition
-port budgets on the top's flow files (flow-files checks of 00:55), scan
-shift through all 20 chains, the netlist MBIST and idle power on the final
-netlists (10.3% of full load, idle-power of 01:30). The top's own sign-off
-run and the four-state run on the final netlists had not ended or not run
-when this page was written. Where a cover
-below names an earlier pass, its figure is from that pass.
+The following covers have run on the final design, which is the third layout
+pass:
+
+- the sign-off run of the partition (signoff fmu_part of 23:39), which passes
+  every check but the clock slew of two registers
+- flat timing across both levels in every mode at both corners, clock skew,
+  link loads and the partition port budgets on the top's flow files
+  (flow-files checks of 00:55)
+- scan shift through all 20 chains, the netlist MBIST and idle power on the
+  final netlists (10.3% of full load, idle-power of 01:30)
+
+The sign-off run of the top and the four-state run on the final netlists had
+not ended or not run when this page was written. Where a cover below names an
+earlier pass, its figure is from that pass.
 
 Review of the plan
 ------------------
@@ -76,14 +80,13 @@ Review of the plan
        clock.
      - high
      - Entries of a lane's two partitions may interleave. Each line-list
-       buffer holds one queue that belongs to one partition at a time, and
-       the other partition's entries pass the macro on a cut-through path,
-       so a lane can take two entries an edge and build a reserve. The
-       passing entries go first until the queue is three quarters full, and
-       the two partitions then take turns. The rate holds up to half
-       duplicates.
-     - workload run, goal of 2.0 on ``bench_ll_entries_per_cycle``: 2.0000
-       (bench run at 09bd46b with the lane queue)
+       buffer holds one queue that belongs to one partition at a time, and the
+       other partition's entries pass the macro on a cut-through path. A lane
+       can therefore take two entries an edge and build a reserve. The passing
+       entries go first until the queue is three quarters full, and the two
+       partitions then take turns. The rate holds up to half duplicates.
+     - workload run, 2.0000 on ``bench_ll_entries_per_cycle`` against a goal
+       of 2.0 (bench run at 09bd46b with the lane queue)
    * - R6
      - 100 back-to-back foreign records give 4.8 drops per ring cycle, and a
        ring-clock counter fed by a synchronized pulse reads about 10.
@@ -96,13 +99,13 @@ Review of the plan
        words per clock, and in-order service delays the third refill of a
        bucket by about 100 cycles.
      - medium
-     - Ordering per run only, with one refill outstanding for each head.
-       Each partition's link serves its refills one at a time, taking heads
-       1 to 3 in turn, and every run is split word by word over both banks
-       (D7), so a refill alternates banks word by word. The head FIFOs hold
-       spare words beyond one run, so a head asks for its next run before it
-       runs dry. The output rate holds while the spilled share is at most
-       one minus the duplicate share.
+     - Ordering per run only, with one refill outstanding for each head. Each
+       partition's link serves its refills one at a time, taking heads 1 to 3
+       in turn. Every run is split word by word over both banks (D7), and a
+       refill therefore alternates banks word by word. The head FIFOs hold
+       spare words beyond one run, which lets a head ask for its next run
+       before it runs dry. The output rate holds while the spilled share is at
+       most one minus the duplicate share.
      - hotbank run (passes), and the testbench's timing of uncontended
        refills against 9 cycles at the end of every run
    * - R8
@@ -144,9 +147,9 @@ Review of the plan
      - With the outside capture clock taken as having no latency, the
        insertion delay would be capped at about 3.2 ns.
      - not a fault
-     - Port budgets count from the mean clock arrival at the registers, so
-       latency costs a port only its 5% derate. The specification states
-       this.
+     - Because port budgets count from the mean clock arrival at the
+       registers, latency costs a port only its 5% derate. The specification
+       states this.
      - sign-off timing of the port budgets after the clock tree (not run
        yet)
 
@@ -167,7 +170,7 @@ Second review of the plan
        output to about 0.67 entries per clock with one hot bucket in every
        partition.
      - high
-     - Fixed by D1. Runs are never merged on the spill path.
+     - Fixed by D1. Runs are not merged on the spill path.
      - hotbank run on all four partitions, with its output rate check
        (passes)
    * - 2
@@ -198,23 +201,24 @@ Second review of the plan
        enables come from registers, which reset to 1.
      - idle run, a record after a long idle gap (passes)
 
-D1 changed the architecture in place of the fix of R1, so the changed part
-was worked through the R1 case and cases 1 and 2 again. The dead word line
-leaves as 32 windows of 32 records at a depth of 8, every list of its pass is partial and
-carries must-repair at the default threshold, no run is rewritten, and a
-partition out of slots closes its window and waits for its own drain, which
-frees slots. Each spilled record costs half a word written and half a word
-read, so in case 1 the spill banks carry 1.5 words per clock of their 2.0.
+D1 changed the architecture in place of the fix of R1. The changed part was
+therefore worked through the R1 case and cases 1 and 2 again. The dead word
+line leaves as 32 windows of 32 records at a depth of 8. Every list of its
+pass is partial and carries must-repair at the default threshold, and no run
+is rewritten. A partition out of slots closes its window and waits for its
+drain, which frees slots. Each spilled record costs half a word written and
+half a word read, and in case 1 the spill banks therefore carry 1.5 words per
+clock of their 2.0.
 
 Review of the changes
 ---------------------
 
-The changes made while the design was built (D1 to D7, the two spill
-sorters, the lane queue with its cut-through path, the refill register and
-the registered shared-pool count) were reviewed in the same way, from the
-requirements, the plan, this specification and the interface guide alone.
-The reviewer worked cases through the documents and ran nothing, so every
-figure below is an estimate from the documents' own numbers.
+The changes made while the design was built (D1 to D7, the two spill sorters,
+the lane queue with its cut-through path, the refill register and the
+registered shared-pool count) were reviewed in the same way, from the
+requirements, the plan, the specification and the interface guide alone. The
+reviewer worked cases through the documents and ran nothing. The figures below
+are therefore estimates from the numbers in the documents.
 
 .. list-table::
    :header-rows: 1
@@ -232,22 +236,21 @@ figure below is an estimate from the documents' own numbers.
        1.85 entries per clock at the output (1.23 with every fail sent
        twice), so depth 8 moves the rate.
      - high
-     - Wrong for this load. The hotbank run puts a dead word line with
-       about a quarter duplicates in all four partitions and measures 2.0
-       entries per clock over 6,000 cycles (FIGURE
-       hotbank_entries_per_cycle, bench run of 01:00 on RTL d0ecf7b),
-       with the fail ports taking about 0.5 records per clock each, so the
-       lanes and not the drains are the limit. The case with every fail
-       sent twice was not measured. Overlapping windows in the drain stays
-       a possible improvement.
-     - hotbank run (passes; the figure has no bar)
+     - Wrong for this load. The hotbank run puts a dead word line with about a
+       quarter duplicates in all four partitions and measures 2.0 entries per
+       clock over 6,000 cycles (FIGURE hotbank_entries_per_cycle, bench run of
+       01:00 on RTL d0ecf7b), with the fail ports taking about 0.5 records per
+       clock each. The lanes, not the drains, are therefore the limit. The
+       case with every fail sent twice was not measured. Overlapping windows
+       in the drain stays a possible improvement.
+     - hotbank run (passes, and the figure has no bar)
    * - C2
      - After a core reset alone the builders could lose the thresholds that
        the ring holds.
      - high
-     - Already handled. The core copies of the thresholds are cleared only
-       by the ring reset, brought into the core domain inside the ring node,
-       so they survive a core reset.
+     - Already handled. The core copies of the thresholds are brought into the
+       core domain inside the ring node and cleared only by the ring reset.
+       They therefore survive a core reset.
      - reset_core run (ring registers survive)
    * - C3
      - MBIST results can be lost when the core reset that ends the session
@@ -256,14 +259,14 @@ figure below is an estimate from the documents' own numbers.
      - high
      - Fixed. ``mbist_done`` now rises only once the ring holds the
        results, and the ring clears them while a session runs.
-     - mbist run and mbist run with faults (pass at c440c96, 10,263
-       cycles; a reset in the first edge after ``mbist_done`` is not yet a
-       directed case)
+     - mbist run and mbist run with faults (pass at c440c96 with 10,263
+       cycles). A reset in the first edge after ``mbist_done`` is not yet a
+       directed case.
    * - C4
      - Early closes for want of a spill slot depend on timing, so the same
        input can give different windows.
      - medium
-     - Already handled by the partial flag: every list of such a pass is
+     - Already handled by the partial flag. Every list of such a pass is
        marked partial, and the engine adds the lists of the pass up to its
        pass-end mark.
      - hotbank and workload runs (property checks)
@@ -287,8 +290,8 @@ figure below is an estimate from the documents' own numbers.
      - The interface guide disagrees with itself on a foreign record
        followed by a record of the other key order.
      - low
-     - Fixed in the interface guide: the first accepted beat, kept or
-       dropped, sets the window's key order.
+     - Fixed in the interface guide. The first accepted beat, kept or dropped,
+       sets the key order of the window.
      - foreign run
    * - C8
      - At a depth of 8 a run fills 4 of its slot's 8 words, so half of the
@@ -307,10 +310,10 @@ figure below is an estimate from the documents' own numbers.
 Changes after the first full pass
 ---------------------------------
 
-The reports of the first full pass called for the RTL changes below, which
-the freeze allows on a report. Each was read against the requirements, the
-plan and this specification by a reader who had not written it, before the
-RTL landed. The reader worked cases through the RTL and ran nothing.
+The reports of the first full pass called for the RTL changes below, which the
+freeze allows on a report. Each was read against the requirements, the plan
+and the specification by a reader who had not written it, before the RTL
+landed. The reader worked cases through the RTL and ran nothing.
 
 .. list-table::
    :header-rows: 1
@@ -325,17 +328,17 @@ RTL landed. The reader worked cases through the RTL and ran nothing.
      - The spill allocator registers the lowest and the highest free slot a
        cycle ahead of the grant, and grants the lowest unless the previous
        edge granted it. A grant waits for a known free slot.
-     - sign-off of the top, 11:39 of the first pass: setup -0.140 ns on 43
-       endpoints in the free-slot search
+     - setup of -0.140 ns on 43 endpoints in the free-slot search, in the
+       sign-off of the top (11:39 of the first pass)
      - Accepted with changes. No slot is granted twice, including grants on
-       consecutive edges, after the gated clock stops and for a slot freed
-       and granted again quickly. A waiting partition loses at most one
-       edge, and the pool counts do not move while it waits. No rule
-       depends on the slot number, and the refill bound of 9 cycles does not
-       wait on a grant. The reader found the check that a grant has a free
-       slot vacuous after the change, so it was replaced by a check that a
-       partition allowed a token finds a free slot in the mask, and a check
-       that a grant follows an edge after the candidates run out.
+       consecutive edges, after the gated clock stops and for a slot freed and
+       granted again quickly. A waiting partition loses at most one edge, and
+       the pool counts do not move while it waits. No rule depends on the slot
+       number, and the refill bound of 9 cycles does not wait on a grant. The
+       reader found that the check that a grant has a free slot was vacuous
+       after the change. It was replaced by a check that a partition allowed a
+       token finds a free slot in the mask, and by a check that a grant
+       follows an edge after the candidates run out.
      - RTL assertions in every run (a grant takes a free slot, a free slot
        exists while a token is wanted, a grant follows within an edge), and
        the spill_end run's slot exhaustion and refill
@@ -346,21 +349,20 @@ RTL landed. The reader worked cases through the RTL and ran nothing.
        collar in the partition, and each spill and line-list wrapper's port
        registers at the top. Enables come from registers that reset to 1,
        and receiving port registers stay on the ungated clock.
-     - own idle-power check of 11:18 of the first pass: 23.3% of full load
-       on the final netlists, 5,611 registers clocked in idle
+     - 23.3% of full load on the final netlists, with 5,611 registers clocked
+       in idle (own idle-power check of 11:18 of the first pass)
      - Accepted with changes. No gated register needs to change in an edge
-       where its gate is closed, for the first record after a long gap, a
-       record every cycle, back-pressure, refills, grants, pass end, the
-       swap and drain and early closes, and every enable stays high through
-       the trailing edges. The refill latency keeps its 9 edges. The reader
-       asked for the hold of the macro pins to be read again, since the
+       where its gate is closed. This holds for the first record after a long
+       gap, a record every cycle, back-pressure, refills, grants, pass end,
+       the swap and drain and early closes. Every enable stays high through
+       the trailing edges. The refill latency keeps its 9 edges. The
+       reader asked for the hold of the macro pins to be read again, since the
        wrappers' registers and the macros now diverge at a gate, for the
        wrapper comment that spoke of clocking the macros early to be
        rewritten, and for the documents to list the gates. Adding
-       ``mbist_mode`` to the top's spill and line-list enables also clocks
-       the allocator, links and builders in MBIST, which changes nothing
-       there.
-     - idle run and a record after a long idle gap, every bench run from
-       four start states, and a bench built without each enable term in
-       turn, which failed every time. Idle power on the synthesized
-       netlists 8.1% (9.770 of 120.869 mW); not yet measured on a layout
+       ``mbist_mode`` to the top's spill and line-list enables also clocks the
+       allocator, links and builders in MBIST, which changes nothing there.
+     - idle run and a record after a long idle gap, every bench run from four
+       start states, and a bench built without each enable term in turn, which
+       failed every time. Idle power on the synthesized netlists is 8.1%
+       (9.770 of 120.869 mW) and was not yet measured on a layout.

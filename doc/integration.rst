@@ -12,13 +12,13 @@ Hand-off views
 --------------
 
 ``make views``, which ``make signoff`` runs, writes the views of both levels
-from the final databases of that run. No view is committed, and no release
-has been made yet, so build them from the commit that you take. The views of ``fmu_top`` are in
-``build/views/fmu_top/`` and those of the partition in
+from the final databases of that run. No view is committed and no release has
+been made yet. Build the views from the commit that you take. The views of
+``fmu_top`` are in ``build/views/fmu_top/`` and those of the partition in
 ``build/views/fmu_part/``, each file named after its level. You integrate
-``fmu_top``. Use the partition's views where you time or verify below the
-top, since the top's netlist instantiates ``fmu_part`` as a cell and its SPEF
-holds the top's own nets only.
+``fmu_top``. Use the partition's views where you time or verify below the top,
+because the top's netlist instantiates ``fmu_part`` as a cell and its SPEF
+holds only the nets of the top.
 
 .. list-table::
    :header-rows: 1
@@ -45,10 +45,10 @@ holds the top's own nets only.
      - Constraints of the functional, MBIST and scan-shift modes.
 
 The timing models are written in the functional mode with ``scan_en`` left
-free, so the scan pins have arcs as well. ``test_mode`` and ``mbist_mode`` are
-held at 0 and have none, so time the test modes with the netlist, the SPEF
-and that mode's SDC. The minimum and maximum clock tree paths of ``core_clk``
-in a model include the partitions' own trees.
+free, which gives the scan pins arcs as well. ``test_mode`` and ``mbist_mode``
+are held at 0 and have no arcs. Time the test modes with the netlist, the SPEF
+and the SDC of that mode. The minimum and maximum clock tree paths of
+``core_clk`` in a model include the clock trees of the partitions.
 
 The corner SPEF files are one nominal extraction with its capacitance scaled
 by 1.12 at the slow corner and by 0.88 at the fast one. To time the block flat,
@@ -57,66 +57,65 @@ read the top's SPEF and the partition's SPEF once for each instance
 
 In the SDC files the port delays count from the register whose clock arrival
 is nearest the mean at all three corners, named with ``-reference_pin``. That
-pin lies inside the block, so read these files with the block's netlist,
-never with its Liberty model.
+pin lies inside the block. Read these files with the netlist of the block, not
+with its Liberty model.
 
-Every view is checked as it is written, and ``make views`` fails on a missing
+Each view is checked as it is written, and ``make views`` fails on a missing
 input and on a netlist or SPEF that does not match the database.
 
 Placement and power
 -------------------
 
-The block is 3,927 x 2,434 um, the outline fixed at RTL freeze, and the
-specification's section on the floorplan gives its derivation. The fail ports are on the north edge, each group above its
-partition, so place the tester's capture logic to the north. The line-list output is on the
-east edge, and its budget assumes that the repair-analysis engine is across
-the die. Clock, reset, ring, scan and MBIST pins are on the south edge.
+The block is 3,927 x 2,434 um. This outline was fixed at RTL freeze, and the
+floorplan section of the specification gives its derivation. The fail ports
+are on the north edge, each group above its partition. Place the capture logic
+of the tester to the north. The line-list output is on the east edge, and its
+budget assumes that the repair-analysis engine is across the die. Clock,
+reset, ring, scan and MBIST pins are on the south edge.
 
 The block presents its supplies on TopMetal2. Connect your grid to them on
 TopMetal2 and keep the kit's TM2.bR spacing where your straps run beside the
-block's. The block's share of the 3% static IR drop is 2.0% in each
-partition and 1.0% at the top, of which the routed layout of the second
-pass uses 0.136% in the partition and 0.189% at the top. Budget the drop of your grid up to the block's pins on top of
-that share.
+block's. The block's share of the 3% static IR drop is 2.0% in each partition
+and 1.0% at the top. Of that share, the routed layout of the second pass uses
+0.136% in the partition and 0.189% at the top. Budget the drop of your grid up
+to the block's pins on top of that share.
 
 Clocks and constraints
 ----------------------
 
 Drive ``core_clk`` at 120 MHz and ``ring_clk`` at 25 MHz, with no phase
 relation between them. Declare the two clocks asynchronous in your
-constraints. In shift mode ``core_clk`` runs at 25 MHz and the block moves
-its ring registers onto it. The block's insertion delay from the
-``core_clk`` pin is given in its Liberty view, so balance your tree to that
-figure. The port budgets in the block's SDC count from the mean clock
-arrival at its registers.
+constraints. In shift mode ``core_clk`` runs at 25 MHz and the block moves its
+ring registers onto it. The insertion delay of the block from the ``core_clk``
+pin is given in its Liberty view. Balance your tree to that figure. The port
+budgets in the block's SDC count from the mean clock arrival at its registers.
 
 Partition port budgets
 ----------------------
 
-Each partition is hardened and signed off on its own, so its SDC gives
-every port a budget. The budget is the delay outside the partition, counted
-from the clock arrival at the partition's reference register, which is the
-register nearest the mean clock arrival of the partition's registers. A latest
-time counts from its late arrival and an earliest time from its early
-arrival. The data ports are registered on the partition's side, and the
-test pins and the core reset are static or bounded apart. The budgets
-follow from the top's own budgets, from the wire between the top's pin or
-register and the partition pin, and from the clock plan of the
-specification.
+Each partition is hardened and signed off separately, and its SDC gives each
+port a budget. The budget is the delay outside the partition, counted from the
+clock arrival at the partition's reference register, which is the register
+nearest the mean clock arrival of the partition's registers. A latest time
+counts from its late arrival and an earliest time from its early arrival. The
+data ports are registered on the partition's side, and the test pins and the
+core reset are static or bounded apart. The budgets follow from the budgets of
+the top, from the wire between the top's pin or register and the partition
+pin, and from the clock plan of the specification.
 
-The fail ports have 3.3 ns outside the block in func and mbist mode and
-40% of the 40 ns period in shift mode. No register of the top stands
-between a ``failP_*`` pin and its partition. The path is a port buffer,
-less than 100 um of wire across the north band and the delay cells that hold
-under OCV needs there (about 0.6 ns at the slow corner on the third pass).
-It is given 1.2 ns, so the partition gets 4.5 ns on its fail inputs (17.2 ns
-in shift mode). Their minimum is -0.1 ns: the partition holds data that
-changes up to 0.1 ns before the early clock arrival at its reference
-register, which covers the derate on the top's tree below the buffer that
-the two share. ``in_ready`` on its way to ``failP_ready`` needs no delay
-cell, so the top keeps 0.4 ns there and the partition gets 3.7 ns (16.4 ns).
-The top's flops are balanced to the partition's clock latency, so the two
-levels' mean arrivals are taken as equal. Any offset between them comes off
+The fail ports have 3.3 ns outside the block in func and mbist mode and 40% of
+the 40 ns period in shift mode. No register of the top stands between a
+``failP_*`` pin and its partition. The path consists of a port buffer, less
+than 100 um of wire across the north band, and the delay cells that hold under
+OCV needs there (about 0.6 ns at the slow corner on the third pass). The path
+is given 1.2 ns, which leaves the partition 4.5 ns on its fail inputs (17.2 ns
+in shift mode). Their minimum is -0.1 ns. The partition holds data that
+changes up to 0.1 ns before the early clock arrival at its reference register,
+which covers the derate on the top's tree below the buffer that the two share.
+``in_ready`` needs no delay cell on its way to ``failP_ready``. The top keeps
+0.4 ns there, and the partition gets 3.7 ns (16.4 ns). The flops of the top
+are balanced to the clock latency of the partition, and the mean arrivals of
+the two levels are therefore taken as equal. Any offset between them comes off
 the top's share.
 
 The spill link, the merged stream, the MBIST bus and the drop count run
@@ -129,13 +128,13 @@ and part of the wire, and 0.08 ns is spare. The partition's budget is
 therefore 8.333 - 0.25 - 3.5 = 4.583 ns. In shift mode the partition keeps
 the same 3.5 ns, which leaves 36.25 ns outside.
 
-The test and static pins get 40% of the period at the south pins of the
-block. Their path crosses the spine and the macro row, about 500 um of
-buffered wire, which is given 1.6 ns, so the partition gets 4.933 ns (17.6
-ns in shift mode). The third pass measured 1.27 to 1.34 ns on that wire at
-the slow corner. In each mode ``test_mode``, ``scan_en`` and
-``mbist_mode`` are held by case analysis and ``part_id`` is tied, so only
-``scan_in`` and ``scan_out`` carry timed paths.
+The test and static pins get 40% of the period at the south pins of the block.
+Their path crosses the spine and the macro row, about 500 um of buffered wire.
+That wire is given 1.6 ns, which leaves the partition 4.933 ns (17.6 ns in
+shift mode). The third pass measured 1.27 to 1.34 ns on that wire at the slow
+corner. In each mode ``test_mode``, ``scan_en`` and ``mbist_mode`` are held by
+case analysis and ``part_id`` is tied. Only ``scan_in`` and ``scan_out`` carry
+timed paths.
 
 The core reset is asserted asynchronously and has no hold check. The top
 bounds it to one period from the ``core_rst_n`` pin, with clock latency
@@ -219,16 +218,15 @@ each partition pin.
      - 4.0 ns inside
      - 4.333 ns from the ``core_rst_n`` pin to each partition pin
 
-A partition output of a registered group settles 3.5 ns after the
-partition's clock (8.333 - 0.25 - 4.583), and the top's wire, logic, setup
-time and clock skew at its capturing register must fit into the 4.583 ns
-that remain. Every minimum delay but the fail inputs' is 0. The top must
-therefore never change a partition input before the early clock arrival at
-the partition's reference register, or a fail input more than 0.1 ns before
-it. A partition output can change 0.05 ns after the late
-arrival, and the top's receiving register covers the rest of its hold time
-with the delay cells that the hold repair adds where a boundary path is
-short (see the specification's section on hold budgets).
+A partition output of a registered group settles 3.5 ns after the partition's
+clock (8.333 - 0.25 - 4.583), and the top's wire, logic, setup time and clock
+skew at its capturing register must fit into the 4.583 ns that remain. Every
+minimum delay but the fail inputs' is 0. The top must therefore not change a
+partition input before the early clock arrival at the partition's reference
+register, or a fail input more than 0.1 ns before it. A partition output can
+change 0.05 ns after the late arrival, and the top's receiving register covers
+the rest of its hold time with the delay cells that the hold repair adds where
+a boundary path is short (see the specification's section on hold budgets).
 
 Checking the budgets
 ~~~~~~~~~~~~~~~~~~~~
@@ -245,13 +243,13 @@ timed in func mode.
 
 For every path that crosses a partition pin, the check splits the flat slack
 at the pin. On an input the top's side ends at the time that the partition's
-budget gives it, and on an output the partition's side ends at the time
-that its budget requires. The other side takes the rest, so the two add up
-to the flat slack. Those times count from the partition's reference register
-as the partition's own sign-off sees it, with no derate above its clock pin,
-so the derate on the top's tree is left on the top's side. The flat
-parasitics give no arrival at the hierarchical pin itself, so the whole net
-that crosses the boundary counts on the top's side too.
+budget gives it, and on an output the partition's side ends at the time that
+its budget requires. The other side takes the rest, so the two add up to the
+flat slack. Those times count from the reference register of the partition as
+its sign-off sees it, with no derate above its clock pin. The derate on the
+clock tree of the top is therefore left on the top's side. Because the flat
+parasitics give no arrival at the hierarchical pin itself, the whole net that
+crosses the boundary counts on the top's side too.
 
 The check reports both sides of setup and hold for each group in
 ``build/checks/port_budgets/MODE_CORNER.txt``. It fails when either side is
@@ -270,15 +268,15 @@ Bringing the block up
 2. Release both resets, in either order.
 3. Write THRESH_ROW and THRESH_COL over the ring if the defaults do not suit
    your spare rows and columns. The ring ignores the bytes of the first 2
-   ``ring_clk`` edges after ``ring_rst_n`` rises, so start the first frame
-   at the third edge or later.
+   ``ring_clk`` edges after ``ring_rst_n`` rises. Start the first frame at the
+   third edge or later.
 4. Send passes on the fail ports once ``failP_ready`` rises.
 
 Running MBIST
 -------------
 
 1. Assert ``core_rst_n`` and set ``mbist_mode`` to 1 while it is asserted.
-2. Release ``core_rst_n``. The controller starts on its own.
+2. Release ``core_rst_n``. The controller starts by itself.
 3. Wait for ``mbist_done``. The specification gives the cycle count.
 4. Read ``mbist_fail``, or read MBIST_LO and MBIST_HI over the ring to find
    the failing macros.
@@ -290,16 +288,16 @@ Scan
 
 Set ``test_mode`` to 1 while ``core_rst_n`` is asserted, and keep it at 1 for
 the whole test. The block has 20 chains (``scan_in`` and ``scan_out``), which
-shift on ``core_clk`` at 25 MHz while ``scan_en`` is 1. The reset
-synchronizers pass ``core_rst_n`` and ``ring_rst_n`` straight through in test
-mode, so your patterns control the resets directly.
+shift on ``core_clk`` at 25 MHz while ``scan_en`` is 1. In test mode the reset
+synchronizers pass ``core_rst_n`` and ``ring_rst_n`` straight through, and
+your patterns control the resets directly.
 
 Reading the drop counts
 -----------------------
 
 Write 1 to CONTROL bit 0, wait until STATUS bit 1 is set, and then read the
 DROP registers. A counter saturates at 0xFFFF and is cleared only by the core
-reset, so work with the difference between two snapshots.
+reset. Work with the difference between two snapshots.
 
 Using the line lists
 --------------------
@@ -307,6 +305,6 @@ Using the line lists
 Each lane carries the lists of two partitions, and their entries can
 interleave. Separate them by site[3:2] of ``ll_data``. A set must-repair flag
 is final. When a list is marked partial, its line can have more entries in
-other lists of the same pass, so add up the counts of one line over the pass
-before you decide on a clear flag. Every pass of every partition ends with
-exactly one ``ll_pass_end``, on an empty entry if the pass left no list.
+other lists of the same pass. Add up the counts of one line over the pass
+before you decide on a clear flag. Each pass of each partition ends with a
+single ``ll_pass_end``, carried on an empty entry if the pass left no list.

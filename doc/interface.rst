@@ -1,11 +1,11 @@
 Interface of the fail-bitmap sort-merge unit
 =============================================
 
-This guide gives what you see at the ports and ring registers of both levels,
-``fmu_top`` and its four ``fmu_part`` instances. Every figure that a test needs
-is given here once. Times count in rising edges of the clock that the port
-belongs to. A *transfer* is a rising edge at which ``valid`` and ``ready`` are
-both 1, unless a port says otherwise.
+This guide describes what you see at the ports and ring registers of both
+levels, ``fmu_top`` and its four ``fmu_part`` instances. Each figure that a
+test needs is given here once. Times count in rising edges of the clock that
+the port belongs to. A *transfer* is a rising edge at which ``valid`` and
+``ready`` are both 1, unless a port says otherwise.
 
 Records, keys and lines
 -----------------------
@@ -26,7 +26,8 @@ The key of a row-major pass is the record itself. The key of a column-major
 pass is {site, bank, column, DQ, row}. Records and keys compare as unsigned
 numbers. A line is key[31:10] (site, bank, row) in a row-major pass and
 key[31:14] (site, bank, column, DQ) in a column-major pass. The bucket of a
-record is key[29:25], so bucket order is key order within one partition.
+record is key[29:25], which makes bucket order the same as key order within
+one partition.
 
 Two records are duplicates when all 32 bits are equal. Duplicates in one
 window leave as one entry. Duplicates in two windows of one pass leave once
@@ -55,11 +56,10 @@ failP_colmajor      in    1      The key order of the record's pass (1 = column-
 during the first 4 edges after its release, while ``mbist_mode`` is 1, and
 while the partition stalls. With ``mbist_mode`` = 0 and nothing held in the
 partition it is 1 from the 5th edge after the release, or from the 6th when
-the release comes so close to an edge that the partition's reset
-synchronizer resolves one edge late. A record whose site[3:2] is not p is
-dropped and counted, and its ``failP_last`` still ends the pass. Every
-accepted beat with ``failP_last`` = 1 produces exactly one pass-end mark at
-the output.
+the release comes so close to an edge that the partition's reset synchronizer
+resolves one edge late. A record whose site[3:2] is not p is dropped and
+counted, and its ``failP_last`` still ends the pass. Each accepted beat with
+``failP_last`` = 1 produces a single pass-end mark at the output.
 
 ``failP_colmajor`` must be constant within a pass. A window's key order is
 that of its first kept record, and a window that holds no kept record takes
@@ -67,7 +67,7 @@ the key order of the beat that closes it. A record whose key order differs
 from the window's ends the previous pass as if its last record had carried
 ``failP_last`` and starts a new pass, but only when the window holds a kept
 record or an earlier window of the pass has closed early (see `Windows and
-passes`_). Dropped records alone never give an empty entry on such a change.
+passes`_). Dropped records alone do not give an empty entry on such a change.
 
 Line-list output
 ~~~~~~~~~~~~~~~~
@@ -85,9 +85,9 @@ ll_ready        in    1      The engine takes the beat at this edge.
 ll_keep         out   2      Lane l holds an entry.
 ll_data         out   64     The entry's fail record, in record field order.
 ll_end          out   2      The entry is the last of its list.
-ll_count        out   32     The number of entries of the list, on the last entry; else 0.
-ll_repair       out   2      Must-repair, on the last entry; else 0.
-ll_partial      out   2      The list is partial, on the last entry; else 0.
+ll_count        out   32     The number of entries of the list on the last entry, otherwise 0.
+ll_repair       out   2      Must-repair on the last entry, otherwise 0.
+ll_partial      out   2      The list is partial (on the last entry, otherwise 0).
 ll_pass_end     out   2      The entry is the last of its partition's pass.
 ll_colmajor     out   2      The key order of the entry's pass, on every entry.
 ==============  ====  =====  ===================================================
@@ -97,7 +97,7 @@ and ``ll_ready`` is 0. Fields of a lane whose ``ll_keep`` bit is 0 are 0.
 
 In a lane, entries of its two partitions may interleave. The entries of one
 partition leave in the order of its merged stream, and the lists of one
-partition never interleave with each other. The partition of an entry is
+partition do not interleave with each other. The partition of an entry is
 ``ll_data`` site[3:2]. Within a list the entries rise in key order, and every
 entry of a list has the same line.
 
@@ -127,10 +127,10 @@ ring_out_data       out   8      Byte to the next node.
 ring_out_frame      out   1      The byte is the header of a frame.
 ==================  ====  =====  ===============================================
 
-A frame is two bytes on consecutive ``ring_clk`` edges: a header with
-``ring_in_frame`` = 1, holding {write, address[6:0]}, and then a data byte
-with ``ring_in_frame`` = 0. The block passes every byte to ``ring_out_*``
-exactly 2 ``ring_clk`` edges later. For a read of one of its addresses it
+A frame is two bytes on consecutive ``ring_clk`` edges. The header holds
+{write, address[6:0]} with ``ring_in_frame`` = 1, and the data byte follows
+with ``ring_in_frame`` = 0. The block passes each byte to ``ring_out_*`` with
+a fixed delay of 2 ``ring_clk`` edges. For a read of one of its addresses it
 replaces the data byte with the register's value. A write to one of its
 addresses takes effect at the edge that captures the data byte, and the frame
 passes on unchanged. Frames to other addresses pass on unchanged. A data byte
@@ -142,9 +142,9 @@ Clock, reset, test and MBIST
 ==================  ====  =====  ===============================================
 Port                Dir   Width  Meaning
 ==================  ====  =====  ===============================================
-core_clk            in    1      Core clock, 120 MHz (8.333 ns); 25 MHz in shift mode.
+core_clk            in    1      Core clock, 120 MHz (8.333 ns), or 25 MHz in shift mode.
 core_rst_n          in    1      Core reset, active low.
-test_mode           in    1      Scan test; puts the ring registers on ``core_clk``.
+test_mode           in    1      Scan test, which puts the ring registers on ``core_clk``.
 scan_en             in    1      Scan shift enable.
 scan_in             in    20     Scan chain inputs.
 scan_out            out   20     Scan chain outputs.
@@ -157,13 +157,13 @@ Chains 0 to 15 are those of the partitions (chain 4p+c is chain c of
 partition p) and chains 16 to 19 are the top's. ``test_mode`` and
 ``mbist_mode`` change only while ``core_rst_n`` is 0.
 
-With ``test_mode`` = 1 and ``scan_en`` = 0 every reset synchronizer passes
-its reset port straight through. ``failP_ready`` is then 0 during the reset
-and the first 2 edges after its release, and 1 from the 3rd edge for an idle
-partition. The ring runs on ``core_clk``: bytes at the first ``core_clk``
+With ``test_mode`` = 1 and ``scan_en`` = 0 every reset synchronizer passes its
+reset port straight through. ``failP_ready`` is then 0 during the reset and
+the first 2 edges after its release, and 1 from the 3rd edge for an idle
+partition. The ring then runs on ``core_clk``. Bytes at the first ``core_clk``
 edge after the release of ``ring_rst_n`` may be ignored, and a frame whose
-header comes at the 2nd edge is taken. Every other ring and snapshot rule
-holds with ``core_clk`` edges in place of ``ring_clk`` edges.
+header comes at the 2nd edge is taken. The other ring and snapshot rules hold
+with ``core_clk`` edges in place of ``ring_clk`` edges.
 
 Ring registers
 --------------
@@ -173,8 +173,8 @@ Addresses 0x00 to 0x0F belong to the block. Unused bits read 0.
 =======  ============  ======  ==========  ========================================
 Address  Name          Access  Reset       Contents
 =======  ============  ======  ==========  ========================================
-0x00     CONTROL       r/w     0x00        bit 0: snapshot request.
-0x01     STATUS        r       0x00        bit 0: snapshot busy; bit 1: snapshot valid; bit 2: MBIST done; bit 3: MBIST fail.
+0x00     CONTROL       r/w     0x00        Bit 0 is the snapshot request.
+0x01     STATUS        r       0x00        Bit 0 snapshot busy, bit 1 snapshot valid, bit 2 MBIST done, bit 3 MBIST fail.
 0x02     THRESH_ROW    r/w     0x08        Spare threshold of row-major lists.
 0x03     THRESH_COL    r/w     0x08        Spare threshold of column-major lists.
 0x04     MBIST_LO      r       0x00        Fail bits of macros 7 to 0.
@@ -184,23 +184,23 @@ Address  Name          Access  Reset       Contents
 0x0A-F   DROP1 to 3    r       0x00        Partitions 1 to 3, in the same form.
 =======  ============  ======  ==========  ========================================
 
-Macro numbers: 2p and 2p+1 are ``u_table0`` and ``u_table1`` of partition p,
-8 and 9 are ``u_spill0`` and ``u_spill1``, 10 and 11 are ``u_llbuf0`` and
-``u_llbuf1``.
+Macros 2p and 2p+1 are ``u_table0`` and ``u_table1`` of partition p, macros 8
+and 9 are ``u_spill0`` and ``u_spill1``, and macros 10 and 11 are ``u_llbuf0``
+and ``u_llbuf1``.
 
-Writing CONTROL bit 0 = 1 starts a snapshot. The block copies the four drop
-counters at one core clock edge. STATUS bit 0 is 1 from the write until the copy is held in
-the ring domain, then bit 1 is set and DROP registers give the copy. CONTROL
-bit 0 reads 0. A snapshot requested while ``core_rst_n`` is 0 completes after
-the core reset ends. A core reset that meets a snapshot gives either the
-counts from before the reset or a copy taken after it ends, never a mix of
-the two, and a copy that is already held when the reset starts is the one
-from before it. Each drop counter saturates at 0xFFFF and is cleared only
-by the core reset, so the engine works with differences between snapshots.
-The copy reaches the ring domain within 12 ``ring_clk`` edges of the write.
-A snapshot requested while one is busy is merged into it. A new request
-clears STATUS bit 1, and the DROP registers keep the last copy until the new
-one is held.
+Writing 1 to CONTROL bit 0 starts a snapshot. The block copies the four drop
+counters at one core clock edge. STATUS bit 0 is 1 from the write until the
+copy is held in the ring domain. Bit 1 is then set, and the DROP registers
+give the copy. CONTROL bit 0 reads 0. A snapshot requested while
+``core_rst_n`` is 0 completes after the core reset ends. A core reset that
+meets a snapshot gives either the counts from before the reset or a copy taken
+after it ends, and not a mix of the two. A copy that is already held when the
+reset starts is the one from before it. Each drop counter saturates at 0xFFFF
+and is cleared only by the core reset. The engine therefore works with
+differences between snapshots. The copy reaches the ring domain within 12
+``ring_clk`` edges of the write. A snapshot requested while one is busy is
+merged into it. A new request clears STATUS bit 1, and the DROP registers keep
+the last copy until the new one is held.
 
 The thresholds reach the line-list lanes within 6 core clock edges after
 the write. MBIST_LO, MBIST_HI and STATUS bits 2 and 3 are captured in the ring
@@ -212,9 +212,9 @@ Resets
 ------
 
 Both resets are asserted asynchronously and released through a two-stage
-synchronizer in each domain that they clear: one in each partition and one
-in the top for ``core_rst_n``, and for ``ring_rst_n`` one on ``ring_clk``
-and one on ``core_clk`` in the top.
+synchronizer in each domain that they clear. ``core_rst_n`` has one in each
+partition and one in the top, and ``ring_rst_n`` has one on ``ring_clk`` and
+one on ``core_clk`` in the top.
 
 ``core_rst_n`` alone clears every core-domain register of the top and the
 partitions: windows, tables' counts, spill slots (all free), line-list queues,
@@ -239,37 +239,37 @@ releases.
 Where requests meet
 -------------------
 
-- Ingest against spill of one table slot: a spill reads slot k of a bucket
-  before the ingest writes slot k again. The ingest waits for that read.
-- Two buckets full at once: the spills start one after the other in the order
-  in which the buckets filled, and their runs leave in that order; ingest to a
-  full bucket waits. Buckets still waiting for a spill when their window
-  closes do not spill, and their records leave with the drain.
-- Refill against the writes of its run: the top serves a refill only after the
-  last word of the run has been written into the spill buffer.
-- Four partitions on one spill bank: each bank serves one word per edge, taken
-  round-robin among the partitions' write and read engines. Requests of one
-  partition for different runs may be served in any order.
-- Two partitions on one lane: the lane takes entries of both, and the order
-  between partitions in a lane is free. Neither partition is held back for
-  long while the other keeps offering entries.
-- Ring access during a core reset: ring reads return the held values, writes
-  to the thresholds and CONTROL take effect, and a snapshot completes after
-  the reset.
-- Ring access during a ring reset: ignored, as above.
+- When the ingest and a spill meet on one table slot, the spill reads slot k
+  of a bucket before the ingest writes slot k again. The ingest waits for that
+  read.
+- When two buckets are full at once, the spills start one after the other in
+  the order in which the buckets filled, and their runs leave in that order.
+  Ingest to a full bucket waits. Buckets still waiting for a spill when their
+  window closes do not spill, and their records leave with the drain.
+- When a refill meets the writes of its run, the top serves the refill only
+  after the last word of the run has been written into the spill buffer.
+- When four partitions use one spill bank, the bank serves one word per edge,
+  taken round-robin among the write and read engines of the partitions.
+  Requests of one partition for different runs may be served in any order.
+- When two partitions share one lane, the lane takes entries of both, and the
+  order between partitions in a lane is free. Neither partition is held back
+  for long while the other keeps offering entries.
+- During a core reset, ring reads return the held values, writes to the
+  thresholds and CONTROL take effect, and a snapshot completes after the
+  reset.
+- Ring accesses during a ring reset are ignored, as above.
 
 Ports of ``fmu_part``
 ---------------------
 
 The ports ``in_*``, ``sp_*``, ``ms_*``, ``bist_*``, ``part_id`` and
-``drop_count`` are registered on the partition's side. ``core_rst_n`` goes
-to the reset synchronizer, and ``test_mode``, ``scan_en`` and
-``mbist_mode`` are static selects. The ports of the spill link and the
-merged stream use *credit ready*: the sender drives ``valid`` for one edge
-per beat and sends only while its registered copy of ``ready`` is 1, and
-the receiver keeps ``ready`` at 1 only while it can take 4 more beats.
-Every beat that is sent is taken. ``in_*`` uses a plain transfer, as the fail
-port above.
+``drop_count`` are registered on the partition's side. ``core_rst_n`` goes to
+the reset synchronizer, and ``test_mode``, ``scan_en`` and ``mbist_mode`` are
+static selects. The ports of the spill link and the merged stream use *credit
+ready*. The sender drives ``valid`` for one edge per beat and sends only while
+its registered copy of ``ready`` is 1. The receiver keeps ``ready`` at 1 only
+while it can take 4 more beats. Every beat that is sent is taken. ``in_*``
+uses a plain transfer, like the fail port above.
 
 ==================  ====  =====  ===============================================
 Port                Dir   Width  Meaning
@@ -281,7 +281,7 @@ test_mode           in    1      Scan test.
 scan_en             in    1      Scan shift enable.
 scan_in             in    4      Scan chain inputs.
 scan_out            out   4      Scan chain outputs.
-mbist_mode          in    1      Memory BIST session; drives the tables' BIST_EN.
+mbist_mode          in    1      Memory BIST session, which drives BIST_EN of the tables.
 in_valid            in    1      Fail port, as ``failP_valid``.
 in_ready            out   1      Fail port, as ``failP_ready``.
 in_data             in    32     Fail port, as ``failP_data``.
@@ -289,10 +289,10 @@ in_last             in    1      Fail port, as ``failP_last``.
 in_colmajor         in    1      Fail port, as ``failP_colmajor``.
 sp_req_valid        out   1      A spill link request beat.
 sp_req_ready        in    1      Credit ready of the request channel.
-sp_req_write        out   1      1: a write beat; 0: a refill request.
+sp_req_write        out   1      1 for a write beat, 0 for a refill request.
 sp_req_slot         out   8      The run slot.
-sp_req_head         out   2      Refill request: the head (1 to 3) that takes the run.
-sp_req_data         out   64     Write beat: two keys of the run.
+sp_req_head         out   2      On a refill request, the head (1 to 3) that takes the run.
+sp_req_data         out   64     On a write beat, two keys of the run.
 sp_rsp_valid        in    1      A refill data beat.
 sp_rsp_head         in    2      The head that the beat is for.
 sp_rsp_data         in    64     Two keys of the run.
@@ -308,8 +308,8 @@ ms_partial          out   1      The window's lists are partial.
 ms_pass_end         out   1      The window is the last of its pass.
 ms_colmajor         out   1      The window's key order.
 bist_valid          in    1      An MBIST operation.
-bist_port           in    1      0: port A; 1: port B.
-bist_write          in    1      1: write; 0: read and compare.
+bist_port           in    1      0 for port A, 1 for port B.
+bist_write          in    1      1 to write, 0 to read and compare.
 bist_addr           in    9      The word.
 bist_data           in    1      The data background, repeated over the word.
 bist_fail           out   2      Sticky fail of ``u_table0`` (bit 0) and ``u_table1``.
@@ -333,9 +333,9 @@ buffer, which holds 1024 / ``RUN_WORDS`` slots (256, numbered 0 to 255).
   with ``sp_rsp_slot``. A partition holds at most 2 unspent tokens. It spends
   one by sending the run's write beats with that slot. ``sp_rsp_noslot`` is 1
   while the partition holds no token from the top's point of view and the top
-  can grant it none: the partition already holds 128 slots, or it holds 32
-  or more and the shared pool of 128 is spent.
-- Writes. The write beats of a run go in word order. Beats of two runs never
+  can grant it none, because the partition already holds 128 slots, or holds
+  32 or more while the shared pool of 128 is spent.
+- Writes. The write beats of a run go in word order. Beats of two runs do not
   interleave, and refill requests may come between them.
 - Refills. A refill request names a slot and a head. The top returns the
   slot's words in order as ``sp_rsp`` beats for that head, at most one beat
@@ -349,25 +349,26 @@ Windows and passes
 ------------------
 
 A partition fills one run table while it drains the other. A window is the
-set of records in one table and its spilled runs. A window closes:
+set of records in one table and its spilled runs. A window closes in three
+cases:
 
-1. after an accepted beat with ``in_last`` = 1 (its record, if kept, is in the
-   window), and then ``ms_pass_end`` = 1;
-2. before an accepted record whose key order differs from the window's, if the
-   window holds records or an earlier window of the pass has closed, and then
-   ``ms_pass_end`` = 1;
-3. before an accepted record for a full bucket that cannot spill, because the
-   bucket holds 3 runs or the partition holds no token and ``sp_rsp_noslot``
-   is 1. This is an early close.
+1. After an accepted beat with ``in_last`` = 1. Its record, if kept, is in the
+   window, and the window carries ``ms_pass_end`` = 1.
+2. Before an accepted record whose key order differs from the window's, if the
+   window holds records or an earlier window of the pass has closed. The window
+   carries ``ms_pass_end`` = 1.
+3. Before an accepted record for a full bucket that cannot spill, because the
+   bucket holds 3 runs, or because the partition holds no token and
+   ``sp_rsp_noslot`` is 1. This is an early close.
 
 A window's lists are partial when it closed early, or when an earlier window
 of the same pass closed early. A window closed by 1 or 2 with no record gives
 one beat with ``ms_empty`` = 1 and ``ms_last`` = 1, which becomes the empty
 entry at the output.
 
-A closed window drains only after every spill of its window has left the
-partition and the previous window's last beat has left on ``ms_*``. The
-ingest stalls from the close until the tables have swapped.
+A closed window drains only after all spills of its window have left the
+partition and the previous window's last beat has left on ``ms_*``. The ingest
+stalls from the close until the tables have swapped.
 
 MBIST
 -----
@@ -375,17 +376,16 @@ MBIST
 With ``mbist_mode`` = 1 at the release of ``core_rst_n``, the controller
 starts 5 edges after the release. It runs March C- (10 operations a word) on
 port A of all twelve macros at once, and then on port B of the ten two-port
-macros. ``mbist_done`` rises once the last compare has been made and the
-ring holds the results (about 3 ``ring_clk`` periods later), so the core
-reset that ends the session may come in the first edge after it. A session
-therefore needs ``ring_clk`` running and ``ring_rst_n`` released before
+macros. ``mbist_done`` rises once the last compare has been made and the ring
+holds the results, about 3 ``ring_clk`` periods later. The core reset that
+ends the session may come in the first edge after it. Because of this wait, a
+session needs ``ring_clk`` running and ``ring_rst_n`` released before
 ``mbist_done`` can rise. ``mbist_done`` and ``mbist_fail`` hold until
-``core_rst_n`` falls. MBIST_LO, MBIST_HI and STATUS bits 2 and 3 are
-cleared while a session runs, so they always give the last session that
-ended. ``mbist_fail`` is 1 at ``mbist_done`` if any macro failed, and may
-rise earlier. A macro with a
-stuck cell sets its own bit in MBIST_LO or MBIST_HI and no other, and STATUS
-then reads 0x0C after the session; both are kept through the core reset that
-ends it. A fault in the read data of one port of a macro sets that macro's bit
-just as a stuck cell does. While ``mbist_mode`` is 1 the fail ports are not ready and the
-functional logic stays in its reset state.
+``core_rst_n`` falls. MBIST_LO, MBIST_HI and STATUS bits 2 and 3 are cleared
+while a session runs, and they therefore give the last session that ended.
+``mbist_fail`` is 1 at ``mbist_done`` if any macro failed, and may rise
+earlier. A macro with a stuck cell sets only its bit in MBIST_LO or MBIST_HI,
+and STATUS then reads 0x0C after the session. Both are kept through the core
+reset that ends it. A fault in the read data of one port of a macro sets that
+macro's bit just as a stuck cell does. While ``mbist_mode`` is 1 the fail
+ports are not ready and the functional logic stays in its reset state.

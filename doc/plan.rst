@@ -9,9 +9,9 @@ sort the records of four sites. The top level (``fmu_top``) holds the shared
 spill buffer and its allocator, the line-list builder and buffer, the MBIST
 controller and the register ring. The block has twelve SRAM macros. The
 requirements estimate about 75,000 cells. The trial placements hold about
-203,000, four partitions of 41,691 cells (run part-place of 00:36) and 36,457
-cells of the top's own (run top-place of 00:39), as set out in `Trial
-synthesis`_.
+203,000 cells, made up of four partitions of 41,691 cells (run part-place of
+00:36) and 36,457 cells of top-level logic (run top-place of 00:39), as set
+out in `Trial synthesis`_.
 
 You will find the ports, the ring registers, the behaviour seen at the ports
 during resets and the rules where requests meet in *Interface of the
@@ -44,10 +44,10 @@ QUEUE_ENTRIES       256    Half of a lane queue, which holds 512 entries
 ==================  =====  ====================================================
 
 BUCKET_DEPTH was set to 8 at trial synthesis (see `Trial synthesis`_). It
-changes the window size and the spill rate. A slot holds exactly one run, so
-the 1,024 words of the spill buffer give 256 slots at a depth of 8 and 128 at
-a depth of 16. The slot number, the guaranteed slots and the shared pool
-follow from the depth.
+changes the window size and the spill rate. A slot holds a single run, and the
+1,024 words of the spill buffer therefore give 256 slots at a depth of 8 and
+128 at a depth of 16. The slot number, the guaranteed slots and the shared
+pool follow from the depth.
 
 The block holds twelve SRAM macros of the kit, each behind a wrapper.
 
@@ -74,14 +74,14 @@ Ingest
 ~~~~~~
 
 The fail port registers sit at the north edge of the partition, next to the
-pins, so the input budget is spent on a short wire and the path down to the
+pins. The input budget is then spent on a short wire, and the path down to the
 bucketer has a whole cycle. The key of each record is formed with
 ``record_to_key`` and the key order of its pass. A record whose site[3:2]
 differs from ``part_id`` is dropped and counted by a saturating 16-bit counter
 on the ingest queue's gated clock, which drives ``drop_count`` from a
-register. The
-``in_last`` of a dropped record still ends the pass. The bucket of a record is key[29:25], that is
-{site[1:0], bank[3:1]}, so bucket order is key order.
+register. The ``in_last`` of a dropped record still ends the pass. The bucket
+of a record is key[29:25], that is {site[1:0], bank[3:1]}, which makes bucket
+order the same as key order.
 
 Run tables
 ~~~~~~~~~~
@@ -99,12 +99,12 @@ Spill
 A bucket is full when its count reaches BUCKET_DEPTH. A full bucket spills
 when it holds fewer than RUNS_PER_BUCKET runs in the window and the partition
 holds a slot token. Full buckets wait in a queue in the order in which they
-filled, and the push into that queue is registered, so a burst starts 2 edges
-after the write that fills its bucket. When the burst starts, the count of
-the bucket returns to 0 and port B reads its slots, one an edge, into one of
-two spill sorters. Each sorter is an insertion sorter one bucket deep. The
-sorted run leaves on the spill link as RUN_WORDS write beats with the
-token's slot, and the runs leave in the order in which their bursts started.
+filled. The push into that queue is registered, and a burst therefore starts 2
+edges after the write that fills its bucket. When the burst starts, the count
+of the bucket returns to 0 and port B reads its slots, one an edge, into one
+of two spill sorters. Each sorter is an insertion sorter one bucket deep. The
+sorted run leaves on the spill link as RUN_WORDS write beats with the token's
+slot, and the runs leave in the order in which their bursts started.
 
 The two sorters let the next bucket be read while the last run is still
 being sent. With one sorter, a spill kept the sorter busy for about 18 edges
@@ -164,13 +164,13 @@ Merge and refill
 ~~~~~~~~~~~~~~~~
 
 The merge has four inputs: the drain sorter and three spill heads. Head h
-replays, bucket by bucket, the h-th run that the bucket spilled in the
-window. The merge-compare loop takes the lowest of the four head keys in one
-cycle. The comparisons between head registers are kept in flip-flops, so the
-loop holds one comparator level and a one-hot select. Duplicates are dropped
-in the next stage. A head may be passed over only once it is known to hold
-nothing lower, so an empty head with a run still to come stalls the merge
-until its refill arrives.
+replays, bucket by bucket, the h-th run that the bucket spilled in the window.
+The merge-compare loop takes the lowest of the four head keys in one cycle.
+The comparisons between head registers are kept in flip-flops, which leaves
+the loop with one comparator level and a one-hot select. Duplicates are
+dropped in the next stage. A head may be passed over only once it is known to
+hold nothing lower. An empty head with a run still to come therefore stalls
+the merge until its refill arrives.
 
 Each head has a prefetch FIFO of RUN_WORDS + 4 words for head 1 and
 RUN_WORDS + 2 words for heads 2 and 3, which is 8 and 6 words at a depth of 8.
@@ -188,13 +188,13 @@ Top
 Spill-buffer allocator
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The spill buffer is two single-port banks (``u_spill0`` and ``u_spill1``,
-each an ``fmu_sram_1p`` of 512 x 64). Word w of slot s is held in bank w[0] at
+The spill buffer is two single-port banks (``u_spill0`` and ``u_spill1``, each
+an ``fmu_sram_1p`` of 512 x 64). Word w of slot s is held in bank w[0] at
 address {s, w[k-1:1]} with k = log2(SLOT_WORDS), which is {s[7:0], w[1]} at a
 depth of 8. A slot fills its rows in both banks and no word is left unused.
-Every run is split evenly over both banks, and a burst alternates banks beat
-by beat. Each bank serves one word per edge, taken round-robin among the
-write and read engines of the four partitions.
+Each run is split evenly over both banks, and a burst alternates banks beat by
+beat. Each bank serves one word per edge, taken round-robin among the write
+and read engines of the four partitions.
 
 The allocator grants tokens ahead of need. It draws a partition's slots from
 its 32 guaranteed slots first and then from the shared pool. A slot becomes
@@ -208,23 +208,23 @@ levels for 256 slots), find the lowest and the highest free slot of the
 registered free mask, and both results are registered a cycle ahead of the
 grant. A grant takes the lowest candidate unless the previous edge granted
 that slot, and the highest one otherwise. Both candidates were free one edge
-before, and only the previous grant can have taken a slot since, so the
-chosen one is free. A slot freed at an edge becomes a candidate at the next
-one. When the buffer is full or nearly so, a free can therefore reach a
-waiting partition one edge later than before, and slots are handed out in
-the order 0, 255, 1, 254 and so on from reset. No rule of the spill link
-depends on the slot number or on when a token arrives. The search in the
-grant's own cycle missed setup by 0.140 ns at the slow corner on the routed
-top of the first pass (run signoff fmu_top of 11:39). A plain loop over the
-free bits, then 128, was mapped as a ripple of about 120 levels and missed
-the period by 4.30 ns (run top-place of 21:45). Synthesized alone (Yosys
-and ABC at the slow corner, no wires), the allocator went from 34,382 um2
-and 4.978 ns register to register at 128 slots to 62,023 um2 and 5.077 ns
-at 256 slots (run record *Spill slots of one run and the 910 um
-partition*). The count of shared-pool slots in use is a register that follows
-each grant and free, because a sum over the four partition counts sat on
-the grant loop and missed by 0.66 ns (run top-place of 22:31). Word w of a run lies in bank w[0], so
-only bank 1 carries last words, and at most one slot is freed an edge.
+before, and since then only the previous grant can have taken a slot, which
+leaves the chosen one free. A slot freed at an edge becomes a candidate at the
+next one. When the buffer is full or nearly so, a free can therefore reach a
+waiting partition one edge later than before, and slots are handed out in the
+order 0, 255, 1, 254 and so on from reset. No rule of the spill link depends
+on the slot number or on when a token arrives. The search in the cycle of the
+grant itself missed setup by 0.140 ns at the slow corner on the routed top of
+the first pass (run signoff fmu_top of 11:39). A plain loop over the free
+bits, then 128, was mapped as a ripple of about 120 levels and missed the
+period by 4.30 ns (run top-place of 21:45). Synthesized alone (Yosys and ABC
+at the slow corner, no wires), the allocator went from 34,382 um2 and 4.978 ns
+register to register at 128 slots to 62,023 um2 and 5.077 ns at 256 slots (run
+record *Spill slots of one run and the 910 um partition*). The count of
+shared-pool slots in use is a register that follows each grant and free,
+because a sum over the four partition counts sat on the grant loop and missed
+by 0.66 ns (run top-place of 22:31). Word w of a run lies in bank w[0]. Only
+bank 1 therefore carries last words, and at most one slot is freed an edge.
 
 Each partition's link end at the top (``fmu_spill_link``) queues the write
 beats of its runs in order and offers the head of the queue to its bank from
@@ -259,35 +259,34 @@ arrive after ready falls.
 Line-list buffer and lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Buffer ``u_llbuf0`` serves lane 0 (partitions 0 and 1) and ``u_llbuf1``
-serves lane 1 (partitions 2 and 3). Each buffer holds one queue of 512
-entries (twice QUEUE_ENTRIES), which belongs to one of the lane's two
-partitions at a time and passes to the other only when it is empty. Port A
-writes one entry per edge into the queue and port B reads one per edge for
-the lane. Entries of the other partition skip the macro: they ride three
-registers beside the macro read, so that they reach the output in the order
-in which they were built. In one edge a lane can therefore take two
-entries, one written and one passed by, and the queue builds a reserve that
-covers the gaps of either partition. A passed-by entry goes first until the
-queue is three quarters full, and the two partitions then take turns, so
-neither is starved.
+Buffer ``u_llbuf0`` serves lane 0 (partitions 0 and 1) and ``u_llbuf1`` serves
+lane 1 (partitions 2 and 3). Each buffer holds one queue of 512 entries (twice
+QUEUE_ENTRIES), which belongs to one of the lane's two partitions at a time
+and passes to the other only when it is empty. Port A writes one entry per
+edge into the queue and port B reads one per edge for the lane. Entries of the
+other partition skip the macro. They ride three registers beside the macro
+read, so that they reach the output in the order in which they were built. In
+one edge a lane can therefore take two entries, one written and one passed by,
+and the queue builds a reserve that covers the gaps of either partition. A
+passed-by entry goes first until the queue is three quarters full, and the two
+partitions then take turns. Neither partition is starved.
 
 A plain queue for each partition, written round-robin, was built first. It
-wrote exactly one entry per edge against one read, so an edge without a
-write was lost output and the queues held a reserve of 0.8 entries on
+wrote a single entry per edge against one read. An edge without a write was
+therefore lost output, and the queues held a reserve of 0.8 entries on
 average. Together with the single spill sorter it held the workload to 1.68
 entries per clock (bench run at 5f4c240).
 
 A buffer word holds only 32 bits. Because site[3:2] is the same for every
-entry of a queue, those two bits carry a code instead (inside a list, end of
-a list, end of a window, or an empty entry), and the read side puts the site
+entry of a queue, those two bits carry a code instead (inside a list, end of a
+list, end of a window, or an empty entry), and the read side puts the site
 back. The window flags (partial, pass end and key order) go into a small
-flip-flop queue beside each buffer queue. The count and the must-repair
-flag are formed in the lane as a list leaves, which is why the threshold
-applies as it stands when the last entry leaves. A read takes three edges
-(wrapper register, macro read and capture register), so each lane keeps a
-skid buffer of 4 entries in front of its output register and can read
-ahead while ``ll_ready`` is 0. The output registers sit at the east edge.
+flip-flop queue beside each buffer queue. The count and the must-repair flag
+are formed in the lane as a list leaves, which is why the threshold applies as
+it stands when the last entry leaves. A read takes three edges (wrapper
+register, macro read and capture register). Each lane therefore keeps a skid
+buffer of 4 entries in front of its output register and can read ahead while
+``ll_ready`` is 0. The output registers sit at the east edge.
 
 MBIST
 ~~~~~
@@ -297,11 +296,10 @@ The controller (``fmu_mbist_ctrl``) broadcasts a pipelined command bus
 (``fmu_mbist_collar``) beside each macro. The collar drives the macro's BIST
 pins from registers, compares the captured read data and keeps a sticky fail
 bit. The controller runs March C- on port A of all twelve macros at once and
-then on port B of the ten two-port macros. It starts 5 edges after the
-core reset is released, because the synchronizer that carries
-``mbist_mode`` to it is itself cleared by the synchronized reset. The
-results are captured in the ring domain when the session ends, so they
-survive the core reset that ends it.
+then on port B of the ten two-port macros. It starts 5 edges after the core
+reset is released, because the synchronizer that carries ``mbist_mode`` to it
+is itself cleared by the synchronized reset. The results are captured in the
+ring domain when the session ends and survive the core reset that ends it.
 
 Register ring
 ~~~~~~~~~~~~~
@@ -316,7 +314,7 @@ ring and the core domain:
 - MBIST done and the twelve fail bits, which hold still once the session has
   ended
 
-Every single-bit crossing goes through ``fmu_sync``. Multi-bit values cross
+Each single-bit crossing goes through ``fmu_sync``. Multi-bit values cross
 only while they hold still, under a synchronized flag.
 
 Clocks, resets and modes
@@ -343,21 +341,20 @@ shift    test_mode 1, scan_en 1, mbist_mode 0    Scan chains at 40 ns
 =======  ======================================  =============================================
 
 ``mbist_mode`` drives the macros' BIST_EN pins as a static select and starts
-the controller through a synchronizer. It is changed only while the core
-reset is asserted, so that no macro is accessed around a change of BIST_EN.
-The layout flow times a fourth setting of its own, func with ``scan_en``
-left free, so that shift paths get hold repair too. Sign-off times the
-three modes above.
+the controller through a synchronizer. It is changed only while the core reset
+is asserted, so that no macro is accessed around a change of BIST_EN. The
+layout flow also times a fourth setting, func with ``scan_en`` left free, so
+that shift paths get hold repair too. Sign-off times the three modes above.
 
 Resets
 ~~~~~~
 
 Both resets are asserted asynchronously and released through an
-``fmu_reset_sync`` in each place they clear: one in each partition and one in
-the top for ``core_rst_n``, and two in the ring node for ``ring_rst_n``, one
-on ``ring_clk`` for the ring registers and one on ``core_clk`` for the
-threshold copies and the core half of the snapshot. In test mode the
-synchronizers pass the reset straight through, so that scan controls it.
+``fmu_reset_sync`` in each place they clear. ``core_rst_n`` has one in each
+partition and one in the top. ``ring_rst_n`` has two in the ring node, one on
+``ring_clk`` for the ring registers and one on ``core_clk`` for the threshold
+copies and the core half of the snapshot. In test mode the synchronizers pass
+the reset straight through, so that scan controls it.
 
 .. list-table::
    :header-rows: 1
@@ -390,15 +387,15 @@ released in either order.
 
 The 4 edges after the core release cover the two synchronizer stages, the
 register that marks the first edge out of reset, and the ready register. A
-release so close to an edge that a synchronizer resolves one edge late
-delays ready by one more edge, and the partitions and the top may differ by
-that edge. The core reset clears its registers at once, so its length only
-has to outlast an SRAM access in flight at the assertion and let every
-clock-gate latch take its cleared enable. Both take under two
-periods. The ring reset must last until the core half of the snapshot
-handshake has seen the ring's request fall and returned to idle, which takes
-about 3 core periods (25 ns), well inside one ring period. Otherwise the ring
-could take a stale acknowledge after its release.
+release so close to an edge that a synchronizer resolves one edge late delays
+ready by one more edge, and the partitions and the top may differ by that
+edge. The core reset clears its registers at once. Its length only has to
+outlast an SRAM access in flight at the assertion and let each clock-gate
+latch take its cleared enable, and both take under two periods. The ring reset
+must last until the core half of the snapshot handshake has seen the ring's
+request fall and returned to idle, which takes about 3 core periods (25 ns),
+well inside one ring period. Otherwise the ring could take a stale acknowledge
+after its release.
 
 Trial synthesis
 ---------------
@@ -559,31 +556,30 @@ edge.
 
 Inside a partition, ``u_table0`` is placed at the north-west corner and
 ``u_table1`` below it, both R0 with their pins facing south. A band of 80 um
-between them holds the port registers and collar of ``u_table0``. The
-tables block Metal1 to Metal3 and carry their supply columns on Metal4, and
-Metal5 runs east-west, so every north-south net passes through a channel on
+between them holds the port registers and collar of ``u_table0``. The tables
+block Metal1 to Metal3 and carry their supply columns on Metal4, and Metal5
+runs east-west. Every north-south net therefore passes through a channel on
 the east side of the macros. A soft blockage keeps the placer out of that
-channel beside the tables, while repair may still put buffers there. The
-fail port pins (``in_*``) are on the north edge above the channel. The
-ingest, bucketer, sorters, merge and link logic fill the band below
-``u_table1``, next to the south edge where the other pins are, in groups
-from west to east: the BIST bus with ``bist_fail`` and ``drop_count``, the
-merged stream, clock, reset and test pins, the spill requests and the spill
-responses.
+channel beside the tables, while repair may still put buffers there. The fail
+port pins (``in_*``) are on the north edge above the channel. The ingest,
+bucketer, sorters, merge and link logic fill the band below ``u_table1``, next
+to the south edge where the other pins are, in groups from west to east: the
+BIST bus with ``bist_fail`` and ``drop_count``, the merged stream, clock,
+reset and test pins, the spill requests and the spill responses.
 
 In the spine the four macros stand in one row along the south edge, facing
-north (MX): ``u_llbuf0`` west, ``u_spill0`` and ``u_spill1`` in the middle
-and ``u_llbuf1`` east. The allocator sits above the spill buffer, the lane
-logic above each line-list buffer and the output registers at the east edge.
-Each partition's interface registers sit under its south pins. Each fail
-pin of the top stands straight above the partition pin that it drives, in a
-band of 10 um and 4 rows above the partitions that holds the fail inputs'
-hold buffers and diodes. The partition band, channels included, is blocked
-for placement. The south pins pass through the gaps between the macros:
-``scan_in``, ``scan_en`` and ``test_mode`` in the west gap, ``core_clk`` in
-the middle of the central gap with ``core_rst_n`` and the MBIST pins, and
-``scan_out`` and the ring pins in the east gap. The ``ll_*`` pins are on the
-east edge beside the spine.
+north (MX), with ``u_llbuf0`` in the west, ``u_spill0`` and ``u_spill1`` in
+the middle and ``u_llbuf1`` in the east. The allocator sits above the spill
+buffer, the lane logic above each line-list buffer and the output registers at
+the east edge. Each partition's interface registers sit under its south pins.
+Each fail pin of the top stands straight above the partition pin that it
+drives, in a band of 10 um and 4 rows above the partitions that holds the fail
+inputs' hold buffers and diodes. The partition band, channels included, is
+blocked for placement. The south pins pass through the gaps between the
+macros: ``scan_in``, ``scan_en`` and ``test_mode`` in the west gap,
+``core_clk`` in the middle of the central gap with ``core_rst_n`` and the
+MBIST pins, and ``scan_out`` and the ring pins in the east gap. The ``ll_*``
+pins are on the east edge beside the spine.
 
 Cell area
 ~~~~~~~~~
@@ -730,13 +726,13 @@ run top-final of 04:27). See `RTL freeze and the derived outline`_.
 RTL freeze and the derived outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen at the commit that the first layout pass was built on,
-with the registered MBIST running flag and the snapshot fix of that pass.
-A later RTL change needs a reason from a report, a review or a failing test.
-Two changes have been made since, each with a report of that pass as its
-reason (see `Open items of the first layout pass`_): the allocator's
-registered free-slot candidates, for the top's setup, and the idle clock
-gates, for idle power.
+The RTL is frozen at the commit that the first layout pass was built on, with
+the registered MBIST running flag and the snapshot fix of that pass. A later
+RTL change needs a reason from a report, a review or a failing test. Two
+changes have been made since, each with a report of that pass as its reason
+(see `Open items of the first layout pass`_). They are the registered
+free-slot candidates of the allocator, for the setup of the top, and the idle
+clock gates, for idle power.
 
 The outline of the next pass is derived from the final cell areas of the
 first one, at 53% and about 1.6:1. The final areas count every standard
@@ -771,35 +767,34 @@ um, and the spine between the macro row and the partitions runs from 242.45
 to 551.88 um. The four macros take 2,939.94 um of the core width and leave
 three gaps of about 315.7 um.
 
-The locked limits hold both die areas to at most these figures as goals.
-The top's flow settings carry the die with ``OUTLINE_FROZEN`` set, and the
-partition's floorplan takes 960.00 x 1,833.30 um (core 950.40 x 1,825.74
-um, 1,980 sites by 483 rows) and still prints the outline that its
-synthesized area alone would derive. The outline holds 53% of the final
-cells, so placement fills less: the first pass grew from placement to its
-final database by 59.0 / 53.0 in the partition and 58.8 / 51.3 in the top,
-and the placement check expects 47.6% and 46.2% on this outline.
+The locked limits hold both die areas to at most these figures as goals. The
+top's flow settings carry the die with ``OUTLINE_FROZEN`` set, and the
+partition's floorplan takes 960.00 x 1,833.30 um (core 950.40 x 1,825.74 um,
+1,980 sites by 483 rows) and still prints the outline that its synthesized
+area alone would derive. The outline holds 53% of the final cells, and
+placement therefore fills less. The first pass grew from placement to its
+final database by 59.0 / 53.0 in the partition and 58.8 / 51.3 in the top, and
+the placement check expects 47.6% and 46.2% on this outline.
 
 Clock tree and power
 --------------------
 
-The specification's limits are 5.1 ns of insertion delay and 0.7 ns of skew
-from the ``core_clk`` pin to every flop and macro across both levels. The top
-tree is laid out by the flow's own script, so that the common path is long
-and pessimism removal covers most of it. A trunk of ``sg13g2_buf_16``
-buffers, at most 500 um apart, runs from the ``core_clk`` pin up the central
-macro gap to a hub in the middle of the spine. From the hub, branches with
-the same number of buffers run west and east along the spine and up to the
-four partition clock pins, so that the pins see the same delay. The last
-buffer of each branch also drives a face buffer for the top registers that
-face only that partition and stand within 300 um of its sides, so each
-partition's clock pin and its facing registers hang on one buffer. A second
-hub beside the first feeds the other top registers, the clock gates and the
-ring clock mux. A clock gate with at least a quarter of its registers
-across the middle of the die gets a twin that clocks those registers. The
-tree builder then builds the trees below the face and spine buffers and the
-gates, in clusters of at most 8 sinks, because the kit's fanout limit of 8
-binds the clock nets too.
+The limits are 5.1 ns of insertion delay and 0.7 ns of skew from the
+``core_clk`` pin to every flop and macro across both levels. The top tree is
+laid out by the flow's own script, so that the common path is long and
+pessimism removal covers most of it. A trunk of ``sg13g2_buf_16`` buffers, at
+most 500 um apart, runs from the ``core_clk`` pin up the central macro gap to
+a hub in the middle of the spine. From the hub, branches with the same number
+of buffers run west and east along the spine and up to the four partition
+clock pins, so that the pins see the same delay. The last buffer of each
+branch also drives a face buffer for the top registers that face only that
+partition and stand within 300 um of its sides. Each partition clock pin and
+its facing registers thus hang on one buffer. A second hub beside the first
+feeds the other top registers, the clock gates and the ring clock mux. A clock
+gate with at least a quarter of its registers across the middle of the die
+gets a twin that clocks those registers. The tree builder then builds the
+trees below the face and spine buffers and the gates, in clusters of at most 8
+sinks, because the kit's fanout limit of 8 binds the clock nets too.
 
 =====================================================  ===================
 Budget                                                  Value
@@ -811,31 +806,30 @@ Total skew across both levels                           0.5 ns (0.2 spare)
 =====================================================  ===================
 
 The top's own flops and macros are balanced into the window of latency that
-the partitions' timing views give. A balance session splits every tree
-buffer that drives more than 8 loads into twins, and clocks each top macro
-from a twin of the leaf buffer nearest its clock pin that clocks the
-wrapper's own registers. It then puts chains of ``sg13g2_buf_4`` ahead of
-each tap until the mean clock arrival of the tap's registers at the slow
-corner is within 0.04 ns of the partitions' registers, which lie at the
-arrival on the partition pin plus the mean insertion delay of the
-partition's timing view. A face buffer is matched to its own partition and
-every other tap to the mean of the four. If a tap is already later than the
-partitions, chains go ahead of the partition pins first. Port budgets count
-from the mean clock arrival at the registers, so latency costs a port only
-its 5% derate, about 0.2 ns.
+the partitions' timing views give. A balance session splits every tree buffer
+that drives more than 8 loads into twins, and clocks each top macro from a
+twin of the leaf buffer nearest its clock pin that clocks the wrapper's own
+registers. It then puts chains of ``sg13g2_buf_4`` ahead of each tap until the
+mean clock arrival of the tap's registers at the slow corner is within 0.04 ns
+of the partitions' registers, which lie at the arrival on the partition pin
+plus the mean insertion delay of the partition's timing view. A face buffer is
+matched to its own partition and every other tap to the mean of the four. If a
+tap is already later than the partitions, chains go ahead of the partition
+pins first. Because port budgets count from the mean clock arrival at the
+registers, latency costs a port only its 5% derate, about 0.2 ns.
 
-Inside the partition the tree builder builds one tree in clusters of at most
-8 sinks with a buffer every 100 um. It would clock the tables later than the
-registers that capture their read data, so the clock stage then moves each
+Inside the partition the tree builder builds one tree in clusters of at most 8
+sinks with a buffer every 100 um. Because it would clock the tables later than
+the registers that capture their read data, the clock stage then moves each
 table clock pin up its buffer chain to the net whose slow-corner arrival is
 nearest that of the earliest register. The table inputs have setup to spare,
 and their hold improves.
 
 Clock gates cut the clock to every group of registers that has nothing to do
 in idle. Each is an ``sg13g2_slgcp_1`` behind ``fmu_clock_gate``, with its
-test enable on ``test_mode``, so every gate is open in scan. The gates sit
-near the root and see an early clock, so every enable comes straight from a
-register.
+test enable on ``test_mode``, which keeps all gates open in scan. Because the
+gates sit near the root and see an early clock, each enable comes straight
+from a register.
 
 .. list-table::
    :header-rows: 1
@@ -895,16 +889,16 @@ register.
        ``mbist_done`` and ``mbist_fail``
 
 The top's spill and line-list enables include ``mbist_mode``, so that the
-collars capture read data in MBIST. The macros themselves stay on the
-ungated clock. So do the receiving port registers on both sides of every
-boundary, so that the first transfer after idle is never lost (see D5), and
-with them the credit-ready registers, the bucketer's window state and slot
-tokens, the enable registers, the synchronizers and the top's copies of the
-drop counts and the partitions' MBIST fail bits. The ring runs on its own
-clock. Before these gates, 5,611 registers kept a running clock in idle (run
-idle-power of 11:18). On the third pass's final netlists with parasitics
-idle power is 10.3% of full load, with 1,538 registers still clocked
-(idle-power of 01:30).
+collars capture read data in MBIST. The macros themselves stay on the ungated
+clock. So do the receiving port registers on both sides of every boundary, so
+that the first transfer after idle is not lost (see D5), and with them the
+credit-ready registers, the bucketer's window state and slot tokens, the
+enable registers, the synchronizers and the top's copies of the drop counts
+and the partitions' MBIST fail bits. The ring runs on its own clock. Before
+these gates, 5,611 registers kept a running clock in idle (run idle-power of
+11:18). On the final netlists of the third pass, with parasitics, idle power
+is 10.3% of full load, with 1,538 registers still clocked (idle-power of
+01:30).
 
 Every enable register resets to 1, so that the gates are open while the core
 reset is asserted. A synchronized reset that powers up low never falls, and
@@ -938,9 +932,10 @@ output edge of about 0.18 ns lowers the slow-corner requirement to about 0.93
 ns. All figures are from the kit's Liberty before layout.
 
 The wrappers' port registers and the macros are clocked from different
-branches, the registers behind a gate and the macros on the ungated clock,
-so a macro pin's hold check diverges at the gate and carries its OCV. The
-hold of every macro pin is read at sign-off at the slow and fast corners.
+branches, the registers behind a gate and the macros on the ungated clock, and
+the hold check of a macro pin therefore diverges at the gate and carries its
+OCV. The hold of every macro pin is read at sign-off at the slow and fast
+corners.
 
 The delay cells are inserted after the clock tree, so the placed partition
 still shows the bare register. Its worst hold slack is -0.745 ns at the
@@ -959,23 +954,23 @@ Slack (estimate)                 +0.06 ns    -0.01 ns
 Slack without the delay cell     -0.76 ns    -0.30 ns
 ===============================  ==========  ==========
 
-The fast corner is the tight one, so expect the hold repair to add a second
-cell on some pins. Each two-port macro has 176 driven inputs (44 functional
-and 44 BIST on each port) and each single-port macro 152, which gives 2,064
-delay cells for the twelve macros. A second cell on every pin would cost
+The fast corner is the tight one. Expect the hold repair to add a second cell
+on some pins. Each two-port macro has 176 driven inputs (44 functional and 44
+BIST on each port) and each single-port macro 152, which gives 2,064 delay
+cells for the twelve macros. A second cell on every pin would cost
 5,700 um\ :sup:`2` in a partition and 10,700 um\ :sup:`2` in the top.
 
 A partition flop and the top flop that faces it share the clock only down to
 the common buffer. Below it each side has about 2.0 ns of tree at the slow
 corner and about 0.9 ns at the fast corner, and 5% of OCV on each side costs
-0.2 ns and 0.09 ns of hold. The budget below allows one delay cell on every
-boundary bit on the receiving side: 92 partition inputs and 132 partition
-outputs with 8-bit slot numbers, 896 bits for the four partitions, and the
-35 fail input bits of each partition, whose minimum input delay is 0. The
-flow does not place these cells ahead of time. The hold repair after each
-level's clock tree adds a delay cell where the timer finds a path short,
-and flat timing across both levels checks the boundary paths as a group of
-their own (+0.033 ns at the fast corner in run flat-timing of 18:45).
+0.2 ns and 0.09 ns of hold. The budget below allows one delay cell on each
+boundary bit on the receiving side. These are the 92 partition inputs and 132
+partition outputs with 8-bit slot numbers, 896 bits for the four partitions,
+and the 35 fail input bits of each partition, whose minimum input delay is 0.
+The flow does not place these cells ahead of time. The hold repair after each
+level's clock tree adds a delay cell where the timer finds a path short, and
+flat timing across both levels checks the boundary paths as a group of their
+own (+0.033 ns at the fast corner in run flat-timing of 18:45).
 
 =========================================  ==========  ==========
 Boundary bit                               Slow        Fast
@@ -986,7 +981,7 @@ Hold uncertainty                           0.05 ns     0.05 ns
 Skew allowed between facing registers      0.79 ns     0.30 ns
 =========================================  ==========  ==========
 
-The flops' own hold time is negative in both corners and is taken as 0.
+The hold time of the flops is negative in both corners and is taken as 0.
 
 Port budgets of the top
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1028,11 +1023,11 @@ from the mean arrival over all registers of the block, most of which lie in
 the partitions, while the ring registers sit behind the mux on a branch of
 their own. Read flat across both levels with 5% OCV on the whole insertion
 delay, the second pass missed hold in shift mode by 0.057 ns at the slow
-corner on the nine ring inputs, where the top's own sign-off session met it
-(run record *Second layout pass, on the frozen outline*). The top's stitch
-stage therefore puts a delay cell (``sg13g2_dlygate4sd3_1``) after the port
-buffer of each ring input. The budget leaves 24 ns of the 40 ns period
-inside the block, so the cell costs setup little. No recorded run includes
+corner on the nine ring inputs, where the sign-off session of the top alone
+met it (run record *Second layout pass, on the frozen outline*). The top's
+stitch stage therefore puts a delay cell (``sg13g2_dlygate4sd3_1``) after the
+port buffer of each ring input. The budget leaves 24 ns of the 40 ns period
+inside the block, and the cell costs little setup. No recorded run includes
 these delay cells yet.
 
 Port budgets of the partition
@@ -1040,15 +1035,15 @@ Port budgets of the partition
 
 The partition's budgets are derived from those of the top. Each budget is the
 delay outside the partition, counted from the mean clock arrival at the
-registers. The minimum delay is 0 for every port but the fail inputs, which
+registers. For every port but the fail inputs the minimum delay is 0, which
 takes the outside path as having no delay for hold. The fail inputs have a
-minimum of -0.1 ns: the partition holds data that changes up to 0.1 ns before
+minimum of -0.1 ns. The partition holds data that changes up to 0.1 ns before
 the early clock arrival at its reference register, which leaves the top room
-for the derate on its own tree.
+for the derate on its clock tree.
 
 The first split gave the top 0.4 ns on the fail inputs and 1.0 ns on the test
-pins. Read flat on the third pass's layout, the top's side took 1.03 ns on
-the fail inputs, of which about 0.6 ns are the delay cells that hold under
+pins. Read flat on the layout of the third pass, the top's side took 1.03 ns
+on the fail inputs, of which about 0.6 ns are the delay cells that hold under
 OCV needs after each fail port buffer (one delay cell for each boundary bit,
 as the clock plan reserves), and 1.27 to 1.34 ns on the scan pins across the
 spine, while the partition's side kept 1.05 ns and 1.18 ns to spare (run
@@ -1105,10 +1100,9 @@ have no partition budget.
 Refill latency
 ~~~~~~~~~~~~~~
 
-The specification's limit is 9 cycles from a refill request to the head's
-FIFO without contention. Edge 1 is the edge at which the partition's output
-register takes the request, and the first word is written into the FIFO at
-edge 9.
+The limit is 9 cycles from a refill request to the head's FIFO without
+contention. Edge 1 is the edge at which the partition's output register takes
+the request, and the first word is written into the FIFO at edge 9.
 
 ====  =========================================================
 Edge  Stage
@@ -1125,10 +1119,9 @@ Edge  Stage
 ====  =========================================================
 
 The refill register was added to the first design, which wrote the FIFO at
-edge 8, so that the bank arbiter starts from flops for refills as well as
-for writes. The budget
-is therefore spent, and any further register on this path breaks the limit.
-Every partition sees the same 9 edges.
+edge 8, so that the bank arbiter starts from flops for refills as well as for
+writes. The budget is therefore spent, and any further register on this path
+breaks the limit. Every partition sees the same 9 edges.
 
 Throughput
 ----------
@@ -1138,12 +1131,12 @@ Output rate
 
 The output carries one entry in each lane per beat, which is 2 entries per
 clock or 240 M entries per second. Each lane serves two partitions, and each
-partition's merge gives at most one record per clock. With a duplicate share
-d in the merged stream, a lane is offered 2(1 - d) entries per clock against
-a capacity of one, so the lanes stay full while d is at most one half. The
-buffer's queue and its cut-through path let a lane take up to two entries
-per clock, so the queue builds a reserve that covers the stalls of one
-partition at a window swap, and because entries of the two partitions may
+partition's merge gives at most one record per clock. With a duplicate share d
+in the merged stream, a lane is offered 2(1 - d) entries per clock against a
+capacity of one. The lanes therefore stay full while d is at most one half.
+The queue of the buffer and its cut-through path let a lane take up to two
+entries per clock. The queue then builds a reserve that covers the stalls of
+one partition at a window swap. Because entries of the two partitions may
 interleave, one partition fills the gaps that the other leaves.
 
 Measured rate
@@ -1168,11 +1161,11 @@ and 1 each carry 10,000 entries in 10,000 cycles.
 Spill bank load
 ~~~~~~~~~~~~~~~
 
-A spilled record costs one word access in the spill buffer: half a word
-written and half a word read back. The two banks serve 2 words per clock.
-When the output runs at 2 entries per clock, the partitions merge 2 / (1 - d)
-records per clock, and with a spilled share s the banks carry
-2s / (1 - d) words per clock.
+A spilled record costs one word access in the spill buffer, half a word
+written and half a word read back. The two banks serve 2 words per clock. When
+the output runs at 2 entries per clock, the partitions merge 2 / (1 - d)
+records per clock, and with a spilled share s the banks carry 2s / (1 - d)
+words per clock.
 
 ===========================================  ====  ====  ===============
 Case                                         s     d     Words per clock
@@ -1218,11 +1211,11 @@ interface guide. Each run ends with BENCH PASS or BENCH FAIL.
        whose output must match the model.
    * - mbist with faults
      - The same session with a fault in each of the twelve macros, either a
-       stuck cell or one bit of one port's read data stuck at every
-       address. ``mbist_fail`` and MBIST_LO and MBIST_HI must show exactly
-       the faulty macros, STATUS must read 0x0C after the session, and all
-       of them must hold through the core reset. The lists sent before the
-       session are not checked.
+       stuck cell or one bit of one port's read data stuck at every address.
+       ``mbist_fail`` and MBIST_LO and MBIST_HI must show the faulty macros
+       and no others, STATUS must read 0x0C after the session, and all of them
+       must hold through the core reset. The lists sent before the session are
+       not checked.
    * - hotbank
      - A dead word line (1,024 fails in one bucket) and a hot bank on all four
        partitions. Passes with three runs in each of 16 buckets of every
@@ -1234,9 +1227,9 @@ interface guide. Each run ends with BENCH PASS or BENCH FAIL.
    * - spill_end
      - Pass end in every cycle of a spill burst, and bursts of full buckets.
        Then ``ll_ready`` is held low while the partitions spill until the
-       slots run out and windows close early for want of a slot; every list
-       of such a pass must be partial and end with its pass mark, and no
-       record may be lost or doubled. Checks the output against the model.
+       slots run out and windows close early for want of a slot. Every list of
+       such a pass must be partial and end with its pass mark, and no record
+       may be lost or doubled. Checks the output against the model.
    * - passes
      - Back-to-back short passes with alternating key order, and the same fail
        in both orders with both thresholds at 0. Checks ``ll_colmajor``,
@@ -1266,18 +1259,18 @@ interface guide. Each run ends with BENCH PASS or BENCH FAIL.
        must not be lost. Gives the idle activity for the power figure.
 
 An assertion in the RTL checks that no refill reads a slot before its last
-write beat, since the testbench sees only the top's ports. The testbench
-times the refill latency on the line-list port. At the end of every run
-except the one with faulty macros, it sends one partition a pass that
-spills one run from each of several low buckets and fills only higher
-buckets otherwise, so that head 1 alone feeds the merge, one run after
-another. No other partition takes records and each run is requested only
-after the one before has returned, so no refill meets contention. The first
-entries of two such runs leave the port the refill latency plus 4 cycles
-apart (the run's 3 later words and the head's request register). Every
-timed refill must take at most 9 cycles (``+refill_bound`` changes the
-bound), and a run that times none fails. The spill_end run also times a
-refill from slot 63, whose written flag no other run reaches.
+write beat, because the testbench sees only the ports of the top. The
+testbench times the refill latency on the line-list port. At the end of every
+run except the one with faulty macros, it sends one partition a pass that
+spills one run from each of several low buckets and fills only higher buckets
+otherwise, so that head 1 alone feeds the merge, one run after another. No
+other partition takes records, and each run is requested only after the one
+before has returned. No refill therefore meets contention. The first entries
+of two such runs leave the port the refill latency plus 4 cycles apart (the
+run's 3 later words and the head's request register). Every timed refill must
+take at most 9 cycles (``+refill_bound`` changes the bound), and a run that
+times none fails. The spill_end run also times a refill from slot 63, whose
+written flag no other run reaches.
 
 The testbench uses its own models of the two SRAM macros. They take faults
 from the plusarg ``+sram_fault=INSTANCE:ADDRESS:BIT:VALUE``, where ADDRESS
@@ -1313,30 +1306,29 @@ latch. At the top that is the ring registers, which shift behind the ring
 clock mux. A scan shift simulation passes a pattern through every chain.
 
 March C- makes 10 operations on each of the 512 words. Port A of all twelve
-macros takes 5,120 cycles and port B of the ten two-port macros another
-5,120, so 10,240 cycles in all. The command bus, the collar registers, the
+macros takes 5,120 cycles and port B of the ten two-port macros another 5,120,
+which makes 10,240 cycles in all. The command bus, the collar registers, the
 read and the compare add 9 edges of pipeline, and ``mbist_done`` then waits
 about 3 ``ring_clk`` periods until the ring holds the results. The mbist run
-counts 10,263 cycles (run bench at c440c96; 10,249 before the wait was
-added) against the specification's limit of 20,000. ``mbist_done`` rises
-only after the ring has captured the results, so a session needs
-``ring_clk`` running and ``ring_rst_n`` released.
+counts 10,263 cycles (run bench at c440c96, and 10,249 before the wait was
+added) against the limit of 20,000. Because ``mbist_done`` rises only after
+the ring has captured the results, a session needs ``ring_clk`` running and
+``ring_rst_n`` released.
 
 First layout pass
 -----------------
 
 Both levels went from the frozen RTL through detailed routing in one pass,
 with the trial outline of `Outline`_, and to GDS. The partition was routed
-first, and its timing views were written from its final database, one
-corner a session, with the parasitics of that corner. The top was then
-built on those views, and its GDS holds the partition's layout in each of
-the four instances. Both levels were then repaired on their routes: the
-partition in two rounds on its own extractions, the top in one round on
-the scaled extraction of its routes and one ECO round on its final
-database. The run records *Partition layout, first pass*, *Top layout,
-first pass*, *Repair rounds on the routes* and *Own checks, scan and
-netlist runs of the first pass* give the rounds, the causes and the
-figures.
+first, and its timing views were written from its final database, one corner a
+session, with the parasitics of that corner. The top was then built on those
+views, and its GDS holds the partition's layout in each of the four instances.
+Both levels were then repaired on their routes. The partition took two rounds
+on its own extractions, and the top took one round on the scaled extraction of
+its routes and one ECO round on its final database. The run records *Partition
+layout, first pass*, *Top layout, first pass*, *Repair rounds on the routes*
+and *Own checks, scan and netlist runs of the first pass* give the rounds, the
+causes and the figures.
 
 The partition passes the sign-off command in full (run signoff fmu_part of
 09:39). The top passes it except for the first two items below, which keep
@@ -1362,15 +1354,14 @@ with its figure. The second pass took up all three.
   response nets move around the limit with them. The next pass places the
   link-3 response registers near partition 3, or buffers every net of that
   bus.
-- Idle standard-cell power is 23.3% of full load on the final netlists
-  with their parasitics (run idle-power of 11:18), and 30.6% on the
-  synthesized ones (run record *Own checks, scan and netlist runs of the
-  first pass*), against 15%. It is
-  the clock power of the 5,611 registers that stay clocked in idle and of
-  the tree branches that feed them. The table wrappers' registers, the ingest
-  queue, the heads, the merged stream and the links must move behind gates
-  whose enables come from registers, as the clock gating above requires,
-  which is an RTL change with this report as its reason.
+- Idle standard-cell power is 23.3% of full load on the final netlists with
+  their parasitics (run idle-power of 11:18), and 30.6% on the synthesized
+  ones (run record *Own checks, scan and netlist runs of the first pass*),
+  against 15%. It is the clock power of the 5,611 registers that stay clocked
+  in idle and of the tree branches that feed them. The table wrappers'
+  registers, the ingest queue, the heads, the merged stream and the links must
+  move behind gates whose enables come from registers, as the clock gating
+  above requires, which is an RTL change with this report as its reason.
 
 Second layout pass
 ~~~~~~~~~~~~~~~~~~
@@ -1420,28 +1411,28 @@ two spill sorters, one queue for each lane with a cut-through path, and a
 refill register that brings the refill latency to the limit of 9 edges.
 
 D1, no spill-path merge and no run chains
-   A run is one full bucket in exactly one slot, a bucket spills at most
-   three runs in a window, and a bucket that cannot spill closes the window
-   early, with the partial marking above. This replaces the merge of the *FMU
+   A run is one full bucket in a single slot. A bucket spills at most three
+   runs in a window, and a bucket that cannot spill closes the window early,
+   with the partial marking above. This replaces the merge of the *FMU
    architecture review*, finding R1. That merge rewrote runs and cut the
    output to about 0.67 entries per clock with one hot bucket in every
    partition, and a merge that ran out of slots halfway could hang the
-   partition. With one run per slot the allocator keeps no chains. When the
-   R1 case is worked through again, a dead word line of 1,024 fails leaves
-   as 32 windows of 32 records at a depth of 8. At the default threshold its lists all carry
-   must-repair, which is final, and every list of the pass is marked
-   partial, the last one included. The drain never needs a slot, so a
-   partition out of slots closes its window and waits for its own drain,
-   which frees slots.
+   partition. With one run per slot the allocator keeps no chains. When the R1
+   case is worked through again, a dead word line of 1,024 fails leaves as 32
+   windows of 32 records at a depth of 8. At the default threshold its lists
+   all carry must-repair, which is final, and every list of the pass is marked
+   partial, the last one included. The drain needs no slot. A partition out of
+   slots therefore closes its window and waits for its drain, which frees
+   slots.
 
 D2, slot tokens granted ahead
    The top grants slots ahead of need, at most 2 unspent for each partition,
-   and ``sp_rsp_noslot`` is a level. A partition never spills without a
-   token. A partition must decide at the edge a bucket fills whether it
-   spills or closes the window. A request and grant across the registered
-   boundary would take several edges while the ingest waits. The limit of
-   two keeps at most eight slots idle across the block, and the level lets a
-   partition tell "no token yet" from "none will come".
+   and ``sp_rsp_noslot`` is a level. A partition does not spill without a
+   token. A partition must decide at the edge a bucket fills whether it spills
+   or closes the window. A request and grant across the registered boundary
+   would take several edges while the ingest waits. The limit of two keeps at
+   most eight slots idle across the block, and the level lets a partition tell
+   "no token yet" from "none will come".
 
 D3, pass end and key order at the output
    New outputs ``ll_pass_end`` and ``ll_colmajor`` show where a pass ends and
@@ -1462,14 +1453,13 @@ D5, receiving registers on the ungated clock
    from a registered enable.
 
 D6, credit ready on the spill link and merged stream
-   Both sides register their ports, so a plain valid and ready across the
-   boundary would need a skid buffer on each side or a path through both.
-   With credit ready the sender acts on its registered copy of ready. The
-   receiver computes ready from its room after each edge, so at most three
-   beats can still arrive once ready has fallen, and a room of 4 beats covers
-   them. A room of 8 was first planned, and its queues took about 11,400 of
-   the top's cells at trial synthesis. The fail ports keep plain valid and
-   ready.
+   Because both sides register their ports, a plain valid and ready across the
+   boundary would need a skid buffer on each side or a path through both. With
+   credit ready the sender acts on its registered copy of ready. The receiver
+   computes ready from its room after each edge. At most three beats can then
+   still arrive once ready has fallen, and a room of 4 beats covers them. A
+   room of 8 was first planned, and its queues took about 11,400 of the top's
+   cells at trial synthesis. The fail ports keep plain valid and ready.
 
 D7, spill words split over both banks
    With one slot for each run, alternating banks by slot no longer spreads a
