@@ -85,7 +85,7 @@ Review of the plan
        can therefore take two entries an edge and build a reserve. The passing
        entries go first until the queue is three quarters full, and the two
        partitions then take turns. The rate holds up to half duplicates.
-     - workload run, 2.0000 on ``bench_ll_entries_per_cycle`` against a goal
+     - workload run, 2.0000 on ``FIGURE ll_entries_per_cycle`` against a goal
        of 2.0 (bench run at 09bd46b with the lane queue)
    * - R6
      - 100 back-to-back foreign records give 4.8 drops per ring cycle, and a
@@ -107,7 +107,8 @@ Review of the plan
        before it runs dry. The output rate holds while the spilled share is at
        most one minus the duplicate share.
      - hotbank run (passes), and the testbench's timing of uncontended
-       refills against 9 cycles at the end of every run
+       refills against 9 cycles at the end of every run except the one with
+       faulty macros
    * - R8
      - The SRAM data pins need 1.04 to 1.09 ns of hold at the slow corner,
        and a register alone leaves about -0.5 to -0.8 ns. A clock offset
@@ -217,8 +218,10 @@ The changes made while the design was built (D1 to D7, the two spill sorters,
 the lane queue with its cut-through path, the refill register and the
 registered shared-pool count) were reviewed in the same way, from the
 requirements, the plan, the specification and the interface guide alone. The
-reviewer worked cases through the documents and ran nothing. The figures below
-are therefore estimates from the numbers in the documents.
+reviewer worked cases through the documents and ran nothing. The figures in
+the failing cases are therefore estimates from the numbers in the documents.
+The results quoted in the answers and covers were measured in the runs named
+with them.
 
 .. list-table::
    :header-rows: 1
@@ -290,8 +293,10 @@ are therefore estimates from the numbers in the documents.
      - The interface guide disagrees with itself on a foreign record
        followed by a record of the other key order.
      - low
-     - Fixed in the interface guide. The first accepted beat, kept or dropped,
-       sets the key order of the window.
+     - Fixed in the interface guide. A window takes the key order of its first
+       kept record, and a foreign record before it does not count. A window
+       with no kept record takes the order of the beat that closes it, or
+       that of its pass after an early close.
      - foreign run
    * - C8
      - At a depth of 8 a run fills 4 of its slot's 8 words, so half of the

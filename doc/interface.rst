@@ -62,12 +62,14 @@ counted, and its ``failP_last`` still ends the pass. Each accepted beat with
 ``failP_last`` = 1 produces a single pass-end mark at the output.
 
 ``failP_colmajor`` must be constant within a pass. A window's key order is
-that of its first kept record, and a window that holds no kept record takes
-the key order of the beat that closes it. A record whose key order differs
-from the window's ends the previous pass as if its last record had carried
-``failP_last`` and starts a new pass, but only when the window holds a kept
-record or an earlier window of the pass has closed early (see `Windows and
-passes`_). Dropped records alone do not give an empty entry on such a change.
+that of its first kept record. A window that holds no kept record takes the
+key order of its pass when an earlier window of the pass has closed early,
+and otherwise that of the beat that closes it. A record whose key order
+differs from the window's ends the previous pass as if its last record had
+carried ``failP_last`` and starts a new pass, but only when the window holds a
+kept record or an earlier window of the pass has closed early (see `Windows
+and passes`_). Dropped records alone do not give an empty entry on such a
+change.
 
 Line-list output
 ~~~~~~~~~~~~~~~~

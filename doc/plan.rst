@@ -1253,7 +1253,9 @@ interface guide. Each run ends with BENCH PASS or BENCH FAIL.
    * - reset_min
      - Each reset at its minimum length, alone and together, from a random
        start state, and asserted in each cycle of a snapshot, a threshold
-       transfer and the capture of the MBIST results.
+       transfer and the capture of the MBIST results. It is run twice, with
+       ``+seed=1`` and ``+seed=2``, which change the start state and the order
+       of the reset kinds.
    * - idle
      - A long idle gap with the clock running, then one record. The record
        must not be lost. Gives the idle activity for the power figure.
@@ -1280,10 +1282,11 @@ enable set, which catches a collar that compares on write cycles.
 
 Every testbench run is also made from a random start state. The RTL is built
 with unknown bits set at random. On the first testbench, the twelve runs
-were repeated with seeds 1 to 8 and with every bit at 1, and all 120 runs
-passed once the clock-gate enables reset to 1 (run random starts, and see
-`Clock tree and power`_). A later testbench passed 60 of 60 runs with every
-bit at 0, seeds 1 to 3 and every bit at 1 (run random starts of 23:35).
+were made with every bit at 0, with seeds 1 to 8 and with every bit at 1,
+and all 120 runs passed once the clock-gate enables reset to 1 (run random
+starts, and see `Clock tree and power`_). A later testbench passed 60 of 60
+runs with every bit at 0, seeds 1 to 3 and every bit at 1 (run random starts
+of 23:35).
 
 The mutant check has bars of 26 of 30 over all modules and 14 of 20 in
 control logic. The first run caught 23 and 16 (run first mutants). The top
