@@ -9,19 +9,19 @@ fmu_part,bench_refill_worst_cycles,9
 fmu_part,bench_refills_timed,3
 fmu_part,bench_workload_end_ns,102054
 fmu_part,bench_workload_start_ns,18706
-fmu_part,cell_area_um2,747114
+fmu_part,cell_area_um2,746381
 fmu_part,core_area_um2,1.73518e+06
 fmu_part,die_area_um2,1.75997e+06
 fmu_part,excepted_endpoints,2214
 fmu_part,exceptions,11
-fmu_part,hold_slack_ns,0.042969
+fmu_part,hold_slack_ns,0.050317
 fmu_part,max_delays_ns,4
 fmu_part,period_ns,8.333
-fmu_part,power_mw,60.2413
-fmu_part,setup_slack_ns,0.178177
+fmu_part,power_mw,59.6795
+fmu_part,setup_slack_ns,0.28359
 fmu_part,synth_cells,36096
 fmu_part,timed_endpoints,37735
-fmu_part,wire_length_um,2.08555e+06
+fmu_part,wire_length_um,2.08736e+06
 fmu_top,bench_hotbank_entries_per_cycle,2
 fmu_top,bench_idle_cycles,3000
 fmu_top,bench_idle_end_ns,26781
