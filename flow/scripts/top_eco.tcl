@@ -53,9 +53,8 @@ foreach line [split $capacitance_report "\n"] {
 set heavy_drivers [lsort -unique $heavy_drivers]
 puts "top: [llength $heavy_drivers] drivers above 90% of their capacitance limit"
 
-# Buffer the far loads of each heavy driver
-set load_buffers 0
-foreach name $heavy_drivers {
+# Buffer the far loads of a driver
+proc buffer_far_loads {name prefix index} {
   set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
   set net [$iterm getNet]
   lassign [$iterm getAvgXY] found x y
@@ -65,18 +64,24 @@ foreach name $heavy_drivers {
       continue
     }
     lassign [$other getAvgXY] found other_x other_y
-    if {abs($other_x - $x) + abs($other_y - $y) > 20 * $dbu} {
+    if {abs($other_x - $x) + abs($other_y - $y) > 20 * $::dbu} {
       lappend far [sta::find_pin "[[$other getInst] getName]/[[$other getMTerm] getName]"]
     }
   }
   if {[llength $far] == 0} {
     puts "top: $name has no load more than 20 um away, left to the repair"
-    continue
+    return 0
   }
   insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $far \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name eco_load_buffer_$load_buffers -net_name eco_load_net_$load_buffers
-  incr load_buffers
+    -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
+    -buffer_name ${prefix}_buffer_$index -net_name ${prefix}_net_$index
+  return 1
+}
+
+# Buffer the far loads of each heavy driver
+set load_buffers 0
+foreach name $heavy_drivers {
+  incr load_buffers [buffer_far_loads $name eco_load $load_buffers]
 }
 puts "top: $load_buffers buffers put after heavy drivers"
 
@@ -105,6 +110,39 @@ set_case_analysis 0 [get_ports scan_en]
 if {[catch {repair_timing -setup -setup_margin 0.1 -repair_tns 100} message]} {
   puts "top: setup repair stopped: $message"
 }
+
+# Buffer slow wires on the paths that still miss
+# Setup repair left a 2-input gate driving 0.385 pF of wire to a spill
+# macro's input register (1.89 ns of slew, 1.52 ns of delay). A driver on a
+# path within 0.05 ns of missing whose output slew is over 1.0 ns gets a
+# buffer beside it for its far loads.
+sta::redirect_string_begin
+report_checks -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0.05 -fields {slew} -digits 3
+set path_report [sta::redirect_string_end]
+set slow_drivers {}
+foreach line [split $path_report "\n"] {
+  if {![regexp {^\s+([0-9.]+)\s+-?[0-9.]+\s+-?[0-9.]+\s+[v^]\s+(\S+)\s+\(\S+\)$} $line -> slew name]} {
+    continue
+  }
+  if {$slew <= 1.0} {
+    continue
+  }
+  set pin [sta::find_pin $name]
+  if {$pin eq "" || $pin eq "NULL"} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || ![$iterm isOutputSignal] || [[$iterm getNet] getSigType] eq "CLOCK"} {
+    continue
+  }
+  lappend slow_drivers $name
+}
+set slow_drivers [lsort -unique $slow_drivers]
+set slow_buffers 0
+foreach name $slow_drivers {
+  incr slow_buffers [buffer_far_loads $name eco_slow $slow_buffers]
+}
+puts "top: $slow_buffers buffers put after [llength $slow_drivers] slow drivers on missing paths"
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 2
 puts [format "top: setup %.3f ns, hold %.3f ns after the edits" \
