@@ -58,8 +58,10 @@ $(TOP_BUILD)/groute.digest: $(TOP_BUILD)/cts.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_
 $(TOP_BUILD)/route.digest: $(TOP_BUILD)/grouted.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEW_FILES) \
   $(addprefix flow/scripts/top_,load.tcl route.tcl timing.tcl) top-force
 
-$(TOP_BUILD)/final.digest: $(TOP_BUILD)/routed.odb $(TOP_VIEWS)/fmu_part.lef $(TOP_CONFIG) $(TOP_SDC) \
-  $(TOP_VIEW_FILES) $(addprefix flow/scripts/top_,load.tcl final.tcl eco.tcl timing.tcl stream.py) flow/scripts/spef_corners.tcl top-force
+$(TOP_BUILD)/repaired.digest: $(TOP_BUILD)/routed.odb $(TOP_VIEWS)/fmu_part.lef $(TOP_CONFIG) $(TOP_SDC) \
+  $(TOP_VIEW_FILES) $(addprefix flow/scripts/top_,load.tcl final.tcl timing.tcl) flow/scripts/spef_corners.tcl top-force
+$(TOP_BUILD)/final.digest: $(TOP_BUILD)/repaired.odb $(TOP_VIEWS)/fmu_part.lef $(TOP_CONFIG) $(TOP_SDC) \
+  $(TOP_VIEW_FILES) $(addprefix flow/scripts/top_,load.tcl eco.tcl timing.tcl stream.py) flow/scripts/spef_corners.tcl top-force
 
 # The partition's GDS is read where it lies, never built from here, so it is
 # digested without being a prerequisite.
@@ -148,11 +150,13 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/route.digest
 # Repair the last misses on the routes, write the hand-off files and
 # stream the GDS with the partition's own layout in its four instances
 # The repair on the route stage's extraction is followed by an ECO on its
-# own extraction, each in a session of its own.
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.digest
+# own extraction, each a stage of its own.
+$(TOP_BUILD)/repaired.odb: $(TOP_BUILD)/repaired.digest
 	STAGE_IN=$(TOP_BUILD)/routed.odb STAGE_OUT=$(TOP_BUILD)/repaired.odb TOP_STAGE=repaired \
 	  TOP_CORNERS="slow fast" TOP_CLOCK_TREE_BUILT=1 \
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/6_repaired.log flow/scripts/top_final.tcl
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.digest
 	STAGE_IN=$(TOP_BUILD)/repaired.odb STAGE_OUT=$(TOP_BUILD)/final.odb TOP_STAGE=final \
 	  TOP_CORNERS="slow fast" TOP_CLOCK_TREE_BUILT=1 \
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/6_final.log flow/scripts/top_eco.tcl

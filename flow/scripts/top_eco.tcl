@@ -85,37 +85,13 @@ foreach name $heavy_drivers {
 }
 puts "top: $load_buffers buffers put after heavy drivers"
 
-# Repair hold in shift mode on the routed parasitics
-set ring_mux [get_cells {u_ring_clock_mux?u_cell}]
-unset_disable_timing -from A1 -to X $ring_mux
-set_disable_timing -from A0 -to X $ring_mux
-unset_case_analysis [get_ports test_mode]
-set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
-puts [format "top: shift-mode hold %.3f ns before repair" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 2
-unset_case_analysis [get_ports {test_mode scan_en}]
-set_case_analysis 0 [get_ports test_mode]
-unset_disable_timing -from A0 -to X $ring_mux
-set_disable_timing -from A1 -to X $ring_mux
-
-# Repair setup with scan_en held low, then hold in the flow's mode
-# In the flow's mode scan_en is timed at the functional period, and the
-# partition's view sets it up 1.97 ns early, so setup repair chased those
-# pins. Sign-off times scan_en only in the shift mode at 40 ns. On the
-# second pass's database repair_timing also stopped with RSZ-0074 (no
-# global route tree for a net that the hold repair had split); the stage
-# reports such a stop and goes on, and sign-off judges what is left.
-set_case_analysis 0 [get_ports scan_en]
-if {[catch {repair_timing -setup -setup_margin 0.1 -repair_tns 100} message]} {
-  puts "top: setup repair stopped: $message"
-}
-
-# Buffer slow wires on the paths that still miss
+# Buffer slow wires on the paths that miss
 # Setup repair left a 2-input gate driving 0.385 pF of wire to a spill
-# macro's input register (1.89 ns of slew, 1.52 ns of delay). A driver on a
-# path within 0.05 ns of missing whose output slew is over 1.0 ns gets a
-# buffer beside it for its far loads.
+# macro's input register (1.89 ns of slew, 1.52 ns of delay), and its own
+# estimate then read the path as met. Each driver on a functional path
+# within 0.05 ns of missing on the routed extraction whose output slew is
+# over 1.0 ns gets a buffer beside it for its far loads, before the repair.
+set_case_analysis 0 [get_ports scan_en]
 sta::redirect_string_begin
 report_checks -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0.05 -fields {slew} -digits 3
 set path_report [sta::redirect_string_end]
@@ -143,6 +119,34 @@ foreach name $slow_drivers {
   incr slow_buffers [buffer_far_loads $name eco_slow $slow_buffers]
 }
 puts "top: $slow_buffers buffers put after [llength $slow_drivers] slow drivers on missing paths"
+unset_case_analysis [get_ports scan_en]
+
+# Repair hold in shift mode on the routed parasitics
+set ring_mux [get_cells {u_ring_clock_mux?u_cell}]
+unset_disable_timing -from A1 -to X $ring_mux
+set_disable_timing -from A0 -to X $ring_mux
+unset_case_analysis [get_ports test_mode]
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+puts [format "top: shift-mode hold %.3f ns before repair" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 2
+unset_case_analysis [get_ports {test_mode scan_en}]
+set_case_analysis 0 [get_ports test_mode]
+unset_disable_timing -from A0 -to X $ring_mux
+set_disable_timing -from A1 -to X $ring_mux
+
+# Repair setup with scan_en held low, then hold in the flow's mode
+# In the flow's mode scan_en is timed at the functional period, and the
+# partition's view sets it up 1.97 ns early, so setup repair chased those
+# pins. Sign-off times scan_en only in the shift mode at 40 ns. On the
+# second pass's database repair_timing also stopped with RSZ-0074 (no
+# global route tree for a net that the hold repair had split); the stage
+# reports such a stop and goes on, and sign-off judges what is left.
+set_case_analysis 0 [get_ports scan_en]
+if {[catch {repair_timing -setup -setup_margin 0.1 -repair_tns 100} message]} {
+  puts "top: setup repair stopped: $message"
+}
+
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 2
 puts [format "top: setup %.3f ns, hold %.3f ns after the edits" \
