@@ -737,6 +737,87 @@ worst over the slow and fast corners.
      - 750,082 um2 cell area
      - signoff --record on the top's final files of the third pass
 
+   * - CI dry run of b9f4fdc
+     - both
+     - CI
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 16 min 59 s with 8 sign-off jobs
+     - exit 0 on a clean clone
+   * - make signoff of 1e55bf9, first attempt (02:05 to 03:21)
+     - part
+     - final
+     - +0.089 (flow)
+     - 0
+     - +0.026 (fast, flow)
+     - 0
+     - 0 markers
+     - 44,846 cells, 53.3% (flow)
+     - stopped by hand: 3.39 ns of insertion and 1.28 ns of clock spread at slow; gate moved over the lower table by the tree builder
+   * - make signoff of f302831, partition (03:22 to 04:44)
+     - part
+     - final
+     - +0.108 (flow)
+     - 0
+     - +0.050 (fast, flow)
+     - 0
+     - 0 markers
+     - 44,707 cells, 53.1% (flow)
+     - insertion 2.696 ns, spread 0.580 ns at slow
+   * - signoff-record fmu_part of 05:01
+     - part
+     - figures recorded
+     - +0.284
+     - 0
+     - +0.050
+     - not run
+     - not run
+     - 746,381 um2 cell area
+     - signoff --record on the build of f302831
+   * - signoff fmu_part of 05:34
+     - part
+     - sign-off
+     - +0.284
+     - 0
+     - +0.050
+     - not run
+     - 0
+     - 44,906 placed cells
+     - SIGNOFF PASS, 30 checks
+   * - make signoff of f302831, top (04:45 to 06:34)
+     - top
+     - final, repair and ECO
+     - -3.262 (flow mode, scan_en free)
+     - not run
+     - +0.047 (fast, flow)
+     - 0
+     - 0 markers
+     - 42,170 placed cells
+     - 12 threads; 17 ECO buffers after heavy drivers
+   * - flow-files checks of 06:45
+     - both
+     - flat timing and own checks
+     - -0.153 (func, slow)
+     - -0.195
+     - +0.027 (fast)
+     - not run
+     - not run
+     - not counted
+     - skew 0.763 ns at slow (FAIL); port budgets fail by 0.001 ns at fast
+   * - signoff-record fmu_top of 06:51
+     - top
+     - figures recorded
+     - -0.153
+     - -0.195
+     - +0.047
+     - not run
+     - not run
+     - 746,671 um2 cell area
+     - signoff --record on the top's final files of the fourth pass
+
 The percentages are the utilization of the free rows by the placed cells.
 The cells of a top run are the top's own cells, without the partitions.
 
@@ -761,3 +842,4 @@ The runs that decided something have a record of their own:
 - *Second layout pass, on the frozen outline*
 - *Layout misses by class*
 - *Third layout pass, with the idle clock gates*
+- *Fourth layout pass, the release run*
