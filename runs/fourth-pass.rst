@@ -248,15 +248,15 @@ with the partition's netlist and sign-off parasitics in each instance
      - every side holds
      - the top's side of the spill input hold -0.001 ns (FAIL)
 
-The skew spans the partitions' own registers and macros: the lower
-table's macros are clocked early on purpose (``u_part1/u_table1/u_macro``
-at 2.923 ns), and the lower table's port registers arrive up to 3.686 ns
-(``u_part2/u_table1/b_din[29]``). Within one partition this span is 0.709
-ns. The top's registers lie within it (3.144 to 3.488 ns, macros 3.253 to
-3.522 ns), where the third pass had them at its late end. The lower
-table's port registers are late because the tree builder built their
-gate's branch for the place over the table where it had moved the gate,
-and the gate was returned below the table after the tree was built.
+The skew spans the partitions' own registers and macros. The tables are
+clocked early on purpose (``u_part1/u_table1/u_macro`` at 2.923 ns), and
+the latest sinks are the 24 port registers of the lower table that stand
+in the band above it (``u_part2/u_table1/b_din[29]`` at 3.686 ns). Their
+gate is the lower table's twin in the band, and its clock comes from below
+the table through ``channel_buffer_165`` in the east channel, a detour
+that global route adds after the tree is built. Within one partition this
+span is 0.709 ns. The top's registers lie within it (3.144 to 3.488 ns,
+macros 3.253 to 3.522 ns), where the third pass had them at its late end.
 
 The fail inputs and the scan pins now hold on both sides, with 0.818 ns
 and 0.590 ns on the top's side at slow.

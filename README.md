@@ -74,13 +74,13 @@ stands in `signoff/pending` with its figure and cause, or in this list.
   the ECO's setup repair left because its own estimate read the path as
   met. The ECO stage now buffers such slow drivers before its repair
   (commit 783882c); it is not yet through a sign-off run.
-- Clock skew across both levels: the partition's lower-table macros are
-  clocked early on purpose (2.923 ns at slow) and that table's port
-  registers arrive up to 3.686 ns, because the tree builder built their
-  gate's tree for a place over the table and the gate was then returned
-  below it (commit f302831). Building the tree with the gate held in its
-  place, or rebuilding that gate's branch after the return, is the next
-  step.
+- Clock skew across both levels: the partition's tables are clocked early
+  on purpose (2.923 ns at slow), and the 24 port registers of the lower
+  table that stand in the band above it arrive up to 3.686 ns. Their
+  gate's clock reaches the band through the east-channel buffer that
+  global route adds after the tree is built, which the tree builder does
+  not see. Planning that detour into the tree, or balancing the band's
+  branch after global route, is the next step.
 - Partition port budgets: the top's side of the spill link's input hold
   misses by 0.001 ns at the fast corner. The fail inputs and the scan pins,
   which missed on the third pass, now hold on both sides with the new
