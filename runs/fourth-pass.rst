@@ -207,13 +207,13 @@ functional paths within 0.05 ns of missing from the routed extraction,
 before its repair, and buffers their far loads (99f3349, 783882c). On the
 repaired database the rule picks ``_36839_/Y`` and ``_36847_/Y``.
 
-The top's own sign-off run of the fourth pass had passed every other check
-that had ended when this record was written: electrical (28 of 28, the
-spine hub's fanout included), clocks, corners, constrained, exceptions,
-SDC, macros, gatesim, routing, power (328.9 mW), IR, RTL equivalence, LVS
-(12 of 12) and mutants. DRC had not ended. signoff --record on the same
-build (signoff-record fmu_top of 06:51) renewed the top's figures in
-``runs/signoff.csv``.
+signoff fmu_top of 08:33 passed the other 30 checks: electrical (28 of
+28, the spine hub's fanout included), clocks, corners, constrained,
+exceptions, SDC, macros, gatesim, routing, power (328.9 mW), IR (0.181%),
+RTL equivalence, LVS (12 of 12), mutants, DRC (3 of 3, 7,107 s on a loaded
+machine), levels and record. Its verdict is SIGNOFF FAIL on slack alone.
+signoff --record on the same build (signoff-record fmu_top of 06:51)
+renewed the top's figures in ``runs/signoff.csv``.
 
 Own checks on the flow files
 ----------------------------
@@ -265,8 +265,9 @@ Not run or not ended
 --------------------
 
 At the time of this record the make run's own checks on the sign-off
-files (utilization, channels, TopMetal2 spacing, clock slew, idle power,
-four-state, scan shift and the netlist MBIST) and the top's DRC had not
-ended. A later run of the top's ECO stage with the slow-driver rule
-(783882c), on the same repaired database, is recorded in the run table
-when it ends.
+files were running. The same checks on a copy of the run's build, run
+beside it, had passed
+utilization (partition 53.2%, top 52.5%), channels (15.36 um), TopMetal2
+spacing, clock slew and the partition's scan shift. A later run of the
+top's ECO stage with the slow-driver rule (783882c), on the same repaired
+database, is recorded in the run table when it ends.

@@ -818,6 +818,27 @@ worst over the slow and fast corners.
      - 746,671 um2 cell area
      - signoff --record on the top's final files of the fourth pass
 
+   * - signoff fmu_top of 08:33
+     - top
+     - sign-off
+     - -0.153
+     - -0.195
+     - +0.047
+     - not run
+     - 0
+     - 42,170 placed cells
+     - SIGNOFF FAIL on slack only (2 endpoints); 30 checks pass, DRC in 7,107 s
+   * - CI dry run of e1ad6ae
+     - both
+     - CI
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 21 min 17 s with 8 sign-off jobs
+     - exit 0 on a clean clone, beside two sign-off runs
+
 The percentages are the utilization of the free rows by the placed cells.
 The cells of a top run are the top's own cells, without the partitions.
 

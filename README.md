@@ -16,8 +16,9 @@ with twelve SRAM macros and its own MBIST and scan.
 
 **The design is not signed off.** The partition passes the sign-off
 command (SIGNOFF PASS, signoff fmu_part of 05:34). The top misses setup by
-0.153 ns on one path at the slow corner, and the clock skew across both
-levels is 0.763 ns against 0.7 ns. The figures come from the fourth
+0.153 ns on one path at the slow corner (SIGNOFF FAIL on slack alone,
+signoff fmu_top of 08:33), and the clock skew across both levels is
+0.763 ns against 0.7 ns. The figures come from the fourth
 layout pass, one `make signoff` from a clean clone (record *Fourth layout
 pass, the release run* in `runs/`), whose layout stages ran at commit
 f302831. The run was restarted twice before the top's stages, each time
@@ -30,8 +31,8 @@ Figures come from the run named in the last column. Timing is the sign-off
 command's, on extracted parasitics, with 5% OCV and the specification's
 uncertainty, at the slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C)
 corners. "Fourth pass" is the make signoff run of the record above:
-signoff fmu_part of 05:34, the top's sign-off run that followed it, and
-the own checks on the top's flow files of 06:45.
+signoff fmu_part of 05:34, signoff fmu_top of 08:33, and the own checks
+on the top's flow files of 06:45.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -45,17 +46,18 @@ the own checks on the top's flow files of 06:45.
 | Partition clock-pin slew | at most 150 ps at typical | 93.9 ps | signoff fmu_part of 05:34 |
 | Partition DRC, LVS, antenna, IR drop | clean, drop at most 2.0% | clean, clean, clean, 0.139% | signoff fmu_part of 05:34 |
 | Partition power | no bar | 59.68 mW (typical, workload activity) | signoff fmu_part of 05:34 |
-| Top setup slack | at least 0 | **-0.153 ns** in func and mbist at slow, on 2 of 13,177 endpoints (`u_spill1.din[44]`); every other mode and corner meets | top's sign-off run of the fourth pass |
-| Top hold slack | at least 0 | +0.047 ns (fast) | top's sign-off run of the fourth pass |
-| Top slew, capacitance, fanout | Liberty's and the SDC's limits | all 28 items pass | top's sign-off run of the fourth pass |
-| Top LVS, IR drop, power | clean, drop at most 1.0% | clean, pass, 328.9 mW | top's sign-off run of the fourth pass |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL** on slack only; the other 30 checks pass, DRC (118 min) and the levels check included | signoff fmu_top of 08:33 |
+| Top setup slack | at least 0 | **-0.153 ns** in func and mbist at slow, on 2 of 13,177 endpoints (`u_spill1.din[44]`); every other mode and corner meets | signoff fmu_top of 08:33 |
+| Top hold slack | at least 0 | +0.047 ns (fast) | signoff fmu_top of 08:33 |
+| Top slew, capacitance, fanout | Liberty's and the SDC's limits | all 28 items pass, the spine hub's fanout included; clock-pin slew 89.2 ps | signoff fmu_top of 08:33 |
+| Top DRC, LVS, IR drop, power | clean, drop at most 1.0% | clean, clean, 0.181%, 328.9 mW | signoff fmu_top of 08:33 |
 | Flat timing across both levels | at least 0 in func, mbist and shift at slow and fast | **func and mbist setup -0.153 ns at slow** (the same path); shift setup +1.238 ns; hold +0.027 ns (fast) and +0.087 ns (slow) in every mode | flat-timing on the top's flow files of 06:45 |
 | Clock insertion and skew across both levels | at most 5.1 ns and 0.7 ns | 3.686 ns and **0.763 ns** (slow), 1.688 ns and 0.367 ns (fast) | own-clock-tree on the top's flow files of 06:45 |
 | Spill-link loads | Liberty's limits | worst 0.2092 of 0.300 pF (link 0) and 1.7232 of 2.5074 ns (link 0) | own-link-loads on the top's flow files of 06:45 |
 | Partition port budgets | both sides at least 0 | every group holds at slow; at fast the top's side of the spill link's input hold is **-0.001 ns** at `u_part1/sp_req_ready` | own-port-budgets on the top's flow files of 06:45 |
-| Outline | the specification's frozen outline | top 3,927 x 2,434 um (9,558,318 um2), partition 960.00 x 1,833.30 um (1,759,968 um2), both at their goals | signoff fmu_part of 05:34; top's sign-off run |
-| Coverage | 90% of lines and branches | partition lines 100%, branches 99.64% | signoff fmu_part of 05:34 |
-| Mutants | 85% of 30, 70% of 20 | partition 90% and 95% | signoff fmu_part of 05:34 |
+| Outline | the specification's frozen outline | top 3,927 x 2,434 um (9,558,318 um2), partition 960.00 x 1,833.30 um (1,759,968 um2), both at their goals | signoff fmu_part of 05:34; signoff fmu_top of 08:33 |
+| Coverage | 90% of lines and branches | partition lines 100%, branches 99.64%; top lines 100%, branches 99.82% | signoff fmu_part of 05:34; signoff fmu_top of 08:33 |
+| Mutants | 85% of 30, 70% of 20 | partition 90% and 95%; top 93% and 90% | signoff fmu_part of 05:34; signoff fmu_top of 08:33 |
 | Partition cells (synthesized) | estimate 16,000, size bar 48,000 | 36,096 | signoff fmu_part of 05:34 |
 | Top's own cells | estimate 11,500, size bar 34,500 | 36,230 synthesized, 42,170 placed (6,034 registers) | signoff-record fmu_top of 06:51 |
 
