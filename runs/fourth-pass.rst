@@ -215,6 +215,28 @@ machine), levels and record. Its verdict is SIGNOFF FAIL on slack alone.
 signoff --record on the same build (signoff-record fmu_top of 06:51)
 renewed the top's figures in ``runs/signoff.csv``.
 
+ECO stage rerun
+---------------
+
+The ECO stage of 783882c ran on the same repaired database in a copy of the
+run's build. The repair round on the routes was not rerun: it had been
+rerun once at 99f3349 and its netlist was equal to the pass's, so its
+new digest was written and the database kept. The ECO put 17 buffers
+after heavy drivers and 2 after the slow drivers ``_36839_/Y`` and
+``_36847_/Y``, and the final database again had 0 router markers and 0
+nets over the antenna ratio.
+
+::
+
+   OPEN  slack        58 of 60 items passed, 483 s
+           fail setup/func/slow_1p08V_125C: -0.000562 ns (at least 0),
+           gen_link[0].u_link.pending[1]$_DFFE_PN0P_/Q to gen_link[0].u_link.read_written$_DFFE_PN0P_/D;
+           1 of 13177 endpoints miss, by 0.000562 ns in all
+
+``u_spill1.din[44]`` meets. Every other check of that sign-off run passed
+(electrical, clocks, LVS, IR, gatesim, power, mutants and the rest); its
+DRC had not ended when this record was written.
+
 Own checks on the flow files
 ----------------------------
 
@@ -268,6 +290,4 @@ At the time of this record the make run's own checks on the sign-off
 files were running. The same checks on a copy of the run's build, run
 beside it, had passed
 utilization (partition 53.2%, top 52.5%), channels (15.36 um), TopMetal2
-spacing, clock slew and the partition's scan shift. A later run of the
-top's ECO stage with the slow-driver rule (783882c), on the same repaired
-database, is recorded in the run table when it ends.
+spacing, clock slew and the partition's scan shift.

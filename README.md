@@ -48,6 +48,7 @@ on the top's flow files of 06:45.
 | Partition power | no bar | 59.68 mW (typical, workload activity) | signoff fmu_part of 05:34 |
 | Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL** on slack only; the other 30 checks pass, DRC (118 min) and the levels check included | signoff fmu_top of 08:33 |
 | Top setup slack | at least 0 | **-0.153 ns** in func and mbist at slow, on 2 of 13,177 endpoints (`u_spill1.din[44]`); every other mode and corner meets | signoff fmu_top of 08:33 |
+| Top setup slack with the ECO stage of 783882c | at least 0 | **-0.0006 ns** on 1 endpoint (`gen_link[0].u_link.read_written`), func and mbist at slow; `u_spill1.din[44]` meets. Every other check of that sign-off run passes; its DRC had not ended | ECO stage rerun on the fourth pass's repaired database, and its sign-off run started at 07:55 |
 | Top hold slack | at least 0 | +0.047 ns (fast) | signoff fmu_top of 08:33 |
 | Top slew, capacitance, fanout | Liberty's and the SDC's limits | all 28 items pass, the spine hub's fanout included; clock-pin slew 89.2 ps | signoff fmu_top of 08:33 |
 | Top DRC, LVS, IR drop, power | clean, drop at most 1.0% | clean, clean, 0.181%, 328.9 mW | signoff fmu_top of 08:33 |
@@ -75,7 +76,10 @@ stands in `signoff/pending` with its figure and cause, or in this list.
   register `u_spill1.din[44]` (1.89 ns of slew, 1.52 ns of delay), which
   the ECO's setup repair left because its own estimate read the path as
   met. The ECO stage now buffers such slow drivers before its repair
-  (commit 783882c); it is not yet through a sign-off run.
+  (commit 783882c). Rerun on the same repaired database, that path meets
+  and one endpoint is 0.0006 ns short, on a net that the ECO rerouted.
+  That sign-off run passed every other check; its DRC had not ended when
+  this page was written.
 - Clock skew across both levels: the partition's tables are clocked early
   on purpose (2.923 ns at slow), and the 24 port registers of the lower
   table that stand in the band above it arrive up to 3.686 ns. Their
