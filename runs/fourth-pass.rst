@@ -286,8 +286,13 @@ and 0.590 ns on the top's side at slow.
 Not run or not ended
 --------------------
 
-At the time of this record the make run's own checks on the sign-off
-files were running. The same checks on a copy of the run's build, run
-beside it, had passed
-utilization (partition 53.2%, top 52.5%), channels (15.36 um), TopMetal2
-spacing, clock slew and the partition's scan shift.
+The own checks on the sign-off files ran on a copy of the run's build,
+beside the make run's own (own-checks of 09:01). Utilization (partition
+53.2%, top 52.5%), channels (15.36 um), TopMetal2 spacing, clock slew
+(the SDCs set no clock-path limit, so there was nothing to measure),
+link loads, four-state (0 unknown outputs in 16,345 core edges), scan
+shift through all 20 chains and the netlist MBIST (three runs of 10,263
+cycles, the one-macro fault read as ``u_part2.u_table1`` alone) passed.
+Clock tree, flat timing and port budgets failed as on the flow files
+above, with the same figures. Idle power on the final netlists was still
+running at the time of this record.

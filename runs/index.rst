@@ -838,6 +838,16 @@ worst over the slow and fast corners.
      - not run
      - 21 min 17 s with 8 sign-off jobs
      - exit 0 on a clean clone, beside two sign-off runs
+   * - own-checks of 09:01
+     - both
+     - own checks on the sign-off files
+     - -0.153 (func, slow, flat)
+     - -0.195
+     - +0.027 (fast, flat)
+     - not run
+     - not run
+     - 53.2% and 52.5%
+     - scan shift, MBIST, four-state, channels, TM2 spacing pass; skew 0.763 ns and port budgets fail; idle power still running
 
 The percentages are the utilization of the free rows by the placed cells.
 The cells of a top run are the top's own cells, without the partitions.

@@ -31,14 +31,15 @@ Figures come from the run named in the last column. Timing is the sign-off
 command's, on extracted parasitics, with 5% OCV and the specification's
 uncertainty, at the slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C)
 corners. "Fourth pass" is the make signoff run of the record above:
-signoff fmu_part of 05:34, signoff fmu_top of 08:33, and the own checks
-on the top's flow files of 06:45.
+signoff fmu_part of 05:34, signoff fmu_top of 08:33, the own checks on
+the top's flow files of 06:45, and the own checks on the sign-off files,
+run on a copy of the run's build beside its own (own-checks of 09:01).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Output rate, all four partitions loaded | at least 2.0 entries per cycle | 2.0 | testbench `test=workload`, signoff fmu_part of 05:34 |
 | Refill latency without contention | at most 9 cycles | 9 (3 refills timed in each run, 11 in spill_end) | testbench, signoff fmu_part of 05:34 |
-| MBIST of all twelve macros | under 20,000 cycles | 10,263 on the RTL | testbench `test=mbist`, signoff fmu_part of 05:34 |
+| MBIST of all twelve macros | under 20,000 cycles | 10,263 on the RTL and on the final netlists; a clean run passes all twelve, a stuck cell in each fails all twelve, and one in `u_part2.u_table1` is read on the ring as that macro alone | testbench `test=mbist`; netlist-mbist in own-checks of 09:01 |
 | Output rate with a dead word line in every partition | no bar | 2.0 | testbench `test=hotbank` |
 | Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks | signoff fmu_part of 05:34 |
 | Partition setup slack | at least 0 | +0.284 ns (shift, slow), +0.350 ns in func at slow | signoff fmu_part of 05:34 |
@@ -56,6 +57,13 @@ on the top's flow files of 06:45.
 | Clock insertion and skew across both levels | at most 5.1 ns and 0.7 ns | 3.686 ns and **0.763 ns** (slow), 1.688 ns and 0.367 ns (fast) | own-clock-tree on the top's flow files of 06:45 |
 | Spill-link loads | Liberty's limits | worst 0.2092 of 0.300 pF (link 0) and 1.7232 of 2.5074 ns (link 0) | own-link-loads on the top's flow files of 06:45 |
 | Partition port budgets | both sides at least 0 | every group holds at slow; at fast the top's side of the spill link's input hold is **-0.001 ns** at `u_part1/sp_req_ready` | own-port-budgets on the top's flow files of 06:45 |
+| Scan chains | 4 a level, balanced within 10% | partition 4 x 1,425 to 1,426, top chains 16 to 19 of 1,508 to 1,509; shift through all 20 chains passes on the final netlists | scan-shift-part and scan-shift-top in own-checks of 09:01 |
+| Four-state after reset | no control output unknown | 16,345 core edges checked, 0 unknown outputs, on the RTL and the synthesized netlists | four-state in own-checks of 09:01 |
+| Channels between partitions | at most 25 um | 15.36 um (3 channels) | own-channels in own-checks of 09:01 |
+| Standard-cell utilization | 53% on the final database | partition 53.2%, top 52.5% | own-utilization in own-checks of 09:01 |
+| TopMetal2 spacing (TM2.bR) | the kit's rule | no pair closer than 5 um beside a line wider than 5 um | own-metal-spacing in own-checks of 09:01 |
+| Clock slew on the tree | the SDC's limits | the SDCs set no clock-path transition limit, so the own check has nothing to measure; sign-off's clock-pin slew is 93.9 ps (partition) and 89.2 ps (top) against 150 ps | own-clock-slew in own-checks of 09:01; sign-off runs |
+| Idle standard-cell power | at most 15% of full load | not yet measured on this pass's final netlists (10.3% on the third pass's, idle-power of 01:30) | idle-power, running at the stop |
 | Outline | the specification's frozen outline | top 3,927 x 2,434 um (9,558,318 um2), partition 960.00 x 1,833.30 um (1,759,968 um2), both at their goals | signoff fmu_part of 05:34; signoff fmu_top of 08:33 |
 | Coverage | 90% of lines and branches | partition lines 100%, branches 99.64%; top lines 100%, branches 99.82% | signoff fmu_part of 05:34; signoff fmu_top of 08:33 |
 | Mutants | 85% of 30, 70% of 20 | partition 90% and 95%; top 93% and 90% | signoff fmu_part of 05:34; signoff fmu_top of 08:33 |
