@@ -12,20 +12,24 @@ current RTL, also from random start states, and the RTL assertions hold in
 those runs. Runs are named as in *Run records of the fail-bitmap sort-merge
 unit*.
 
-The following covers have run on the final design, which is the third layout
-pass:
+The following covers have run on the final design, which is the fourth
+layout pass:
 
-- the sign-off run of the partition (signoff fmu_part of 23:39), which passes
-  every check but the clock slew of two registers
+- the sign-off run of the partition (signoff fmu_part of 05:34), which
+  passes every check
+- the sign-off run of the top (signoff fmu_top of 08:33), which passes every
+  check but setup, 0.153 ns short on one path at the slow corner
 - flat timing across both levels in every mode at both corners, clock skew,
-  link loads and the partition port budgets on the top's flow files
-  (flow-files checks of 00:55)
-- scan shift through all 20 chains, the netlist MBIST and idle power on the
-  final netlists (10.3% of full load, idle-power of 01:30)
+  link loads and the partition port budgets, on the top's flow files
+  (flow-files checks of 06:45) and on the sign-off files (own-checks of
+  09:01)
+- scan shift through all 20 chains, the netlist MBIST and the four-state run
+  (own-checks of 09:01)
 
-The sign-off run of the top and the four-state run on the final netlists had
-not ended or not run when this page was written. Where a cover below names an
-earlier pass, its figure is from that pass.
+Idle power on this pass's final netlists had not ended when this page was
+written; the third pass's figure is 10.3% of full load (idle-power of
+01:30). Where a cover below names an earlier pass, its figure is from that
+pass.
 
 Review of the plan
 ------------------
@@ -115,12 +119,12 @@ Review of the plan
        would use 43% of the skew limit.
      - medium
      - No clock offset, bit masks tied high, and one delay cell on each of
-       the 2,064 macro inputs. The delay cells come with the clock tree and
-       are not placed yet. Until then the placed partition shows -0.745 ns
-       of hold at the table input registers with ideal clocks (run
-       part-place of 00:36).
-     - sign-off hold at every macro pin, slow and fast corners (not run
-       yet)
+       the 2,064 macro inputs. The delay cells come with the clock tree.
+       Before them the placed partition showed -0.745 ns of hold at the
+       table input registers with ideal clocks (run part-place of 00:36).
+     - sign-off hold at every macro pin, slow and fast corners: +0.050 ns
+       in the partition (signoff fmu_part of 05:34) and +0.047 ns in the
+       top (signoff fmu_top of 08:33)
    * - R9
      - The macro fixes the partition width and so the die width, and at 1.6:1
        a short partition area lands in the top as 24 to 33% utilization at a
@@ -143,7 +147,8 @@ Review of the plan
        one buffer, and every boundary bit gets a delay cell on its receiving
        side.
      - flat timing across both levels, slow and fast corners, all three
-       modes (not run yet)
+       modes: hold +0.027 ns at fast and +0.087 ns at slow in every mode
+       (flow-files checks of 06:45)
    * - R11
      - With the outside capture clock taken as having no latency, the
        insertion delay would be capped at about 3.2 ns.
@@ -151,8 +156,9 @@ Review of the plan
      - Because port budgets count from the mean clock arrival at the
        registers, latency costs a port only its 5% derate. The specification
        states this.
-     - sign-off timing of the port budgets after the clock tree (not run
-       yet)
+     - sign-off timing of the port budgets after the clock tree (signoff
+       fmu_part of 05:34), and both sides of each budget read flat
+       (flow-files checks of 06:45)
 
 Second review of the plan
 -------------------------
@@ -370,4 +376,5 @@ landed. The reader worked cases through the RTL and ran nothing.
      - idle run and a record after a long idle gap, every bench run from four
        start states, and a bench built without each enable term in turn, which
        failed every time. Idle power on the synthesized netlists is 8.1%
-       (9.770 of 120.869 mW) and was not yet measured on a layout.
+       (9.770 of 120.869 mW), and 10.3% on the third pass's final netlists
+       with parasitics (idle-power of 01:30).
