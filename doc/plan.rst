@@ -1027,8 +1027,9 @@ corner on the nine ring inputs, where the sign-off session of the top alone
 met it (run record *Second layout pass, on the frozen outline*). The top's
 stitch stage therefore puts a delay cell (``sg13g2_dlygate4sd3_1``) after the
 port buffer of each ring input. The budget leaves 24 ns of the 40 ns period
-inside the block, and the cell costs little setup. No recorded run includes
-these delay cells yet.
+inside the block, and the cell costs little setup. With them, shift-mode
+hold across both levels is +0.087 ns at the slow corner and +0.027 ns at
+the fast corner in the fourth pass (flow-files checks of 06:45).
 
 Port budgets of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
