@@ -24,12 +24,10 @@ layout pass:
   (flow-files checks of 06:45) and on the sign-off files (own-checks of
   09:01)
 - scan shift through all 20 chains, the netlist MBIST and the four-state run
-  (own-checks of 09:01)
+  (own-checks of 09:01), and idle power on the final netlists, 9.8% of full
+  load (own-checks of 09:01, idle power at 09:41)
 
-Idle power on this pass's final netlists had not ended when this page was
-written; the third pass's figure is 10.3% of full load (idle-power of
-01:30). Where a cover below names an earlier pass, its figure is from that
-pass.
+Where a cover below names an earlier pass, its figure is from that pass.
 
 Review of the plan
 ------------------
@@ -376,5 +374,5 @@ landed. The reader worked cases through the RTL and ran nothing.
      - idle run and a record after a long idle gap, every bench run from four
        start states, and a bench built without each enable term in turn, which
        failed every time. Idle power on the synthesized netlists is 8.1%
-       (9.770 of 120.869 mW), and 10.3% on the third pass's final netlists
-       with parasitics (idle-power of 01:30).
+       (9.770 of 120.869 mW), and 9.8% on the fourth pass's final netlists
+       with parasitics (own-checks of 09:01, idle power at 09:41).

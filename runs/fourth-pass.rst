@@ -294,5 +294,6 @@ link loads, four-state (0 unknown outputs in 16,345 core edges), scan
 shift through all 20 chains and the netlist MBIST (three runs of 10,263
 cycles, the one-macro fault read as ``u_part2.u_table1`` alone) passed.
 Clock tree, flat timing and port budgets failed as on the flow files
-above, with the same figures. Idle power on the final netlists was still
-running at the time of this record.
+above, with the same figures. Idle power on the final netlists with
+parasitics ended at 09:41: 31.551 mW idle against 321.367 mW at full load,
+9.8% against 15%.

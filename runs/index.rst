@@ -847,7 +847,7 @@ worst over the slow and fast corners.
      - not run
      - not run
      - 53.2% and 52.5%
-     - scan shift, MBIST, four-state, channels, TM2 spacing pass; skew 0.763 ns and port budgets fail; idle power still running
+     - scan shift, MBIST, four-state, channels, TM2 spacing pass, idle power 9.8% at 09:41; skew 0.763 ns and port budgets fail
 
 The percentages are the utilization of the free rows by the placed cells.
 The cells of a top run are the top's own cells, without the partitions.

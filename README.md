@@ -33,7 +33,7 @@ uncertainty, at the slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C)
 corners. "Fourth pass" is the make signoff run of the record above:
 signoff fmu_part of 05:34, signoff fmu_top of 08:33, the own checks on
 the top's flow files of 06:45, and the own checks on the sign-off files,
-run on a copy of the run's build beside its own (own-checks of 09:01).
+run on a copy of the run's build beside its own (own-checks of 09:01, idle power at 09:41).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -63,7 +63,7 @@ run on a copy of the run's build beside its own (own-checks of 09:01).
 | Standard-cell utilization | 53% on the final database | partition 53.2%, top 52.5% | own-utilization in own-checks of 09:01 |
 | TopMetal2 spacing (TM2.bR) | the kit's rule | no pair closer than 5 um beside a line wider than 5 um | own-metal-spacing in own-checks of 09:01 |
 | Clock slew on the tree | the SDC's limits | the SDCs set no clock-path transition limit, so the own check has nothing to measure; sign-off's clock-pin slew is 93.9 ps (partition) and 89.2 ps (top) against 150 ps | own-clock-slew in own-checks of 09:01; sign-off runs |
-| Idle standard-cell power | at most 15% of full load | not yet measured on this pass's final netlists (10.3% on the third pass's, idle-power of 01:30) | idle-power, running at the stop |
+| Idle standard-cell power | at most 15% of full load | 9.8% (31.551 of 321.367 mW, typical corner, final netlists with parasitics) | idle-power in own-checks of 09:41 |
 | Outline | the specification's frozen outline | top 3,927 x 2,434 um (9,558,318 um2), partition 960.00 x 1,833.30 um (1,759,968 um2), both at their goals | signoff fmu_part of 05:34; signoff fmu_top of 08:33 |
 | Coverage | 90% of lines and branches | partition lines 100%, branches 99.64%; top lines 100%, branches 99.82% | signoff fmu_part of 05:34; signoff fmu_top of 08:33 |
 | Mutants | 85% of 30, 70% of 20 | partition 90% and 95%; top 93% and 90% | signoff fmu_part of 05:34; signoff fmu_top of 08:33 |
