@@ -93,6 +93,117 @@ global_connect
 set ::clock_tree_built 1
 read_sdc $::env(PART_SDC)
 estimate_parasitics -placement
+
+# Move late clock branches up their buffer chains
+# The tree was balanced for a straight wire across the lower table, and a
+# clock net that goes round through the east channel reaches its far side
+# later: on the fourth pass's routes the 218 registers in the band above
+# that table arrived at 2.53 to 2.70 ns, against 2.12 to 2.50 ns for
+# nearly all the others, and set the skew across both levels. As with the
+# tables' clock pins at the tree, the input of each clock buffer in the
+# channel, and of each clock gate, whose registers arrive more than
+# 0.05 ns after the mean of the others moves up the buffers that drive it,
+# to the net whose arrival brings its registers' mean nearest the others'.
+# The walk stops at a channel buffer, so that no move crosses the table.
+proc clock_loads {net} {
+  set sinks {}
+  set todo [list $net]
+  while {[llength $todo]} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set output ""
+      foreach candidate [$inst getITerms] {
+        if {[$candidate isOutputSignal] && [$candidate getNet] ne "NULL"} {
+          set output $candidate
+        }
+      }
+      if {[regexp {^sg13g2_(buf|inv|slgcp)_} [[$inst getMaster] getName]] && $output ne ""} {
+        lappend todo [$output getNet]
+      } else {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $sinks
+}
+proc slow_latencies {} {
+  set found [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    dict set found [get_full_name $pin] [sta::time_sta_ui [dict get $corners slow]]
+  }
+  return $found
+}
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+set clock_detours {}
+set clock_gates {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match channel_buffer_* [$inst getName]] && $master eq "sg13g2_buf_16"} {
+    lappend clock_detours $inst
+  } elseif {[string match sg13g2_slgcp* $master]} {
+    lappend clock_gates $inst
+  }
+}
+# Move each late branch up its buffer chain
+# A move loads the net above it, so each pass judges afresh. The global
+# routes see the detours that placement's estimate misjudges: on the
+# fourth pass's placement the 4 ingest registers behind one detour read
+# 0.01 ns early there and 0.22 ns late on the global routes.
+proc rebalance_clock {pass estimate} {
+  global clock_detours clock_gates
+  foreach branch [concat $clock_detours $clock_gates] {
+    set gate [string match sg13g2_slgcp* [[$branch getMaster] getName]]
+    set input [$branch findITerm [expr {$gate ? "CLK" : "A"}]]
+    set output [$branch findITerm [expr {$gate ? "GCLK" : "X"}]]
+    set latencies [slow_latencies]
+    set far {}
+    foreach name [clock_loads [$output getNet]] {
+      set name [string map {\\ {}} $name]
+      if {[dict exists $latencies $name]} {
+        lappend far [dict get $latencies $name]
+        dict unset latencies $name
+      }
+    }
+    if {![llength $far]} continue
+    set rest [mean [dict values $latencies]]
+    set far_mean [mean $far]
+    if {$far_mean - $rest < 0.05} continue
+    set input_name "[$branch getName]/[[$input getMTerm] getName]"
+    set input_arrival [get_property [get_pins $input_name] arrival_max_rise]
+    set best [$input getNet]
+    set best_error [expr {abs($far_mean - $rest)}]
+    set walk [$input getNet]
+    while 1 {
+      set driver [$walk getFirstOutput]
+      if {$driver eq "NULL"} break
+      set driver [$driver getInst]
+      if {![string match sg13g2_buf_* [[$driver getMaster] getName]] || $driver in $clock_detours} break
+      set walk [[$driver findITerm A] getNet]
+      set arrival [get_property [get_pins "[$driver getName]/A"] arrival_max_rise]
+      set error [expr {abs($far_mean - ($input_arrival - $arrival) - $rest)}]
+      if {$error < $best_error} {
+        set best $walk
+        set best_error $error
+      }
+    }
+    puts [format "global_route: %s, %s drives %d registers at a mean of %.3f ns, the others %.3f ns" \
+      $pass [$branch getName] [llength $far] $far_mean $rest]
+    if {$best ne [$input getNet]} {
+      $input disconnect
+      $input connect $best
+      estimate_parasitics $estimate
+      puts [format "global_route: moved %s to %s, %.3f ns from the others' mean" $input_name [$best getName] $best_error]
+    }
+  }
+}
+rebalance_clock "placement pass 1" -placement
+rebalance_clock "placement pass 2" -placement
+
 repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.04 -max_buffer_percent 30
@@ -118,6 +229,13 @@ set_global_routing_layer_adjustment Metal5 0.05
 
 # Route globally and stop on overflow
 global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion.rpt -verbose
+
+# Move late clock branches again on the global routes
+# Only the moved pins' nets are routed again.
+estimate_parasitics -global_routing
+global_route -start_incremental
+rebalance_clock "global route" -global_routing
+global_route -end_incremental -congestion_report_file $build/reports/congestion_clock.rpt
 
 # Time on the global routes
 estimate_parasitics -global_routing

@@ -119,6 +119,32 @@ foreach name $slow_drivers {
   incr slow_buffers [buffer_far_loads $name eco_slow $slow_buffers]
 }
 puts "top: $slow_buffers buffers put after [llength $slow_drivers] slow drivers on missing paths"
+
+# Upsize weak buffers on the near paths
+# Placement left three sg13g2_buf_1 in a row on link 0's path into
+# read_written, one of them driving 96 fF in 0.59 ns. The repair passed
+# them over while it worked on worse endpoints, and the reroute of the
+# block-pin nets then took the last 0.03 ns of that path's margin. Each
+# buf_1 or buf_2 on a functional path within 0.1 ns of missing that
+# drives more than 30 fF becomes a buf_4.
+sta::redirect_string_begin
+report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.1 -fields {cap slew} -digits 3
+set near_report [sta::redirect_string_end]
+set weak_limit [sta::capacitance_sta_ui 30e-15]
+set weak_buffers {}
+foreach line [split $near_report "\n"] {
+  if {![regexp {^\s+([0-9.]+)\s+[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+[v^]\s+(\S+)/X\s+\(sg13g2_buf_[12]\)$} $line -> load name]} {
+    continue
+  }
+  if {$load > $weak_limit} {
+    lappend weak_buffers $name
+  }
+}
+set weak_buffers [lsort -unique $weak_buffers]
+foreach name $weak_buffers {
+  replace_cell [get_cells $name] sg13g2_buf_4
+}
+puts "top: [llength $weak_buffers] weak buffers on near paths made sg13g2_buf_4"
 unset_case_analysis [get_ports scan_en]
 
 # Repair hold in shift mode on the routed parasitics
