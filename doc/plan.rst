@@ -825,6 +825,21 @@ table clock pin up its buffer chain to the net whose slow-corner arrival is
 nearest that of the earliest register. The table inputs have setup to spare,
 and their hold improves.
 
+Metal2 to Metal4 are blocked over the tables, so a clock net that the tree
+builder runs straight across the lower table takes a buffer in the east
+channel at global route and goes round. The tree was balanced for the
+straight wire, and on the fourth layout pass the 218 registers in the band
+above that table arrived 0.2 to 0.3 ns after the others. Global route
+therefore moves the input of each clock buffer in the channel, and of each
+clock gate, whose registers arrive more than 0.05 ns after the mean of the
+others, up the buffers that drive it, to the net whose arrival brings its
+registers' mean nearest the others'. It does so twice on placement
+estimates and once more on the global routes, and never past a channel
+buffer, so that no clock net crosses the table. On that pass's tree
+database the insertion delay at global route fell from 2.624 to 2.421 ns
+and the arrival spread of the registers from 0.542 to 0.339 ns (slow
+corner).
+
 Clock gates cut the clock to every group of registers that has nothing to do
 in idle. Each is an ``sg13g2_slgcp_1`` behind ``fmu_clock_gate``, with its
 test enable on ``test_mode``, which keeps all gates open in scan. Because the
