@@ -12,20 +12,18 @@ current RTL, also from random start states, and the RTL assertions hold in
 those runs. Runs are named as in *Run records of the fail-bitmap sort-merge
 unit*.
 
-The following covers have run on the final design, which is the fourth
-layout pass:
+The following covers have run on the final design, which is the fifth
+layout pass, the make signoff run of release 1.0:
 
-- the sign-off run of the partition (signoff fmu_part of 05:34), which
+- the sign-off run of the partition (signoff fmu_part of 13:21), which
   passes every check
-- the sign-off run of the top (signoff fmu_top of 08:33), which passes every
-  check but setup, 0.153 ns short on one path at the slow corner
+- the sign-off run of the top (signoff fmu_top of 15:57), which passes
+  every check but setup, 0.100 ns short on 28 paths from one input at the
+  slow corner
 - flat timing across both levels in every mode at both corners, clock skew,
-  link loads and the partition port budgets, on the top's flow files
-  (flow-files checks of 06:45) and on the sign-off files (own-checks of
-  09:01)
-- scan shift through all 20 chains, the netlist MBIST and the four-state run
-  (own-checks of 09:01), and idle power on the final netlists, 9.8% of full
-  load (own-checks of 09:01, idle power at 09:41)
+  link loads and the partition port budgets, scan shift through all 20
+  chains, the netlist MBIST, the four-state run and idle power on the final
+  netlists (own-checks of 14:46, idle power at 15:32)
 
 Where a cover below names an earlier pass, its figure is from that pass.
 
@@ -374,5 +372,5 @@ landed. The reader worked cases through the RTL and ran nothing.
      - idle run and a record after a long idle gap, every bench run from four
        start states, and a bench built without each enable term in turn, which
        failed every time. Idle power on the synthesized netlists is 8.1%
-       (9.770 of 120.869 mW), and 9.8% on the fourth pass's final netlists
-       with parasitics (own-checks of 09:01, idle power at 09:41).
+       (9.770 of 120.869 mW), and 9.9% on the fifth pass's final netlists
+       with parasitics (own-checks of 14:46, idle power at 15:32).

@@ -12,11 +12,10 @@ Hand-off views
 --------------
 
 ``make views``, which ``make signoff`` runs, writes the views of both levels
-from the final databases of that run. No view is committed and no release has
-been made yet. Build the views from the commit that you take. The fourth
-layout pass wrote every view of the table below (views of 06:45, in its
-make signoff run), from the top's final database before the ECO rerun that
-its run record describes. The views of
+from the final databases of that run. No view is committed. Release 1.0
+is not signed off: build its views from its commit, or take those of its
+make signoff run, the fifth layout pass, which wrote every view of the
+table below (views of 14:32). The views of
 ``fmu_top`` are in ``build/views/fmu_top/`` and those of the partition in
 ``build/views/fmu_part/``, each file named after its level. You integrate
 ``fmu_top``. Use the partition's views where you time or verify below the top,

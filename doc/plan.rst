@@ -1043,8 +1043,8 @@ met it (run record *Second layout pass, on the frozen outline*). The top's
 stitch stage therefore puts a delay cell (``sg13g2_dlygate4sd3_1``) after the
 port buffer of each ring input. The budget leaves 24 ns of the 40 ns period
 inside the block, and the cell costs little setup. With them, shift-mode
-hold across both levels is +0.087 ns at the slow corner and +0.027 ns at
-the fast corner in the fourth pass (flow-files checks of 06:45).
+hold across both levels is +0.068 ns at the slow corner and +0.043 ns at
+the fast corner in the fifth pass (own-checks of 14:46).
 
 Port budgets of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

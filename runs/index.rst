@@ -848,6 +848,106 @@ worst over the slow and fast corners.
      - not run
      - 53.2% and 52.5%
      - scan shift, MBIST, four-state, channels, TM2 spacing pass, idle power 9.8% at 09:41; skew 0.763 ns and port budgets fail
+   * - CI dry run of 538dd20
+     - both
+     - CI
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 18 min 9 s
+     - exit 0 on a clean clone with an empty home folder, beside the fifth pass
+   * - slack-only run of 11:14
+     - top
+     - sign-off, slack alone
+     - +0.047
+     - 0
+     - +0.051
+     - not run
+     - not run
+     - not counted
+     - ECO stage of c88c024 on the fourth pass's repaired database; 16 weak buffers upsized
+   * - make signoff of c88c024, partition (10:03 to 12:34)
+     - part
+     - final
+     - +0.131 (flow)
+     - 0
+     - +0.050 (fast, flow)
+     - 0
+     - 0 markers
+     - 44,765 cells, 53.2% (flow)
+     - restarted at global route at 11:01; insertion 2.608 ns, spread 0.520 ns at slow
+   * - signoff-record fmu_part of 12:54
+     - part
+     - figures recorded
+     - +0.308
+     - 0
+     - +0.050
+     - not run
+     - not run
+     - 747,368 um2 cell area
+     - signoff --record on the build of the fifth pass
+   * - signoff fmu_part of 13:21
+     - part
+     - sign-off
+     - +0.308
+     - 0
+     - +0.050
+     - not run
+     - 0
+     - 44,964 placed cells
+     - SIGNOFF PASS, 30 checks
+   * - make signoff of c88c024, top (12:35 to 14:21)
+     - top
+     - final, repair and ECO
+     - -4.071 (flow mode, scan_en free)
+     - not run
+     - +0.057 (fast, flow)
+     - 0
+     - 0 markers
+     - 40,846 cells (flow)
+     - 12 threads; the ECO upsized 3 weak buffers and buffered 10 heavy drivers
+   * - signoff-record fmu_top of 14:39
+     - top
+     - figures recorded
+     - -0.100
+     - -1.29
+     - +0.057
+     - not run
+     - not run
+     - 745,649 um2 cell area
+     - signoff --record on the top's final files of the fifth pass
+   * - own-checks of 14:46
+     - both
+     - own checks on the sign-off files
+     - -0.124 (func, slow, flat)
+     - -1.989
+     - +0.043 (fast, flat)
+     - not run
+     - not run
+     - 53.2% and 52.4%
+     - scan shift, MBIST, four-state, link loads, channels, TM2 spacing pass, idle power 9.9% at 15:32; skew 0.707 ns, flat setup and the stream budget fail
+   * - signoff fmu_top of 15:57
+     - top
+     - sign-off
+     - -0.100
+     - -1.29
+     - +0.057
+     - not run
+     - 0
+     - 42,066 placed cells
+     - SIGNOFF FAIL on slack only (28 endpoints from ll_ready); 30 checks pass, DRC in 5,779 s
+   * - slack-only run of 15:55
+     - top
+     - sign-off, slack alone
+     - -0.101
+     - not counted
+     - +0.057
+     - not run
+     - not run
+     - not counted
+     - ECO stage with a setup margin of 0.25 ns on the fifth pass's repaired database: no gain
 
 The percentages are the utilization of the free rows by the placed cells.
 The cells of a top run are the top's own cells, without the partitions.
@@ -874,3 +974,5 @@ The runs that decided something have a record of their own:
 - *Layout misses by class*
 - *Third layout pass, with the idle clock gates*
 - *Fourth layout pass, the release run*
+- *Fifth layout pass, release 1.0*
+- *Release 1.0*
