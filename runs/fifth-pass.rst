@@ -268,6 +268,33 @@ at 15:58 and was still running when this record was written.
        -0.242 ns at ``u_part1/ms_valid``; every other side holds at slow
        and fast, the spill input hold at fast with +0.003 ns
 
+Flat timing reads the final netlists of both levels and the sign-off
+command's extraction of each, with the partition's SPEF read into each of
+the four instances by its path, one corner at a time, under the top's SDC
+in each mode. Its summary (``build/checks/flat/summary.txt``):
+
+::
+
+   mode   corner  setup WNS   setup TNS failing   hold WNS    hold TNS failing endpoints  result
+   func   slow      -0.124      -1.989      30      0.068       0.000       0     65433  FAIL
+   func   fast       2.013       0.000       0      0.043       0.000       0     65433  PASS
+   mbist  slow      -0.124      -1.989      30      0.068       0.000       0     61152  FAIL
+   mbist  fast       2.013       0.000       0      0.043       0.000       0     61152  PASS
+   shift  slow       2.073       0.000       0      0.068       0.000       0     65347  PASS
+   shift  fast       5.873       0.000       0      0.043       0.000       0     65347  PASS
+
+The worst setup path in func and mbist mode, at both corners, runs from
+``ll_ready`` to ``gen_lane[0].u_lane.list_count[8]``. The worst hold path
+at the fast corner, in every mode, runs from
+``gen_builder[0].u_builder.in_key[1]`` to ``held_key[1]`` of the same
+builder. The worst paths of shift-mode setup and of hold at the slow corner
+were not read out of the reports for this record.
+
+Idle power compares two runs of the testbench on the final netlists with
+the sign-off extraction at the typical corner: the sustained workload
+(``test=workload``, all four partitions loaded) for full load, and the core
+clock running with no records for idle.
+
 The clock tree's latest sinks are the drop counters of each partition's
 ingest unit (``u_part3/u_ingest/drop_count[0]`` at 3.630 ns). They stand
 by the south edge, 600 um from the ingest gate, beside which the tree
