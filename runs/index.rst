@@ -948,6 +948,16 @@ worst over the slow and fast corners.
      - not run
      - not counted
      - ECO stage with a setup margin of 0.25 ns on the fifth pass's repaired database: no gain
+   * - CI dry run of 427b09f
+     - both
+     - CI
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 17 min 59 s
+     - exit 0 on a clean clone of the release commit with an empty home folder
 
 The percentages are the utilization of the free rows by the placed cells.
 The cells of a top run are the top's own cells, without the partitions.
