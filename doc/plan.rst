@@ -581,6 +581,23 @@ macros: ``scan_in``, ``scan_en`` and ``test_mode`` in the west gap,
 MBIST pins, and ``scan_out`` and the ring pins in the east gap. The ``ll_*``
 pins are on the east edge beside the spine.
 
+Lane 0's prefetch queue stands above ``u_llbuf0`` in the west, while its
+list counters feed the output registers at the east edge. The lane's pop
+gate, which combines ``ll_ready`` with the lane's valid flag, serves both,
+and the placer put it beside the queue. On the fifth pass the paths from
+``ll_ready`` to the list counters therefore ran 2.6 mm west to the gate and
+2.4 mm back, about 1.5 ns of buffered wire, and missed setup at sign-off by
+0.100 ns. After its setup repair the top's placement stage copies such
+detours: on each path within 0.3 ns of missing, a run of logic cells that
+stands more than 800 um from the cells before and after it, while those two
+stand closer to each other, is copied beside the cells after it. The first
+copy reads the output of the cell before the run directly, each later copy
+the copy before it, and every other input the same net as its original, so
+the copies compute the same functions; the path's next pins move to the
+last copy. Registers, clock gates and macros are never copied. Up to three
+rounds run, each followed by buffering of the copies' long input nets, and
+setup repair runs once more after them.
+
 Cell area
 ~~~~~~~~~
 
@@ -817,6 +834,20 @@ matched to its own partition and every other tap to the mean of the four. If a
 tap is already later than the partitions, chains go ahead of the partition
 pins first. Because port budgets count from the mean clock arrival at the
 registers, latency costs a port only its 5% derate, about 0.2 ns.
+
+The branches to the four partition pins are alike in cells and length, and
+the balance session found their pins within 0.011 ns on placement estimates
+in the fifth pass, but the router laid them differently: on that pass's
+final extraction the east pins (``u_part2``, ``u_part3``) were 0.035 and
+0.046 ns later than the west ones at the slow corner, which added to the
+skew across both levels. The top's ECO stage therefore reads the partition
+pins' arrivals on its extraction and gives each pin more than 0.01 ns
+earlier than the latest one smaller size of one of the two trunk buffers
+that feed that pin alone, the one that brings it closest to the latest pin
+without passing it. A ``sg13g2_buf_8`` in place of a ``sg13g2_buf_16`` adds
+about 0.03 ns as the branch's first buffer and 0.06 ns as its last. On the
+fifth pass's final database this brought the pins from 1.100 to 1.146 ns
+to 1.122 to 1.146 ns.
 
 Inside the partition the tree builder builds one tree in clusters of at most 8
 sinks with a buffer every 100 um. Because it would clock the tables later than
@@ -1112,6 +1143,18 @@ configuration holds the fail inputs to 4.5 ns and -0.1 ns, ``in_ready`` to
 The top must fit its half of each registered path, port register included,
 in 3.5 ns. The line-list output and the ring are ports of the top only and
 have no partition budget.
+
+The top's flow closes its side against these budgets, not against the
+partition's present timing. In every top session of the flow, each
+partition output's clock-to-output arc (the registered ports above and
+``in_ready``) is timed at the latest time that its budget allows: the mean
+register latency of the partition's view plus the period less the
+uncertainty and the budget, divided by the late derate, which the timer
+applies again. Only the late arc is set, so hold still reads the view.
+Timed with the view's own arcs, the stream outputs' paths into the
+line-list builder showed 1.9 ns of slack, kept single-drive cells on 0.07
+to 0.12 pF, and their top side missed its budget by 0.242 ns in the fifth
+pass. Sign-off and the flat checks read the views unchanged.
 
 Refill latency
 ~~~~~~~~~~~~~~

@@ -67,6 +67,12 @@ export CTS_BUF_DISTANCE = 100
 export CTS_DELAY_BUFFER = sg13g2_buf_4
 export CTS_DELAY_STEP = 0.1
 export CTS_BALANCE_TOLERANCE = 0.04
+export CTS_PIN_TOLERANCE = 0.01
+
+# Copy the logic on detours of the paths within DETOUR_SLACK ns of the
+# clock at placement, where it stands over DETOUR_REACH um from both ends
+export DETOUR_SLACK = 0.3
+export DETOUR_REACH = 800
 
 # Repair after the tree
 export SETUP_MARGIN = 0.05

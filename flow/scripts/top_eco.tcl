@@ -26,6 +26,57 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Balance the partitions' clock pins on the routed extraction
+# The four branches of the top's trunk are built alike and balanced at
+# placement, where the pins' arrivals lay within 0.011 ns, but the routes
+# differ: in the fifth pass the east pins (u_part2, u_part3) came 0.035 and
+# 0.046 ns after the west ones at the slow corner, and that difference
+# added to the clock skew across both levels. Each pin more than
+# CTS_PIN_TOLERANCE ns before the latest tries one smaller size of the two
+# buffers that feed it alone, and keeps the one that brings it closest to
+# the latest pin without passing it. A buf_8 in place of a buf_16 adds
+# about 0.03 ns (clock_partN_1) or 0.06 ns (clock_partN_2).
+proc part_pin_arrival {number} {
+  sta::worst_slack_cmd max
+  set pin [get_pins u_part$number/core_clk]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [expr {[dict get [dict get $times core_clk] slow] * 1e9}]
+}
+set pin_arrivals [lmap number {0 1 2 3} {part_pin_arrival $number}]
+set latest_pin [tcl::mathfunc::max {*}$pin_arrivals]
+puts "top: partition clock pins at [join [lmap a $pin_arrivals {format %.3f $a}] {, }] ns before balancing"
+foreach number {0 1 2 3} {
+  set arrival [lindex $pin_arrivals $number]
+  if {$latest_pin - $arrival <= $::env(CTS_PIN_TOLERANCE)} {
+    continue
+  }
+  set best_gap [expr {$latest_pin - $arrival}]
+  set best {}
+  foreach name [list clock_part${number}_1 clock_part${number}_2] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "top: no trunk buffer $name"
+    }
+    set original [[$inst getMaster] getName]
+    foreach master {sg13g2_buf_8 sg13g2_buf_4} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      set trial [part_pin_arrival $number]
+      set gap [expr {$latest_pin - $trial}]
+      if {$gap >= -0.005 && $gap < $best_gap} {
+        set best_gap $gap
+        set best [list $name $master]
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $original]
+  }
+  if {[llength $best] > 0} {
+    lassign $best name master
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+    puts [format "top: u_part%d pin from %.3f to %.3f ns with %s as %s" $number $arrival [part_pin_arrival $number] $name $master]
+  }
+}
+puts "top: partition clock pins at [join [lmap number {0 1 2 3} {format %.3f [part_pin_arrival $number]}] {, }] ns after balancing"
+
 # Find the drivers near their capacitance limit
 # repair_design estimates wires and passes over these routed nets, so each
 # driver gets a buffer beside it for the loads more than 20 um away. The

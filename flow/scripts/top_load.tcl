@@ -141,3 +141,49 @@ proc repair_setup {args} {
   repair_timing -setup {*}$args
   unset_case_analysis [get_ports scan_en]
 }
+
+# Time the partitions' outputs at their budgets
+# The partition's SDC gives each output group a delay outside it, counted
+# from its registers' mean clock arrival, and the partition closes its side
+# against that. The top closes its own side against the same budget: in the
+# flow's sessions each output's clock-to-output arc is timed as late as the
+# budget lets the partition drive it, not as early as the partition happens
+# to. Timed with the view's arcs, the stream outputs' paths showed 1.9 ns to
+# spare, kept single-drive cells on 0.07 to 0.12 pF, and their top side
+# missed its budget by 0.242 ns in the fifth pass. Only the late (setup)
+# delay is assigned, so hold still sees the view's arcs, and it is divided
+# by the SDC's late cell derate of 1.05, which the timer applies to it
+# again. Sign-off and the flat checks read the views unchanged.
+proc budget_partition_outputs {} {
+  set period 8.333
+  set uncertainty 0.25
+  set late_derate 1.05
+  set link_budget [expr {$period - $uncertainty - 3.5}]
+  set groups [list \
+    [list $link_budget {sp_req_valid sp_req_write sp_req_slot[*] sp_req_head[*] sp_req_data[*] ms_valid ms_data[*] ms_last ms_empty ms_partial ms_pass_end ms_colmajor bist_fail[*] drop_count[*]}] \
+    [list 3.7 {in_ready}]]
+  set count 0
+  foreach corner $::corners {
+    set mean [view_register_latency $corner]
+    foreach inst [get_cells -quiet -filter "ref_name == fmu_part" *] {
+      set name [get_full_name $inst]
+      set clock_pin [get_pins $name/core_clk]
+      foreach group $groups {
+        lassign $group budget names
+        set delay [expr {($mean + $period - $uncertainty - $budget) / $late_derate}]
+        foreach pattern $names {
+          set pins [get_pins -quiet $name/$pattern]
+          if {[llength $pins] == 0} {
+            error "top: $name has no output $pattern to budget"
+          }
+          foreach pin $pins {
+            sta::set_assigned_delay -cell -corner $corner -max -from $clock_pin -to $pin $delay
+            incr count
+          }
+        }
+      }
+    }
+  }
+  puts "top: $count partition output arcs timed at their budgets"
+}
+budget_partition_outputs

@@ -7,6 +7,29 @@ estimate_parasitics -placement
 repair_design -match_cell_footprint
 estimate_parasitics -placement
 repair_setup -skip_last_gasp
+
+# Copy the logic that late paths run out to and back from
+# See top_detours.tcl. Each round's copies get their long input nets
+# buffered before the next round looks again, and setup is repaired once
+# more at the end.
+source [file join [file dirname [info script]] top_clock.tcl]
+source [file join [file dirname [info script]] top_detours.tcl]
+set copied 0
+for {set round 1} {$round <= 3} {incr round} {
+  set_case_analysis 0 [get_ports scan_en]
+  set count [undo_detours $::env(DETOUR_SLACK) $::env(DETOUR_REACH)]
+  unset_case_analysis [get_ports scan_en]
+  if {$count == 0} {
+    break
+  }
+  incr copied $count
+  estimate_parasitics -placement
+  repair_design -match_cell_footprint
+}
+if {$copied > 0} {
+  estimate_parasitics -placement
+  repair_setup -skip_last_gasp
+}
 detailed_placement
 check_placement -verbose
 global_connect
