@@ -12,18 +12,19 @@ current RTL, also from random start states, and the RTL assertions hold in
 those runs. Runs are named as in *Run records of the fail-bitmap sort-merge
 unit*.
 
-The following covers have run on the final design, which is the fifth
-layout pass, the make signoff run of release 1.0:
+The following covers have run on the final design, which is the sixth
+layout pass (the partition's layout is release 1.0's, its top rebuilt at
+bf72053):
 
-- the sign-off run of the partition (signoff fmu_part of 13:21), which
+- the sign-off run of the partition (signoff fmu_part of 17:49), which
   passes every check
-- the sign-off run of the top (signoff fmu_top of 15:57), which passes
-  every check but setup, 0.100 ns short on 28 paths from one input at the
-  slow corner
+- the sign-off run of the top (signoff fmu_top of 19:57), which passes
+  every check
 - flat timing across both levels in every mode at both corners, clock skew,
   link loads and the partition port budgets, scan shift through all 20
   chains, the netlist MBIST, the four-state run and idle power on the final
-  netlists (own-checks of 14:46, idle power at 15:32)
+  netlists (own-checks of 19:05); all pass but the top's side of the spill
+  input hold budget at the fast corner, 0.005 ns short
 
 Where a cover below names an earlier pass, its figure is from that pass.
 
@@ -372,5 +373,6 @@ landed. The reader worked cases through the RTL and ran nothing.
      - idle run and a record after a long idle gap, every bench run from four
        start states, and a bench built without each enable term in turn, which
        failed every time. Idle power on the synthesized netlists is 8.1%
-       (9.770 of 120.869 mW), and 9.9% on the fifth pass's final netlists
-       with parasitics (own-checks of 14:46, idle power at 15:32).
+       (9.770 of 120.869 mW), 9.9% on the fifth pass's final netlists
+       with parasitics (own-checks of 14:46, idle power at 15:32) and
+       10.0% on the sixth pass's (own-checks of 19:05).

@@ -958,6 +958,66 @@ worst over the slow and fast corners.
      - not run
      - 17 min 59 s
      - exit 0 on a clean clone of the release commit with an empty home folder
+   * - make signoff of bf72053, top (16:58 to 18:15)
+     - top
+     - final, repair and ECO
+     - -3.156 (flow mode, scan_en free)
+     - not run
+     - +0.040 (slow, flow)
+     - 0
+     - 0 markers
+     - 40,847 cells (flow)
+     - sixth pass, on release 1.0's partition; 12 threads; 6 detours copied at placement, partition clock pins balanced in the ECO
+   * - signoff fmu_part of 17:49
+     - part
+     - sign-off
+     - +0.308
+     - 0
+     - +0.050
+     - not run
+     - 0
+     - 747,368 um2 cell area
+     - SIGNOFF PASS, 30 checks, beside the sixth pass's top flow
+   * - signoff-record fmu_top of 18:31
+     - top
+     - figures recorded
+     - +0.038
+     - 0
+     - +0.040
+     - not run
+     - not run
+     - 745,820 um2 cell area
+     - signoff --record on the top's final files of the sixth pass
+   * - own-checks of 19:05
+     - both
+     - own checks on the sign-off files
+     - +0.038 (func, slow, flat)
+     - 0
+     - +0.033 (fast, flat)
+     - not run
+     - not run
+     - 53.2% and 52.4%
+     - every check passes but the spill input hold budget's top side at fast (-0.005 ns); skew 0.697 ns, idle power 10.0%
+   * - CI dry run of bf72053
+     - both
+     - CI
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 18 min 53 s
+     - exit 0 on a clean clone with an empty home folder
+   * - signoff fmu_top of 19:57
+     - top
+     - sign-off
+     - +0.038
+     - 0
+     - +0.040
+     - not run
+     - 0
+     - 42,089 placed cells
+     - SIGNOFF PASS, 31 checks, DRC in 6,151 s; sixth pass
 
 The percentages are the utilization of the free rows by the placed cells.
 The cells of a top run are the top's own cells, without the partitions.
@@ -986,3 +1046,4 @@ The runs that decided something have a record of their own:
 - *Fourth layout pass, the release run*
 - *Fifth layout pass, release 1.0*
 - *Release 1.0*
+- *Sixth layout pass, the top closed*
