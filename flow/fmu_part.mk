@@ -52,10 +52,14 @@ $(PART_BUILD)/groute.digest: $(PART_BUILD)/cts.odb $(PART_GROUTE_SCRIPTS) $(PART
 $(PART_BUILD)/route.digest: $(PART_BUILD)/grouted.odb $(PART_ROUTE_SCRIPTS) $(PART_SDC) part-force
 $(PART_BUILD)/final.digest: $(PART_BUILD)/routed.odb $(PART_FINAL_SCRIPTS) $(PART_SDC) part-force
 
+# Several makes may weigh the same digest at once (the own checks run four),
+# and one rewriting the .new file while another compares it read as a change
+# in the sixth pass and ran the top's final stage again. A lock on each digest
+# makes the weighing one at a time.
 $(PART_BUILD)/%.digest:
 	@mkdir -p $(@D)
-	@md5sum $(filter-out part-force,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
+	@flock $@.lock sh -ec 'md5sum $(filter-out part-force,$^) > $@.new; \
+	  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi'
 
 # Synthesis
 $(PART_BUILD)/synth.v: $(PART_BUILD)/synth.digest

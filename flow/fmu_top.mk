@@ -65,10 +65,14 @@ $(TOP_BUILD)/final.digest: $(TOP_BUILD)/repaired.odb $(TOP_VIEWS)/fmu_part.lef $
 
 # The partition's GDS is read where it lies, never built from here, so it is
 # digested without being a prerequisite.
+# Several makes may weigh the same digest at once (the own checks run four),
+# and one rewriting the .new file while another compares it read as a change
+# in the sixth pass and ran the top's final stage again. A lock on each digest
+# makes the weighing one at a time.
 $(TOP_BUILD)/%.digest:
 	@mkdir -p $(@D)
-	@md5sum $(filter-out top-force,$^) $(if $(filter final,$*),$(TOP_PART_GDS)) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "top $*: inputs changed"; fi
+	@flock $@.lock sh -ec 'md5sum $(filter-out top-force,$^) $(if $(filter final,$*),$(TOP_PART_GDS)) > $@.new; \
+	  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "top $*: inputs changed"; fi'
 
 # Write the partition views, one session each
 # Synthesis reads a port list made from the Liberty in place of the

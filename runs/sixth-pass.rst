@@ -249,7 +249,18 @@ Flat timing's summary (``build/checks/flat/summary.txt``):
    shift  fast       5.823       0.000       0      0.033       0.000       0     65347  PASS
 
 The make run's own step of own checks reads the same files and started
-after the top's sign-off run, at 19:58.
+after the top's sign-off run, at 19:58. Its utilization check, one of four
+makes that the step runs side by side, printed ``top final: inputs
+changed`` and ran the top's final stage (the ECO) again from 19:58 to
+20:12, although no input of that stage had changed: the digest file, whose
+content afterwards matched the stage's inputs as before, had been rewritten
+at 19:58:03. The cause taken from this is a race between the makes, each
+rewriting and comparing the same ``final.digest.new`` at once; it was not
+reproduced. The rerun wrote the same netlist and DEF, and SPEF bodies that
+differ only in their date line, so the sign-off files are unchanged. The
+digest rules of both levels now take a lock on each digest; six makes of
+``build/fmu_top/final.gds`` started together on a copy of this build then
+all left the stage alone.
 
 What is left
 ------------
