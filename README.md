@@ -114,7 +114,7 @@ the make targets below; each is shown to fail on a bad input by
 
 You need these installed tools: `signoff` (the project's sign-off command),
 Verilator 5, Icarus Verilog, Yosys with `read_slang`, OpenROAD with its
-`sta`, OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout with its Python module
+`sta`, OpenROAD-flow-scripts in `$FLOW_HOME`, `flock` (util-linux), KLayout with its Python module
 (`$PYTHON_EXE`) and the IHP SG13G2 kit in `$PDK_ROOT`. Make `build/` a link
 to a scratch folder if you want the build outside the checkout.
 
