@@ -1018,6 +1018,16 @@ worst over the slow and fast corners.
      - 0
      - 42,089 placed cells
      - SIGNOFF PASS, 31 checks, DRC in 6,151 s; sixth pass
+   * - CI dry run of 77956ff
+     - both
+     - CI
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 18 min 54 s
+     - exit 0 on a clean clone with an empty home folder, with the digest locks
 
 The percentages are the utilization of the free rows by the placed cells.
 The cells of a top run are the top's own cells, without the partitions.
