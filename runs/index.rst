@@ -1018,6 +1018,16 @@ worst over the slow and fast corners.
      - 0
      - 42,089 placed cells
      - SIGNOFF PASS, 31 checks, DRC in 6,151 s; sixth pass
+   * - own-checks of 20:54
+     - both
+     - own checks, the make run's own step
+     - +0.038 (func, slow, flat)
+     - 0
+     - +0.033 (fast, flat)
+     - not run
+     - not run
+     - 53.2% and 52.4%
+     - failed: channels and TopMetal2 spacing stopped on a race between its parallel makes over a stage digest, which also reran the top's ECO with the same result; both passed when run again at 20:55 under the digest locks; port budgets open as in own-checks of 19:05
    * - CI dry run of 77956ff
      - both
      - CI

@@ -249,18 +249,25 @@ Flat timing's summary (``build/checks/flat/summary.txt``):
    shift  fast       5.823       0.000       0      0.033       0.000       0     65347  PASS
 
 The make run's own step of own checks reads the same files and started
-after the top's sign-off run, at 19:58. Its utilization check, one of four
-makes that the step runs side by side, printed ``top final: inputs
-changed`` and ran the top's final stage (the ECO) again from 19:58 to
-20:12, although no input of that stage had changed: the digest file, whose
-content afterwards matched the stage's inputs as before, had been rewritten
-at 19:58:03. The cause taken from this is a race between the makes, each
-rewriting and comparing the same ``final.digest.new`` at once; it was not
-reproduced. The rerun wrote the same netlist and DEF, and SPEF bodies that
-differ only in their date line, so the sign-off files are unchanged. The
-digest rules of both levels now take a lock on each digest; six makes of
-``build/fmu_top/final.gds`` started together on a copy of this build then
-all left the stage alone.
+after the top's sign-off run, at 19:58, and ended at 20:54 with a failure.
+Four makes run side by side there, and each weighs the layout stages'
+digests. Its utilization check printed ``top final: inputs changed`` and
+ran the top's final stage (the ECO) again from 19:58 to 20:12, although no
+input of that stage had changed: the digest file was rewritten at 19:58:03
+with the same content as before. Its channels and TopMetal2 checks failed
+before they measured anything, with ``mv: cannot stat
+'build/fmu_top/abstract.digest.new'`` and the same for ``final.digest.new``:
+one make had moved or removed the ``.new`` file that another was about to
+move. The makes thus raced on the shared ``.new`` file. The ECO's rerun
+wrote the same netlist and DEF, and SPEF bodies that differ only in their
+date line, so the sign-off files stand. The other checks of the step gave
+the results of the table above (port budgets open, the rest pass).
+
+The digest rules of both levels now weigh each digest under a lock
+(353b86b). With it, six makes of ``build/fmu_top/final.gds`` started
+together on a copy of this build all left the stage alone, and
+``make own-channels`` and ``make own-metal-spacing``, run again in the
+run's checkout at 20:55, passed (15.36 um; no TopMetal2 pair too close).
 
 What is left
 ------------
