@@ -1028,6 +1028,16 @@ worst over the slow and fast corners.
      - not run
      - 53.2% and 52.4%
      - failed: channels and TopMetal2 spacing stopped on a race between its parallel makes over a stage digest, which also reran the top's ECO with the same result; both passed when run again at 20:55 under the digest locks; port budgets open as in own-checks of 19:05
+   * - make signoff of bf72053 in a clean clone (from 19:09)
+     - both
+     - final databases of both levels
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0 markers
+     - same netlists and DEF as the sixth pass
+     - partition final at 20:46, signoff fmu_part of 21:32 SIGNOFF PASS, top final at 22:00; the top's sign-off run had not ended at this entry
    * - CI dry run of 77956ff
      - both
      - CI

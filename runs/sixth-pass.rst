@@ -269,12 +269,26 @@ together on a copy of this build all left the stage alone, and
 ``make own-channels`` and ``make own-metal-spacing``, run again in the
 run's checkout at 20:55, passed (15.36 um; no TopMetal2 pair too close).
 
+A clean clone
+-------------
+
+A ``make signoff`` in a fresh clone of bf72053 with an empty build folder
+started at 19:09 on the same thread counts. Its partition reached the final
+database and GDS at 20:46, with a final netlist and DEF identical to
+release 1.0's, on which this pass's partition sign-off ran; its own
+partition sign-off run gave SIGNOFF PASS (signoff fmu_part of 21:32, 30
+checks). Its top reached the final database and GDS at 22:00, with a final
+netlist and DEF identical to this pass's and a SPEF that differs only in
+its date line. Its top sign-off run and own checks had not ended when this
+record was written, so the clean-clone run is not the run that the figures
+above cite.
+
 What is left
 ------------
 
-- The clean-clone ``make signoff`` that the sign-off asks for has not been
-  run on bf72053; this pass reused release 1.0's partition layout, whose
-  stages read the same files.
+- The clean-clone ``make signoff`` of bf72053 has not ended: its layout
+  of both levels equals this pass's, and its top's sign-off run was still
+  going (above).
 - The top's side of the spill input hold budget at fast (-0.005 ns).
 - The skew across both levels has 0.003 ns of margin, and the setup at
   slow 0.038 ns; the ingest drop counters' leaf buffer in the partition,

@@ -94,8 +94,10 @@ stands in `signoff/pending` with its figure and cause, or in this list.
   timing does.
 - The figures above come from the sixth pass, a `make signoff` whose
   partition stages were kept from release 1.0's clean-clone run because
-  their inputs had not changed; one `make signoff` from a clean clone of
-  the present commit has not been run.
+  their inputs had not changed. A `make signoff` in a clean clone of
+  bf72053 gave the same final netlists and DEF for both levels and SIGNOFF
+  PASS for the partition (signoff fmu_part of 21:32); its top sign-off run
+  had not ended when this was written.
 - Margins are thin: 0.003 ns of skew across both levels, 0.038 ns of top
   setup and 0.033 ns of flat hold. The latest clock sinks are the ingest
   unit's drop counters by each partition's south edge, whose leaf buffer
