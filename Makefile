@@ -14,7 +14,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 # The kit's layout scripts need a Python with the klayout module
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: pictures views ci results signoff signoff-part signoff-top own-targets own-targets-selftest own-probe-miss bench bench-part bench-top early early-part early-top targets targets-selftest clean
+.PHONY: pictures views ci results signoff signoff-part signoff-top signoff-top-clear own-run own-targets own-targets-selftest own-probe-miss bench bench-part bench-top early early-part early-top targets targets-selftest clean
 
 # Continuous integration: the README's test command
 ci: bench part-place early targets targets-selftest own-selftest own-targets-selftest
@@ -23,11 +23,12 @@ ci: bench part-place early targets targets-selftest own-selftest own-targets-sel
 results: signoff pictures
 
 # Both levels to GDS, the sign-off command on each, and the own checks
-# Two jobs: once the partition is routed, its sign-off run overlaps the top's
-# flow. The top's sign-off run waits for both, because its levels check reads
-# the partition's report.
+# Once the partition is routed, its sign-off run overlaps the top's flow. The
+# top's sign-off run waits for both, because its levels check reads the
+# partition's report. The own checks start once the top's sign-off run has
+# extracted its parasitics, and run beside its DRC deck.
 signoff:
-	$(MAKE) -j 2 own-targets
+	$(MAKE) -j 3 own-targets
 
 # Each level's flow runs in a make of its own: the top's make finds the
 # routed partition and writes its views from it.
@@ -47,9 +48,15 @@ signoff-part: part-built
 	signoff run signoff/fmu_part.toml -j $(PART_SIGNOFF_JOBS) --out build/signoff/fmu_part \
 	  || echo "signoff fmu_part did not pass, see build/signoff/fmu_part" > build/signoff/fmu_part.verdict
 
-signoff-top: signoff-part top-built
+# The last run's netlist and parasitics go first, so that the own checks
+# wait for this run's
+.PHONY: signoff-top-clear
+signoff-top-clear: signoff-part top-built
 	@mkdir -p build/signoff
 	rm -f build/signoff/fmu_top.verdict
+	rm -rf build/signoff/fmu_top/layout build/signoff/fmu_top/parasitics
+
+signoff-top: signoff-top-clear
 	signoff run signoff/fmu_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/fmu_top \
 	  || echo "signoff fmu_top did not pass, see build/signoff/fmu_top" > build/signoff/fmu_top.verdict
 
@@ -58,9 +65,18 @@ signoff-top: signoff-part top-built
 signoff-views: top-built
 	$(MAKE) views
 
-own-targets: signoff-top signoff-views
+# The own checks read the sign-off runs' netlists and parasitics
+.PHONY: own-run
+own-run: signoff-top-clear signoff-views
+	@mkdir -p build/own
+	rm -f build/own/status
 	status=0; \
-	scripts/own_checks.sh || status=1; \
+	scripts/wait_extraction.sh && scripts/own_checks.sh || status=1; \
+	echo $$status > build/own/status
+
+own-targets: signoff-top own-run
+	status=0; \
+	if [ "$$(cat build/own/status 2>/dev/null)" != 0 ]; then echo "own checks did not pass, see build/own"; status=1; fi; \
 	for level in fmu_part fmu_top; do \
 	  if [ -s build/signoff/$$level.verdict ]; then cat build/signoff/$$level.verdict; status=1; fi; \
 	done; \
@@ -77,6 +93,19 @@ own-targets-selftest:
 	  scripts/own_checks.sh > build/selftest/own_listed.log 2>&1
 	grep -q "^OPEN probe" build/selftest/own_listed.log
 	echo "own-targets-selftest: an unlisted miss fails and a listed one stays open, as they must"
+	rm -rf build/selftest/wait
+	mkdir -p build/selftest/wait/out
+	touch -d "1 minute ago" build/selftest/wait/since
+	echo "{}" > build/selftest/wait/out/report.json
+	if WAIT_OUT=build/selftest/wait/out WAIT_SINCE=build/selftest/wait/since \
+	  scripts/wait_extraction.sh > build/selftest/wait_ended.log 2>&1; then \
+	  echo "own-targets-selftest: the wait passed a sign-off run without parasitics"; exit 1; fi
+	grep -q "^wait_extraction: FAIL, the sign-off run in build/selftest/wait/out ended without" build/selftest/wait_ended.log
+	if WAIT_OUT=build/selftest/wait/out WAIT_SINCE=build/selftest/wait/missing \
+	  scripts/wait_extraction.sh > build/selftest/wait_missing.log 2>&1; then \
+	  echo "own-targets-selftest: the wait passed without the top's GDS"; exit 1; fi
+	grep -q "^wait_extraction: FAIL, build/selftest/wait/missing is missing" build/selftest/wait_missing.log
+	echo "own-targets-selftest: the wait for the sign-off parasitics failed a run without them, as it must"
 
 own-probe-miss:
 	@echo "probe: FAIL, a miss made on purpose"

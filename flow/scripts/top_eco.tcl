@@ -15,6 +15,7 @@ foreach corner $corners {
   }
   read_spef -corner $corner ${spef_base}_$corner.spef
 }
+budget_partition_inputs
 puts [format "top: setup %.3f ns, hold %.3f ns before the ECO" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 

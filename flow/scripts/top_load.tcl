@@ -187,3 +187,109 @@ proc budget_partition_outputs {} {
   puts "top: $count partition output arcs timed at their budgets"
 }
 budget_partition_outputs
+
+# Hold the partitions' inputs to their hold budgets
+# The partition's SDC takes the data at an input as changing no earlier than
+# its reference register's clock plus the input's minimum delay (0, or
+# -0.1 ns at the fail inputs), and closes its own hold against that. The
+# view's own hold check at an input is what the partition needs after its
+# internal delays, which it meets with room, so repairs against it left the
+# top's side of the spill input hold at -0.005 ns at the fast corner in the
+# sixth pass (u_part0/sp_req_ready). Here each input's hold check becomes
+# what its budget asks, as the own port-budget check reads it: the data's
+# earliest arrival at the pin against the pin's late clock arrival plus the
+# view's mean register latency at the corner, early-derated by 0.95 as the
+# SDC derates cells, plus the minimum delay. The timer would add the 0.05 ns
+# of hold uncertainty to the check and take off the common path's
+# pessimism, which the budget counts neither of, so each pin's check is
+# offset by the largest difference that its worst paths show. Only the ECO
+# stage, on the routed extraction, sets these checks.
+proc view_hold_pins {corner} {
+  set channel [open $::env(TOP_VIEWS)/fmu_part_$corner.lib]
+  set pins [dict create]
+  set pin ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+      set pin $name
+    } elseif {$pin ne "" && [regexp {^\s*timing_type : hold_rising;} $line]} {
+      dict set pins $pin 1
+    }
+  }
+  close $channel
+  if {[dict size $pins] == 0} {
+    error "top: no input hold checks in $::env(TOP_VIEWS)/fmu_part_$corner.lib"
+  }
+  return $pins
+}
+proc budget_partition_inputs {} {
+  set early_derate 0.95
+  set groups [list \
+    [list -0.1 {in_valid in_data[*] in_last in_colmajor}] \
+    [list 0.0 {sp_req_ready sp_rsp_valid sp_rsp_head[*] sp_rsp_data[*] sp_rsp_grant sp_rsp_slot[*] sp_rsp_noslot ms_ready bist_valid bist_port bist_write bist_addr[*] bist_data scan_in[*]}]]
+  set count 0
+  set unread 0
+  set worst ""
+  foreach corner $::corners {
+    set mean [view_register_latency $corner]
+    set checked [view_hold_pins $corner]
+    # Set the budget's check at every read input
+    set budgeted {}
+    foreach inst [get_cells -quiet -filter "ref_name == fmu_part" *] {
+      set name [get_full_name $inst]
+      set clock_pin [get_pins $name/core_clk]
+      foreach group $groups {
+        lassign $group minimum names
+        set check [expr {$early_derate * $mean + $minimum}]
+        foreach pattern $names {
+          set pins [get_pins -quiet $name/$pattern]
+          if {[llength $pins] == 0} {
+            error "top: $name has no input $pattern to budget"
+          }
+          foreach pin $pins {
+            # An input that the partition leaves unread has no check arc
+            if {[dict exists $checked [string range [get_full_name $pin] [string length $name/] end]]} {
+              sta::set_assigned_check -hold -corner $corner -from $clock_pin -to $pin $check
+              lappend budgeted [list $pin $clock_pin $check]
+              incr count
+            } else {
+              incr unread
+            }
+          }
+        }
+      }
+    }
+    # Offset each check by the uncertainty and common-path credit of its paths
+    # Each search warns again that core_clk and ring_clk share no period.
+    suppress_message STA 1010
+    foreach entry $budgeted {
+      lassign $entry pin clock_pin check
+      set offset ""
+      set least ""
+      foreach end [find_timing_paths -to $pin -path_delay min -corner $corner \
+                     -group_path_count 8 -endpoint_path_count 8 -unique_paths_to_endpoint] {
+        set arrival [expr {[$end data_arrival_time] * 1e9}]
+        set clock [expr {[[$end target_clk_path] arrival] * 1e9}]
+        set budget_slack [expr {$arrival - $clock - $check}]
+        set difference [expr {[$end slack] * 1e9 - $budget_slack}]
+        if {$offset eq "" || $difference > $offset} {
+          set offset $difference
+        }
+        if {$least eq "" || $budget_slack < $least} {
+          set least $budget_slack
+        }
+      }
+      if {$offset eq ""} {
+        continue
+      }
+      sta::set_assigned_check -hold -corner $corner -from $clock_pin -to $pin [expr {$check + $offset}]
+      if {$worst eq "" || $least < [lindex $worst 0]} {
+        set worst [list $least [get_full_name $pin] $corner]
+      }
+    }
+    unsuppress_message STA 1010
+  }
+  puts "top: $count partition input hold checks set to their budgets, $unread without a check arc"
+  if {$worst ne ""} {
+    puts [format "top: worst input hold budget slack %.3f ns at %s at the %s corner" {*}$worst]
+  }
+}
