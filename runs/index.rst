@@ -1048,6 +1048,76 @@ worst over the slow and fast corners.
      - not run
      - 18 min 54 s
      - exit 0 on a clean clone with an empty home folder, with the digest locks
+   * - top ECO trial on the sixth pass's repaired database (22:34 to 22:53)
+     - top
+     - ECO with the input hold budgets
+     - -3.159 (flow mode, scan_en free)
+     - not run
+     - +0.050 (flow, after the edits)
+     - not run
+     - 0 markers
+     - 569 cells new, moved or resized
+     - 142 hold buffers; a partial sign-off run of its timing checks read setup +0.045, hold +0.030 ns, and the own port-budget and clock-tree checks passed (spill input hold top side +0.042 ns, skew 0.696 ns)
+   * - CI dry run of 9826a8a
+     - both
+     - CI
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 14 min 32 s
+     - exit 0 on a clean clone with an empty home folder, with the own checks' new wait self-test
+   * - make signoff of 9826a8a in a clean clone (from 23:07:46)
+     - both
+     - sign-off and own checks
+     - +0.045 (top, slow)
+     - 0
+     - +0.030 (top, slow)
+     - 0
+     - 0
+     - 44,964 and 42,239 placed cells
+     - seventh pass, every figure of the README; partition final 00:21, top final 01:32; 4 h 3 min (14,569 s), exit 0
+   * - signoff fmu_part of 01:02
+     - part
+     - sign-off
+     - +0.308
+     - 0
+     - +0.050
+     - not run
+     - 0
+     - 747,368 um2 cell area
+     - SIGNOFF PASS, 30 checks, DRC in 2,269 s; seventh pass, beside the top's flow
+   * - signoff-record fmu_top of 01:49
+     - top
+     - figures recorded
+     - +0.045
+     - 0
+     - +0.030
+     - not run
+     - not run
+     - 748,157 um2 cell area
+     - signoff --record on the top's final files of the seventh pass, beside the make run
+   * - own-checks of 02:50
+     - both
+     - own checks, the make run's own step
+     - +0.045 (func, slow, flat)
+     - 0
+     - +0.042 (fast, flat)
+     - not run
+     - not run
+     - 53.2% and 52.6%
+     - every check passes; skew 0.696 ns, idle power 9.9%, spill input hold budget's top side +0.042 ns
+   * - signoff fmu_top of 03:10
+     - top
+     - sign-off
+     - +0.045
+     - 0
+     - +0.030
+     - not run
+     - 0
+     - 42,239 placed cells
+     - SIGNOFF PASS, 31 checks, DRC in 5,875 s; seventh pass
 
 The percentages are the utilization of the free rows by the placed cells.
 The cells of a top run are the top's own cells, without the partitions.
@@ -1077,3 +1147,4 @@ The runs that decided something have a record of their own:
 - *Fifth layout pass, release 1.0*
 - *Release 1.0*
 - *Sixth layout pass, the top closed*
+- *Seventh layout pass, one clean make signoff*

@@ -32,16 +32,16 @@ fmu_top,bench_refill_worst_cycles,9
 fmu_top,bench_refills_timed,3
 fmu_top,bench_workload_end_ns,102054
 fmu_top,bench_workload_start_ns,18706
-fmu_top,cell_area_um2,745816
+fmu_top,cell_area_um2,748157
 fmu_top,core_area_um2,9.28484e+06
 fmu_top,die_area_um2,9.55832e+06
 fmu_top,excepted_endpoints,3192
 fmu_top,exceptions,18
-fmu_top,hold_slack_ns,0.04018
+fmu_top,hold_slack_ns,0.030324
 fmu_top,max_delays_ns,12.666
 fmu_top,period_ns,8.333
-fmu_top,power_mw,329.011
-fmu_top,setup_slack_ns,0.037891
+fmu_top,power_mw,329.118
+fmu_top,setup_slack_ns,0.044733
 fmu_top,synth_cells,36230
 fmu_top,timed_endpoints,44000
-fmu_top,wire_length_um,3.08046e+06
+fmu_top,wire_length_um,3.0852e+06
