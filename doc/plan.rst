@@ -1156,6 +1156,16 @@ line-list builder showed 1.9 ns of slack, kept single-drive cells on 0.07
 to 0.12 pF, and their top side missed its budget by 0.242 ns in the fifth
 pass. Sign-off and the flat checks read the views unchanged.
 
+The inputs are held to their hold budgets in the same way, in the top's
+ECO stage on the routed extraction: each read input's hold check becomes
+the view's mean register latency, early-derated by 0.95, plus the input's
+minimum delay (0, or -0.1 ns at the fail inputs), offset per pin by the
+uncertainty and common-path credit that the timer applies and the budget
+does not count. The repair then holds each input with the flow's hold
+margin of 0.05 ns. Repaired against the view's own hold checks, which the
+partition meets with room, the top's side of the spill input hold missed
+its budget by 0.005 ns in the sixth pass.
+
 Refill latency
 ~~~~~~~~~~~~~~
 
