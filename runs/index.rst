@@ -1118,6 +1118,16 @@ worst over the slow and fast corners.
      - 0
      - 42,239 placed cells
      - SIGNOFF PASS, 31 checks, DRC in 5,875 s; seventh pass
+   * - CI dry run of 0ba692f
+     - both
+     - CI
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 16 min 10 s
+     - exit 0 on a clean clone with an empty home folder
 
 The percentages are the utilization of the free rows by the placed cells.
 The cells of a top run are the top's own cells, without the partitions.

@@ -309,7 +309,8 @@ CI
 
 The CI entry (``.ci/run``) on a clean clone of 9826a8a with an empty home
 folder exited 0 in 872 s (14 min 32 s), the own checks' new self-test
-for the wait included.
+for the wait included. On 0ba692f, which added this record, it exited 0
+in 970 s (16 min 10 s).
 
 What is left
 ------------
