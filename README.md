@@ -66,8 +66,8 @@ the slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C) corners.
 | Outline | the specification's frozen outline | top 3,927 x 2,434 um (9,558,318 um2), partition 960.00 x 1,833.30 um (1,759,968 um2), both at their goals | signoff fmu_part of 01:02; signoff fmu_top of 03:10 |
 | Coverage | 90% of lines and branches | partition lines 100%, branches 99.64%; top lines 100%, branches 99.82% | signoff fmu_part of 01:02; signoff fmu_top of 03:10 |
 | Mutants | 85% of 30, 70% of 20 | partition 90% and 95%; top 93% and 90% | signoff fmu_part of 01:02; signoff fmu_top of 03:10 |
-| Partition cells (synthesized) | estimate 16,000, size bar 48,000 | 36,096 | signoff fmu_part of 01:02 |
-| Top's own cells | estimate 11,500, size bar 34,500 | 36,230 synthesized, 42,239 placed | signoff fmu_top of 03:10 |
+| Partition cells | estimate 16,000, at most 48,000 in the size check | 32,886 with buffers and ties aside (36,096 synthesized in all) | signoff fmu_part of 01:02 |
+| Top's own cells | estimate 11,500, at most 34,500 in the size check | 27,918 with buffers and ties aside (36,230 synthesized in all, 42,239 placed) | signoff fmu_top of 03:10 |
 
 `BUCKET_DEPTH` is 8. Of the allowed 8 to 16 it comes nearest the estimate
 of 16,000 cells per partition, although none reaches it. The
