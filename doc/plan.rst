@@ -539,8 +539,10 @@ and the top floorplan uses that factor.
 The sign-off size check allows 1.5 times the planned 23,000 cells in the
 top's synthesized netlist, which is 34,500 cells. In run top-place of 00:39
 that netlist held 30,077 cells, the four macros and the four partition
-instances included. The size check passed on both levels in the second
-pass (runs signoff fmu_part of 15:10 and signoff fmu_top of 17:57).
+instances included. The size check counts cells with buffers and ties
+aside. It passed on both levels with 32,886 cells in the partition and
+27,918 in the top (runs signoff fmu_part of 01:02 and signoff fmu_top of
+03:10).
 
 The delay cells of `Hold budgets`_ (about 480 in each partition and 1,190 in
 the top) are inserted with the clock tree and are not in any count above.
@@ -584,16 +586,16 @@ pins are on the east edge beside the spine.
 Lane 0's prefetch queue stands above ``u_llbuf0`` in the west, while its
 list counters feed the output registers at the east edge. The lane's pop
 gate, which combines ``ll_ready`` with the lane's valid flag, serves both,
-and the placer put it beside the queue. On the fifth pass the paths from
-``ll_ready`` to the list counters therefore ran 2.6 mm west to the gate and
-2.4 mm back, about 1.5 ns of buffered wire, and missed setup at sign-off by
-0.100 ns. After its setup repair the top's placement stage copies such
-detours: on each path within 0.3 ns of missing, a run of logic cells that
-stands more than 800 um from the cells before and after it, while those two
-stand closer to each other, is copied beside the cells after it. The first
-copy reads the output of the cell before the run directly, each later copy
-the copy before it, and every other input the same net as its original, so
-the copies compute the same functions; the path's next pins move to the
+and the placer puts it beside the queue. The paths from ``ll_ready`` to the
+list counters then run 2.6 mm west to the gate and 2.4 mm back, about 1.5 ns
+of buffered wire, and missed setup by 0.100 ns (run signoff fmu_top of
+15:57). After its setup repair the top's placement stage therefore copies
+such detours: on each path within 0.3 ns of missing, a run of logic cells
+that stands more than 800 um from the cells before and after it, while those
+two stand closer to each other, is copied beside the cells after it. The
+first copy reads the output of the cell before the run directly, each later
+copy the copy before it, and every other input the same net as its original,
+so the copies compute the same functions; the path's next pins move to the
 last copy. Registers, clock gates and macros are never copied. Up to three
 rounds run, each followed by buffering of the copies' long input nets, and
 setup repair runs once more after them.
@@ -735,29 +737,26 @@ At 880 um the larger top fell to 1.53:1, and the width is now 910 um.
      - 3,766 x 2,310 (1.63:1)
      - part-place of 00:36, top-place of 00:39
 
-The first layout pass of both levels was built on this trial outline, with
-a north band of 10 um and 4 rows added above the partitions for the fail
-inputs' hold buffers and diodes, which made the die 3,766 x 2,335 um (1.61:1,
-run top-final of 04:27). See `RTL freeze and the derived outline`_.
-
 RTL freeze and the derived outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen at the commit that the first layout pass was built on, with
-the registered MBIST running flag and the snapshot fix of that pass. A later
-RTL change needs a reason from a report, a review or a failing test. Two
-changes have been made since, each with a report of that pass as its reason
-(see `Open items of the first layout pass`_). They are the registered
-free-slot candidates of the allocator, for the setup of the top, and the idle
-clock gates, for idle power.
+The RTL is frozen at the commit on which the first layout pass was built,
+with the registered MBIST running flag and the snapshot fix of that pass. A
+later RTL change needs a reason from a report, a review or a failing test.
+Two changes have been made since, each with a report of the first layout
+pass as its reason. They are the registered free-slot candidates of the
+allocator, for the setup of the top (run signoff fmu_top of 11:39), and the
+idle clock gates, for idle power (run idle-power of 11:18). The run record
+*First and second layout passes* gives both reports.
 
-The outline of the next pass is derived from the final cell areas of the
-first one, at 53% and about 1.6:1. The final areas count every standard
-cell of the routed database (scan, ties, clock tree, repair, hold and
-antenna cells) and leave fill out. The relations are those of `Outline`_,
-with the partition core width chosen for the aspect ratio and a north band
-of 10 um plus 4 rows above the partitions, which holds the hold buffers and
-diodes of the fail inputs.
+The first layout pass was built on the trial outline of `Outline`_. The
+frozen outline is derived from the final cell areas of that pass, at 53%
+and about 1.6:1. The final areas count every standard cell of the routed
+database (scan, ties, clock tree, repair, hold and antenna cells) and leave
+fill out. The relations are those of `Outline`_, with the partition core
+width chosen for the aspect ratio and a north band of 10 um plus 4 rows
+above the partitions, which holds the hold buffers and diodes of the fail
+inputs.
 
 ::
 
@@ -789,9 +788,9 @@ top's flow settings carry the die with ``OUTLINE_FROZEN`` set, and the
 partition's floorplan takes 960.00 x 1,833.30 um (core 950.40 x 1,825.74 um,
 1,980 sites by 483 rows) and still prints the outline that its synthesized
 area alone would derive. The outline holds 53% of the final cells, and
-placement therefore fills less. The first pass grew from placement to its
-final database by 59.0 / 53.0 in the partition and 58.8 / 51.3 in the top, and
-the placement check expects 47.6% and 46.2% on this outline.
+placement therefore fills less. The first layout pass grew from placement
+to its final database by 59.0 / 53.0 in the partition and 58.8 / 51.3 in
+the top, and the placement check expects 47.6% and 46.2% on this outline.
 
 Clock tree and power
 --------------------
@@ -835,19 +834,18 @@ tap is already later than the partitions, chains go ahead of the partition
 pins first. Because port budgets count from the mean clock arrival at the
 registers, latency costs a port only its 5% derate, about 0.2 ns.
 
-The branches to the four partition pins are alike in cells and length, and
-the balance session found their pins within 0.011 ns on placement estimates
-in the fifth pass, but the router laid them differently: on that pass's
-final extraction the east pins (``u_part2``, ``u_part3``) were 0.035 and
-0.046 ns later than the west ones at the slow corner, which added to the
-skew across both levels. The top's ECO stage therefore reads the partition
-pins' arrivals on its extraction and gives each pin more than 0.01 ns
-earlier than the latest one smaller size of one of the two trunk buffers
-that feed that pin alone, the one that brings it closest to the latest pin
-without passing it. A ``sg13g2_buf_8`` in place of a ``sg13g2_buf_16`` adds
-about 0.03 ns as the branch's first buffer and 0.06 ns as its last. On the
-fifth pass's final database this brought the pins from 1.100 to 1.146 ns
-to 1.122 to 1.146 ns.
+The branches to the four partition pins are alike in cells and length, but
+the router lays them differently. Pins that the balance session sets within
+about 0.01 ns on placement estimates can spread by several hundredths of a
+nanosecond on the final extraction, which adds to the skew across both
+levels. The top's ECO stage therefore reads the partition pins' arrivals on
+its extraction. For each pin more than 0.01 ns earlier than the latest one,
+it gives a smaller size to one of the two trunk buffers that feed that pin
+alone, the one that brings it closest to the latest pin without passing it.
+A ``sg13g2_buf_8`` in place of a ``sg13g2_buf_16`` adds about 0.03 ns as the
+branch's first buffer and 0.06 ns as its last. On the routes of run make
+signoff of bf72053, top, this brought the spread of the four pins from 0.073
+to 0.016 ns at the slow corner.
 
 Inside the partition the tree builder builds one tree in clusters of at most 8
 sinks with a buffer every 100 um. Because it would clock the tables later than
@@ -859,17 +857,14 @@ and their hold improves.
 Metal2 to Metal4 are blocked over the tables, so a clock net that the tree
 builder runs straight across the lower table takes a buffer in the east
 channel at global route and goes round. The tree was balanced for the
-straight wire, and on the fourth layout pass the 218 registers in the band
-above that table arrived 0.2 to 0.3 ns after the others. Global route
-therefore moves the input of each clock buffer in the channel, and of each
-clock gate, whose registers arrive more than 0.05 ns after the mean of the
-others, up the buffers that drive it, to the net whose arrival brings its
-registers' mean nearest the others'. It does so twice on placement
-estimates and once more on the global routes, and never past a channel
-buffer, so that no clock net crosses the table. On that pass's tree
-database the insertion delay at global route fell from 2.624 to 2.421 ns
-and the arrival spread of the registers from 0.542 to 0.339 ns (slow
-corner).
+straight wire, and the registers in the band above that table would arrive
+0.2 to 0.3 ns after the others (record *Fifth layout pass, release 1.0*).
+Global route therefore moves the input of each clock buffer in the channel,
+and of each clock gate, whose registers arrive more than 0.05 ns after the
+mean of the others, up the buffers that drive it, to the net whose arrival
+brings its registers' mean nearest the others'. It does so twice on
+placement estimates and once more on the global routes, and never past a
+channel buffer, so that no clock net crosses the table.
 
 Clock gates cut the clock to every group of registers that has nothing to do
 in idle. Each is an ``sg13g2_slgcp_1`` behind ``fmu_clock_gate``, with its
@@ -942,9 +937,9 @@ credit-ready registers, the bucketer's window state and slot tokens, the
 enable registers, the synchronizers and the top's copies of the drop counts
 and the partitions' MBIST fail bits. The ring runs on its own clock. Before
 these gates, 5,611 registers kept a running clock in idle (run idle-power of
-11:18). On the final netlists of the third pass, with parasitics, idle power
-is 10.3% of full load, with 1,538 registers still clocked (idle-power of
-01:30).
+11:18). With them, idle standard-cell power is 9.9% of full load on the
+final netlists with parasitics (31.997 of 321.586 mW at the typical corner,
+idle-power in own-checks of 02:50).
 
 Every enable register resets to 1, so that the gates are open while the core
 reset is asserted. A synchronized reset that powers up low never falls, and
@@ -1016,7 +1011,8 @@ and the 35 fail input bits of each partition, whose minimum input delay is 0.
 The flow does not place these cells ahead of time. The hold repair after each
 level's clock tree adds a delay cell where the timer finds a path short, and
 flat timing across both levels checks the boundary paths as a group of their
-own (+0.033 ns at the fast corner in run flat-timing of 18:45).
+own. No hold check across both levels has less than +0.042 ns at the fast
+corner (flat-timing in own-checks of 02:50).
 
 =========================================  ==========  ==========
 Boundary bit                               Slow        Fast
@@ -1068,14 +1064,14 @@ mux, so the ring ports are timed against ``core_clk``. Their budget counts
 from the mean arrival over all registers of the block, most of which lie in
 the partitions, while the ring registers sit behind the mux on a branch of
 their own. Read flat across both levels with 5% OCV on the whole insertion
-delay, the second pass missed hold in shift mode by 0.057 ns at the slow
-corner on the nine ring inputs, where the sign-off session of the top alone
-met it (run record *Second layout pass, on the frozen outline*). The top's
-stitch stage therefore puts a delay cell (``sg13g2_dlygate4sd3_1``) after the
-port buffer of each ring input. The budget leaves 24 ns of the 40 ns period
-inside the block, and the cell costs little setup. With them, shift-mode
-hold across both levels is +0.068 ns at the slow corner and +0.043 ns at
-the fast corner in the fifth pass (own-checks of 14:46).
+delay, the nine ring inputs missed hold in shift mode by 0.057 ns at the
+slow corner (run flat-timing of 18:45), where the sign-off session of the
+top alone met them. The top's stitch stage therefore puts a delay cell
+(``sg13g2_dlygate4sd3_1``) after the port buffer of each ring input. The
+budget leaves 24 ns of the 40 ns period inside the block, and the cell
+costs little setup. With these cells, shift-mode hold across both levels is
++0.068 ns at the slow corner and +0.042 ns at the fast corner (flat-timing
+in own-checks of 02:50).
 
 Port budgets of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1088,14 +1084,14 @@ minimum of -0.1 ns. The partition holds data that changes up to 0.1 ns before
 the early clock arrival at its reference register, which leaves the top room
 for the derate on its clock tree.
 
-The first split gave the top 0.4 ns on the fail inputs and 1.0 ns on the test
-pins. Read flat on the layout of the third pass, the top's side took 1.03 ns
-on the fail inputs, of which about 0.6 ns are the delay cells that hold under
-OCV needs after each fail port buffer (one delay cell for each boundary bit,
-as the clock plan reserves), and 1.27 to 1.34 ns on the scan pins across the
-spine, while the partition's side kept 1.05 ns and 1.18 ns to spare (run
-record *Third layout pass, with the idle clock gates*). The split below gives
-the top those delays with margin and leaves the partition the rest.
+The split below gives the top, with margin, what its side took on the layout
+of the third pass, read flat, and leaves the partition the rest. The top's
+side took 1.03 ns on the fail inputs, of which about 0.6 ns are the delay
+cells that hold under OCV needs after each fail port buffer (one delay cell
+for each boundary bit, as the clock plan reserves), and 1.27 to 1.34 ns on
+the scan pins across the spine, against 0.4 ns and 1.0 ns in an earlier
+split. The partition's side kept 1.05 ns and 1.18 ns to spare (run record
+*Fourth layout pass, the release run*).
 
 .. list-table::
    :header-rows: 1
@@ -1151,10 +1147,11 @@ partition output's clock-to-output arc (the registered ports above and
 register latency of the partition's view plus the period less the
 uncertainty and the budget, divided by the late derate, which the timer
 applies again. Only the late arc is set, so hold still reads the view.
-Timed with the view's own arcs, the stream outputs' paths into the
-line-list builder showed 1.9 ns of slack, kept single-drive cells on 0.07
-to 0.12 pF, and their top side missed its budget by 0.242 ns in the fifth
-pass. Sign-off and the flat checks read the views unchanged.
+Timed with the view's own arcs instead, the stream outputs' paths into the
+line-list builder show about 1.9 ns of slack, the repair leaves
+single-drive cells on 0.07 to 0.12 pF, and their top side missed its budget
+by 0.242 ns (own-checks of 14:46). Sign-off and the flat checks read the
+views unchanged.
 
 The inputs are held to their hold budgets in the same way, in the top's
 ECO stage on the routed extraction: each read input's hold check becomes
@@ -1162,9 +1159,11 @@ the view's mean register latency, early-derated by 0.95, plus the input's
 minimum delay (0, or -0.1 ns at the fail inputs), offset per pin by the
 uncertainty and common-path credit that the timer applies and the budget
 does not count. The repair then holds each input with the flow's hold
-margin of 0.05 ns. Repaired against the view's own hold checks, which the
-partition meets with room, the top's side of the spill input hold missed
-its budget by 0.005 ns in the sixth pass.
+margin of 0.05 ns. Repaired against the view's own hold checks instead,
+which the partition meets with room, the top's side of the spill input
+hold missed its budget by 0.005 ns at the fast corner (own-checks of
+19:05). With the budgets it has +0.042 ns there, and the stream input's
+top side +0.013 ns (own-checks of 02:50).
 
 Refill latency
 ~~~~~~~~~~~~~~
@@ -1358,14 +1357,10 @@ runs with every bit at 0, seeds 1 to 3 and every bit at 1 (run random starts
 of 23:35).
 
 The mutant check has bars of 26 of 30 over all modules and 14 of 20 in
-control logic. The first run caught 23 and 16 (run first mutants). The top
-caught 27 of 30 and 19 of 20 (run mutants at c440c96), and the partition 26
-of 30 and 19 of 20 (run mutants on the RTL of 23:40). On commit d0ecf7b the
-top caught 26 of 30, exactly at the bar, and the partition 27 of 30, both
-19 of 20 in control logic (run mutants at d0ecf7b). On the RTL with the idle
-clock gates the partition caught 90% and 95% (run record *Mutant survivors
-after the testbench work*). The survivors and the reasons no port test
-reaches them are listed in that record.
+control logic. The partition catches 90% and 95%, and the top 93% and 90%
+(runs signoff fmu_part of 01:02 and signoff fmu_top of 03:10). The
+survivors and the reasons no port test reaches them are listed in the run
+record *Mutant survivors after the testbench work*.
 
 Scan and MBIST
 ~~~~~~~~~~~~~~
@@ -1378,99 +1373,15 @@ latch. At the top that is the ring registers, which shift behind the ring
 clock mux. A scan shift simulation passes a pattern through every chain.
 
 March C- makes 10 operations on each of the 512 words. Port A of all twelve
-macros takes 5,120 cycles and port B of the ten two-port macros another 5,120,
-which makes 10,240 cycles in all. The command bus, the collar registers, the
-read and the compare add 9 edges of pipeline, and ``mbist_done`` then waits
-about 3 ``ring_clk`` periods until the ring holds the results. The mbist run
-counts 10,263 cycles (run bench at c440c96, and 10,249 before the wait was
-added) against the limit of 20,000. Because ``mbist_done`` rises only after
-the ring has captured the results, a session needs ``ring_clk`` running and
+macros takes 5,120 cycles and port B of the ten two-port macros another
+5,120, which makes 10,240 cycles in all. The command bus, the collar
+registers, the read and the compare add 9 edges of pipeline, and
+``mbist_done`` then waits about 3 ``ring_clk`` periods until the ring holds
+the results. The mbist run counts 10,263 cycles against the limit of 20,000,
+on the RTL (run bench at c440c96) and on the final netlists (netlist-mbist
+in own-checks of 02:50). Because ``mbist_done`` rises only after the ring
+has captured the results, a session needs ``ring_clk`` running and
 ``ring_rst_n`` released.
-
-First layout pass
------------------
-
-Both levels went from the frozen RTL through detailed routing in one pass,
-with the trial outline of `Outline`_, and to GDS. The partition was routed
-first, and its timing views were written from its final database, one corner a
-session, with the parasitics of that corner. The top was then built on those
-views, and its GDS holds the partition's layout in each of the four instances.
-Both levels were then repaired on their routes. The partition took two rounds
-on its own extractions, and the top took one round on the scaled extraction of
-its routes and one ECO round on its final database. The run records *Partition
-layout, first pass*, *Top layout, first pass*, *Repair rounds on the routes*
-and *Own checks, scan and netlist runs of the first pass* give the rounds, the
-causes and the figures.
-
-The partition passes the sign-off command in full (run signoff fmu_part of
-09:39). The top passes it except for the first two items below, which keep
-its run open (run signoff fmu_top of 11:39, on the top ECO of 10:15), and
-the own idle-power check fails on the third.
-
-Open items of the first layout pass
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Each item below stood in the pending list of the sign-off configuration,
-with its figure. The second pass took up all three.
-
-- The top misses setup by 0.140 ns at the slow corner on 43 endpoints, all
-  in the spill allocator's free-slot search over 256 slots. On the worst
-  path a ``sg13g2_a221oi_1``, the only size of that cell, drives 93 fF in
-  1.73 ns, and repair on the scaled extraction of the routes reaches no
-  further. The search must find the next free slot a cycle ahead, from a
-  registered copy of the free mask, which is an RTL change with this report
-  as its reason.
-- One response register of link 3 (``sp_rsp_data[25]``) drives 328.5 fF at
-  the slow corner against 300 fF, on its 1.1 mm net to partition 3. Each
-  ECO round routes the nets at the partition pins again, and the link-3
-  response nets move around the limit with them. The next pass places the
-  link-3 response registers near partition 3, or buffers every net of that
-  bus.
-- Idle standard-cell power is 23.3% of full load on the final netlists with
-  their parasitics (run idle-power of 11:18), and 30.6% on the synthesized
-  ones (run record *Own checks, scan and netlist runs of the first pass*),
-  against 15%. It is the clock power of the 5,611 registers that stay clocked
-  in idle and of the tree branches that feed them. The table wrappers'
-  registers, the ingest queue, the heads, the merged stream and the links must
-  move behind gates whose enables come from registers, as the clock gating
-  above requires, which is an RTL change with this report as its reason.
-
-Second layout pass
-~~~~~~~~~~~~~~~~~~
-
-The second pass built both levels on the frozen outline from a clean
-checkout with ``make results`` (runs make-results of 8589f42 and of
-4b8e1f3), with the allocator's registered candidates and the interface
-registers under the partitions' pins. The run record *Second layout pass,
-on the frozen outline* gives its stages and figures.
-
-The partition met timing in every mode and corner at sign-off (run signoff
-fmu_part of 15:10). It failed on one table data pin's slew limit, which the
-repair rounds now buffer, and on its record of figures. The make run
-stopped in the top's ECO session, so the top has no final database from
-it. Its repaired database, streamed by hand and read by the sign-off
-command (run signoff fmu_top of 17:57), meets every slack item in every
-mode and corner, with setup +0.054 ns and hold +0.027 ns, and its worst
-func-mode path is in link 1 rather than in the allocator. That reading
-fails on one antenna ratio, on four face clock buffers that each drive 16
-loads, on one load of 300.1 fF, and on the levels and record checks. The own
-checks on the same files read 3.691 ns of insertion delay and 0.703 ns of
-skew at the slow corner across both levels, 3 ps over the limit, and flat
-timing missed shift-mode hold at the slow corner by 0.057 ns on the nine
-ring inputs.
-
-These changes came after the pass and are not in its make run:
-
-- The interface registers are placed before the top's global placement,
-  because moving them after it left long nets behind small gates on the
-  links.
-- The balance session splits tree buffers that drive more than 8 loads,
-  which are the four face buffers above.
-- The ECO repairs setup with ``scan_en`` held low and goes on past a stop
-  of the incremental router.
-- The top's stitch stage pads the ring inputs (see `Port budgets of the
-  top`_).
-- The idle clock gates are in the RTL.
 
 Changes against the architecture plan
 -------------------------------------

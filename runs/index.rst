@@ -1151,6 +1151,7 @@ The runs that decided something have a record of their own:
 - *Own checks, scan and netlist runs of the first pass*
 - *Repair rounds on the routes*
 - *Second layout pass, on the frozen outline*
+- *First and second layout passes*
 - *Layout misses by class*
 - *Third layout pass, with the idle clock gates*
 - *Fourth layout pass, the release run*

@@ -111,6 +111,14 @@ because the budget does not shrink with the corner.
 Partition clock pins in the ECO
 -------------------------------
 
+The balance session had set the four partition pins within 0.011 ns on
+placement estimates in the fifth pass, but the router laid the branches
+differently. On that pass's final extraction the east pins (``u_part2``,
+``u_part3``) were 0.035 and 0.046 ns later than the west ones at the slow
+corner, which added to the skew across both levels. Tried on the fifth
+pass's final database, the trunk-buffer sizing brought the pins from
+1.100 to 1.146 ns to 1.122 to 1.146 ns. In this pass's ECO it read:
+
 ::
 
    top: partition clock pins at 1.102, 1.126, 1.175, 1.149 ns before balancing
