@@ -12,19 +12,24 @@ current RTL, also from random start states, and the RTL assertions hold in
 those runs. Runs are named as in *Run records of the fail-bitmap sort-merge
 unit*.
 
-The following covers have run on the final design, which is the sixth
-layout pass (the partition's layout is release 1.0's, its top rebuilt at
-bf72053):
+The released design is release 1.1. The results of its run stand in the
+run record *Release 1.1*, and the covers below name the runs made before
+it.
 
-- the sign-off run of the partition (signoff fmu_part of 17:49), which
+Release 1.0 went out from the fifth layout pass with its top 0.100 ns short
+of setup (signoff fmu_top of 15:57). The seventh layout pass is one ``make
+signoff`` in a clean clone of 9826a8a. Its partition rebuilds to release
+1.0's layout unchanged, and its top closes timing with the partitions'
+inputs held to their hold budgets in the ECO. These covers have run on it:
+
+- the sign-off run of the partition (signoff fmu_part of 01:02), which
   passes every check
-- the sign-off run of the top (signoff fmu_top of 19:57), which passes
+- the sign-off run of the top (signoff fmu_top of 03:10), which passes
   every check
 - flat timing across both levels in every mode at both corners, clock skew,
   link loads and the partition port budgets, scan shift through all 20
   chains, the netlist MBIST, the four-state run and idle power on the final
-  netlists (own-checks of 19:05); all pass but the top's side of the spill
-  input hold budget at the fast corner, 0.005 ns short
+  netlists (own-checks of 02:50), which all pass
 
 Where a cover below names an earlier pass, its figure is from that pass.
 
@@ -119,9 +124,10 @@ Review of the plan
        the 2,064 macro inputs. The delay cells come with the clock tree.
        Before them the placed partition showed -0.745 ns of hold at the
        table input registers with ideal clocks (run part-place of 00:36).
-     - sign-off hold at every macro pin, slow and fast corners: +0.050 ns
-       in the partition (signoff fmu_part of 05:34) and +0.047 ns in the
-       top (signoff fmu_top of 08:33)
+     - sign-off hold at every macro pin, slow and fast corners: every
+       hold check passes, the worst at +0.050 ns in the partition (signoff
+       fmu_part of 01:02) and +0.030 ns in the top (signoff fmu_top of
+       03:10)
    * - R9
      - The macro fixes the partition width and so the die width, and at 1.6:1
        a short partition area lands in the top as 24 to 33% utilization at a
@@ -132,10 +138,12 @@ Review of the plan
        BUCKET_DEPTH to 8. The floorplan reserves 72 um for the east channel,
        and the partition is widened to 910 um so that the trial outline
        of 3,766 x 2,310 um comes to 1.63:1. The outline is fixed at RTL
-       freeze.
+       freeze, with a partition of 960.00 x 1,833.30 um and a die of 3,927
+       x 2,434 um (1.61:1).
      - target check on both levels: 53.0% in the partition (run part-place
        of 00:36) and 53.7% in the top (run top-place of 00:39), on the
-       trial outline
+       trial outline, and 53.2% and 52.6% on the final databases of the
+       frozen outline (own-checks of 02:50)
    * - R10
      - A partition flop and a top flop share only the trunk, so 5% OCV on the
        2.0 ns below it costs 0.1 to 0.2 ns of hold on about 900 boundary bits.
@@ -144,8 +152,8 @@ Review of the plan
        one buffer, and every boundary bit gets a delay cell on its receiving
        side.
      - flat timing across both levels, slow and fast corners, all three
-       modes: hold +0.027 ns at fast and +0.087 ns at slow in every mode
-       (flow-files checks of 06:45)
+       modes: hold +0.042 ns at fast and +0.068 ns at slow in every mode
+       (own-checks of 02:50)
    * - R11
      - With the outside capture clock taken as having no latency, the
        insertion delay would be capped at about 3.2 ns.
@@ -154,8 +162,8 @@ Review of the plan
        registers, latency costs a port only its 5% derate. The specification
        states this.
      - sign-off timing of the port budgets after the clock tree (signoff
-       fmu_part of 05:34), and both sides of each budget read flat
-       (flow-files checks of 06:45)
+       fmu_part of 01:02), and both sides of each budget read flat, every
+       group and side holding at slow and fast (own-checks of 02:50)
 
 Second review of the plan
 -------------------------
@@ -266,8 +274,9 @@ with them.
      - Fixed. ``mbist_done`` now rises only once the ring holds the
        results, and the ring clears them while a session runs.
      - mbist run and mbist run with faults (pass at c440c96 with 10,263
-       cycles). A reset in the first edge after ``mbist_done`` is not yet a
-       directed case.
+       cycles). The mbist run asserts the core reset before the first edge
+       after ``mbist_done``, checks the results held through it, and checks
+       that a second session shows them cleared while it runs.
    * - C4
      - Early closes for want of a spill slot depend on timing, so the same
        input can give different windows.
@@ -374,5 +383,6 @@ landed. The reader worked cases through the RTL and ran nothing.
        start states, and a bench built without each enable term in turn, which
        failed every time. Idle power on the synthesized netlists is 8.1%
        (9.770 of 120.869 mW), 9.9% on the fifth pass's final netlists
-       with parasitics (own-checks of 14:46, idle power at 15:32) and
-       10.0% on the sixth pass's (own-checks of 19:05).
+       with parasitics (own-checks of 14:46, idle power at 15:32), 10.0%
+       on the sixth pass's (own-checks of 19:05) and 9.9% on the seventh
+       pass's (own-checks of 02:50).
