@@ -175,9 +175,16 @@ proc copy_detour {run before nexts number} {
     $next connect $path_net
     lappend moved $old
   }
-  # Take out buffers left without loads
-  foreach net [lsort -unique $moved] {
-    remove_unloaded_buffers $net
+  # Take out buffers left without loads, in the order of their net names
+  # Sorting the handles themselves orders the nets by their addresses in
+  # memory, which differ from run to run; the order of removal decides which
+  # free database slots later buffers take, and with them the later stages.
+  set moved_by_name [dict create]
+  foreach net $moved {
+    dict set moved_by_name [$net getName] $net
+  }
+  foreach name [lsort [dict keys $moved_by_name]] {
+    remove_unloaded_buffers [dict get $moved_by_name $name]
   }
   puts [format "top: detour %d: %s copied to (%.0f, %.0f) for %d pins" $number [join $copies {, }] $x $y [llength $nexts]]
 }
