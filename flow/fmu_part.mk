@@ -20,14 +20,14 @@ PART_ORFS_MAKE := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/
 PART_RTL := rtl/fmu_pkg.sv $(sort $(wildcard rtl/fmu_part*.sv)) rtl/fmu_sram_2p.sv \
   rtl/fmu_mbist_collar.sv rtl/fmu_clock_gate.sv rtl/fmu_reset_sync.sv rtl/fmu_sync.sv
 PART_FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,kit.tcl floorplan.tcl macros.tcl pins.tcl scan.tcl pdn.tcl)
-PART_PLACE_SCRIPTS := $(addprefix flow/scripts/,kit.tcl place.tcl checks.tcl global_place.tcl repair.tcl report.tcl)
+PART_PLACE_SCRIPTS := $(addprefix flow/scripts/,kit.tcl place.tcl checks.tcl global_place.tcl read_capture.tcl repair.tcl report.tcl)
 # The tree is built on the placed database until the scan stitcher exists
 PART_CTS_INPUT := $(if $(wildcard flow/scripts/scan_stitch.tcl),$(PART_BUILD)/stitched.odb,$(PART_BUILD)/placed.odb)
 PART_STITCH_SCRIPTS := $(addprefix flow/scripts/,kit.tcl stitch.tcl scan_stitch.tcl)
 PART_CTS_SCRIPTS := $(addprefix flow/scripts/,corners.tcl cts.tcl cts_repair.tcl repair_test_mode.tcl stage_report.tcl)
 PART_GROUTE_SCRIPTS := $(addprefix flow/scripts/,corners.tcl global_route.tcl repair_test_mode.tcl stage_report.tcl)
 PART_ROUTE_SCRIPTS := $(addprefix flow/scripts/,corners.tcl route.tcl route_antennas.tcl spef_corners.tcl stage_report.tcl)
-PART_FINAL_SCRIPTS := $(addprefix flow/scripts/,corners.tcl final.tcl repair_test_mode.tcl route_antennas.tcl spef_corners.tcl stage_report.tcl stream.py)
+PART_FINAL_SCRIPTS := $(addprefix flow/scripts/,corners.tcl electrical.tcl final.tcl repair_test_mode.tcl route_antennas.tcl spef_corners.tcl stage_report.tcl stream.py)
 
 .PHONY: part-synth part-floorplan part-place part-stitch part-cts part-groute part-route part-final part-force
 

@@ -46,22 +46,22 @@ $(TOP_BUILD)/synth.digest: $(TOP_RTL) $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEW_FILES)
 $(TOP_BUILD)/floorplan.digest: $(TOP_BUILD)/synth.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEW_FILES) \
   flow/scripts/top_load.tcl $(foreach stage,$(TOP_FLOORPLAN_STAGES),flow/scripts/top_$(stage).tcl) top-force
 $(TOP_BUILD)/place.digest: $(TOP_BUILD)/floorplan.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEW_FILES) \
-  flow/scripts/top_load.tcl flow/scripts/top_interface.tcl flow/scripts/top_clock.tcl flow/scripts/top_detours.tcl \
-  $(foreach stage,$(TOP_PLACE_STAGES) report,flow/scripts/top_$(stage).tcl) top-force
+  flow/scripts/top_load.tcl flow/scripts/top_interface.tcl flow/scripts/read_capture.tcl flow/scripts/top_clock.tcl \
+  flow/scripts/top_detours.tcl $(foreach stage,$(TOP_PLACE_STAGES) report,flow/scripts/top_$(stage).tcl) top-force
 
 $(TOP_BUILD)/stitch.digest: $(TOP_BUILD)/placed.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEW_FILES) \
   flow/scripts/top_load.tcl flow/scripts/top_stitch.tcl flow/scripts/scan_stitch.tcl top-force
 $(TOP_BUILD)/cts.digest: $(TOP_BUILD)/stitched.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEW_FILES) \
-  $(addprefix flow/scripts/top_,load.tcl clock.tcl cts.tcl balance.tcl cts_repair.tcl timing.tcl) top-force
+  $(addprefix flow/scripts/top_,load.tcl clock.tcl cts.tcl balance.tcl cts_repair.tcl timing.tcl) flow/scripts/electrical.tcl top-force
 $(TOP_BUILD)/groute.digest: $(TOP_BUILD)/cts.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEW_FILES) \
-  $(addprefix flow/scripts/top_,load.tcl groute.tcl timing.tcl) top-force
+  $(addprefix flow/scripts/top_,load.tcl groute.tcl timing.tcl) flow/scripts/electrical.tcl top-force
 $(TOP_BUILD)/route.digest: $(TOP_BUILD)/grouted.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEW_FILES) \
-  $(addprefix flow/scripts/top_,load.tcl route.tcl timing.tcl) top-force
+  $(addprefix flow/scripts/top_,load.tcl route.tcl timing.tcl) flow/scripts/electrical.tcl top-force
 
 $(TOP_BUILD)/repaired.digest: $(TOP_BUILD)/routed.odb $(TOP_VIEWS)/fmu_part.lef $(TOP_CONFIG) $(TOP_SDC) \
-  $(TOP_VIEW_FILES) $(addprefix flow/scripts/top_,load.tcl final.tcl timing.tcl) flow/scripts/spef_corners.tcl top-force
+  $(TOP_VIEW_FILES) $(addprefix flow/scripts/top_,load.tcl final.tcl timing.tcl) flow/scripts/electrical.tcl flow/scripts/spef_corners.tcl top-force
 $(TOP_BUILD)/final.digest: $(TOP_BUILD)/repaired.odb $(TOP_VIEWS)/fmu_part.lef $(TOP_CONFIG) $(TOP_SDC) \
-  $(TOP_VIEW_FILES) $(addprefix flow/scripts/top_,load.tcl eco.tcl timing.tcl stream.py) flow/scripts/spef_corners.tcl top-force
+  $(TOP_VIEW_FILES) $(addprefix flow/scripts/top_,load.tcl eco.tcl timing.tcl stream.py) flow/scripts/electrical.tcl flow/scripts/spef_corners.tcl top-force
 
 # The partition's GDS is read where it lies, never built from here, so it is
 # digested without being a prerequisite.

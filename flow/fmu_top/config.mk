@@ -75,5 +75,8 @@ export DETOUR_SLACK = 0.3
 export DETOUR_REACH = 800
 
 # Repair after the tree
+# Sign-off's extraction reads paths into the partitions up to 0.04 ns apart
+# from the flow's, and two machines' layouts differed by 0.03 ns of hold,
+# so hold repair keeps 0.09 ns.
 export SETUP_MARGIN = 0.05
-export HOLD_MARGIN = 0.05
+export HOLD_MARGIN = 0.09

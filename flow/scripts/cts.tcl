@@ -70,6 +70,60 @@ foreach gate [$block getInsts] {
   $gate setLocation $x $y
   puts "cts: [$gate getName] placed among its [llength $kept] registers"
 }
+
+# Give a gate's far cluster a twin of its own
+# The ingest gate stands among its queue registers, while its 16 drop
+# counters sit by the south edge 1.4 mm away. The tree builder clustered
+# them under leaves near the gate and drove them over 600 um of wire, the
+# latest sinks of both levels. Sinks more than 400 um from the middle of
+# their gate's sinks, which lie within 150 um of their own middle and are
+# fewer than half, get a twin gate at their middle.
+set twin_reach [expr {400 * $dbu}]
+set twin_spread [expr {150 * $dbu}]
+foreach gate [$block getInsts] {
+  if {![string match sg13g2_slgcp* [[$gate getMaster] getName]]} continue
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks [lmap sink [$gated getITerms] {expr {[$sink isInputSignal] ? $sink : [continue]}}]
+  set xs [lsort -integer [lmap sink $sinks {lindex [[$sink getInst] getLocation] 0}]]
+  set ys [lsort -integer [lmap sink $sinks {lindex [[$sink getInst] getLocation] 1}]]
+  set median_x [lindex $xs [expr {[llength $xs] / 2}]]
+  set median_y [lindex $ys [expr {[llength $ys] / 2}]]
+  set far {}
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] x y
+    if {abs($x - $median_x) + abs($y - $median_y) > $twin_reach} {
+      lappend far $sink
+    }
+  }
+  if {[llength $far] < 2 || 2 * [llength $far] >= [llength $sinks]} continue
+  lassign [middle $far] far_x far_y
+  set compact 1
+  foreach sink $far {
+    lassign [[$sink getInst] getLocation] x y
+    if {abs($x - $far_x) + abs($y - $far_y) > $twin_spread} {
+      set compact 0
+    }
+  }
+  if {!$compact} continue
+  set twin [odb::dbInst_create $block [$gate getMaster] [$gate getName]_far]
+  foreach pin {CLK GATE SCE} {
+    [$twin findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  set twin_net [odb::dbNet_create $block [$gated getName]_far]
+  $twin_net setSigType CLOCK
+  [$twin findITerm GCLK] connect $twin_net
+  foreach sink $far {
+    $sink disconnect
+    $sink connect $twin_net
+  }
+  $twin setLocation $far_x $far_y
+  $twin setPlacementStatus PLACED
+  set kept [lmap sink [$gated getITerms] {expr {[$sink isInputSignal] ? $sink : [continue]}}]
+  lassign [middle $kept] x y
+  $gate setLocation $x $y
+  puts [format "cts: %s takes %d registers %.0f um from %s" [$twin getName] [llength $far] \
+    [expr {double(abs($far_x - $median_x) + abs($far_y - $median_y)) / $dbu}] [$gate getName]]
+}
 detailed_placement
 global_connect
 set gates [lmap inst [$block getInsts] {

@@ -13,9 +13,9 @@ read_sdc $::env(PART_SDC)
 estimate_parasitics -placement
 
 # Repair at both corners
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.04 -max_buffer_percent 30
+repair_timing -hold -hold_margin 0.08 -max_buffer_percent 30
 source $scripts/repair_test_mode.tcl
 
 # Legalize the repairs

@@ -31,10 +31,10 @@ source $scripts/stage_report.tcl
 set setup_miss 0
 set hold_miss 0
 foreach corner {slow fast} {
-  if {[sta::worst_slack_scene [sta::find_scene $corner] max] < 0} {
+  if {[sta::worst_slack_scene [sta::find_scene $corner] max] < 0.05} {
     set setup_miss 1
   }
-  if {[sta::worst_slack_scene [sta::find_scene $corner] min] < 0} {
+  if {[sta::worst_slack_scene [sta::find_scene $corner] min] < 0.06} {
     set hold_miss 1
   }
 }
@@ -42,14 +42,15 @@ foreach corner {slow fast} {
 # Repair the misses left on the routes
 # Repair reads the route stage's parasitics. New nets have none until they
 # are routed, so slew and capacitance keep a 20% margin, setup 0.1 ns and
-# hold 0.05 ns. New and moved cells' nets lose their wires, and the router
+# hold 0.08 ns. A round repairs once setup is within 0.05 ns or hold within
+# 0.06 ns. New and moved cells' nets lose their wires, and the router
 # joins them again. PART_ECO=0 skips the repair, which gives the top its
 # views one detailed route sooner.
 set repair [expr {![info exists ::env(PART_ECO)] || $::env(PART_ECO)}]
-# A slew or capacitance miss calls for the repair as well
-set electrical_miss [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-if {$electrical_miss} {
-  puts "final: $electrical_miss slew and capacitance misses on the routes"
+# A pin within 10% of its slew or capacitance limit calls for the repair
+source $scripts/electrical.tcl
+set electrical_near [electrical_near_limits $in 0.9]
+if {[llength $electrical_near]} {
   set setup_miss 1
 }
 
@@ -125,16 +126,14 @@ if {($setup_miss || $hold_miss) && $repair} {
   puts "final: $leaf_buffers buffers put beside slow clock pins"
   repair_design -slew_margin 20 -cap_margin 20
 
-  # Buffer the macro pins left over their slew limit
+  # Buffer the macro pins near their slew limit
   # repair_design sees no wire parasitics on the routed database (EST-0027).
   # It left a hold delay cell in the east channel driving a table's data pin
   # through a long wire, 0.681 ns against the pin's 0.595 ns.
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set violators [sta::redirect_string_end]
   set pin_buffers 0
-  foreach line [split $violators "\n"] {
-    if {![regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+  foreach entry $electrical_near {
+    lassign $entry class name
+    if {$class ne "slew"} continue
     set pin [sta::find_pin $name]
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || ![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isBlock]} continue
@@ -144,9 +143,9 @@ if {($setup_miss || $hold_miss) && $repair} {
       -buffer_name ${out}_pin_buffer_$pin_buffers -net_name ${out}_pin_net_$pin_buffers
     incr pin_buffers
   }
-  puts "final: $pin_buffers macro pins over their slew limit buffered"
+  puts "final: $pin_buffers macro pins near their slew limit buffered"
   repair_timing -setup -setup_margin 0.1 -repair_tns 100
-  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+  repair_timing -hold -hold_margin 0.08 -max_buffer_percent 10
   source $scripts/repair_test_mode.tcl
   detailed_placement
 
@@ -192,6 +191,8 @@ source $scripts/spef_corners.tcl
 read_spef -corner slow $build/${out}_slow.spef
 read_spef -corner fast $build/${out}_fast.spef
 
-# Report the round's timing
+# Report the round's timing and electrical margins
 set stage $out
 source $scripts/stage_report.tcl
+electrical_near_limits $out 0.9
+read_pin_loads $out

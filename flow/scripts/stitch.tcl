@@ -56,7 +56,7 @@ puts "stitch: buffered [llength $port_buffers] ports: $port_buffers"
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 read_sdc $::env(PART_SDC)
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 
 # Legalize and connect new cells
 detailed_placement

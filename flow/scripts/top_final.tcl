@@ -23,8 +23,8 @@ puts [format "top: routed setup %.3f ns, hold %.3f ns" $setup_worst $hold_worst]
 # Repair the last misses on the routed database
 # The nets of new, moved or resized cells lose their wires and are routed
 # again with those at block pins and ports, while every other wire stays.
-set electrical_miss [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "top: $electrical_miss slew and capacitance misses on the routes"
+source [file join [file dirname [info script]] electrical.tcl]
+set electrical_miss [llength [electrical_near_limits top 0.9]]
 
 # Find the register clock pins with a slow edge
 # Sign-off holds register clock pins to 150 ps at the typical corner. The

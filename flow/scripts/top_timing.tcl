@@ -14,6 +14,11 @@ foreach corner $corners {
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 sta::redirect_file_end
 
+# Report the electrical margins and the macros' read-pin loads
+source [file join [file dirname [info script]] electrical.tcl]
+electrical_near_limits top 0.9
+read_pin_loads top
+
 # Collect the slack at each corner
 set summary [open $reports/${stage}_summary.txt w]
 foreach corner $corners {
