@@ -15,14 +15,15 @@ proc electrical_near_limits {label fraction} {
     set worst ""
     set read 0
     foreach line [split $report "\n"] {
-      if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \((VIOLATED|MET)\)} $line -> pin limit value]} {
+      # A fanout over its limit is listed without a slack
+      if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(?:-?[0-9.]+\s+)?\((VIOLATED|MET)\)} $line -> pin limit value]} {
         continue
       }
       incr read
       if {$limit <= 0} {
         continue
       }
-      set ratio [expr {$value / $limit}]
+      set ratio [expr {double($value) / $limit}]
       if {$ratio > $worst_ratio} {
         set worst_ratio $ratio
         set worst "$pin $value of $limit"
