@@ -105,6 +105,35 @@ foreach line [split $capacitance_report "\n"] {
 set heavy_drivers [lsort -unique $heavy_drivers]
 puts "top: [llength $heavy_drivers] drivers above 90% of their capacitance limit"
 
+# Add the drivers of pins near their slew limit
+# The repair before the ECO left a register input at 2.28 ns against
+# 2.51 ns on the routes of a trial, which its estimate had read as met.
+sta::redirect_string_begin
+report_check_types -max_slew -max_count 2000 -digits 5
+set slew_report [sta::redirect_string_end]
+set slow_loads 0
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+/\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \((VIOLATED|MET)\)} $line -> name limit slew]} {
+    continue
+  }
+  if {$slew <= 0.9 * $limit} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lappend heavy_drivers "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+  incr slow_loads
+}
+set heavy_drivers [lsort -unique $heavy_drivers]
+puts "top: $slow_loads pins above 90% of their slew limit, [llength $heavy_drivers] drivers to buffer in all"
+
 # Buffer the far loads of a driver
 proc buffer_far_loads {name prefix index} {
   set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
