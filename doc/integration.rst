@@ -12,10 +12,13 @@ Hand-off views
 --------------
 
 ``make views``, which ``make signoff`` runs, writes the views of both levels
-from the final databases of that run. No view is committed. The sixth
-layout pass, whose two levels pass the sign-off command, wrote every view
-of the table below (views of 18:25). Release 1.0, which is not signed off,
-has the views of its own make signoff run (views of 14:32). The views of
+from the final databases of that run. No view is committed. Release 1.1
+has the views of its own make signoff run (views of 2026-12-27 11:16); its
+partition passes the sign-off command and its top misses it on one pin's
+slew (record *Release 1.1*). The sixth layout pass, whose two levels pass
+the sign-off command, wrote every view of the table below (views of
+18:25), and release 1.0 has the views of its own run (views of 14:32). The
+views of
 ``fmu_top`` are in ``build/views/fmu_top/`` and those of the partition in
 ``build/views/fmu_part/``, each file named after its level. You integrate
 ``fmu_top``. Use the partition's views where you time or verify below the top,

@@ -65,7 +65,11 @@ u_llbuf0, u_llbuf1  top             RM_IHPSG13_2P_512x32_c2_bm_bist    Line-list
 Ten macros are two-port and two are single-port. Each wrapper drives the
 macro's functional pins from registers on a gated clock, captures the read
 data in a register against the macro pins, ties A_DLY, B_DLY and every
-bit mask high, and clocks the BIST port with the functional clock.
+bit mask high, and clocks the BIST port with the functional clock. The
+flow places each capture register and its enable mux just outside the
+macro edge under the read pin before global placement, so that a read pin
+drives a few microns of wire (at most 25.5 fF against its 64 fF limit in
+release 1.1).
 
 Partition
 ---------
@@ -848,7 +852,13 @@ signoff of bf72053, top, this brought the spread of the four pins from 0.073
 to 0.016 ns at the slow corner.
 
 Inside the partition the tree builder builds one tree in clusters of at most 8
-sinks with a buffer every 100 um. Because it would clock the tables later than
+sinks with a buffer every 100 um. Before it runs, a clock gate whose
+registers lie on both sides of the lower table gets a twin for the smaller
+side, and a gate's registers that stand more than 400 um from the middle of
+its registers, within 150 um of each other and fewer than half of them, get
+a twin gate at their own middle. The ingest gate's drop counters by the
+south edge are such a group, and without their twin the tree builder drove
+them from a leaf 600 um away. Because it would clock the tables later than
 the registers that capture their read data, the clock stage then moves each
 table clock pin up its buffer chain to the net whose slow-corner arrival is
 nearest that of the earliest register. The table inputs have setup to spare,
