@@ -12,24 +12,25 @@ current RTL, also from random start states, and the RTL assertions hold in
 those runs. Runs are named as in *Run records of the fail-bitmap sort-merge
 unit*.
 
-The released design is release 1.1. The results of its run stand in the
-run record *Release 1.1*, and the covers below name the runs made before
-it.
+The released design is release 1.1, which is not signed off. Its make
+signoff run (record *Release 1.1*) gives SIGNOFF PASS for the partition
+(signoff fmu_part of 2026-12-27 10:13) and fails the top's electrical check
+on one pin's slew at the slow corner (2.532 ns against 2.507 ns, signoff fmu_top of 2026-12-27 12:38),
+while every other check of the top passes. Of the own checks on its final
+netlists (own-checks of 2026-12-27 12:26), the top's side of the test group's output budget misses
+by 0.122 ns and every other check passes: flat timing across both levels
+in every mode at both corners, clock skew (0.621 ns), link loads, scan
+shift through all 20 chains, the netlist MBIST, the four-state run,
+utilization and idle power. The covers below name the runs of the seventh
+layout pass, and the same checks ran again on release 1.1 with the results
+above.
 
 Release 1.0 went out from the fifth layout pass with its top 0.100 ns short
-of setup (signoff fmu_top of 15:57). The seventh layout pass is one ``make
-signoff`` in a clean clone of 9826a8a. Its partition rebuilds to release
-1.0's layout unchanged, and its top closes timing with the partitions'
-inputs held to their hold budgets in the ECO. These covers have run on it:
-
-- the sign-off run of the partition (signoff fmu_part of 01:02), which
-  passes every check
-- the sign-off run of the top (signoff fmu_top of 03:10), which passes
-  every check
-- flat timing across both levels in every mode at both corners, clock skew,
-  link loads and the partition port budgets, scan shift through all 20
-  chains, the netlist MBIST, the four-state run and idle power on the final
-  netlists (own-checks of 02:50), which all pass
+of setup (signoff fmu_top of 15:57). The seventh layout pass, one ``make
+signoff`` in a clean clone of 9826a8a, passed at both levels on this
+machine (signoff fmu_part of 01:02, signoff fmu_top of 03:10, own-checks
+of 02:50); the same make on a second machine failed the top's electrical
+check on one read pin, which release 1.1 addresses.
 
 Where a cover below names an earlier pass, its figure is from that pass.
 

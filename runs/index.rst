@@ -2,8 +2,11 @@ Run records of the fail-bitmap sort-merge unit
 ==============================================
 
 Every run below was made on the full design in this repository. A run is
-named by its flow target and the time at which it finished (for example
-part-place of 00:36), and a testbench run by the commit that it ran on.
+named by its flow target and the date and time at which it finished (for
+example signoff fmu_part of 2026-12-27 10:13), and a testbench run by the
+commit that it ran on. Runs before release 1.1 carry the time alone (for
+example part-place of 00:36), and the table lists them in the order in
+which they ran.
 Placement runs are at the slow corner (1.08 V, 125 C) with 5% OCV derate,
 0.25 ns of setup uncertainty and ideal clocks, with the scan flops swapped
 in and the chains not stitched, and their hold column is the worst hold
@@ -1128,6 +1131,76 @@ worst over the slow and fast corners.
      - not run
      - 16 min 10 s
      - exit 0 on a clean clone with an empty home folder
+   * - CI dry run of b486109
+     - both
+     - CI
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 19 min 47 s
+     - exit 0 on a clean clone with an empty home folder, beside the release 1.1 run
+   * - signoff-record fmu_part of 2026-12-27 09:38
+     - part
+     - figures recorded
+     - +0.223
+     - 0
+     - +0.039
+     - not run
+     - not run
+     - 748,128 um2 cell area
+     - signoff --record on the partition's final files of release 1.1, beside the make run
+   * - signoff fmu_part of 2026-12-27 10:13
+     - part
+     - sign-off
+     - +0.223
+     - 0
+     - +0.039
+     - not run
+     - 0
+     - 748,128 um2 cell area
+     - SIGNOFF PASS, 30 checks, DRC in 3,296 s; release 1.1
+   * - signoff-record fmu_top of 2026-12-27 11:32
+     - top
+     - figures recorded
+     - +0.096
+     - 0
+     - +0.067
+     - not run
+     - not run
+     - 753,838 um2 cell area
+     - signoff --record on the top's final files of release 1.1, beside the make run
+   * - own-checks of 2026-12-27 12:26
+     - both
+     - own checks, the make run's own step
+     - +0.125 (func, slow, flat)
+     - 0
+     - +0.043 (shift, fast, flat)
+     - not run
+     - not run
+     - 53.3% and 53.0% (utilization by hand at 11:54)
+     - skew 0.621 ns, idle power 10.2%, flat timing passes; the port-budget check misses by 0.122 ns (test output setup, top side); utilization stopped, passes by hand
+   * - signoff fmu_top of 2026-12-27 12:38
+     - top
+     - sign-off
+     - +0.096
+     - 0
+     - +0.067
+     - not run
+     - 0
+     - 42,661 placed cells
+     - SIGNOFF FAIL on electrical alone (slew 2.532 of 2.507 ns at gen_link[2].u_link.sp_rsp_head[1], slow), 30 checks pass, DRC in 5,291 s; release 1.1
+   * - CI dry run of 36edf6c
+     - both
+     - CI
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 20 min 0 s
+     - exit 0 on a clean clone with an empty home folder, beside the release 1.1 run; the flow and design content of release 1.1
 
 The percentages are the utilization of the free rows by the placed cells.
 The cells of a top run are the top's own cells, without the partitions.
@@ -1159,3 +1232,4 @@ The runs that decided something have a record of their own:
 - *Release 1.0*
 - *Sixth layout pass, the top closed*
 - *Seventh layout pass, one clean make signoff*
+- *Release 1.1*
