@@ -6,7 +6,8 @@ empty build folder, started at 2026-12-27 07:34:45 on the pinned thread
 counts (partition layout on 8 threads with synthesis, floorplan and
 placement on 4, top on 12, the partition's sign-off run on 4 jobs and the
 top's on 8). Every figure of the README comes from it. The release commit
-is the one that adds this record.
+is the one tagged ``v1.1``, which adds this record and the run's report
+excerpt.
 
 **Release 1.1 is not signed off.** The partition passes the sign-off
 command (signoff fmu_part of 2026-12-27 10:13, 30 checks). The top fails
