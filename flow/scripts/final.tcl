@@ -17,13 +17,21 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set ::clock_tree_built 1
-read_sdc $::env(PART_SDC)
 
 # Read the routed slack
 # The route stage's parasitics are read for each corner. Extraction in a
 # session with two corners annotated the clock about 0.6 ns short of a
 # one-corner session, and extraction also drops the router's patches, so
-# this session extracts only after the views are written.
+# this session extracts only after the views are written. The constraints
+# come after the parasitics, so that the port budgets count from a register
+# that at_mean_arrival picks on the routed clock tree, as in sign-off: read
+# before them, on release 1.1's routes, it picked one 0.041 ns later at the
+# fast corner than sign-off's, and the partition kept +0.039 ns of its
+# 0.08 ns hold margin. The parasitics are read again after the constraints,
+# since the timer misjudges a later set_load until then.
+read_spef -corner slow $build/${in}_slow.spef
+read_spef -corner fast $build/${in}_fast.spef
+read_sdc $::env(PART_SDC)
 read_spef -corner slow $build/${in}_slow.spef
 read_spef -corner fast $build/${in}_fast.spef
 set stage $in
@@ -34,7 +42,7 @@ foreach corner {slow fast} {
   if {[sta::worst_slack_scene [sta::find_scene $corner] max] < 0.05} {
     set setup_miss 1
   }
-  if {[sta::worst_slack_scene [sta::find_scene $corner] min] < 0.06} {
+  if {[sta::worst_slack_scene [sta::find_scene $corner] min] < 0.09} {
     set hold_miss 1
   }
 }
@@ -42,8 +50,10 @@ foreach corner {slow fast} {
 # Repair the misses left on the routes
 # Repair reads the route stage's parasitics. New nets have none until they
 # are routed, so slew and capacitance keep a 20% margin, setup 0.1 ns and
-# hold 0.08 ns. A round repairs once setup is within 0.05 ns or hold within
-# 0.06 ns. New and moved cells' nets lose their wires, and the router
+# hold 0.10 ns. A round repairs once setup is within 0.05 ns or hold within
+# 0.09 ns. Hold keeps more than the 0.03 ns by which a machine's tools were
+# seen to differ, on top of the 0.04 ns between the flow's extraction and
+# sign-off's. New and moved cells' nets lose their wires, and the router
 # joins them again. PART_ECO=0 skips the repair, which gives the top its
 # views one detailed route sooner.
 set repair [expr {![info exists ::env(PART_ECO)] || $::env(PART_ECO)}]
@@ -145,7 +155,7 @@ if {($setup_miss || $hold_miss) && $repair} {
   }
   puts "final: $pin_buffers macro pins near their slew limit buffered"
   repair_timing -setup -setup_margin 0.1 -repair_tns 100
-  repair_timing -hold -hold_margin 0.08 -max_buffer_percent 10
+  repair_timing -hold -hold_margin 0.10 -max_buffer_percent 10
   source $scripts/repair_test_mode.tcl
   detailed_placement
 

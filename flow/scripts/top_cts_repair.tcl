@@ -7,7 +7,7 @@ estimate_parasitics -placement
 # Buffer the scan enable and long wires, then repair both corners
 # Gate cloning stays off, since a clone of a clock gate would take the
 # gate's registers without a tree.
-repair_design -match_cell_footprint
+repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
 repair_setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_last_gasp -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30
 

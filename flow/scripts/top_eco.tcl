@@ -83,7 +83,9 @@ puts "top: partition clock pins at [join [lmap number {0 1 2 3} {format %.3f [pa
 # driver gets a buffer beside it for the loads more than 20 um away. The
 # repairs leave many data drivers at 0.28 to 0.30 pF against 0.30 pF, and
 # sign-off's own extraction read 300.1 fF on one that this session's
-# extraction put under the limit, so drivers above 90% of their limit count.
+# extraction put under the limit, and the ECO's own reroute took a register
+# input from under 90% to 101% of its slew limit in release 1.1, so drivers
+# above 80% of their limit count.
 # Clock nets are left to the tree.
 sta::redirect_string_begin
 report_check_types -max_capacitance -max_count 2000 -digits 5
@@ -93,7 +95,7 @@ foreach line [split $capacitance_report "\n"] {
   if {![regexp {^(\S+/\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \((VIOLATED|MET)\)} $line -> name limit load]} {
     continue
   }
-  if {$load <= 0.9 * $limit} {
+  if {$load <= 0.8 * $limit} {
     continue
   }
   set net [[sta::sta_to_db_pin [sta::find_pin $name]] getNet]
@@ -103,7 +105,7 @@ foreach line [split $capacitance_report "\n"] {
   lappend heavy_drivers $name
 }
 set heavy_drivers [lsort -unique $heavy_drivers]
-puts "top: [llength $heavy_drivers] drivers above 90% of their capacitance limit"
+puts "top: [llength $heavy_drivers] drivers above 80% of their capacitance limit"
 
 # Add the drivers of pins near their slew limit
 # The repair before the ECO left a register input at 2.28 ns against
@@ -116,7 +118,7 @@ foreach line [split $slew_report "\n"] {
   if {![regexp {^(\S+/\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \((VIOLATED|MET)\)} $line -> name limit slew]} {
     continue
   }
-  if {$slew <= 0.9 * $limit} {
+  if {$slew <= 0.8 * $limit} {
     continue
   }
   set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
@@ -132,7 +134,7 @@ foreach line [split $slew_report "\n"] {
   incr slow_loads
 }
 set heavy_drivers [lsort -unique $heavy_drivers]
-puts "top: $slow_loads pins above 90% of their slew limit, [llength $heavy_drivers] drivers to buffer in all"
+puts "top: $slow_loads pins above 80% of their slew limit, [llength $heavy_drivers] drivers to buffer in all"
 
 # Buffer the far loads of a driver
 proc buffer_far_loads {name prefix index} {

@@ -80,7 +80,7 @@ source [file join [file dirname [info script]] top_timing.tcl]
 
 # Repair what the routes cost, and route the moved cells again
 if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
-  repair_design -match_cell_footprint
+  repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
   repair_setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp -skip_gate_cloning
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
   global_route -start_incremental

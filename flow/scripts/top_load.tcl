@@ -150,7 +150,10 @@ proc repair_setup {args} {
 # budget lets the partition drive it, not as early as the partition happens
 # to. Timed with the view's arcs, the stream outputs' paths showed 1.9 ns to
 # spare, kept single-drive cells on 0.07 to 0.12 pF, and their top side
-# missed its budget by 0.242 ns in the fifth pass. Only the late (setup)
+# missed its budget by 0.242 ns in the fifth pass, and the test group's
+# scan outputs, which cross the top to its own scan_out ports, kept a
+# sg13g2_buf_2 on 0.395 pF in release 1.1 and missed their top side by
+# 0.122 ns. Only the late (setup)
 # delay is assigned, so hold still sees the view's arcs, and it is divided
 # by the SDC's late cell derate of 1.05, which the timer applies to it
 # again. Sign-off and the flat checks read the views unchanged.
@@ -159,9 +162,11 @@ proc budget_partition_outputs {} {
   set uncertainty 0.25
   set late_derate 1.05
   set link_budget [expr {$period - $uncertainty - 3.5}]
+  set south_budget [expr {0.4 * $period + 1.6}]
   set groups [list \
     [list $link_budget {sp_req_valid sp_req_write sp_req_slot[*] sp_req_head[*] sp_req_data[*] ms_valid ms_data[*] ms_last ms_empty ms_partial ms_pass_end ms_colmajor bist_fail[*] drop_count[*]}] \
-    [list 3.7 {in_ready}]]
+    [list 3.7 {in_ready}] \
+    [list $south_budget {scan_out[*]}]]
   set count 0
   foreach corner $::corners {
     set mean [view_register_latency $corner]

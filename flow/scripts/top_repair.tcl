@@ -3,8 +3,12 @@
 source [file join [file dirname [info script]] top_load.tcl]
 
 # Buffer long wires, then fix setup
+# Slew and capacitance keep a 20% margin below their limits here and in the
+# repairs after the tree and on the global routes: with none, release 1.1's
+# final top kept three pins above 90% of a limit, and the ECO's reroute took
+# one register input to 101% of its slew limit.
 estimate_parasitics -placement
-repair_design -match_cell_footprint
+repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
 estimate_parasitics -placement
 repair_setup -skip_last_gasp
 
@@ -24,7 +28,7 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   incr copied $count
   estimate_parasitics -placement
-  repair_design -match_cell_footprint
+  repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
 }
 if {$copied > 0} {
   estimate_parasitics -placement
