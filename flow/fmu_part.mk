@@ -14,7 +14,11 @@ PART_EARLY_OPENROAD := PART_BUILD=$(PART_BUILD) PART_SDC=$(PART_SDC) QT_QPA_PLAT
   openroad -no_init -no_splash -threads $(PART_EARLY_THREADS) -exit
 PART_OPENROAD := PART_BUILD=$(PART_BUILD) PART_SDC=$(PART_SDC) QT_QPA_PLATFORM=offscreen \
   openroad -no_init -no_splash -threads $(PART_THREADS) -exit
-PART_ORFS_MAKE := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/fmu_part/config.mk \
+# Run the stock flow's synthesis one job at a time
+# Under make signoff's jobs its two Yosys steps ran side by side, and one
+# read the memory dump that the other was writing (JSONDecodeError in
+# mem_dump.py).
+PART_ORFS_MAKE := $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/fmu_part/config.mk \
   WORK_HOME=$(CURDIR)/$(PART_ORFS) NUM_CORES=$(PART_EARLY_THREADS)
 
 PART_RTL := rtl/fmu_pkg.sv $(sort $(wildcard rtl/fmu_part*.sv)) rtl/fmu_sram_2p.sv \

@@ -19,7 +19,11 @@ TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS)/,fmu_part.lef fmu_part_slow.lib fmu_p
 
 TOP_OPENROAD := TOP_CONFIG=$(TOP_CONFIG) TOP_SDC=$(TOP_SDC) TOP_VIEWS=$(TOP_VIEWS) TOP_IMAGE=$(TOP_BUILD)/placed.png \
   TOP_REPORTS=$(TOP_REPORTS) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
-TOP_ORFS_MAKE := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) \
+# Run the stock flow's synthesis one job at a time
+# Under make signoff's jobs its two Yosys steps ran side by side, and one
+# read the memory dump that the other was writing (JSONDecodeError in
+# mem_dump.py).
+TOP_ORFS_MAKE := $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) \
   WORK_HOME=$(CURDIR)/$(TOP_ORFS) NUM_CORES=$(TOP_THREADS) SDC_FILE=$(CURDIR)/$(TOP_SDC) \
   PART_VIEWS=$(CURDIR)/$(TOP_VIEWS)
 TOP_FLOORPLAN_STAGES := floorplan macros pins scan pdn
