@@ -104,10 +104,42 @@ partition do not interleave with each other. The partition of an entry is
 entry of a list has the same line.
 
 Must-repair is set when the count exceeds the spare threshold of the list's
-key order (ring registers ``THRESH_ROW`` and ``THRESH_COL``), as it stands
-when the last entry leaves. A set must-repair flag is final. A clear one on a
-partial list is not, since the line can have more entries in another list of
-the same pass.
+key order (ring register ``THRESH_ROW`` for row-major lists and
+``THRESH_COL`` for column-major lists). A threshold of 0xFF is the exception.
+It means that must-repair is never set for lists of that key order, and
+``ll_repair`` is then 0 on every list of that order whatever its count. Each
+threshold acts alone, so 0xFF in ``THRESH_ROW`` leaves column-major lists to
+the rule of ``THRESH_COL``, and the reverse. Every value from 0x00 to 0xFE
+keeps the rule that must-repair is set when the count exceeds it.
+
+The threshold applies as it stands when the last entry leaves, that is, at
+the core clock edge at which the last entry is loaded into the output
+registers and first appears on ``ll_*``. Its value while the earlier entries
+of the list leave does not matter. A threshold write reaches the lanes within
+6 core clock edges after the ``ring_clk`` edge that takes the data byte (see
+`Ring registers`_). A list whose last entry is loaded after the 6th such core
+clock edge is judged by the new value, and one whose last entry is loaded
+earlier by either the old or the new value. This holds for every write,
+including a write of 0xFF, a write from 0xFF back to another value, and a
+write in mid-pass or in mid-list. Leaving a threshold at 0xFF keeps
+must-repair off for every later list of that key order. While ``ll_valid`` is
+1 and ``ll_ready`` is 0 the held beat keeps its ``ll_repair``, even when the
+threshold changes during the stall.
+
+A set must-repair flag is final. A clear one on a partial list is not, since
+the line can have more entries in another list of the same pass. At a
+threshold of 0xFF a clear flag says nothing about the line.
+
+Release 1.2 has the rule for 0xFF. Release 1.1 and earlier set must-repair
+whenever the count exceeds the threshold, 0xFF included, so they would flag
+a list of more than 255 entries at 0xFF. The two releases differ only there.
+A line lies in one bucket, and a window holds at most 32 records of one
+bucket (the specification, section *Windows*), so a list has at most 32
+entries. No list at these ports therefore reaches 256 entries, and every
+threshold from 0x20 to 0xFF gives ``ll_repair`` = 0 in both releases. A
+list of more than 255 entries, never flagged at 0xFF and flagged at 0xFE,
+can be made only in a test of the line-list lanes alone (``fmu_ll_lane`` and
+``fmu_ll_output``), which can feed a lane any number of entries.
 
 The pass-end mark rides on the last entry of the last list of a pass. A pass
 that leaves no entry at all (only dropped records, or ``failP_last`` on a
@@ -177,8 +209,8 @@ Address  Name          Access  Reset       Contents
 =======  ============  ======  ==========  ========================================
 0x00     CONTROL       r/w     0x00        Bit 0 is the snapshot request.
 0x01     STATUS        r       0x00        Bit 0 snapshot busy, bit 1 snapshot valid, bit 2 MBIST done, bit 3 MBIST fail.
-0x02     THRESH_ROW    r/w     0x08        Spare threshold of row-major lists.
-0x03     THRESH_COL    r/w     0x08        Spare threshold of column-major lists.
+0x02     THRESH_ROW    r/w     0x08        Spare threshold of row-major lists. 0xFF turns their must-repair off.
+0x03     THRESH_COL    r/w     0x08        Spare threshold of column-major lists. 0xFF turns their must-repair off.
 0x04     MBIST_LO      r       0x00        Fail bits of macros 7 to 0.
 0x05     MBIST_HI      r       0x00        Fail bits of macros 11 to 8, in bits 3:0.
 0x08     DROP0_LO      r       0x00        Partition 0 drop count, bits 7:0, from the last snapshot.
@@ -205,8 +237,11 @@ merged into it. A new request clears STATUS bit 1, and the DROP registers keep
 the last copy until the new one is held.
 
 The thresholds reach the line-list lanes within 6 core clock edges after
-the write. MBIST_LO, MBIST_HI and STATUS bits 2 and 3 are captured in the ring
-domain when the session ends, and keep their values through a core reset.
+the write. Which value a list is judged by, and the meaning of 0xFF, are
+given in `Line-list output`_.
+
+MBIST_LO, MBIST_HI and STATUS bits 2 and 3 are captured in the ring domain
+when the session ends, and keep their values through a core reset.
 If ``mbist_done`` is still 1 after a ring reset alone, the results are
 captured again within 4 ``ring_clk`` edges.
 

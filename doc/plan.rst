@@ -1459,3 +1459,177 @@ D7, spill words split over both banks
    run. Splitting every run word by word keeps the two banks evenly loaded
    whatever slots are in use, and lets a burst run at one word per edge while
    another engine uses the other bank.
+
+Release 1.2 change
+------------------
+
+Characterization passes on the tester collect whole fail lists with repair
+analysis off. For these passes the repair-analysis engine asks that a spare
+threshold of 0xFF (ring register ``THRESH_ROW`` or ``THRESH_COL``) mean that
+must-repair is never set for lists of that key order. Every other value keeps
+the rule of release 1.1, and the threshold still applies as it stands when the
+last entry leaves. The rule and its timing are given in the interface guide,
+section *Line-list output*. Counts, partial, pass end, key order, the ring map
+and every other port behaviour stay as they are.
+
+Note that a list holds at most 32 entries (see `Windows`_), so release 1.1
+already gives no must-repair at 0xFF, and the ports of the two releases show
+the same flags for every pass. The change makes 0xFF mean "off" in the lanes
+for any count, where release 1.1 relies on the bound on the list length. A
+testbench at the ports of ``fmu_top`` therefore cannot tell the releases
+apart. The cases of more than 255 entries (never flagged at 0xFF, flagged at
+0xFE) can be checked only by a test of the lanes alone and by the
+equivalence check of the ECO'd netlist against the patched RTL.
+
+The change lies in the line-list lanes of the top. ``fmu_ll_lane`` forms
+``lane_repair`` as count > threshold, and ``fmu_ll_output`` registers
+``ll_repair[lane] <= lane_valid && lane_repair`` at each load, with load =
+``!ll_valid || ll_ready``. The partitions are not touched.
+
+How the ECO is made
+~~~~~~~~~~~~~~~~~~~
+
+The change is made as an ECO on the released top, and the frozen design stays
+as it is. Its RTL, model, testbench and flow scripts are unchanged, and
+``make`` still rebuilds the databases of release 1.1. The changes to the RTL,
+the model and the testbench are a patch in ``eco/``, which ``make`` applies to
+a copy in ``build/eco/src``. The ECO itself is a scripted stage on the top's
+final database (``build/fmu_top/final.odb``, which ``make`` builds from the
+frozen scripts). It reads the gate-level patch below, places the new cells
+with every start cell locked, legalizes them, routes only the nets that it
+must and writes the ECO'd database and GDS. This stage is separate from the
+top's own ECO stage of the frozen flow, which writes that final database.
+
+The ECO has its own sign-off configuration (``signoff/fmu_top_eco.toml``). It
+includes the top's locked limits unchanged, adds a ``[frozen]`` table against
+the start database, and sets the targets below as goals. Its equivalence
+check compares the ECO'd netlist with the patched RTL, and its testbench runs
+are those of the patched testbench.
+
+Gate-level patch
+~~~~~~~~~~~~~~~~
+
+The patch is derived from the RTL change and works on the top's final
+netlist, which is flat. Registers keep their names (such as
+``u_ll_output.ll_repair[0]$_DFFE_PN0P_``), and the registers of the lanes are
+scan flops (``sg13g2_sdfrbpq_*``). For each lane l (0 and 1) the next state
+of the must-repair register becomes
+
+.. code-block:: text
+
+   new_D(ll_repair[l]) = old_D(ll_repair[l]) AND NOT (load AND off(l))
+   off(l)  = D(ll_colmajor[l]) ? col_off : row_off
+   row_off = AND of the eight core-domain copies u_ring.thresh_row[7:0]
+   col_off = AND of u_ring.thresh_col[7:0]
+   load    = ll_ready OR NOT ll_valid   (Q of the ll_valid register)
+
+When load is 1, the D of the colmajor register is lane_valid AND
+lane_colmajor. A lane without an entry already gives old_D = 0, so off(l)
+selects by the key order of the list whose last entry leaves. When load is 0,
+both registers hold and new_D = old_D = Q, so a held flag never changes while
+the engine stalls. The lanes compare the count with the same copies of the
+thresholds, so 0xFF takes effect at the lanes in the same edge as any other
+value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 52 12 14
+
+   * - Term
+     - Cell types
+     - Cells
+     - New nets
+   * - row_off
+     - Two ``sg13g2_nand4_1`` and one ``sg13g2_nor2_1``
+     - 3
+     - 3
+   * - col_off
+     - Two ``sg13g2_nand4_1`` and one ``sg13g2_nor2_1``
+     - 3
+     - 3
+   * - load
+     - One ``sg13g2_nand2b_1`` (Y = A_N OR NOT B, with A_N on ``ll_ready``
+       and B on the Q of ``ll_valid``)
+     - 1
+     - 1
+   * - Each of the two lanes
+     - One ``sg13g2_mux2_1`` (off), one ``sg13g2_and2_1`` (load AND off) and
+       one ``sg13g2_nor2b_1`` (Y = NOT A AND B_N, with A on load AND off and
+       B_N on the old D)
+     - 6
+     - 6
+   * - **Total**
+     -
+     - 13
+     - 13
+
+Besides the 13 new nets, 22 nets gain or change a load: the 16 outputs of
+the threshold copies, the net of ``ll_ready``, the Q net of ``ll_valid``, the
+two D nets of the colmajor registers and the two old D nets of the
+must-repair registers. The patch itself therefore touches 35 nets.
+
+What stays frozen
+~~~~~~~~~~~~~~~~~
+
+The ``[frozen]`` table keeps the top's ports, pins, pin order, outline and
+clock tree, and the placement of every start cell. Registers keep their
+names. The netlist, the logic and the base layers cannot be kept, because the
+ECO adds gates and their wires. The power grid is not touched, since the ECO
+routes no supply net. The four partitions keep their views and GDS, and their
+sign-off stands as it is. The logic outside the lanes' must-repair path is
+unchanged.
+
+The new cells take sites that filler cells hold. The stage removes only the
+fillers under the new cells, fills the gaps that remain beside them and
+prints the fillers that it removed and added apart from the logic cells.
+Because the placement item would count a removed filler as a removed start
+cell, those fillers are listed in the table's exceptions with that reason.
+
+ECO targets
+~~~~~~~~~~~
+
+Each target is derived from the gate-level patch and stated before any ECO
+run. No ECO has been run yet, so no figure is given here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - Figure
+     - Target
+     - Derivation
+   * - cells_added
+     - at most 16
+     - The 13 logic cells of the patch, and up to 3 buffers where a new net
+       breaks a slew, capacitance or hold limit
+   * - cells_removed
+     - 0 logic cells
+     - The patch removes no cell. If the sign-off figure counts the fillers
+       taken out under the new cells, it is read together with the stage's
+       count of removed fillers, and the two must be equal.
+   * - cells_resized
+     - at most 4
+     - A driver of a net that gains a load may be resized
+   * - cells_moved
+     - 0
+     - Every start cell stays locked while the new cells are legalized
+   * - nets_rerouted
+     - at most 48
+     - The 35 nets that the patch touches, and up to 13 neighbours that the
+       detailed router rips up beside the new cells
+
+Margins
+~~~~~~~
+
+The ECO spends none of the margins that release 1.1 keeps. Each of them is
+reported on the start database and on the ECO'd database by the same checks:
+
+- setup and hold of the top, in every mode at the slow and fast corners
+- the clock skew across both levels
+- both sides of every partition port budget
+- the electrical margins (slew, capacitance and fanout)
+
+The two misses of release 1.1 in ``signoff/pending`` (one pin's slew at the
+slow corner and the top's side of the test group's output budget) lie
+outside the lanes. They stay listed, and their figures are reported before
+and after the ECO as well.
