@@ -7,7 +7,8 @@ R1 to R11, are set out in the *FMU architecture review*. A second review of
 the plan found five more cases. Each fix is now part of *Fail-bitmap
 sort-merge unit specification*, where D1 to D7 name the changes against the
 plan. The covers are runs of the testbench (named as in the specification),
-assertions in the RTL and sign-off checks. All testbench runs pass on the
+assertions in the RTL and sign-off checks, and for release 1.2 a planned
+test of the line-list lanes alone. All testbench runs pass on the
 current RTL, also from random start states, and the RTL assertions hold in
 those runs. Runs are named as in *Run records of the fail-bitmap sort-merge
 unit*.
@@ -165,6 +166,83 @@ Review of the plan
      - sign-off timing of the port budgets after the clock tree (signoff
        fmu_part of 01:02), and both sides of each budget read flat, every
        group and side holding at slow and fast (own-checks of 02:50)
+   * - E1
+     - Release 1.2 gate-level patch. Bit 3 of each threshold copy resets to
+       1, and the final netlist of release 1.1 keeps it inverted in a flop
+       that resets to 0 (``u_ring.thresh_row[3]$_DFFE_PN1P_`` and
+       ``u_ring.thresh_col[3]$_DFFE_PN1P_``, sg13g2_sdfrbpq_1, whose Q
+       passes an inverter before the lanes). The AND of the eight Q outputs
+       is therefore 1 at 0xF7 and 0 at 0xFF. With THRESH_ROW at 0xFF and a
+       row-major list of 300 entries in a lane, the patched RTL gives
+       ``ll_repair`` = 0 and the netlist patched as written 1. At 0xF7 with
+       250 entries it is the reverse.
+     - high
+     - Open, fix proposed for the plan's gate-level patch. Each off term
+       takes bit 3 from that flop's Q with its polarity, as one
+       sg13g2_nand4_1 on bits 0, 1, 2 and 4, one sg13g2_nand3_1 on bits 5
+       to 7 and one sg13g2_nor3_1 on both outputs and the bit-3 Q. This
+       matches the rule for all 256 values, and the counts of 13 cells, 13
+       new nets and 35 touched nets stay, so the targets stay too. No list at
+       the ports reaches 248 entries, so no testbench run at the ports can
+       show the fault.
+     - equivalence check of the ECO'd netlist against the patched RTL in
+       the ECO's sign-off (planned), which compares the next state of
+       ``ll_repair`` register by register with the lane's count free, and
+       the test of the line-list lanes alone (planned) for the rule itself
+   * - E2
+     - A gate patch without the load term drops a held ``ll_repair`` of 1
+       when the threshold of its key order is written to 0xFF during a stall
+       longer than 6 core edges. One with the mux inputs swapped clears a
+       column-major list of 3 entries at THRESH_ROW = 0xFF and THRESH_COL =
+       0x02. Both show at the ports, but no run of the testbench writes 0xFF,
+       so every run passes on either netlist.
+     - medium
+     - Open, fix proposed for the plan's section How the ECO is made. The
+       patched testbench adds these two cases and a write from 0xFF back to
+       a low threshold inside existing runs, because the testbench already
+       holds 12 runs, the sign-off's maximum. Lists stay at 32 entries or
+       fewer, so both releases pass these cases.
+     - passes and reset_ring runs of the patched testbench (planned), on the
+       patched RTL and in gate simulation of the ECO'd netlist
+   * - E3
+     - The ECO stage fills the gaps beside the new cells, but the
+       cells_added target counts only logic cells and buffers. A
+       sg13g2_nand4_1 (6 sites) placed on a sg13g2_fill_8 leaves 2 sites for
+       a new sg13g2_fill_2. A resized driver can also move its input pins
+       (sg13g2_buf_4 to sg13g2_buf_8 on the port buffer of ``ll_ready``
+       moves pin A), which reroutes a net outside the 35, and that buffer
+       needs 5 free sites beside it to keep cells_moved at 0.
+     - medium
+     - Open, fix proposed for the plan's ECO targets. Added fillers are
+       counted apart and read against the stage's print, as removed ones
+       are. nets_rerouted also counts the input nets of each resized cell
+       (4 cells of up to 3 inputs give at most 60 nets), or resizing is kept
+       to cells whose input pins keep their shapes, such as sg13g2_sdfrbpq_1
+       to sg13g2_sdfrbpq_2, with a free site beside them.
+     - frozen figures of the ECO's sign-off against the plan's targets
+       (planned)
+   * - E4
+     - The interface guide says that a threshold left at 0xFF keeps
+       must-repair off for every later list of that key order. With
+       THRESH_ROW at 0xFF and a ring reset alone in mid-pass, a row-major
+       list of 9 entries loaded more than 6 core edges after the reset is
+       flagged in both releases, because the lanes take 0x08 again.
+     - low
+     - Open, fix proposed for the interface guide, section Line-list output.
+       The sentence ends with "until the threshold is written again or a
+       ring reset returns it to 0x08".
+     - reset_ring run of the patched testbench, started with THRESH_ROW at
+       0xFF (planned)
+
+E1 to E4 come from reading the release 1.2 change (the specification,
+section *Release 1.2 change*, and the interface guide, section *Line-list
+output*) before its RTL patch landed. Cases were worked through the
+documents, the RTL, and the final netlist and cell views of release 1.1, and
+no part of the design was run. The proposed term of E1 was checked against
+the rule by enumerating all 256 threshold values. The claim that a list holds at most 32 entries holds,
+because the builder ends every list at a window end and a window holds at
+most 32 records of one bucket. The rule for 0xFF is therefore never seen at
+the ports in functional operation.
 
 Second review of the plan
 -------------------------
