@@ -177,14 +177,16 @@ Review of the plan
        ``ll_repair`` = 0 and the netlist patched as written 1. At 0xF7 with
        250 entries it is the reverse.
      - high
-     - Open, fix proposed for the plan's gate-level patch. Each off term
-       takes bit 3 from that flop's Q with its polarity, as one
+     - Fixed in the specification, section *Gate-level patch*. Each off
+       term takes bit 3 from that flop's Q with its polarity, as one
        sg13g2_nand4_1 on bits 0, 1, 2 and 4, one sg13g2_nand3_1 on bits 5
-       to 7 and one sg13g2_nor3_1 on both outputs and the bit-3 Q. This
-       matches the rule for all 256 values, and the counts of 13 cells, 13
-       new nets and 35 touched nets stay, so the targets stay too. No list at
-       the ports reaches 248 entries, so no testbench run at the ports can
-       show the fault.
+       to 7 and one sg13g2_nor3_1 on both NAND outputs and the bit-3 Q.
+       This matches the rule for all 256 values. The ECO script finds each
+       bit's polarity by query and stops on any other pattern, and the load
+       term takes ``ll_ready`` after its port buffer (``ll_ready_port``).
+       The counts of 13 cells, 13 new nets and 35 touched nets stay, so the
+       targets stay too. No list at the ports reaches 248 entries, so no
+       testbench run at the ports can show the fault.
      - equivalence check of the ECO'd netlist against the patched RTL in
        the ECO's sign-off (planned), which compares the next state of
        ``ll_repair`` register by register with the lane's count free, and
@@ -197,11 +199,18 @@ Review of the plan
        0x02. Both show at the ports, but no run of the testbench writes 0xFF,
        so every run passes on either netlist.
      - medium
-     - Open, fix proposed for the plan's section How the ECO is made. The
-       patched testbench adds these two cases and a write from 0xFF back to
-       a low threshold inside existing runs, because the testbench already
-       holds 12 runs, the sign-off's maximum. Lists stay at 32 entries or
-       fewer, so both releases pass these cases.
+     - Fixed in the specification, section *Tests of the change*. The
+       testbench already holds 12 runs, the sign-off's maximum, so the
+       patched testbench adds its cases inside the run of back-to-back
+       passes: 0xFF in each key order alone against a low threshold of the
+       other, a write of 0xFF and back in mid-pass with the 6-edge window,
+       and a threshold written to 0xFF during a stall, which must leave the
+       held flag. Both faults above are planted once in a copy of the ECO'd
+       netlist, and the testbench must fail on each. Lists stay at 32
+       entries or fewer, so both releases pass these cases. Lists of more
+       than 255 entries are left to the lane test of ``fmu_ll_lane`` with
+       ``fmu_ll_output``, which ``make`` runs on the patched copy and which
+       must be seen to fail on the frozen lanes.
      - passes and reset_ring runs of the patched testbench (planned), on the
        patched RTL and in gate simulation of the ECO'd netlist
    * - E3
@@ -213,12 +222,14 @@ Review of the plan
        moves pin A), which reroutes a net outside the 35, and that buffer
        needs 5 free sites beside it to keep cells_moved at 0.
      - medium
-     - Open, fix proposed for the plan's ECO targets. Added fillers are
-       counted apart and read against the stage's print, as removed ones
-       are. nets_rerouted also counts the input nets of each resized cell
-       (4 cells of up to 3 inputs give at most 60 nets), or resizing is kept
-       to cells whose input pins keep their shapes, such as sg13g2_sdfrbpq_1
-       to sg13g2_sdfrbpq_2, with a free site beside them.
+     - Fixed in the specification, sections *ECO targets* and *What stays
+       frozen*. Fillers that the stage adds or removes are counted apart
+       from cells_added and cells_removed and read against the stage's
+       print. A resized cell's input nets count as rerouted unless the
+       resize keeps its input pin shapes, and only such resizes are
+       allowed, into a filler's sites beside the cell (sg13g2_sdfrbpq_1 to
+       sg13g2_sdfrbpq_2 keeps them, sg13g2_buf_4 to sg13g2_buf_8 does not).
+       nets_rerouted therefore stays at most 48.
      - frozen figures of the ECO's sign-off against the plan's targets
        (planned)
    * - E4
@@ -228,9 +239,11 @@ Review of the plan
        list of 9 entries loaded more than 6 core edges after the reset is
        flagged in both releases, because the lanes take 0x08 again.
      - low
-     - Open, fix proposed for the interface guide, section Line-list output.
-       The sentence ends with "until the threshold is written again or a
-       ring reset returns it to 0x08".
+     - Fixed in the interface guide, section *Line-list output*. The
+       sentence now ends with "until the threshold is written again or a
+       ring reset returns it to 0x08". In the specification, section
+       *Tests of the change*, the run with a ring reset alone now starts
+       with THRESH_ROW at 0xFF and checks this case.
      - reset_ring run of the patched testbench, started with THRESH_ROW at
        0xFF (planned)
 
@@ -238,11 +251,14 @@ E1 to E4 come from reading the release 1.2 change (the specification,
 section *Release 1.2 change*, and the interface guide, section *Line-list
 output*) before its RTL patch landed. Cases were worked through the
 documents, the RTL, and the final netlist and cell views of release 1.1, and
-no part of the design was run. The proposed term of E1 was checked against
-the rule by enumerating all 256 threshold values. The claim that a list holds at most 32 entries holds,
-because the builder ends every list at a window end and a window holds at
-most 32 records of one bucket. The rule for 0xFF is therefore never seen at
-the ports in functional operation.
+no part of the design was run. The term of E1's fix was checked against the
+rule by enumerating all 256 threshold values. The claim that a list holds at
+most 32 entries holds, because the builder ends every list at a window end
+and a window holds at most 32 records of one bucket. The rule for 0xFF is
+therefore never seen at the ports in functional operation. The fixes of E1
+to E4 are written into the specification and the interface guide. Their
+tests (the lane test, the patched testbench and the ECO's sign-off) have not
+been run yet.
 
 Second review of the plan
 -------------------------

@@ -122,7 +122,8 @@ clock edge is judged by the new value, and one whose last entry is loaded
 earlier by either the old or the new value. This holds for every write,
 including a write of 0xFF, a write from 0xFF back to another value, and a
 write in mid-pass or in mid-list. Leaving a threshold at 0xFF keeps
-must-repair off for every later list of that key order. While ``ll_valid`` is
+must-repair off for every later list of that key order, until the threshold
+is written again or a ring reset returns it to 0x08. While ``ll_valid`` is
 1 and ``ll_ready`` is 0 the held beat keeps its ``ll_repair``, even when the
 threshold changes during the stall.
 

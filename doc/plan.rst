@@ -1478,8 +1478,8 @@ the same flags for every pass. The change makes 0xFF mean "off" in the lanes
 for any count, where release 1.1 relies on the bound on the list length. A
 testbench at the ports of ``fmu_top`` therefore cannot tell the releases
 apart. The cases of more than 255 entries (never flagged at 0xFF, flagged at
-0xFE) can be checked only by a test of the lanes alone and by the
-equivalence check of the ECO'd netlist against the patched RTL.
+0xFE) can be checked only by the lane test and by the equivalence check of
+the ECO'd netlist against the patched RTL (see `Tests of the change`_).
 
 The change lies in the line-list lanes of the top. ``fmu_ll_lane`` forms
 ``lane_repair`` as count > threshold, and ``fmu_ll_output`` registers
@@ -1503,8 +1503,8 @@ top's own ECO stage of the frozen flow, which writes that final database.
 The ECO has its own sign-off configuration (``signoff/fmu_top_eco.toml``). It
 includes the top's locked limits unchanged, adds a ``[frozen]`` table against
 the start database, and sets the targets below as goals. Its equivalence
-check compares the ECO'd netlist with the patched RTL, and its testbench runs
-are those of the patched testbench.
+check compares the ECO'd netlist with the resynthesized patched RTL, and its
+testbench runs are those of the patched testbench.
 
 Gate-level patch
 ~~~~~~~~~~~~~~~~
@@ -1519,9 +1519,12 @@ of the must-repair register becomes
 
    new_D(ll_repair[l]) = old_D(ll_repair[l]) AND NOT (load AND off(l))
    off(l)  = D(ll_colmajor[l]) ? col_off : row_off
-   row_off = AND of the eight core-domain copies u_ring.thresh_row[7:0]
-   col_off = AND of u_ring.thresh_col[7:0]
-   load    = ll_ready OR NOT ll_valid   (Q of the ll_valid register)
+   row_off = 1 exactly when the core-domain copy u_ring.thresh_row[7:0] holds 0xFF
+   col_off = 1 exactly when the copy u_ring.thresh_col[7:0] holds 0xFF
+   load    = ll_ready OR NOT ll_valid
+
+In the netlist, ll_ready is the net after its port buffer (``ll_ready_port``)
+and ll_valid is the Q of the ll_valid register.
 
 When load is 1, the D of the colmajor register is lane_valid AND
 lane_colmajor. A lane without an entry already gives old_D = 0, so off(l)
@@ -1530,6 +1533,22 @@ both registers hold and new_D = old_D = Q, so a held flag never changes while
 the engine stalls. The lanes compare the count with the same copies of the
 thresholds, so 0xFF takes effect at the lanes in the same edge as any other
 value.
+
+Bit 3 of each threshold copy resets to 1 (reset value 0x08), and synthesis
+keeps it inverted. The flop ``u_ring.thresh_row[3]$_DFFE_PN1P_`` is a
+sg13g2_sdfrbpq_1, which resets to 0, and its Q holds NOT thresh_row[3] (net
+``_00187_`` in release 1.1). The same holds for thresh_col[3]. The Q nets of
+the other seven bits carry the true value (nets such as
+``gen_lane[0].u_lane.thresh_row[0]``). Each off term therefore takes true
+bits 0, 1, 2 and 4 into a NAND4, true bits 5, 6 and 7 into a NAND3, and both
+NAND outputs with the Q of bit 3 into a NOR3. Its output is 1 at 0xFF and 0
+at each of the other 255 values.
+
+The ECO script does not take these polarities for granted. It finds the
+sixteen threshold flops by query and reads the polarity of each bit from the
+flop's name and cell. A name ending in ``_PN1P_`` resets to 1 in the RTL, so
+a flop of it that resets to 0 holds the inverted value. The script stops
+unless bit 3 of each copy is inverted and the other fourteen bits are true.
 
 .. list-table::
    :header-rows: 1
@@ -1540,16 +1559,18 @@ value.
      - Cells
      - New nets
    * - row_off
-     - Two ``sg13g2_nand4_1`` and one ``sg13g2_nor2_1``
+     - One ``sg13g2_nand4_1`` (bits 0, 1, 2 and 4), one ``sg13g2_nand3_1``
+       (bits 5, 6 and 7) and one ``sg13g2_nor3_1`` (both NAND outputs and the
+       Q of bit 3)
      - 3
      - 3
    * - col_off
-     - Two ``sg13g2_nand4_1`` and one ``sg13g2_nor2_1``
+     - The same three cells on the copy of ``THRESH_COL``
      - 3
      - 3
    * - load
-     - One ``sg13g2_nand2b_1`` (Y = A_N OR NOT B, with A_N on ``ll_ready``
-       and B on the Q of ``ll_valid``)
+     - One ``sg13g2_nand2b_1`` (Y = A_N OR NOT B, with A_N on
+       ``ll_ready_port`` and B on the Q of ``ll_valid``)
      - 1
      - 1
    * - Each of the two lanes
@@ -1563,10 +1584,61 @@ value.
      - 13
      - 13
 
-Besides the 13 new nets, 22 nets gain or change a load: the 16 outputs of
-the threshold copies, the net of ``ll_ready``, the Q net of ``ll_valid``, the
-two D nets of the colmajor registers and the two old D nets of the
-must-repair registers. The patch itself therefore touches 35 nets.
+Besides the 13 new nets, 22 nets gain or change a load: the 16 Q nets of
+the threshold copies (those of bit 3 included), ``ll_ready_port``, the Q net
+of ``ll_valid``, the two D nets of the colmajor registers and the two old D
+nets of the must-repair registers. The patch itself therefore touches 35
+nets.
+
+Tests of the change
+~~~~~~~~~~~~~~~~~~~
+
+The patched testbench and its reference model follow the rule for 0xFF. They
+run at the ports of ``fmu_top``, on the patched RTL and in gate simulation of
+the ECO'd netlist. Sign-off takes at most twelve testbench runs and the
+design already has twelve, so the new cases go inside existing runs. No list
+at the ports has more than 32 entries, so release 1.1 passes these cases as
+well. They are there to catch a faulty gate patch, which does show at the
+ports.
+
+The run of back-to-back short passes with alternating key order gains three
+cases:
+
+- THRESH_ROW at 0xFF with THRESH_COL at 0x02, and then the reverse, each with
+  lists of 3 or more entries in both key orders. Only the lists of the order
+  whose threshold is 0x02 are flagged.
+- A write of 0xFF and a write back to 0x02 in mid-pass. A list whose last
+  entry is loaded more than 6 core edges after a write is judged by the new
+  value, and an earlier one by either value.
+- A threshold change during a stall. A beat with ``ll_repair`` = 1 is held
+  with ``ll_ready`` at 0, the threshold of its key order is written to 0xFF,
+  and the stall lasts more than 6 core edges after the write. The flag must
+  stay 1 until the beat is taken.
+
+The run with a ring reset alone in mid-traffic starts with THRESH_ROW at
+0xFF. A row-major list of 9 entries loaded more than 6 core edges after the
+reset must be flagged, because the lanes take 0x08 again.
+
+With the mux inputs of the patch swapped, the lists that the first case
+flags come out clear. Without the load term, the held flag of the stall case drops to 0
+once the write reaches the lanes. Each of the two faults is planted once in
+a copy of the ECO'd netlist, as a fault of the ECO's sign-off
+configuration, and the testbench must fail on each.
+
+Lists of more than 255 entries never reach the ports, so the rule itself is
+checked by the lane test, one of the project's own tests. It drives
+``fmu_ll_lane`` and ``fmu_ll_output`` alone, which lets it feed a lane any
+number of entries. Lists of 255, 256 and 300 entries in each key order must
+never be flagged with the threshold of their order at 0xFF, and must always
+be flagged at 0xFE. The other order's threshold is set to the other value,
+to show that each threshold acts alone. ``make`` runs the lane test on the
+patched copy in ``build/eco/src``. It must also be seen to fail once on the
+frozen lanes in ``rtl/``, which flag a list of 256 entries at 0xFF.
+
+The netlist patch itself is proved by the equivalence check of the ECO's
+sign-off. It compares the next state of every register of the ECO'd netlist
+with the resynthesized patched RTL, with the lanes' count registers left
+free, so it covers the lists of more than 255 entries as well.
 
 What stays frozen
 ~~~~~~~~~~~~~~~~~
@@ -1579,11 +1651,12 @@ routes no supply net. The four partitions keep their views and GDS, and their
 sign-off stands as it is. The logic outside the lanes' must-repair path is
 unchanged.
 
-The new cells take sites that filler cells hold. The stage removes only the
-fillers under the new cells, fills the gaps that remain beside them and
-prints the fillers that it removed and added apart from the logic cells.
-Because the placement item would count a removed filler as a removed start
-cell, those fillers are listed in the table's exceptions with that reason.
+The new cells, and any cell that grows by a resize, take sites that filler
+cells hold. The stage removes only the fillers under them, fills the gaps
+that remain beside them and prints the fillers that it removed and added
+apart from the logic cells. Because the placement item would count a removed
+filler as a removed start cell, those fillers are listed in the table's
+exceptions with that reason.
 
 ECO targets
 ~~~~~~~~~~~
@@ -1601,22 +1674,32 @@ run. No ECO has been run yet, so no figure is given here.
    * - cells_added
      - at most 16
      - The 13 logic cells of the patch, and up to 3 buffers where a new net
-       breaks a slew, capacitance or hold limit
+       breaks a slew, capacitance or hold limit. Filler cells that the stage
+       adds in the gaps are counted apart. If the sign-off figure counts
+       them, it must equal these cells plus the stage's count of added
+       fillers.
    * - cells_removed
      - 0 logic cells
-     - The patch removes no cell. If the sign-off figure counts the fillers
-       taken out under the new cells, it is read together with the stage's
-       count of removed fillers, and the two must be equal.
+     - The patch removes no cell. Filler cells that the stage removes under
+       the new or resized cells are counted apart. If the sign-off figure
+       counts them, it must equal the stage's count of removed fillers.
    * - cells_resized
      - at most 4
-     - A driver of a net that gains a load may be resized
+     - A driver of a net that gains a load may be resized, but only to a
+       cell whose input pins keep their shapes, and only where a filler
+       gives it room. In the kit's LEF, sg13g2_sdfrbpq_1 to sg13g2_sdfrbpq_2
+       keeps every input pin and takes one more site, while sg13g2_buf_4 to
+       sg13g2_buf_8 moves pin A.
    * - cells_moved
      - 0
      - Every start cell stays locked while the new cells are legalized
    * - nets_rerouted
      - at most 48
      - The 35 nets that the patch touches, and up to 13 neighbours that the
-       detailed router rips up beside the new cells
+       detailed router rips up beside the new cells. A resized cell's input
+       nets count as rerouted unless the resize keeps its input pin shapes.
+       Only such resizes are allowed, and the output net of a resized driver
+       is one of the 35, so the bound stays at 48.
 
 Margins
 ~~~~~~~
