@@ -96,3 +96,31 @@ $(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.digest
 	cp $(ECO_ORFS)/reports/ihp-sg13g2/fmu_top/base/synth_stat.txt $(ECO_BUILD)/synth_stat.txt
 	cp $(ECO_RESULTS)/1_synth.odb $(ECO_BUILD)/synth.odb
 	cp $(ECO_RESULTS)/1_2_yosys.v $@
+
+# Prove the patched lanes equal to the gate-level patch
+# The frozen and the patched line-list lanes and output stage are mapped the
+# way the top is, the gate-level patch is added to the frozen netlist, and
+# Yosys must prove every register of the two equal.
+ECO_EQUIV := $(ECO_BUILD)/equiv
+ECO_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_LANE_RTL := fmu_pkg.sv fmu_reg_fifo.sv fmu_ll_lane.sv fmu_ll_output.sv
+
+.PHONY: eco-equiv
+eco-equiv: $(ECO_SRC)/applied
+	@mkdir -p $(ECO_EQUIV)
+	for side in frozen:rtl patched:$(ECO_SRC)/rtl; do \
+	  yosys -q -l $(ECO_EQUIV)/$${side%%:*}_synth.log -p "read_slang -D SYNTHESIS --ignore-assertions \
+	    $(addprefix $${side#*:}/,$(ECO_LANE_RTL)) tests/cases/eco_lanes.sv --top eco_lanes; \
+	    synth -flatten -top eco_lanes; rename -wire t:\$$_DFF*; dfflibmap -liberty $(ECO_LIB); \
+	    abc -liberty $(ECO_LIB); opt_clean -purge; write_verilog -noattr $(ECO_EQUIV)/$${side%%:*}.v" || exit 1; \
+	done
+	$(PYTHON) tests/cases/eco_repair_netlist.py $(ECO_EQUIV)/frozen.v $(ECO_EQUIV)/gold.v $(if $(ECO_EQUIV_BARE),,--patch)
+	$(PYTHON) tests/cases/eco_repair_netlist.py $(ECO_EQUIV)/patched.v $(ECO_EQUIV)/gate.v
+	yosys -q -l $(ECO_EQUIV)/equiv.log -p "read_liberty -ignore_miss_func $(ECO_LIB); \
+	  read_verilog $(ECO_EQUIV)/gold.v; rename eco_lanes gold; read_verilog $(ECO_EQUIV)/gate.v; rename eco_lanes gate; \
+	  flatten gold gate; delete gold/t:\$$scopeinfo gate/t:\$$scopeinfo; rename -hide gold/w:_* gate/w:_*; \
+	  async2sync gold gate; opt_clean gold gate; equiv_make gold gate equiv; hierarchy -top equiv; \
+	  equiv_simple; equiv_induct; equiv_status -assert" \
+	  || { echo "eco-equiv: FAIL, see $(ECO_EQUIV)/equiv.log"; exit 1; }
+	grep "Of those cells" $(ECO_EQUIV)/equiv.log
+	echo "eco-equiv: the patched lanes equal the frozen lanes with the gate-level patch"
