@@ -13,13 +13,13 @@
 +  threshold_write_t threshold_writes [2][$];
 +  bit               judge_lists = 0;
 +  longint           ll_loaded_at = 0;
-+  int               longest_list = 0;
 +  int               lists_ended [2] = '{0, 0};
 +  int               lists_flagged [2] = '{0, 0};
 +  int               lists_in_copy = 0;
-+  int               lists_judged_off = 0;
-+  int               lists_judged_on = 0;
++  int               lists_judged_off [2] = '{0, 0};
++  int               lists_judged_on [2] = '{0, 0};
 +  int               lists_after_copy = 0;
++  int               hold_flagged_lane = -1;
 +
 +  // Judge a list by the threshold that stood at the edge that loaded its last entry into the port registers.
 +  // The outputs hold while ll_ready is 0, so no later edge can change the flag. A write reaches the lanes
@@ -58,22 +58,20 @@
 +                             entry.count, ll_loaded_at, entry.repair, allowed, entry_text(entry)));
 +    if (in_copy)
 +      lists_in_copy++;
-+    else if (entry.count > THRESH_DEFAULT && standing == THRESH_OFF)
-+      lists_judged_off++;
-+    else if (entry.count > THRESH_DEFAULT)
-+      lists_judged_on++;
++    else if (standing == THRESH_OFF)
++      lists_judged_off[entry.colmajor]++;
++    else if (entry.repair)
++      lists_judged_on[entry.colmajor]++;
 +  endfunction
 +
    function automatic void take_entry(input int part, input entry_t entry);
      fmu_pass pass;
      string   result;
-@@ -351,6 +411,15 @@
+@@ -351,6 +411,13 @@
          entry.pass_end = beat.pass_end[lane];
          entry.colmajor = beat.colmajor[lane];
          entries_taken++;
 +        if (entry.last && entry.count > 0) begin
-+          if (entry.count > longest_list)
-+            longest_list = entry.count;
 +          lists_ended[entry.colmajor]++;
 +          if (entry.repair)
 +            lists_flagged[entry.colmajor]++;
@@ -83,7 +81,7 @@
          if (cycle > measure_from && cycle <= measure_to) begin
            measured_entries++;
            measured_lane[lane]++;
-@@ -436,6 +505,10 @@
+@@ -436,6 +503,10 @@
      if (lockstep_watch && (took[0] != took[1] || took[0] != took[2] || took[0] != took[3]))
        lockstep_broken = 1;
  
@@ -94,7 +92,18 @@
      // Check the line-list beat
      if (ll_hold_pending && ll_sample != ll_held)
        report_error("line-list outputs changed while ll_ready was 0");
-@@ -572,6 +645,13 @@
+@@ -465,6 +536,10 @@
+       end
+     end
+     ll_ready = next_ll_ready();
++
++    // Hold a flagged beat while a step asks for it
++    if (hold_flagged_lane >= 0 && ll_valid && ll_repair[hold_flagged_lane])
++      ll_ready = 0;
+   endfunction
+ 
+   initial begin
+@@ -572,6 +647,13 @@
        if (captured.tag >= 0)
          ring_capture[captured.tag] = ring_edge;
      end
@@ -108,7 +117,33 @@
      ring_flight.push_back(captured);
      ring_previous = captured;
    endfunction
-@@ -2241,6 +2321,215 @@
+@@ -1584,6 +1666,14 @@
+       end
+       set_thresholds(8, 8);
+       exact_passes(2, "passes at threshold 8");
++
++      // Threshold 0xFF in each key order alone, in mid-pass and in a stall
++      threshold_off_alone();
++      threshold_off_in_pass();
++      threshold_off_in_stall(0);
++      threshold_off_in_stall(1);
++      set_thresholds(8, 8);
++      exact_passes(2, "passes at threshold 8 after 0xFF");
+     endtask
+ 
+     // Foreign-site records, empty passes and drop counts
+@@ -1997,6 +2087,10 @@
+       exact_passes(4, "passes at the default thresholds");
+       check_drop_counts("ring reset");
+       run_test_mode();
++
++      // Ring reset from THRESH_ROW at 0xFF
++      ring_reset_from_off();
++      exact_passes(2, "passes at the default thresholds after 0xFF");
+     endtask
+ 
+     // Test mode with scan_en low, entered and left in both resets
+@@ -2241,6 +2335,235 @@
        end
      endfunction
  
@@ -146,40 +181,17 @@
 +        queue_beat(part, records[i], i == records.size() - 1, colmajor, 0);
 +    endfunction
 +
-+    // Queue one line with many fails and some repeats, as a characterization pass collects it. A window holds
-+    // at most 32 records of a bucket, so the line leaves as partial lists of up to 32 entries.
-+    static function automatic void queue_long_line_pass(input int part, input bit colmajor, input int fails);
-+      logic [31:0] line = random_record(part);
-+      logic [31:0] records [$];
-+      bit          taken [logic [31:0]];
-+
-+      while (records.size() < fails) begin
-+        logic [31:0] record = line_record(line, colmajor);
-+        if (!taken.exists(record)) begin
-+          taken[record] = 1;
-+          records.push_back(record);
-+        end
++    // Start judging each list by the threshold that stands when its last entry is loaded
++    static function automatic void start_judging();
++      for (int order = 0; order < 2; order++) begin
++        threshold_writes[order].delete();
++        threshold_writes[order].push_back('{cycle, threshold[order]});
 +      end
-+      repeat (fails / 4)
-+        records.push_back(records[random_range(0, fails - 1)]);
-+
-+      shuffle(records);
-+      foreach (records[i])
-+        queue_beat(part, records[i], i == records.size() - 1, colmajor, 0);
-+    endfunction
-+
-+    // Give list lengths on both sides of a threshold, as far as a list can reach
-+    static function automatic void boundary_lengths(input int limit, ref int lengths [$]);
-+      lengths.delete();
-+      if (limit >= WINDOW_BUCKET_MAX) begin
-+        lengths.push_back(WINDOW_BUCKET_MAX - 1);
-+        lengths.push_back(WINDOW_BUCKET_MAX);
-+      end else begin
-+        for (int length = limit - 1; length <= limit + 1; length++)
-+          if (length >= 1)
-+            lengths.push_back(length);
-+      end
-+      lengths.push_back(random_range(1, WINDOW_BUCKET_MAX));
++      lists_in_copy = 0;
++      lists_judged_off = '{0, 0};
++      lists_judged_on = '{0, 0};
++      lists_after_copy = 0;
++      judge_lists = 1;
 +    endfunction
 +
 +    static function automatic string list_counts();
@@ -187,73 +199,21 @@
 +                       lists_ended[0], lists_flagged[1], lists_ended[1]);
 +    endfunction
 +
-+    // Check that a stage ended lists in both key orders, and flagged some where its threshold can be exceeded
-+    static function automatic void check_stage(input int row, input int column);
++    // Require every list of an order flagged where its threshold is below every length, and none at 0xFF
++    static function automatic void check_orders(input int row, input int column);
 +      for (int order = 0; order < 2; order++) begin
 +        int    limit = order ? column : row;
++        int    expected = (limit == THRESH_OFF) ? 0 : lists_ended[order];
 +        string name = order ? "column-major" : "row-major";
 +        if (lists_ended[order] == 0)
 +          report_error($sformatf("no %s list ended at threshold %02h", name, limit));
-+        else if (limit == THRESH_OFF && lists_flagged[order] != 0)
-+          report_error($sformatf("%0d %s lists flagged at threshold %02h", lists_flagged[order], name, limit));
-+        else if (limit < WINDOW_BUCKET_MAX && lists_flagged[order] == 0)
-+          report_error($sformatf("no %s list was long enough to be flagged at threshold %02h", name, limit));
++        else if (lists_flagged[order] != expected)
++          report_error($sformatf("%0d of %0d %s lists flagged at threshold %02h, expected %0d", lists_flagged[order],
++                                 lists_ended[order], name, limit, expected));
 +      end
 +      lists_ended = '{0, 0};
 +      lists_flagged = '{0, 0};
 +    endfunction
-+
-+    // Long lines with a threshold of 0xFF in one key order and another value in the other, then the rule of
-+    // every other value on both sides of its threshold
-+    static task automatic run_thresh_off();
-+      logic [15:0] off_pairs [$] = '{16'hFF08, 16'h08FF, 16'hFFFE, 16'hFEFF, 16'hFF00, 16'h00FF};
-+      logic [15:0] base_pairs [$] = '{16'h0801, 16'h0108, 16'h001F, 16'h1F00, 16'hFE20, 16'h20FE, 16'h0808};
-+      int          lengths [$];
-+
-+      start_up();
-+      ll_ready_percent = 90;
-+
-+      // Run long lines and whole lines in both key orders
-+      require_exact = 0;
-+      foreach (off_pairs[i]) begin
-+        int row = off_pairs[i][15:8];
-+        int column = off_pairs[i][7:0];
-+        set_thresholds(row, column);
-+        for (int p = 0; p < partitions; p++)
-+          for (int order = 0; order < 2; order++) begin
-+            queue_long_line_pass(p, order, 300);
-+            lengths = '{WINDOW_BUCKET_MAX, WINDOW_BUCKET_MAX - 1, THRESH_DEFAULT + 1, random_range(1, 8)};
-+            queue_line_pass(p, order, lengths);
-+          end
-+        drain(20000, $sformatf("lines of 300 fails at thresholds %02h and %02h", row, column));
-+        $display("[%0.0f ns] thresholds %02h and %02h: %s", $realtime, row, column, list_counts());
-+        check_stage(row, column);
-+      end
-+
-+      // Run exact passes on both sides of every other threshold
-+      require_exact = 1;
-+      foreach (base_pairs[i]) begin
-+        int row = base_pairs[i][15:8];
-+        int column = base_pairs[i][7:0];
-+        set_thresholds(row, column);
-+        for (int p = 0; p < partitions; p++)
-+          for (int order = 0; order < 2; order++) begin
-+            boundary_lengths(order ? column : row, lengths);
-+            queue_line_pass(p, order, lengths);
-+          end
-+        drain(20000, $sformatf("lines beside thresholds %02h and %02h", row, column));
-+        $display("[%0.0f ns] thresholds %02h and %02h: %s", $realtime, row, column, list_counts());
-+        check_stage(row, column);
-+      end
-+
-+      // A list never holds more than a window takes of one bucket, so thresholds 0xFE and 0xFF both leave
-+      // must-repair clear on every list that the port can give
-+      if (longest_list > WINDOW_BUCKET_MAX)
-+        report_error($sformatf("a list of %0d entries left, but a window takes at most %0d records of a bucket",
-+                               longest_list, WINDOW_BUCKET_MAX));
-+      $display("[%0.0f ns] longest list %0d entries, so no list reached 255 entries and 0xFE left every list clear",
-+               $realtime, longest_list);
-+    endtask
 +
 +    // Write a threshold and report the core edge at which the ring takes it
 +    static task automatic switch_threshold(input int target, input int value);
@@ -270,66 +230,152 @@
 +               threshold_writes[target == 1][threshold_writes[target == 1].size() - 1].cycle);
 +    endtask
 +
-+    // Thresholds switched to 0xFF and back while passes leave, with each list judged by the threshold that stood
-+    // when its last entry left
-+    static task automatic run_thresh_switch();
-+      int lengths [$];
++    // Each key order at 0xFF alone, with the other at 0x02 and every list long enough to be flagged there
++    static task automatic threshold_off_alone();
++      logic [15:0] pairs [2] = '{16'hFF02, 16'h02FF};
 +
-+      start_up();
-+      set_thresholds(THRESH_DEFAULT, THRESH_DEFAULT);
-+      for (int order = 0; order < 2; order++) begin
-+        threshold_writes[order].delete();
-+        threshold_writes[order].push_back('{cycle, THRESH_DEFAULT});
-+      end
-+      threshold_alternative = '{THRESH_OFF, THRESH_OFF};
-+      judge_lists = 1;
-+
-+      // Queue long lines and whole lines in both key orders
-+      ll_ready_percent = 90;
-+      for (int i = 0; i < 24; i++)
++      lists_ended = '{0, 0};
++      lists_flagged = '{0, 0};
++      foreach (pairs[i]) begin
++        int row = pairs[i][15:8];
++        int column = pairs[i][7:0];
++        set_thresholds(row, column);
 +        for (int p = 0; p < partitions; p++)
-+          if ((i + p) % 3 == 0) begin
-+            queue_long_line_pass(p, (i + p) % 2, 120);
-+          end else begin
-+            lengths = '{WINDOW_BUCKET_MAX, THRESH_DEFAULT + 1, THRESH_DEFAULT, random_range(1, WINDOW_BUCKET_MAX)};
-+            queue_line_pass(p, (i + p) % 2, lengths);
-+          end
-+      $display("[%0.0f ns] 24 passes queued on every partition at thresholds %02h", $realtime, THRESH_DEFAULT);
++          for (int order = 0; order < 2; order++)
++            queue_line_pass(p, order, '{3, 4, random_range(3, 12), random_range(13, WINDOW_BUCKET_MAX)});
++        drain(20000, $sformatf("lines at thresholds %02h and %02h", row, column));
++        $display("[%0.0f ns] thresholds %02h and %02h: %s", $realtime, row, column, list_counts());
++        check_orders(row, column);
++      end
++    endtask
 +
-+      // Switch row, column and both to 0xFF and back while the passes leave
-+      for (int i = 0; i < 9; i++) begin
-+        repeat (random_range(100, 300)) @(posedge core_clk);
++    // Thresholds written to 0xFF and back to 0x02 while passes leave. Every list has 3 entries or more, so the
++    // two values flag it differently.
++    static task automatic threshold_off_in_pass();
++      set_thresholds(2, 2);
++      start_judging();
++      threshold_alternative = '{THRESH_OFF, THRESH_OFF};
++      for (int i = 0; i < 16; i++)
++        for (int p = 0; p < partitions; p++)
++          queue_line_pass(p, (i + p) % 2, '{WINDOW_BUCKET_MAX, 3, random_range(3, WINDOW_BUCKET_MAX),
++                                             random_range(3, 12)});
++      $display("[%0.0f ns] 16 passes queued on every partition at thresholds 02", $realtime);
++
++      for (int i = 0; i < 6; i++) begin
++        repeat (random_range(40, 120)) @(posedge core_clk);
 +        switch_threshold(i % 3, THRESH_OFF);
-+        repeat (random_range(100, 300)) @(posedge core_clk);
-+        switch_threshold(i % 3, THRESH_DEFAULT);
++        repeat (random_range(40, 120)) @(posedge core_clk);
++        switch_threshold(i % 3, 2);
 +      end
 +      for (int p = 0; p < partitions; p++)
 +        if (offer[p].size() == 0)
-+          report_error($sformatf("partition %0d ran out of records before the last switch", p));
-+      drain(40000, "passes under switched thresholds");
++          report_error($sformatf("partition %0d ran out of records before the last write", p));
++      drain(20000, "passes under thresholds written in mid-pass");
 +      judge_lists = 0;
 +      threshold_alternative = threshold;
 +
-+      // Require lists on each side of the switch, and lists that the 6-edge copy bound decides
-+      $display("[%0.0f ns] lists of more than %0d entries judged at %02h: %0d, at %02h: %0d; %0d lists loaded %s, %0d %s",
-+               $realtime, THRESH_DEFAULT, THRESH_OFF, lists_judged_off, THRESH_DEFAULT, lists_judged_on, lists_in_copy,
-+               "within 6 edges of a write took either value", lists_after_copy,
-+               "loaded 7 to 20 edges after a write had to take the new one");
-+      if (lists_judged_off == 0 || lists_judged_on == 0)
-+        report_error("the switches left no long list on one side of them");
++      // Require lists on both sides of the writes, and lists that the 6-edge bound decides
++      $display("[%0.0f ns] lists judged at %02h: %0d, at 02: %0d; %0d lists loaded within 6 edges of a write, %0d %s",
++               $realtime, THRESH_OFF, lists_judged_off[0] + lists_judged_off[1],
++               lists_judged_on[0] + lists_judged_on[1], lists_in_copy, lists_after_copy,
++               "loaded 7 to 20 edges after a write that changes their flag");
++      if (lists_judged_off[0] + lists_judged_off[1] == 0 || lists_judged_on[0] + lists_judged_on[1] == 0)
++        report_error("the writes left no list on one side of them");
 +      if (lists_after_copy == 0)
 +        report_error("no list was loaded just after the copy bound of a write");
++    endtask
++
++    // Hold a flagged beat at the port while the threshold of its key order is written to 0xFF. The beat stays
++    // more than 6 core edges after the write, so the lanes have taken 0xFF before it leaves.
++    static task automatic threshold_off_in_stall(input bit colmajor);
++      int               lane = colmajor;
++      string            name = colmajor ? "column-major" : "row-major";
++      longint           start;
++      longint           held_from;
++      int               count;
++      threshold_write_t write;
++
++      set_thresholds(2, 2);
++      start_judging();
++      threshold_alternative[colmajor] = THRESH_OFF;
++      ll_ready_percent = 100;
++      hold_flagged_lane = lane;
++      queue_line_pass(2 * lane, colmajor, '{5, 6, 7, 8});
++
++      // Wait for the stall on the first flagged beat
++      start = cycle;
++      do begin
++        @(posedge core_clk);
++        #2;
++      end while (!(ll_valid && ll_repair[lane] && !ll_ready) && cycle - start < 5000);
++      if (!(ll_valid && ll_repair[lane])) begin
++        report_error($sformatf("no flagged %s beat reached lane %0d", name, lane));
++        hold_flagged_lane = -1;
++        drain(5000, "stalled pass");
++        judge_lists = 0;
++        return;
++      end
++      held_from = cycle;
++      count = int'(ll_count[16 * lane +: 16]);
++
++      // Write 0xFF and keep the stall past the copy bound
++      switch_threshold(colmajor, THRESH_OFF);
++      write = threshold_writes[colmajor][threshold_writes[colmajor].size() - 1];
++      while (cycle < write.cycle + 12)
++        @(posedge core_clk);
++      #2;
++      $display("[%0.0f ns] %s list of %0d entries held on lane %0d from core edge %0d, %02h taken at edge %0d: %s",
++               $realtime, name, count, lane, held_from, THRESH_OFF, write.cycle,
++               $sformatf("ll_repair=%0d at edge %0d", ll_repair[lane], cycle));
++      if (!(ll_valid && ll_repair[lane] && !ll_ready))
++        report_error($sformatf("the held %s beat lost ll_repair while ll_ready was 0", name));
++      hold_flagged_lane = -1;
++      drain(5000, $sformatf("%s pass after the stall", name));
++      judge_lists = 0;
++      threshold[colmajor] = THRESH_OFF;
++      threshold_alternative = threshold;
++      ll_ready_percent = 85;
++    endtask
++
++    // Ring reset in traffic with THRESH_ROW at 0xFF. Every list has 9 entries or more, so the default 0x08
++    // flags it.
++    static task automatic ring_reset_from_off();
++      set_thresholds(THRESH_OFF, THRESH_DEFAULT);
++      start_judging();
++      threshold_alternative = '{THRESH_DEFAULT, THRESH_DEFAULT};
++      require_exact = 1;
++      ll_ready_percent = 80;
++      for (int i = 0; i < 12; i++)
++        for (int p = 0; p < partitions; p++)
++          queue_line_pass(p, (i + p) % 3 == 2, '{9, 9, random_range(9, WINDOW_BUCKET_MAX)});
++      $display("[%0.0f ns] 12 passes queued on every partition at thresholds %02h and %02h", $realtime, THRESH_OFF,
++               THRESH_DEFAULT);
++      repeat (250) @(posedge core_clk);
++
++      // Reset the ring alone, which returns THRESH_ROW to the default
++      @(posedge ring_clk);
++      #1;
++      ring_reset_assert();
++      threshold_writes[0].push_back('{cycle, THRESH_DEFAULT});
++      $display("[%0.0f ns] ring reset at core edge %0d with THRESH_ROW at %02h", $realtime, cycle, THRESH_OFF);
++      #(3 * ring_period);
++      @(posedge ring_clk);
++      #2.5;
++      ring_rst_n = 1;
++      repeat (ring_release_edges) @(posedge ring_clk);
++      #0.5;
++      ring_expect(RING_THRESH_ROW, THRESH_DEFAULT, "THRESH_ROW after the ring reset");
++      threshold = '{THRESH_DEFAULT, THRESH_DEFAULT};
++      drain(20000, "passes across the ring reset");
++      judge_lists = 0;
++
++      // Require row-major lists left clear before the reset and flagged after it
++      $display("[%0.0f ns] row-major lists clear at %02h before the reset: %0d, flagged at %02h after it: %0d", $realtime,
++               THRESH_OFF, lists_judged_off[0], THRESH_DEFAULT, lists_judged_on[0]);
++      if (lists_judged_off[0] == 0 || lists_judged_on[0] == 0)
++        report_error("the ring reset left no row-major list on one side of it");
 +    endtask
 +
    endclass
  
    initial begin
-@@ -2269,6 +2558,8 @@
-       "reset_ring": steps::run_reset_ring();
-       "reset_min": steps::run_reset_min();
-       "idle": steps::run_idle();
-+      "thresh_off": steps::run_thresh_off();
-+      "thresh_switch": steps::run_thresh_switch();
-       default: report_error({"unknown test ", test_name});
-     endcase
- 
