@@ -150,6 +150,7 @@ include flow/fmu_part.mk
 include flow/fmu_top.mk
 include flow/views.mk
 include flow/eco_source.mk
+include flow/lane_test.mk
 -include flow/scan.mk
 -include flow/targets.mk
 -include flow/budgets.mk
