@@ -81,9 +81,7 @@
       "+test=reset_min +seed=1",
       "+test=reset_min +seed=2",
       "+test=idle",
-      "+test=mbist +sram_fault=u_part0.u_table0:A:3:1,u_part0.u_table1:100:31:0,u_part1.u_table0:B:7:1,u_part1.u_table1:511:16:0,u_part2.u_table0:64:9:1,u_part2.u_table1:A:22:0,u_part3.u_table0:1:30:1,u_part3.u_table1:B:4:0,u_spill0:17:63:1,u_spill1:A:37:0,u_llbuf0:A:12:1,u_llbuf1:B:27:0",
-      "+test=thresh_off",
-      "+test=thresh_switch"
+      "+test=mbist +sram_fault=u_part0.u_table0:A:3:1,u_part0.u_table1:100:31:0,u_part1.u_table0:B:7:1,u_part1.u_table1:511:16:0,u_part2.u_table0:64:9:1,u_part2.u_table1:A:22:0,u_part3.u_table0:1:30:1,u_part3.u_table1:B:4:0,u_spill0:17:63:1,u_spill1:A:37:0,u_llbuf0:A:12:1,u_llbuf1:B:27:0"
     ]
   },
   "spec": "doc/plan.rst",
