@@ -149,6 +149,7 @@ targets-selftest: build/fmu_part/placed.odb
 include flow/fmu_part.mk
 include flow/fmu_top.mk
 include flow/views.mk
+include flow/eco.mk
 -include flow/scan.mk
 -include flow/targets.mk
 -include flow/budgets.mk

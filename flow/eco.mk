@@ -1,0 +1,32 @@
+# Must-repair ECO on the released top
+
+ECO_BUILD ?= build/eco
+ECO_START ?= build/fmu_top/final.odb
+ECO_VIEWS ?= build/fmu_top/views
+ECO_PART_GDS ?= build/fmu_part/final.gds
+ECO_PART_LEF ?= $(ECO_VIEWS)/fmu_part.lef
+ECO_THREADS ?= 4
+
+# The start and the views are read where they lie and never made from
+# here: the frozen top's own rules would build them again from their
+# digests. Build the top first (make top-final) or point ECO_START,
+# ECO_VIEWS and ECO_PART_GDS at a copy of its files.
+ECO_SCRIPTS := $(addprefix flow/scripts/,eco_must_repair.tcl top_load.tcl top_timing.tcl spef_corners.tcl electrical.tcl top_stream.py)
+
+.PHONY: eco-layout
+eco-layout: $(ECO_BUILD)/final.gds
+
+$(ECO_BUILD)/final.odb: $(ECO_SCRIPTS) $(TOP_CONFIG) $(TOP_SDC)
+	@for file in $(ECO_START) $(basename $(ECO_START))_slow.spef $(basename $(ECO_START))_fast.spef \
+	  $(ECO_VIEWS)/fmu_part_slow.lib $(ECO_VIEWS)/fmu_part_fast.lib $(ECO_PART_LEF) $(ECO_PART_GDS); do \
+	  if [ ! -f $$file ]; then echo "eco: $$file is missing; build the top first or point ECO_START at a copy"; exit 1; fi; \
+	done
+	@mkdir -p $(ECO_BUILD)
+	STAGE_IN=$(ECO_START) STAGE_OUT=$@ TOP_STAGE=eco TOP_CORNERS="slow fast" TOP_CLOCK_TREE_BUILT=1 \
+	  TOP_CONFIG=$(TOP_CONFIG) TOP_SDC=$(TOP_SDC) TOP_VIEWS=$(ECO_VIEWS) TOP_REPORTS=$(ECO_BUILD)/reports \
+	  nice openroad -no_init -no_splash -threads $(ECO_THREADS) -exit -log $(ECO_BUILD)/eco.log \
+	  flow/scripts/eco_must_repair.tcl
+
+# Stream the GDS with the partition's own layout, as the top's final stage does
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb
+	nice $(PYTHON_EXE) flow/scripts/top_stream.py $(ECO_BUILD)/final.def $(ECO_PART_GDS) $(ECO_PART_LEF) $@
