@@ -30,3 +30,20 @@ $(ECO_BUILD)/final.odb: $(ECO_SCRIPTS) $(TOP_CONFIG) $(TOP_SDC)
 # Stream the GDS with the partition's own layout, as the top's final stage does
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb
 	nice $(PYTHON_EXE) flow/scripts/top_stream.py $(ECO_BUILD)/final.def $(ECO_PART_GDS) $(ECO_PART_LEF) $@
+
+# The ECO must stop on a start where a net of the patch is missing or ambiguous
+.PHONY: eco-selftest
+eco-selftest:
+	@mkdir -p build/selftest
+	for kind in missing ambiguous; do \
+	  MUTATE_IN=$(ECO_START) MUTATE_OUT=build/selftest/eco_$$kind.odb MUTATE_KIND=$$kind \
+	    openroad -no_init -no_splash -threads $(ECO_THREADS) -exit tests/cases/eco_start_mutate.tcl; \
+	  for corner in slow fast; do ln -sf $(abspath $(basename $(ECO_START)))_$$corner.spef build/selftest/eco_$${kind}_$$corner.spef; done; \
+	  if STAGE_IN=build/selftest/eco_$$kind.odb STAGE_OUT=build/selftest/eco_$$kind.out.odb TOP_STAGE=eco TOP_CORNERS="slow fast" \
+	    TOP_CLOCK_TREE_BUILT=1 TOP_CONFIG=$(TOP_CONFIG) TOP_SDC=$(TOP_SDC) TOP_VIEWS=$(ECO_VIEWS) TOP_REPORTS=build/selftest/eco_reports \
+	    nice openroad -no_init -no_splash -threads $(ECO_THREADS) -exit flow/scripts/eco_must_repair.tcl > build/selftest/eco_$$kind.log 2>&1; then \
+	    echo "eco-selftest: the ECO ran on a start with a $$kind register"; exit 1; fi; \
+	done
+	grep -q "eco: 0 registers named u_ring.thresh_row\[5\]" build/selftest/eco_missing.log
+	grep -q "eco: 2 registers named u_ll_output.ll_valid" build/selftest/eco_ambiguous.log
+	echo "eco-selftest: the ECO stopped on a missing and on an ambiguous register, as it must"

@@ -8,39 +8,6 @@ file mkdir $reports
 set dbu [$block getDbUnitsPerMicron]
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# Read the start's extraction for each corner
-set spef_base [file rootname $::env(STAGE_IN)]
-foreach corner $corners {
-  if {![file exists ${spef_base}_$corner.spef]} {
-    error "eco: $::env(STAGE_IN) has no extraction for $corner beside it"
-  }
-  read_spef -corner $corner ${spef_base}_$corner.spef
-}
-budget_partition_inputs
-source [file join [file dirname [info script]] electrical.tcl]
-electrical_near_limits start 0.9
-
-# Report setup and hold at each corner
-# The flow's mode leaves scan_en free at the functional period, so the
-# figures are given with scan_en held low as well.
-proc report_slack {label} {
-  foreach mode {flow scan_en=0} {
-    if {$mode ne "flow"} {
-      set_case_analysis 0 [get_ports scan_en]
-    }
-    foreach corner $::corners {
-      set scene [sta::find_scene $corner]
-      puts [format "eco: %s %s mode, %s: setup %.3f ns (tns %.3f), hold %.3f ns (tns %.3f)" $label $mode $corner \
-        [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-        [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
-        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
-    }
-  }
-  unset_case_analysis [get_ports scan_en]
-}
-report_slack "before the ECO,"
-
 # Find exactly one register by the start of its name
 # The database escapes the brackets of a flattened name.
 set register_names {}
@@ -123,6 +90,39 @@ puts "eco: ll_ready after [[[lindex $ready_loads 0] getInst] getName] on [$ready
 foreach lane {0 1} {
   puts "eco: lane $lane colmajor D [[lindex $colmajor_d $lane] getName], must-repair D [[lindex $repair_d $lane] getName]"
 }
+
+# Read the start's extraction for each corner
+set spef_base [file rootname $::env(STAGE_IN)]
+foreach corner $corners {
+  if {![file exists ${spef_base}_$corner.spef]} {
+    error "eco: $::env(STAGE_IN) has no extraction for $corner beside it"
+  }
+  read_spef -corner $corner ${spef_base}_$corner.spef
+}
+budget_partition_inputs
+source [file join [file dirname [info script]] electrical.tcl]
+electrical_near_limits start 0.9
+
+# Report setup and hold at each corner
+# The flow's mode leaves scan_en free at the functional period, so the
+# figures are given with scan_en held low as well.
+proc report_slack {label} {
+  foreach mode {flow scan_en=0} {
+    if {$mode ne "flow"} {
+      set_case_analysis 0 [get_ports scan_en]
+    }
+    foreach corner $::corners {
+      set scene [sta::find_scene $corner]
+      puts [format "eco: %s %s mode, %s: setup %.3f ns (tns %.3f), hold %.3f ns (tns %.3f)" $label $mode $corner \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+}
+report_slack "before the ECO,"
 
 # Note the start's nets and cells
 set touched {}
