@@ -25,7 +25,7 @@ proc find_register {prefix} {
     }
   }
   if {[llength $found] != 1} {
-    error "eco: [llength $found] registers named $prefix\$_*, not one"
+    error "eco: [llength $found] registers named ${prefix}*, not one"
   }
   return [lindex $found 0]
 }
@@ -220,7 +220,10 @@ puts "eco: [llength $eco_cells] cells and [llength $eco_nets] nets added"
 
 # Find where each new cell would sit
 # Each cell goes to the mean of the other pins on its nets, repeated until
-# the chain of new cells settles.
+# the chain of new cells settles. The lanes' cells leave out the decode and
+# load nets, which have nanoseconds to spare: pulled toward the thresholds
+# in a trial, they stretched the late colmajor input to 230 um of wire and
+# took lane 0's must-repair setup from +0.13 to -0.65 ns.
 proc pin_xy {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
@@ -232,9 +235,13 @@ proc pin_xy {iterm} {
 }
 proc other_pins {inst} {
   set pins {}
+  set skipped {}
+  if {[string match eco_lane* [$inst getName]]} {
+    set skipped $::slack_nets
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
+    if {$net eq "NULL" || [$net isSpecial] || $net in $skipped} {
       continue
     }
     foreach other [$net getITerms] {
@@ -248,6 +255,7 @@ proc other_pins {inst} {
   }
   return $pins
 }
+set slack_nets [list [dict get $off_nets row] [dict get $off_nets col] $load_net]
 set target [dict create]
 foreach inst $eco_cells {
   dict set target [$inst getName] {}
