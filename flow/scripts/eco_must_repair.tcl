@@ -203,13 +203,23 @@ dict for {key bits} $threshold_bits {
 set load_net [add_net eco_load]
 add_cell eco_load_nand sg13g2_nand2b_1 [list A_N $ready_net B $valid_net Y $load_net]
 
+# Gate each decode with the load
+# The AND goes ahead of the lanes' mux, so that the late colmajor D input
+# passes the mux and the last NOR alone. With the AND after the mux, lane
+# 0's routed must-repair setup read -0.126 ns at the slow corner, where the
+# colmajor D pin had 0.479 ns to spare.
+set mask_nets [dict create]
+foreach key {row col} {
+  set net [add_net eco_${key}_mask]
+  add_cell eco_${key}_and sg13g2_and2_1 [list A $load_net B [dict get $off_nets $key] X $net]
+  dict set mask_nets $key $net
+}
+
 # Mask each lane's must-repair when its key order's threshold is all ones
 foreach lane {0 1} {
-  set off_net [add_net eco_lane${lane}_off]
-  add_cell eco_lane${lane}_mux sg13g2_mux2_1 [list S [lindex $colmajor_d $lane] A0 [dict get $off_nets row] \
-    A1 [dict get $off_nets col] X $off_net]
   set mask_net [add_net eco_lane${lane}_mask]
-  add_cell eco_lane${lane}_and sg13g2_and2_1 [list A $load_net B $off_net X $mask_net]
+  add_cell eco_lane${lane}_mux sg13g2_mux2_1 [list S [lindex $colmajor_d $lane] A0 [dict get $mask_nets row] \
+    A1 [dict get $mask_nets col] X $mask_net]
   set d_net [add_net eco_lane${lane}_repair]
   add_cell eco_lane${lane}_nor sg13g2_nor2b_1 [list A $mask_net B_N [lindex $repair_d $lane] Y $d_net]
   set d_pin [[lindex $repair_registers $lane] findITerm D]
@@ -220,10 +230,10 @@ puts "eco: [llength $eco_cells] cells and [llength $eco_nets] nets added"
 
 # Find where each new cell would sit
 # Each cell goes to the mean of the other pins on its nets, repeated until
-# the chain of new cells settles. The lanes' cells leave out the decode and
-# load nets, which have nanoseconds to spare: pulled toward the thresholds
-# in a trial, they stretched the late colmajor input to 230 um of wire and
-# took lane 0's must-repair setup from +0.13 to -0.65 ns.
+# the chain of new cells settles. The lanes' cells leave out the masked
+# decode nets, which have nanoseconds to spare: pulled toward the
+# thresholds in a trial, the lane 0 mux stretched the late colmajor input
+# to 230 um of wire and took its must-repair setup from +0.13 to -0.65 ns.
 proc pin_xy {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
@@ -255,7 +265,7 @@ proc other_pins {inst} {
   }
   return $pins
 }
-set slack_nets [list [dict get $off_nets row] [dict get $off_nets col] $load_net]
+set slack_nets [list [dict get $mask_nets row] [dict get $mask_nets col]]
 set target [dict create]
 foreach inst $eco_cells {
   dict set target [$inst getName] {}
