@@ -41,7 +41,7 @@ proc pin_net {inst pin} {
 
 # Find the threshold copies
 # A register that resets to 1 is a reset-to-0 flop between two inverters,
-# so its Q holds the bit inverted. Such a bit goes straight into the final
+# so its Q holds the bit inverted (bit 3, as THRESH_DEFAULT is 0x08). Such a bit goes straight into the final
 # NOR, and the true bits into the NANDs.
 set threshold_bits [dict create]
 foreach key {row col} {
@@ -50,8 +50,12 @@ foreach key {row col} {
   for {set bit 0} {$bit < 8} {incr bit} {
     set inst [find_register "u_ring.thresh_${key}\[$bit\]\$_"]
     set net [pin_net $inst Q]
+    if {![string match {sg13g2_*dfrbp*} [[$inst getMaster] getName]]} {
+      error "eco: [$inst getName] is a [[$inst getMaster] getName], not a flop that resets to 0"
+    }
     if {[string match {*_PN1P_} [$inst getName]]} {
       lappend inverted_bits $net
+      set inverted_net $net
     } elseif {[string match {*_PN0P_} [$inst getName]]} {
       lappend true_bits $net
     } else {
@@ -59,6 +63,10 @@ foreach key {row col} {
     }
   }
   puts "eco: thresh_$key has [llength $true_bits] true and [llength $inverted_bits] inverted copies"
+  # Stop on any other reset value, which the decode was not sized for
+  if {[llength $inverted_bits] != 1 || [$inverted_net getName] ne [[pin_net [find_register "u_ring.thresh_${key}\[3\]\$_"] Q] getName]} {
+    error "eco: thresh_$key is not inverted at bit 3 alone"
+  }
   dict set threshold_bits $key [list $true_bits $inverted_bits]
 }
 
