@@ -242,6 +242,9 @@ puts "eco: [llength $eco_cells] cells and [llength $eco_nets] nets added"
 # decode nets, which have nanoseconds to spare: pulled toward the
 # thresholds in a trial, the lane 0 mux stretched the late colmajor input
 # to 230 um of wire and took its must-repair setup from +0.13 to -0.65 ns.
+# The load term sits by the ll_ready port buffer alone, because ll_ready's
+# paths into lane 1's list counters bind the top's setup: placed among its
+# loads, the new pin and 175 um of wire took 0.08 ns of that margin.
 proc pin_xy {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
@@ -260,6 +263,9 @@ proc other_pins {inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || $net in $skipped} {
+      continue
+    }
+    if {[$inst getName] eq "eco_load_nand" && $net ne $::ready_net} {
       continue
     }
     foreach other [$net getITerms] {
