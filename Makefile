@@ -17,7 +17,7 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 .PHONY: pictures views ci results signoff signoff-part signoff-top signoff-top-clear own-run own-targets own-targets-selftest own-probe-miss bench bench-part bench-top early early-part early-top targets targets-selftest clean
 
 # Continuous integration: the README's test command
-ci: bench part-place early targets targets-selftest own-selftest own-targets-selftest
+ci: bench part-place early targets targets-selftest own-selftest own-targets-selftest eco-ci
 
 # Every result from committed files
 results: signoff pictures
@@ -119,6 +119,15 @@ bench-part:
 
 bench-top:
 	signoff run signoff/fmu_top.toml -j $(SIGNOFF_JOBS) --only $(CHECKS) --out build/signoff/fmu_top.ci
+
+# Release 1.2's ECO design: the patched sources, their bench, the lane test
+# on the patched and the frozen lanes, and the lanes' equivalence with the
+# gate-level patch
+.PHONY: eco-ci bench-eco
+eco-ci: bench-eco lane-test lane-test-frozen eco-equiv
+
+bench-eco: eco-source
+	signoff run signoff/fmu_top_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/fmu_top_eco.ci
 
 # Constraints and taps before routing
 early: early-part early-top
