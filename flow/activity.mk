@@ -2,22 +2,47 @@
 
 ACTIVITY_BUILD := build/activity
 ACTIVITY_STA := sta -no_init -no_splash -exit
-ACTIVITY_FINAL := $(if $(wildcard build/fmu_top/final.v),$(if $(wildcard build/fmu_part/final.v),final))
 ACTIVITY_SELFTEST := $(ACTIVITY_BUILD)/selftest
 ACTIVITY_POWER := $(ACTIVITY_BUILD)/power_synth
+
+# Run another top from a root of links
+# The scripts read the top's sources, netlists and parasitics at fixed paths
+# below their own folder's parent. For a top other than the frozen one, such
+# as the ECO'd top, they run from a root that links those paths to its
+# files, and write their results below it. Its files are read where they
+# lie, so a missing one fails the check.
+ACTIVITY_MOVED := $(call own_moved,OWN_TOP_NETLIST OWN_TOP_SYNTH OWN_TOP_SOURCE OWN_TOP_SIGNOFF OWN_PART_SIGNOFF)
+ACTIVITY_ROOT := $(ACTIVITY_BUILD)/root
+ACTIVITY_LINKS = scripts:scripts constraints:constraints designs:designs \
+  rtl:$(OWN_TOP_SOURCE)/rtl model:$(OWN_TOP_SOURCE)/model tb:$(OWN_TOP_SOURCE)/tb \
+  build/fmu_top/synth.v:$(OWN_TOP_SYNTH) build/fmu_top/final.v:$(OWN_TOP_NETLIST) \
+  build/fmu_part/synth.v:build/fmu_part/synth.v build/fmu_part/final.v:build/fmu_part/final.v \
+  build/signoff/fmu_top/parasitics:$(OWN_TOP_SIGNOFF)/parasitics build/signoff/fmu_part/parasitics:$(OWN_PART_SIGNOFF)/parasitics
+ACTIVITY_LINK = mkdir -p $(ACTIVITY_ROOT) && flock $(ACTIVITY_ROOT).lock sh -ec 'for link in \
+  $(foreach link,$(ACTIVITY_LINKS),$(firstword $(subst :, ,$(link))):$(abspath $(lastword $(subst :, ,$(link))))); do \
+  mkdir -p $(ACTIVITY_ROOT)/$$(dirname $${link%%:*}); ln -sfn $${link\#*:} $(ACTIVITY_ROOT)/$${link%%:*}; done'; \
+  echo "activity: running in $(ACTIVITY_ROOT), top netlist $(OWN_TOP_NETLIST), sources in $(OWN_TOP_SOURCE)"
+ACTIVITY_RUN := $(if $(ACTIVITY_MOVED),$(ACTIVITY_ROOT)/)
+ACTIVITY_NEEDS := $(if $(ACTIVITY_MOVED),,build/fmu_top/synth.odb build/fmu_part/synth.v)
+ACTIVITY_FINAL := $(if $(ACTIVITY_MOVED),final,$(if $(wildcard build/fmu_top/final.v),$(if $(wildcard build/fmu_part/final.v),final)))
 
 .PHONY: idle-power four-state activity-selftest
 
 # Idle against full-load power on the synthesized netlists, and on the final
 # ones once both levels have them
-idle-power: build/fmu_top/synth.odb build/fmu_part/synth.v
-	scripts/idle_power.sh synth
-	$(if $(ACTIVITY_FINAL),scripts/idle_power.sh final,@echo "idle-power: no final netlists yet, synthesized netlists only")
+idle-power: $(ACTIVITY_NEEDS)
+	$(if $(ACTIVITY_MOVED),$(ACTIVITY_LINK))
+	$(ACTIVITY_RUN)scripts/idle_power.sh synth
+	$(if $(ACTIVITY_FINAL),$(ACTIVITY_RUN)scripts/idle_power.sh final,@echo "idle-power: no final netlists yet, synthesized netlists only")
 
 # Control outputs known after reset, on the RTL and the synthesized netlists
-four-state: build/fmu_top/synth.odb build/fmu_part/synth.v
-	scripts/four_state.sh rtl
-	scripts/four_state.sh synth
+# Another top is run on its final netlists too, because an ECO's cells are
+# in those alone.
+four-state: $(ACTIVITY_NEEDS)
+	$(if $(ACTIVITY_MOVED),$(ACTIVITY_LINK))
+	$(ACTIVITY_RUN)scripts/four_state.sh rtl
+	$(ACTIVITY_RUN)scripts/four_state.sh synth
+	$(if $(ACTIVITY_MOVED),$(ACTIVITY_RUN)scripts/four_state.sh final)
 
 # Both checks must fail on bad inputs
 # The four-state check gets an output stage with an unreset flag. The power

@@ -16,7 +16,7 @@ own-port-budgets:
 	status=0; \
 	for mode in $(BUDGET_MODES); do \
 	  for corner in $(BUDGET_CORNERS); do \
-	    BUDGET_OUT=$(BUDGETS_BUILD) FLAT_MODE=$$mode FLAT_CORNER=$$corner $(BUDGETS_STA) scripts/port_budgets.tcl 2>&1 \
+	    $(call own_flat,$(own_corner))BUDGET_OUT=$(BUDGETS_BUILD) FLAT_MODE=$$mode FLAT_CORNER=$$corner $(BUDGETS_STA) scripts/port_budgets.tcl 2>&1 \
 	      | tee $(BUDGETS_BUILD)/$${mode}_$$corner.log || status=1; \
 	  done; \
 	done; \

@@ -5,9 +5,9 @@ SCAN_THREADS := 2
 
 # Netlists under test, the routed ones by default
 SCAN_PART_NETLIST ?= build/fmu_part/final.v
-SCAN_TOP_NETLIST ?= build/fmu_top/final.v
+SCAN_TOP_NETLIST ?= $(OWN_TOP_NETLIST)
 MBIST_PART_NETLIST ?= build/fmu_part/final.v
-MBIST_TOP_NETLIST ?= build/fmu_top/final.v
+MBIST_TOP_NETLIST ?= $(OWN_TOP_NETLIST)
 
 # Stitch reports to hold the chain lengths to, if given
 SCAN_PART_REPORT ?=

@@ -8,6 +8,43 @@ CHECKS_STA := sta -no_init -no_splash -threads $(CHECKS_THREADS) -exit
 FLAT_MODES := func mbist shift
 FLAT_CORNERS := slow fast
 
+# Top-level inputs of the own checks
+# Each defaults to the frozen top's file, and make signoff points them at
+# the ECO'd top. A check is handed an input only where it differs from the
+# default, so that with none set every command is the frozen top's. The
+# partition's inputs stay the partition's and are named only to read a copy.
+OWN_TOP_SIGNOFF_DEFAULT := build/signoff/fmu_top
+OWN_TOP_DB_DEFAULT := build/fmu_top/final.odb
+OWN_TOP_GDS_DEFAULT := build/fmu_top/final.gds
+OWN_TOP_NETLIST_DEFAULT := build/fmu_top/final.v
+OWN_TOP_SYNTH_DEFAULT := build/fmu_top/synth.v
+OWN_TOP_SOURCE_DEFAULT := .
+OWN_PART_SIGNOFF_DEFAULT := build/signoff/fmu_part
+OWN_TOP_SIGNOFF ?= $(OWN_TOP_SIGNOFF_DEFAULT)
+OWN_TOP_DB ?= $(OWN_TOP_DB_DEFAULT)
+OWN_TOP_GDS ?= $(OWN_TOP_GDS_DEFAULT)
+OWN_TOP_NETLIST ?= $(OWN_TOP_NETLIST_DEFAULT)
+OWN_TOP_SYNTH ?= $(OWN_TOP_SYNTH_DEFAULT)
+OWN_TOP_SOURCE ?= $(OWN_TOP_SOURCE_DEFAULT)
+OWN_PART_SIGNOFF ?= $(OWN_PART_SIGNOFF_DEFAULT)
+
+# Give the text in argument 2 when any input named in argument 1 is moved
+own_moved = $(strip $(foreach input,$(1),$(filter-out $($(input)_DEFAULT),$($(input)))))
+own_input = $(if $(call own_moved,$(1)),$(2) )
+
+# Sign-off folder and corner name of the level and corner in the loop
+own_signoff = $$(case $$level in (fmu_top) echo $(OWN_TOP_SIGNOFF);; (fmu_part) echo $(OWN_PART_SIGNOFF);; esac)
+own_corner = $$(case $$corner in (slow) echo slow_1p08V_125C;; (fast) echo fast_1p32V_m40C;; esac)
+
+# Flat inputs of both levels at the corner named in argument 1
+own_flat = $(call own_input,OWN_TOP_SIGNOFF OWN_PART_SIGNOFF,FLAT_TOP_NETLIST=$(OWN_TOP_SIGNOFF)/layout/final.v \
+  FLAT_TOP_SPEF=$(OWN_TOP_SIGNOFF)/parasitics/$(1).spef FLAT_PART_NETLIST=$(OWN_PART_SIGNOFF)/layout/final.v \
+  FLAT_PART_SPEF=$(OWN_PART_SIGNOFF)/parasitics/$(1).spef)
+
+# The frozen top is made here if it is out of date, and any other top is
+# read where it lies
+OWN_TOP_BUILT = $(if $(call own_moved,OWN_TOP_GDS),,$(OWN_TOP_GDS_DEFAULT))
+
 .PHONY: own-checks own-selftest own-utilization own-channels own-clock-tree own-metal-spacing own-clock-slew own-link-loads flat-timing
 
 # Run every check, and fail at the end if any failed
@@ -19,25 +56,25 @@ own-checks:
 
 # Utilization of each level on its final database, by the specification's
 # definition: standard cells without fill over the free rows
-own-utilization: build/fmu_part/final.gds build/fmu_top/final.gds
+own-utilization: build/fmu_part/final.gds $(OWN_TOP_BUILT)
 	@mkdir -p $(CHECKS_BUILD)
 	status=0; \
 	for level in fmu_part fmu_top; do \
-	  UTIL_LEVEL=$$level $(CHECKS_OPENROAD) scripts/check_utilization.tcl 2>&1 | tee $(CHECKS_BUILD)/utilization_$$level.log || status=1; \
+	  $(call own_input,OWN_TOP_DB,UTIL_DB=$$(case $$level in (fmu_top) echo $(OWN_TOP_DB);; (fmu_part) echo build/fmu_part/final.odb;; esac))UTIL_LEVEL=$$level $(CHECKS_OPENROAD) scripts/check_utilization.tcl 2>&1 | tee $(CHECKS_BUILD)/utilization_$$level.log || status=1; \
 	done; \
 	exit $$status
 
 # Channels between the partitions of the routed top
-own-channels: build/fmu_top/final.gds
+own-channels: $(OWN_TOP_BUILT)
 	@mkdir -p $(CHECKS_BUILD)
-	$(CHECKS_OPENROAD) scripts/check_channels.tcl 2>&1 | tee $(CHECKS_BUILD)/channels.log
+	$(call own_input,OWN_TOP_DB,CHANNEL_DB=$(OWN_TOP_DB))$(CHECKS_OPENROAD) scripts/check_channels.tcl 2>&1 | tee $(CHECKS_BUILD)/channels.log
 
 # Clock insertion and skew over both levels, flat
 own-clock-tree:
 	@mkdir -p $(CHECKS_BUILD)
 	status=0; \
 	for corner in $(FLAT_CORNERS); do \
-	  FLAT_CORNER=$$corner $(CHECKS_STA) scripts/check_clock_tree.tcl 2>&1 | tee $(CHECKS_BUILD)/clock_tree_$$corner.log || status=1; \
+	  $(call own_flat,$(own_corner))FLAT_CORNER=$$corner $(CHECKS_STA) scripts/check_clock_tree.tcl 2>&1 | tee $(CHECKS_BUILD)/clock_tree_$$corner.log || status=1; \
 	done; \
 	exit $$status
 
@@ -47,7 +84,7 @@ flat-timing:
 	status=0; \
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
-	    FLAT_OUT=$(CHECKS_BUILD)/flat FLAT_MODE=$$mode FLAT_CORNER=$$corner $(CHECKS_STA) scripts/flat_timing.tcl 2>&1 | tee $(CHECKS_BUILD)/flat/$${mode}_$$corner.log || status=1; \
+	    $(call own_flat,$(own_corner))FLAT_OUT=$(CHECKS_BUILD)/flat FLAT_MODE=$$mode FLAT_CORNER=$$corner $(CHECKS_STA) scripts/flat_timing.tcl 2>&1 | tee $(CHECKS_BUILD)/flat/$${mode}_$$corner.log || status=1; \
 	  done; \
 	done; \
 	FLAT_OUT=$(CHECKS_BUILD)/flat FLAT_MODES="$(FLAT_MODES)" tclsh scripts/flat_summary.tcl || status=1; \
@@ -57,12 +94,12 @@ flat-timing:
 # Spill-link capacitance and slew at the slow corner, flat
 own-link-loads:
 	@mkdir -p $(CHECKS_BUILD)
-	$(CHECKS_STA) scripts/link_loads.tcl 2>&1 | tee $(CHECKS_BUILD)/link_loads.log
+	$(call own_flat,slow_1p08V_125C)$(CHECKS_STA) scripts/link_loads.tcl 2>&1 | tee $(CHECKS_BUILD)/link_loads.log
 
 # TopMetal2 spacing beside wide lines in the top's GDS
-own-metal-spacing: build/fmu_top/final.gds
+own-metal-spacing: $(OWN_TOP_BUILT)
 	@mkdir -p $(CHECKS_BUILD)
-	$(PYTHON) scripts/check_metal_spacing.py 2>&1 | tee $(CHECKS_BUILD)/metal_spacing.log
+	$(call own_input,OWN_TOP_GDS,METAL_GDS=$(OWN_TOP_GDS))$(PYTHON) scripts/check_metal_spacing.py 2>&1 | tee $(CHECKS_BUILD)/metal_spacing.log
 
 # Clock-path slew of each level, where its constraints limit it
 own-clock-slew:
@@ -71,7 +108,8 @@ own-clock-slew:
 	for level in fmu_part fmu_top; do \
 	  for mode in $(FLAT_MODES); do \
 	    for corner in $(FLAT_CORNERS); do \
-	      SLEW_OUT=$(CHECKS_BUILD)/clock_slew SLEW_LEVEL=$$level SLEW_MODE=$$mode SLEW_CORNER=$$corner $(CHECKS_STA) scripts/check_clock_slew.tcl 2>&1 \
+	      $(call own_input,OWN_TOP_SIGNOFF OWN_PART_SIGNOFF,SLEW_NETLIST=$(own_signoff)/layout/final.v \
+	        SLEW_SPEF=$(own_signoff)/parasitics/$(own_corner).spef)SLEW_OUT=$(CHECKS_BUILD)/clock_slew SLEW_LEVEL=$$level SLEW_MODE=$$mode SLEW_CORNER=$$corner $(CHECKS_STA) scripts/check_clock_slew.tcl 2>&1 \
 	        | tee $(CHECKS_BUILD)/clock_slew/$${level}_$${mode}_$$corner.log || status=1; \
 	    done; \
 	  done; \

@@ -5,7 +5,8 @@
 # key; otherwise the whole run fails.
 set -u
 cd "$(dirname "$0")/.."
-mkdir -p build/own
+logs=${OWN_LOGS:-build/own}
+mkdir -p $logs
 checks=(
   "utilization own-utilization"
   "channels own-channels"
@@ -30,7 +31,7 @@ if [ -n "${OWN_CHECKS:-}" ]; then
   done
 fi
 status=0
-summary=${OWN_SUMMARY:-build/own/summary.txt}
+summary=${OWN_SUMMARY:-$logs/summary.txt}
 : > $summary
 
 # Run the checks side by side, at most OWN_JOBS at once
@@ -39,9 +40,9 @@ summary=${OWN_SUMMARY:-build/own/summary.txt}
 jobs=${OWN_JOBS:-4}
 for entry in "${checks[@]}"; do
   read -r key target <<< "$entry"
-  rm -f build/own/$key.rc
+  rm -f $logs/$key.rc
   echo "own-checks: $key ($target) started"
-  ( make --no-print-directory $target > build/own/$key.log 2>&1; echo $? > build/own/$key.rc ) &
+  ( make --no-print-directory $target > $logs/$key.log 2>&1; echo $? > $logs/$key.rc ) &
   while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
     wait -n
   done
@@ -51,7 +52,7 @@ wait
 # Judge each check
 for entry in "${checks[@]}"; do
   read -r key target <<< "$entry"
-  if [ "$(cat build/own/$key.rc 2>/dev/null)" = 0 ]; then
+  if [ "$(cat $logs/$key.rc 2>/dev/null)" = 0 ]; then
     verdict=PASS
   elif grep -q "^$key[[:space:]]" "${OWN_PENDING:-signoff/pending}" 2>/dev/null; then
     verdict=OPEN
@@ -59,7 +60,7 @@ for entry in "${checks[@]}"; do
     verdict=FAIL
     status=1
   fi
-  echo "$verdict $key, log build/own/$key.log" | tee -a $summary
+  echo "$verdict $key, log $logs/$key.log" | tee -a $summary
 done
 
 if [ $status -ne 0 ]; then
