@@ -60,10 +60,10 @@ signoff-top: signoff-top-clear
 	signoff run signoff/fmu_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/fmu_top \
 	  || echo "signoff fmu_top did not pass, see build/signoff/fmu_top" > build/signoff/fmu_top.verdict
 
-# The hand-off views are written beside the top's sign-off run
+# The frozen top's views are written beside its sign-off run
 .PHONY: signoff-views
 signoff-views: top-built
-	$(MAKE) views
+	$(MAKE) views VIEWS_TOP=base
 
 # The own checks read the sign-off runs' netlists and parasitics
 .PHONY: own-run
