@@ -14,7 +14,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 # The kit's layout scripts need a Python with the klayout module
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: pictures views ci results signoff signoff-part signoff-top signoff-top-clear own-run own-targets own-targets-selftest own-probe-miss bench bench-part bench-top early early-part early-top targets targets-selftest clean
+.PHONY: pictures views ci results signoff signoff-base signoff-part signoff-top signoff-top-clear own-run own-targets own-targets-selftest own-probe-miss bench bench-part bench-top early early-part early-top targets targets-selftest clean
 
 # Continuous integration: the README's test command
 ci: bench part-place early targets targets-selftest own-selftest own-targets-selftest eco-ci
@@ -22,12 +22,36 @@ ci: bench part-place early targets targets-selftest own-selftest own-targets-sel
 # Every result from committed files
 results: signoff pictures
 
-# Both levels to GDS, the sign-off command on each, and the own checks
+# Release 1.2: both levels, the ECO'd top, three sign-off runs, and the own
+# checks on the ECO'd top
+# Once the top is built, its sign-off run starts beside the ECO stage and the
+# patched synthesis, and the ECO's sign-off run follows them, so that the two
+# top-level runs overlap. The own checks start once the ECO's run has
+# extracted its parasitics. The start, end and duration of the whole make go
+# to build/signoff/duration.txt.
+SIGNOFF_DURATION := build/signoff/duration.txt
+
+signoff:
+	@mkdir -p $(dir $(SIGNOFF_DURATION))
+	@rm -f $(SIGNOFF_DURATION).status; date +%s > $(SIGNOFF_DURATION).start; \
+	echo "make signoff of $$(git describe --always --dirty 2>/dev/null || echo 'a tree outside git')" > $(SIGNOFF_DURATION); \
+	echo "start     $$(date -d @$$(cat $(SIGNOFF_DURATION).start) '+%Y-%m-%d %H:%M:%S')" >> $(SIGNOFF_DURATION)
+	$(MAKE) -j 4 eco-targets || echo $$? > $(SIGNOFF_DURATION).status
+	@start=$$(cat $(SIGNOFF_DURATION).start); end=$$(date +%s); seconds=$$((end - start)); \
+	status=$$(cat $(SIGNOFF_DURATION).status 2>/dev/null || echo 0); \
+	echo "end       $$(date -d @$$end '+%Y-%m-%d %H:%M:%S')" >> $(SIGNOFF_DURATION); \
+	printf 'duration  %d h %d min %d s (%d s)\n' $$((seconds / 3600)) $$((seconds % 3600 / 60)) $$((seconds % 60)) $$seconds >> $(SIGNOFF_DURATION); \
+	echo "exit      $$status" >> $(SIGNOFF_DURATION); \
+	cat $(SIGNOFF_DURATION); \
+	exit $$status
+
+# Release 1.1: both levels to GDS, the sign-off command on each, and the own
+# checks on the frozen top
 # Once the partition is routed, its sign-off run overlaps the top's flow. The
 # top's sign-off run waits for both, because its levels check reads the
 # partition's report. The own checks start once the top's sign-off run has
 # extracted its parasitics, and run beside its DRC deck.
-signoff:
+signoff-base:
 	$(MAKE) -j 3 own-targets
 
 # Each level's flow runs in a make of its own: the top's make finds the
@@ -161,6 +185,7 @@ include flow/views.mk
 include flow/eco_source.mk
 include flow/eco.mk
 include flow/lane_test.mk
+include flow/eco_signoff.mk
 -include flow/scan.mk
 -include flow/targets.mk
 -include flow/budgets.mk
