@@ -12,7 +12,11 @@ Hand-off views
 --------------
 
 ``make views``, which ``make signoff`` runs, writes the views of both levels
-from the final databases of that run. No view is committed. Release 1.1
+from the final databases of that run and prints which top it wrote. From
+release 1.2 the views of ``fmu_top`` are those of the ECO'd top, written
+from the database, GDS, netlist and corner SPEF of the ECO stage in
+``build/eco/``. ``make views VIEWS_TOP=base`` writes the views of the top
+without the ECO, as release 1.1 did. No view is committed. Release 1.1
 has the views of its own make signoff run (views of 2026-12-27 11:16); its
 partition passes the sign-off command and its top misses it on one pin's
 slew (record *Release 1.1*). The sixth layout pass, whose two levels pass
@@ -67,6 +71,66 @@ with its Liberty model.
 
 Each view is checked as it is written, and ``make views`` fails on a missing
 input and on a netlist or SPEF that does not match the database.
+
+Views changed in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 changes one rule of the line-list lanes: a spare threshold of
+0xFF means that must-repair is never set for lists of that key order
+(*Interface of the fail-bitmap sort-merge unit*, section *Line-list output*).
+The change is made as an ECO on the final database of the top, which adds
+13 logic cells in the top and up to 3 buffers, routes their nets and keeps
+every other cell in place (*Fail-bitmap sort-merge unit specification*,
+section *Release 1.2 change*). The ports, pin order, outline, register names,
+clock tree and power grid of the top are unchanged, and the partitions are
+not touched. The cell name stays ``fmu_top``, so your chip netlist needs no
+change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - View
+     - Release 1.2
+     - Reason
+   * - ``fmu_top.gds``
+     - Changed
+     - The new cells and their wires in the top. The layouts of the
+       partitions and SRAMs merged into it are those of release 1.1.
+   * - ``fmu_top.v``
+     - Changed
+     - The new cells and nets, and any driver that the ECO resizes. Register
+       names are kept.
+   * - ``fmu_top_slow.spef``, ``fmu_top_typ.spef``, ``fmu_top_fast.spef``
+     - Changed
+     - The new nets and the nets rerouted beside them (at most 48 nets in
+       all).
+   * - ``fmu_top_slow.lib``, ``fmu_top_typ.lib``, ``fmu_top_fast.lib``
+     - Changed only where an arc changes
+     - The ``ll_repair`` output arcs change only if the ECO resizes a
+       must-repair register or reroutes its output net. The setup and hold
+       arcs of ``ll_ready`` can change, because ``ll_ready`` now also reaches
+       the must-repair registers through the ECO's load term.
+   * - ``fmu_top.lef``
+     - Unchanged
+     - The pins, pin order, outline and blockages are frozen.
+   * - ``fmu_top_func.sdc``, ``fmu_top_mbist.sdc``, ``fmu_top_shift.sdc``
+     - Unchanged
+     - The constraints are frozen, and the clock tree, which sets the
+       reference register, is kept.
+   * - Every view of ``fmu_part``
+     - Unchanged
+     - The partition keeps its release 1.1 views and GDS.
+
+The database and DEF that the top's views are written from
+(``build/eco/final.odb`` and ``build/eco/final.def``) change as the GDS
+does. They are not hand-off views.
+
+Every view is written again from the ECO'd files, so the table gives what
+the ECO may change rather than a comparison of files. No ``make signoff`` of
+release 1.2 has been run yet, and no view of release 1.2 has been written.
+Compare the Liberty models with those of release 1.1 before you replace
+yours.
 
 Placement and power
 -------------------
@@ -264,6 +328,77 @@ Pins held by case analysis or a tie and pins that nothing reads are counted
 but not judged. ``make own-port-budgets-selftest`` shows the check failing
 on a missing netlist and on the budgets of
 ``tests/cases/port_budgets_tight.tcl``.
+
+Checks of the released top
+--------------------------
+
+``make signoff`` builds both levels from a clean checkout, makes the ECO and
+runs the sign-off command on ``fmu_part``, ``fmu_top`` and the ECO's
+configuration (``signoff/fmu_top_eco.toml``). Once the top is built, its
+sign-off run starts beside the ECO stage and the synthesis of the patched
+RTL, and the ECO's sign-off run follows the ECO stage, so that the two
+runs of the top overlap. The own checks then run on the ECO'd top, from the
+moment that the ECO's run has extracted its parasitics. The make writes its
+start, end and duration to ``build/signoff/duration.txt``, and it fails if
+any of the three sign-off runs or any own check fails, except for a check
+that ``signoff/pending`` lists. The logs of the own checks are in
+``build/own/fmu_top_eco/``. ``make signoff-base`` runs the sign-off of
+release 1.1, on the top without the ECO.
+
+The own checks read the files of the top from the variables below. Each
+defaults to the top without the ECO, so that a check that you run by hand
+gives the figures of release 1.1, and ``make signoff`` sets them to the
+ECO'd top. The checks read the partition's own files in both cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 24 32
+
+   * - Variable
+     - Default
+     - In ``make signoff``
+     - Checks that read it
+   * - ``OWN_TOP_SIGNOFF``
+     - ``build/signoff/fmu_top``
+     - ``build/signoff/fmu_top_eco``
+     - Flat timing, clock insertion and skew, link loads, port budgets and
+       clock slew (the run's netlist and parasitics), idle power (typical
+       parasitics)
+   * - ``OWN_TOP_DB``
+     - ``build/fmu_top/final.odb``
+     - ``build/eco/final.odb``
+     - Utilization, channels
+   * - ``OWN_TOP_GDS``
+     - ``build/fmu_top/final.gds``
+     - ``build/eco/final.gds``
+     - TopMetal2 spacing
+   * - ``OWN_TOP_NETLIST``
+     - ``build/fmu_top/final.v``
+     - ``build/eco/final.v``
+     - Scan shift, netlist MBIST, idle power, four-state
+   * - ``OWN_TOP_SYNTH``
+     - ``build/fmu_top/synth.v``
+     - ``build/eco/synth.v``
+     - Idle power, four-state
+   * - ``OWN_TOP_SOURCE``
+     - ``.``
+     - ``build/eco/src``
+     - Four-state (RTL), idle power (testbench and model)
+   * - ``OWN_PART_SIGNOFF``
+     - ``build/signoff/fmu_part``
+     - the default
+     - The flat checks, clock slew and idle power, to read a copy of the
+       partition's sign-off files
+
+A check is given a file only where it differs from the default, so with
+none of these set every command is the one of release 1.1. The idle-power
+and four-state scripts read the top's files at fixed paths, so for any other
+top they run in ``build/activity/root``, a folder of links to its files,
+and write their results below it. For another top the four-state check also
+runs on the final netlists, because the ECO's cells are only there. Note
+that the other checks write their reports to the same folders for either
+top (``build/checks``, ``build/scan``), so the last run's reports are the
+ones you find there.
 
 Bringing the block up
 ---------------------
