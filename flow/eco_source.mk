@@ -14,7 +14,7 @@ ECO_INPUTS := $(shell find rtl model tb -type f | LC_ALL=C sort)
 # The patched top's sources, in the order that the frozen synthesis reads
 ECO_RTL := $(ECO_SRC)/rtl/fmu_pkg.sv $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(filter-out rtl/fmu_pkg.sv,$(TOP_RTL)))
 
-ECO_ORFS_MAKE := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) \
+ECO_ORFS_MAKE := $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) \
   WORK_HOME=$(CURDIR)/$(ECO_ORFS) NUM_CORES=$(ECO_THREADS) SDC_FILE=$(CURDIR)/$(TOP_SDC) \
   PART_VIEWS=$(CURDIR)/$(TOP_VIEWS) \
   VERILOG_FILES="$(addprefix $(CURDIR)/,$(ECO_RTL)) $(CURDIR)/$(TOP_VIEWS)/fmu_part_stub.v"
