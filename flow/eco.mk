@@ -12,16 +12,26 @@ ECO_THREADS ?= 4
 # digests. Build the top first (make top-final) or point ECO_START,
 # ECO_VIEWS and ECO_PART_GDS at a copy of its files.
 ECO_SCRIPTS := $(addprefix flow/scripts/,eco_must_repair.tcl top_load.tcl top_timing.tcl spef_corners.tcl electrical.tcl top_stream.py)
+ECO_START_FILES := $(ECO_START) $(basename $(ECO_START))_slow.spef $(basename $(ECO_START))_fast.spef \
+  $(addprefix $(ECO_VIEWS)/fmu_part_,slow.lib fast.lib slow.latency fast.latency) $(ECO_PART_LEF) $(ECO_PART_GDS)
 
 .PHONY: eco-layout
 eco-layout: $(ECO_BUILD)/final.gds
 
-$(ECO_BUILD)/final.odb: $(ECO_SCRIPTS) $(TOP_CONFIG) $(TOP_SDC)
-	@for file in $(ECO_START) $(basename $(ECO_START))_slow.spef $(basename $(ECO_START))_fast.spef \
-	  $(ECO_VIEWS)/fmu_part_slow.lib $(ECO_VIEWS)/fmu_part_fast.lib $(ECO_PART_LEF) $(ECO_PART_GDS); do \
+# Digest the stage inputs
+# The stage runs again when the content of its inputs changes, whatever
+# their dates, as the top's stages do. The start files are digested without
+# being prerequisites, and a lock keeps two makes from weighing the digest
+# at once.
+$(ECO_BUILD)/eco.digest: $(ECO_SCRIPTS) $(TOP_CONFIG) $(TOP_SDC) eco-force
+	@for file in $(ECO_START_FILES); do \
 	  if [ ! -f $$file ]; then echo "eco: $$file is missing; build the top first or point ECO_START at a copy"; exit 1; fi; \
 	done
-	@mkdir -p $(ECO_BUILD)
+	@mkdir -p $(@D)
+	@flock $@.lock sh -ec 'md5sum $(ECO_START_FILES) $(filter-out eco-force,$^) > $@.new; \
+	  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco layout: inputs changed"; fi'
+
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/eco.digest
 	STAGE_IN=$(ECO_START) STAGE_OUT=$@ TOP_STAGE=eco TOP_CORNERS="slow fast" TOP_CLOCK_TREE_BUILT=1 \
 	  TOP_CONFIG=$(TOP_CONFIG) TOP_SDC=$(TOP_SDC) TOP_VIEWS=$(ECO_VIEWS) TOP_REPORTS=$(ECO_BUILD)/reports \
 	  nice openroad -no_init -no_splash -threads $(ECO_THREADS) -exit -log $(ECO_BUILD)/eco.log \
