@@ -41,11 +41,12 @@ $(ECO_BUILD)/final.odb: $(ECO_BUILD)/eco.digest
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb
 	nice $(PYTHON_EXE) flow/scripts/top_stream.py $(ECO_BUILD)/final.def $(ECO_PART_GDS) $(ECO_PART_LEF) $@
 
-# The ECO must stop on a start where a net of the patch is missing or ambiguous
+# The ECO must stop on a start where a net of the patch is missing or
+# ambiguous, or where lane 0's colmajor D is built otherwise
 .PHONY: eco-selftest
 eco-selftest:
 	@mkdir -p build/selftest
-	for kind in missing ambiguous; do \
+	for kind in missing ambiguous keyorder hold; do \
 	  MUTATE_IN=$(ECO_START) MUTATE_OUT=build/selftest/eco_$$kind.odb MUTATE_KIND=$$kind \
 	    openroad -no_init -no_splash -threads $(ECO_THREADS) -exit tests/cases/eco_start_mutate.tcl; \
 	  for corner in slow fast; do ln -sf $(abspath $(basename $(ECO_START)))_$$corner.spef build/selftest/eco_$${kind}_$$corner.spef; done; \
@@ -56,4 +57,6 @@ eco-selftest:
 	done
 	grep -q "eco: 0 registers named u_ring.thresh_row\[5\]" build/selftest/eco_missing.log
 	grep -q "eco: 2 registers named u_ll_output.ll_valid" build/selftest/eco_ambiguous.log
-	echo "eco-selftest: the ECO stopped on a missing and on an ambiguous register, as it must"
+	grep -q "eco: lane 0 colmajor D .* is not driven by an sg13g2_o21ai" build/selftest/eco_keyorder.log
+	grep -q "eco: lane 0 colmajor D's B1 does not take the register's own Q" build/selftest/eco_hold.log
+	echo "eco-selftest: the ECO stopped on a missing and an ambiguous register and on two changed colmajor gates, as it must"

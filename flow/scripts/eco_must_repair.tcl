@@ -85,18 +85,223 @@ if {[llength $ready_loads] != 1 || ![string match sg13g2_buf_* [[[[lindex $ready
 }
 set ready_net [pin_net [[lindex $ready_loads 0] getInst] X]
 set valid_net [pin_net [find_register "u_ll_output.ll_valid\$_"] Q]
-set colmajor_d {}
 set repair_d {}
 set repair_registers {}
 foreach lane {0 1} {
-  lappend colmajor_d [pin_net [find_register "u_ll_output.ll_colmajor\[$lane\]\$_"] D]
   set register [find_register "u_ll_output.ll_repair\[$lane\]\$_"]
   lappend repair_registers $register
   lappend repair_d [pin_net $register D]
 }
 puts "eco: ll_ready after [[[lindex $ready_loads 0] getInst] getName] on [$ready_net getName], ll_valid on [$valid_net getName]"
+
+# Read the output functions of the standard cells
+set cell_functions [dict create]
+set liberty [open $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set cell_name ""
+set pin_name ""
+while {[gets $liberty line] >= 0} {
+  if {[regexp {^\s*cell\s*\(\s*"?(\w+)"?\s*\)} $line -> cell_name]} {
+    continue
+  }
+  if {[regexp {^\s*pin\s*\(\s*"?(\w+)"?\s*\)} $line -> pin_name]} {
+    continue
+  }
+  if {$cell_name ne "" && [regexp {^\s*function\s*:\s*"([^"]+)"} $line -> function]} {
+    dict set cell_functions $cell_name $pin_name $function
+  }
+}
+close $liberty
+
+# Evaluate an output of a cell for given input values
+proc cell_value {master pin values} {
+  if {![dict exists $::cell_functions $master $pin]} {
+    error "eco: no function for $master/$pin in the Liberty"
+  }
+  set terms {}
+  foreach token [regexp -all -inline {[A-Za-z_]\w*|\S} [dict get $::cell_functions $master $pin]] {
+    if {[regexp {^[A-Za-z_]} $token]} {
+      if {![dict exists $values $token]} {
+        error "eco: no value for $master/$token"
+      }
+      lappend terms [dict get $values $token]
+    } else {
+      lappend terms [dict get {+ || * && ! ! ( ( ) )} $token]
+    }
+  }
+  return [expr [join $terms]]
+}
+
+# Return the output pin that drives a net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc is_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[dict exists $::cell_functions $master X] && [dict get $::cell_functions $master X] eq "A"}]
+}
+
+# Follow a net back through buffers to the net that the first logic cell drives
+proc root_net {net} {
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+      return $net
+    }
+    set net [pin_net [$driver getInst] A]
+  }
+}
+
+# Collect the registers and ports in the fan-in cone of a net
+# The walk stops at flops, latches, clock gates, macros and input ports.
+proc fan_in {net} {
+  set seen [dict create]
+  set found {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        lappend found [$bterm getName]
+      }
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock]} {
+      lappend found [string map {\\ {}} [$inst getName]]
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend queue [$iterm getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# Find each lane's key order ahead of the output stage
+# The colmajor register's D has already passed the load mux that ll_ready
+# drives, so the must-repair mux selects by the skid head's bit 32 instead.
+# Its driver is Y = !((A1 | A2) & B1), where B1 = !(Q & !load) is 1 whenever
+# load is, so under load D = !A1 & !A2. One of A1 and A2 carries the load
+# and lane-valid term and reaches ll_ready, the other carries the key order
+# and reaches only the skid's storage. With an entry in the lane, the key
+# order is D read with the load term at 0. Any other structure stops the
+# ECO, because a wrong polarity would pass every test at the ports.
+set not_load_net ""
+set select_nets {}
+set select_inverted {}
 foreach lane {0 1} {
-  puts "eco: lane $lane colmajor D [[lindex $colmajor_d $lane] getName], must-repair D [[lindex $repair_d $lane] getName]"
+  set colmajor [find_register "u_ll_output.ll_colmajor\[$lane\]\$_"]
+  set colmajor_q [pin_net $colmajor Q]
+  set colmajor_d [pin_net $colmajor D]
+  set driver [net_driver $colmajor_d]
+  if {$driver eq "NULL" || ![string match sg13g2_o21ai_* [[[$driver getInst] getMaster] getName]]} {
+    error "eco: lane $lane colmajor D [$colmajor_d getName] is not driven by an sg13g2_o21ai"
+  }
+  set driver [$driver getInst]
+  set driver_master [[$driver getMaster] getName]
+
+  # Check that B1 is 1 under load
+  set hold [net_driver [root_net [pin_net $driver B1]]]
+  if {$hold eq "NULL" || ![string match sg13g2_nand2_* [[[$hold getInst] getMaster] getName]]} {
+    error "eco: lane $lane colmajor D's B1 is not driven by an sg13g2_nand2"
+  }
+  set hold [$hold getInst]
+  set hold_pins {}
+  foreach pin {A B} {
+    dict set hold_pins [[root_net [pin_net $hold $pin]] getName] $pin
+  }
+  if {![dict exists $hold_pins [$colmajor_q getName]] || [dict size $hold_pins] != 2} {
+    error "eco: lane $lane colmajor D's B1 does not take the register's own Q"
+  }
+  dict unset hold_pins [$colmajor_q getName]
+  set hold_other [$block findNet [lindex [dict keys $hold_pins] 0]]
+  set other_pin [lindex [dict values $hold_pins] 0]
+  set q_pin [dict get {A B B A} $other_pin]
+  set not_load [net_driver $hold_other]
+  if {$not_load eq "NULL" || ![string match sg13g2_nor2b_* [[[$not_load getInst] getMaster] getName]] ||
+      [pin_net [$not_load getInst] A] ne $ready_net || [pin_net [$not_load getInst] B_N] ne $valid_net} {
+    error "eco: lane $lane colmajor D's B1 is not gated by !ll_ready & ll_valid"
+  }
+  foreach ready {0 1} {
+    foreach valid {0 1} {
+      set value [cell_value [[[$not_load getInst] getMaster] getName] Y [dict create A $ready B_N $valid]]
+      if {$value != ($valid && !$ready)} {
+        error "eco: lane $lane [[$not_load getInst] getName] is not !ll_ready & ll_valid"
+      }
+    }
+  }
+  if {$not_load_net ne "" && $not_load_net ne $hold_other} {
+    error "eco: the lanes' colmajor registers hold on different !load nets"
+  }
+  set not_load_net $hold_other
+  foreach q {0 1} {
+    if {[cell_value [[$hold getMaster] getName] Y [dict create $other_pin 0 $q_pin $q]] != 1} {
+      error "eco: lane $lane [$hold getName] does not give 1 under load"
+    }
+  }
+
+  # Tell the load term from the key order by their cones
+  set skid_pattern "^gen_lane\\\[$lane\\\]\\.u_lane\\.u_skid\\.storage\\\[\\d+\\\]\\\[32\\\]\\$"
+  set key_pins {}
+  set load_pins {}
+  foreach pin {A1 A2} {
+    set cone [fan_in [pin_net $driver $pin]]
+    set ready [expr {"ll_ready" in $cone}]
+    set skid [llength [lsearch -all -regexp $cone $skid_pattern]]
+    puts "eco: lane $lane [$driver getName]/$pin: [llength $cone] registers and ports in its cone, ll_ready [expr {$ready ? "among them" : "not"}], $skid skid key-order bits"
+    if {$skid > 0 && !$ready} {
+      lappend key_pins $pin
+    } elseif {$ready && $skid == 0} {
+      lappend load_pins $pin
+    }
+  }
+  if {[llength $key_pins] != 1 || [llength $load_pins] != 1} {
+    error "eco: lane $lane [$driver getName] has [llength $key_pins] key-order and [llength $load_pins] load inputs, not one of each"
+  }
+  set key_pin [lindex $key_pins 0]
+  set load_pin [lindex $load_pins 0]
+
+  # Read D's polarity with B1 at 1 and the load term at 0
+  set values {}
+  foreach key {0 1} {
+    lappend values [cell_value $driver_master Y [dict create $key_pin $key $load_pin 0 B1 1]]
+  }
+  if {$values eq {1 0}} {
+    set inverted 1
+  } elseif {$values eq {0 1}} {
+    set inverted 0
+  } else {
+    error "eco: lane $lane [$driver getName] does not pass its key-order input"
+  }
+  # Take the key order where the colmajor D driver reads it
+  # Only buffers lie between it and the logic that makes it. Lane 0's
+  # root net lies at the skid, 2.7 mm from the output stage in release 1.1,
+  # where a new branch would load its sg13g2_nand2_2 with the whole wire.
+  set select [pin_net $driver $key_pin]
+  set root [root_net $select]
+  set root_driver [net_driver $root]
+  if {$root_driver eq "NULL"} {
+    error "eco: lane $lane key order [$root getName] has no driver"
+  }
+  lappend select_nets $select
+  lappend select_inverted $inverted
+  puts "eco: lane $lane colmajor D [$colmajor_d getName] from [$driver getName] ($driver_master), key order [expr {$inverted ? "inverted" : "true"}] on $key_pin from net [$select getName], root net [$root getName] from [[$root_driver getInst] getName] ([[[$root_driver getInst] getMaster] getName]), must-repair D [[lindex $repair_d $lane] getName]"
 }
 
 # Read the start's extraction for each corner
@@ -112,32 +317,81 @@ source [file join [file dirname [info script]] electrical.tcl]
 electrical_near_limits start 0.9
 
 # Report setup and hold at each corner
-# The flow's mode leaves scan_en free at the functional period, so the
-# figures are given with scan_en held low as well.
+# The flow's mode leaves scan_en free at the functional period. The func
+# and mbist figures hold scan_en low, as sign-off's modes do, and mbist sets
+# mbist_mode. Shift mode runs at another period, and only sign-off times it.
 proc report_slack {label} {
-  foreach mode {flow scan_en=0} {
-    if {$mode ne "flow"} {
-      set_case_analysis 0 [get_ports scan_en]
+  foreach {mode scan_en mbist_mode} {flow - 0 func 0 0 mbist 0 1} {
+    if {$scan_en ne "-"} {
+      set_case_analysis $scan_en [get_ports scan_en]
     }
+    set_case_analysis $mbist_mode [get_ports mbist_mode]
     foreach corner $::corners {
       set scene [sta::find_scene $corner]
-      puts [format "eco: %s %s mode, %s: setup %.3f ns (tns %.3f), hold %.3f ns (tns %.3f)" $label $mode $corner \
-        [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-        [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
-        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+      set figures {}
+      foreach side {max min} {
+        lappend figures [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+      }
+      set worst [lindex [find_timing_paths -path_delay max -corner $corner -sort_by_slack] 0]
+      puts [format "eco: %s %s mode, %s: setup %.3f ns (tns %.3f), hold %.3f ns (tns %.3f), worst setup at %s" $label $mode $corner \
+        {*}$figures [get_full_name [[$worst path] pin]]]
     }
   }
   unset_case_analysis [get_ports scan_en]
+  set_case_analysis 0 [get_ports mbist_mode]
+}
+
+# Report the line-list paths that ll_ready reaches
+# Lane 1's list counters bind the release's setup through ll_ready, so the
+# worst of them is given with the must-repair registers, in func mode.
+set list_counters [dict create 0 {} 1 {}]
+foreach inst [$block getInsts] {
+  if {[regexp {^gen_lane\[([01])\]\.u_lane\.list_count\[\d+\]\$} [string map {\\ {}} [$inst getName]] -> lane]} {
+    dict lappend list_counters $lane [get_pins "[$inst getName]/D"]
+  }
+}
+dict for {lane pins} $list_counters {
+  if {[llength $pins] == 0} {
+    error "eco: no list counters found in lane $lane"
+  }
+}
+# The timer is brought up to date after each change of case analysis: a
+# path search as the first query after one stopped OpenROAD on an assertion.
+proc hold_scan_en {value} {
+  if {$value eq "-"} {
+    unset_case_analysis [get_ports scan_en]
+  } else {
+    set_case_analysis $value [get_ports scan_en]
+  }
+  sta::worst_slack_scene [sta::find_scene slow] max
+}
+proc report_lane_paths {label} {
+  hold_scan_en 0
+  foreach corner $::corners {
+    foreach {side name} {max setup min hold} {
+      set line {}
+      foreach lane {0 1} {
+        set path [lindex [find_timing_paths -to [dict get $::list_counters $lane] -path_delay $side -corner $corner] 0]
+        lappend line [format "lane %d list counters %.3f ns (%s)" $lane [expr {[$path slack] * 1e9}] [get_full_name [[$path path] pin]]]
+      }
+      foreach register $::repair_registers {
+        set path [lindex [find_timing_paths -to [get_pins "[$register getName]/D"] -path_delay $side -corner $corner] 0]
+        lappend line [format "%s %.3f ns" [string map {\\ {}} [$register getName]] [expr {[$path slack] * 1e9}]]
+      }
+      puts "eco: $label $corner $name: [join $line {, }]"
+    }
+  }
+  hold_scan_en -
 }
 report_slack "before the ECO,"
+report_lane_paths "before the ECO,"
 
 # Note the start's nets and cells
 set touched {}
 dict for {key bits} $threshold_bits {
   lappend touched {*}[lindex $bits 0] {*}[lindex $bits 1]
 }
-lappend touched $ready_net $valid_net {*}$colmajor_d {*}$repair_d
+lappend touched $ready_net $valid_net {*}$select_nets {*}$repair_d
 if {[llength [lsort -unique $touched]] != 22} {
   error "eco: [llength [lsort -unique $touched]] distinct start nets, not 22"
 }
@@ -212,10 +466,8 @@ set load_net [add_net eco_load]
 add_cell eco_load_nand sg13g2_nand2b_1 [list A_N $ready_net B $valid_net Y $load_net]
 
 # Gate each decode with the load
-# The AND goes ahead of the lanes' mux, so that the late colmajor D input
-# passes the mux and the last NOR alone. With the AND after the mux, lane
-# 0's routed must-repair setup read -0.126 ns at the slow corner, where the
-# colmajor D pin had 0.479 ns to spare.
+# The ANDs go ahead of the lanes' muxes, so that ll_ready passes one AND, a
+# mux data input and the last NOR, and the key order only the mux select.
 set mask_nets [dict create]
 foreach key {row col} {
   set net [add_net eco_${key}_mask]
@@ -224,10 +476,15 @@ foreach key {row col} {
 }
 
 # Mask each lane's must-repair when its key order's threshold is all ones
+# An inverted key order swaps the mux inputs.
 foreach lane {0 1} {
   set mask_net [add_net eco_lane${lane}_mask]
-  add_cell eco_lane${lane}_mux sg13g2_mux2_1 [list S [lindex $colmajor_d $lane] A0 [dict get $mask_nets row] \
-    A1 [dict get $mask_nets col] X $mask_net]
+  set inputs [list [dict get $mask_nets row] [dict get $mask_nets col]]
+  if {[lindex $select_inverted $lane]} {
+    set inputs [lreverse $inputs]
+  }
+  add_cell eco_lane${lane}_mux sg13g2_mux2_1 [list S [lindex $select_nets $lane] A0 [lindex $inputs 0] \
+    A1 [lindex $inputs 1] X $mask_net]
   set d_net [add_net eco_lane${lane}_repair]
   add_cell eco_lane${lane}_nor sg13g2_nor2b_1 [list A $mask_net B_N [lindex $repair_d $lane] Y $d_net]
   set d_pin [[lindex $repair_registers $lane] findITerm D]
@@ -238,13 +495,17 @@ puts "eco: [llength $eco_cells] cells and [llength $eco_nets] nets added"
 
 # Find where each new cell would sit
 # Each cell goes to the mean of the other pins on its nets, repeated until
-# the chain of new cells settles. The lanes' cells leave out the masked
-# decode nets, which have nanoseconds to spare: pulled toward the
-# thresholds in a trial, the lane 0 mux stretched the late colmajor input
-# to 230 um of wire and took its must-repair setup from +0.13 to -0.65 ns.
-# The load term sits by the ll_ready port buffer alone, because ll_ready's
-# paths into lane 1's list counters bind the top's setup: placed among its
-# loads, the new pin and 175 um of wire took 0.08 ns of that margin.
+# the chain of new cells settles. The ANDs and the lanes' muxes are placed
+# by the load path alone and leave out the decodes and the key-order
+# selects, which arrive early. Each lane's last NOR sits by the old D and
+# the register alone, because lane 0's old D has the least slack of its
+# inputs (0.466 ns at the slow corner on release 1.1, against 1.275 ns on
+# the key order). Pulled toward the thresholds in a trial, the lane 0 mux
+# stretched its late input to 230 um of wire and took its must-repair setup
+# from +0.13 to -0.65 ns. The load term sits by the
+# ll_ready port buffer alone, because ll_ready's paths into lane 1's list
+# counters bind the top's setup: placed among its loads, the new pin and
+# 175 um of wire took 0.08 ns of that margin.
 proc pin_xy {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
@@ -257,8 +518,11 @@ proc pin_xy {iterm} {
 proc other_pins {inst} {
   set pins {}
   set skipped {}
-  if {[string match eco_lane* [$inst getName]]} {
-    set skipped $::slack_nets
+  if {[string match eco_lane* [$inst getName]] || [string match eco_*_and [$inst getName]]} {
+    set skipped $::early_nets
+  }
+  if {[string match eco_lane*_nor [$inst getName]]} {
+    lappend skipped {*}$::mux_nets
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -279,7 +543,11 @@ proc other_pins {inst} {
   }
   return $pins
 }
-set slack_nets [list [dict get $mask_nets row] [dict get $mask_nets col]]
+set early_nets [list [dict get $off_nets row] [dict get $off_nets col] {*}$select_nets]
+set mux_nets {}
+foreach lane {0 1} {
+  lappend mux_nets [$block findNet eco_lane${lane}_mask]
+}
 set target [dict create]
 foreach inst $eco_cells {
   dict set target [$inst getName] {}
@@ -463,12 +731,6 @@ puts "eco: [llength $locked] start cells held LOCKED through detailed_placement"
 check_placement -verbose
 
 # Fill the rest of each opened run
-set filler_count_before 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isFiller]} {
-    incr filler_count_before
-  }
-}
 filler_placement $fillers
 set new_fillers {}
 foreach inst [$block getInsts] {
@@ -477,26 +739,39 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $new_fillers] fillers put in the rest of the opened runs: [join $new_fillers {, }]"
+puts "eco: fillers, [llength $removed_fillers] removed and [llength $new_fillers] added, which the frozen placement check leaves out"
 global_connect
 
 # Check the new paths before routing
 # The new nets have no parasitics yet and the touched ones keep the
 # start's, so hold reads early here and setup late.
-proc report_endpoints {label} {
-  foreach register $::repair_registers {
-    set pin [get_pins "[$register getName]/D"]
-    foreach corner $::corners {
-      foreach {side name} {max setup min hold} {
-        set path [lindex [find_timing_paths -to $pin -path_delay $side -corner $corner] 0]
-        if {$path eq ""} {
-          error "eco: no $name path to [$register getName]/D at $corner"
-        }
-        puts [format "eco: %s %s/D %s %s %.3f ns" $label [$register getName] $corner $name [expr {[$path slack] * 1e9}]]
+proc report_new_cells {label} {
+  hold_scan_en 0
+  foreach inst $::eco_cells {
+    set output [get_pins "[$inst getName]/[expr {[[$inst getMaster] findMTerm X] ne "NULL" ? "X" : "Y"}]"]
+    # Read each path before the next search, which frees it
+    set figures {}
+    foreach {side corner} {max slow min fast} {
+      set path [lindex [find_timing_paths -through $output -path_delay $side -corner $corner] 0]
+      if {$path eq ""} {
+        error "eco: no timed path through [$inst getName]"
       }
+      lappend figures [expr {[$path slack] * 1e9}] [get_full_name [[$path path] pin]]
     }
+    puts [format "eco: %s through %s, setup %.3f ns at slow to %s, hold %.3f ns at fast to %s" $label [$inst getName] {*}$figures]
   }
+  sta::redirect_file_begin $::reports/eco_paths_[lindex $label 0].txt
+  foreach lane {0 1} {
+    report_checks -through [get_pins eco_lane${lane}_nor/Y] -path_delay max -scenes slow -fields {slew cap fanout} -digits 3
+    report_checks -through [get_pins eco_lane${lane}_mux/S] -path_delay max -scenes slow -fields {slew cap fanout} -digits 3
+    report_checks -through [get_pins eco_lane${lane}_nor/Y] -path_delay min -scenes fast -fields {slew cap fanout} -digits 3
+  }
+  report_checks -to [dict get $::list_counters 1] -path_delay max -scenes slow -fields {slew cap fanout} -digits 3
+  sta::redirect_file_end
+  hold_scan_en -
 }
-report_endpoints "placed,"
+report_lane_paths "placed,"
+report_new_cells "placed,"
 
 if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "placed"} {
   write_db $out.placed.odb
@@ -529,5 +804,6 @@ foreach corner $corners {
   read_spef -corner $corner ${spef_base}_$corner.spef
 }
 report_slack "after the ECO,"
-report_endpoints "routed,"
+report_lane_paths "after the ECO,"
+report_new_cells "routed,"
 source [file join [file dirname [info script]] top_timing.tcl]

@@ -20,4 +20,34 @@ if {$::env(MUTATE_KIND) eq "ambiguous"} {
   puts "mutate: [$inst getName] added"
 }
 
+# Give lane 0's colmajor D driver another function with the same pins, or
+# feed the gate on its B1 from ll_valid in place of the register's own Q
+proc output_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "mutate: [$net getName] has no driver"
+}
+if {$::env(MUTATE_KIND) in {keyorder hold}} {
+  foreach inst [$block getInsts] {
+    if {[string match {u_ll_output.ll_colmajor\\\[0\\\]$_*} [$inst getName]]} {
+      set driver [output_driver [[$inst findITerm D] getNet]]
+      if {$::env(MUTATE_KIND) eq "keyorder"} {
+        $driver swapMaster [[ord::get_db] findMaster sg13g2_a21oi_1]
+      } else {
+        set driver [output_driver [[$driver findITerm B1] getNet]]
+        foreach iterm [$driver getITerms] {
+          if {[$iterm getNet] eq [[$inst findITerm Q] getNet]} {
+            $iterm disconnect
+            $iterm connect [$block findNet ll_valid_port]
+          }
+        }
+      }
+      puts "mutate: [$driver getName] changed"
+    }
+  }
+}
+
 write_db $::env(MUTATE_OUT)
