@@ -465,6 +465,21 @@ dict for {key bits} $threshold_bits {
 set load_net [add_net eco_load]
 add_cell eco_load_nand sg13g2_nand2b_1 [list A_N $ready_net B $valid_net Y $load_net]
 
+# Resize the ll_ready port buffer
+# The new pin and its wire slowed ll_ready's paths into lane 1's list
+# counters, which hold the release's worst setup, by 18 ps at the slow
+# corner in a trial. On about 10 fF an sg13g2_buf_2 rises 15 ps sooner than
+# the sg13g2_buf_4, and it is narrower, so it keeps the origin and the gap
+# beside it is filled. Its pins differ, so both of its nets are routed again.
+set ready_buffer [[lindex $ready_loads 0] getInst]
+set resized {}
+if {[[$ready_buffer getMaster] getName] eq "sg13g2_buf_4"} {
+  $ready_buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_2]
+  lappend resized $ready_buffer
+  lappend touched [$ready_port getNet]
+}
+puts "eco: [llength $resized] cells resized: [join [lmap inst $resized {list [$inst getName] [[$inst getMaster] getName]}] {, }]"
+
 # Gate each decode with the load
 # The ANDs go ahead of the lanes' muxes, so that ll_ready passes one AND, a
 # mux data input and the last NOR, and the key order only the mux select.
