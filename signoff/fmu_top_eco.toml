@@ -109,10 +109,14 @@ reason = "scan_out is read only in shift mode, where the ring registers shift on
 
 # Start of the ECO
 # The released top's final database. Give -D start= and -D part= to read
-# the top's start, its views and the partition's GDS from a copy.
+# the top's start, its views and the partition's GDS from a copy. Filler
+# cells are not counted here: the stage removes those under its new cells
+# and fills the rest of each opened run, and its log gives both counts.
 [frozen]
 start = "$start/final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic", "netlist"]
+except = ["u_ll_output.ll_repair*", "eco_*", "ll_ready_port_buffer"]
+reason = "the must-repair registers' next state is the change, made by the added eco_* cells, which the netlist check lists one by one, and the ll_ready port buffer, whose net gains the load term, is resized in place; every other cell and connection of the start stays"
 
 # ECO targets
 [[goal]]
