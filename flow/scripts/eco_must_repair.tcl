@@ -457,7 +457,11 @@ dict for {key bits} $threshold_bits {
   foreach pin [lrange {A B C D} 0 [expr {[llength $nor_inputs] - 1}]] input $nor_inputs {
     lappend connections $pin $input
   }
-  add_cell eco_${key}_nor [dict get {2 sg13g2_nor2_1 3 sg13g2_nor3_1 4 sg13g2_nor4_1} [llength $nor_inputs]] $connections
+  # Drive the decode across to the load ANDs with a double-strength NOR
+  # The NOR sits by the thresholds, some 500 um from the ANDs. An
+  # sg13g2_nor3_1 there gave the AND's input 2.21 ns of slew on the clean
+  # run of release 1.1, 88% of the limit, where the start's worst was 79%.
+  add_cell eco_${key}_nor [dict get {2 sg13g2_nor2_2 3 sg13g2_nor3_2 4 sg13g2_nor4_2} [llength $nor_inputs]] $connections
   dict set off_nets $key $net
 }
 
