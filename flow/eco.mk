@@ -12,16 +12,26 @@ ECO_THREADS ?= 4
 # digests. Build the top first (make top-final) or point ECO_START,
 # ECO_VIEWS and ECO_PART_GDS at a copy of its files.
 ECO_SCRIPTS := $(addprefix flow/scripts/,eco_must_repair.tcl top_load.tcl top_timing.tcl spef_corners.tcl electrical.tcl top_stream.py)
+ECO_START_FILES := $(ECO_START) $(basename $(ECO_START))_slow.spef $(basename $(ECO_START))_fast.spef \
+  $(addprefix $(ECO_VIEWS)/fmu_part_,slow.lib fast.lib slow.latency fast.latency) $(ECO_PART_LEF) $(ECO_PART_GDS)
 
 .PHONY: eco-layout
 eco-layout: $(ECO_BUILD)/final.gds
 
-$(ECO_BUILD)/final.odb: $(ECO_SCRIPTS) $(TOP_CONFIG) $(TOP_SDC)
-	@for file in $(ECO_START) $(basename $(ECO_START))_slow.spef $(basename $(ECO_START))_fast.spef \
-	  $(ECO_VIEWS)/fmu_part_slow.lib $(ECO_VIEWS)/fmu_part_fast.lib $(ECO_PART_LEF) $(ECO_PART_GDS); do \
+# Digest the stage inputs
+# The stage runs again when the content of its inputs changes, whatever
+# their dates, as the top's stages do. The start files are digested without
+# being prerequisites, and a lock keeps two makes from weighing the digest
+# at once.
+$(ECO_BUILD)/eco.digest: $(ECO_SCRIPTS) $(TOP_CONFIG) $(TOP_SDC) eco-force
+	@for file in $(ECO_START_FILES); do \
 	  if [ ! -f $$file ]; then echo "eco: $$file is missing; build the top first or point ECO_START at a copy"; exit 1; fi; \
 	done
-	@mkdir -p $(ECO_BUILD)
+	@mkdir -p $(@D)
+	@flock $@.lock sh -ec 'md5sum $(ECO_START_FILES) $(filter-out eco-force,$^) > $@.new; \
+	  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco layout: inputs changed"; fi'
+
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/eco.digest
 	STAGE_IN=$(ECO_START) STAGE_OUT=$@ TOP_STAGE=eco TOP_CORNERS="slow fast" TOP_CLOCK_TREE_BUILT=1 \
 	  TOP_CONFIG=$(TOP_CONFIG) TOP_SDC=$(TOP_SDC) TOP_VIEWS=$(ECO_VIEWS) TOP_REPORTS=$(ECO_BUILD)/reports \
 	  nice openroad -no_init -no_splash -threads $(ECO_THREADS) -exit -log $(ECO_BUILD)/eco.log \
@@ -31,11 +41,12 @@ $(ECO_BUILD)/final.odb: $(ECO_SCRIPTS) $(TOP_CONFIG) $(TOP_SDC)
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb
 	nice $(PYTHON_EXE) flow/scripts/top_stream.py $(ECO_BUILD)/final.def $(ECO_PART_GDS) $(ECO_PART_LEF) $@
 
-# The ECO must stop on a start where a net of the patch is missing or ambiguous
+# The ECO must stop on a start where a net of the patch is missing or
+# ambiguous, or where lane 0's colmajor D is built otherwise
 .PHONY: eco-selftest
 eco-selftest:
 	@mkdir -p build/selftest
-	for kind in missing ambiguous; do \
+	for kind in missing ambiguous keyorder hold; do \
 	  MUTATE_IN=$(ECO_START) MUTATE_OUT=build/selftest/eco_$$kind.odb MUTATE_KIND=$$kind \
 	    openroad -no_init -no_splash -threads $(ECO_THREADS) -exit tests/cases/eco_start_mutate.tcl; \
 	  for corner in slow fast; do ln -sf $(abspath $(basename $(ECO_START)))_$$corner.spef build/selftest/eco_$${kind}_$$corner.spef; done; \
@@ -46,4 +57,6 @@ eco-selftest:
 	done
 	grep -q "eco: 0 registers named u_ring.thresh_row\[5\]" build/selftest/eco_missing.log
 	grep -q "eco: 2 registers named u_ll_output.ll_valid" build/selftest/eco_ambiguous.log
-	echo "eco-selftest: the ECO stopped on a missing and on an ambiguous register, as it must"
+	grep -q "eco: lane 0 colmajor D .* is not driven by an sg13g2_o21ai" build/selftest/eco_keyorder.log
+	grep -q "eco: lane 0 colmajor D's B1 does not take the register's own Q" build/selftest/eco_hold.log
+	echo "eco-selftest: the ECO stopped on a missing and an ambiguous register and on two changed colmajor gates, as it must"
