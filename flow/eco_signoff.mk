@@ -16,11 +16,7 @@ eco-synthesized: top-built
 	$(MAKE) eco-synth
 
 # Run the ECO stage on the top's final database
-# An ECO database older than its start is removed first, because the
-# stage's rule does not name the start and would keep it.
 eco-laid-out: top-built
-	if [ -e $(ECO_BUILD)/final.odb ] && [ $(ECO_BUILD)/final.odb -ot $(ECO_START) ]; then \
-	  echo "eco: $(ECO_BUILD)/final.odb is older than $(ECO_START), removing it"; rm -f $(ECO_BUILD)/final.odb; fi
 	$(MAKE) eco-layout
 
 # Clear the last ECO run's netlist and parasitics, so that the own checks
