@@ -180,13 +180,14 @@ Review of the plan
      - Fixed in the specification, section *Gate-level patch*. Each off
        term takes bit 3 from that flop's Q with its polarity, as one
        sg13g2_nand4_1 on bits 0, 1, 2 and 4, one sg13g2_nand3_1 on bits 5
-       to 7 and one sg13g2_nor3_1 on both NAND outputs and the bit-3 Q.
+       to 7 and one sg13g2_nor3_2 on both NAND outputs and the bit-3 Q.
        This matches the rule for all 256 values. The ECO script finds each
        bit's polarity by query and stops on any other pattern, and the load
        term takes ``ll_ready`` after its port buffer (``ll_ready_port``).
-       The counts of 13 cells, 13 new nets and 35 touched nets stay, so the
-       targets stay too. No list at the ports reaches 248 entries, so no
-       testbench run at the ports can show the fault.
+       The counts of 13 cells and 13 new nets stay, the patch as the ECO
+       stage applies it touches 36 nets, and the targets stay. No list at
+       the ports reaches 248 entries, so no testbench run at the ports can
+       show the fault.
      - equivalence check of the ECO'd netlist against the patched RTL in
        the ECO's sign-off (planned), which compares the next state of
        ``ll_repair`` register by register with the lane's count free, and
@@ -223,13 +224,12 @@ Review of the plan
        needs 5 free sites beside it to keep cells_moved at 0.
      - medium
      - Fixed in the specification, sections *ECO targets* and *What stays
-       frozen*. Fillers that the stage adds or removes are counted apart
-       from cells_added and cells_removed and read against the stage's
-       print. A resized cell's input nets count as rerouted unless the
-       resize keeps its input pin shapes, and only such resizes are
-       allowed, into a filler's sites beside the cell (sg13g2_sdfrbpq_1 to
-       sg13g2_sdfrbpq_2 keeps them, sg13g2_buf_4 to sg13g2_buf_8 does not).
-       nets_rerouted therefore stays at most 48.
+       frozen*. Sign-off counts no filler cell in any figure or freeze
+       item, and the fillers that the stage adds or removes are read from
+       its print. A resize keeps the cell's origin. The one that the stage
+       makes, sg13g2_buf_4 to sg13g2_buf_2 on the port buffer of
+       ``ll_ready``, is narrower and moves its pins, so both of its nets
+       count among the touched nets, and nets_rerouted stays at most 48.
      - frozen figures of the ECO's sign-off against the plan's targets
        (planned)
    * - E4

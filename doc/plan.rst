@@ -1495,10 +1495,11 @@ as it is. Its RTL, model, testbench and flow scripts are unchanged, and
 the model and the testbench are a patch in ``eco/``, which ``make`` applies to
 a copy in ``build/eco/src``. The ECO itself is a scripted stage on the top's
 final database (``build/fmu_top/final.odb``, which ``make`` builds from the
-frozen scripts). It reads the gate-level patch below, places the new cells
-with every start cell locked, legalizes them, routes only the nets that it
-must and writes the ECO'd database and GDS. This stage is separate from the
-top's own ECO stage of the frozen flow, which writes that final database.
+frozen scripts). It finds the nets of the gate-level patch below by query,
+adds the patch's cells, resizes one port buffer in place, places the new
+cells with every start cell locked, legalizes them, routes only the nets that
+it must and writes the ECO'd database and GDS. This stage is separate from
+the top's own ECO stage of the frozen flow, which writes that final database.
 
 The ECO has its own sign-off configuration (``signoff/fmu_top_eco.toml``). It
 includes the top's locked limits unchanged, adds a ``[frozen]`` table against
@@ -1517,22 +1518,57 @@ of the must-repair register becomes
 
 .. code-block:: text
 
-   new_D(ll_repair[l]) = old_D(ll_repair[l]) AND NOT (load AND off(l))
-   off(l)  = D(ll_colmajor[l]) ? col_off : row_off
-   row_off = 1 exactly when the core-domain copy u_ring.thresh_row[7:0] holds 0xFF
-   col_off = 1 exactly when the copy u_ring.thresh_col[7:0] holds 0xFF
-   load    = ll_ready OR NOT ll_valid
+   new_D(ll_repair[l]) = old_D(ll_repair[l]) AND NOT mask(l)
+   mask(l)  = key(l) ? col_mask : row_mask
+   row_mask = load AND row_off
+   col_mask = load AND col_off
+   key(l)   = bit 32 of lane l's skid head, where the D driver of ll_colmajor[l] takes it
+   row_off  = 1 exactly when the core-domain copy u_ring.thresh_row[7:0] holds 0xFF
+   col_off  = 1 exactly when the copy u_ring.thresh_col[7:0] holds 0xFF
+   load     = ll_ready OR NOT ll_valid
 
 In the netlist, ll_ready is the net after its port buffer (``ll_ready_port``)
 and ll_valid is the Q of the ll_valid register.
 
-When load is 1, the D of the colmajor register is lane_valid AND
-lane_colmajor. A lane without an entry already gives old_D = 0, so off(l)
-selects by the key order of the list whose last entry leaves. When load is 0,
-both registers hold and new_D = old_D = Q, so a held flag never changes while
-the engine stalls. The lanes compare the count with the same copies of the
-thresholds, so 0xFF takes effect at the lanes in the same edge as any other
-value.
+The skid head's bit 32 is lane_colmajor, and when load is 1 the D of the
+colmajor register is lane_valid AND lane_colmajor. The two differ only when
+the lane has no entry, and a lane without an entry already gives old_D = 0.
+So mask(l) selects by the key order of the list whose last entry leaves. When
+load is 0, both masks are 0 and new_D = old_D = Q, so a held flag never
+changes while the engine stalls. The lanes compare the count with the same
+copies of the thresholds, so 0xFF takes effect at the lanes in the same edge
+as any other value.
+
+The first form of the patch selected by the D of the colmajor register, with
+a mux and then an AND with load in each lane. That D is late, because it has
+already passed the output stage's load mux, which ll_ready drives. In a trial
+ECO on release 1.1's top the first form missed setup at lane 0's must-repair
+register by 0.045 ns. In the form above, ll_ready passes one AND, one mux
+data input and the last NOR, and the key order reaches only the mux select.
+The two load ANDs come ahead of the muxes and are shared by both lanes.
+
+The ECO script finds each lane's key order by query and by the structure
+around the colmajor register. For lane l it requires the following:
+
+- The D driver of ``u_ll_output.ll_colmajor[l]`` is an sg13g2_o21ai
+  (Y = NOT ((A1 OR A2) AND B1)).
+- Its B1 comes from an sg13g2_nand2 of the register's own Q and NOT load, so
+  B1 is 1 whenever load is 1.
+- Exactly one of A1 and A2 reaches
+  ``gen_lane[l].u_lane.u_skid.storage[*][32]`` and not ``ll_ready``, and the
+  other reaches ``ll_ready`` and none of those storage bits. The first
+  carries the key order.
+
+The script then reads the key order's polarity from the driver's function in
+the Liberty, with B1 at 1 and the load input at 0. In release 1.1 the key
+order is inverted on both lanes, so each mux takes col_mask on A0 and
+row_mask on A1. The script stops on any other structure, because a wrong net
+or polarity would pass every test at the ports.
+
+Each mux takes the key order from the net at the o21ai's input. On lane 0
+that net lies behind placement buffers, because its root net lies 2.7 mm
+away at the skid, where a new branch would load the root's driver with the
+whole wire. On lane 1 the net at the o21ai's input is the root net.
 
 Bit 3 of each threshold copy resets to 1 (reset value 0x08), and synthesis
 keeps it inverted. The flop ``u_ring.thresh_row[3]$_DFFE_PN1P_`` is a
@@ -1550,6 +1586,11 @@ flop's name and cell. A name ending in ``_PN1P_`` resets to 1 in the RTL, so
 a flop of it that resets to 0 holds the inverted value. The script stops
 unless bit 3 of each copy is inverted and the other fourteen bits are true.
 
+Each NOR3 sits by the thresholds and drives about 500 um of wire to its load
+AND, so it is of double strength (sg13g2_nor3_2). With an sg13g2_nor3_1, a
+trial ECO on release 1.1's top took an AND's input to 88.3% of its slew
+limit.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 52 12 14
@@ -1560,7 +1601,7 @@ unless bit 3 of each copy is inverted and the other fourteen bits are true.
      - New nets
    * - row_off
      - One ``sg13g2_nand4_1`` (bits 0, 1, 2 and 4), one ``sg13g2_nand3_1``
-       (bits 5, 6 and 7) and one ``sg13g2_nor3_1`` (both NAND outputs and the
+       (bits 5, 6 and 7) and one ``sg13g2_nor3_2`` (both NAND outputs and the
        Q of bit 3)
      - 3
      - 3
@@ -1573,22 +1614,30 @@ unless bit 3 of each copy is inverted and the other fourteen bits are true.
        ``ll_ready_port`` and B on the Q of ``ll_valid``)
      - 1
      - 1
+   * - row_mask and col_mask
+     - One ``sg13g2_and2_1`` each (load AND the off term), shared by both
+       lanes
+     - 2
+     - 2
    * - Each of the two lanes
-     - One ``sg13g2_mux2_1`` (off), one ``sg13g2_and2_1`` (load AND off) and
-       one ``sg13g2_nor2b_1`` (Y = NOT A AND B_N, with A on load AND off and
+     - One ``sg13g2_mux2_1`` (S on the key order, A0 and A1 on the two masks
+       in the order that the key order's polarity gives) and one
+       ``sg13g2_nor2b_1`` (Y = NOT A AND B_N, with A on the mux output and
        B_N on the old D)
-     - 6
-     - 6
+     - 4
+     - 4
    * - **Total**
      -
      - 13
      - 13
 
-Besides the 13 new nets, 22 nets gain or change a load: the 16 Q nets of
-the threshold copies (those of bit 3 included), ``ll_ready_port``, the Q net
-of ``ll_valid``, the two D nets of the colmajor registers and the two old D
-nets of the must-repair registers. The patch itself therefore touches 35
-nets.
+Besides the 13 new nets, 22 nets of the start gain or change a load: the 16
+Q nets of the threshold copies (those of bit 3 included), ``ll_ready_port``,
+the Q net of ``ll_valid``, the two key-order nets that the muxes take and the
+two old D nets of the must-repair registers. The D nets of the colmajor
+registers gain no load. The stage also resizes the port buffer of
+``ll_ready`` (see `ECO targets`_), which routes its input net again. The
+stage therefore touches 23 nets of the start and 36 nets in all.
 
 Tests of the change
 ~~~~~~~~~~~~~~~~~~~
@@ -1638,31 +1687,48 @@ frozen lanes in ``rtl/``, which flag a list of 256 entries at 0xFF.
 The netlist patch itself is proved by the equivalence check of the ECO's
 sign-off. It compares the next state of every register of the ECO'd netlist
 with the resynthesized patched RTL, with the lanes' count registers left
-free, so it covers the lists of more than 255 entries as well.
+free. It therefore covers the lists of more than 255 entries, and it proves
+the form of the patch that the stage applies, the polarity of each key-order
+select included. On a trial ECO on release 1.1's top it proved the next
+states of 6,034 of 6,034 registers.
+
+``make eco-equiv`` is a narrower check, and you should not read it as a proof
+of the ECO. It maps the frozen and the patched lanes and output stage alone,
+adds the first form of the patch (selected by the colmajor D) to the frozen
+netlist and proves that equal to the patched lanes. It shows that the RTL
+patch and the first form agree. It does not check the form that the stage
+applies, nor the nets that the stage finds by query, so a wrong key-order
+net or polarity in the stage would pass it. Only the sign-off's equivalence
+check covers those.
 
 What stays frozen
 ~~~~~~~~~~~~~~~~~
 
 The ``[frozen]`` table keeps the top's ports, pins, pin order, outline and
-clock tree, and the placement of every start cell. Registers keep their
-names. The netlist, the logic and the base layers cannot be kept, because the
-ECO adds gates and their wires. The power grid is not touched, since the ECO
-routes no supply net. The four partitions keep their views and GDS, and their
-sign-off stands as it is. The logic outside the lanes' must-repair path is
-unchanged.
+clock tree, the placement of every start cell, and the start's logic and
+netlist. Registers keep their names. The table excepts three groups of
+cells, with a written reason: the two must-repair registers
+(``u_ll_output.ll_repair*``), whose next state is the change, the added
+cells (``eco_*``), which the netlist check lists one by one, and
+``ll_ready_port_buffer``, which is resized in place. The base layers are not
+kept, because the new cells and their wires change them. The power grid is
+not touched, since the ECO routes no supply net. The four partitions keep
+their views and GDS, and their sign-off stands as it is. The logic outside
+the lanes' must-repair path is unchanged.
 
-The new cells, and any cell that grows by a resize, take sites that filler
-cells hold. The stage removes only the fillers under them, fills the gaps
-that remain beside them and prints the fillers that it removed and added
-apart from the logic cells. Because the placement item would count a removed
-filler as a removed start cell, those fillers are listed in the table's
-exceptions with that reason.
+The new cells take sites that filler cells hold. The stage removes only the
+fillers under them, fills the rest of each run of fillers that it opened and
+the sites that the narrower port buffer frees, and prints the fillers that it
+removed and added. Sign-off counts no filler cell in any figure or freeze
+item, so the table lists no filler and the filler counts are read from the
+stage's log. A trial ECO on release 1.1's top removed 17 fillers and added
+21.
 
 ECO targets
 ~~~~~~~~~~~
 
-Each target is derived from the gate-level patch and stated before any ECO
-run. No ECO has been run yet, so no figure is given here.
+Each target was derived from the gate-level patch before the first ECO run,
+and each still holds for the form of the patch that the stage applies.
 
 .. list-table::
    :header-rows: 1
@@ -1674,32 +1740,30 @@ run. No ECO has been run yet, so no figure is given here.
    * - cells_added
      - at most 16
      - The 13 logic cells of the patch, and up to 3 buffers where a new net
-       breaks a slew, capacitance or hold limit. Filler cells that the stage
-       adds in the gaps are counted apart. If the sign-off figure counts
-       them, it must equal these cells plus the stage's count of added
-       fillers.
+       breaks a slew, capacitance or hold limit. On a path that misses the
+       hold margin the stage puts a delay cell ahead of the first new cell.
+       Filler cells are not counted (see `What stays frozen`_).
    * - cells_removed
-     - 0 logic cells
-     - The patch removes no cell. Filler cells that the stage removes under
-       the new or resized cells are counted apart. If the sign-off figure
-       counts them, it must equal the stage's count of removed fillers.
+     - 0
+     - The patch removes no cell. The fillers under the new cells are not
+       counted.
    * - cells_resized
      - at most 4
-     - A driver of a net that gains a load may be resized, but only to a
-       cell whose input pins keep their shapes, and only where a filler
-       gives it room. In the kit's LEF, sg13g2_sdfrbpq_1 to sg13g2_sdfrbpq_2
-       keeps every input pin and takes one more site, while sg13g2_buf_4 to
-       sg13g2_buf_8 moves pin A.
+     - A driver of a net that gains a load may be resized in place, keeping
+       its origin, where its own sites or the fillers beside it give room.
+       The stage resizes one, ``ll_ready_port_buffer``, from sg13g2_buf_4 to
+       sg13g2_buf_2, which rises sooner on its light net. The sg13g2_buf_2
+       is narrower and its pins lie elsewhere, so both of its nets are
+       routed again and both count among the 23 touched nets of the start.
    * - cells_moved
      - 0
      - Every start cell stays locked while the new cells are legalized
    * - nets_rerouted
      - at most 48
-     - The 35 nets that the patch touches, and up to 13 neighbours that the
-       detailed router rips up beside the new cells. A resized cell's input
-       nets count as rerouted unless the resize keeps its input pin shapes.
-       Only such resizes are allowed, and the output net of a resized driver
-       is one of the 35, so the bound stays at 48.
+     - The 36 nets that the stage touches (13 new and 23 of the start), and
+       up to 12 neighbours that the detailed router rips up beside the new
+       cells. A buffer added for a limit brings one new net, which comes out
+       of the neighbours' allowance.
 
 Margins
 ~~~~~~~
