@@ -1201,6 +1201,106 @@ worst over the slow and fast corners.
      - not run
      - 20 min 0 s
      - exit 0 on a clean clone with an empty home folder, beside the release 1.1 run; the flow and design content of release 1.1
+   * - signoff-record fmu_part of 2026-12-27 14:54
+     - part
+     - figures recorded
+     - +0.224
+     - 0
+     - +0.099
+     - not run
+     - not run
+     - 749,634 um2 cell area
+     - signoff --record on the partition's final files of the release 1.1 run of cd1caf9, beside the make run
+   * - signoff fmu_part of 2026-12-27 15:25
+     - part
+     - sign-off
+     - +0.224
+     - 0
+     - +0.099
+     - not run
+     - 0
+     - 749,634 um2 cell area
+     - SIGNOFF PASS, 30 checks, DRC in 2,808 s; release 1.1
+   * - eco-layout of 2026-12-27 16:24
+     - top
+     - ECO
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - 13 cells added, 1 resized
+     - release 1.2's ECO stage on the release 1.1 run's final top (trial, fe741aa)
+   * - signoff-record fmu_top of 2026-12-27 16:40
+     - top
+     - figures recorded
+     - +0.015
+     - 0
+     - +0.057
+     - not run
+     - not run
+     - 756,296 um2 cell area
+     - signoff --record on the top's final files of the release 1.1 run, beside the make run
+   * - signoff fmu_top_eco of 2026-12-27 16:43
+     - top
+     - ECO sign-off, 13 checks
+     - +0.015
+     - 0
+     - +0.057
+     - not run
+     - not run
+     - 13 added, 0 removed, 1 resized, 0 moved, 41 nets rerouted
+     - SIGNOFF PARTIAL, the 13 checks run pass (trial of the ECO configuration)
+   * - signoff fmu_top_eco of 2026-12-27 17:05
+     - top
+     - ECO sign-off, 9 checks
+     - +0.015
+     - 0
+     - +0.057
+     - not run
+     - not run
+     - 13 added, 1 resized, 42 nets rerouted
+     - SIGNOFF PARTIAL, the 9 checks run pass (trial with the double-strength decode NOR, 295cd18)
+   * - CI dry run of 5ead4d3
+     - both
+     - CI
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 23 min 15 s
+     - exit 0 on a clean clone with an empty home folder, beside the release 1.1 run's sign-off and an ECO trial, with the ECO design's checks
+   * - own-checks of 2026-12-27 17:37
+     - both
+     - own checks, the make run's own step
+     - +0.015 (func, slow, flat)
+     - 0
+     - +0.027 (shift, fast, flat)
+     - not run
+     - not run
+     - 53.4% and 53.2%
+     - all 13 pass; skew 0.434 ns, idle power 10.2%, every port budget side holds
+   * - signoff fmu_top of 2026-12-27 17:57
+     - top
+     - sign-off
+     - +0.015
+     - 0
+     - +0.057
+     - not run
+     - 0
+     - 42,761 placed cells
+     - SIGNOFF FAIL on a stale pending row alone (30 checks and every electrical item of the layout pass), DRC in 5,958 s; the release 1.1 make run, which ended at 17:57:19 after 4 h 43 min
+   * - signoff fmu_top of 2026-12-27 18:26
+     - top
+     - sign-off
+     - +0.015
+     - 0
+     - +0.057
+     - not run
+     - 0
+     - 42,761 placed cells
+     - SIGNOFF PASS, 31 checks, on the same files with the pending row dropped; release 1.1
 
 The percentages are the utilization of the free rows by the placed cells.
 The cells of a top run are the top's own cells, without the partitions.
@@ -1232,4 +1332,6 @@ The runs that decided something have a record of their own:
 - *Release 1.0*
 - *Sixth layout pass, the top closed*
 - *Seventh layout pass, one clean make signoff*
+- *Release 1.1, first run*
 - *Release 1.1*
+- *Release 1.2 ECO, trials on release 1.1's top*
