@@ -1301,6 +1301,16 @@ worst over the slow and fast corners.
      - 0
      - 42,761 placed cells
      - SIGNOFF PASS, 31 checks, on the same files with the pending row dropped; release 1.1
+   * - CI dry run of 81d6479
+     - both
+     - CI
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 17 min 41 s
+     - exit 0 on a clean clone with an empty home folder on a quiet machine; the release 1.1 record commit, with the ECO design's checks
 
 The percentages are the utilization of the free rows by the placed cells.
 The cells of a top run are the top's own cells, without the partitions.
