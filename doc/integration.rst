@@ -16,13 +16,12 @@ from the final databases of that run and prints which top it wrote. From
 release 1.2 the views of ``fmu_top`` are those of the ECO'd top, written
 from the database, GDS, netlist and corner SPEF of the ECO stage in
 ``build/eco/``. ``make views VIEWS_TOP=base`` writes the views of the top
-without the ECO, as release 1.1 did. No view is committed. Release 1.1
-has the views of its own make signoff run (views of 2026-12-27 11:16); its
-partition passes the sign-off command and its top misses it on one pin's
-slew (record *Release 1.1*). The sixth layout pass, whose two levels pass
-the sign-off command, wrote every view of the table below (views of
-18:25), and release 1.0 has the views of its own run (views of 14:32). The
-views of
+without the ECO, as release 1.1 did. No view is committed. Release 1.2
+has the views of its own make signoff run, written from the ECO'd top
+(views of 2026-12-27 22:53; record *Release 1.2*). Release 1.1 has the
+views of its make signoff run of the base top (views of 2026-12-27 16:22;
+record *Release 1.1*), and release 1.0 those of its own run (views of
+14:32). The views of
 ``fmu_top`` are in ``build/views/fmu_top/`` and those of the partition in
 ``build/views/fmu_part/``, each file named after its level. You integrate
 ``fmu_top``. Use the partition's views where you time or verify below the top,
@@ -79,8 +78,8 @@ Release 1.2 changes one rule of the line-list lanes: a spare threshold of
 0xFF means that must-repair is never set for lists of that key order
 (*Interface of the fail-bitmap sort-merge unit*, section *Line-list output*).
 The change is made as an ECO on the final database of the top, which adds
-13 logic cells in the top and up to 3 buffers, routes their nets and keeps
-every other cell in place (*Fail-bitmap sort-merge unit specification*,
+13 logic cells in the top, resizes one port buffer in place, routes their
+nets and keeps every other cell in place (*Fail-bitmap sort-merge unit specification*,
 section *Release 1.2 change*). The ports, pin order, outline, register names,
 clock tree and power grid of the top are unchanged, and the partitions are
 not touched. The cell name stays ``fmu_top``, so your chip netlist needs no
@@ -99,38 +98,47 @@ change.
        partitions and SRAMs merged into it are those of release 1.1.
    * - ``fmu_top.v``
      - Changed
-     - The new cells and nets, and any driver that the ECO resizes. Register
-       names are kept.
+     - The 13 new cells and nets, and ``ll_ready_port_buffer``, now an
+       ``sg13g2_buf_2``. Register names are kept.
    * - ``fmu_top_slow.spef``, ``fmu_top_typ.spef``, ``fmu_top_fast.spef``
      - Changed
-     - The new nets and the nets rerouted beside them (at most 48 nets in
-       all).
+     - The 13 new nets, 23 nets of release 1.1 that the ECO touched (22
+       whose pins changed, and ``ll_ready``, the input of the resized
+       buffer), and 6 neighbours that the router took up beside them: 42
+       nets in all.
    * - ``fmu_top_slow.lib``, ``fmu_top_typ.lib``, ``fmu_top_fast.lib``
-     - Changed only where an arc changes
-     - The ``ll_repair`` output arcs change only if the ECO resizes a
-       must-repair register or reroutes its output net. The setup and hold
-       arcs of ``ll_ready`` can change, because ``ll_ready`` now also reaches
-       the must-repair registers through the ECO's load term.
+     - Changed
+     - ``ll_valid``'s clock-to-output arcs are up to 0.31 ns later at the
+       slow corner (0.18 ns at typical, 0.10 ns at fast), because the
+       ECO's load term now also hangs on the ``ll_valid`` register's
+       output net (``ll_valid_port``). ``ll_data[29]`` and ``ll_data[34]`` move by up to 0.07 ns,
+       and ``ll_ready``'s constraint arcs by up to 0.04 ns. At the slow
+       corner 394 tables of 130 pins changed, and 119 of those pins moved
+       by less than 0.01 ns.
    * - ``fmu_top.lef``
      - Unchanged
-     - The pins, pin order, outline and blockages are frozen.
+     - The same file, byte for byte. The pins, pin order, outline and
+       blockages are frozen.
    * - ``fmu_top_func.sdc``, ``fmu_top_mbist.sdc``, ``fmu_top_shift.sdc``
      - Unchanged
-     - The constraints are frozen, and the clock tree, which sets the
-       reference register, is kept.
+     - The same apart from the date line at their head.
    * - Every view of ``fmu_part``
      - Unchanged
-     - The partition keeps its release 1.1 views and GDS.
+     - The LEF, netlist and Liberty are the same byte for byte. The SPEF
+       and SDC differ only in their date lines, and the GDS only in its
+       time stamps.
 
 The database and DEF that the top's views are written from
 (``build/eco/final.odb`` and ``build/eco/final.def``) change as the GDS
 does. They are not hand-off views.
 
-Every view is written again from the ECO'd files, so the table gives what
-the ECO may change rather than a comparison of files. No ``make signoff`` of
-release 1.2 has been run yet, and no view of release 1.2 has been written.
-Compare the Liberty models with those of release 1.1 before you replace
-yours.
+The table compares the views of release 1.2 (views of 2026-12-27 22:53)
+with those of release 1.1 (views of 2026-12-27 16:22): the files by
+``cmp``, and the Liberty models pin by pin by ``scripts/lib_compare.py``.
+At the chip level, ``ll_valid`` keeps 2.598 ns of its output budget at
+the slow corner in the top's own sign-off (2.911 ns in release 1.1).
+Replace the Liberty models of release 1.1 with these before you time the
+chip again.
 
 Placement and power
 -------------------

@@ -1670,9 +1670,12 @@ reset must be flagged, because the lanes take 0x08 again.
 
 With the mux inputs of the patch swapped, the lists that the first case
 flags come out clear. Without the load term, the held flag of the stall case drops to 0
-once the write reaches the lanes. Each of the two faults is planted once in
-a copy of the ECO'd netlist, as a fault of the ECO's sign-off
-configuration, and the testbench must fail on each.
+once the write reaches the lanes. Each of the two faults is meant to be
+planted once in a copy of the ECO'd netlist, as a fault of the ECO's
+sign-off configuration, so that the testbench is seen to fail on each.
+Release 1.2 does not do this yet: its configuration lists no fault, so
+neither case has been shown to catch a faulty patch at the ports. This is
+an open item of the release.
 
 Lists of more than 255 entries never reach the ports, so the rule itself is
 checked by the lane test, one of the project's own tests. It drives
@@ -1721,8 +1724,8 @@ fillers under them, fills the rest of each run of fillers that it opened and
 the sites that the narrower port buffer frees, and prints the fillers that it
 removed and added. Sign-off counts no filler cell in any figure or freeze
 item, so the table lists no filler and the filler counts are read from the
-stage's log. A trial ECO on release 1.1's top removed 17 fillers and added
-21.
+stage's log. The first trial ECO on release 1.1's top removed 17 fillers
+and added 21, and the stage in its released form removed 18 and added 21.
 
 ECO targets
 ~~~~~~~~~~~
@@ -1776,7 +1779,9 @@ reported on the start database and on the ECO'd database by the same checks:
 - both sides of every partition port budget
 - the electrical margins (slew, capacitance and fanout)
 
-The two misses of release 1.1 in ``signoff/pending`` (one pin's slew at the
-slow corner and the top's side of the test group's output budget) lie
-outside the lanes. They stay listed, and their figures are reported before
-and after the ECO as well.
+Release 1.1 leaves no miss in ``signoff/pending``. Three of its margins lie
+within 0.03 ns of their limits: the top's setup on link 1's path into
+``read_written``, flat hold in shift mode at the fast corner, and the
+partition's side of the spill output hold at the fast corner. They lie
+outside the lanes, and their figures are reported before and after the ECO
+as well.

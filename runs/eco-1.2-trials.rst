@@ -96,8 +96,35 @@ The must-repair registers are not among the five worst core_clk
 endpoints at slow (0.0155 to 0.1253 ns); the stage's own timing reads
 lane 0's must-repair path at +0.473 ns and lane 1's at +0.799 ns.
 
+A full sign-off run of the trial ECO
+------------------------------------
+
+The ECO stage's files of the second trial (eco-layout of 2026-12-27 17:04)
+were signed off with every check, from a checkout of fd1f490 that read the
+release 1.1 run's partition and top where that run left them: signoff
+fmu_top_eco of 2026-12-27 21:02 (3 jobs, beside the release 1.2 run). It
+passed 31 checks, DRC, LVS, gate simulation, coverage and mutants among
+them, and failed on one::
+
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for fmu_top_eco: run once with --record, and commit it
+   SIGNOFF FAIL fmu_top_eco (not signed off): 31 passed; failed: record; not applicable: rebuilt, faults
+
+A record run on the same files (signoff-record fmu_top_eco of 2026-12-27
+21:31) then wrote the configuration's 23 figures. Its rows were put into
+the release 1.2 run's clone before that run reached its own ECO sign-off
+run, and that run's own record run wrote the same figures again (record
+*Release 1.2*).
+
+The 13 own checks ran on the same trial ECO'd top with the partition of the
+release 1.1 run (own-checks of 2026-12-27 20:43, two at a time). All 13
+passed, with the figures that the release 1.2 run gives.
+
 What the trials leave open
 --------------------------
+
+The release 1.2 run closes the second point below; the record
+*Release 1.2* gives its figures.
 
 - Lane 1's list counters, which share the load term's nets, lose margin:
   0.231 to 0.214 ns in the stage's own timing (0.209 ns with the
