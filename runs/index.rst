@@ -1311,6 +1311,126 @@ worst over the slow and fast corners.
      - not run
      - 17 min 41 s
      - exit 0 on a clean clone with an empty home folder on a quiet machine; the release 1.1 record commit, with the ECO design's checks
+   * - own-checks of 2026-12-27 20:43
+     - both
+     - own checks on a trial ECO'd top
+     - +0.015 (func, slow, flat)
+     - 0
+     - +0.027 (shift, fast, flat)
+     - not run
+     - not run
+     - 53.4% and 53.2%
+     - all 13 pass on the trial ECO of 17:04 with the release 1.1 run's partition, two at a time
+   * - signoff-record fmu_part of 2026-12-27 21:03
+     - part
+     - figures recorded
+     - +0.224
+     - 0
+     - +0.099
+     - not run
+     - not run
+     - 749,634 um2 cell area
+     - signoff --record on the partition's final files of the release 1.2 run of fd1f490, beside the make run; the same figures as release 1.1
+   * - signoff fmu_top_eco of 2026-12-27 21:02
+     - top
+     - ECO sign-off, every check
+     - +0.015
+     - 0
+     - +0.057
+     - not run
+     - 0
+     - 13 added, 0 removed, 1 resized, 0 moved, 42 nets rerouted
+     - SIGNOFF FAIL on record alone (no row for fmu_top_eco in runs/signoff.csv), 31 checks pass; the trial ECO of 17:04, checkout of fd1f490
+   * - signoff-record fmu_top_eco of 2026-12-27 21:31
+     - top
+     - figures recorded
+     - +0.015
+     - 0
+     - +0.057
+     - not run
+     - not run
+     - 756,445 um2 cell area
+     - signoff --record on the trial ECO's files; the configuration's first 23 rows
+   * - signoff fmu_part of 2026-12-27 21:34
+     - part
+     - sign-off
+     - +0.224
+     - 0
+     - +0.099
+     - not run
+     - 0
+     - 749,634 um2 cell area
+     - SIGNOFF PASS, 30 checks, DRC in 2,750 s; release 1.2
+   * - signoff-record fmu_top of 2026-12-27 22:45
+     - top
+     - figures recorded
+     - +0.015
+     - 0
+     - +0.057
+     - not run
+     - not run
+     - 756,296 um2 cell area
+     - signoff --record on the base top's final files of the release 1.2 run; the same figures as release 1.1
+   * - eco-layout of 2026-12-27 22:47
+     - top
+     - ECO
+     - +0.015 (func, slow, flow's extraction)
+     - 0
+     - +0.084 (fast, flow's extraction)
+     - not run
+     - 0
+     - 13 cells added, 1 resized
+     - release 1.2's ECO stage in the make run; database, DEF and netlist the same as the trial's of 17:04
+   * - signoff-record fmu_top_eco of 2026-12-27 23:08
+     - top
+     - figures recorded
+     - +0.015
+     - 0
+     - +0.057
+     - not run
+     - not run
+     - 756,445 um2 cell area
+     - signoff --record on the ECO's final files of the release 1.2 run; the same figures as the trial's
+   * - signoff fmu_top of 2026-12-28 00:00
+     - top
+     - sign-off
+     - +0.015
+     - 0
+     - +0.057
+     - not run
+     - 0
+     - 42,761 placed cells
+     - SIGNOFF PASS, 31 checks, DRC in 5,584 s; the base top of release 1.2, the same files as release 1.1's
+   * - CI dry run of 531b22d
+     - both
+     - CI
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 19 min 19 s
+     - exit 0 on a clean clone with an empty home folder, beside the end of the release 1.2 run; the same flow and design content as the release
+   * - own-checks of 2026-12-28 00:04
+     - both
+     - own checks on the ECO'd top, the make run's own step
+     - +0.015 (func, slow, flat)
+     - 0
+     - +0.027 (shift, fast, flat)
+     - not run
+     - not run
+     - 53.4% and 53.2%
+     - all 13 pass on the ECO'd top; skew 0.434 ns, idle power 10.2%, every port budget side as before the ECO
+   * - signoff fmu_top_eco of 2026-12-28 00:24
+     - top
+     - ECO sign-off
+     - +0.015
+     - 0
+     - +0.057
+     - not run
+     - 0
+     - 13 added, 0 removed, 1 resized, 0 moved, 42 nets rerouted
+     - SIGNOFF PASS, 32 checks, DRC in 5,828 s; release 1.2, the make run of fd1f490, which ended at 00:24:46 after 5 h 6 min 19 s
 
 The percentages are the utilization of the free rows by the placed cells.
 The cells of a top run are the top's own cells, without the partitions.
@@ -1345,3 +1465,4 @@ The runs that decided something have a record of their own:
 - *Release 1.1, first run*
 - *Release 1.1*
 - *Release 1.2 ECO, trials on release 1.1's top*
+- *Release 1.2*

@@ -45,3 +45,26 @@ fmu_top,setup_slack_ns,0.015459
 fmu_top,synth_cells,36230
 fmu_top,timed_endpoints,44000
 fmu_top,wire_length_um,3.13198e+06
+fmu_top_eco,bench_hotbank_entries_per_cycle,2
+fmu_top_eco,bench_idle_cycles,3000
+fmu_top_eco,bench_idle_end_ns,26781
+fmu_top_eco,bench_idle_start_ns,1779
+fmu_top_eco,bench_ll_entries_per_cycle,2
+fmu_top_eco,bench_mbist_cycles,10263
+fmu_top_eco,bench_refill_worst_cycles,9
+fmu_top_eco,bench_refills_timed,3
+fmu_top_eco,bench_workload_end_ns,102054
+fmu_top_eco,bench_workload_start_ns,18706
+fmu_top_eco,cell_area_um2,756445
+fmu_top_eco,core_area_um2,9.28484e+06
+fmu_top_eco,die_area_um2,9.55832e+06
+fmu_top_eco,excepted_endpoints,3192
+fmu_top_eco,exceptions,18
+fmu_top_eco,hold_slack_ns,0.057186
+fmu_top_eco,max_delays_ns,12.666
+fmu_top_eco,period_ns,8.333
+fmu_top_eco,power_mw,327.722
+fmu_top_eco,setup_slack_ns,0.015459
+fmu_top_eco,synth_cells,36123
+fmu_top_eco,timed_endpoints,44000
+fmu_top_eco,wire_length_um,3.13434e+06
