@@ -14,21 +14,18 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 # The kit's layout scripts need a Python with the klayout module
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: pictures views ci results signoff signoff-base signoff-part signoff-top signoff-top-clear own-run own-targets own-targets-selftest own-probe-miss bench bench-part bench-top early early-part early-top targets targets-selftest clean
+.PHONY: pictures views ci results signoff signoff-part signoff-top signoff-top-clear own-run own-targets own-targets-selftest own-probe-miss bench bench-part bench-top early early-part early-top targets targets-selftest clean
 
 # Continuous integration: the README's test command
-ci: bench part-place early targets targets-selftest own-selftest own-targets-selftest eco-ci
+ci: bench part-place early targets targets-selftest own-selftest own-targets-selftest lane-test
 
 # Every result from committed files
 results: signoff pictures
 
-# Release 1.2: both levels, the ECO'd top, three sign-off runs, and the own
-# checks on the ECO'd top
-# Once the top is built, its sign-off run starts beside the ECO stage and the
-# patched synthesis, and the ECO's sign-off run follows them, so that the two
-# top-level runs overlap. The own checks start once the ECO's run has
-# extracted its parasitics. The start, end and duration of the whole make go
-# to build/signoff/duration.txt.
+# Both levels to GDS, the sign-off command on each, and the own checks on
+# the routed top
+# The start, end and duration of the whole make go to
+# build/signoff/duration.txt.
 SIGNOFF_DURATION := build/signoff/duration.txt
 
 signoff:
@@ -36,7 +33,7 @@ signoff:
 	@rm -f $(SIGNOFF_DURATION).status; date +%s > $(SIGNOFF_DURATION).start; \
 	echo "make signoff of $$(git describe --always --dirty 2>/dev/null || echo 'a tree outside git')" > $(SIGNOFF_DURATION); \
 	echo "start     $$(date -d @$$(cat $(SIGNOFF_DURATION).start) '+%Y-%m-%d %H:%M:%S')" >> $(SIGNOFF_DURATION)
-	$(MAKE) -j 4 eco-targets || echo $$? > $(SIGNOFF_DURATION).status
+	$(MAKE) -j 3 own-targets || echo $$? > $(SIGNOFF_DURATION).status
 	@start=$$(cat $(SIGNOFF_DURATION).start); end=$$(date +%s); seconds=$$((end - start)); \
 	status=$$(cat $(SIGNOFF_DURATION).status 2>/dev/null || echo 0); \
 	echo "end       $$(date -d @$$end '+%Y-%m-%d %H:%M:%S')" >> $(SIGNOFF_DURATION); \
@@ -45,14 +42,10 @@ signoff:
 	cat $(SIGNOFF_DURATION); \
 	exit $$status
 
-# Release 1.1: both levels to GDS, the sign-off command on each, and the own
-# checks on the frozen top
 # Once the partition is routed, its sign-off run overlaps the top's flow. The
 # top's sign-off run waits for both, because its levels check reads the
 # partition's report. The own checks start once the top's sign-off run has
 # extracted its parasitics, and run beside its DRC deck.
-signoff-base:
-	$(MAKE) -j 3 own-targets
 
 # Each level's flow runs in a make of its own: the top's make finds the
 # routed partition and writes its views from it.
@@ -87,7 +80,7 @@ signoff-top: signoff-top-clear
 # The frozen top's views are written beside its sign-off run
 .PHONY: signoff-views
 signoff-views: top-built
-	$(MAKE) views VIEWS_TOP=base
+	$(MAKE) views
 
 # The own checks read the sign-off runs' netlists and parasitics
 .PHONY: own-run
@@ -144,15 +137,6 @@ bench-part:
 bench-top:
 	signoff run signoff/fmu_top.toml -j $(SIGNOFF_JOBS) --only $(CHECKS) --out build/signoff/fmu_top.ci
 
-# Release 1.2's ECO design: the patched sources, their bench, the lane test
-# on the patched and the frozen lanes, and the lanes' equivalence with the
-# gate-level patch
-.PHONY: eco-ci bench-eco
-eco-ci: bench-eco lane-test lane-test-frozen eco-equiv
-
-bench-eco: eco-source
-	signoff run signoff/fmu_top_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/fmu_top_eco.ci
-
 # Constraints and taps before routing
 early: early-part early-top
 
@@ -182,10 +166,7 @@ targets-selftest: build/fmu_part/placed.odb
 include flow/fmu_part.mk
 include flow/fmu_top.mk
 include flow/views.mk
-include flow/eco_source.mk
-include flow/eco.mk
 include flow/lane_test.mk
-include flow/eco_signoff.mk
 -include flow/scan.mk
 -include flow/targets.mk
 -include flow/budgets.mk

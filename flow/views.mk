@@ -20,24 +20,12 @@ VIEWS_TOP_SPEF ?= $(VIEWS_TOP_FINAL)
 VIEWS_TOP_PART_LIB ?= $(TOP_VIEWS)/fmu_part
 
 # Released top
-# Release 1.2 hands off the ECO'd top, from the ECO stage's final files and
-# its extraction at each corner. VIEWS_TOP=base writes the frozen top's
-# views, as release 1.1 did. The partition's views are the same for both.
-VIEWS_TOP ?= eco
-ifeq ($(VIEWS_TOP),eco)
-VIEWS_TOP_FINAL = $(ECO_BUILD)/final
-VIEWS_TOP_NOTE := release 1.2's ECO'd top
-else ifeq ($(VIEWS_TOP),base)
 VIEWS_TOP_FINAL := build/fmu_top/final
-VIEWS_TOP_NOTE := release 1.1's top, without the ECO
-else
-$(error VIEWS_TOP is $(VIEWS_TOP), not eco or base)
-endif
 
 .PHONY: views-part views-top
 
 views: views-part views-top
-	@echo "views: $(VIEWS_DIR)/fmu_top holds $(VIEWS_TOP_NOTE), written from $(VIEWS_TOP_DB)"
+	@echo "views: $(VIEWS_DIR)/fmu_top holds the top as released, written from $(VIEWS_TOP_DB)"
 	@echo "views: $(VIEWS_DIR)/fmu_part holds the partition as released, written from $(VIEWS_PART_DB)"
 
 views-part: VIEW_LEVEL := fmu_part
