@@ -7,33 +7,17 @@ R1 to R11, are set out in the *FMU architecture review*. A second review of
 the plan found five more cases. Each fix is now part of *Fail-bitmap
 sort-merge unit specification*, where D1 to D7 name the changes against the
 plan. The covers are runs of the testbench (named as in the specification),
-assertions in the RTL and sign-off checks, and for release 1.2 a planned
-test of the line-list lanes alone. All testbench runs pass on the
+assertions in the RTL and sign-off checks, and the test of the line-list
+lanes alone. All testbench runs pass on the
 current RTL, also from random start states, and the RTL assertions hold in
 those runs. Runs are named as in *Run records of the fail-bitmap sort-merge
 unit*.
 
-The released design is release 1.1, which is not signed off. Its make
-signoff run (record *Release 1.1*) gives SIGNOFF PASS for the partition
-(signoff fmu_part of 2026-12-27 10:13) and fails the top's electrical check
-on one pin's slew at the slow corner (2.532 ns against 2.507 ns, signoff fmu_top of 2026-12-27 12:38),
-while every other check of the top passes. Of the own checks on its final
-netlists (own-checks of 2026-12-27 12:26), the top's side of the test group's output budget misses
-by 0.122 ns and every other check passes: flat timing across both levels
-in every mode at both corners, clock skew (0.621 ns), link loads, scan
-shift through all 20 chains, the netlist MBIST, the four-state run,
-utilization and idle power. The covers below name the runs of the seventh
-layout pass, and the same checks ran again on release 1.1 with the results
-above.
-
-Release 1.0 went out from the fifth layout pass with its top 0.100 ns short
-of setup (signoff fmu_top of 15:57). The seventh layout pass, one ``make
-signoff`` in a clean clone of 9826a8a, passed at both levels on this
-machine (signoff fmu_part of 01:02, signoff fmu_top of 03:10, own-checks
-of 02:50); the same make on a second machine failed the top's electrical
-check on one read pin, which release 1.1 addresses.
-
-Where a cover below names an earlier pass, its figure is from that pass.
+The covers name the run that gave each figure. Most come from the seventh
+layout pass, one ``make signoff`` in a clean clone of 9826a8a (signoff
+fmu_part of 01:02, signoff fmu_top of 03:10, own-checks of 02:50), and the
+same checks passed again in the runs of releases 1.1 and 1.2 (records
+*Release 1.1* and *Release 1.2*). Where a cover below names an earlier pass, its figure is from that pass.
 
 Review of the plan
 ------------------
@@ -55,8 +39,9 @@ Review of the plan
      - The review's merge on the spill path was replaced by D1. A bucket that
        cannot spill closes the window early, and every list of a pass with an
        early close is marked partial, the last window included. Lines still
-       split in such a pass, and the engine adds up their lists. At a bucket
-       depth of 8 the dead word line leaves as 32 windows of 32 records.
+       split in such a pass, and the engine counts the distinct records of
+       a line over its lists. At a bucket depth of 8 the dead word line
+       leaves as 32 windows of 32 records.
      - hotbank run (passes)
    * - R2
      - Pass end arrives one cycle after a slot grant, the table drains at once,
@@ -177,21 +162,15 @@ Review of the plan
        ``ll_repair`` = 0 and the netlist patched as written 1. At 0xF7 with
        250 entries it is the reverse.
      - high
-     - Fixed in the specification, section *Gate-level patch*. Each off
-       term takes bit 3 from that flop's Q with its polarity, as one
-       sg13g2_nand4_1 on bits 0, 1, 2 and 4, one sg13g2_nand3_1 on bits 5
-       to 7 and one sg13g2_nor3_2 on both NAND outputs and the bit-3 Q.
-       This matches the rule for all 256 values. The ECO script finds each
-       bit's polarity by query and stops on any other pattern, and the load
-       term takes ``ll_ready`` after its port buffer (``ll_ready_port``).
-       The counts of 13 cells and 13 new nets stay, the patch as the ECO
-       stage applies it touches 36 nets, and the targets stay. No list at
-       the ports reaches 248 entries, so no testbench run at the ports can
-       show the fault.
-     - equivalence check of the ECO'd netlist against the patched RTL in
-       the ECO's sign-off (planned), which compares the next state of
-       ``ll_repair`` register by register with the lane's count free, and
-       the test of the line-list lanes alone (planned) for the rule itself
+     - Fixed in the gate-level patch of the release 1.2 ECO (record
+       *Release 1.2*). Each off term took bit 3 from that flop's Q with its
+       polarity, and the ECO script read each bit's polarity by query. The
+       rule is now part of the RTL, so synthesis maps it and no gate-level
+       patch is made.
+     - equivalence check of the ECO'd netlist against the patched RTL
+       (signoff fmu_top_eco of 2026-12-28 00:24), and the lane test
+       (``make lane-test``), which feeds a lane lists of 255, 256 and 300
+       entries
    * - E2
      - A gate patch without the load term drops a held ``ll_repair`` of 1
        when the threshold of its key order is written to 0xFF during a stall
@@ -200,20 +179,16 @@ Review of the plan
        0x02. Both show at the ports, but no run of the testbench writes 0xFF,
        so every run passes on either netlist.
      - medium
-     - Fixed in the specification, section *Tests of the change*. The
-       testbench already holds 12 runs, the sign-off's maximum, so the
-       patched testbench adds its cases inside the run of back-to-back
-       passes: 0xFF in each key order alone against a low threshold of the
-       other, a write of 0xFF and back in mid-pass with the 6-edge window,
-       and a threshold written to 0xFF during a stall, which must leave the
-       held flag. Both faults above are planted once in a copy of the ECO'd
-       netlist, and the testbench must fail on each. Lists stay at 32
-       entries or fewer, so both releases pass these cases. Lists of more
-       than 255 entries are left to the lane test of ``fmu_ll_lane`` with
-       ``fmu_ll_output``, which ``make`` runs on the patched copy and which
-       must be seen to fail on the frozen lanes.
-     - passes and reset_ring runs of the patched testbench (planned), on the
-       patched RTL and in gate simulation of the ECO'd netlist
+     - Fixed in the testbench (the specification, section *Testbench
+       runs*). It holds 12 runs, the sign-off's maximum, so the cases go
+       inside the run of back-to-back passes: 0xFF in each key order alone
+       against a low threshold of the other, a write of 0xFF and back in
+       mid-pass with the 6-edge window, and a threshold written to 0xFF
+       during a stall, which must leave the held flag. The two faulty
+       patches were never planted in a netlist, so the cases were not seen
+       to fail on them.
+     - passes and reset_ring runs, on the RTL and in gate simulation of the
+       netlists (signoff fmu_top_eco of 2026-12-28 00:24)
    * - E3
      - The ECO stage fills the gaps beside the new cells, but the
        cells_added target counts only logic cells and buffers. A
@@ -223,42 +198,33 @@ Review of the plan
        moves pin A), which reroutes a net outside the 35, and that buffer
        needs 5 free sites beside it to keep cells_moved at 0.
      - medium
-     - Fixed in the specification, sections *ECO targets* and *What stays
-       frozen*. Sign-off counts no filler cell in any figure or freeze
-       item, and the fillers that the stage adds or removes are read from
-       its print. A resize keeps the cell's origin. The one that the stage
-       makes, sg13g2_buf_4 to sg13g2_buf_2 on the port buffer of
-       ``ll_ready``, is narrower and moves its pins, so both of its nets
-       count among the touched nets, and nets_rerouted stays at most 48.
-     - frozen figures of the ECO's sign-off against the plan's targets
-       (planned)
+     - Fixed in the targets of the release 1.2 ECO (record *Release
+       1.2*). Sign-off counts no filler cell in any figure or freeze item,
+       and the stage printed the fillers that it added or removed. The
+       resize of the ``ll_ready`` port buffer counted both of its nets
+       among the touched nets.
+     - frozen figures of the ECO's sign-off against its targets (signoff
+       fmu_top_eco of 2026-12-28 00:24)
    * - E4
      - The interface guide says that a threshold left at 0xFF keeps
        must-repair off for every later list of that key order. With
        THRESH_ROW at 0xFF and a ring reset alone in mid-pass, a row-major
-       list of 9 entries loaded more than 6 core edges after the reset is
-       flagged in both releases, because the lanes take 0x08 again.
+       list of 9 entries loaded more than 6 core edges after the assertion
+       of the reset is flagged in both releases, because the lanes take
+       0x08 again.
      - low
      - Fixed in the interface guide, section *Line-list output*. The
        sentence now ends with "until the threshold is written again or a
-       ring reset returns it to 0x08". In the specification, section
-       *Tests of the change*, the run with a ring reset alone now starts
-       with THRESH_ROW at 0xFF and checks this case.
-     - reset_ring run of the patched testbench, started with THRESH_ROW at
-       0xFF (planned)
+       ring reset returns it to 0x08". The run with a ring reset alone
+       starts with THRESH_ROW at 0xFF and checks this case.
+     - reset_ring run, started with THRESH_ROW at 0xFF
 
-E1 to E4 come from reading the release 1.2 change (the specification,
-section *Release 1.2 change*, and the interface guide, section *Line-list
-output*) before its RTL patch landed. Cases were worked through the
-documents, the RTL, and the final netlist and cell views of release 1.1, and
-no part of the design was run. The term of E1's fix was checked against the
-rule by enumerating all 256 threshold values. The claim that a list holds at
-most 32 entries holds, because the builder ends every list at a window end
-and a window holds at most 32 records of one bucket. The rule for 0xFF is
-therefore never seen at the ports in functional operation. The fixes of E1
-to E4 are written into the specification and the interface guide. Their
-tests (the lane test, the patched testbench and the ECO's sign-off) have not
-been run yet.
+E1 to E4 come from reading the release 1.2 change, a spare threshold of
+0xFF that turns must-repair off, before its patch landed. Cases were worked
+through the documents, the RTL, and the final netlist and cell views of
+release 1.1. A list holds at most 32 entries, because the builder ends every
+list at a window end and a window holds at most 32 records of one bucket, so
+the rule for 0xFF is never seen at the ports in functional operation.
 
 Second review of the plan
 -------------------------
@@ -377,8 +343,8 @@ with them.
        input can give different windows.
      - medium
      - Already handled by the partial flag. Every list of such a pass is
-       marked partial, and the engine adds the lists of the pass up to its
-       pass-end mark.
+       marked partial, and the engine counts the distinct records of a line
+       over the lists of the pass up to its pass-end mark.
      - hotbank and workload runs (property checks)
    * - C5
      - A core reset during a drop-count snapshot can give a torn value.

@@ -12,16 +12,7 @@ Hand-off views
 --------------
 
 ``make views``, which ``make signoff`` runs, writes the views of both levels
-from the final databases of that run and prints which top it wrote. From
-release 1.2 the views of ``fmu_top`` are those of the ECO'd top, written
-from the database, GDS, netlist and corner SPEF of the ECO stage in
-``build/eco/``. ``make views VIEWS_TOP=base`` writes the views of the top
-without the ECO, as release 1.1 did. No view is committed. Release 1.2
-has the views of its own make signoff run, written from the ECO'd top
-(views of 2026-12-27 22:53; record *Release 1.2*). Release 1.1 has the
-views of its make signoff run of the base top (views of 2026-12-27 16:22;
-record *Release 1.1*), and release 1.0 those of its own run (views of
-14:32). The views of
+from the final databases of that run. No view is committed. The views of
 ``fmu_top`` are in ``build/views/fmu_top/`` and those of the partition in
 ``build/views/fmu_part/``, each file named after its level. You integrate
 ``fmu_top``. Use the partition's views where you time or verify below the top,
@@ -70,75 +61,6 @@ with its Liberty model.
 
 Each view is checked as it is written, and ``make views`` fails on a missing
 input and on a netlist or SPEF that does not match the database.
-
-Views changed in release 1.2
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.2 changes one rule of the line-list lanes: a spare threshold of
-0xFF means that must-repair is never set for lists of that key order
-(*Interface of the fail-bitmap sort-merge unit*, section *Line-list output*).
-The change is made as an ECO on the final database of the top, which adds
-13 logic cells in the top, resizes one port buffer in place, routes their
-nets and keeps every other cell in place (*Fail-bitmap sort-merge unit specification*,
-section *Release 1.2 change*). The ports, pin order, outline, register names,
-clock tree and power grid of the top are unchanged, and the partitions are
-not touched. The cell name stays ``fmu_top``, so your chip netlist needs no
-change.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 16 54
-
-   * - View
-     - Release 1.2
-     - Reason
-   * - ``fmu_top.gds``
-     - Changed
-     - The new cells and their wires in the top. The layouts of the
-       partitions and SRAMs merged into it are those of release 1.1.
-   * - ``fmu_top.v``
-     - Changed
-     - The 13 new cells and nets, and ``ll_ready_port_buffer``, now an
-       ``sg13g2_buf_2``. Register names are kept.
-   * - ``fmu_top_slow.spef``, ``fmu_top_typ.spef``, ``fmu_top_fast.spef``
-     - Changed
-     - The 13 new nets, 23 nets of release 1.1 that the ECO touched (22
-       whose pins changed, and ``ll_ready``, the input of the resized
-       buffer), and 6 neighbours that the router took up beside them: 42
-       nets in all.
-   * - ``fmu_top_slow.lib``, ``fmu_top_typ.lib``, ``fmu_top_fast.lib``
-     - Changed
-     - ``ll_valid``'s clock-to-output arcs are up to 0.31 ns later at the
-       slow corner (0.18 ns at typical, 0.10 ns at fast), because the
-       ECO's load term now also hangs on the ``ll_valid`` register's
-       output net (``ll_valid_port``). ``ll_data[29]`` and ``ll_data[34]`` move by up to 0.07 ns,
-       and ``ll_ready``'s constraint arcs by up to 0.04 ns. At the slow
-       corner 394 tables of 130 pins changed, and 119 of those pins moved
-       by less than 0.01 ns.
-   * - ``fmu_top.lef``
-     - Unchanged
-     - The same file, byte for byte. The pins, pin order, outline and
-       blockages are frozen.
-   * - ``fmu_top_func.sdc``, ``fmu_top_mbist.sdc``, ``fmu_top_shift.sdc``
-     - Unchanged
-     - The same apart from the date line at their head.
-   * - Every view of ``fmu_part``
-     - Unchanged
-     - The LEF, netlist and Liberty are the same byte for byte. The SPEF
-       and SDC differ only in their date lines, and the GDS only in its
-       time stamps.
-
-The database and DEF that the top's views are written from
-(``build/eco/final.odb`` and ``build/eco/final.def``) change as the GDS
-does. They are not hand-off views.
-
-The table compares the views of release 1.2 (views of 2026-12-27 22:53)
-with those of release 1.1 (views of 2026-12-27 16:22): the files by
-``cmp``, and the Liberty models pin by pin by ``scripts/lib_compare.py``.
-At the chip level, ``ll_valid`` keeps 2.598 ns of its output budget at
-the slow corner in the top's own sign-off (2.911 ns in release 1.1).
-Replace the Liberty models of release 1.1 with these before you time the
-chip again.
 
 Placement and power
 -------------------
@@ -340,73 +262,23 @@ on a missing netlist and on the budgets of
 Checks of the released top
 --------------------------
 
-``make signoff`` builds both levels from a clean checkout, makes the ECO and
-runs the sign-off command on ``fmu_part``, ``fmu_top`` and the ECO's
-configuration (``signoff/fmu_top_eco.toml``). Once the top is built, its
-sign-off run starts beside the ECO stage and the synthesis of the patched
-RTL, and the ECO's sign-off run follows the ECO stage, so that the two
-runs of the top overlap. The own checks then run on the ECO'd top, from the
-moment that the ECO's run has extracted its parasitics. The make writes its
-start, end and duration to ``build/signoff/duration.txt``, and it fails if
-any of the three sign-off runs or any own check fails, except for a check
-that ``signoff/pending`` lists. The logs of the own checks are in
-``build/own/fmu_top_eco/``. ``make signoff-base`` runs the sign-off of
-release 1.1, on the top without the ECO.
+``make signoff`` builds both levels from a clean checkout and runs the
+sign-off command on ``fmu_part`` and ``fmu_top``. Once the partition is
+routed, its sign-off run overlaps the top's flow. The own checks run on the
+routed top from the moment that the top's sign-off run has extracted its
+parasitics, beside its DRC deck. The make writes its start, end and duration
+to ``build/signoff/duration.txt``, and it fails if either sign-off run or any
+own check fails, except for a check that ``signoff/pending`` lists. The logs
+of the own checks are in ``build/own/``.
 
-The own checks read the files of the top from the variables below. Each
-defaults to the top without the ECO, so that a check that you run by hand
-gives the figures of release 1.1, and ``make signoff`` sets them to the
-ECO'd top. The checks read the partition's own files in both cases.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 24 24 32
-
-   * - Variable
-     - Default
-     - In ``make signoff``
-     - Checks that read it
-   * - ``OWN_TOP_SIGNOFF``
-     - ``build/signoff/fmu_top``
-     - ``build/signoff/fmu_top_eco``
-     - Flat timing, clock insertion and skew, link loads, port budgets and
-       clock slew (the run's netlist and parasitics), idle power (typical
-       parasitics)
-   * - ``OWN_TOP_DB``
-     - ``build/fmu_top/final.odb``
-     - ``build/eco/final.odb``
-     - Utilization, channels
-   * - ``OWN_TOP_GDS``
-     - ``build/fmu_top/final.gds``
-     - ``build/eco/final.gds``
-     - TopMetal2 spacing
-   * - ``OWN_TOP_NETLIST``
-     - ``build/fmu_top/final.v``
-     - ``build/eco/final.v``
-     - Scan shift, netlist MBIST, idle power, four-state
-   * - ``OWN_TOP_SYNTH``
-     - ``build/fmu_top/synth.v``
-     - ``build/eco/synth.v``
-     - Idle power, four-state
-   * - ``OWN_TOP_SOURCE``
-     - ``.``
-     - ``build/eco/src``
-     - Four-state (RTL), idle power (testbench and model)
-   * - ``OWN_PART_SIGNOFF``
-     - ``build/signoff/fmu_part``
-     - the default
-     - The flat checks, clock slew and idle power, to read a copy of the
-       partition's sign-off files
-
-A check is given a file only where it differs from the default, so with
-none of these set every command is the one of release 1.1. The idle-power
-and four-state scripts read the top's files at fixed paths, so for any other
-top they run in ``build/activity/root``, a folder of links to its files,
-and write their results below it. For another top the four-state check also
-runs on the final netlists, because the ECO's cells are only there. Note
-that the other checks write their reports to the same folders for either
-top (``build/checks``, ``build/scan``), so the last run's reports are the
-ones you find there.
+The own checks read the top's files from the variables ``OWN_TOP_SIGNOFF``
+(the sign-off run's netlist and parasitics), ``OWN_TOP_DB``, ``OWN_TOP_GDS``,
+``OWN_TOP_NETLIST``, ``OWN_TOP_SYNTH`` and ``OWN_TOP_SOURCE``, and the
+partition's sign-off files from ``OWN_PART_SIGNOFF``. Each defaults to the
+file that ``make signoff`` writes in ``build/``. Set them to check a copy.
+The idle-power and four-state scripts read the top's files at fixed paths,
+so for a top elsewhere they run in ``build/activity/root``, a folder of
+links to its files, and write their results below it.
 
 Bringing the block up
 ---------------------
@@ -415,9 +287,9 @@ Bringing the block up
    lengths, with ``test_mode``, ``scan_en`` and ``mbist_mode`` at 0.
 2. Release both resets, in either order.
 3. Write THRESH_ROW and THRESH_COL over the ring if the defaults do not suit
-   your spare rows and columns. The ring ignores the bytes of the first 2
-   ``ring_clk`` edges after ``ring_rst_n`` rises. Start the first frame at the
-   third edge or later.
+   your spare rows and columns. The ring ignores the bytes of the first 2 or
+   3 ``ring_clk`` edges after ``ring_rst_n`` rises. Start the first frame at
+   the fourth edge or later.
 4. Send passes on the fail ports once ``failP_ready`` rises.
 
 Running MBIST
@@ -453,6 +325,7 @@ Using the line lists
 Each lane carries the lists of two partitions, and their entries can
 interleave. Separate them by site[3:2] of ``ll_data``. A set must-repair flag
 is final. When a list is marked partial, its line can have more entries in
-other lists of the same pass. Add up the counts of one line over the pass
-before you decide on a clear flag. Each pass of each partition ends with a
-single ``ll_pass_end``, carried on an empty entry if the pass left no list.
+other lists of the same pass. Before you decide on a clear flag, count the
+distinct records (``ll_data``) of one line over the lists of the pass. Each
+pass of each partition ends with a single ``ll_pass_end``, carried on an
+empty entry if the pass left no list.

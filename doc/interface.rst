@@ -52,14 +52,15 @@ failP_last          in    1      The record is the last of its pass.
 failP_colmajor      in    1      The key order of the record's pass (1 = column-major).
 ==================  ====  =====  ===============================================
 
-``failP_ready`` comes from a register. It is 0 while ``core_rst_n`` is low,
-during the first 4 edges after its release, while ``mbist_mode`` is 1, and
-while the partition stalls. With ``mbist_mode`` = 0 and nothing held in the
-partition it is 1 from the 5th edge after the release, or from the 6th when
-the release comes so close to an edge that the partition's reset synchronizer
-resolves one edge late. A record whose site[3:2] is not p is dropped and
-counted, and its ``failP_last`` still ends the pass. Each accepted beat with
-``failP_last`` = 1 produces a single pass-end mark at the output.
+Once ``failP_valid`` is 1, hold it and the record until the partition takes
+them. ``failP_ready`` comes from a register. It is 0 while ``core_rst_n`` is
+low, during the first 4 edges after its release, while ``mbist_mode`` is 1,
+and while the partition stalls. With ``mbist_mode`` = 0 and nothing held in
+the partition it is 1 from the 5th edge after the release, or from the 6th
+when the release comes so close to an edge that the partition's reset
+synchronizer resolves one edge late. A record whose site[3:2] is not p is
+dropped and counted, and its ``failP_last`` still ends the pass. Each accepted
+beat with ``failP_last`` = 1 produces a single pass-end mark at the output.
 
 ``failP_colmajor`` must be constant within a pass. A window's key order is
 that of its first kept record. A window that holds no kept record takes the
@@ -164,12 +165,16 @@ ring_out_frame      out   1      The byte is the header of a frame.
 
 A frame is two bytes on consecutive ``ring_clk`` edges. The header holds
 {write, address[6:0]} with ``ring_in_frame`` = 1, and the data byte follows
-with ``ring_in_frame`` = 0. The block passes each byte to ``ring_out_*`` with
-a fixed delay of 2 ``ring_clk`` edges. For a read of one of its addresses it
-replaces the data byte with the register's value. A write to one of its
-addresses takes effect at the edge that captures the data byte, and the frame
-passes on unchanged. Frames to other addresses pass on unchanged. A data byte
-without a header before it passes on unchanged and does nothing.
+with ``ring_in_frame`` = 0. The block passes each byte on. A byte that the
+block samples at edge n is on ``ring_out_*`` from edge n+1, and the next node
+samples it at edge n+2. For a read of one of its addresses it replaces the
+data byte with the register's value. A write to one of its addresses takes
+effect at the edge that captures the data byte, and the frame passes on
+unchanged. Frames to other addresses pass on unchanged. A data byte without a
+header before it passes on unchanged and does nothing.
+
+``ring_clk`` may stop in functional mode. The lanes keep the thresholds last
+written, and a snapshot or an MBIST session needs it running.
 
 Clock, reset, test and MBIST
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -224,8 +229,10 @@ and 9 are ``u_spill0`` and ``u_spill1``, and macros 10 and 11 are ``u_llbuf0``
 and ``u_llbuf1``.
 
 Writing 1 to CONTROL bit 0 starts a snapshot. The block copies the four drop
-counters at one core clock edge. STATUS bit 0 is 1 from the write until the
-copy is held in the ring domain. Bit 1 is then set, and the DROP registers
+counters at one core clock edge. A dropped record is counted when it leaves
+the partition's ingest queue, so a copy can lack up to 4 records taken before
+the request while the partition stalls. STATUS bit 0 is 1 from the write until
+the copy is held in the ring domain. Bit 1 is then set, and the DROP registers
 give the copy. CONTROL bit 0 reads 0. A snapshot requested while
 ``core_rst_n`` is 0 completes after the core reset ends. A core reset that
 meets a snapshot gives either the counts from before the reset or a copy taken
@@ -237,9 +244,8 @@ differences between snapshots. The copy reaches the ring domain within 12
 merged into it. A new request clears STATUS bit 1, and the DROP registers keep
 the last copy until the new one is held.
 
-The thresholds reach the line-list lanes within 6 core clock edges after
-the write. Which value a list is judged by, and the meaning of 0xFF, are
-given in `Line-list output`_.
+The time that a threshold write takes to reach the lanes, the value that a
+list is judged by and the meaning of 0xFF are given in `Line-list output`_.
 
 MBIST_LO, MBIST_HI and STATUS bits 2 and 3 are captured in the ring domain
 when the session ends, and keep their values through a core reset.
@@ -266,10 +272,13 @@ reset and for 4 edges after its release, ``failP_ready``, ``ll_valid``,
 ``ring_rst_n`` alone clears the ring registers to their reset values and drops
 any frame in progress. During it ``ring_out_frame`` and ``ring_out_data`` are
 0 and input bytes are ignored. The core domain carries on. The line-list
-lanes take the default thresholds within 6 core clock edges, and a snapshot
-in progress is abandoned. The minimum length is 3 ``ring_clk`` periods.
-Bytes sampled at the first 2 ``ring_clk`` edges after the release are ignored,
-so the first frame that the block takes starts at the third edge.
+lanes take the default thresholds within 6 core clock edges of the assertion
+of ``ring_rst_n``, and a snapshot in progress is abandoned. The minimum length
+is 3 ``ring_clk`` periods. Bytes sampled at the first 2 ``ring_clk`` edges
+after the release are ignored and are not passed on, or at the first 3 when
+the release comes so close to an edge that the ring's reset synchronizer
+resolves one edge late. A frame that starts at the fourth edge or later is
+always taken.
 
 Both resets together clear the whole block. There is no order between their
 releases.
@@ -290,8 +299,9 @@ Where requests meet
   taken round-robin among the write and read engines of the partitions.
   Requests of one partition for different runs may be served in any order.
 - When two partitions share one lane, the lane takes entries of both, and the
-  order between partitions in a lane is free. Neither partition is held back
-  for long while the other keeps offering entries.
+  order between partitions in a lane is free. While fewer than 384 entries
+  of one partition wait in the lane's buffer, the other partition's entries
+  go first, and above that the two take turns.
 - During a core reset, ring reads return the held values, writes to the
   thresholds and CONTROL take effect, and a snapshot completes after the
   reset.
@@ -397,7 +407,8 @@ cases:
    carries ``ms_pass_end`` = 1.
 3. Before an accepted record for a full bucket that cannot spill, because the
    bucket holds 3 runs, or because the partition holds no token and
-   ``sp_rsp_noslot`` is 1. This is an early close.
+   ``sp_rsp_noslot`` is 1. This is an early close. A record whose key order
+   differs from the window's closes it by case 2 alone.
 
 A window's lists are partial when it closed early, or when an earlier window
 of the same pass closed early. A window closed by 1 or 2 with no record gives
@@ -421,9 +432,13 @@ session needs ``ring_clk`` running and ``ring_rst_n`` released before
 ``mbist_done`` can rise. ``mbist_done`` and ``mbist_fail`` hold until
 ``core_rst_n`` falls. MBIST_LO, MBIST_HI and STATUS bits 2 and 3 are cleared
 while a session runs, and they therefore give the last session that ended.
+A session cut short by a core reset leaves them cleared. They can instead
+stay unchanged when the cut comes within 3 ``ring_clk`` periods of its start,
+and hold its results when the cut comes after its last compare.
 ``mbist_fail`` is 1 at ``mbist_done`` if any macro failed, and may rise
 earlier. A macro with a stuck cell sets only its bit in MBIST_LO or MBIST_HI,
 and STATUS then reads 0x0C after the session. Both are kept through the core
 reset that ends it. A fault in the read data of one port of a macro sets that
 macro's bit just as a stuck cell does. While ``mbist_mode`` is 1 the fail
-ports are not ready and the functional logic stays in its reset state.
+ports are not ready and the functional logic stays in its reset state. A
+snapshot requested during a session completes as usual, with counts of 0.

@@ -121,8 +121,9 @@ ports meet on one address in one cycle. A record for a full bucket waits
 until the burst of that bucket has started.
 
 A full bucket with no token waits while ``sp_rsp_noslot`` is 0, because a
-grant is coming. A full bucket that cannot spill at all closes the window
-early, as set out in the interface guide, section *Windows and passes*.
+grant is coming. A record for a full bucket that cannot spill at all closes
+the window early, as set out in the interface guide, section *Windows and
+passes*.
 Buckets that are still queued for a spill when their window closes are taken
 off the queue. Their records stay in the table and leave with its drain.
 
@@ -150,8 +151,8 @@ one bucket, three runs and a full table bucket, and so at most 1,024 records
 in all. A longer pass, or one whose records gather in a few buckets, is cut
 into several windows. The slot supply can cut it sooner. Once one window of a
 pass has closed early, the lists of every later window of that pass are
-partial too, the last one included. The engine must then add up the lists of
-one line across the windows of the pass.
+partial too, the last one included. The engine must then count the distinct
+records of one line over the lists of the pass.
 
 Drain
 ~~~~~
@@ -292,6 +293,15 @@ register, macro read and capture register). Each lane therefore keeps a skid
 buffer of 4 entries in front of its output register and can read ahead while
 ``ll_ready`` is 0. The output registers sit at the east edge.
 
+A spare threshold of 0xFF (ring register ``THRESH_ROW`` or ``THRESH_COL``)
+means that must-repair is never set for lists of that key order, whatever
+their count. Every other value flags a list whose count exceeds it (the
+interface guide, section *Line-list output*). Each lane decodes 0xFF from the
+same core copies of the thresholds that its count comparison reads, so 0xFF
+takes effect at the lanes in the same edge as any other value. A list at the
+ports holds at most 32 entries (see `Windows`_), so the ports cannot show the
+difference between 0xFF and a plain comparison. The lane test covers it.
+
 MBIST
 ~~~~~
 
@@ -383,7 +393,7 @@ the reset straight through, so that scan controls it.
        progress is dropped, the ring outputs stay 0 and input bytes are
        ignored. A snapshot in progress is abandoned.
      - The core domain. The lanes take the default thresholds within 6
-       core edges.
+       core clock edges of the assertion of ``ring_rst_n``.
      - 3 ``ring_clk`` periods
 
 With both resets asserted the whole block is cleared, and the two may be
@@ -1312,7 +1322,12 @@ interface guide. Each run ends with BENCH PASS or BENCH FAIL.
      - Back-to-back short passes with alternating key order, and the same fail
        in both orders with both thresholds at 0. Checks ``ll_colmajor``,
        ``ll_pass_end`` and must-repair, and that a threshold write takes
-       effect within 6 edges.
+       effect within 6 core edges of the ``ring_clk`` edge that takes the
+       data byte. THRESH_ROW at 0xFF with THRESH_COL at 0x02, and
+       then the reverse, flag only the lists of the order at 0x02. A list
+       whose last entry leaves more than 6 edges after a write of 0xFF, or of
+       0x02 again, is judged by the new value. A flag held with ``ll_ready``
+       at 0 stays 1 while its threshold is written to 0xFF.
    * - foreign
      - Bursts of foreign-site records, a pass whose last record is foreign, a
        pass of foreign records only and ``failP_last`` on an empty window.
@@ -1324,10 +1339,11 @@ interface guide. Each run ends with BENCH PASS or BENCH FAIL.
        frames, that a snapshot requested during the reset completes, and a
        record offered in the first cycle that the port is ready.
    * - reset_ring
-     - Ring reset alone in mid-traffic. Checks the ring outputs, that core
-       traffic is unchanged, the default thresholds after 6 edges, the
-       abandoned snapshot, and a ring access in the first cycle after the
-       release.
+     - Ring reset alone in mid-traffic, with THRESH_ROW at 0xFF. Checks the
+       ring outputs, that core traffic is unchanged, the default thresholds
+       6 core edges after the assertion (a row-major list of 9 entries is
+       flagged again), the abandoned snapshot, and a ring access in the
+       first cycle after the release.
    * - reset_min
      - Each reset at its minimum length, alone and together, from a random
        start state, and asserted in each cycle of a snapshot, a threshold
@@ -1357,6 +1373,13 @@ from the plusarg ``+sram_fault=INSTANCE:ADDRESS:BIT:VALUE``, where ADDRESS
 is a word address for a stuck cell, or A or B for one port's read data.
 Unlike the kit model, they return the old word on a write with the read
 enable set, which catches a collar that compares on write cycles.
+
+The lane test (``make lane-test``) drives ``fmu_ll_lane`` and ``fmu_ll_output``
+alone, which lets it feed a lane any number of entries. Lists of 255, 256 and
+300 entries in each key order must never be flagged with the threshold of
+their order at 0xFF, and must always be flagged at 0xFE, with the other
+order's threshold at the other value. A lane that compares the count alone
+flags the list of 256 entries at 0xFF and fails the test.
 
 Every testbench run is also made from a random start state. The RTL is built
 with unknown bits set at random. On the first testbench, the twelve runs
@@ -1421,9 +1444,10 @@ D1, no spill-path merge and no run chains
 D2, slot tokens granted ahead
    The top grants slots ahead of need, at most 2 unspent for each partition,
    and ``sp_rsp_noslot`` is a level. A partition does not spill without a
-   token. A partition must decide at the edge a bucket fills whether it spills
-   or closes the window. A request and grant across the registered boundary
-   would take several edges while the ingest waits. The limit of two keeps at
+   token. A partition decides, when a record arrives for a full bucket,
+   whether it waits for the spill or closes the window. A request and grant
+   across the registered boundary would take several edges while the ingest
+   waits. The limit of two keeps at
    most eight slots idle across the block, and the level lets a partition tell
    "no token yet" from "none will come".
 
@@ -1459,329 +1483,3 @@ D7, spill words split over both banks
    run. Splitting every run word by word keeps the two banks evenly loaded
    whatever slots are in use, and lets a burst run at one word per edge while
    another engine uses the other bank.
-
-Release 1.2 change
-------------------
-
-Characterization passes on the tester collect whole fail lists with repair
-analysis off. For these passes the repair-analysis engine asks that a spare
-threshold of 0xFF (ring register ``THRESH_ROW`` or ``THRESH_COL``) mean that
-must-repair is never set for lists of that key order. Every other value keeps
-the rule of release 1.1, and the threshold still applies as it stands when the
-last entry leaves. The rule and its timing are given in the interface guide,
-section *Line-list output*. Counts, partial, pass end, key order, the ring map
-and every other port behaviour stay as they are.
-
-Note that a list holds at most 32 entries (see `Windows`_), so release 1.1
-already gives no must-repair at 0xFF, and the ports of the two releases show
-the same flags for every pass. The change makes 0xFF mean "off" in the lanes
-for any count, where release 1.1 relies on the bound on the list length. A
-testbench at the ports of ``fmu_top`` therefore cannot tell the releases
-apart. The cases of more than 255 entries (never flagged at 0xFF, flagged at
-0xFE) can be checked only by the lane test and by the equivalence check of
-the ECO'd netlist against the patched RTL (see `Tests of the change`_).
-
-The change lies in the line-list lanes of the top. ``fmu_ll_lane`` forms
-``lane_repair`` as count > threshold, and ``fmu_ll_output`` registers
-``ll_repair[lane] <= lane_valid && lane_repair`` at each load, with load =
-``!ll_valid || ll_ready``. The partitions are not touched.
-
-How the ECO is made
-~~~~~~~~~~~~~~~~~~~
-
-The change is made as an ECO on the released top, and the frozen design stays
-as it is. Its RTL, model, testbench and flow scripts are unchanged, and
-``make`` still rebuilds the databases of release 1.1. The changes to the RTL,
-the model and the testbench are a patch in ``eco/``, which ``make`` applies to
-a copy in ``build/eco/src``. The ECO itself is a scripted stage on the top's
-final database (``build/fmu_top/final.odb``, which ``make`` builds from the
-frozen scripts). It finds the nets of the gate-level patch below by query,
-adds the patch's cells, resizes one port buffer in place, places the new
-cells with every start cell locked, legalizes them, routes only the nets that
-it must and writes the ECO'd database and GDS. This stage is separate from
-the top's own ECO stage of the frozen flow, which writes that final database.
-
-The ECO has its own sign-off configuration (``signoff/fmu_top_eco.toml``). It
-includes the top's locked limits unchanged, adds a ``[frozen]`` table against
-the start database, and sets the targets below as goals. Its equivalence
-check compares the ECO'd netlist with the resynthesized patched RTL, and its
-testbench runs are those of the patched testbench.
-
-Gate-level patch
-~~~~~~~~~~~~~~~~
-
-The patch is derived from the RTL change and works on the top's final
-netlist, which is flat. Registers keep their names (such as
-``u_ll_output.ll_repair[0]$_DFFE_PN0P_``), and the registers of the lanes are
-scan flops (``sg13g2_sdfrbpq_*``). For each lane l (0 and 1) the next state
-of the must-repair register becomes
-
-.. code-block:: text
-
-   new_D(ll_repair[l]) = old_D(ll_repair[l]) AND NOT mask(l)
-   mask(l)  = key(l) ? col_mask : row_mask
-   row_mask = load AND row_off
-   col_mask = load AND col_off
-   key(l)   = bit 32 of lane l's skid head, where the D driver of ll_colmajor[l] takes it
-   row_off  = 1 exactly when the core-domain copy u_ring.thresh_row[7:0] holds 0xFF
-   col_off  = 1 exactly when the copy u_ring.thresh_col[7:0] holds 0xFF
-   load     = ll_ready OR NOT ll_valid
-
-In the netlist, ll_ready is the net after its port buffer (``ll_ready_port``)
-and ll_valid is the Q of the ll_valid register.
-
-The skid head's bit 32 is lane_colmajor, and when load is 1 the D of the
-colmajor register is lane_valid AND lane_colmajor. The two differ only when
-the lane has no entry, and a lane without an entry already gives old_D = 0.
-So mask(l) selects by the key order of the list whose last entry leaves. When
-load is 0, both masks are 0 and new_D = old_D = Q, so a held flag never
-changes while the engine stalls. The lanes compare the count with the same
-copies of the thresholds, so 0xFF takes effect at the lanes in the same edge
-as any other value.
-
-The first form of the patch selected by the D of the colmajor register, with
-a mux and then an AND with load in each lane. That D is late, because it has
-already passed the output stage's load mux, which ll_ready drives. In a trial
-ECO on release 1.1's top the first form missed setup at lane 0's must-repair
-register by 0.045 ns. In the form above, ll_ready passes one AND, one mux
-data input and the last NOR, and the key order reaches only the mux select.
-The two load ANDs come ahead of the muxes and are shared by both lanes.
-
-The ECO script finds each lane's key order by query and by the structure
-around the colmajor register. For lane l it requires the following:
-
-- The D driver of ``u_ll_output.ll_colmajor[l]`` is an sg13g2_o21ai
-  (Y = NOT ((A1 OR A2) AND B1)).
-- Its B1 comes from an sg13g2_nand2 of the register's own Q and NOT load, so
-  B1 is 1 whenever load is 1.
-- Exactly one of A1 and A2 reaches
-  ``gen_lane[l].u_lane.u_skid.storage[*][32]`` and not ``ll_ready``, and the
-  other reaches ``ll_ready`` and none of those storage bits. The first
-  carries the key order.
-
-The script then reads the key order's polarity from the driver's function in
-the Liberty, with B1 at 1 and the load input at 0. In release 1.1 the key
-order is inverted on both lanes, so each mux takes col_mask on A0 and
-row_mask on A1. The script stops on any other structure, because a wrong net
-or polarity would pass every test at the ports.
-
-Each mux takes the key order from the net at the o21ai's input. On lane 0
-that net lies behind placement buffers, because its root net lies 2.7 mm
-away at the skid, where a new branch would load the root's driver with the
-whole wire. On lane 1 the net at the o21ai's input is the root net.
-
-Bit 3 of each threshold copy resets to 1 (reset value 0x08), and synthesis
-keeps it inverted. The flop ``u_ring.thresh_row[3]$_DFFE_PN1P_`` is a
-sg13g2_sdfrbpq_1, which resets to 0, and its Q holds NOT thresh_row[3] (net
-``_00187_`` in release 1.1). The same holds for thresh_col[3]. The Q nets of
-the other seven bits carry the true value (nets such as
-``gen_lane[0].u_lane.thresh_row[0]``). Each off term therefore takes true
-bits 0, 1, 2 and 4 into a NAND4, true bits 5, 6 and 7 into a NAND3, and both
-NAND outputs with the Q of bit 3 into a NOR3. Its output is 1 at 0xFF and 0
-at each of the other 255 values.
-
-The ECO script does not take these polarities for granted. It finds the
-sixteen threshold flops by query and reads the polarity of each bit from the
-flop's name and cell. A name ending in ``_PN1P_`` resets to 1 in the RTL, so
-a flop of it that resets to 0 holds the inverted value. The script stops
-unless bit 3 of each copy is inverted and the other fourteen bits are true.
-
-Each NOR3 sits by the thresholds and drives about 500 um of wire to its load
-AND, so it is of double strength (sg13g2_nor3_2). With an sg13g2_nor3_1, a
-trial ECO on release 1.1's top took an AND's input to 88.3% of its slew
-limit.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 52 12 14
-
-   * - Term
-     - Cell types
-     - Cells
-     - New nets
-   * - row_off
-     - One ``sg13g2_nand4_1`` (bits 0, 1, 2 and 4), one ``sg13g2_nand3_1``
-       (bits 5, 6 and 7) and one ``sg13g2_nor3_2`` (both NAND outputs and the
-       Q of bit 3)
-     - 3
-     - 3
-   * - col_off
-     - The same three cells on the copy of ``THRESH_COL``
-     - 3
-     - 3
-   * - load
-     - One ``sg13g2_nand2b_1`` (Y = A_N OR NOT B, with A_N on
-       ``ll_ready_port`` and B on the Q of ``ll_valid``)
-     - 1
-     - 1
-   * - row_mask and col_mask
-     - One ``sg13g2_and2_1`` each (load AND the off term), shared by both
-       lanes
-     - 2
-     - 2
-   * - Each of the two lanes
-     - One ``sg13g2_mux2_1`` (S on the key order, A0 and A1 on the two masks
-       in the order that the key order's polarity gives) and one
-       ``sg13g2_nor2b_1`` (Y = NOT A AND B_N, with A on the mux output and
-       B_N on the old D)
-     - 4
-     - 4
-   * - **Total**
-     -
-     - 13
-     - 13
-
-Besides the 13 new nets, 22 nets of the start gain or change a load: the 16
-Q nets of the threshold copies (those of bit 3 included), ``ll_ready_port``,
-the Q net of ``ll_valid``, the two key-order nets that the muxes take and the
-two old D nets of the must-repair registers. The D nets of the colmajor
-registers gain no load. The stage also resizes the port buffer of
-``ll_ready`` (see `ECO targets`_), which routes its input net again. The
-stage therefore touches 23 nets of the start and 36 nets in all.
-
-Tests of the change
-~~~~~~~~~~~~~~~~~~~
-
-The patched testbench and its reference model follow the rule for 0xFF. They
-run at the ports of ``fmu_top``, on the patched RTL and in gate simulation of
-the ECO'd netlist. Sign-off takes at most twelve testbench runs and the
-design already has twelve, so the new cases go inside existing runs. No list
-at the ports has more than 32 entries, so release 1.1 passes these cases as
-well. They are there to catch a faulty gate patch, which does show at the
-ports.
-
-The run of back-to-back short passes with alternating key order gains three
-cases:
-
-- THRESH_ROW at 0xFF with THRESH_COL at 0x02, and then the reverse, each with
-  lists of 3 or more entries in both key orders. Only the lists of the order
-  whose threshold is 0x02 are flagged.
-- A write of 0xFF and a write back to 0x02 in mid-pass. A list whose last
-  entry is loaded more than 6 core edges after a write is judged by the new
-  value, and an earlier one by either value.
-- A threshold change during a stall. A beat with ``ll_repair`` = 1 is held
-  with ``ll_ready`` at 0, the threshold of its key order is written to 0xFF,
-  and the stall lasts more than 6 core edges after the write. The flag must
-  stay 1 until the beat is taken.
-
-The run with a ring reset alone in mid-traffic starts with THRESH_ROW at
-0xFF. A row-major list of 9 entries loaded more than 6 core edges after the
-reset must be flagged, because the lanes take 0x08 again.
-
-With the mux inputs of the patch swapped, the lists that the first case
-flags come out clear. Without the load term, the held flag of the stall case drops to 0
-once the write reaches the lanes. Each of the two faults is meant to be
-planted once in a copy of the ECO'd netlist, as a fault of the ECO's
-sign-off configuration, so that the testbench is seen to fail on each.
-Release 1.2 does not do this yet: its configuration lists no fault, so
-neither case has been shown to catch a faulty patch at the ports. This is
-an open item of the release.
-
-Lists of more than 255 entries never reach the ports, so the rule itself is
-checked by the lane test, one of the project's own tests. It drives
-``fmu_ll_lane`` and ``fmu_ll_output`` alone, which lets it feed a lane any
-number of entries. Lists of 255, 256 and 300 entries in each key order must
-never be flagged with the threshold of their order at 0xFF, and must always
-be flagged at 0xFE. The other order's threshold is set to the other value,
-to show that each threshold acts alone. ``make`` runs the lane test on the
-patched copy in ``build/eco/src``. It must also be seen to fail once on the
-frozen lanes in ``rtl/``, which flag a list of 256 entries at 0xFF.
-
-The netlist patch itself is proved by the equivalence check of the ECO's
-sign-off. It compares the next state of every register of the ECO'd netlist
-with the resynthesized patched RTL, with the lanes' count registers left
-free. It therefore covers the lists of more than 255 entries, and it proves
-the form of the patch that the stage applies, the polarity of each key-order
-select included. On a trial ECO on release 1.1's top it proved the next
-states of 6,034 of 6,034 registers.
-
-``make eco-equiv`` is a narrower check, and you should not read it as a proof
-of the ECO. It maps the frozen and the patched lanes and output stage alone,
-adds the first form of the patch (selected by the colmajor D) to the frozen
-netlist and proves that equal to the patched lanes. It shows that the RTL
-patch and the first form agree. It does not check the form that the stage
-applies, nor the nets that the stage finds by query, so a wrong key-order
-net or polarity in the stage would pass it. Only the sign-off's equivalence
-check covers those.
-
-What stays frozen
-~~~~~~~~~~~~~~~~~
-
-The ``[frozen]`` table keeps the top's ports, pins, pin order, outline and
-clock tree, the placement of every start cell, and the start's logic and
-netlist. Registers keep their names. The table excepts three groups of
-cells, with a written reason: the two must-repair registers
-(``u_ll_output.ll_repair*``), whose next state is the change, the added
-cells (``eco_*``), which the netlist check lists one by one, and
-``ll_ready_port_buffer``, which is resized in place. The base layers are not
-kept, because the new cells and their wires change them. The power grid is
-not touched, since the ECO routes no supply net. The four partitions keep
-their views and GDS, and their sign-off stands as it is. The logic outside
-the lanes' must-repair path is unchanged.
-
-The new cells take sites that filler cells hold. The stage removes only the
-fillers under them, fills the rest of each run of fillers that it opened and
-the sites that the narrower port buffer frees, and prints the fillers that it
-removed and added. Sign-off counts no filler cell in any figure or freeze
-item, so the table lists no filler and the filler counts are read from the
-stage's log. The first trial ECO on release 1.1's top removed 17 fillers
-and added 21, and the stage in its released form removed 18 and added 21.
-
-ECO targets
-~~~~~~~~~~~
-
-Each target was derived from the gate-level patch before the first ECO run,
-and each still holds for the form of the patch that the stage applies.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 16 64
-
-   * - Figure
-     - Target
-     - Derivation
-   * - cells_added
-     - at most 16
-     - The 13 logic cells of the patch, and up to 3 buffers where a new net
-       breaks a slew, capacitance or hold limit. On a path that misses the
-       hold margin the stage puts a delay cell ahead of the first new cell.
-       Filler cells are not counted (see `What stays frozen`_).
-   * - cells_removed
-     - 0
-     - The patch removes no cell. The fillers under the new cells are not
-       counted.
-   * - cells_resized
-     - at most 4
-     - A driver of a net that gains a load may be resized in place, keeping
-       its origin, where its own sites or the fillers beside it give room.
-       The stage resizes one, ``ll_ready_port_buffer``, from sg13g2_buf_4 to
-       sg13g2_buf_2, which rises sooner on its light net. The sg13g2_buf_2
-       is narrower and its pins lie elsewhere, so both of its nets are
-       routed again and both count among the 23 touched nets of the start.
-   * - cells_moved
-     - 0
-     - Every start cell stays locked while the new cells are legalized
-   * - nets_rerouted
-     - at most 48
-     - The 36 nets that the stage touches (13 new and 23 of the start), and
-       up to 12 neighbours that the detailed router rips up beside the new
-       cells. A buffer added for a limit brings one new net, which comes out
-       of the neighbours' allowance.
-
-Margins
-~~~~~~~
-
-The ECO spends none of the margins that release 1.1 keeps. Each of them is
-reported on the start database and on the ECO'd database by the same checks:
-
-- setup and hold of the top, in every mode at the slow and fast corners
-- the clock skew across both levels
-- both sides of every partition port budget
-- the electrical margins (slew, capacitance and fanout)
-
-Release 1.1 leaves no miss in ``signoff/pending``. Three of its margins lie
-within 0.03 ns of their limits: the top's setup on link 1's path into
-``read_written``, flat hold in shift mode at the fast corner, and the
-partition's side of the spill output hold at the fast corner. They lie
-outside the lanes, and their figures are reported before and after the ECO
-as well.
