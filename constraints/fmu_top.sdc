@@ -8,12 +8,14 @@ set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
-if {$mode ni {flow func mbist shift}} {
+if {$mode ni {flow func mbist shift capture}} {
   error "fmu_top.sdc: unknown mode $mode"
 }
 
 # Define the core clock
-set period [expr {$mode eq "shift" ? 40.0 : 8.333}]
+# Scan shift and capture both run core_clk at 25 MHz.
+set scan [expr {$mode in {shift capture}}]
+set period [expr {$scan ? 40.0 : 8.333}]
 create_clock -name core_clk -period $period [get_ports core_clk]
 set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
@@ -54,6 +56,11 @@ switch $mode {
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 0 [get_ports mbist_mode]
   }
+  capture {
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports mbist_mode]
+  }
   flow {
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports mbist_mode]
@@ -68,20 +75,20 @@ set_load 0.020 [all_outputs]
 # Delays count from the mean clock arrival at the registers. The fail ports
 # have 3.3 ns outside the block and the line-list port 4.2 ns in func and
 # mbist, the ring ports 16 ns on ring_clk, and every other port 40% of its
-# clock's period. In shift mode the ring registers run on core_clk, so the
-# ring ports are timed against it.
+# clock's period. In shift and capture the ring registers run on core_clk,
+# so the ring ports are timed against it.
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set ring_outside [at_mean_arrival ring_clk]
 
-set fail_budget [expr {$mode eq "shift" ? 0.4 * $period : 3.3}]
+set fail_budget [expr {$scan ? 0.4 * $period : 3.3}]
 set fail_inputs [get_ports {fail*_valid fail*_data[*] fail*_last fail*_colmajor}]
 set_input_delay {*}$core_outside -max $fail_budget $fail_inputs
 set_input_delay {*}$core_outside -min 0.0 $fail_inputs
 set_output_delay {*}$core_outside -max $fail_budget [get_ports fail*_ready]
 set_output_delay {*}$core_outside -min 0.0 [get_ports fail*_ready]
 
-set list_budget [expr {$mode eq "shift" ? 0.4 * $period : 4.2}]
+set list_budget [expr {$scan ? 0.4 * $period : 4.2}]
 set_input_delay {*}$core_outside -max $list_budget [get_ports ll_ready]
 set_input_delay {*}$core_outside -min 0.0 [get_ports ll_ready]
 set list_outputs [get_ports {ll_valid ll_data[*] ll_keep[*] ll_end[*] ll_count[*] ll_repair[*] ll_partial[*] ll_pass_end[*] ll_colmajor[*]}]
@@ -98,7 +105,7 @@ set_output_delay {*}$core_outside -min 0.0 $test_outputs
 
 set ring_inputs [get_ports {ring_in_data[*] ring_in_frame}]
 set ring_outputs [get_ports {ring_out_data[*] ring_out_frame}]
-set ring_clock_outside [expr {$mode eq "shift" ? $core_outside : $ring_outside}]
+set ring_clock_outside [expr {$scan ? $core_outside : $ring_outside}]
 set_input_delay {*}$ring_clock_outside -max 16.0 $ring_inputs
 set_input_delay {*}$ring_clock_outside -min 0.0 $ring_inputs
 set_output_delay {*}$ring_clock_outside -max 16.0 $ring_outputs
@@ -118,11 +125,12 @@ set_max_delay 4.333 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_
 
 # Cut the deselected ring clock
 # The timer passes both clocks through the ring clock mux whatever test_mode
-# holds, so disable the input that test_mode deselects. Outside shift mode the ring
-# registers then run on ring_clk alone and their crossings keep the bounds
-# below. In shift mode they run on core_clk, and ring_clk reaches nothing.
+# holds, so disable the input that test_mode deselects. In func and mbist the
+# ring registers then run on ring_clk alone and their crossings keep the
+# bounds below. In shift and capture they run on core_clk, ring_clk reaches
+# nothing, and every path between ring and core registers is timed in full.
 set ring_mux [get_cells {u_ring_clock_mux?u_cell}]
-if {$mode eq "shift"} {
+if {$scan} {
   set_disable_timing -from A0 -to X $ring_mux
 } else {
   set_disable_timing -from A1 -to X $ring_mux
@@ -132,7 +140,9 @@ if {$mode eq "shift"} {
 # Give every path between the two clocks one core period and no hold check. The ring reads the drop counters and MBIST results, and the
 # core reads the thresholds, only after a two-stage synchronizer has passed
 # a qualifier, so the held value has settled by then.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+if {!$scan} {
+  set_max_delay 8.333 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+  set_max_delay 8.333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+  set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+}

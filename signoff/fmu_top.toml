@@ -36,6 +36,28 @@ sdc = ["constraints/fmu_top.sdc"]
 name = "shift"
 sdc = ["constraints/fmu_top.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/fmu_top.sdc"]
+
+# Scan capture limits
+# The locked limits name func, mbist and shift only. Capture runs at the
+# scan clock of 25 MHz, so it takes the shift mode's period, uncertainty and
+# port budgets.
+[[timing.clock]]
+name = ["core_clk", "ring_clk"]
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.port]]
+name = ["*"]
+modes = ["capture"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -66,6 +88,12 @@ scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_ring.u_core_ring_reset.u_sync.meta", "u_ring.u_core_ring_reset.u_sync.q", "u_ring.u_ring_reset.u_sync.meta", "u_ring.u_ring_reset.u_sync.q"]
 reason = "the ring reset is released through one reset synchronizer on ring_clk and one on core_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["capture"]
+reason = "with test_mode at 1 every reset synchronizer passes its reset port straight through, and the scan patterns drive each reset as a primary input"
 
 [[crossing]]
 scheme = "other"
