@@ -5,8 +5,10 @@ CHECKS_SELFTEST := $(CHECKS_BUILD)/selftest
 CHECKS_THREADS := 2
 CHECKS_OPENROAD := openroad -no_init -no_splash -threads $(CHECKS_THREADS) -exit
 CHECKS_STA := sta -no_init -no_splash -threads $(CHECKS_THREADS) -exit
-FLAT_MODES := func mbist shift
+FLAT_MODES := func mbist shift capture
 FLAT_CORNERS := slow fast
+# Capture clocks the tree as shift does, and the partition has no capture mode
+SLEW_MODES := func mbist shift
 
 # Top-level inputs of the own checks
 # Each defaults to the frozen top's file, and make signoff points them at
@@ -106,7 +108,7 @@ own-clock-slew:
 	@mkdir -p $(CHECKS_BUILD)/clock_slew
 	status=0; \
 	for level in fmu_part fmu_top; do \
-	  for mode in $(FLAT_MODES); do \
+	  for mode in $(SLEW_MODES); do \
 	    for corner in $(FLAT_CORNERS); do \
 	      $(call own_input,OWN_TOP_SIGNOFF OWN_PART_SIGNOFF,SLEW_NETLIST=$(own_signoff)/layout/final.v \
 	        SLEW_SPEF=$(own_signoff)/parasitics/$(own_corner).spef)SLEW_OUT=$(CHECKS_BUILD)/clock_slew SLEW_LEVEL=$$level SLEW_MODE=$$mode SLEW_CORNER=$$corner $(CHECKS_STA) scripts/check_clock_slew.tcl 2>&1 \
@@ -125,6 +127,9 @@ expect_failure = if $(1) > $(2) 2>&1; then echo "own-selftest: $(3) passed a bad
 SMALL_FLAT := FLAT_TOP_NETLIST=$(CHECKS_SELFTEST)/flat_small_top.v FLAT_PART_NETLIST=$(CHECKS_SELFTEST)/flat_small_part.v \
   FLAT_TOP_SPEF=$(CHECKS_SELFTEST)/flat_small_top.spef FLAT_PART_SPEF=$(CHECKS_SELFTEST)/flat_small_part.spef \
   FLAT_SDC=tests/cases/flat_small.sdc FLAT_OUT=$(CHECKS_SELFTEST)/flat
+SMALL_RING := FLAT_TOP_NETLIST=$(CHECKS_SELFTEST)/flat_small_ring_top.v FLAT_PART_NETLIST=$(CHECKS_SELFTEST)/flat_small_part.v \
+  FLAT_TOP_SPEF=$(CHECKS_SELFTEST)/flat_small_ring_top.spef FLAT_PART_SPEF=$(CHECKS_SELFTEST)/flat_small_part.spef \
+  FLAT_SDC=tests/cases/flat_small_ring.sdc FLAT_OUT=$(CHECKS_SELFTEST)/flat_ring
 SMALL_SLEW := SLEW_LEVEL=fmu_part SLEW_MODE=func SLEW_CORNER=slow SLEW_OUT=$(CHECKS_SELFTEST)/clock_slew \
   SLEW_NETLIST=$(CHECKS_SELFTEST)/flat_small_part.v SLEW_SPEF=$(CHECKS_SELFTEST)/flat_small_part.spef
 
@@ -145,6 +150,11 @@ own-selftest: build/fmu_part/placed.odb
 	$(call expect_failure,$(SMALL_FLAT) FLAT_MODE=func FLAT_CORNER=fast FLAT_PART_SPEF=$(CHECKS_SELFTEST)/missing.spef $(CHECKS_STA) scripts/flat_timing.tcl,$(CHECKS_SELFTEST)/flat_missing.log,flat timing,^FAIL flat_timing: cannot run)
 	$(call expect_failure,$(SMALL_FLAT) FLAT_MODE=func FLAT_CORNER=fast FLAT_PART_SPEF=$(CHECKS_SELFTEST)/flat_small_part_open.spef $(CHECKS_STA) scripts/flat_timing.tcl,$(CHECKS_SELFTEST)/flat_open.log,flat timing,drivers without parasitics)
 	$(call expect_failure,FLAT_OUT=$(CHECKS_SELFTEST)/flat FLAT_MODES=func tclsh scripts/flat_summary.tcl,$(CHECKS_SELFTEST)/flat_summary.log,flat summary,^FAIL flat_func_fast: no report)
+	$(SMALL_RING) FLAT_MODE=func FLAT_CORNER=fast $(CHECKS_STA) scripts/flat_timing.tcl > $(CHECKS_SELFTEST)/flat_ring_func.log 2>&1 \
+	  || { cat $(CHECKS_SELFTEST)/flat_ring_func.log; echo "own-selftest: flat timing failed the ring case in func mode, where its hold is cut"; exit 1; }
+	@echo "own-selftest: flat timing passed the ring case in func mode, where its hold is cut"
+	$(call expect_failure,$(SMALL_RING) FLAT_MODE=capture FLAT_CORNER=fast $(CHECKS_STA) scripts/flat_timing.tcl,$(CHECKS_SELFTEST)/flat_ring_capture.log,flat timing,^FAIL flat_hold_capture_fast:)
+	$(call expect_failure,FLAT_OUT=$(CHECKS_SELFTEST)/flat_ring tclsh scripts/flat_summary.tcl,$(CHECKS_SELFTEST)/flat_ring_summary.log,flat summary,^FAIL flat_capture_slow: no report)
 	$(call expect_failure,$(SMALL_FLAT) FLAT_SDC=tests/cases/link_small_cap.sdc LINK_PINS="din dout" $(CHECKS_STA) scripts/link_loads.tcl,$(CHECKS_SELFTEST)/link_loads.log,link loads,^FAIL link_loads_u_part0_max_capacitance:)
 	$(call expect_failure,$(SMALL_SLEW) SLEW_SDC=tests/cases/flat_small_slew.sdc $(CHECKS_STA) scripts/check_clock_slew.tcl,$(CHECKS_SELFTEST)/clock_slew.log,clock slew,^FAIL clock_slew_fmu_part_func_slow:)
 	$(PYTHON) tests/cases/metal_spacing_layout.py $(CHECKS_SELFTEST)/metal_good.gds $(CHECKS_SELFTEST)/metal_bad.gds

@@ -2,8 +2,8 @@
 
 # Pick the mode and corner
 set mode $::env(FLAT_MODE)
-if {$mode ni {func mbist shift}} {
-  error "flat: FLAT_MODE is $mode, not func, mbist or shift"
+if {$mode ni {func mbist shift capture}} {
+  error "flat: FLAT_MODE is $mode, not func, mbist, shift or capture"
 }
 set corner $::env(FLAT_CORNER)
 switch $corner {

@@ -4,7 +4,7 @@ set out_dir build/checks/flat
 if {[info exists ::env(FLAT_OUT)]} {
   set out_dir $::env(FLAT_OUT)
 }
-set modes {func mbist shift}
+set modes {func mbist shift capture}
 set corners {slow fast}
 if {[info exists ::env(FLAT_MODES)]} {
   set modes $::env(FLAT_MODES)

@@ -9,6 +9,7 @@ import sys
 CLOCK_CHAIN = 60
 DATA_CHAIN = 40
 PARTITIONS = 4
+RING_CHAIN = 20
 
 
 class Netlist:
@@ -90,16 +91,34 @@ flop(part, "first", "din", part_clock, "first_q")
 flop(part, "last", chain(part, "data", "first_q", DATA_CHAIN), part_clock, "dout")
 
 # Build the top
-top = Netlist("fmu_top", [("core_clk", "input"), ("din", "input"), ("dout", "output")])
-top.port("core_clk", "input")
-top.port("din", "input")
-top.port("dout", "output")
-top.cell("sg13g2_tiehi", "tie", {"L_HI": ("one", "O")})
-flop(top, "launch", "din", chain(top, "clock", "core_clk", CLOCK_CHAIN), "to_parts")
-for index in range(PARTITIONS):
-    top.cell("fmu_part", f"u_part{index}", {"core_clk": ("core_clk", "I"), "din": ("to_parts", "I"),
-                                             "dout": (f"from_part{index}", "O")})
-    flop(top, f"capture{index}", f"from_part{index}", "core_clk", "dout" if index == 0 else f"spare{index}")
+# The ring variant clocks the launch flop straight from the port, and adds
+# a core register that feeds a ring register behind a clock mux, whose
+# core_clk input comes through a buffer chain. With test_mode at 1 that path
+# misses hold, and with test_mode at 0 the ring register runs on ring_clk
+# and its hold is cut.
+def build_top(ring):
+    ports = [("core_clk", "input"), ("din", "input"), ("dout", "output")]
+    if ring:
+        ports += [("ring_clk", "input"), ("test_mode", "input")]
+    top = Netlist("fmu_top", ports)
+    for name, direction in ports:
+        top.port(name, direction)
+    top.cell("sg13g2_tiehi", "tie", {"L_HI": ("one", "O")})
+    flop(top, "launch", "din", chain(top, "clock", "core_clk", 0 if ring else CLOCK_CHAIN), "to_parts")
+    for index in range(PARTITIONS):
+        top.cell("fmu_part", f"u_part{index}", {"core_clk": ("core_clk", "I"), "din": ("to_parts", "I"),
+                                                 "dout": (f"from_part{index}", "O")})
+        flop(top, f"capture{index}", f"from_part{index}", "core_clk", "dout" if index == 0 else f"spare{index}")
+    if ring:
+        flop(top, "core_hold", "din", "core_clk", "held")
+        top.cell("sg13g2_mux2_1", "ring_clock_mux", {"A0": ("ring_clk", "I"), "A1": (chain(top, "ring_branch", "core_clk", RING_CHAIN), "I"),
+                                                     "S": ("test_mode", "I"), "X": ("ring_clock", "O")})
+        flop(top, "drop_copy", "held", "ring_clock", "ring_copy")
+    return top
+
+
+top = build_top(ring=False)
+ring_top = build_top(ring=True)
 
 # Write the netlists and parasitics
 out = sys.argv[1]
@@ -110,6 +129,10 @@ for netlist in (part, top):
         file.write(netlist.verilog())
     with open(f"{out}/flat_small_{short}.spef", "w") as file:
         file.write(netlist.spef())
+with open(f"{out}/flat_small_ring_top.v", "w") as file:
+    file.write(ring_top.verilog())
+with open(f"{out}/flat_small_ring_top.spef", "w") as file:
+    file.write(ring_top.spef())
 with open(f"{out}/flat_small_part_open.spef", "w") as file:
     file.write(part.spef(left_out=("data_5",)))
 print(f"case: wrote the small design to {out}")
