@@ -230,19 +230,11 @@ foreach name $weak_buffers {
 puts "top: [llength $weak_buffers] weak buffers on near paths made sg13g2_buf_4"
 unset_case_analysis [get_ports scan_en]
 
-# Repair hold in shift mode on the routed parasitics
-set ring_mux [get_cells {u_ring_clock_mux?u_cell}]
-unset_disable_timing -from A1 -to X $ring_mux
-set_disable_timing -from A0 -to X $ring_mux
-unset_case_analysis [get_ports test_mode]
-set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
-puts [format "top: shift-mode hold %.3f ns before repair" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+# Repair hold in shift and capture on the routed parasitics
+time_test_mode 1
+puts [format "top: test-mode hold %.3f ns before repair" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 2
-unset_case_analysis [get_ports {test_mode scan_en}]
-set_case_analysis 0 [get_ports test_mode]
-unset_disable_timing -from A0 -to X $ring_mux
-set_disable_timing -from A1 -to X $ring_mux
+time_test_mode 0
 
 # Repair setup with scan_en held low, then hold in the flow's mode
 # In the flow's mode scan_en is timed at the functional period, and the

@@ -18,7 +18,10 @@ foreach corner $corners {
 }
 set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "top: routed setup %.3f ns, hold %.3f ns" $setup_worst $hold_worst]
+time_test_mode 1
+set test_hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+time_test_mode 0
+puts [format "top: routed setup %.3f ns, hold %.3f ns, test-mode hold %.3f ns" $setup_worst $hold_worst $test_hold_worst]
 
 # Repair the last misses on the routed database
 # The nets of new, moved or resized cells lose their wires and are routed
@@ -41,7 +44,7 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "top: [llength $slow_clock_pins] register clock pins over $clock_slew_limit ns at the slow corner"
 
-if {$setup_worst < 0 || $hold_worst < 0 || $electrical_miss > 0 || [llength $slow_clock_pins] > 0} {
+if {$setup_worst < 0 || $hold_worst < 0 || $test_hold_worst < 0 || $electrical_miss > 0 || [llength $slow_clock_pins] > 0} {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -100,22 +103,11 @@ if {$setup_worst < 0 || $hold_worst < 0 || $electrical_miss > 0 || [llength $slo
   repair_setup -setup_margin 0.1 -repair_tns 100 -skip_last_gasp -skip_gate_cloning
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
 
-  # Repair hold in shift mode
-  # The flow's mode runs the ring registers on ring_clk, while in shift mode
-  # the ring clock mux gives them core_clk, so their chain paths are timed
-  # here with the mux switched as the shift constraints switch it.
-  set ring_mux [get_cells {u_ring_clock_mux?u_cell}]
-  unset_disable_timing -from A1 -to X $ring_mux
-  set_disable_timing -from A0 -to X $ring_mux
-  unset_case_analysis [get_ports test_mode]
-  set_case_analysis 1 [get_ports test_mode]
-  set_case_analysis 1 [get_ports scan_en]
-  puts [format "top: shift-mode hold %.3f ns before repair" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  # Repair hold in shift and capture
+  time_test_mode 1
+  puts [format "top: test-mode hold %.3f ns before repair" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
-  unset_case_analysis [get_ports {test_mode scan_en}]
-  set_case_analysis 0 [get_ports test_mode]
-  unset_disable_timing -from A0 -to X $ring_mux
-  set_disable_timing -from A1 -to X $ring_mux
+  time_test_mode 0
   puts [format "top: flow-mode setup %.3f ns, hold %.3f ns after repair" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
   detailed_placement
   set changed 0

@@ -142,6 +142,26 @@ proc repair_setup {args} {
   unset_case_analysis [get_ports scan_en]
 }
 
+# Switch the session into test mode and back
+# The flow's mode holds test_mode at 0 and runs the ring registers on
+# ring_clk. With test_mode at 1 the ring clock mux gives them core_clk, as
+# the shift and capture constraints switch it, and every path between ring
+# and core registers is timed on one clock. scan_en stays free, so that the
+# chain paths of shift and the functional paths of capture, with the
+# clock-to-output arcs of both settings, are repaired together.
+proc time_test_mode {on} {
+  set ring_mux [get_cells {u_ring_clock_mux?u_cell}]
+  unset_case_analysis [get_ports test_mode]
+  if {$on} {
+    unset_disable_timing -from A1 -to X $ring_mux
+    set_disable_timing -from A0 -to X $ring_mux
+  } else {
+    unset_disable_timing -from A0 -to X $ring_mux
+    set_disable_timing -from A1 -to X $ring_mux
+  }
+  set_case_analysis $on [get_ports test_mode]
+}
+
 # Time the partitions' outputs at their budgets
 # The partition's SDC gives each output group a delay outside it, counted
 # from its registers' mean clock arrival, and the partition closes its side
