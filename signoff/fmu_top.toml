@@ -91,15 +91,15 @@ reason = "the ring reset is released through one reset synchronizer on ring_clk 
 
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["capture"]
-reason = "with test_mode at 1 every reset synchronizer passes its reset port straight through, and the scan patterns drive each reset as a primary input"
-
-[[crossing]]
-scheme = "other"
 from = ["core_rst_n"]
 to = ["u_part*.core_rst_n"]
 reason = "each partition releases the core reset through its own reset synchronizer, which the partition's own run checks"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["capture"]
+reason = "with test_mode at 1 every reset synchronizer passes its reset port straight through, and the scan patterns drive each reset as a primary input"
 
 # Handshakes between core_clk and ring_clk
 [[crossing]]
