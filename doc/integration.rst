@@ -40,8 +40,10 @@ holds only the nets of the top.
    * - ``fmu_top_slow.spef``, ``fmu_top_typ.spef``, ``fmu_top_fast.spef``
      - Parasitics of the block's nets at each corner, for timing the chip
        with the block's netlist.
-   * - ``fmu_top_func.sdc``, ``fmu_top_mbist.sdc``, ``fmu_top_shift.sdc``
-     - Constraints of the functional, MBIST and scan-shift modes.
+   * - ``fmu_top_func.sdc``, ``fmu_top_mbist.sdc``, ``fmu_top_shift.sdc``,
+       ``fmu_top_capture.sdc``
+     - Constraints of the functional, MBIST, scan-shift and scan-capture
+       modes. The partition has no capture mode.
 
 The timing models are written in the functional mode with ``scan_en`` left
 free, which gives the scan pins arcs as well. ``test_mode`` and ``mbist_mode``
@@ -84,7 +86,7 @@ Clocks and constraints
 
 Drive ``core_clk`` at 120 MHz and ``ring_clk`` at 25 MHz, with no phase
 relation between them. Declare the two clocks asynchronous in your
-constraints. In shift mode ``core_clk`` runs at 25 MHz and the block moves its
+constraints. In shift and capture ``core_clk`` runs at 25 MHz and the block moves its
 ring registers onto it. The insertion delay of the block from the ``core_clk``
 pin is given in its Liberty view. Balance your tree to that figure. The port
 budgets in the block's SDC count from the mean clock arrival at its registers.

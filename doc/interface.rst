@@ -182,7 +182,7 @@ Clock, reset, test and MBIST
 ==================  ====  =====  ===============================================
 Port                Dir   Width  Meaning
 ==================  ====  =====  ===============================================
-core_clk            in    1      Core clock, 120 MHz (8.333 ns), or 25 MHz in shift mode.
+core_clk            in    1      Core clock, 120 MHz (8.333 ns), or 25 MHz with test_mode 1.
 core_rst_n          in    1      Core reset, active low.
 test_mode           in    1      Scan test, which puts the ring registers on ``core_clk``.
 scan_en             in    1      Scan shift enable.
@@ -203,7 +203,9 @@ the first 2 edges after its release, and 1 from the 3rd edge for an idle
 partition. The ring then runs on ``core_clk``. Bytes at the first ``core_clk``
 edge after the release of ``ring_rst_n`` may be ignored, and a frame whose
 header comes at the 2nd edge is taken. The other ring and snapshot rules hold
-with ``core_clk`` edges in place of ``ring_clk`` edges.
+with ``core_clk`` edges in place of ``ring_clk`` edges. In this setting, as
+in scan shift, ``core_clk`` runs at up to 25 MHz (40 ns), and the ring ports
+are timed against ``core_clk`` with 16 ns outside the block.
 
 Ring registers
 --------------

@@ -337,13 +337,14 @@ Clocks, resets and modes
 ==========  ==========================================  ===============================
 Clock       Period                                      Drives
 ==========  ==========================================  ===============================
-core_clk    8.333 ns (func, mbist), 40 ns (shift)       Everything but the ring
+core_clk    8.333 ns (func, mbist), 40 ns (test modes)  Everything but the ring
 ring_clk    40 ns, asynchronous to core_clk             The ring node
 ==========  ==========================================  ===============================
 
-In shift mode (``test_mode`` = 1) the ring registers are moved onto
+In shift and capture (``test_mode`` = 1) the ring registers are moved onto
 ``core_clk`` through the ring clock mux (``fmu_clock_mux``, an
-``sg13g2_mux2_1``), so that every scan flop shifts on one clock at 25 MHz.
+``sg13g2_mux2_1``), so that every scan flop shifts and captures on one clock
+at 25 MHz.
 The timing constraints disable the mux input that ``test_mode`` deselects.
 
 =======  ======================================  =============================================
@@ -352,13 +353,21 @@ Mode     Static inputs                           Timed paths
 func     test_mode 0, scan_en 0, mbist_mode 0    Functional paths
 mbist    test_mode 0, scan_en 0, mbist_mode 1    Controller, collars and the macros' BIST pins
 shift    test_mode 1, scan_en 1, mbist_mode 0    Scan chains at 40 ns
+capture  test_mode 1, scan_en 0, mbist_mode 0    Functional paths at 40 ns, ring on core_clk
 =======  ======================================  =============================================
 
 ``mbist_mode`` drives the macros' BIST_EN pins as a static select and starts
 the controller through a synchronizer. It is changed only while the core reset
 is asserted, so that no macro is accessed around a change of BIST_EN. The
-layout flow also times a fourth setting, func with ``scan_en`` left free, so
-that shift paths get hold repair too. Sign-off times the three modes above.
+layout flow also times func with ``scan_en`` left free, so that shift paths
+get hold repair too. Sign-off times the four modes above. In capture the
+ring registers and the core registers that they read or feed share
+``core_clk``, so the snapshot copy, the MBIST results, the threshold copies
+and the synchronizers' first stages are timed for setup and hold like any
+other path. The top's flow repairs hold with ``test_mode`` at 1 and
+``scan_en`` left free, which covers shift and capture together. The
+partition has no capture mode of its own: with ``scan_en`` at 0 its paths
+are those of func, which sign-off times at the shorter period.
 
 Resets
 ~~~~~~
@@ -1058,7 +1067,7 @@ that the requirements give no budget get 40% of their clock's period.
 
    * - Top ports
      - Func, mbist
-     - Shift
+     - Shift, capture
    * - ``failP_valid``, ``failP_data``, ``failP_last``, ``failP_colmajor``
        in, ``failP_ready`` out
      - 3.3 ns

@@ -35,6 +35,7 @@ views-part: VIEW_GDS = $(VIEWS_PART_GDS)
 views-part: VIEW_NETLIST = $(VIEWS_PART_NETLIST)
 views-part: VIEW_SPEF = $(VIEWS_PART_SPEF)
 views-part: VIEW_PART_LIB =
+views-part: VIEW_MODES = $(VIEWS_MODES)
 
 views-top: VIEW_LEVEL := fmu_top
 views-top: VIEW_SDC = $(TOP_SDC)
@@ -43,6 +44,8 @@ views-top: VIEW_GDS = $(VIEWS_TOP_GDS)
 views-top: VIEW_NETLIST = $(VIEWS_TOP_NETLIST)
 views-top: VIEW_SPEF = $(VIEWS_TOP_SPEF)
 views-top: VIEW_PART_LIB = $(VIEWS_TOP_PART_LIB)
+# Only the top has a capture mode
+views-top: VIEW_MODES = $(VIEWS_MODES) capture
 
 # Write and check every view of a level from its final files
 # The inputs are checked here and are no prerequisites, so that the target
@@ -65,7 +68,7 @@ views-part views-top:
 	done
 	$(PYTHON) flow/scripts/views_gds.py $(VIEWS_DIR)/$(VIEW_LEVEL)/$(VIEW_LEVEL).gds $(VIEW_LEVEL)
 # Write the abstract, the models and the constraints, one session each
-	for step in lef netlist $(VIEWS_CORNERS) $(VIEWS_MODES); do \
+	for step in lef netlist $(VIEWS_CORNERS) $(VIEW_MODES); do \
 	  VIEW_LEVEL=$(VIEW_LEVEL) VIEW_STEP=$$step VIEW_DB=$(VIEW_DB) VIEW_SDC=$(VIEW_SDC) \
 	  VIEW_DIR=$(VIEWS_DIR)/$(VIEW_LEVEL) VIEW_PART_LIB=$(VIEW_PART_LIB) \
 	    openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit \

@@ -301,7 +301,8 @@ switch $step {
 
   func -
   mbist -
-  shift {
+  shift -
+  capture {
     set mode $step
 
     # Load every corner with its extraction
