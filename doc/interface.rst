@@ -275,7 +275,8 @@ reset and for 4 edges after its release, ``failP_ready``, ``ll_valid``,
 any frame in progress. During it ``ring_out_frame`` and ``ring_out_data`` are
 0 and input bytes are ignored. The core domain carries on. The line-list
 lanes take the default thresholds within 6 core clock edges of the assertion
-of ``ring_rst_n``, and a snapshot in progress is abandoned. The minimum length
+of ``ring_rst_n``, always at a core clock edge, and a snapshot in progress is
+abandoned. A list is judged by the old threshold or by the default until then. The minimum length
 is 3 ``ring_clk`` periods. Bytes sampled at the first 2 ``ring_clk`` edges
 after the release are ignored and are not passed on, or at the first 3 when
 the release comes so close to an edge that the ring's reset synchronizer

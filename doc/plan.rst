@@ -375,9 +375,14 @@ Resets
 Both resets are asserted asynchronously and released through an
 ``fmu_reset_sync`` in each place they clear. ``core_rst_n`` has one in each
 partition and one in the top. ``ring_rst_n`` has two in the ring node, one on
-``ring_clk`` for the ring registers and one on ``core_clk`` for the threshold
-copies and the core half of the snapshot. In test mode the synchronizers pass
-the reset straight through, so that scan controls it.
+``ring_clk`` for the ring registers and one on ``core_clk`` for the core half
+of the snapshot. In test mode the synchronizers pass the reset straight
+through, so that scan controls it. The core copies of the thresholds are not
+cleared by the reset. Two more ``core_clk`` stages (``u_core_ring_level``)
+sample the output of the core synchronizer, and the copies load the default
+at each core edge where that sample is low. The lanes and ``ll_repair``, which
+the ring reset does not clear, decode the copies without a register, so the
+copies must change only at a core edge.
 
 .. list-table::
    :header-rows: 1
@@ -402,7 +407,9 @@ the reset straight through, so that scan controls it.
        progress is dropped, the ring outputs stay 0 and input bytes are
        ignored. A snapshot in progress is abandoned.
      - The core domain. The lanes take the default thresholds within 6
-       core clock edges of the assertion of ``ring_rst_n``.
+       core clock edges of the assertion of ``ring_rst_n``. The copies change
+       at the 3rd core edge after the assertion, or the 4th when the first
+       stage resolves one edge late, and never between edges.
      - 3 ``ring_clk`` periods
 
 With both resets asserted the whole block is cleared, and the two may be
@@ -1352,7 +1359,11 @@ interface guide. Each run ends with BENCH PASS or BENCH FAIL.
        ring outputs, that core traffic is unchanged, the default thresholds
        6 core edges after the assertion (a row-major list of 9 entries is
        flagged again), the abandoned snapshot, and a ring access in the
-       first cycle after the release.
+       first cycle after the release. Then four ring resets asserted at
+       random points between two core edges, with both thresholds at 0x10
+       and lists of 1 to 16 entries leaving: each list is judged by 0x10 or
+       by the default, and by the default from the 7th edge after the
+       assertion.
    * - reset_min
      - Each reset at its minimum length, alone and together, from a random
        start state, and asserted in each cycle of a snapshot, a threshold
@@ -1362,6 +1373,16 @@ interface guide. Each run ends with BENCH PASS or BENCH FAIL.
    * - idle
      - A long idle gap with the clock running, then one record. The record
        must not be lost. Gives the idle activity for the power figure.
+
+In a two-state simulation a copy that changes between edges looks like one
+that changes at the next edge, and the testbench otherwise reads only the
+ports. An extra bench of the top's sign-off configuration therefore builds
+the same testbench with ``FMU_TB_PROBES`` defined and runs
+``+test=reset_ring_edge`` in the coverage and mutant checks: 8 ring resets at
+random points between core edges, in traffic. It reads the core copies of the
+thresholds and ``toggle_taken`` inside the design, fails on any change that
+is not at a ``core_clk`` edge, and requires the default within 6 core edges
+of each assertion.
 
 An assertion in the RTL checks that no refill reads a slot before its last
 write beat, because the testbench sees only the ports of the top. The

@@ -23,6 +23,7 @@ module fmu_ring
 
   logic        ring_reset_n;
   logic        core_ring_reset_n;
+  logic        core_ring_level_n;
   logic [7:0]  in_data;
   logic        in_frame;
   logic        header_ours;
@@ -173,19 +174,30 @@ module fmu_ring
     .q     (mbist_held)
   );
 
+  // Resample the core copy of the ring reset. It falls as soon as ring_rst_n
+  // falls, while the threshold copies feed the lanes and ll_repair, which
+  // that reset does not clear. The copies therefore take the default on a
+  // core edge, three edges after the assertion.
+  fmu_sync u_core_ring_level (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (core_ring_reset_n),
+    .q     (core_ring_level_n)
+  );
+
   // Copy the thresholds into the core domain. The toggle carries no
   // acknowledge: two threshold writes are at least two ring edges (80 ns)
   // apart, and the copy is made within four core edges of the toggle.
   fmu_sync u_toggle_sync (
     .clk   (core_clk),
-    .rst_n (core_ring_reset_n),
+    .rst_n (1'b1),
     .d     (thresh_toggle),
     .q     (toggle_seen)
   );
 
-  always_ff @(posedge core_clk or negedge core_ring_reset_n) begin
-    if (!core_ring_reset_n) begin
-      toggle_taken <= 1'b0;
+  always_ff @(posedge core_clk) begin
+    if (!core_ring_level_n) begin
+      toggle_taken <= toggle_seen;
       thresh_row <= THRESH_DEFAULT;
       thresh_col <= THRESH_DEFAULT;
     end else if (toggle_seen != toggle_taken) begin
