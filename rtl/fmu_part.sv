@@ -87,6 +87,8 @@ module fmu_part
   logic [4:0]    spill_start_bucket;
   logic [SLOT_BITS-1:0] spill_start_slot;
   logic          spill_busy;
+  logic          spill_marked;
+  logic          spill_table_busy;
   logic          spill_ready;
   logic          spill_reading;
   logic [4:0]    spill_bucket;
@@ -99,6 +101,7 @@ module fmu_part
   logic [63:0]   beat_data;
   logic          beat_taken;
 
+  logic        swap;
   logic        fill_select;
   logic        table_write;
   logic [8:0]  table_addr;
@@ -116,6 +119,14 @@ module fmu_part
   logic [24:0]                                  drain_rdata;
 
   logic            merge_active;
+  logic            merge_queued;
+  logic            merge_start;
+  logic            merge_partial;
+  logic            merge_pass_end;
+  logic            merge_colmajor;
+  logic            drain_loaded;
+  logic [3:1]      fetched;
+  logic            drain_free;
   logic            go;
   logic            window_end;
   logic            window_done;
@@ -281,6 +292,8 @@ module fmu_part
     .grant_slot(grant_slot),
     .noslot(noslot),
     .spill_busy(spill_busy),
+    .spill_marked(spill_marked),
+    .spill_table_busy(spill_table_busy),
     .spill_ready(spill_ready),
     .spill_reading(spill_reading),
     .spill_bucket(spill_bucket),
@@ -288,6 +301,7 @@ module fmu_part
     .spill_start(spill_start),
     .spill_start_bucket(spill_start_bucket),
     .spill_start_slot(spill_start_slot),
+    .swap(swap),
     .fill_select(fill_select),
     .table_write(table_write),
     .table_addr(table_addr),
@@ -300,6 +314,8 @@ module fmu_part
     .drain_pass_end(drain_pass_end),
     .drain_colmajor(drain_colmajor),
     .window_busy(window_busy),
+    .drain_free(drain_free),
+    .merge_queued(merge_queued),
     .window_done(window_done)
   );
 
@@ -348,8 +364,11 @@ module fmu_part
     .start(spill_start),
     .start_bucket(spill_start_bucket),
     .start_slot(spill_start_slot),
+    .mark(swap),
     .ready(spill_ready),
     .busy(spill_busy),
+    .marked(spill_marked),
+    .table_busy(spill_table_busy),
     .reading(spill_reading),
     .bucket(spill_bucket),
     .read_count(spill_read_count),
@@ -488,20 +507,47 @@ module fmu_part
   );
 
   // Window drain
+  // A drain may start while the merge still takes the last window. The new
+  // window then waits in the sorter and heads and is merged once the last
+  // one has ended.
   always_ff @(posedge core_clk or negedge func_rst_n) begin
-    if (!func_rst_n)
+    if (!func_rst_n) begin
       merge_active <= 1'b0;
-    else if (drain_start)
+      merge_queued <= 1'b0;
+    end else if (window_end) begin
+      merge_active <= merge_queued || drain_start;
+      merge_queued <= 1'b0;
+    end else if (drain_start) begin
       merge_active <= 1'b1;
-    else if (window_end)
-      merge_active <= 1'b0;
+      merge_queued <= merge_active;
+    end
   end
+
+  assign merge_start = (drain_start && (!merge_active || window_end)) || (window_end && merge_queued);
+
+  // Hold the marks of the merging window
+  always_ff @(posedge core_clk or negedge func_rst_n) begin
+    if (!func_rst_n) begin
+      merge_partial <= 1'b0;
+      merge_pass_end <= 1'b0;
+      merge_colmajor <= 1'b0;
+    end else if (merge_start) begin
+      merge_partial <= drain_partial;
+      merge_pass_end <= drain_pass_end;
+      merge_colmajor <= drain_colmajor;
+    end
+  end
+
+  // The tables may swap again once the drain has read every bucket and each
+  // head has read back every run of the last window, so that a partition
+  // holds the slots of two windows at most
+  assign drain_free = drain_loaded && (&fetched);
 
   always_ff @(posedge core_clk or negedge func_rst_n) begin
     if (!func_rst_n)
       merge_awake <= 1'b1;
     else
-      merge_awake <= drain_start || (merge_active && !window_end);
+      merge_awake <= drain_start || merge_queued || (merge_active && !window_end);
   end
 
   fmu_clock_gate u_gate_drain (
@@ -516,6 +562,8 @@ module fmu_part
     .sort_clk(drain_clk),
     .rst_n(func_rst_n),
     .start(drain_start),
+    .ahead(merge_queued),
+    .loaded(drain_loaded),
     .counts(drain_count),
     .table_read(drain_read),
     .table_addr(drain_addr),
@@ -549,6 +597,9 @@ module fmu_part
       .fifo_clk(heads_clk),
       .rst_n(func_rst_n),
       .start(drain_start),
+      .ahead(merge_queued),
+      .window_end(window_end),
+      .fetched(fetched[h]),
       .runs(drain_runs),
       .slots(slots),
       .request_valid(request_valid[h]),
@@ -594,9 +645,9 @@ module fmu_part
     .emit_valid(emit_valid),
     .emit_key(emit_key),
     .window_end(window_end),
-    .partial(drain_partial),
-    .pass_end(drain_pass_end),
-    .colmajor(drain_colmajor),
+    .partial(merge_partial),
+    .pass_end(merge_pass_end),
+    .colmajor(merge_colmajor),
     .go(go),
     .window_done(window_done),
     .ms_valid(ms_valid),

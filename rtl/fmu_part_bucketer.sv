@@ -23,6 +23,8 @@ module fmu_part_bucketer
   input  logic                                       noslot,
 
   input  logic                                       spill_busy,
+  input  logic                                       spill_marked,
+  input  logic                                       spill_table_busy,
   input  logic                                       spill_ready,
   input  logic                                       spill_reading,
   input  logic [4:0]                                 spill_bucket,
@@ -31,6 +33,7 @@ module fmu_part_bucketer
   output logic [4:0]                                 spill_start_bucket,
   output logic [SLOT_BITS-1:0]                       spill_start_slot,
 
+  output logic                                       swap,
   output logic                                       fill_select,
   output logic                                       table_write,
   output logic [8:0]                                 table_addr,
@@ -44,6 +47,8 @@ module fmu_part_bucketer
   output logic                                       drain_pass_end,
   output logic                                       drain_colmajor,
   output logic                                       window_busy,
+  input  logic                                       drain_free,
+  input  logic                                       merge_queued,
   input  logic                                       window_done
 );
 
@@ -74,7 +79,9 @@ module fmu_part_bucketer
   logic               closed_partial;
   logic               closed_pass_end;
   logic               closed_colmajor;
-  logic               swap;
+  logic               drain_waiting;
+  logic               launch;
+  logic [1:0]         windows;
 
   logic               queue_push;
   logic               queue_pushed;
@@ -164,31 +171,53 @@ module fmu_part_bucketer
     end
   end
 
-  // Swap the tables once the closed window's spills have left and the last
-  // window has drained
-  assign swap = closed && !spill_busy && !window_busy;
+  // Swap the tables once the spill bursts have read the closed table and the
+  // drain has taken every count, run and slot of the last window. The last
+  // window may still be merging, but no other window may wait behind it.
+  assign swap = closed && !spill_table_busy && !drain_waiting && !drain_start && drain_free && !merge_queued;
+
+  // Start the drain once every spill of the window has left the partition
+  assign launch = swap ? !spill_busy : (drain_waiting && !spill_marked);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_select <= 1'b0;
-      window_busy <= 1'b0;
+      drain_waiting <= 1'b0;
       drain_start <= 1'b0;
       drain_partial <= 1'b0;
       drain_pass_end <= 1'b0;
       drain_colmajor <= 1'b0;
     end else begin
-      drain_start <= swap;
+      drain_start <= launch;
       if (swap) begin
         fill_select <= !fill_select;
-        window_busy <= 1'b1;
+        drain_waiting <= !launch;
         drain_partial <= closed_partial;
         drain_pass_end <= closed_pass_end;
         drain_colmajor <= closed_colmajor;
-      end else if (window_done) begin
-        window_busy <= 1'b0;
+      end else if (launch) begin
+        drain_waiting <= 1'b0;
       end
     end
   end
+
+  // Count the windows from the swap to their last beat on ms_*
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      windows <= '0;
+    else if (swap && !window_done)
+      windows <= windows + 2'd1;
+    else if (window_done && !swap)
+      windows <= windows - 2'd1;
+  end
+
+  assign window_busy = windows != 2'd0;
+
+  // Check that at most three windows lie between their swap and last beat
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!rst_n) 1'b1 |=> (!(swap && !window_done && windows == 2'd3)))
+  else $error("fmu_part_bucketer: a fourth window swapped");
+  /* verilator lint_on SYNCASYNCNET */
 
   // Clock the bucket tables only while records arrive or a window is open
   // for spills and swaps. Every change below comes one edge after one of

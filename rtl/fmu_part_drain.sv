@@ -8,6 +8,8 @@ module fmu_part_drain
   input  logic                       sort_clk,
   input  logic                       rst_n,
   input  logic                       start,
+  input  logic                       ahead,
+  output logic                       loaded,
   input  logic [BUCKETS-1:0][CW-1:0] counts,
   output logic                       table_read,
   output logic [8:0]                 table_addr,
@@ -130,7 +132,9 @@ module fmu_part_drain
     .fill(skid_fill)
   );
 
-  assign copy = load_done && emit_count == '0;
+  // Keep a bucket of the next window in the sorter until the merge has ended
+  // the last one
+  assign copy = load_done && emit_count == '0 && !ahead;
   assign skid_pop = skid_valid && (!load_done || copy);
 
   // Load one bucket into the sorter
@@ -191,6 +195,9 @@ module fmu_part_drain
   // Offer the emit buffer to the merge, else a bound on what is still to come
   assign source_valid = emit_count != '0;
   assign source_key = {emit_bucket, emit[emit_index]};
-  assign source_bound = load_bucket[5] ? {1'b1, 30'd0} : {1'b0, load_bucket[4:0], 25'd0};
+  assign source_bound = (load_bucket[5] || ahead) ? {1'b1, 30'd0} : {1'b0, load_bucket[4:0], 25'd0};
+
+  // Every bucket of the window has left the sorter, so the counts are free
+  assign loaded = load_bucket[5];
 
 endmodule

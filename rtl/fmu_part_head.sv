@@ -9,6 +9,9 @@ module fmu_part_head
   input  logic                       fifo_clk,
   input  logic                       rst_n,
   input  logic                       start,
+  input  logic                       ahead,
+  input  logic                       window_end,
+  output logic                       fetched,
   input  logic [BUCKETS-1:0][1:0]    runs,
   input  logic [BUCKETS-1:0][SLOT_BITS-1:0] slots,
   output logic                       request_valid,
@@ -36,6 +39,8 @@ module fmu_part_head
   logic                      waiting;
   logic [4:0]                waiting_bucket;
   logic [RW-1:0]             words_due;
+  logic                      walked;
+  logic [FW-1:0]             ahead_fill;
 
   logic [WORDS-1:0][59:0]    words;
   logic [AW-1:0]             write_index;
@@ -58,7 +63,18 @@ module fmu_part_head
 
   // Ask for the run once the FIFO can hold all of it. The request is held in
   // registers, so that the link arbiter sees no find-first logic.
-  assign wanted = !next_bucket[5] && !waiting && !request_valid && fill <= FW'(WORDS - RUN_WORDS);
+  assign wanted = !next_bucket[5] && !walked && !waiting && !request_valid && fill <= FW'(WORDS - RUN_WORDS);
+
+  // Note the end of the walk over the window's runs. The runs and slots of the
+  // next window may arrive after it, so no request is made until the next start.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      walked <= 1'b1;
+    else if (start)
+      walked <= 1'b0;
+    else if (next_bucket[5] && !request_valid)
+      walked <= 1'b1;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -69,11 +85,9 @@ module fmu_part_head
       waiting <= 1'b0;
       waiting_bucket <= '0;
       words_due <= '0;
-    end else if (start) begin
-      position <= '0;
-      request_valid <= 1'b0;
-      waiting <= 1'b0;
     end else begin
+      if (start)
+        position <= '0;
       if (wanted) begin
         request_valid <= 1'b1;
         request_bucket <= next_bucket[4:0];
@@ -92,6 +106,27 @@ module fmu_part_head
       end
     end
   end
+
+  // Every run of the window has been read back, so its slots are free
+  assign fetched = walked && !waiting;
+
+  // Count the words that belong to the window after the merging one. The
+  // tables swap only once every run of the merging window has been read
+  // back, so every word that arrives while the next window waits is its own.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      ahead_fill <= '0;
+    else if (window_end)
+      ahead_fill <= '0;
+    else if (response_valid && ahead)
+      ahead_fill <= ahead_fill + FW'(1);
+  end
+
+  // Check that a start finds no run outstanding
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!rst_n) 1'b1 |=> (!(start && waiting)))
+  else $error("fmu_part_head: start with a run outstanding");
+  /* verilator lint_on SYNCASYNCNET */
 
   // Store the returned words
   always_ff @(posedge fifo_clk) begin
@@ -118,14 +153,17 @@ module fmu_part_head
     end
   end
 
-  // Offer one record at a time, else a bound on what is still to come
-  assign source_valid = fill != '0;
+  // Offer one record of the merging window at a time, else a bound on what
+  // is still to come in it
+  assign source_valid = fill != ahead_fill;
   assign source_key = upper ? words[read_index][59:30] : words[read_index][29:0];
 
   always_comb begin
-    if (waiting)
+    if (ahead)
+      source_bound = {1'b1, 30'd0};
+    else if (waiting)
       source_bound = {1'b0, waiting_bucket, 25'd0};
-    else if (!next_bucket[5])
+    else if (!next_bucket[5] && !walked)
       source_bound = {1'b0, next_bucket[4:0], 25'd0};
     else
       source_bound = {1'b1, 30'd0};

@@ -11,8 +11,11 @@ module fmu_part_spill
   input  logic          start,
   input  logic [4:0]    start_bucket,
   input  logic [SLOT_BITS-1:0] start_slot,
+  input  logic          mark,
   output logic          ready,
   output logic          busy,
+  output logic          marked,
+  output logic          table_busy,
   output logic          reading,
   output logic [4:0]    bucket,
   output logic [CW-1:0] read_count,
@@ -35,6 +38,7 @@ module fmu_part_spill
   logic [24:0]                         key;
 
   logic [1:0]                          lane_busy;
+  logic [1:0]                          lane_marked;
   logic [1:0][4:0]                     lane_bucket;
   logic [1:0][SLOT_BITS-1:0]           lane_slot;
   logic [1:0][CW-1:0]                  sorted_count;
@@ -52,6 +56,10 @@ module fmu_part_spill
   assign idle_lane = lane_busy[0] ? 1'b1 : 1'b0;
   assign ready = !reading && !(lane_busy[0] && lane_busy[1]);
   assign busy = lane_busy[0] || lane_busy[1];
+  assign marked = lane_marked[0] || lane_marked[1];
+
+  // The table is in use until the last read of a burst has been captured
+  assign table_busy = reading || (read_pipe != '0);
 
   // Read the bucket, one slot an edge
   assign table_read = reading && read_count != CW'(BUCKET_DEPTH);
@@ -119,6 +127,14 @@ module fmu_part_spill
       else if (finished)
         older <= !older;
     end
+  end
+
+  // Mark the runs that were under way at a table swap, until each has left
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      lane_marked <= '0;
+    else
+      lane_marked <= (lane_marked | (mark ? lane_busy : 2'b00)) & ~clear;
   end
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane

@@ -25,6 +25,9 @@ module fmu_part_stream (
   logic        merged_valid;
   logic        merged_end;
   logic [29:0] merged_key;
+  logic        merged_partial;
+  logic        merged_pass_end;
+  logic        merged_colmajor;
   logic        held;
   logic [29:0] held_key;
   logic        send;
@@ -38,14 +41,21 @@ module fmu_part_stream (
       go <= ms_ready;
   end
 
-  // Register the merge output
+  // Register the merge output with the marks of its window, since the marks
+  // of the next window are loaded when the merge ends this one
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       merged_valid <= 1'b0;
       merged_end <= 1'b0;
+      merged_partial <= 1'b0;
+      merged_pass_end <= 1'b0;
+      merged_colmajor <= 1'b0;
     end else if (go) begin
       merged_valid <= emit_valid;
       merged_end <= window_end;
+      merged_partial <= partial;
+      merged_pass_end <= pass_end;
+      merged_colmajor <= colmajor;
     end
   end
 
@@ -93,9 +103,9 @@ module fmu_part_stream (
         ms_last <= send_last;
         ms_empty <= !held;
       end
-      ms_partial <= partial;
-      ms_pass_end <= pass_end;
-      ms_colmajor <= colmajor;
+      ms_partial <= merged_partial;
+      ms_pass_end <= merged_pass_end;
+      ms_colmajor <= merged_colmajor;
     end
   end
 

@@ -564,6 +564,31 @@ module fmu_tb;
     edges_after_release = 0;
   endfunction
 
+  // Core copies of the thresholds, read inside the design
+  // Only the extra bench of the top's sign-off configuration defines FMU_TB_PROBES. The design's own runs
+  // stay at the ports, and the netlists of gate-level simulation have other names.
+  bit         watch_copies = 0;
+
+`ifdef FMU_TB_PROBES
+  logic [7:0] copy_row;
+  logic [7:0] copy_col;
+  logic       copy_toggle_taken;
+  realtime    core_rise = 0;
+
+  assign copy_row = dut.u_ring.thresh_row;
+  assign copy_col = dut.u_ring.thresh_col;
+  assign copy_toggle_taken = dut.u_ring.toggle_taken;
+
+  always @(posedge core_clk)
+    core_rise = $realtime;
+
+  // Report a change of the copies away from a core edge
+  always @(copy_row or copy_col or copy_toggle_taken)
+    if (watch_copies && $realtime != core_rise)
+      report_error($sformatf("core threshold copies changed to %02h %02h (toggle taken %0d) %0.3f ns after a core edge",
+                             copy_row, copy_col, copy_toggle_taken, $realtime - core_rise));
+`endif
+
   // Ring master
 
   typedef struct {
@@ -1358,6 +1383,8 @@ module fmu_tb;
         report_error($sformatf("%0d passes are marked partial, expected only the 4 hot passes", passes_partial));
 
       measure_dead_line_rate();
+      measure_hot_bucket_rate(25, "hot_bucket_quarter");
+      measure_hot_bucket_rate(10, "hot_bucket_tenth");
     endtask
 
     // Measure output rate on dead word lines
@@ -1413,6 +1440,67 @@ module fmu_tb;
       repeat (records.size() / 3)
         records.push_back(records[random_range(0, records.size() - 1)]);
       shuffle(records);
+      foreach (records[i])
+        queue_beat(part, records[i], i == records.size() - 1, 0, 0);
+    endfunction
+
+    // Measure output rate on one hot bucket in every partition, from a core reset. A repeat copies one of the
+    // 8 records sent just before it, so that it falls in the same window and is dropped there.
+    static task automatic measure_hot_bucket_rate(input int repeat_percent, input string name);
+      localparam int SETTLE = 4000;
+      localparam int WINDOW = 8000;
+      real rate;
+
+      $display("[%0.0f ns] core reset ahead of a hot bucket, %0d%% repeats", $realtime, repeat_percent);
+      @(posedge core_clk);
+      #2;
+      core_reset_assert();
+      repeat (3) @(posedge core_clk);
+      ll_ready_percent = 100;
+      for (int p = 0; p < partitions; p++)
+        queue_hot_bucket_pass(p, repeat_percent);
+      #2 core_rst_n = 1;
+
+      // Count entries over the window, from a fixed time after the release
+      measured_entries = 0;
+      measured_lane = '{0, 0};
+      measured_records = '{0, 0, 0, 0};
+      measure_from = cycle + SETTLE;
+      measure_to = measure_from + WINDOW;
+      while (cycle < measure_to)
+        @(posedge core_clk);
+      #0.5;
+      for (int p = 0; p < partitions; p++)
+        if (offer[p].size() == 0)
+          report_error($sformatf("partition %0d ran out of hot bucket records inside the measured window", p));
+      rate = real'(measured_entries) / real'(WINDOW);
+      $display("[%0.0f ns] %0d entries left in %0d cycles (lane 0 %0d, lane 1 %0d), records taken %0d %0d %0d %0d",
+               $realtime, measured_entries, WINDOW, measured_lane[0], measured_lane[1], measured_records[0],
+               measured_records[1], measured_records[2], measured_records[3]);
+      $display("FIGURE %s_entries_per_cycle %0.4f", name, rate);
+      if (measured_entries < 2 * WINDOW)
+        report_error($sformatf("hot bucket with %0d%% repeats gives %0.4f entries per clock, goal 2.0",
+                               repeat_percent, rate));
+
+      // Cut the rest and close the open passes
+      stop_traffic();
+      close_open_passes();
+      drain(20000, $sformatf("hot bucket passes, %0d%% repeats", repeat_percent));
+    endtask
+
+    // Queue one row-major pass of 20,000 to 40,000 records in one bucket, site and bank[3:1] fixed
+    static function automatic void queue_hot_bucket_pass(input int part, input int repeat_percent);
+      logic [31:0] records [$];
+      int          site = random_range(0, 3);
+      int          bank_high = random_range(0, 7);
+      int          count = random_range(20000, 40000);
+
+      while (records.size() < count) begin
+        logic [31:0] record = {part[1:0], site[1:0], bank_high[2:0], 25'(random_word())};
+        if (records.size() > 0 && chance(repeat_percent))
+          record = records[records.size() - random_range(1, records.size() < 8 ? records.size() : 8)];
+        records.push_back(record);
+      end
       foreach (records[i])
         queue_beat(part, records[i], i == records.size() - 1, 0, 0);
     endfunction
@@ -2091,6 +2179,9 @@ module fmu_tb;
       // Ring reset from THRESH_ROW at 0xFF
       ring_reset_from_off();
       exact_passes(2, "passes at the default thresholds after 0xFF");
+
+      // Ring resets between core edges
+      ring_resets_between_edges(4);
     endtask
 
     // Test mode with scan_en low, entered and left in both resets
@@ -2564,6 +2655,92 @@ module fmu_tb;
         report_error("the ring reset left no row-major list on one side of it");
     endtask
 
+    // Ring resets alone between core edges, in traffic
+    static task automatic run_reset_ring_edge();
+      start_up();
+      ring_resets_between_edges(8);
+      exact_passes(2, "passes after the ring resets");
+    endtask
+
+    // Assert ring_rst_n at random points between two core edges while lists leave at thresholds of 0x10. Lists
+    // of 9 to 16 entries are flagged at the default and clear at 0x10, lists of 1 to 8 entries at neither.
+    static task automatic ring_resets_between_edges(input int resets);
+      localparam int RAISED = 8'h10;
+
+      set_thresholds(RAISED, RAISED);
+      start_judging();
+      threshold_alternative = '{THRESH_DEFAULT, THRESH_DEFAULT};
+      require_exact = 1;
+      ll_ready_percent = 80;
+      for (int i = 0; i < 6 * resets; i++)
+        for (int p = 0; p < partitions; p++)
+          queue_line_pass(p, (i + p) % 2, '{random_range(9, 16), random_range(1, 8), random_range(1, 8)});
+      $display("[%0.0f ns] %0d passes queued on every partition at thresholds %02h", $realtime, 6 * resets, RAISED);
+      watch_copies = 1;
+
+      for (int i = 0; i < resets; i++) begin
+        real offset;
+        int  edges = 0;
+
+        // Assert the ring reset between two core edges
+        repeat (random_range(40, 120)) @(posedge core_clk);
+        offset = 0.2 + (core_period - 0.4) * real'(random_range(0, 1000)) / 1000.0;
+        #(offset);
+`ifdef FMU_TB_PROBES
+        if (copy_row != 8'(RAISED) || copy_col != 8'(RAISED))
+          report_error($sformatf("core threshold copies are %02h %02h before the ring reset", copy_row, copy_col));
+`endif
+        ring_reset_assert();
+        for (int order = 0; order < 2; order++)
+          threshold_writes[order].push_back('{cycle, THRESH_DEFAULT});
+        $display("[%0.0f ns] ring reset %0.3f ns after core edge %0d", $realtime, offset, cycle);
+
+        // Count the core edges until the copies hold the default
+`ifdef FMU_TB_PROBES
+        #0.01;
+        if (copy_row != 8'(RAISED) || copy_col != 8'(RAISED))
+          report_error($sformatf("core threshold copies are %02h %02h right after the ring reset", copy_row, copy_col));
+        while ((copy_row != THRESH_DEFAULT || copy_col != THRESH_DEFAULT) && edges < 8) begin
+          @(posedge core_clk);
+          #0.1;
+          edges++;
+        end
+        $display("[%0.0f ns] core threshold copies at %02h %02h %0d core edges after the ring reset", $realtime,
+                 copy_row, copy_col, edges);
+        if (edges > 6)
+          report_error($sformatf("core threshold copies not at the default %0d core edges after the ring reset",
+                                 edges));
+`endif
+
+        // Release, read the defaults and raise the thresholds again
+        #(3 * ring_period);
+        @(posedge ring_clk);
+        #2.5;
+        ring_rst_n = 1;
+        repeat (ring_release_edges) @(posedge ring_clk);
+        #0.5;
+        ring_expect(RING_THRESH_ROW, THRESH_DEFAULT, "THRESH_ROW after a ring reset");
+        ring_expect(RING_THRESH_COL, THRESH_DEFAULT, "THRESH_COL after a ring reset");
+        ring_write(RING_THRESH_ROW, 8'(RAISED));
+        ring_write(RING_THRESH_COL, 8'(RAISED));
+      end
+      for (int p = 0; p < partitions; p++)
+        if (offer[p].size() == 0)
+          report_error($sformatf("partition %0d ran out of records before the last ring reset", p));
+      drain(20000, "passes across ring resets between core edges");
+      judge_lists = 0;
+      watch_copies = 0;
+      threshold = '{RAISED, RAISED};
+      threshold_alternative = threshold;
+
+      // Require lists that the default flags between a reset and the next write
+      $display("[%0.0f ns] lists flagged at %02h after a ring reset: row-major %0d, column-major %0d; %0d %s", $realtime,
+               THRESH_DEFAULT, lists_judged_on[0], lists_judged_on[1], lists_in_copy,
+               "lists loaded within 6 edges of a reset or write");
+      if (lists_judged_on[0] == 0 || lists_judged_on[1] == 0)
+        report_error("no list of one key order was flagged between a ring reset and the next write");
+    endtask
+
   endclass
 
   initial begin
@@ -2590,6 +2767,7 @@ module fmu_tb;
       "foreign": steps::run_foreign();
       "reset_core": steps::run_reset_core();
       "reset_ring": steps::run_reset_ring();
+      "reset_ring_edge": steps::run_reset_ring_edge();
       "reset_min": steps::run_reset_min();
       "idle": steps::run_idle();
       default: report_error({"unknown test ", test_name});
