@@ -2534,11 +2534,11 @@ module fmu_tb;
       set_thresholds(2, 2);
       start_judging();
       threshold_alternative = '{THRESH_OFF, THRESH_OFF};
-      for (int i = 0; i < 16; i++)
+      for (int i = 0; i < 24; i++)
         for (int p = 0; p < partitions; p++)
           queue_line_pass(p, (i + p) % 2, '{WINDOW_BUCKET_MAX, 3, random_range(3, WINDOW_BUCKET_MAX),
                                              random_range(3, 12)});
-      $display("[%0.0f ns] 16 passes queued on every partition at thresholds 02", $realtime);
+      $display("[%0.0f ns] 24 passes queued on every partition at thresholds 02", $realtime);
 
       for (int i = 0; i < 6; i++) begin
         repeat (random_range(40, 120)) @(posedge core_clk);
