@@ -10,65 +10,40 @@ buffer with two output lanes, the shared memory BIST controller and a
 register ring on its own clock. The design targets IHP SG13G2 at 120 MHz,
 with twelve SRAM macros and its own MBIST and scan.
 
-![Routed partition, 960.00 x 1,833.30 um](doc/images/fmu_part_routed.png)
+![Routed partition of release 1.2, 960.00 x 1,833.30 um](doc/images/fmu_part_routed.png)
 
-![Routed top, 3,927 x 2,434 um, with the four partitions (the base top; the ECO's 13 cells are too small to see at this scale)](doc/images/fmu_top_routed.png)
+![Routed top of release 1.2, 3,927 x 2,434 um, with the four partitions](doc/images/fmu_top_routed.png)
 
-**Release 1.2 passes the sign-off command on the partition, the top and
-the ECO'd top, and every own check on the ECO'd top.** It is one `make
-signoff` in a fresh clone of fd1f490 with an empty build folder, started
-at 2026-12-27 19:18:27 and ended at 2026-12-28 00:24:46, 5 h 6 min 19 s later (record
-*Release 1.2* in `runs/`). The partition signed off in it (signoff fmu_part of 2026-12-27
-21:34, 30 checks, setup +0.224 ns, hold +0.099 ns), as did the base top
-(signoff fmu_top of 2026-12-28 00:00, 31 checks, setup +0.015 ns, hold
-+0.057 ns) and the ECO'd top (signoff fmu_top_eco of 2026-12-28 00:24,
-32 checks, setup +0.015 ns, hold +0.057 ns), and all 13 own checks
-passed on the ECO'd top (own-checks of 2026-12-28 00:04). The release commit, tagged
-`v1.2`, is fd1f490 with this run's records.
+**The sources at this commit are not yet signed off.** They are release 1.2
+(tag `v1.2`) with these changes:
 
-Release 1.2 is a late change made as an ECO on release 1.1's top: a spare
-threshold of 0xFF (ring register `THRESH_ROW` or `THRESH_COL`) means that
-must-repair is never set for lists of that key order (the interface guide,
-section *Line-list output*). The frozen RTL, model, testbench and flow
-still rebuild release 1.1's databases, and this run's base top is release
-1.1's to the byte. The patches in `eco/` make the patched copy, and a
-scripted stage on the top's final database adds the gate-level patch:
+- The spare-threshold rule of release 1.2 (a threshold of 0xFF turns
+  must-repair off for lists of its key order), which release 1.2 made as an
+  ECO on its top, is part of the RTL, the model and the testbench.
+- A window's drain start overlaps the last window's merge, so that a hot
+  bucket in every partition keeps 2.0 entries per clock. With one repeat in
+  four among the last 8 records the testbench measures 2.0000 (1.6746 on
+  the RTL of release 1.2), and with one in ten 2.0000 (1.8781).
+- A ring reset changes the core copies of the thresholds only at a
+  `core_clk` edge, 3 edges after the assertion (4 when the first stage
+  resolves late).
+- A fourth top mode, `capture` (test_mode 1, scan_en 0, core_clk at up to
+  25 MHz), is timed at sign-off and in flat timing, and the top's flow
+  repairs its hold.
 
-- two threshold decodes (a NAND4, a NAND3 and a double-strength NOR3 on
-  each copy), a load term and two shared masks, and in each lane a mux on
-  the skid head's key order and a NOR into the must-repair register's
-  next state: 13 cells and 13 nets;
-- `ll_ready_port_buffer` resized in place from `sg13g2_buf_4` to
-  `sg13g2_buf_2`;
-- 42 nets routed again, and nothing moved. The partitions, the top's
-  ports, pins, outline, registers, clock tree and power grid are
-  unchanged, as the frozen check of the ECO's sign-off configuration finds.
-
-| ECO figure (signoff fmu_top_eco of 2026-12-28 00:24) | Target, set in the specification before the first ECO run | Release 1.2 |
-| --- | --- | --- |
-| Cells added | at most 16 | 13 |
-| Cells removed | 0 | 0 |
-| Cells resized | at most 4 | 1 |
-| Cells moved | 0 | 0 |
-| Nets rerouted | at most 48 | 42 |
-
-The ECO spends none of the margins that bind: the top's setup at slow
-(+0.015 ns), its hold at every corner, flat hold, skew across both levels,
-every port budget side and the electrical margins read the same before
-and after. Setup at the typical and fast corners lost 14 and 20 ps, at the
-top and in flat timing, with more than 1.6 ns left; lane 1's list counters
-lost 22 ps at slow (+0.153 ns left); and the `ll_valid` output, whose
-register now also drives the ECO's load term, lost 0.31 ns of its 2.91 ns
-at slow. Its model arcs change by as much (the integration notes, section
-*Views changed in release 1.2*; record *Release 1.2*). Release 1.1 (tag `v1.1`) is the same make without
-the ECO (`make signoff-base`); its record is *Release 1.1*. Its own make
-ended SIGNOFF FAIL at the top on a stale pending row, and the top passed
-on a second run of the command. This run signs off release 1.1's
-partition and top, byte for byte the same files, within the make itself.
+Both levels need a new layout for these changes. Until one `make signoff`
+of these sources passes, the last signed-off release is 1.2, whose run is
+recorded in *Release 1.2* in `runs/`, and the layout figures in the table
+below are release 1.2's. The release 1.2 ECO (the patches, make fragments,
+configuration and scripts now in `eco/`) runs at commit e48e4f9 (tag
+`v1.2`), where those files lie in `eco/`, `flow/`, `signoff/`, `designs/`
+and `scripts/`. Neither `make signoff` nor CI runs it.
 
 ## Targets
 
-Every figure comes from the release 1.2 run: its sign-off runs (signoff
+Until the next `make signoff`, every figure of a layout, a netlist or a
+sign-off run below is release 1.2's, on the sources of tag `v1.2`, not of
+this commit. They come from the release 1.2 run: its sign-off runs (signoff
 fmu_part of 2026-12-27 21:34, signoff fmu_top of 2026-12-28 00:00 on the base top
 and signoff fmu_top_eco of 2026-12-28 00:24 on the ECO'd top), the record runs
 beside the make (signoff-record fmu_part of 2026-12-27 21:03, fmu_top of
@@ -88,6 +63,7 @@ specification's uncertainty, at the slow (1.08 V, 125 C), typical and fast
 | Refill latency without contention | at most 9 cycles | 9 (3 refills timed in each run, 11 in spill_end) | testbench, signoff fmu_part of 2026-12-27 21:34 |
 | MBIST of all twelve macros | under 20,000 cycles | 10,263 on the RTL and on the final netlists; a clean run passes all twelve, a stuck cell in each fails all twelve, and one in `u_part2.u_table1` is read on the ring as that macro alone | testbench `test=mbist`; netlist-mbist in own-checks of 2026-12-28 00:04 |
 | Output rate with a dead word line in every partition | no bar | 2.0 | testbench `test=hotbank` |
+| Output rate with a hot bucket in every partition, one repeat in four (d = 0.21, s = 0.75) and one in ten among the last 8 records | 2.0 entries per cycle, inside the region that the specification states | 2.0000 and 2.0000 on the RTL of this commit (1.6746 and 1.8781 on release 1.2's) | testbench `test=hotbank`, bench runs of 2026-12-28 at dbdd20d |
 | Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks | signoff fmu_part of 2026-12-27 21:34 |
 | Partition setup slack | at least 0 | +0.329 ns in func and mbist at slow, +0.224 ns in shift | signoff fmu_part of 2026-12-27 21:34 |
 | Partition hold slack | at least 0 | +0.099 ns (fast), +0.272 ns (slow) | signoff fmu_part of 2026-12-27 21:34 |
@@ -126,49 +102,36 @@ drives them.
 
 Every failing item of the sign-off command and every own check that misses
 stands in `signoff/pending` with its figure and cause, or in this list.
-Release 1.2 leaves neither a failing item nor a missed own check, and
 `signoff/pending` is empty.
 
-- The ECO's planted faults are not written. The specification plans two
-  faults of the ECO's sign-off configuration (the lanes' muxes with their
-  inputs swapped, and the patch without its load term), each planted in a
-  copy of the ECO'd netlist, on which the testbench must fail. The
-  configuration lists no fault, so the port-level cases of the change have
-  not been shown to catch a faulty patch. The patch that the stage applied
-  is proved equal to the patched RTL by the sign-off command's `rtl` and
-  `equiv` checks.
-- `make eco-equiv` proves the lanes with the first form of the gate-level
-  patch, not the form that the ECO stage applies; only the sign-off
-  command's equivalence checks prove that form.
-- The lane test, the only test that shows the change itself (lists of
-  more than 255 entries), runs in `make ci` and not in `make signoff`.
-- Lane 1's list counters lose 22 ps of setup at slow beside the ECO's new
-  wires (from +0.231 to +0.209 ns in the ECO stage's timing), from
-  coupling. Top setup at the typical and fast corners lost 14 and 20 ps,
-  on paths with more than 1.6 ns. Double spacing or another corridor for
-  the decode wires was not tried.
-- Margins within reach of a 0.03 ns difference between machines, which the
-  ECO leaves as release 1.1 had them: the top's setup, +0.015 ns at
-  sign-off and in flat timing, on link 1's path into `read_written`, where
-  an `sg13g2_nand3_1` and an `sg13g2_o21ai_1` each drive 62 to 76 fF with
-  about 1.0 ns of slew; flat hold in shift mode at fast, +0.027 ns; and the
-  partition's side of the spill output hold at fast, +0.021 ns, which the
-  partition's own sign-off reads at +0.099 ns and the flat session, with
-  each partition's clock derated over the whole tree, reads later. Each
-  needs another layout pass of a frozen level, which a release made by ECO
-  does not allow.
-- Electrical margin: three drivers of the top stay above 90% of their
-  capacitance limit (worst `place15519/X`, 281.6 of 300 fF, in the flow's
-  final report); every sign-off item passes.
-- Repeatability: this run and the release 1.1 run, six hours apart under
-  different loads, wrote the same databases, netlists and DEFs at every
-  stage of both levels, apart from nine bytes of the partition's tree
-  database with every later database the same again. Whether any stage
-  follows the processor cannot be shown on one machine. The GDS and SPEF
-  files carry their time of writing and differ on every run.
-- The make ran the own checks on the ECO'd top only. Those of the base top
-  are release 1.1's (own-checks of 2026-12-27 17:37), on files that are
-  this run's to the byte.
+- The sources at this commit have not been through one `make signoff`. The
+  partition and the top need a new layout for the overlapped drain start,
+  the ring reset of the threshold copies and the 0xFF rule in the RTL, and
+  the capture mode is not yet timed on a layout.
+- At the edge of the region that the specification states, the output
+  rate falls short of 2.0: with a hot bucket in every partition at
+  s = 0.75, 2.0 holds to about d = 0.24, and a probe build of the
+  testbench gives 1.966 at d = 0.248. The spill banks reach about 98% of 2
+  words per clock there, not 100%. The testbench holds d = 0.21 and 0.09
+  to 2.0, and the probe's other shares are not in it.
+- The ring-side threshold registers (`thresh_row_ring`, `thresh_col_ring`)
+  are still cleared asynchronously by the ring reset. If `ring_rst_n` falls
+  within the setup window of the one core edge at which the core copies
+  take a threshold write (2 or 3 core edges after its data byte), the
+  copies can hold a mixed value for up to 2 core edges before they load
+  the default.
+- The interface guide (section *MBIST*) says that a session cut short by a
+  core reset after its last compare holds its results. The RTL holds them
+  only once the ring has captured them, when `mbist_done` rises. A core
+  reset between the ring's sample of the session's end and its capture
+  clears the collars' fail bits first, so the ring can capture torn
+  results (STATUS 0x04 in place of 0x0C).
+- Release 1.2's open items stay with its record: the margins within
+  0.03 ns (top setup +0.015 ns on link 1, flat shift hold at fast
+  +0.027 ns, the partition's side of the spill output hold at fast
+  +0.021 ns), three top drivers above 90% of their capacitance limit, and
+  its ECO's unwritten planted faults. The next layout measures the margins
+  again.
 - Fanout has no margin: every clock tree leaf drives up to the Liberty
   limit of 8 by design, and the flow's own report counts antenna diodes
   as loads where sign-off passes the net.
@@ -192,17 +155,16 @@ to a scratch folder if you want the build outside the checkout.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants` on both levels, `--only lock,design,bench` on the ECO's configuration with the lane tests and `make eco-equiv`, the partition flow through placement with its checks, `signoff run --early` on both levels, the floorplan and scan target check, and the self-tests of the own checks |
-| `make signoff` | Every level from a clean checkout to GDS, the release 1.2 ECO on the top's final database, `signoff run` of the partition, the top and the ECO's configuration, and every own check on the ECO'd top (`scripts/own_checks.sh`, four at a time). The partition's sign-off run overlaps the top's flow; the patched synthesis and the ECO stage run beside the top's sign-off run, and the ECO's sign-off run and the own checks follow. It writes its duration to `build/signoff/duration.txt`. The partition's layout stages run on 8 threads (synthesis, floorplan and placement on 4), the top's on 12, the ECO on 4. The release 1.2 run took 5 h 6 min 19 s; the release 1.1 run, made before the ECO joined it (the old graph is `make signoff-base`), took 4 h 42 min 54 s |
+| `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants` on both levels, the lane test, the partition flow through placement with its checks, `signoff run --early` on both levels, the floorplan and scan target check, and the self-tests of the own checks |
+| `make signoff` | Every level from a clean checkout to GDS, `signoff run` of the partition and the top, and every own check on the routed top (`scripts/own_checks.sh`, four at a time). The partition's sign-off run overlaps the top's flow, and the own checks run beside the top's DRC deck. It writes its duration to `build/signoff/duration.txt`. The partition's layout stages run on 8 threads (synthesis, floorplan and placement on 4), the top's on 12 |
 | `make results` | The same as `make signoff`, then the layout pictures |
 | `make part-final`, `make top-final` | The flow of one level to GDS; a stage reruns only when the content of its inputs changes |
 | `make own-checks`, `make flat-timing`, `make own-link-loads`, `make own-port-budgets` | The own target checks, flat timing across both levels, the spill links' capacitance and slew, and both sides of every partition port budget, on the files that sign-off leaves in `build/signoff` |
-| `make views` | The hand-off views in `build/views`: the partition's, and the released top's from the ECO'd top (`VIEWS_TOP=base` writes the base top's): GDS, LEF, Liberty at slow, typical and fast, the final netlist, SPEF per corner and SDC per mode. The integration notes list which views changed in 1.2 |
+| `make views` | The hand-off views in `build/views`: GDS, LEF, Liberty at slow, typical and fast, the final netlist, SPEF per corner and SDC per mode (the top's also in capture) |
 | `make scan-shift-part`, `make scan-shift-top`, `make netlist-mbist` | Shift runs through every chain, and the MBIST runs of the testbench on the netlists |
 | `make idle-power`, `make four-state` | Idle against full-load power, and the four-state simulation after reset |
 | `make pictures` | The small layout pictures in `doc/images` |
-| `make eco-source`, `make eco-synth`, `make eco-layout` | The patched sources in `build/eco/src`, their synthesis, and the ECO stage on the top's final database (`ECO_START`) |
-| `make lane-test`, `make lane-test-frozen`, `make eco-equiv` | The lane test on the patched lanes, the same test seen to fail on the frozen lanes, and the lanes' equivalence with the first form of the gate-level patch |
+| `make lane-test` | The lane test of `fmu_ll_lane` and `fmu_ll_output` alone, with lists of up to 300 entries |
 
 CI runs `.ci/run`, which calls `make ci`.
 
@@ -210,11 +172,11 @@ CI runs `.ci/run`, which calls `make ci`.
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `tb/`, `model/` | Self-checking top-level testbench, its reference model, and the benches of the own checks |
-| `constraints/` | SDC of both levels, all three modes |
+| `constraints/` | SDC of both levels, in every mode |
 | `flow/` | ORFS synthesis settings, the Tcl stages of both levels and the make files of the own checks |
-| `scripts/` | Own target checks, flat timing, shift and netlist runs, layout pictures, and the record scripts that compare two runs (slacks, Liberty models, ECO nets) and write a release excerpt |
-| `signoff/`, `designs/` | Sign-off configuration of both levels and of the release 1.2 ECO, and the pending list; the `*.limits.toml` files are the specification's locked limits |
+| `scripts/` | Own target checks, flat timing, shift and netlist runs, layout pictures, and the record scripts that compare two runs (slacks, Liberty models) |
+| `signoff/`, `designs/` | Sign-off configuration of both levels and the pending list; the `*.limits.toml` files are the specification's locked limits |
 | `doc/` | Specification, interface guide, review table, integration notes |
 | `runs/` | Table of runs and a record of each run that decided something |
-| `eco/` | The release 1.2 patches of the RTL, the model and the testbench, which make applies to a copy |
-| `tests/cases/` | Bad inputs that each own check must reject, and the ECO's lane netlist scripts |
+| `eco/` | The release 1.2 ECO: its patches, make fragments, sign-off configuration and scripts, which run at tag `v1.2` |
+| `tests/cases/` | Bad inputs that each own check must reject, and the release 1.2 ECO's lane netlist scripts |
