@@ -17,7 +17,7 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 .PHONY: pictures views ci results signoff signoff-part signoff-top signoff-top-clear own-run own-targets own-targets-selftest own-probe-miss bench bench-part bench-top early early-part early-top targets targets-selftest clean
 
 # Continuous integration: the README's test command
-ci: bench part-place early targets targets-selftest own-selftest own-targets-selftest lane-test
+ci: bench part-place early targets targets-selftest own-selftest own-targets-selftest lane-test ring-probe ring-probe-selftest
 
 # Every result from committed files
 results: signoff pictures
@@ -167,6 +167,7 @@ include flow/fmu_part.mk
 include flow/fmu_top.mk
 include flow/views.mk
 include flow/lane_test.mk
+include flow/ring_probe.mk
 -include flow/scan.mk
 -include flow/targets.mk
 -include flow/budgets.mk

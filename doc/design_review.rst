@@ -5,7 +5,7 @@ Before any design work, the *FMU architecture plan* was reviewed against the
 *Ventnor-FMU requirements* by working concrete cases through it. The findings,
 R1 to R11, are set out in the *FMU architecture review*. A second review of
 the plan found five more cases. Each fix is now part of *Fail-bitmap
-sort-merge unit specification*, where D1 to D7 name the changes against the
+sort-merge unit specification*, where D1 to D8 name the changes against the
 plan. The covers are runs of the testbench (named as in the specification),
 assertions in the RTL and sign-off checks, and the test of the line-list
 lanes alone. All testbench runs pass on the
@@ -64,9 +64,16 @@ Review of the plan
      - The drain sorter takes bucket 0 of the next window while bucket 31 of
        the last is still leaving, so lines are cut.
      - high
-     - The next window enters the sorter and heads only after the final beat
-       of the last window has left on ``ms_*``.
-     - passes run
+     - A window's records leave on ``ms_*`` only after the final beat of the
+       last window. The next window may enter the drain sorter and the heads
+       while the last one is still merging (D8), but the sorter holds its
+       first bucket and the heads hold its words until the merge has ended
+       the last window, and until then every source shows the merge only the
+       last window's records.
+     - passes run, the hotbank run's hot-bucket measurements with their
+       lists checked against the model, and the assertions in the bucketer
+       (at most three windows between swap and last beat) and in the heads
+       (no run outstanding at a drain start)
    * - R5
      - With every fail reported twice, a lane that keeps one partition's list
        whole cannot fill the gaps, and the output falls to about 1.0 entry per
@@ -98,7 +105,9 @@ Review of the plan
        refill therefore alternates banks word by word. The head FIFOs hold
        spare words beyond one run, which lets a head ask for its next run
        before it runs dry. The output rate holds while the spilled share is at
-       most one minus the duplicate share.
+       most about 0.98 times one minus the duplicate share, because the bank
+       arbiters keep the banks at most about 98.6% busy (the specification,
+       section *Spill bank load*).
      - hotbank run (passes), and the testbench's timing of uncontended
        refills against 9 cycles at the end of every run except the one with
        faulty macros
@@ -315,10 +324,14 @@ with them.
        quarter duplicates in all four partitions and measures 2.0 entries per
        clock over 6,000 cycles (FIGURE hotbank_entries_per_cycle, bench run of
        01:00 on RTL d0ecf7b), with the fail ports taking about 0.5 records per
-       clock each. The lanes, not the drains, are therefore the limit. The
-       case with every fail sent twice was not measured. Overlapping windows
-       in the drain stays a possible improvement.
-     - hotbank run (passes, and the figure has no bar)
+       clock each. Most of its repeats fall in other windows, where they are
+       not dropped. With repeats in the same window the case holds: on the
+       RTL of tag v1.2 a hot bucket with one repeat in four among the last 8
+       records gave 1.6746 entries per clock. D8 overlaps a window's drain
+       start with the last window's merge, and the same load gives 2.0000
+       (bench runs of 2026-12-28 at dbdd20d). The case with every fail sent
+       twice was not measured.
+     - hotbank run, with its hot-bucket measurements held to 2.0 (passes)
    * - C2
      - After a core reset alone the builders could lose the thresholds that
        the ring holds.
@@ -447,3 +460,180 @@ landed. The reader worked cases through the RTL and ran nothing.
        with parasitics (own-checks of 14:46, idle power at 15:32), 10.0%
        on the sixth pass's (own-checks of 19:05) and 9.9% on the seventh
        pass's (own-checks of 02:50).
+
+Review of the overlapped drain start
+------------------------------------
+
+The overlapped drain start (D8 in the specification) changes the
+architecture after the plan, so it gets a review of its own. The cases below
+were worked through the RTL by reading: ``fmu_part`` with its bucketer,
+drain, heads, spill unit and stream, and the top's ``fmu_spill_link`` and
+``fmu_spill_alloc`` where they take the requests. Every case holds, and no
+fault was found. To find which runs reach each case, an instrumented
+build of the testbench at 3bebb9c (whose RTL is that of dbdd20d) counted the
+cases in each of the twelve runs, on each of the four partitions. The probe
+is not part of the repository. It also checked, in every run, that no refill
+request left a partition before the four write beats of its slot and that no
+clock-gate enable was low while a window waited, and it found neither. The
+testbench checks every list against the model, so a run that reaches a case
+also checks its outcome at the ports. All twelve runs passed in the probe
+build and in the bench runs of 2026-12-28 at dbdd20d, with every RTL
+assertion holding. The counts in the covers are the probe's, for each
+partition or as a range over the partitions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Answer
+     - Cover
+   * - G1
+     - Pass end comes while the closed window's third run is still being
+       sorted and sent. If the drain started at the swap, head 1 could send
+       a refill request for that run's slot before its write beats, and the
+       top would read a stale slot.
+     - high
+     - Holds. The swap marks the spill lanes that are busy, and the drain
+       starts only once every marked lane has cleared, one edge after the
+       link takes its last beat. The first refill request leaves the
+       partition at least 4 edges after that beat on the same port. Runs of
+       the next window, which start after the swap, are not marked and do
+       not hold the drain back. At the top, the link also offers a refill
+       word only once the slot's written bit is set.
+     - spill_end run (pass end in every cycle of a spill burst), and the
+       allocator's assertion that no refill reads a slot before its last
+       write beat, in every run. Drains started after marked runs had
+       left occur in all twelve runs (59 to 701 in the hotbank run).
+   * - G2
+     - A partition holds the slots of three windows: one merging, one
+       waiting and one filling. The model's bound of 14 runs a window would
+       then no longer keep an exact pass free of early closes for want of a
+       slot.
+     - medium
+     - Holds. The swap that starts a window's fill needs every run of the
+       window before the closed one to have been read back, and the top
+       frees a slot at the read of its last word. Only the filling window
+       and the one swapped before it hold slots, with at most 2 unspent
+       tokens inside the 32 guaranteed slots.
+     - hotbank run, passes with three runs in each of 16 buckets compared
+       exactly, and the exact passes of every run, which an early close
+       would mark partial
+   * - G3
+     - The last beat of one window is held in the stream by ``ms_ready``,
+       the next one merges and a third swaps. A fourth swap would overflow
+       the count of windows and close the window gate while beats remain.
+     - high
+     - Holds. A fourth window swaps only once the third has started to
+       merge, which needs the merge to end the second window at an edge
+       with ``ms_ready`` seen. The first window's last beat leaves at the
+       first such edge after its own merge end, and the second window needs
+       at least two more edges.
+     - the bucketer's assertion (at most three windows between swap and
+       last beat), in every run. A third window swaps only in the hotbank
+       run (10, 40, 61 and 0 times).
+   * - G4
+     - The waiting window closed by a pass end or early, behind a merging
+       window of another kind. If its marks replaced those of the merging
+       window at the swap, the last lists of that window would carry the
+       wrong ``ms_pass_end``, ``ms_partial`` or ``ms_colmajor``.
+     - high
+     - Holds. The marks pass from the close to the drain at the swap and to
+       the merge when the window starts merging. No further swap can
+       overwrite them first, because a swap needs no window waiting.
+     - passes run (waiting windows closed by a pass end, 38 to 43), hotbank
+       run (waiting windows closed early, 437 to 714) and workload run
+       (11 to 13)
+   * - G5
+     - The merge ends a window at the edge that loads the marks of the
+       waiting one, and the window's last beat leaves on ``ms_*`` one edge
+       later, so it could carry the next window's marks.
+     - high
+     - Holds. The stream registers the marks with the merge output at every
+       edge that it takes, and ``ms_*`` takes them from there. The last
+       beat carries the marks registered at the window's end, which are its
+       own.
+     - passes run (window ends with a waiting window of other marks, 36 to
+       43), reset_ring, spill_end and idle runs (22 to 36), with
+       ``ll_partial``, ``ll_pass_end`` and ``ll_colmajor`` checked on every
+       list
+   * - G6
+     - A core reset, or the core reset that starts an MBIST session, comes
+       while a window waits behind the merging one with refills in flight,
+       or while a swapped window waits for its runs to leave.
+     - high
+     - Holds. Every register added for the overlap (the waiting and window
+       counts, the held marks in the merge and the stream, the marked
+       lanes, the heads' walk flags and word counts) is cleared by the
+       partition's functional reset, which MBIST mode also asserts, and the
+       core reset also clears the top's links. The flags come out of reset
+       free for the first swap.
+     - reset_min runs (a window waiting behind the merging one at the reset,
+       once with seed 1 and three times with seed 2), and mbist run and
+       mbist run with faults, which enter MBIST from traffic (a swapped
+       window waiting for its runs at a core reset, on partition 1 in
+       each). No reset of the reset_core run falls while a window waits.
+   * - G7
+     - ``failP_last`` on an empty window behind a merging one. The empty
+       window has no bucket and no run, so its drain has loaded everything
+       and its heads have fetched everything at once, which could let the
+       next window swap and overwrite its marks while it waits.
+     - high
+     - Holds. The swap also needs no window waiting. When the merge ends the
+       last window, the empty one starts merging, every source reports done
+       a few edges later, and the stream sends one beat with ``ms_empty``
+       and ``ms_last`` and the window's own marks.
+     - foreign run (empty windows waiting, 3, 1, 3 and 3), and once in the
+       reset_min run with seed 1
+   * - G8
+     - A window with no spilled run waits behind one with three runs in a
+       bucket, or the reverse. The heads of the waiting window walk their
+       runs while the merging window's words are still in their FIFOs.
+     - medium
+     - Holds. A head with no run of the waiting window ends its walk at the
+       next edge and shows the merge the merging window's words, then done.
+       A head with runs counts the words of the waiting window and hides
+       them until the merge ends the last window. Either way the merging
+       window is merged from its own words alone.
+     - no runs behind three runs in the workload, spill_end, foreign,
+       hotbank, passes and reset_min runs, and the reverse in the reset_ring,
+       passes, hotbank and reset_min runs
+   * - G9
+     - The clock gates close while a window waits. The last window ends
+       with the closed one still waiting for its last run to leave, so the
+       drain, head and merge gates close, or they could close while a window
+       waits behind the merging one.
+     - high
+     - Holds. The drain, head and merge enable follows a drain start, a
+       window waiting behind the merging one and a merging window. The
+       window gate follows the count of windows between swap and last beat.
+       When a drain starts with the gates closed, they open one edge later.
+       The sorter first takes a record 4 edges after the start and a head
+       its first word 9 or more edges after its request, and the merge
+       holds its reset state until then.
+     - every run. No cycle in any run had a window waiting with the drain,
+       head and merge enable low, or a drain start pending with the window
+       enable low. The idle run covers the gates after a long idle gap.
+   * - G10
+     - A head FIFO holds the last words of the merging window and the first
+       of the waiting one. A word of the waiting window arrives at the edge
+       that ends the merge, or the merging window's last word leaves in the
+       same edge as one arrives.
+     - high
+     - Holds. The tables swap only once every run of the merging window has
+       been read back, so every word that arrives while a window waits is
+       the waiting window's. The count of its words clears at the end of the
+       merge, which leaves every word in the FIFO to the new merging window,
+       and the FIFO order keeps the merging window's words first.
+     - hotbank run (1,286 to 2,108 refill requests while a window waited),
+       workload run (47 to 55) and passes run (65 to 78)
+   * - G11
+     - Pass end comes while a spill burst still reads the closed table.
+       After the swap port B of that table serves the drain, and the read
+       data select follows the filling table.
+     - high
+     - Holds. The swap waits until the burst has read its last slot and the
+       three-stage read pipeline has captured the data.
+     - spill_end run (pass end in every cycle of a spill burst)

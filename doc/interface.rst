@@ -418,9 +418,18 @@ of the same pass closed early. A window closed by 1 or 2 with no record gives
 one beat with ``ms_empty`` = 1 and ``ms_last`` = 1, which becomes the empty
 entry at the output.
 
-A closed window drains only after all spills of its window have left the
-partition and the previous window's last beat has left on ``ms_*``. The ingest
-stalls from the close until the tables have swapped.
+The ingest stalls from the close until the tables have swapped. The tables
+swap once the spill bursts have read the closed table, the previous window's
+buckets have all passed through the drain sorter and its runs have all been
+read back, and no other window waits to merge. A closed window drains once all
+spills of its window have left the partition. Its drain may start while the
+previous window's records still leave on ``ms_*``, so its refill requests
+may appear on ``sp_req_*`` in that time. Its own records leave on ``ms_*``
+only after the previous window's last beat, so the windows of a partition
+leave in the order in which they closed. Because slots are freed as the
+previous window's runs are read back, an early close for want of a slot
+depends on the refills as well as on the spills. The rules of every port
+hold as stated in this guide.
 
 MBIST
 -----

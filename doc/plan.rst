@@ -128,7 +128,7 @@ Buckets that are still queued for a spill when their window closes are taken
 off the queue. Their records stay in the table and leave with its drain.
 
 With 256 slots the workload run no longer closes a window for want of a
-slot. The table below was counted by a probe in a private build of the
+slot. The table below was counted by an instrumented build of the
 workload run, on the RTL before and after commit d0ecf7b (run record *Spill
 slots of one run and the 910 um partition*). More buckets now reach their
 third run, which is the expected limit of a hot bucket.
@@ -157,13 +157,30 @@ records of one line over the lists of the pass.
 Drain
 ~~~~~
 
-A closed window drains only after every spill of its window has left the
-partition and the last beat of the previous window has left on ``ms_*``.
+When a window closes, the ingest stalls until the tables swap. The tables
+swap once all of the following hold:
+
+- The spill bursts of the closed window have read its table, and no read is
+  left in the three-stage read pipeline.
+- The drain has moved every bucket of the last window out of its sorter
+  into its output buffer, so the bucket counts are free.
+- Each head has requested every run of the last window and has none
+  outstanding, so the runs and their slots in the spill buffer are free.
+- No window waits behind the merging one, and no drain start is pending.
+
+The last window may still be merging at the swap. Runs of the closed window
+that are still being sorted or sent at the swap are marked in the spill unit
+until the link takes their last beat, and the window's drain starts once
+every marked run has left the partition. A refill request of a window
+therefore never reaches the top ahead of the write beats of its runs.
+
 Buckets are read in order through port B into the drain sorter, an insertion
 sorter one bucket deep. A bucket leaves only after all of its records have
 entered. Because every key of bucket b+1 exceeds every key of bucket b, the
 sorter takes in the next bucket while it gives out the current one, and its
-output is one sorted stream.
+output is one sorted stream. A drain may start while the merge still takes
+the last window. The window then waits behind it, as set out below, and its
+records leave on ``ms_*`` only after the last beat of the previous window.
 
 Merge and refill
 ~~~~~~~~~~~~~~~~
@@ -184,8 +201,37 @@ the partition must take every response beat. The spare words let the
 request go out while the last run is still being read. With a FIFO of
 RUN_WORDS alone, a head waits out the whole refill latency between two runs
 and the merge falls well short of one record per clock. Head 1 gets the
-larger FIFO because it replays the first run of every spilled bucket. The
-merged stream leaves on ``ms_*`` with its window marks.
+larger FIFO because it replays the first run of every spilled bucket.
+
+A window whose drain starts while the merge still takes the last window
+waits behind it. The drain reads its table and loads its first bucket into
+the sorter, but holds that bucket there until the merge has ended the last
+window. The heads request its runs under the same rules (one run outstanding
+for each head, and only when the FIFO can take all of it) and keep its words
+in their FIFOs behind those of the merging window. Each head counts the
+words of the waiting window. Until the merge ends the last window, every
+source shows the merge only that window's records and then reports done. At
+the edge that ends it, the waiting window becomes the merging one. The
+refills of a window therefore overlap the merge of the last one, and the
+merge does not wait out the refill latency at every window.
+
+At most one window waits. Because the tables swap only after every run of
+the last window has been read back, a partition holds the spill slots of two
+windows at most (the one filling and the one swapped before it). The model's
+bound of 14 runs for a window that must not close early for want of a slot
+(two windows in flight, with the unspent tokens, inside the 32 guaranteed
+slots) therefore holds. At most three windows lie between their swap and
+their last beat on ``ms_*``: one whose last beat is still in the stream, one
+merging and one waiting or about to start. An assertion in the bucketer
+checks this bound, and one in each head checks that a drain start finds no
+run outstanding.
+
+The merged stream leaves on ``ms_*`` with its window marks (``ms_partial``,
+``ms_pass_end`` and ``ms_colmajor``). The marks are taken when a window
+starts merging and travel with its records through the duplicate stage. They
+therefore stay constant over the beats of a window, although the marks of
+a waiting window are loaded at the edge that ends the merge of the last one,
+before the last one's final beat has left.
 
 Top
 ---
@@ -927,7 +973,8 @@ from a register.
    * - ``u_gate_window`` (partition)
      - ``window_awake``: a beat in the port register or the queue,
        ``tables_awake``, a spill starting or in progress, ``window_busy``
-       (from a window's swap until its last beat has left on ``ms_*``)
+       (while any window lies between its swap and its last beat on
+       ``ms_*``)
      - Control of the spill sorters, the drain and the heads, and the
        sending registers of the spill link and the merged stream
    * - ``g_table_gate`` (partition, one for each table)
@@ -938,8 +985,8 @@ from a register.
      - ``spill_awake``: a spill starting or in progress
      - Spill sorters and their input register
    * - ``u_gate_drain``, ``u_gate_heads``, ``u_gate_merge`` (partition)
-     - ``merge_awake``: a drain starting, or a window in the merge until its
-       end
+     - ``merge_awake``: a drain starting, a window waiting behind the
+       merging one, or a window in the merge until its end
      - Drain sorter with its skid queue and emit buffer, the words of the
        heads' prefetch FIFOs, and the merge-compare loop
    * - ``u_spill_clock_gate`` (top)
@@ -1243,6 +1290,24 @@ entries per clock. The queue then builds a reserve that covers the stalls of
 one partition at a window swap. Because entries of the two partitions may
 interleave, one partition fills the gaps that the other leaves.
 
+Each partition must also turn its windows over fast enough. When all records
+of a partition fall in one bucket (a dead word line or a hot bank), a window
+at a depth of 8 holds 32 records, 24 of them in three spilled runs. The fill
+then sets the window period: 32 writes, about 3 stall cycles at each of the
+three spills (a record for a full bucket waits 2 edges for the burst to start
+and then behind the burst's slot reads), the close, and 2 cycles to the
+swap. That is about 44 cycles, or up to 0.73 records per clock for each
+partition. The drain of the closed window starts about 7 cycles after the
+swap, when the beats of its third run have left, and the first words of its
+runs reach heads 1, 2 and 3 about 14, 22 and 31 cycles later, because the
+link at the top serves the three refills in turn. The merge of the last
+window (about 34 cycles) runs meanwhile, and the waiting window is merged
+right after it. These times were counted by an instrumented build of
+the testbench's hotbank run on the RTL of dbdd20d. Four hot partitions
+therefore offer about 2.9 records per clock, which is enough for 2 entries
+per clock up to a duplicate share of about 0.3, and the spill banks reach
+their limit first (see `Spill bank load`_).
+
 Measured rate
 ~~~~~~~~~~~~~
 
@@ -1262,6 +1327,32 @@ took about 0.53 records per clock. Even with ``ms_ready`` held at 1 the
 partitions then gave only 1.92 entries per clock. In the last row lanes 0
 and 1 each carry 10,000 entries in 10,000 cycles.
 
+The hotbank run measures a hot bucket in every partition, with repeats drawn
+from the last 8 records so that they fall in the same window (see `Testbench
+runs`_). The table compares the RTL of tag v1.2, in which a window entered
+the drain sorter and the heads only after the last window's final beat, with
+the overlapped drain start (`Changes against the architecture plan`_, D8).
+The output rates are from the same testbench, in the bench runs of
+2026-12-28 at dbdd20d (signoff fmu_top and fmu_part with ``--only
+bench,coverage,mutants``, both PASS) and on the RTL of tag v1.2. The window
+periods and bank loads were counted by an instrumented build of it.
+
+===============================================  ==============  ==============
+Hot bucket in every partition                    RTL of v1.2     RTL of dbdd20d
+===============================================  ==============  ==============
+Output, one repeat in four (d = 0.21)            1.6746          2.0000
+Output, one repeat in ten (d = 0.09)             1.8781          2.0000
+Window period in cycles, d = 0.21 and 0.09       60 and 62       44
+Records per clock per partition                  0.53 and 0.52   up to 0.73
+Spill banks busy, d = 0.21 and 0.09              80% and 77%     96.3% and 82.2%
+===============================================  ==============  ==============
+
+On the RTL of tag v1.2 a window cost the fill in series with the last
+window's drain, which spent 27 cycles from the swap to its first merge and
+32 cycles in the merge. The period of 44 cycles holds where the lane does not
+hold the partition back. The workload run and the dead word line
+measurement give 2.0000 on both.
+
 Spill bank load
 ~~~~~~~~~~~~~~~
 
@@ -1271,20 +1362,30 @@ the output runs at 2 entries per clock, the partitions merge 2 / (1 - d)
 records per clock, and with a spilled share s the banks carry 2s / (1 - d)
 words per clock.
 
-===========================================  ====  ====  ===============
+===========================================  ====  ====  ===================================
 Case                                         s     d     Words per clock
-===========================================  ====  ====  ===============
+===========================================  ====  ====  ===================================
 Hot bank in every partition, no duplicates   0.75  0     1.5 (75%)
-Hot bank, a quarter duplicates               0.75  0.25  2.0 (100%)
+Hot bank, a quarter duplicates               0.75  0.25  2.0 (100%), more than the banks
+                                                         deliver, so the output falls short
+                                                         of 2.0 (1.966 at d = 0.248)
 Long passes, few duplicates (estimate)       0.6   0.1   1.33 (67%)
-===========================================  ====  ====  ===============
+===========================================  ====  ====  ===================================
 
 A hot bucket that closes its window early has three of its four loads in
 spill slots, which gives s = 0.75. Only a contrived pattern, in which every
 bucket ends its window with full runs and nothing in the table, brings s near
-1. The output rate of 2 entries per clock therefore holds while s is at most
-1 - d. A hot bank with more duplicates than that is limited by the spill
-buffer, not by the lanes.
+1. The banks could carry the load of 2 entries per clock while s is at most
+1 - d, but their arbiters keep them at most about 98.6% busy. The output
+rate of 2 entries per clock therefore holds while s is at most about
+0.98 (1 - d), and it is not quite met at the edge of the region s = 1 - d.
+At s = 0.75 it holds up to a duplicate share of about 0.24 (banks 98.2%
+busy) and gives 1.966 entries per clock at d = 0.248 (banks 98.0% busy),
+with less at higher shares. These shares were measured with a hot bucket in
+every partition by a probe build of the testbench and are not among its
+runs, which hold d = 0.21 and 0.09 to 2.0. A hot bank with more duplicates
+than that is limited by the spill buffer, not by the lanes or the window
+turnover.
 
 Test
 ----
@@ -1327,7 +1428,20 @@ interface guide. Each run ends with BENCH PASS or BENCH FAIL.
        duplicates and partial marks against the model, and that no
        partition hangs. Then all four partitions are loaded with a dead word
        line and about a quarter duplicates, and the output rate is printed
-       as FIGURE hotbank_entries_per_cycle (no bar).
+       as FIGURE hotbank_entries_per_cycle (no bar). Its repeats are drawn
+       from the whole line, so most of them fall in other windows. The run
+       then resets the core and, with ``ll_ready`` held at 1 and every fail
+       port offering a record every clock, sends each partition a
+       row-major pass of 20,000 to 40,000 records in one bucket (site and
+       bank[3:1] fixed, the other 25 bits at random), in which one record in
+       four repeats one of the 8 records sent just before it. It counts the
+       output entries over 8,000 cycles after 4,000 cycles and prints
+       ``FIGURE hot_bucket_quarter_entries_per_cycle``. It does the same with
+       one repeat in ten and prints ``FIGURE
+       hot_bucket_tenth_entries_per_cycle``. Each rate is held to 2.0 by
+       the run itself, which fails below 16,000 entries. The lists of both
+       passes are checked against the model after the rest is cut and the
+       passes are closed.
    * - spill_end
      - Pass end in every cycle of a spill burst, and bursts of full buckets.
        Then ``ll_ready`` is held low while the partitions spill until the
@@ -1376,13 +1490,14 @@ interface guide. Each run ends with BENCH PASS or BENCH FAIL.
 
 In a two-state simulation a copy that changes between edges looks like one
 that changes at the next edge, and the testbench otherwise reads only the
-ports. An extra bench of the top's sign-off configuration therefore builds
-the same testbench with ``FMU_TB_PROBES`` defined and runs
-``+test=reset_ring_edge`` in the coverage and mutant checks: 8 ring resets at
-random points between core edges, in traffic. It reads the core copies of the
-thresholds and ``toggle_taken`` inside the design, fails on any change that
-is not at a ``core_clk`` edge, and requires the default within 6 core edges
-of each assertion.
+ports. ``make ring-probe`` therefore builds the same testbench with
+``FMU_TB_PROBES`` defined and runs ``+test=reset_ring_edge``: 8 ring resets
+at random points between core edges, in traffic. It reads the core copies of
+the thresholds and ``toggle_taken`` inside the design, fails on any change
+that is not at a ``core_clk`` edge, and requires the default within 6 core
+edges of each assertion. ``make ci`` runs it, and ``make ring-probe-selftest``
+shows it failing on a ring whose reset clears the copies at once
+(``tests/cases/fmu_ring_async_copies.sv``).
 
 An assertion in the RTL checks that no refill reads a slot before its last
 write beat, because the testbench sees only the ports of the top. The
@@ -1449,7 +1564,7 @@ has captured the results, a session needs ``ring_clk`` running and
 Changes against the architecture plan
 -------------------------------------
 
-This specification departs from the *FMU architecture plan* in seven places.
+This specification departs from the *FMU architecture plan* in eight places.
 D1, D3, D4 and D5 answer the five cases of a second review of the plan, which
 are kept with the first review in *Design review of the fail-bitmap sort-merge
 unit*. The units also differ from the plan where trial runs showed a need:
@@ -1513,3 +1628,17 @@ D7, spill words split over both banks
    run. Splitting every run word by word keeps the two banks evenly loaded
    whatever slots are in use, and lets a burst run at one word per edge while
    another engine uses the other bank.
+
+D8, drain start overlapped with the last window's merge
+   The plan, and the fix of finding R4 of the *FMU architecture review*, let
+   the next window enter the drain sorter and the heads only after the last
+   window's final record has left the merge. With a hot bucket in every
+   partition, the drain of each window, with the wait for the first words of
+   its three runs, then lies in series with the fill of the next, and the
+   output falls to 1.6746 entries per clock with one repeat in four among
+   the last 8 records (the hotbank run on the RTL of tag v1.2). Here a window
+   enters the sorter and the heads while the last one is still merging, held
+   back by the rules in `Drain`_ and `Merge and refill`_, so its refills
+   overlap the last window's merge. Its records still leave on ``ms_*`` only
+   after the last window's final beat, and the order of entries and the rules
+   of every port are those of the interface guide.

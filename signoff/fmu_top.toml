@@ -134,12 +134,3 @@ to = ["scan_out"]
 reason = "scan_out is read only in shift mode, where the ring registers shift on core_clk like every other scan flop; chain 18 may end on any ring register that the stitcher places last"
 
 
-# Ring resets between core edges
-# The testbench reads the core copies of the thresholds inside the design,
-# which the sign-off bench at the ports cannot, to show that a ring reset
-# changes them only at a core_clk edge.
-[[extra_bench]]
-top = "fmu_tb"
-files = ["model/fmu_model_pkg.sv", "tb/fmu_tb.sv"]
-defines = ["FMU_TB_PROBES"]
-plusargs = ["+test=reset_ring_edge"]

@@ -565,7 +565,7 @@ module fmu_tb;
   endfunction
 
   // Core copies of the thresholds, read inside the design
-  // Only the extra bench of the top's sign-off configuration defines FMU_TB_PROBES. The design's own runs
+  // Only make ring-probe defines FMU_TB_PROBES. The sign-off runs
   // stay at the ports, and the netlists of gate-level simulation have other names.
   bit         watch_copies = 0;
 
