@@ -1431,6 +1431,36 @@ worst over the slow and fast corners.
      - 0
      - 13 added, 0 removed, 1 resized, 0 moved, 42 nets rerouted
      - SIGNOFF PASS, 32 checks, DRC in 5,828 s; release 1.2, the make run of fd1f490, which ended at 00:24:46 after 5 h 6 min 19 s
+   * - bench fmu_top and fmu_part of 2026-12-28 at dbdd20d
+     - both
+     - bench, coverage, mutants
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - partition 657 lines, top 1,272 lines
+     - the overlapped drain start: hot bucket 2.0000 at one repeat in four and 2.0000 at one in ten (1.6746 and 1.8781 on the RTL of v1.2); coverage 100% and 99.66% (partition), 100% and 99.82% (top); mutants 93.3% and 95% (partition), 93.3% and 90% (top)
+   * - bench fmu_top and fmu_part of 2026-12-28 at dacf077
+     - both
+     - lock, design, bench, coverage, mutants
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - the partition passes every check run; the top's mutant check could not build the extra bench of the threshold probes inside the mutated design (dut.u_ring not found), so the probe moved to make ring-probe
+   * - CI dry run of badbe6d
+     - both
+     - CI
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 18 min 4 s
+     - exit 0 on a clean clone with an empty home folder, beside the partition flow of the release 1.3 make
 
 The percentages are the utilization of the free rows by the placed cells.
 The cells of a top run are the top's own cells, without the partitions.
