@@ -64,8 +64,10 @@ $(TOP_BUILD)/route.digest: $(TOP_BUILD)/grouted.odb $(TOP_CONFIG) $(TOP_SDC) $(T
 
 $(TOP_BUILD)/repaired.digest: $(TOP_BUILD)/routed.odb $(TOP_VIEWS)/fmu_part.lef $(TOP_CONFIG) $(TOP_SDC) \
   $(TOP_VIEW_FILES) $(addprefix flow/scripts/top_,load.tcl final.tcl timing.tcl) flow/scripts/electrical.tcl flow/scripts/spef_corners.tcl top-force
-$(TOP_BUILD)/final.digest: $(TOP_BUILD)/repaired.odb $(TOP_VIEWS)/fmu_part.lef $(TOP_CONFIG) $(TOP_SDC) \
-  $(TOP_VIEW_FILES) $(addprefix flow/scripts/top_,load.tcl eco.tcl timing.tcl stream.py) flow/scripts/electrical.tcl flow/scripts/spef_corners.tcl top-force
+$(TOP_BUILD)/eco.digest: $(TOP_BUILD)/repaired.odb $(TOP_VIEWS)/fmu_part.lef $(TOP_CONFIG) $(TOP_SDC) \
+  $(TOP_VIEW_FILES) $(addprefix flow/scripts/top_,load.tcl eco.tcl timing.tcl) flow/scripts/electrical.tcl flow/scripts/spef_corners.tcl top-force
+$(TOP_BUILD)/final.digest: $(TOP_BUILD)/eco.odb $(TOP_VIEWS)/fmu_part.lef $(TOP_CONFIG) $(TOP_SDC) \
+  $(TOP_VIEW_FILES) $(addprefix flow/scripts/top_,load.tcl touchup.tcl timing.tcl stream.py) flow/scripts/electrical.tcl flow/scripts/spef_corners.tcl top-force
 
 # The partition's GDS is read where it lies, never built from here, so it is
 # digested without being a prerequisite.
@@ -158,16 +160,22 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/route.digest
 # Repair the last misses on the routes, write the hand-off files and
 # stream the GDS with the partition's own layout in its four instances
 # The repair on the route stage's extraction is followed by an ECO on its
-# own extraction, each a stage of its own.
+# own extraction, and a touch-up on the ECO's, each a stage of its own.
 $(TOP_BUILD)/repaired.odb: $(TOP_BUILD)/repaired.digest
 	STAGE_IN=$(TOP_BUILD)/routed.odb STAGE_OUT=$(TOP_BUILD)/repaired.odb TOP_STAGE=repaired \
 	  TOP_CORNERS="slow fast" TOP_CLOCK_TREE_BUILT=1 \
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/6_repaired.log flow/scripts/top_final.tcl
 
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.digest
-	STAGE_IN=$(TOP_BUILD)/repaired.odb STAGE_OUT=$(TOP_BUILD)/final.odb TOP_STAGE=final \
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.digest
+	STAGE_IN=$(TOP_BUILD)/repaired.odb STAGE_OUT=$(TOP_BUILD)/eco.odb TOP_STAGE=eco \
 	  TOP_CORNERS="slow fast" TOP_CLOCK_TREE_BUILT=1 \
-	  $(TOP_OPENROAD) -log $(TOP_BUILD)/6_final.log flow/scripts/top_eco.tcl
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/6_eco.log flow/scripts/top_eco.tcl
+
+# Touch up what the ECO's reroute left near a limit, on its own extraction
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.digest
+	STAGE_IN=$(TOP_BUILD)/eco.odb STAGE_OUT=$(TOP_BUILD)/final.odb TOP_STAGE=final \
+	  TOP_CORNERS="slow fast" TOP_CLOCK_TREE_BUILT=1 \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/6_final.log flow/scripts/top_touchup.tcl
 	$(PYTHON_EXE) flow/scripts/top_stream.py $(TOP_BUILD)/final.def $(TOP_PART_GDS) $(TOP_VIEWS)/fmu_part.lef $@
 
 # Hold the placed top to its floorplan and scan targets

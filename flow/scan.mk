@@ -45,10 +45,11 @@ netlist-mbist:
 	  --threads $(SCAN_THREADS) \
 	  --work $(SCAN_BUILD)/mbist_$(notdir $(basename $(MBIST_TOP_NETLIST)))_$(notdir $(basename $(MBIST_PART_NETLIST)))
 
-# The shift run must fail on a broken scan input and on a dead scan enable
+# The shift run must fail on a broken scan input, on a dead scan enable and
+# on a cell whose pin directions the kit's Liberty does not give
 scan-selftest:
 	mkdir -p $(SCAN_BUILD)/selftest
-	for kind in data enable; do \
+	for kind in data enable cell; do \
 	  $(PYTHON) tests/cases/scan_break_link.py $(SCAN_PART_NETLIST) $(SCAN_BUILD)/selftest/broken_$$kind.v --break $$kind; \
 	  if $(PYTHON) scripts/scan_shift.py --level part --netlist $(SCAN_BUILD)/selftest/broken_$$kind.v \
 	    --work $(SCAN_BUILD)/selftest/$$kind > $(SCAN_BUILD)/selftest/$$kind.log 2>&1; then \
@@ -58,4 +59,5 @@ scan-selftest:
 	done
 	grep -q "breaks at" $(SCAN_BUILD)/selftest/data.log
 	grep -q "wrong bits" $(SCAN_BUILD)/selftest/enable.log
-	echo "scan-selftest: the shift run failed both broken netlists, as it must"
+	grep -q "no Liberty view of cell" $(SCAN_BUILD)/selftest/cell.log
+	echo "scan-selftest: the shift run failed all three broken netlists, as it must"

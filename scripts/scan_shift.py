@@ -11,8 +11,41 @@ KIT_VERILOG = os.path.join(os.environ.get("PDK_ROOT", "/nonexistent"), "ihp-sg13
 SRAM_VERILOG = os.path.join(os.environ.get("PDK_ROOT", "/nonexistent"), "ihp-sg13g2/libs.ref/sg13g2_sram/verilog")
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
-# Pins that drive a net, by cell family
-OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "L_HI", "L_LO", "GCLK", "A_DOUT", "B_DOUT", "COUT", "S", "SUM"}
+# The kit's Liberty views, which give each cell pin its direction
+# A pin name alone does not: S is the sum output of a half adder and the
+# select input of sg13g2_mux2_1.
+LIBERTY = [
+    os.path.join(os.environ.get("PDK_ROOT", "/nonexistent"), "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"),
+    os.path.join(os.environ.get("PDK_ROOT", "/nonexistent"), "ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib"),
+    os.path.join(os.environ.get("PDK_ROOT", "/nonexistent"), "ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib"),
+]
+_DIRECTIONS = {}
+
+
+def pin_directions():
+    """Read each Liberty cell's pin and bus directions, once."""
+    if _DIRECTIONS:
+        return _DIRECTIONS
+    for path in LIBERTY:
+        if not os.path.isfile(path):
+            raise Failure(f"no Liberty view {path}")
+        cell = pin = None
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r'\s*cell\s*\(\s*"?([\w$]+)"?\s*\)', line)
+                if match:
+                    cell, pin = match.group(1), None
+                    continue
+                match = re.match(r'\s*(pin|bus)\s*\(\s*"?([\w$]+)"?\s*\)', line)
+                if match:
+                    pin = match.group(2)
+                    continue
+                match = re.match(r'\s*direction\s*:\s*"?(\w+)"?\s*;', line)
+                if match and cell and pin:
+                    _DIRECTIONS.setdefault(cell, {}).setdefault(pin, match.group(1))
+    if not _DIRECTIONS:
+        raise Failure("no pin directions in the Liberty views")
+    return _DIRECTIONS
 BUFFERS = re.compile(r"sg13g2_(buf|clkbuf|dlygate|dlyb)")
 INVERTERS = re.compile(r"sg13g2_(inv|clkinv)")
 SCAN_FLOPS = re.compile(r"sg13g2_sdf")
@@ -127,9 +160,15 @@ class Level:
                 for offset, bit in enumerate(bits):
                     pin_bit = pin if width == 1 and cell not in blocks else f"{pin}[{width - 1 - offset}]"
                     connections[pin_bit] = bit
-                    driving = pin in OUTPUT_PINS
                     if cell in blocks:
                         driving = blocks[cell].ports.get(pin) == "output"
+                    else:
+                        directions = pin_directions()
+                        if cell not in directions:
+                            raise Failure(f"{name}: no Liberty view of cell {cell}")
+                        if pin not in directions[cell]:
+                            raise Failure(f"{name}: cell {cell} has no pin {pin} in its Liberty view")
+                        driving = directions[cell][pin] == "output"
                     if driving:
                         self.drivers[bit] = (cell, name, pin_bit)
             self.pins[name] = (cell, connections)
