@@ -1,4 +1,6 @@
 name,figure,value
+fmu_part,bench_hot_bucket_quarter_entries_per_cycle,2
+fmu_part,bench_hot_bucket_tenth_entries_per_cycle,2
 fmu_part,bench_hotbank_entries_per_cycle,2
 fmu_part,bench_idle_cycles,3000
 fmu_part,bench_idle_end_ns,26781
@@ -9,19 +11,21 @@ fmu_part,bench_refill_worst_cycles,9
 fmu_part,bench_refills_timed,3
 fmu_part,bench_workload_end_ns,102054
 fmu_part,bench_workload_start_ns,18706
-fmu_part,cell_area_um2,749634
+fmu_part,cell_area_um2,753867
 fmu_part,core_area_um2,1.73518e+06
 fmu_part,die_area_um2,1.75997e+06
-fmu_part,excepted_endpoints,2218
+fmu_part,excepted_endpoints,2280
 fmu_part,exceptions,11
-fmu_part,hold_slack_ns,0.099377
+fmu_part,hold_slack_ns,0.086878
 fmu_part,max_delays_ns,4
 fmu_part,period_ns,8.333
-fmu_part,power_mw,59.292
-fmu_part,setup_slack_ns,0.224134
-fmu_part,synth_cells,36096
-fmu_part,timed_endpoints,37749
-fmu_part,wire_length_um,2.07326e+06
+fmu_part,power_mw,59.7955
+fmu_part,setup_slack_ns,0.131025
+fmu_part,synth_cells,36326
+fmu_part,timed_endpoints,37942
+fmu_part,wire_length_um,2.1239e+06
+fmu_top,bench_hot_bucket_quarter_entries_per_cycle,2
+fmu_top,bench_hot_bucket_tenth_entries_per_cycle,2
 fmu_top,bench_hotbank_entries_per_cycle,2
 fmu_top,bench_idle_cycles,3000
 fmu_top,bench_idle_end_ns,26781
@@ -32,19 +36,19 @@ fmu_top,bench_refill_worst_cycles,9
 fmu_top,bench_refills_timed,3
 fmu_top,bench_workload_end_ns,102054
 fmu_top,bench_workload_start_ns,18706
-fmu_top,cell_area_um2,756296
+fmu_top,cell_area_um2,766490
 fmu_top,core_area_um2,9.28484e+06
 fmu_top,die_area_um2,9.55832e+06
-fmu_top,excepted_endpoints,3192
-fmu_top,exceptions,18
-fmu_top,hold_slack_ns,0.057307
+fmu_top,excepted_endpoints,5840
+fmu_top,exceptions,21
+fmu_top,hold_slack_ns,0.087942
 fmu_top,max_delays_ns,12.666
 fmu_top,period_ns,8.333
-fmu_top,power_mw,327.715
-fmu_top,setup_slack_ns,0.015459
-fmu_top,synth_cells,36230
-fmu_top,timed_endpoints,44000
-fmu_top,wire_length_um,3.13198e+06
+fmu_top,power_mw,331.576
+fmu_top,setup_slack_ns,0.068882
+fmu_top,synth_cells,36499
+fmu_top,timed_endpoints,58607
+fmu_top,wire_length_um,3.21769e+06
 fmu_top_eco,bench_hotbank_entries_per_cycle,2
 fmu_top_eco,bench_idle_cycles,3000
 fmu_top_eco,bench_idle_end_ns,26781
