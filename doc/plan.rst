@@ -923,6 +923,30 @@ branch's first buffer and 0.06 ns as its last. On the routes of run make
 signoff of bf72053, top, this brought the spread of the four pins from 0.073
 to 0.016 ns at the slow corner.
 
+The ECO stage routes its changes again, together with every net at a
+partition pin or a port, and that reroute can lengthen nets that no repair
+looked at. A touch-up stage therefore follows it on the ECO's own
+extraction and changes only the cells that it names. A driver above 80% of
+a slew or capacitance limit takes a buffer or inverter size whose limit is
+four times its load, or a ``sg13g2_buf_8`` beside it for all its loads; a
+``sg13g2_buf_1`` or ``sg13g2_buf_2`` that drives more than 30 fF on a
+functional path within 0.1 ns of missing setup becomes a ``sg13g2_buf_4``,
+and the repair sizes what is left; a gate input over the antenna ratio
+gets a diode beside it, and a buffer there a larger gate; and each ring
+output gets a ``sg13g2_dlygate4sd1_1`` ahead of its port buffer, for the
+hold of the ring outputs in shift and capture, where the ring registers
+run on core_clk and flat timing counts the partitions' registers in the
+mean clock arrival. Every other cell stays locked while the new and
+resized ones are legalized. In the make signoff of 3bebb9c the ECO's
+reroute took one net from 0.17 to 0.50 pF in a detour round a partition,
+and sign-off of that top read 8 pins over their slew limit, 11 over their
+capacitance limit, one input over the antenna ratio and setup at
+-0.065 ns, and flat timing read the ring outputs' hold at -0.014 ns in
+shift and capture at the fast corner. On the same ECO'd database the
+touch-up stage (top-final of 2026-12-28 15:33) left functional setup at
++0.069 ns, the worst slew at 81.4% and the worst capacitance at 81.9% of
+their limits, and no net over the antenna ratio.
+
 Inside the partition the tree builder builds one tree in clusters of at most 8
 sinks with a buffer every 100 um. Before it runs, a clock gate whose
 registers lie on both sides of the lower table gets a twin for the smaller

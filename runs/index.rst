@@ -1461,6 +1461,96 @@ worst over the slow and fast corners.
      - not run
      - 18 min 4 s
      - exit 0 on a clean clone with an empty home folder, beside the partition flow of the release 1.3 make
+   * - signoff fmu_part of 2026-12-28 09:57
+     - partition
+     - sign-off
+     - +0.131
+     - 0
+     - +0.087
+     - not run
+     - 0
+     - 36,326 synthesized, 33,088 logic
+     - SIGNOFF PASS, 30 checks, DRC in 2,582 s; release 1.3, first run (make signoff of 3bebb9c, pulled to badbe6d at 07:41 before any step read the changed files)
+   * - own-checks of 2026-12-28 11:59
+     - both
+     - own checks
+     - -0.065
+     - -0.121
+     - -0.014
+     - not run
+     - not run
+     - not run
+     - 10 of 13 pass; flat_timing fails on the top's setup miss and on the ring outputs' hold in shift and capture at fast; both shift runs fail on the shift script's own fault (a mux select read as an output), while every chain shifts its full length
+   * - signoff fmu_top of 2026-12-28 12:16
+     - top
+     - sign-off
+     - -0.065
+     - -0.121
+     - +0.074
+     - not run
+     - 0
+     - 36,499 synthesized, 28,254 logic, 43,444 placed
+     - SIGNOFF FAIL: slack (3 endpoints), electrical (8 slew and 11 capacitance pins, worst place15510/X 571 fF of 300) and antenna (bist_addr[1], 244 of 200), after the ECO stage's reroute; 28 checks pass, DRC in 4,965 s; the make ended at 12:16:07 after 4 h 46 min 59 s with exit 2
+   * - top-final of 2026-12-28 15:33
+     - top
+     - touch-up on the ECO's routes
+     - +0.069
+     - 0
+     - +0.087
+     - not run
+     - 0 markers
+     - 60 cells new, moved or resized; 42,115 cells
+     - make top-final at 5c368c6 on the first run's build; worst slew 81.4%, capacitance 81.9%, 0 pins above 90%, 0 nets over the antenna ratio
+   * - signoff-record fmu_part of 2026-12-28 15:36 and fmu_top of 15:46
+     - both
+     - record
+     - +0.131 and +0.069
+     - 0
+     - +0.087 and +0.088
+     - not run
+     - not run
+     - not run
+     - figures of the first run's partition and the touched-up top written to runs/signoff.csv (5e530d0)
+   * - CI dry run of 5e530d0
+     - both
+     - CI
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 15 min 35 s
+     - exit 0 on a clean clone with an empty home folder, beside the second run's partition sign-off
+   * - signoff fmu_part of 2026-12-28 16:41
+     - partition
+     - sign-off
+     - +0.131
+     - 0
+     - +0.087
+     - not run
+     - 0
+     - 36,326 synthesized, 33,088 logic
+     - SIGNOFF PASS, 30 checks, DRC in 2,487 s; release 1.3 (make signoff of 5e530d0)
+   * - own-checks of 2026-12-28 17:23
+     - both
+     - own checks
+     - +0.108
+     - 0
+     - +0.047
+     - not run
+     - not run
+     - not run
+     - all 13 pass; flat hold +0.048 ns in shift and capture at fast; both shift runs pass through every chain
+   * - signoff fmu_top of 2026-12-28 18:01
+     - top
+     - sign-off
+     - +0.069
+     - 0
+     - +0.088
+     - not run
+     - 0
+     - 36,499 synthesized, 28,254 logic, 43,468 placed
+     - SIGNOFF PASS, 31 checks, DRC in 4,781 s; release 1.3, the make signoff of 5e530d0, which ended at 18:01:07 after 2 h 1 min 27 s with exit 0
 
 The percentages are the utilization of the free rows by the placed cells.
 The cells of a top run are the top's own cells, without the partitions.
@@ -1496,3 +1586,4 @@ The runs that decided something have a record of their own:
 - *Release 1.1*
 - *Release 1.2 ECO, trials on release 1.1's top*
 - *Release 1.2*
+- *Release 1.3*

@@ -10,16 +10,22 @@ buffer with two output lanes, the shared memory BIST controller and a
 register ring on its own clock. The design targets IHP SG13G2 at 120 MHz,
 with twelve SRAM macros and its own MBIST and scan.
 
-![Routed partition of release 1.2, 960.00 x 1,833.30 um](doc/images/fmu_part_routed.png)
+![Routed partition of release 1.3, 960.00 x 1,833.30 um](doc/images/fmu_part_routed.png)
 
-![Routed top of release 1.2, 3,927 x 2,434 um, with the four partitions](doc/images/fmu_top_routed.png)
+![Routed top of release 1.3, 3,927 x 2,434 um, with the four partitions](doc/images/fmu_top_routed.png)
 
-**The sources at this commit are not yet signed off.** They are release 1.2
-(tag `v1.2`) with these changes:
+Release 1.3 is signed off at both levels: `make signoff` of 5e530d0
+exited 0 with SIGNOFF PASS on `fmu_part` and `fmu_top` and every own check
+passing. That make reused the stage databases that a `make signoff` of
+3bebb9c had built from an empty build folder and the touch-up stage that
+`make top-final` had run at 5c368c6, all of whose inputs had the same
+content at 5e530d0, and ran both sign-off runs, the views and the own
+checks (`runs/`, record *Release 1.3*). Against release 1.2 the release
+changes the RTL, the constraints and the flow:
 
-- The spare-threshold rule of release 1.2 (a threshold of 0xFF turns
-  must-repair off for lists of its key order), which release 1.2 made as an
-  ECO on its top, is part of the RTL, the model and the testbench.
+- The spare-threshold rule (a threshold of 0xFF turns must-repair off for
+  lists of its key order), which release 1.2 made as an ECO on its top, is
+  part of the RTL, the model and the testbench.
 - A window's drain start overlaps the last window's merge, so that a hot
   bucket in every partition keeps 2.0 entries per clock. With one repeat in
   four among the last 8 records the testbench measures 2.0000 (1.6746 on
@@ -30,68 +36,64 @@ with twelve SRAM macros and its own MBIST and scan.
 - A fourth top mode, `capture` (test_mode 1, scan_en 0, core_clk at up to
   25 MHz), is timed at sign-off and in flat timing, and the top's flow
   repairs its hold.
+- The top's flow ends with a touch-up stage on the ECO stage's own
+  extraction (the specification, section *Clock tree and power*).
 
-Both levels need a new layout for these changes. Until one `make signoff`
-of these sources passes, the last signed-off release is 1.2, whose run is
-recorded in *Release 1.2* in `runs/`, and the layout figures in the table
-below are release 1.2's. The release 1.2 ECO (the patches, make fragments,
-configuration and scripts now in `eco/`) runs at commit e48e4f9 (tag
-`v1.2`), where those files lie in `eco/`, `flow/`, `signoff/`, `designs/`
-and `scripts/`. Neither `make signoff` nor CI runs it.
+The release 1.2 ECO (the patches, make fragments, configuration and
+scripts now in `eco/`) runs at commit e48e4f9 (tag `v1.2`), where those
+files lie in `eco/`, `flow/`, `signoff/`, `designs/` and `scripts/`.
+Neither `make signoff` nor CI runs it, and the release 1.3 layout does not
+need it.
 
 ## Targets
 
-Until the next `make signoff`, every figure of a layout, a netlist or a
-sign-off run below is release 1.2's, on the sources of tag `v1.2`, not of
-this commit. They come from the release 1.2 run: its sign-off runs (signoff
-fmu_part of 2026-12-27 21:34, signoff fmu_top of 2026-12-28 00:00 on the base top
-and signoff fmu_top_eco of 2026-12-28 00:24 on the ECO'd top), the record runs
-beside the make (signoff-record fmu_part of 2026-12-27 21:03, fmu_top of
-22:45 and fmu_top_eco of 23:08, which wrote the figures to
-`runs/signoff.csv`), its own checks on the ECO'd top (own-checks of
-2026-12-28 00:04) and the final stages of its flow (part-final and top-final of
-2026-12-27, and eco-layout of 2026-12-27 22:47, for the electrical margins and
-read-pin loads). Where a row names the top, the figure is the ECO'd top's;
-the base top's figures are the same unless the row says otherwise. Timing
-is the sign-off command's, on extracted parasitics, with 5% OCV and the
-specification's uncertainty, at the slow (1.08 V, 125 C), typical and fast
-(1.32 V, -40 C) corners.
+The figures come from the release 1.3 run, the make signoff of 5e530d0
+(record *Release 1.3*): its sign-off runs (signoff fmu_part of 2026-12-28
+16:41 and signoff fmu_top of 2026-12-28 18:01), the record runs that wrote
+`runs/signoff.csv` (signoff-record fmu_part of 2026-12-28 15:36 and
+fmu_top of 15:46), its own checks (own-checks of 2026-12-28 17:23), the final
+stages of its flow for the electrical margins and read-pin loads
+(part-final of 2026-12-28 09:12 and top-final of 2026-12-28 15:33), and
+bench runs where the row says so. Timing is the sign-off command's, on
+extracted parasitics, with 5% OCV and the specification's uncertainty, at
+the slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C) corners.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Output rate, all four partitions loaded | at least 2.0 entries per cycle | 2.0 | testbench `test=workload`, signoff fmu_part of 2026-12-27 21:34 |
-| Refill latency without contention | at most 9 cycles | 9 (3 refills timed in each run, 11 in spill_end) | testbench, signoff fmu_part of 2026-12-27 21:34 |
-| MBIST of all twelve macros | under 20,000 cycles | 10,263 on the RTL and on the final netlists; a clean run passes all twelve, a stuck cell in each fails all twelve, and one in `u_part2.u_table1` is read on the ring as that macro alone | testbench `test=mbist`; netlist-mbist in own-checks of 2026-12-28 00:04 |
-| Output rate with a dead word line in every partition | no bar | 2.0 | testbench `test=hotbank` |
-| Output rate with a hot bucket in every partition, one repeat in four (d = 0.21, s = 0.75) and one in ten among the last 8 records | 2.0 entries per cycle, inside the region that the specification states | 2.0000 and 2.0000 on the RTL of this commit (1.6746 and 1.8781 on release 1.2's) | testbench `test=hotbank`, bench runs of 2026-12-28 at dbdd20d |
-| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks | signoff fmu_part of 2026-12-27 21:34 |
-| Partition setup slack | at least 0 | +0.329 ns in func and mbist at slow, +0.224 ns in shift | signoff fmu_part of 2026-12-27 21:34 |
-| Partition hold slack | at least 0 | +0.099 ns (fast), +0.272 ns (slow) | signoff fmu_part of 2026-12-27 21:34 |
-| Partition clock skew and clock-pin slew | port skew at most 0.5 ns, slew at most 150 ps at typical | port skew 0.170 ns, register spread 0.291 ns; slew 79.3 ps | signoff fmu_part of 2026-12-27 21:34 |
-| Partition slew and capacitance | Liberty's limits, and 10% below them on the final database | worst slew 0.518 of 0.595 ns (86.9%), worst capacitance 256.8 of 300 fF (85.6%), worst read pin 22.9 of 64 fF; every item passes | signoff fmu_part of 2026-12-27 21:34; part-final of 2026-12-27 20:43 |
-| Partition DRC, LVS, antenna, IR drop | clean, drop at most 2.0% | clean (DRC in 2,750 s), clean, clean, 0.152% | signoff fmu_part of 2026-12-27 21:34 |
-| Partition power | no bar | 59.29 mW (typical, workload activity) | signoff fmu_part of 2026-12-27 21:34 |
-| Top sign-off | SIGNOFF PASS | ECO'd top **SIGNOFF PASS**, 32 checks; base top **SIGNOFF PASS**, 31 checks | signoff fmu_top_eco of 2026-12-28 00:24; signoff fmu_top of 2026-12-28 00:00 |
-| Top setup slack | at least 0 | +0.015 ns in func and mbist at slow (link 1's `rotate[0]` to `read_written`), +2.228 ns in shift | signoff fmu_top_eco of 2026-12-28 00:24 |
-| Top hold slack | at least 0 | +0.151 ns (slow), +0.089 ns (fast, func), +0.057 ns (fast, shift) | signoff fmu_top_eco of 2026-12-28 00:24 |
-| Top slew, capacitance, fanout | Liberty's and the SDC's limits, and 10% below them on the final database | every item passes; worst slew 1.990 of 2.507 ns (79.4%), worst capacitance 281.6 of 300 fF (93.9%, 3 pins above 90%), read pins at most 12.1 of 64 fF | signoff fmu_top_eco of 2026-12-28 00:24; top-final of 2026-12-27 22:25 and eco-layout of 2026-12-27 22:47 |
-| Top DRC, LVS, IR drop, power | clean, drop at most 1.0% | clean (DRC in 5,828 s), clean, 0.273%, 327.7 mW | signoff fmu_top_eco of 2026-12-28 00:24 |
-| Flat timing across both levels | at least 0 in func, mbist and shift at slow and fast | setup +0.015 ns (func and mbist, slow), +2.267 ns (shift, slow); hold +0.151 ns (slow), +0.085 ns (func and mbist, fast), +0.027 ns (shift, fast) | flat-timing in own-checks of 2026-12-28 00:04 |
-| Clock insertion and skew across both levels | at most 5.1 ns and 0.7 ns | 3.469 ns and 0.434 ns (slow), 1.544 ns and 0.197 ns (fast) | own-clock-tree in own-checks of 2026-12-28 00:04 |
-| Spill-link loads | Liberty's limits | worst 0.2383 of 0.300 pF (link 2) and 1.6835 of 2.5074 ns (link 0) | own-link-loads in own-checks of 2026-12-28 00:04 |
-| Partition port budgets | both sides at least 0 | every group and side holds at slow and fast; the least are the partition's side of the spill output hold at fast (+0.021 ns) and the top's side of the fail input setup at slow (+0.137 ns) | own-port-budgets in own-checks of 2026-12-28 00:04 |
-| Scan chains | 4 a level, balanced within 10% | partition 4 x 1,425 to 1,426, top chains 16 to 19 of 1,508 to 1,509; shift through all 20 chains passes on the final netlists | scan-shift-part and scan-shift-top in own-checks of 2026-12-28 00:04 |
-| Four-state after reset | no control output unknown | 16,345 core edges checked, 0 unknown outputs, on the patched RTL, the patched synthesis and the ECO'd netlist | four-state in own-checks of 2026-12-28 00:04 |
-| Channels between partitions | at most 25 um | 15.36 um (3 channels) | own-channels in own-checks of 2026-12-28 00:04 |
-| Standard-cell utilization | 53% on the final database | partition 53.4%, top 53.2% | own-utilization in own-checks of 2026-12-28 00:04 |
-| TopMetal2 spacing (TM2.bR) | the kit's rule | no pair closer than 5 um beside a line wider than 5 um | own-metal-spacing in own-checks of 2026-12-28 00:04 |
-| Clock slew on the tree | the SDC's limits | the SDCs set no clock-path transition limit, so the own check has nothing to measure; sign-off's clock-pin slew is 79.3 ps (partition) and 74.3 ps (top) against 150 ps | own-clock-slew in own-checks of 2026-12-28 00:04; sign-off runs |
-| Idle standard-cell power | at most 15% of full load | 10.2% (32.675 of 320.122 mW, typical corner, final netlists with parasitics) | idle-power in own-checks of 2026-12-28 00:04 |
-| Outline | the specification's frozen outline | top 3,927 x 2,434 um (9,558,318 um2), partition 960.00 x 1,833.30 um (1,759,968 um2), both at their goals | signoff fmu_part of 2026-12-27 21:34; signoff fmu_top_eco of 2026-12-28 00:24 |
-| Coverage | 90% of lines and branches | partition lines 100%, branches 99.64%; top lines 100%, branches 99.82% | signoff fmu_part of 2026-12-27 21:34; signoff fmu_top_eco of 2026-12-28 00:24 |
-| Mutants | 85% of 30, 70% of 20 | partition 90% and 95%; top 93% and 90% | signoff fmu_part of 2026-12-27 21:34; signoff fmu_top_eco of 2026-12-28 00:24 |
-| Partition cells | estimate 16,000, at most 48,000 in the size check | 32,886 with buffers and ties aside (36,096 synthesized in all) | signoff fmu_part of 2026-12-27 21:34 |
-| Top's own cells | estimate 11,500, at most 34,500 in the size check | 27,873 with buffers and ties aside in the patched synthesis (36,123 synthesized in all, 42,774 placed); the base top 27,918 (36,230, 42,761) | signoff fmu_top_eco of 2026-12-28 00:24 |
+| Output rate, all four partitions loaded | at least 2.0 entries per cycle | 2.0 | testbench `test=workload`, signoff fmu_part of 2026-12-28 16:41 |
+| Refill latency without contention | at most 9 cycles | 9 (3 refills timed in each run, 11 in spill_end) | testbench, signoff fmu_part of 2026-12-28 16:41 |
+| MBIST of all twelve macros | under 20,000 cycles | 10,263 on the RTL and on the final netlists; a clean run passes all twelve, a stuck cell in each fails all twelve, and one in `u_part2.u_table1` is read on the ring as that macro alone | testbench `test=mbist`; netlist-mbist in own-checks of 2026-12-28 17:23 |
+| Output rate with a dead word line in every partition | no bar | 2.0 | testbench `test=hotbank`, signoff fmu_part of 2026-12-28 16:41 |
+| Output rate with a hot bucket in every partition, one repeat in four (d = 0.21, s = 0.75) and one in ten among the last 8 records | 2.0 entries per cycle, inside the region that the specification states | 2.0000 and 2.0000 (1.6746 and 1.8781 on release 1.2's RTL) | testbench `test=hotbank`, signoff fmu_part of 2026-12-28 16:41; bench runs of 2026-12-28 at dbdd20d for release 1.2's figures |
+| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks | signoff fmu_part of 2026-12-28 16:41 |
+| Partition setup slack | at least 0 | +0.327 ns in func and mbist at slow, +0.131 ns in shift | signoff fmu_part of 2026-12-28 16:41 |
+| Partition hold slack | at least 0 | +0.087 ns (fast), +0.217 ns (slow) | signoff fmu_part of 2026-12-28 16:41 |
+| Partition clock skew and clock-pin slew | port skew at most 0.5 ns, slew at most 150 ps at typical | port skew 0.161 ns, register spread 0.408 ns; slew 56.7 ps | signoff fmu_part of 2026-12-28 16:41 |
+| Partition slew and capacitance | Liberty's limits, and 10% below them on the final database | worst slew 0.513 of 0.595 ns (86.2%), worst capacitance 266.8 of 300 fF (88.9%), worst read pin 21.0 of 64 fF; every item passes | signoff fmu_part of 2026-12-28 16:41; part-final of 2026-12-28 09:12 |
+| Partition DRC, LVS, antenna, IR drop | clean, drop at most 2.0% | clean (DRC in 2,487 s), clean, clean, 0.122% | signoff fmu_part of 2026-12-28 16:41 |
+| Partition power | no bar | 59.80 mW (typical, workload activity) | signoff fmu_part of 2026-12-28 16:41 |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 31 checks | signoff fmu_top of 2026-12-28 18:01 |
+| Top setup slack | at least 0 | +0.069 ns in func and mbist at slow (link 1's `pending[1]` to `read_written`), +3.190 ns in shift and capture | signoff fmu_top of 2026-12-28 18:01 |
+| Top hold slack | at least 0 | +0.154 ns (slow), +0.088 ns (fast, every mode) | signoff fmu_top of 2026-12-28 18:01 |
+| Top clock skew and clock-pin slew | port skew at most 0.5 ns, slew at most 150 ps at typical | port skew 0.318 ns, register spread 0.649 ns; slew 88.3 ps | signoff fmu_top of 2026-12-28 18:01 |
+| Top slew, capacitance, fanout | Liberty's and the SDC's limits, and 10% below them on the final database | every item passes; worst slew 2.041 of 2.507 ns (81.4%), worst capacitance 245.6 of 300 fF (81.9%), 0 pins above 90%, read pins at most 12.6 of 64 fF | signoff fmu_top of 2026-12-28 18:01; top-final of 2026-12-28 15:33 |
+| Top DRC, LVS, antenna, IR drop, power | clean, drop at most 1.0% | clean (DRC in 4,781 s), clean, clean, 0.248%, 331.6 mW | signoff fmu_top of 2026-12-28 18:01 |
+| Flat timing across both levels | at least 0 in func, mbist, shift and capture at slow and fast | setup +0.108 ns (func and mbist, slow), +2.506 ns (shift and capture, slow); hold +0.154 ns (slow), +0.047 ns (func and mbist, fast), +0.048 ns (shift and capture, fast) | flat-timing in own-checks of 2026-12-28 17:23 |
+| Clock insertion and skew across both levels | at most 5.1 ns and 0.7 ns | 3.675 ns and 0.521 ns (slow), 1.681 ns and 0.299 ns (fast) | own-clock-tree in own-checks of 2026-12-28 17:23 |
+| Spill-link loads | Liberty's limits | worst 0.2225 of 0.300 pF (link 3) and 1.7990 of 2.5074 ns (link 3) | own-link-loads in own-checks of 2026-12-28 17:23 |
+| Partition port budgets | both sides at least 0 | every group and side holds at slow and fast; the least are the partition's side of the stream output hold (+0.014 ns) and of the spill output hold (+0.019 ns) at fast, and the top's side of the test input setup at slow (+0.057 ns) | own-port-budgets in own-checks of 2026-12-28 17:23 |
+| Scan chains | 4 a level, balanced within 10% | partition 4 x 1,431 to 1,432, top chains 16 to 19 of 1,509; shift through all 20 chains passes on the final netlists | scan-shift-part and scan-shift-top in own-checks of 2026-12-28 17:23 |
+| Four-state after reset | no control output unknown | 16,291 core edges checked, 0 unknown outputs, on the RTL, the synthesis and the final netlists | four-state in own-checks of 2026-12-28 17:23 |
+| Channels between partitions | at most 25 um | 15.36 um (3 channels) | own-channels in own-checks of 2026-12-28 17:23 |
+| Standard-cell utilization | 53% on the final database | partition 53.7%, top 53.9% | own-utilization in own-checks of 2026-12-28 17:23 |
+| TopMetal2 spacing (TM2.bR) | the kit's rule | no pair closer than 5 um beside a line wider than 5 um | own-metal-spacing in own-checks of 2026-12-28 17:23 |
+| Clock slew on the tree | the SDC's limits | the SDCs set no clock-path transition limit, so the own check has nothing to measure; sign-off's clock-pin slew is 56.7 ps (partition) and 88.3 ps (top) against 150 ps | own-clock-slew in own-checks of 2026-12-28 17:23; sign-off runs |
+| Idle standard-cell power | at most 15% of full load | 10.4% (34.034 of 326.026 mW, typical corner, final netlists with parasitics) | idle-power in own-checks of 2026-12-28 17:23 |
+| Outline | the specification's frozen outline | top 3,927 x 2,434 um (9,558,318 um2), partition 960.00 x 1,833.30 um (1,759,968 um2), both at their goals | signoff fmu_part of 2026-12-28 16:41; signoff fmu_top of 2026-12-28 18:01 |
+| Coverage | 90% of lines and branches | partition lines 100%, branches 99.66%; top lines 100%, branches 99.82% | signoff fmu_part of 2026-12-28 16:41; signoff fmu_top of 2026-12-28 18:01 |
+| Mutants | 85% of 30, 70% of 20 | partition 93.3% and 95%; top 93.3% and 90% | signoff fmu_part of 2026-12-28 16:41; signoff fmu_top of 2026-12-28 18:01 |
+| Partition cells | estimate 16,000, at most 48,000 in the size check | 33,088 with buffers and ties aside (36,326 synthesized in all) | signoff fmu_part of 2026-12-28 16:41 |
+| Top's own cells | estimate 11,500, at most 34,500 in the size check | 28,254 with buffers and ties aside (36,499 synthesized in all, 43,468 placed) | signoff fmu_top of 2026-12-28 18:01 |
 
 `BUCKET_DEPTH` is 8. Of the allowed 8 to 16 it comes nearest the estimate
 of 16,000 cells per partition, although none reaches it. The
@@ -102,12 +104,9 @@ drives them.
 
 Every failing item of the sign-off command and every own check that misses
 stands in `signoff/pending` with its figure and cause, or in this list.
-`signoff/pending` is empty.
+`signoff/pending` is empty: in the release 1.3 run every sign-off check
+and every own check passed.
 
-- The sources at this commit have not been through one `make signoff`. The
-  partition and the top need a new layout for the overlapped drain start,
-  the ring reset of the threshold copies and the 0xFF rule in the RTL, and
-  the capture mode is not yet timed on a layout.
 - At the edge of the region that the specification states, the output
   rate falls short of 2.0: with a hot bucket in every partition at
   s = 0.75, 2.0 holds to about d = 0.24, and a probe build of the
@@ -126,12 +125,20 @@ stands in `signoff/pending` with its figure and cause, or in this list.
   reset between the ring's sample of the session's end and its capture
   clears the collars' fail bits first, so the ring can capture torn
   results (STATUS 0x04 in place of 0x0C).
-- Release 1.2's open items stay with its record: the margins within
-  0.03 ns (top setup +0.015 ns on link 1, flat shift hold at fast
-  +0.027 ns, the partition's side of the spill output hold at fast
-  +0.021 ns), three top drivers above 90% of their capacitance limit, and
-  its ECO's unwritten planted faults. The next layout measures the margins
-  again.
+- The least margins of release 1.3 are under 0.03 ns: the partition's
+  side of the stream output hold (+0.014 ns) and of the spill output hold
+  (+0.019 ns) at fast in the port-budget check.
+- The top's layout closed only with the touch-up stage after its ECO
+  stage. The ECO stage's reroute of every net at a partition pin or port
+  can still lengthen a net that no repair looks at; the touch-up measures
+  the routes again, but its own reroute is followed only by its report and
+  by sign-off, not by another repair. A later run whose touch-up report
+  shows a pin above 90% of a limit needs another round.
+- The shift runs of the make signoff of 3bebb9c failed on a fault of the
+  shift script, not of the chains (record *Release 1.3*); the script now
+  reads pin directions from the kit's Liberty views.
+- Release 1.2's open items stay with its record, among them its ECO's
+  unwritten planted faults.
 - Fanout has no margin: every clock tree leaf drives up to the Liberty
   limit of 8 by design, and the flow's own report counts antenna diodes
   as loads where sign-off passes the net.
