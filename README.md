@@ -128,6 +128,12 @@ and every own check passed.
 - The least margins of release 1.3 are under 0.03 ns: the partition's
   side of the stream output hold (+0.014 ns) and of the spill output hold
   (+0.019 ns) at fast in the port-budget check.
+- No single `make signoff` has built release 1.3 from an empty build
+  folder. The make from an empty folder (of 3bebb9c) built every stage up
+  to the top's ECO stage and failed the top's sign-off; the touch-up stage
+  then ran on that build, and the passing make of 5e530d0 found every
+  stage up to date by the content of its inputs. A make from an empty
+  folder at this commit takes about five hours and has not been run.
 - The top's layout closed only with the touch-up stage after its ECO
   stage. The ECO stage's reroute of every net at a partition pin or port
   can still lengthen a net that no repair looks at; the touch-up measures
