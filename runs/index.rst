@@ -1551,6 +1551,16 @@ worst over the slow and fast corners.
      - 0
      - 36,499 synthesized, 28,254 logic, 43,468 placed
      - SIGNOFF PASS, 31 checks, DRC in 4,781 s; release 1.3, the make signoff of 5e530d0, which ended at 18:01:07 after 2 h 1 min 27 s with exit 0
+   * - CI dry run of da18492
+     - both
+     - CI
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 17 min 11 s
+     - exit 0 on a clean clone with an empty home folder, beside the partition flow of a make signoff from an empty folder, which had not ended when this record was written
 
 The percentages are the utilization of the free rows by the placed cells.
 The cells of a top run are the top's own cells, without the partitions.
