@@ -105,10 +105,11 @@ Review of the plan
        refill therefore alternates banks word by word. The head FIFOs hold
        spare words beyond one run, which lets a head ask for its next run
        before it runs dry. The output rate holds while the spilled share is at
-       most about 0.98 times one minus the duplicate share, because the bank
-       arbiters keep the banks at most about 98.6% busy (the specification,
-       section *Spill bank load*).
-     - hotbank run (passes), and the testbench's timing of uncontended
+       most 0.95 times one minus the duplicate share, measured at a spilled
+       share of 0.75, where it holds up to a duplicate share of 0.21 (the
+       specification, section *Spill bank load*).
+     - hotbank run (passes, with three hot bucket measurements at the
+       bound), and the testbench's timing of uncontended
        refills against 9 cycles at the end of every run except the one with
        faulty macros
    * - R8
@@ -192,7 +193,8 @@ Review of the plan
        runs*). It holds 12 runs, the sign-off's maximum, so the cases go
        inside the run of back-to-back passes: 0xFF in each key order alone
        against a low threshold of the other, a write of 0xFF and back in
-       mid-pass with the 6-edge window, and a threshold written to 0xFF
+       mid-pass with the window in which a write takes effect, and a
+       threshold written to 0xFF
        during a stall, which must leave the held flag. The two faulty
        patches were never planted in a netlist, so the cases were not seen
        to fail on them.
@@ -347,10 +349,12 @@ with them.
      - high
      - Fixed. ``mbist_done`` now rises only once the ring holds the
        results, and the ring clears them while a session runs.
-     - mbist run and mbist run with faults (pass at c440c96 with 10,263
-       cycles). The mbist run asserts the core reset before the first edge
-       after ``mbist_done``, checks the results held through it, and checks
-       that a second session shows them cleared while it runs.
+     - mbist run and mbist run with faults. The mbist run asserts the core
+       reset before the first edge after ``mbist_done``, checks the results
+       held through it, and checks that a second session shows them cleared
+       while it runs. ``make mbist-cut`` cuts sessions with a faulty macro at
+       each core edge from 44 before ``mbist_done`` to 4 after it, and each
+       must leave cleared results or the session's.
    * - C4
      - Early closes for want of a spill slot depend on timing, so the same
        input can give different windows.

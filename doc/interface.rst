@@ -117,8 +117,8 @@ The threshold applies as it stands when the last entry leaves, that is, at
 the core clock edge at which the last entry is loaded into the output
 registers and first appears on ``ll_*``. Its value while the earlier entries
 of the list leave does not matter. A threshold write reaches the lanes within
-6 core clock edges after the ``ring_clk`` edge that takes the data byte (see
-`Ring registers`_). A list whose last entry is loaded after the 6th such core
+9 core clock edges after the ``ring_clk`` edge that takes the data byte (see
+`Ring registers`_). A list whose last entry is loaded after the 9th such core
 clock edge is judged by the new value, and one whose last entry is loaded
 earlier by either the old or the new value. This holds for every write,
 including a write of 0xFF, a write from 0xFF back to another value, and a
@@ -250,9 +250,12 @@ The time that a threshold write takes to reach the lanes, the value that a
 list is judged by and the meaning of 0xFF are given in `Line-list output`_.
 
 MBIST_LO, MBIST_HI and STATUS bits 2 and 3 are captured in the ring domain
-when the session ends, and keep their values through a core reset.
-If ``mbist_done`` is still 1 after a ring reset alone, the results are
-captured again within 4 ``ring_clk`` edges.
+when the session ends, and keep their values through a core reset. The ring
+takes the fail bits when it sees the session's end and holds them only once
+it has seen the end still standing three ``ring_clk`` edges later, so a core
+reset in between leaves the results cleared and never torn. If
+``mbist_done`` is still 1 after a ring reset alone, the results are captured
+again within 7 ``ring_clk`` edges.
 
 Resets
 ------
@@ -438,7 +441,7 @@ With ``mbist_mode`` = 1 at the release of ``core_rst_n``, the controller
 starts 5 edges after the release. It runs March C- (10 operations a word) on
 port A of all twelve macros at once, and then on port B of the ten two-port
 macros. ``mbist_done`` rises once the last compare has been made and the ring
-holds the results, about 3 ``ring_clk`` periods later. The core reset that
+holds the results, about 6 ``ring_clk`` periods later. The core reset that
 ends the session may come in the first edge after it. Because of this wait, a
 session needs ``ring_clk`` running and ``ring_rst_n`` released before
 ``mbist_done`` can rise. ``mbist_done`` and ``mbist_fail`` hold until
@@ -446,7 +449,8 @@ session needs ``ring_clk`` running and ``ring_rst_n`` released before
 while a session runs, and they therefore give the last session that ended.
 A session cut short by a core reset leaves them cleared. They can instead
 stay unchanged when the cut comes within 3 ``ring_clk`` periods of its start,
-and hold its results when the cut comes after its last compare.
+and hold its results when the cut comes after its last compare. Once
+``mbist_done`` has risen they always hold its results.
 ``mbist_fail`` is 1 at ``mbist_done`` if any macro failed, and may rise
 earlier. A macro with a stuck cell sets only its bit in MBIST_LO or MBIST_HI,
 and STATUS then reads 0x0C after the session. Both are kept through the core

@@ -377,6 +377,30 @@ ring and the core domain:
 Each single-bit crossing goes through ``fmu_sync``. Multi-bit values cross
 only while they hold still, under a synchronized flag.
 
+A register that one reset clears asynchronously can change at any point of
+the cycle of a register outside that reset, so such a register takes it only
+under a protocol that drops a value taken while the reset asserts:
+
+- The core takes the ring-side thresholds into ``taken_row`` and
+  ``taken_col`` at the edge that sees the toggle change, and passes them to
+  the copies three edges later, only if the resampled ring reset
+  (``u_core_ring_level``), sampled at the edge after the take, is still
+  released. A ring reset in between drops the value, and the copies take the
+  default.
+- The ring takes the twelve fail bits into ``mbist_taken`` at the first
+  ``ring_clk`` edge that sees the session's end, and makes them the results
+  three edges later, only if ``session_done``, sampled at the edge after the
+  take, still stands. A core reset in between leaves the results cleared.
+- The core half of the snapshot takes the counters on an enable from
+  registers that the ring reset clears. The ring reads the copy only after
+  an acknowledge that follows the take, and the ring reset clears the ring
+  side's request and valid flag.
+
+``make reset-crossings`` elaborates the top and fails on any other register
+that samples a register which a reset that does not clear it clears
+asynchronously, apart from the first stages of synchronizers (see
+`Testbench runs`_).
+
 Clocks, resets and modes
 ------------------------
 
@@ -426,7 +450,8 @@ of the snapshot. In test mode the synchronizers pass the reset straight
 through, so that scan controls it. The core copies of the thresholds are not
 cleared by the reset. Two more ``core_clk`` stages (``u_core_ring_level``)
 sample the output of the core synchronizer, and the copies load the default
-at each core edge where that sample is low. The lanes and ``ll_repair``, which
+at each core edge where that sample is low. A threshold that the core took
+while the ring reset asserted is dropped (see `Register ring`_). The lanes and ``ll_repair``, which
 the ring reset does not clear, decode the copies without a register, so the
 copies must change only at a core edge.
 
@@ -1390,9 +1415,11 @@ words per clock.
 Case                                         s     d     Words per clock
 ===========================================  ====  ====  ===================================
 Hot bank in every partition, no duplicates   0.75  0     1.5 (75%)
+Hot bank, duplicates at the stated bound     0.75  0.21  1.90 (95%)
 Hot bank, a quarter duplicates               0.75  0.25  2.0 (100%), more than the banks
                                                          deliver, so the output falls short
-                                                         of 2.0 (1.966 at d = 0.248)
+                                                         of 2.0 (1.958 to 1.972 at d = 0.246
+                                                         to 0.255)
 Long passes, few duplicates (estimate)       0.6   0.1   1.33 (67%)
 ===========================================  ====  ====  ===================================
 
@@ -1400,16 +1427,36 @@ A hot bucket that closes its window early has three of its four loads in
 spill slots, which gives s = 0.75. Only a contrived pattern, in which every
 bucket ends its window with full runs and nothing in the table, brings s near
 1. The banks could carry the load of 2 entries per clock while s is at most
-1 - d, but their arbiters keep them at most about 98.6% busy. The output
-rate of 2 entries per clock therefore holds while s is at most about
-0.98 (1 - d), and it is not quite met at the edge of the region s = 1 - d.
-At s = 0.75 it holds up to a duplicate share of about 0.24 (banks 98.2%
-busy) and gives 1.966 entries per clock at d = 0.248 (banks 98.0% busy),
-with less at higher shares. These shares were measured with a hot bucket in
-every partition by a probe build of the testbench and are not among its
-runs, which hold d = 0.21 and 0.09 to 2.0. A hot bank with more duplicates
-than that is limited by the spill buffer, not by the lanes or the window
+1 - d, but the output falls short of 2.0 before they are full, when the
+spill arbiters and the refills meet. The stated region of 2 entries per
+clock is therefore s at most 0.95 (1 - d): at s = 0.75 that is a duplicate
+share of at most 0.21, where the banks carry 1.90 words per clock. The bound
+was measured at s = 0.75 only, and the factor 0.95 is carried over to other
+spilled shares without a measurement. A hot bank with more duplicates than
+that is limited by the spill buffer, not by the lanes or the window
 turnover.
+
+The table gives the measurement: the ``hot_bucket`` test of the testbench
+with one measurement per seed (``scripts/hot_bucket_sweep.sh``, record *Hot
+bucket bound*), a hot bucket in every partition, repeats drawn from the last
+8 records, and d taken as one less the entries over the records of the
+8,000 measured cycles. Every run at d up to 0.216 gave 2.0.
+
+================  ==============  ===========  ===========
+Repeats in 1,000  d               Runs at 2.0  Lowest rate
+================  ==============  ===========  ===========
+230               0.194 to 0.206  24 of 24     2.0000
+240               0.204 to 0.216  48 of 48     2.0000
+250               0.213 to 0.223  23 of 24     1.9985
+260               0.222 to 0.230  7 of 8       1.9795
+270               0.232 to 0.238  6 of 8       1.9591
+280               0.242 to 0.246  2 of 8       1.9627
+290               0.246 to 0.255  0 of 8       1.9578
+300               0.257 to 0.269  0 of 8       1.9211
+================  ==============  ===========  ===========
+
+The hotbank run holds three measurements at 230 repeats in 1,000 to 2.0
+(`Testbench runs`_).
 
 Test
 ----
@@ -1462,10 +1509,20 @@ interface guide. Each run ends with BENCH PASS or BENCH FAIL.
        output entries over 8,000 cycles after 4,000 cycles and prints
        ``FIGURE hot_bucket_quarter_entries_per_cycle``. It does the same with
        one repeat in ten and prints ``FIGURE
-       hot_bucket_tenth_entries_per_cycle``. Each rate is held to 2.0 by
-       the run itself, which fails below 16,000 entries. The lists of both
-       passes are checked against the model after the rest is cut and the
-       passes are closed.
+       hot_bucket_tenth_entries_per_cycle``. It then makes the same
+       measurement three times, each with new records, at 230 repeats in
+       1,000 records, which gives a duplicate share of about 0.20 in the
+       windows (0.194 to 0.206 over 24 seeds, record *Hot bucket bound*),
+       just inside the bound of 0.21 at s = 0.75 (see `Spill bank load`_),
+       and prints ``FIGURE hot_bucket_edge_N_entries_per_cycle`` for N = 1 to
+       3. Each measurement also prints the duplicate share, one less the
+       entries over the records taken in its 8,000 cycles. Each rate is held
+       to 2.0 by the run itself, which fails below 16,000 entries. The lists
+       of all passes are checked against the model after the rest is cut and
+       the passes are closed. The ``hot_bucket`` test, which is not among the
+       runs, makes the measurement alone at any share
+       (``+repeat_permille``, ``+measurements``) for
+       ``scripts/hot_bucket_sweep.sh``.
    * - spill_end
      - Pass end in every cycle of a spill burst, and bursts of full buckets.
        Then ``ll_ready`` is held low while the partitions spill until the
@@ -1476,10 +1533,10 @@ interface guide. Each run ends with BENCH PASS or BENCH FAIL.
      - Back-to-back short passes with alternating key order, and the same fail
        in both orders with both thresholds at 0. Checks ``ll_colmajor``,
        ``ll_pass_end`` and must-repair, and that a threshold write takes
-       effect within 6 core edges of the ``ring_clk`` edge that takes the
+       effect within 9 core edges of the ``ring_clk`` edge that takes the
        data byte. THRESH_ROW at 0xFF with THRESH_COL at 0x02, and
        then the reverse, flag only the lists of the order at 0x02. A list
-       whose last entry leaves more than 6 edges after a write of 0xFF, or of
+       whose last entry leaves more than 9 edges after a write of 0xFF, or of
        0x02 again, is judged by the new value. A flag held with ``ll_ready``
        at 0 stays 1 while its threshold is written to 0xFF.
    * - foreign
@@ -1522,6 +1579,35 @@ that is not at a ``core_clk`` edge, and requires the default within 6 core
 edges of each assertion. ``make ci`` runs it, and ``make ring-probe-selftest``
 shows it failing on a ring whose reset clears the copies at once
 (``tests/cases/fmu_ring_async_copies.sv``).
+
+``make mbist-cut`` runs the same build with ``+test=mbist_cut`` and a read
+data bit of ``u_llbuf0`` port A stuck at 1. After one whole session, which
+gives the edge of ``mbist_done`` after the core release, 49 sessions are each
+cut by a core reset at one core edge, from 44 edges before that edge to 4
+after it, with the ring's phase moved between sessions. After each cut the
+core leaves MBIST mode and the run reads STATUS, MBIST_LO and MBIST_HI: they
+must give either cleared results (0x00, 0x00, 0x00) or the session's (0x0C
+and the macro's bit), and the session's whenever ``mbist_done`` had risen
+before the cut, and both outcomes must occur. The whole session is also
+followed by a ring reset alone, after which STATUS must read 0x0C again.
+``make mbist-cut-selftest`` shows the run failing (STATUS 0x04 with no fail
+bit) on the ring of release 1.3, which takes the fail bits at the edge after
+it sees the session's end (``tests/cases/fmu_ring_unvalidated.sv``).
+
+A two-state simulation cannot show a register that samples another one while
+an asynchronous reset clears it. ``make reset-crossings``
+(``scripts/check_reset_crossings.py``) therefore elaborates the top's RTL
+with Yosys, with ``test_mode`` at 0, and follows the data, enable and
+synchronous-reset inputs of every register back through logic to the
+registers that drive them. A register belongs to the resets that clear it
+asynchronously, or, without one, to the reset of its clock. The check fails on
+a register that samples a register which a reset that it does not belong to
+clears asynchronously, unless it is the first stage of a synchronizer or is
+listed with its protocol in ``constraints/reset_crossings.allowed`` (the
+three takes of `Register ring`_), and on a listed name that no longer
+crosses. ``make reset-crossings-selftest`` shows it failing on the ring of
+release 1.3, where the core copies of the thresholds and ``mbist_result``
+sample the other reset's registers directly.
 
 An assertion in the RTL checks that no refill reads a slot before its last
 write beat, because the testbench sees only the ports of the top. The
@@ -1578,7 +1664,7 @@ March C- makes 10 operations on each of the 512 words. Port A of all twelve
 macros takes 5,120 cycles and port B of the ten two-port macros another
 5,120, which makes 10,240 cycles in all. The command bus, the collar
 registers, the read and the compare add 9 edges of pipeline, and
-``mbist_done`` then waits about 3 ``ring_clk`` periods until the ring holds
+``mbist_done`` then waits about 6 ``ring_clk`` periods until the ring holds
 the results. The mbist run counts 10,263 cycles against the limit of 20,000,
 on the RTL (run bench at c440c96) and on the final netlists (netlist-mbist
 in own-checks of 02:50). Because ``mbist_done`` rises only after the ring

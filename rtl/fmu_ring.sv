@@ -42,8 +42,13 @@ module fmu_ring
   logic        mbist_captured;
   logic        mbist_ended;
   logic [11:0] mbist_result;
+  logic [11:0] mbist_taken;
+  logic [1:0]  mbist_age;
   logic        toggle_seen;
   logic        toggle_taken;
+  logic [7:0]  taken_row;
+  logic [7:0]  taken_col;
+  logic [1:0]  taken_age;
 
   // Synchronize the ring reset into both domains
   fmu_reset_sync u_ring_reset (
@@ -148,21 +153,36 @@ module fmu_ring
     .q     (running_seen)
   );
 
+  // The core reset clears session_done and the fail bits asynchronously, at
+  // any point of the ring cycle. The fail bits are therefore taken at the
+  // first edge that sees the session's end, and they are held only if
+  // session_done, sampled at the next edge, still stands three edges later:
+  // the fail bits were then stable when they were taken. A core reset
+  // between the two samples leaves the results cleared.
   always_ff @(posedge ring_clk or negedge ring_reset_n) begin
     if (!ring_reset_n) begin
       mbist_captured <= 1'b0;
       mbist_ended <= 1'b0;
       mbist_result <= 12'd0;
+      mbist_taken <= 12'd0;
+      mbist_age <= 2'd0;
     end else if (running_seen) begin
       mbist_captured <= 1'b0;
       mbist_ended <= 1'b0;
       mbist_result <= 12'd0;
+      mbist_age <= 2'd0;
     end else if (!done_seen) begin
       mbist_captured <= 1'b0;
+      mbist_age <= 2'd0;
     end else if (!mbist_captured) begin
-      mbist_captured <= 1'b1;
-      mbist_ended <= 1'b1;
-      mbist_result <= mbist_fails;
+      if (mbist_age == 2'd0)
+        mbist_taken <= mbist_fails;
+      if (mbist_age == 2'd3) begin
+        mbist_captured <= 1'b1;
+        mbist_ended <= 1'b1;
+        mbist_result <= mbist_taken;
+      end
+      mbist_age <= mbist_age + 2'd1;
     end
   end
 
@@ -187,7 +207,7 @@ module fmu_ring
 
   // Copy the thresholds into the core domain. The toggle carries no
   // acknowledge: two threshold writes are at least two ring edges (80 ns)
-  // apart, and the copy is made within four core edges of the toggle.
+  // apart, and the copy is taken within four core edges of the toggle.
   fmu_sync u_toggle_sync (
     .clk   (core_clk),
     .rst_n (1'b1),
@@ -195,15 +215,29 @@ module fmu_ring
     .q     (toggle_seen)
   );
 
+  // The ring reset clears the ring-side thresholds asynchronously, at any
+  // point of the core cycle. A taken value therefore reaches the copies only
+  // if the resampled ring reset, sampled at the edge after the take, is still
+  // released three edges later; the value was then stable when it was taken.
+  // A ring reset between the two samples drops it, and the copies take the
+  // default.
   always_ff @(posedge core_clk) begin
     if (!core_ring_level_n) begin
       toggle_taken <= toggle_seen;
+      taken_age <= 2'd0;
       thresh_row <= THRESH_DEFAULT;
       thresh_col <= THRESH_DEFAULT;
     end else if (toggle_seen != toggle_taken) begin
       toggle_taken <= toggle_seen;
-      thresh_row <= thresh_row_ring;
-      thresh_col <= thresh_col_ring;
+      taken_row <= thresh_row_ring;
+      taken_col <= thresh_col_ring;
+      taken_age <= 2'd1;
+    end else if (taken_age == 2'd3) begin
+      taken_age <= 2'd0;
+      thresh_row <= taken_row;
+      thresh_col <= taken_col;
+    end else if (taken_age != 2'd0) begin
+      taken_age <= taken_age + 2'd1;
     end
   end
 

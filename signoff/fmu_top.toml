@@ -117,14 +117,14 @@ reason = "the snapshot copy is held on the core side from before the acknowledge
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.thresh_row_ring", "u_ring.thresh_col_ring"]
-to = ["u_ring.thresh_row", "u_ring.thresh_col"]
-reason = "the thresholds are written on ring_clk at least two ring edges apart and copied on core_clk when the synchronized toggle changes"
+to = ["u_ring.taken_row", "u_ring.taken_col"]
+reason = "the thresholds are written on ring_clk at least two ring edges apart and taken on core_clk when the synchronized toggle changes; the copies take them three edges later, only if the resampled ring reset is still released"
 
 [[crossing]]
 scheme = "qualified"
 from = ["mbist_fails", "u_llbuf0_collar.fail", "u_llbuf1_collar.fail", "u_spill0_collar.fail", "u_spill1_collar.fail"]
-to = ["u_ring.mbist_result"]
-reason = "the fail bits are sticky and stop changing before the session ends, and the ring captures them on the synchronized end of the session"
+to = ["u_ring.mbist_taken"]
+reason = "the fail bits are sticky and stop changing before the session ends; the ring takes them on the synchronized end of the session and makes them the results three edges later, only if the end still stands"
 
 # Scan outputs
 [[crossing]]

@@ -295,10 +295,16 @@ module fmu_tb;
   int       timed_part = -1;
   longint   first_out [BUCKETS];
 
-  // Threshold writes in the order the ring takes them
+  // Threshold writes in the order the ring takes them, each with the core edges within which it reaches the lanes
+  localparam int THRESH_WRITE_EDGES = 9;
+
+  // Repeats in 1000 records of the hot bucket run at the edge of the stated region
+  localparam int HOT_BUCKET_EDGE_PERMILLE = 230;
+  localparam int THRESH_RESET_EDGES = 6;
   typedef struct {
     longint cycle;
     int     value;
+    int     edges;
   } threshold_write_t;
 
   threshold_write_t threshold_writes [2][$];
@@ -314,7 +320,8 @@ module fmu_tb;
 
   // Judge a list by the threshold that stood at the edge that loaded its last entry into the port registers.
   // The outputs hold while ll_ready is 0, so no later edge can change the flag. A write reaches the lanes
-  // within 6 core edges, so a list loaded at one of those 6 edges may carry the old or the new value.
+  // within 9 core edges and a ring reset within 6, so a list loaded at one of those edges may carry the old or
+  // the new value.
   function automatic void judge_list(input entry_t entry);
     threshold_write_t writes [$] = threshold_writes[entry.colmajor];
     int               standing;
@@ -329,7 +336,7 @@ module fmu_tb;
     end
     standing = writes[0].value;
     for (int i = 1; i < writes.size(); i++)
-      if (ll_loaded_at > writes[i].cycle + 6) begin
+      if (ll_loaded_at > writes[i].cycle + writes[i].edges) begin
         standing = writes[i].value;
         if (ll_loaded_at <= writes[i].cycle + 20 &&
             must_repair(entry.count, writes[i].value) != must_repair(entry.count, writes[i - 1].value))
@@ -677,7 +684,8 @@ module fmu_tb;
     if (judge_lists && !captured.frame && !captured.dropped && ring_previous.frame && !ring_previous.dropped &&
         ring_previous.data[7] &&
         (ring_previous.data[6:0] == RING_THRESH_ROW || ring_previous.data[6:0] == RING_THRESH_COL))
-      threshold_writes[ring_previous.data[6:0] == RING_THRESH_COL].push_back('{cycle, int'(captured.data)});
+      threshold_writes[ring_previous.data[6:0] == RING_THRESH_COL].push_back('{cycle, int'(captured.data),
+                                                                          THRESH_WRITE_EDGES});
 
     ring_flight.push_back(captured);
     ring_previous = captured;
@@ -1167,6 +1175,151 @@ module fmu_tb;
         passes_around_faults(3, "passes clear of the faulty macros");
     endtask
 
+    // MBIST sessions with a faulty macro, each cut by a core reset at one core edge from 44 edges before the
+    // edge of mbist_done that a whole session gives to 4 edges after it. After each cut MBIST_LO, MBIST_HI and
+    // STATUS must give either cleared results or the session's, and the session's once mbist_done has risen.
+    // A whole session ahead of the cuts also times the ring's capture after a ring reset alone.
+    static task automatic run_mbist_cut();
+      longint reference;
+      longint done_edge;
+      int     cleared = 0;
+      int     held = 0;
+      int     after_done = 0;
+
+      start_up();
+      passes_skipped = 1;
+      if (faulty_macros == 0)
+        report_error("the mbist_cut run needs a faulty macro (+sram_fault)");
+      watchdog_cycles = 800000;
+      mbist_session(-1, reference);
+      if (reference < 0)
+        return;
+      ring_capture_after_reset();
+      for (longint cut = reference - 44; cut <= reference + 4; cut++) begin
+        mbist_session(cut, done_edge);
+        if (done_edge >= 0)
+          after_done++;
+        if (status_mbist == 8'h00)
+          cleared++;
+        else
+          held++;
+      end
+      $display("[%0.0f ns] %0d cut sessions around mbist_done at edge %0d: %0d left cleared, %0d holding %s, %0d %s",
+               $realtime, cleared + held, reference, cleared, held, "the session's results", after_done,
+               "cut after mbist_done");
+      $display("FIGURE mbist_cut_sessions %0d", cleared + held);
+      if (cleared == 0 || held == 0)
+        report_error("the cuts gave only one outcome, so they did not reach both sides of the capture");
+    endtask
+
+    // One MBIST session from a core reset, cut by another core reset asserted 1 ns after the core edge whose
+    // number after the release is cut (none for -1, which waits for mbist_done). The results are read on the
+    // ring after the core leaves MBIST mode, and status_mbist keeps the outcome read.
+    static task automatic mbist_session(input longint cut, output longint done_edge);
+      logic [7:0] status;
+      logic [7:0] low;
+      logic [7:0] high;
+      logic [11:0] results;
+
+      repeat (random_range(0, 4)) @(posedge core_clk);
+      #2;
+      core_reset_assert();
+      repeat (2) @(posedge core_clk);
+      #2 mbist_mode = 1;
+      repeat (2) @(posedge core_clk);
+      #2 core_rst_n = 1;
+      done_edge = -1;
+      if (cut < 0) begin
+        wait_mbist_done(done_edge);
+        if (done_edge < 0)
+          return;
+        @(posedge core_clk);
+      end else begin
+        while (edges_after_release < cut) begin
+          @(posedge core_clk);
+          #0.5;
+          if (mbist_done && done_edge < 0)
+            done_edge = edges_after_release;
+        end
+      end
+      #0.5;
+      core_reset_assert();
+      repeat (2) @(posedge core_clk);
+      #2 mbist_mode = 0;
+      repeat (2) @(posedge core_clk);
+      #2 core_rst_n = 1;
+      wait_ready();
+
+      // Either cleared or the session's results, and the session's once mbist_done has risen
+      ring_read(RING_STATUS, status);
+      ring_read(RING_MBIST_LO, low);
+      ring_read(RING_MBIST_HI, high);
+      results = {high[3:0], low};
+      if (status == 8'h0C && results == faulty_macros && high[7:4] == 4'h0)
+        status_mbist = 8'h0C;
+      else if (status == 8'h00 && results == 12'h000 && high[7:4] == 4'h0 && done_edge < 0)
+        status_mbist = 8'h00;
+      else
+        report_error($sformatf("%s %0d: STATUS %02h, MBIST_HI %02h, MBIST_LO %02h, expected %s%s",
+                               cut < 0 ? "whole session, core reset at edge" : "session cut at edge",
+                               cut < 0 ? done_edge + 1 : cut, status, high, low,
+                               done_edge < 0 ? "00, 00, 00 or " : "", $sformatf("0C, %02h, %02h", {4'h0,
+                               faulty_macros[11:8]}, faulty_macros[7:0])));
+      if (cut < 0)
+        $display("[%0.0f ns] whole session: mbist_done at edge %0d, STATUS %02h", $realtime, done_edge, status);
+    endtask
+
+    // Reset the ring alone while mbist_done stands, and count the ring_clk edges after the release until STATUS
+    // holds the results again. The results stand on the ring within 7 ring_clk edges of the release.
+    static task automatic ring_capture_after_reset();
+      logic [7:0] status;
+      longint     release_edge;
+      longint     read_edge;
+      int         tag;
+      bit         lost;
+
+      // Back into a whole session, which leaves mbist_done standing
+      repeat (random_range(0, 4)) @(posedge core_clk);
+      #2;
+      core_reset_assert();
+      repeat (2) @(posedge core_clk);
+      #2 mbist_mode = 1;
+      repeat (2) @(posedge core_clk);
+      #2 core_rst_n = 1;
+      begin
+        longint done_edge;
+        wait_mbist_done(done_edge);
+        if (done_edge < 0)
+          return;
+      end
+      @(posedge ring_clk);
+      #1;
+      ring_reset_assert();
+      #(3 * ring_period);
+      @(posedge ring_clk);
+      #2.5;
+      ring_rst_n = 1;
+      release_edge = ring_edge;
+      repeat (ring_release_edges) @(posedge ring_clk);
+      #0.5;
+      status = 8'h00;
+      while (status != 8'h0C && ring_edge < release_edge + 40) begin
+        tag = ring_issue(0, RING_STATUS, 8'(random_word()));
+        ring_wait(tag, status, lost);
+        read_edge = ring_capture[tag];
+      end
+      $display("[%0.0f ns] STATUS %02h read by the frame that the ring takes %0d ring_clk edges after the release",
+               $realtime, status, read_edge - release_edge);
+      if (status != 8'h0C)
+        report_error("the ring did not capture the results again after a ring reset alone");
+      core_reset_assert();
+      repeat (2) @(posedge core_clk);
+      #2 mbist_mode = 0;
+      repeat (2) @(posedge core_clk);
+      #2 core_rst_n = 1;
+      wait_ready();
+    endtask
+
     // Wait for mbist_done and check mbist_fail with it. The edge is counted from the core release.
     static task automatic wait_mbist_done(output longint done_edge);
       done_edge = -1;
@@ -1383,8 +1536,27 @@ module fmu_tb;
         report_error($sformatf("%0d passes are marked partial, expected only the 4 hot passes", passes_partial));
 
       measure_dead_line_rate();
-      measure_hot_bucket_rate(25, "hot_bucket_quarter");
-      measure_hot_bucket_rate(10, "hot_bucket_tenth");
+      measure_hot_bucket_rate(250, "hot_bucket_quarter");
+      measure_hot_bucket_rate(100, "hot_bucket_tenth");
+
+      // Three measurements at the duplicate share just inside the stated bound, each with new records
+      for (int i = 1; i <= 3; i++)
+        measure_hot_bucket_rate(HOT_BUCKET_EDGE_PERMILLE, $sformatf("hot_bucket_edge_%0d", i));
+    endtask
+
+    // The hot bucket measurement alone, for a probe of the bound that the specification states:
+    // +repeat_permille sets the repeats in 1000 records and +measurements the count, each from a core reset
+    // with new records
+    static task automatic run_hot_bucket();
+      int repeat_permille = HOT_BUCKET_EDGE_PERMILLE;
+      int measurements = 1;
+
+      void'($value$plusargs("repeat_permille=%d", repeat_permille));
+      void'($value$plusargs("measurements=%d", measurements));
+      start_up();
+      passes_skipped = 1;
+      for (int i = 1; i <= measurements; i++)
+        measure_hot_bucket_rate(repeat_permille, $sformatf("hot_bucket_edge_%0d", i));
     endtask
 
     // Measure output rate on dead word lines
@@ -1446,19 +1618,21 @@ module fmu_tb;
 
     // Measure output rate on one hot bucket in every partition, from a core reset. A repeat copies one of the
     // 8 records sent just before it, so that it falls in the same window and is dropped there.
-    static task automatic measure_hot_bucket_rate(input int repeat_percent, input string name);
+    static task automatic measure_hot_bucket_rate(input int repeat_permille, input string name);
       localparam int SETTLE = 4000;
       localparam int WINDOW = 8000;
       real rate;
+      real share;
+      int  records;
 
-      $display("[%0.0f ns] core reset ahead of a hot bucket, %0d%% repeats", $realtime, repeat_percent);
+      $display("[%0.0f ns] core reset ahead of a hot bucket, %0d repeats in 1000", $realtime, repeat_permille);
       @(posedge core_clk);
       #2;
       core_reset_assert();
       repeat (3) @(posedge core_clk);
       ll_ready_percent = 100;
       for (int p = 0; p < partitions; p++)
-        queue_hot_bucket_pass(p, repeat_percent);
+        queue_hot_bucket_pass(p, repeat_permille);
       #2 core_rst_n = 1;
 
       // Count entries over the window, from a fixed time after the release
@@ -1474,22 +1648,25 @@ module fmu_tb;
         if (offer[p].size() == 0)
           report_error($sformatf("partition %0d ran out of hot bucket records inside the measured window", p));
       rate = real'(measured_entries) / real'(WINDOW);
+      records = measured_records[0] + measured_records[1] + measured_records[2] + measured_records[3];
+      share = (records > 0) ? 1.0 - real'(measured_entries) / real'(records) : 1.0;
       $display("[%0.0f ns] %0d entries left in %0d cycles (lane 0 %0d, lane 1 %0d), records taken %0d %0d %0d %0d",
                $realtime, measured_entries, WINDOW, measured_lane[0], measured_lane[1], measured_records[0],
                measured_records[1], measured_records[2], measured_records[3]);
       $display("FIGURE %s_entries_per_cycle %0.4f", name, rate);
+      $display("FIGURE %s_duplicate_share %0.4f", name, share);
       if (measured_entries < 2 * WINDOW)
-        report_error($sformatf("hot bucket with %0d%% repeats gives %0.4f entries per clock, goal 2.0",
-                               repeat_percent, rate));
+        report_error($sformatf("hot bucket with %0d repeats in 1000 gives %0.4f entries per clock, goal 2.0",
+                               repeat_permille, rate));
 
       // Cut the rest and close the open passes
       stop_traffic();
       close_open_passes();
-      drain(20000, $sformatf("hot bucket passes, %0d%% repeats", repeat_percent));
+      drain(20000, $sformatf("hot bucket passes, %0d repeats in 1000", repeat_permille));
     endtask
 
     // Queue one row-major pass of 20,000 to 40,000 records in one bucket, site and bank[3:1] fixed
-    static function automatic void queue_hot_bucket_pass(input int part, input int repeat_percent);
+    static function automatic void queue_hot_bucket_pass(input int part, input int repeat_permille);
       logic [31:0] records [$];
       int          site = random_range(0, 3);
       int          bank_high = random_range(0, 7);
@@ -1497,7 +1674,7 @@ module fmu_tb;
 
       while (records.size() < count) begin
         logic [31:0] record = {part[1:0], site[1:0], bank_high[2:0], 25'(random_word())};
-        if (records.size() > 0 && chance(repeat_percent))
+        if (records.size() > 0 && int'(random_word() % 1000) < repeat_permille)
           record = records[records.size() - random_range(1, records.size() < 8 ? records.size() : 8)];
         records.push_back(record);
       end
@@ -2464,7 +2641,7 @@ module fmu_tb;
     static function automatic void start_judging();
       for (int order = 0; order < 2; order++) begin
         threshold_writes[order].delete();
-        threshold_writes[order].push_back('{cycle, threshold[order]});
+        threshold_writes[order].push_back('{cycle, threshold[order], 0});
       end
       lists_in_copy = 0;
       lists_judged_off = '{0, 0};
@@ -2635,7 +2812,7 @@ module fmu_tb;
       @(posedge ring_clk);
       #1;
       ring_reset_assert();
-      threshold_writes[0].push_back('{cycle, THRESH_DEFAULT});
+      threshold_writes[0].push_back('{cycle, THRESH_DEFAULT, THRESH_RESET_EDGES});
       $display("[%0.0f ns] ring reset at core edge %0d with THRESH_ROW at %02h", $realtime, cycle, THRESH_OFF);
       #(3 * ring_period);
       @(posedge ring_clk);
@@ -2692,7 +2869,7 @@ module fmu_tb;
 `endif
         ring_reset_assert();
         for (int order = 0; order < 2; order++)
-          threshold_writes[order].push_back('{cycle, THRESH_DEFAULT});
+          threshold_writes[order].push_back('{cycle, THRESH_DEFAULT, THRESH_RESET_EDGES});
         $display("[%0.0f ns] ring reset %0.3f ns after core edge %0d", $realtime, offset, cycle);
 
         // Count the core edges until the copies hold the default
@@ -2761,7 +2938,9 @@ module fmu_tb;
     case (test_name)
       "workload": steps::run_workload();
       "mbist": steps::run_mbist();
+      "mbist_cut": steps::run_mbist_cut();
       "hotbank": steps::run_hotbank();
+      "hot_bucket": steps::run_hot_bucket();
       "spill_end": steps::run_spill_end();
       "passes": steps::run_passes();
       "foreign": steps::run_foreign();

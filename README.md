@@ -168,7 +168,7 @@ to a scratch folder if you want the build outside the checkout.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants` on both levels, the lane test, the ring-reset probe and its self-test, the partition flow through placement with its checks, `signoff run --early` on both levels, the floorplan and scan target check, and the self-tests of the own checks |
+| `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants` on both levels, the lane test, the ring-reset probe, the MBIST cut run and the reset crossing check with their self-tests, the partition flow through placement with its checks, `signoff run --early` on both levels, the floorplan and scan target check, and the self-tests of the own checks |
 | `make signoff` | Every level from a clean checkout to GDS, `signoff run` of the partition and the top, and every own check on the routed top (`scripts/own_checks.sh`, four at a time). The partition's sign-off run overlaps the top's flow, and the own checks run beside the top's DRC deck. It writes its duration to `build/signoff/duration.txt`. The partition's layout stages run on 8 threads (synthesis, floorplan and placement on 4), the top's on 12 |
 | `make results` | The same as `make signoff`, then the layout pictures |
 | `make part-final`, `make top-final` | The flow of one level to GDS; a stage reruns only when the content of its inputs changes |
@@ -179,6 +179,8 @@ to a scratch folder if you want the build outside the checkout.
 | `make pictures` | The small layout pictures in `doc/images` |
 | `make lane-test` | The lane test of `fmu_ll_lane` and `fmu_ll_output` alone, with lists of up to 300 entries |
 | `make ring-probe`, `make ring-probe-selftest` | The testbench with probes of the core threshold copies, in ring resets between core edges, and the same run seen to fail on a ring that clears its copies at once |
+| `make mbist-cut`, `make mbist-cut-selftest` | MBIST sessions with a faulty macro cut by a core reset at each core edge around `mbist_done`, each of which must leave cleared results or the session's, and the same run seen to fail on the ring of release 1.3 |
+| `make reset-crossings`, `make reset-crossings-selftest` | The RTL check for registers that sample a register which another reset clears asynchronously, and the same check seen to fail on the ring of release 1.3 |
 
 CI runs `.ci/run`, which calls `make ci`.
 
