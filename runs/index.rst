@@ -1561,6 +1561,16 @@ worst over the slow and fast corners.
      - not run
      - 17 min 11 s
      - exit 0 on a clean clone with an empty home folder, beside the partition flow of a make signoff from an empty folder, which had not ended when this record was written
+   * - CI dry run of 52b93ea
+     - both
+     - CI
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 21 min 8 s
+     - exit 0 on a clean clone with an empty home folder, with the MBIST cut run, the reset crossing check and their self-tests, beside the partition flow of the make signoff of 52b93ea from an empty folder
 
 The percentages are the utilization of the free rows by the placed cells.
 The cells of a top run are the top's own cells, without the partitions.
@@ -1597,3 +1607,4 @@ The runs that decided something have a record of their own:
 - *Release 1.2 ECO, trials on release 1.1's top*
 - *Release 1.2*
 - *Release 1.3*
+- *Hot bucket bound*
