@@ -1,12 +1,20 @@
 name,figure,value
+fmu_part,bench_hot_bucket_edge_1_duplicate_share,0.1993
+fmu_part,bench_hot_bucket_edge_1_entries_per_cycle,2
+fmu_part,bench_hot_bucket_edge_2_duplicate_share,0.1996
+fmu_part,bench_hot_bucket_edge_2_entries_per_cycle,2
+fmu_part,bench_hot_bucket_edge_3_duplicate_share,0.1996
+fmu_part,bench_hot_bucket_edge_3_entries_per_cycle,2
+fmu_part,bench_hot_bucket_quarter_duplicate_share,0.2142
 fmu_part,bench_hot_bucket_quarter_entries_per_cycle,2
+fmu_part,bench_hot_bucket_tenth_duplicate_share,0.0852
 fmu_part,bench_hot_bucket_tenth_entries_per_cycle,2
 fmu_part,bench_hotbank_entries_per_cycle,2
 fmu_part,bench_idle_cycles,3000
 fmu_part,bench_idle_end_ns,26781
 fmu_part,bench_idle_start_ns,1779
 fmu_part,bench_ll_entries_per_cycle,2
-fmu_part,bench_mbist_cycles,10263
+fmu_part,bench_mbist_cycles,10277
 fmu_part,bench_refill_worst_cycles,9
 fmu_part,bench_refills_timed,3
 fmu_part,bench_workload_end_ns,102054
@@ -24,14 +32,22 @@ fmu_part,setup_slack_ns,0.131025
 fmu_part,synth_cells,36326
 fmu_part,timed_endpoints,37942
 fmu_part,wire_length_um,2.1239e+06
+fmu_top,bench_hot_bucket_edge_1_duplicate_share,0.1993
+fmu_top,bench_hot_bucket_edge_1_entries_per_cycle,2
+fmu_top,bench_hot_bucket_edge_2_duplicate_share,0.1996
+fmu_top,bench_hot_bucket_edge_2_entries_per_cycle,2
+fmu_top,bench_hot_bucket_edge_3_duplicate_share,0.1996
+fmu_top,bench_hot_bucket_edge_3_entries_per_cycle,2
+fmu_top,bench_hot_bucket_quarter_duplicate_share,0.2142
 fmu_top,bench_hot_bucket_quarter_entries_per_cycle,2
+fmu_top,bench_hot_bucket_tenth_duplicate_share,0.0852
 fmu_top,bench_hot_bucket_tenth_entries_per_cycle,2
 fmu_top,bench_hotbank_entries_per_cycle,2
 fmu_top,bench_idle_cycles,3000
 fmu_top,bench_idle_end_ns,26781
 fmu_top,bench_idle_start_ns,1779
 fmu_top,bench_ll_entries_per_cycle,2
-fmu_top,bench_mbist_cycles,10263
+fmu_top,bench_mbist_cycles,10277
 fmu_top,bench_refill_worst_cycles,9
 fmu_top,bench_refills_timed,3
 fmu_top,bench_workload_end_ns,102054
