@@ -1665,9 +1665,10 @@ macros takes 5,120 cycles and port B of the ten two-port macros another
 5,120, which makes 10,240 cycles in all. The command bus, the collar
 registers, the read and the compare add 9 edges of pipeline, and
 ``mbist_done`` then waits about 6 ``ring_clk`` periods until the ring holds
-the results. The mbist run counts 10,263 cycles against the limit of 20,000,
-on the RTL (run bench at c440c96) and on the final netlists (netlist-mbist
-in own-checks of 02:50). Because ``mbist_done`` rises only after the ring
+the results. The mbist run counts 10,277 cycles against the limit of 20,000,
+on the RTL (signoff fmu_part of 2026-12-28 22:35) and on the final netlists
+of release 1.4's first run (netlist-mbist in own-checks of 2026-12-29
+01:48). Because ``mbist_done`` rises only after the ring
 has captured the results, a session needs ``ring_clk`` running and
 ``ring_rst_n`` released.
 

@@ -1571,6 +1571,26 @@ worst over the slow and fast corners.
      - not run
      - 21 min 8 s
      - exit 0 on a clean clone with an empty home folder, with the MBIST cut run, the reset crossing check and their self-tests, beside the partition flow of the make signoff of 52b93ea from an empty folder
+   * - signoff fmu_part of 2026-12-28 22:35
+     - part
+     - sign-off
+     - +0.131
+     - 0.000
+     - +0.087
+     - 0
+     - 0
+     - 36,326 synthesized, 33,088 logic
+     - SIGNOFF PASS, 30 checks, DRC in 2,965 s; release 1.4 first run, the make signoff of 4f958c7 from an empty folder, on stage databases identical to release 1.3's
+   * - signoff fmu_top of 2026-12-29 02:06
+     - top
+     - sign-off
+     - -0.109
+     - -0.136
+     - +0.090
+     - 0
+     - 0
+     - 36,237 synthesized
+     - SIGNOFF FAIL: slack, electrical (15 slew pins), antenna (4 nets), record; the make signoff of 4f958c7 ended at 02:06:50 after 6 h 3 min 51 s with exit 2, own checks 11 of 13 (flat_timing -0.074 ns, idle_power crashed)
 
 The percentages are the utilization of the free rows by the placed cells.
 The cells of a top run are the top's own cells, without the partitions.
@@ -1608,3 +1628,4 @@ The runs that decided something have a record of their own:
 - *Release 1.2*
 - *Release 1.3*
 - *Hot bucket bound*
+- *Release 1.4, first run*

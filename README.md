@@ -39,6 +39,38 @@ changes the RTL, the constraints and the flow:
 - The top's flow ends with a touch-up stage on the ECO stage's own
   extraction (the specification, section *Clock tree and power*).
 
+The sources on main carry release 1.4, which is not signed off. Against
+release 1.3 it validates the ring's takes across the two resets and states
+the hot-bucket bound as a measured figure:
+
+- The ring takes the MBIST fail bits when it sees the session's end and
+  makes them the results only if the end, sampled after the take, still
+  stands three `ring_clk` edges later. A core reset between the ring's
+  sample and its capture leaves the results cleared, where release 1.3
+  could read STATUS 0x04 with no fail bit for a failing session.
+  `mbist_done` rises about 3 `ring_clk` periods later (mbist run 10,277
+  cycles).
+- The core takes a threshold write into a holding register and passes it
+  to the copies three core edges later, only if the resampled ring reset,
+  sampled after the take, is still released, so no core register samples
+  a ring-side threshold register while the ring reset clears it. A write
+  reaches the lanes within 9 core edges (6 in simulation, 3 in release
+  1.3).
+- The specification states the output-rate bound as a measured figure:
+  2 entries per clock hold while s is at most 0.95 (1 - d), that is up to
+  a duplicate share of 0.21 at s = 0.75 (record *Hot bucket bound*). The
+  hotbank run holds three measurements at d = 0.20 to 2.0.
+- `make ci` adds the MBIST cut run (`make mbist-cut`) and the reset
+  crossing check of the RTL (`make reset-crossings`), each with a
+  self-test on the ring of release 1.3.
+
+One `make signoff` of 4f958c7 from an empty build folder (record *Release
+1.4, first run*) signed off the partition (signoff fmu_part of 2026-12-28
+22:35, SIGNOFF PASS, with release 1.3's layout figures) but not the top,
+whose ECO stage left far more to mend than the touch-up could:
+signoff fmu_top of 2026-12-29 02:06 fails setup by 0.109 ns, 15 slew
+pins, 4 antenna nets and the record check. The figures below are still release 1.3's, on its RTL.
+
 The release 1.2 ECO (the patches, make fragments, configuration and
 scripts now in `eco/`) runs at commit e48e4f9 (tag `v1.2`), where those
 files lie in `eco/`, `flow/`, `signoff/`, `designs/` and `scripts/`.
@@ -62,7 +94,7 @@ the slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C) corners.
 | --- | --- | --- | --- |
 | Output rate, all four partitions loaded | at least 2.0 entries per cycle | 2.0 | testbench `test=workload`, signoff fmu_part of 2026-12-28 16:41 |
 | Refill latency without contention | at most 9 cycles | 9 (3 refills timed in each run, 11 in spill_end) | testbench, signoff fmu_part of 2026-12-28 16:41 |
-| MBIST of all twelve macros | under 20,000 cycles | 10,263 on the RTL and on the final netlists; a clean run passes all twelve, a stuck cell in each fails all twelve, and one in `u_part2.u_table1` is read on the ring as that macro alone | testbench `test=mbist`; netlist-mbist in own-checks of 2026-12-28 17:23 |
+| MBIST of all twelve macros | under 20,000 cycles | 10,263 on the RTL and on the final netlists of release 1.3 (10,277 on release 1.4's RTL and on the final netlists of its first run, netlist-mbist in own-checks of 2026-12-29 01:48); a clean run passes all twelve, a stuck cell in each fails all twelve, and one in `u_part2.u_table1` is read on the ring as that macro alone | testbench `test=mbist`; netlist-mbist in own-checks of 2026-12-28 17:23 |
 | Output rate with a dead word line in every partition | no bar | 2.0 | testbench `test=hotbank`, signoff fmu_part of 2026-12-28 16:41 |
 | Output rate with a hot bucket in every partition, one repeat in four (d = 0.21, s = 0.75) and one in ten among the last 8 records | 2.0 entries per cycle, inside the region that the specification states | 2.0000 and 2.0000 (1.6746 and 1.8781 on release 1.2's RTL) | testbench `test=hotbank`, signoff fmu_part of 2026-12-28 16:41; bench runs of 2026-12-28 at dbdd20d for release 1.2's figures |
 | Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks | signoff fmu_part of 2026-12-28 16:41 |
@@ -104,36 +136,37 @@ drives them.
 
 Every failing item of the sign-off command and every own check that misses
 stands in `signoff/pending` with its figure and cause, or in this list.
-`signoff/pending` is empty: in the release 1.3 run every sign-off check
-and every own check passed.
+In the release 1.3 run every sign-off check and every own check passed.
+`signoff/pending` holds the misses of release 1.4's first run.
 
-- At the edge of the region that the specification states, the output
-  rate falls short of 2.0: with a hot bucket in every partition at
-  s = 0.75, 2.0 holds to about d = 0.24, and a probe build of the
-  testbench gives 1.966 at d = 0.248. The spill banks reach about 98% of 2
-  words per clock there, not 100%. The testbench holds d = 0.21 and 0.09
-  to 2.0, and the probe's other shares are not in it.
-- The ring-side threshold registers (`thresh_row_ring`, `thresh_col_ring`)
-  are still cleared asynchronously by the ring reset. If `ring_rst_n` falls
-  within the setup window of the one core edge at which the core copies
-  take a threshold write (2 or 3 core edges after its data byte), the
-  copies can hold a mixed value for up to 2 core edges before they load
-  the default.
-- The interface guide (section *MBIST*) says that a session cut short by a
-  core reset after its last compare holds its results. The RTL holds them
-  only once the ring has captured them, when `mbist_done` rises. A core
-  reset between the ring's sample of the session's end and its capture
-  clears the collars' fail bits first, so the ring can capture torn
-  results (STATUS 0x04 in place of 0x0C).
+- Release 1.4's top is not signed off. In the make signoff of 4f958c7
+  (record *Release 1.4, first run*) the ECO stage's reroute left
+  functional setup at -6.561 ns and 156 pins above 90% of a slew or
+  capacitance limit; after the touch-up, signoff fmu_top of 2026-12-29
+  02:06 fails setup by 0.109 ns (link 2's `pending[1]` to
+  `read_written`), 15 pins over the slew limit (worst 5.77 ns of 2.507),
+  4 nets over the antenna ratio and the record check. Its rows stand in
+  `signoff/pending`. The top needs another repair round after the
+  touch-up, or an ECO stage that does not lengthen the nets it reroutes.
+- In the same run the own check `flat_timing` misses setup in func and
+  mbist at slow by 0.074 ns (2 endpoints, link 2's `pending[1]` to
+  `read_written`), and `idle_power` ended with `Error: stoll` in OpenSTA
+  after writing its activity dumps, with no figure; its cause is not
+  known. Both stand in `signoff/pending`.
+- Release 1.3's layout, the last signed off, carries the faults that
+  release 1.4 mends in the RTL: a core reset between the ring's sample of
+  the session's end and its capture could leave torn MBIST results
+  (STATUS 0x04 for a failing session), the ring-side threshold registers
+  could reach the core copies while the ring reset cleared them, and its
+  specification stated a hot-bucket bound (about d = 0.24 at s = 0.75)
+  that the design does not meet on every seed.
 - The least margins of release 1.3 are under 0.03 ns: the partition's
   side of the stream output hold (+0.014 ns) and of the spill output hold
   (+0.019 ns) at fast in the port-budget check.
-- No single `make signoff` has built release 1.3 from an empty build
-  folder. The make from an empty folder (of 3bebb9c) built every stage up
-  to the top's ECO stage and failed the top's sign-off; the touch-up stage
-  then ran on that build, and the passing make of 5e530d0 found every
-  stage up to date by the content of its inputs. A make from an empty
-  folder at this commit takes about five hours and has not been run.
+- No single `make signoff` has signed off a release from an empty build
+  folder since release 1.1. Release 1.3 passed in a make that reused the
+  stage databases of an earlier make, and the make of release 1.4 from an
+  empty folder failed the top.
 - The top's layout closed only with the touch-up stage after its ECO
   stage. The ECO stage's reroute of every net at a partition pin or port
   can still lengthen a net that no repair looks at; the touch-up measures
