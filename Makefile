@@ -17,7 +17,7 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 .PHONY: pictures views ci results signoff signoff-part signoff-top signoff-top-clear own-run own-targets own-targets-selftest own-probe-miss bench bench-part bench-top early early-part early-top targets targets-selftest clean
 
 # Continuous integration: the README's test command
-ci: bench part-place early targets targets-selftest own-selftest own-targets-selftest lane-test ring-probe ring-probe-selftest mbist-cut mbist-cut-selftest reset-crossings reset-crossings-selftest
+ci: bench part-place early targets targets-selftest own-selftest own-targets-selftest lane-test ring-probe ring-probe-selftest mbist-cut mbist-cut-selftest thresh-burst-selftest reset-crossings reset-crossings-selftest
 
 # Every result from committed files
 results: signoff pictures

@@ -386,7 +386,9 @@ under a protocol that drops a value taken while the reset asserts:
   the copies three edges later, only if the resampled ring reset
   (``u_core_ring_level``), sampled at the edge after the take, is still
   released. A ring reset in between drops the value, and the copies take the
-  default.
+  default. Each take moves through three stages of its own, each with a
+  valid bit, so a later write never delays an earlier one. This matters in
+  test mode, where frames can follow each other on consecutive core edges.
 - The ring takes the twelve fail bits into ``mbist_taken`` at the first
   ``ring_clk`` edge that sees the session's end, and makes them the results
   three edges later, only if ``session_done``, sampled at the edge after the
@@ -1558,7 +1560,10 @@ interface guide. Each run ends with BENCH PASS or BENCH FAIL.
        random points between two core edges, with both thresholds at 0x10
        and lists of 1 to 16 entries leaving: each list is judged by 0x10 or
        by the default, and by the default from the 7th edge after the
-       assertion.
+       assertion. In test mode, three threshold writes follow each other in
+       back-to-back frames (THRESH_ROW to 0xFF, then THRESH_COL to 0x05
+       twice). A list of one entry that is loaded at the 10th core edge after
+       the first write's data byte must leave with ``ll_repair`` at 0.
    * - reset_min
      - Each reset at its minimum length, alone and together, from a random
        start state, and asserted in each cycle of a snapshot, a threshold
@@ -1593,6 +1598,12 @@ followed by a ring reset alone, after which STATUS must read 0x0C again.
 ``make mbist-cut-selftest`` shows the run failing (STATUS 0x04 with no fail
 bit) on the ring of release 1.3, which takes the fail bits at the edge after
 it sees the session's end (``tests/cases/fmu_ring_unvalidated.sv``).
+
+``make thresh-burst`` runs ``+test=reset_ring`` on the same build, and
+``make thresh-burst-selftest`` shows its test-mode burst failing on a ring
+whose threshold take restarts at each write, so that a write followed by two
+more reaches the lanes only at the 10th core edge
+(``tests/cases/fmu_ring_restarted.sv``).
 
 A two-state simulation cannot show a register that samples another one while
 an asynchronous reset clears it. ``make reset-crossings``

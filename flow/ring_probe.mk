@@ -4,10 +4,12 @@ RING_PROBE_BUILD ?= build/ring_probe
 RING_PROBE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fmu_top.json"))["files"]))')
 RING_PROBE_TB := $(wildcard tb/models/*.sv) tb/probe_cells.sv tb/activity_clock_gates.sv model/fmu_model_pkg.sv tb/fmu_tb.sv
 RING_UNVALIDATED := tests/cases/fmu_ring_unvalidated.sv
+RING_RESTARTED := tests/cases/fmu_ring_restarted.sv
 # One faulty macro for the MBIST cut run: a read data bit of llbuf0 port A stuck at 1
 MBIST_CUT_FAULT := u_llbuf0:A:12:1
 
-.PHONY: ring-probe ring-probe-selftest mbist-cut mbist-cut-selftest reset-crossings reset-crossings-selftest
+.PHONY: ring-probe ring-probe-selftest mbist-cut mbist-cut-selftest thresh-burst thresh-burst-selftest \
+  reset-crossings reset-crossings-selftest
 
 # Build the testbench with its probes of the threshold copies, from the
 # sources in argument 2, into folder argument 1
@@ -28,6 +30,9 @@ $(RING_PROBE_BUILD)/bad/obj/bench: $(RING_PROBE_TB) $(RING_PROBE_RTL) tests/case
 
 $(RING_PROBE_BUILD)/unvalidated/obj/bench: $(RING_PROBE_TB) $(RING_PROBE_RTL) $(RING_UNVALIDATED)
 	$(call ring_probe_build,$(RING_PROBE_BUILD)/unvalidated,$(subst rtl/fmu_ring.sv,$(RING_UNVALIDATED),$(RING_PROBE_RTL)))
+
+$(RING_PROBE_BUILD)/restarted/obj/bench: $(RING_PROBE_TB) $(RING_PROBE_RTL) $(RING_RESTARTED)
+	$(call ring_probe_build,$(RING_PROBE_BUILD)/restarted,$(subst rtl/fmu_ring.sv,$(RING_RESTARTED),$(RING_PROBE_RTL)))
 
 # Assert ring_rst_n between core edges and read the core copies
 # A copy that changes between two core_clk edges fails the run.
@@ -64,6 +69,23 @@ mbist-cut-selftest: $(RING_PROBE_BUILD)/unvalidated/obj/bench
 	  tail -n 20 $(RING_PROBE_BUILD)/unvalidated/mbist_cut.log; echo "mbist-cut-selftest: the run passed a ring that captures torn results"; exit 1; fi
 	@grep -m1 "STATUS 04, MBIST_HI 00, MBIST_LO 00" $(RING_PROBE_BUILD)/unvalidated/mbist_cut.log
 	@echo "mbist-cut-selftest: the run failed the ring that captures torn results, as it must"
+
+# Threshold writes in back-to-back frames, made in the test-mode step of the
+# reset_ring run, where the ring runs on core_clk
+thresh-burst: $(RING_PROBE_BUILD)/run/obj/bench
+	$(RING_PROBE_BUILD)/run/obj/bench +test=reset_ring > $(RING_PROBE_BUILD)/run/thresh_burst.log 2>&1 || true
+	@grep "back-to-back\|data byte\|ERROR\|^BENCH" $(RING_PROBE_BUILD)/run/thresh_burst.log || true
+	@if ! grep -q "BENCH PASS" $(RING_PROBE_BUILD)/run/thresh_burst.log || grep -q "BENCH FAIL" $(RING_PROBE_BUILD)/run/thresh_burst.log; then \
+	  echo "thresh-burst: FAIL"; exit 1; fi
+	@echo "thresh-burst: PASS, a threshold write reaches the lanes in time with two more writes behind it"
+
+# The same run must fail on the ring whose threshold take restarts on each write
+thresh-burst-selftest: $(RING_PROBE_BUILD)/restarted/obj/bench
+	$(RING_PROBE_BUILD)/restarted/obj/bench +test=reset_ring > $(RING_PROBE_BUILD)/restarted/thresh_burst.log 2>&1 || true
+	@if grep -q "BENCH PASS" $(RING_PROBE_BUILD)/restarted/thresh_burst.log || ! grep -q "core edges after the data byte of THRESH_ROW" $(RING_PROBE_BUILD)/restarted/thresh_burst.log; then \
+	  tail -n 20 $(RING_PROBE_BUILD)/restarted/thresh_burst.log; echo "thresh-burst-selftest: the run passed a ring that restarts its threshold take"; exit 1; fi
+	@grep -m1 "core edges after the data byte of THRESH_ROW" $(RING_PROBE_BUILD)/restarted/thresh_burst.log
+	@echo "thresh-burst-selftest: the run failed the ring that restarts its threshold take, as it must"
 
 # No register samples a register of another reset without a synchronizer or
 # a listed protocol

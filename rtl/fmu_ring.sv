@@ -46,9 +46,13 @@ module fmu_ring
   logic [1:0]  mbist_age;
   logic        toggle_seen;
   logic        toggle_taken;
+  logic [2:0]  taken_valid;
   logic [7:0]  taken_row;
   logic [7:0]  taken_col;
-  logic [1:0]  taken_age;
+  logic [7:0]  taken_row_d1;
+  logic [7:0]  taken_col_d1;
+  logic [7:0]  taken_row_d2;
+  logic [7:0]  taken_col_d2;
 
   // Synchronize the ring reset into both domains
   fmu_reset_sync u_ring_reset (
@@ -206,8 +210,10 @@ module fmu_ring
   );
 
   // Copy the thresholds into the core domain. The toggle carries no
-  // acknowledge: two threshold writes are at least two ring edges (80 ns)
-  // apart, and the copy is taken within four core edges of the toggle.
+  // acknowledge: it changes once for each threshold write, and the ring-side
+  // value is taken at the first core edge that sees the change. Two writes
+  // are at least two ring edges apart, which is two core edges in test mode,
+  // where the ring runs on core_clk.
   fmu_sync u_toggle_sync (
     .clk   (core_clk),
     .rst_n (1'b1),
@@ -219,26 +225,35 @@ module fmu_ring
   // point of the core cycle. A taken value therefore reaches the copies only
   // if the resampled ring reset, sampled at the edge after the take, is still
   // released three edges later; the value was then stable when it was taken.
-  // A ring reset between the two samples drops it, and the copies take the
-  // default.
+  // A ring reset between the two samples drops every value in flight, and the
+  // copies take the default. Each take moves through three stages of its own
+  // with its own valid bit, so that a later take never holds back an earlier
+  // one: every take reaches the copies at the third edge after it.
   always_ff @(posedge core_clk) begin
     if (!core_ring_level_n) begin
       toggle_taken <= toggle_seen;
-      taken_age <= 2'd0;
+      taken_valid <= 3'b000;
       thresh_row <= THRESH_DEFAULT;
       thresh_col <= THRESH_DEFAULT;
-    end else if (toggle_seen != toggle_taken) begin
+    end else begin
       toggle_taken <= toggle_seen;
+      taken_valid <= {taken_valid[1:0], toggle_seen != toggle_taken};
+      if (taken_valid[2]) begin
+        thresh_row <= taken_row_d2;
+        thresh_col <= taken_col_d2;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (toggle_seen != toggle_taken) begin
       taken_row <= thresh_row_ring;
       taken_col <= thresh_col_ring;
-      taken_age <= 2'd1;
-    end else if (taken_age == 2'd3) begin
-      taken_age <= 2'd0;
-      thresh_row <= taken_row;
-      thresh_col <= taken_col;
-    end else if (taken_age != 2'd0) begin
-      taken_age <= taken_age + 2'd1;
     end
+    taken_row_d1 <= taken_row;
+    taken_col_d1 <= taken_col;
+    taken_row_d2 <= taken_row_d1;
+    taken_col_d2 <= taken_col_d1;
   end
 
 endmodule

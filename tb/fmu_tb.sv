@@ -317,6 +317,8 @@ module fmu_tb;
   int               lists_judged_on [2] = '{0, 0};
   int               lists_after_copy = 0;
   int               hold_flagged_lane = -1;
+  bit               ll_single_take = 0;
+  longint           ll_take_edge = -1;
 
   // Judge a list by the threshold that stood at the edge that loaded its last entry into the port registers.
   // The outputs hold while ll_ready is 0, so no later edge can change the flag. A write reaches the lanes
@@ -547,6 +549,10 @@ module fmu_tb;
     // Hold a flagged beat while a step asks for it
     if (hold_flagged_lane >= 0 && ll_valid && ll_repair[hold_flagged_lane])
       ll_ready = 0;
+
+    // Take a beat only at the chosen edge while a step asks for it
+    if (ll_single_take)
+      ll_ready = (cycle + 1 == ll_take_edge);
   endfunction
 
   initial begin
@@ -2411,6 +2417,7 @@ module fmu_tb;
       end
       drain(2000, "foreign records in test mode");
       check_drop_counts("test mode");
+      threshold_burst();
 
       // Leave test mode in both resets
       @(posedge core_clk);
@@ -2428,6 +2435,101 @@ module fmu_tb;
       start_up();
       check_ring_defaults("after test mode");
       exact_passes(1, "pass after test mode");
+    endtask
+
+    // Three threshold writes in back-to-back frames, with the ring on core_clk. The first list of a pass waits
+    // at the port, and the second is loaded at the first edge past the copy bound of the first write, so it must
+    // be judged by that write however many writes follow it.
+    static task automatic threshold_burst();
+      localparam int COLUMN_VALUE = 8'h05;
+      int          bucket = random_range(0, BUCKETS - 2);
+      logic [31:0] records [2];
+      int          tags [3];
+      longint      start;
+      longint      ring_start;
+      longint      data_edge;
+      longint      take_edge;
+      longint      write_edge;
+
+      $display("[%0.0f ns] threshold writes in back-to-back frames", $realtime);
+      set_thresholds(0, 0);
+      start_judging();
+      ll_single_take = 1;
+      ll_take_edge = -1;
+
+      // Queue two lists of one entry in adjacent buckets of partition 0
+      records[0] = {2'd0, 5'(bucket), 25'(random_word())};
+      records[1] = {2'd0, 5'(bucket + 1), 25'(random_word())};
+      queue_beat(0, records[0], 0, 0, 0);
+      queue_beat(0, records[1], 1, 0, 0);
+
+      // Wait for the first list, held at the port
+      start = cycle;
+      do begin
+        @(posedge core_clk);
+        #2;
+      end while (!(ll_valid && ll_keep[0]) && cycle - start < 2000);
+      if (!(ll_valid && ll_keep[0] && ll_end[0] && ll_data[31:0] == records[0])) begin
+        report_error($sformatf("the first list of bucket %0d did not reach lane 0 within 2000 cycles", bucket));
+        ll_single_take = 0;
+        drain(2000, "lists of the threshold burst");
+        judge_lists = 0;
+        return;
+      end
+      if (!ll_repair[0])
+        report_error("the first list of one entry is not flagged at threshold 00");
+
+      // Give the second list time to reach the lane behind it
+      repeat (40) @(posedge core_clk);
+      #2;
+      while (ring_waiting.size() > 0) begin
+        @(posedge core_clk);
+        #2;
+      end
+
+      // Send three frames on consecutive core edges and take one beat at the 10th edge after the first data byte
+      ring_start = ring_edge;
+      data_edge = cycle + 2;
+      take_edge = data_edge + THRESH_WRITE_EDGES + 1;
+      ll_take_edge = take_edge;
+      tags[0] = ring_issue(1, RING_THRESH_ROW, 8'(THRESH_OFF));
+      tags[1] = ring_issue(1, RING_THRESH_COL, 8'(COLUMN_VALUE));
+      tags[2] = ring_issue(1, RING_THRESH_COL, 8'(COLUMN_VALUE));
+      $display("[%0.0f ns] THRESH_ROW to %02h, then THRESH_COL to %02h twice, data bytes from core edge %0d", $realtime,
+               THRESH_OFF, COLUMN_VALUE, data_edge);
+
+      while (cycle < take_edge)
+        @(posedge core_clk);
+      #2;
+
+      // Check that the frames went out back to back and that the bench took the first write at its data byte
+      for (int i = 0; i < 3; i++)
+        if (!ring_capture.exists(tags[i]) || ring_capture[tags[i]] != ring_start + 2 * i + 2)
+          report_error($sformatf("threshold write %0d of the burst did not take its data byte at ring edge %0d", i + 1,
+                                 ring_start + 2 * i + 2));
+      write_edge = threshold_writes[0][threshold_writes[0].size() - 1].cycle;
+      if (write_edge != data_edge)
+        report_error($sformatf("the bench noted the THRESH_ROW write at core edge %0d, its data byte came at %0d",
+                               write_edge, data_edge));
+
+      // Check the second list, loaded at the take edge
+      if (!(ll_valid && ll_keep[0] && ll_end[0] && ll_data[31:0] == records[1]))
+        report_error($sformatf("the second list was not loaded at core edge %0d", take_edge));
+      else if (ll_repair[0])
+        report_error($sformatf("list loaded %0d core edges after the data byte of THRESH_ROW %02h has ll_repair=1, %s",
+                               take_edge - data_edge, THRESH_OFF, "with two more threshold writes in the next frames"));
+      $display("[%0.0f ns] list loaded at core edge %0d, %0d edges after the first data byte: ll_repair=%0d", $realtime,
+               take_edge, take_edge - data_edge, ll_repair[0]);
+
+      // Let the pass leave under the new values
+      threshold = '{THRESH_OFF, COLUMN_VALUE};
+      threshold_alternative = '{0, COLUMN_VALUE};
+      ll_single_take = 0;
+      drain(2000, "lists of the threshold burst");
+      judge_lists = 0;
+      threshold_alternative = threshold;
+      ring_expect(RING_THRESH_ROW, 8'(THRESH_OFF), "THRESH_ROW after the burst");
+      ring_expect(RING_THRESH_COL, 8'(COLUMN_VALUE), "THRESH_COL after the burst");
     endtask
 
     // Both resets at their minimum length, alone and together, across clock-crossing transfers
@@ -2822,8 +2924,13 @@ module fmu_tb;
       #0.5;
       ring_expect(RING_THRESH_ROW, THRESH_DEFAULT, "THRESH_ROW after the ring reset");
       threshold = '{THRESH_DEFAULT, THRESH_DEFAULT};
+
+      // Keep 0xFF as the other value for whole passes, since a pass can end after this point with its first lists
+      // left clear before the reset. The judge still holds each list to the value at its own edge.
+      threshold_alternative = '{THRESH_OFF, THRESH_DEFAULT};
       drain(20000, "passes across the ring reset");
       judge_lists = 0;
+      threshold_alternative = threshold;
 
       // Require row-major lists left clear before the reset and flagged after it
       $display("[%0.0f ns] row-major lists clear at %02h before the reset: %0d, flagged at %02h after it: %0d", $realtime,

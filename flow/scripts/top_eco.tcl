@@ -252,7 +252,7 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 2
 puts [format "top: setup %.3f ns, hold %.3f ns after the edits" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-detailed_placement
+legalize_changed $before
 
 # Unroute the nets of new, moved and resized cells
 set changed 0

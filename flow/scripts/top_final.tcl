@@ -109,7 +109,7 @@ if {$setup_worst < 0 || $hold_worst < 0 || $test_hold_worst < 0 || $electrical_m
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
   time_test_mode 0
   puts [format "top: flow-mode setup %.3f ns, hold %.3f ns after repair" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-  detailed_placement
+  legalize_changed $before
   set changed 0
   foreach inst [$block getInsts] {
     set name [$inst getName]

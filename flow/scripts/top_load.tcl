@@ -106,6 +106,31 @@ proc unroute_boundary_nets {} {
   puts "top: $count nets at block pins and ports to route again"
 }
 
+# Legalize the new and resized cells around the locked rest
+# On a routed database only the cells that a repair added or resized may
+# move. Legalized free, the ECO stage of 2026-12-29 moved 1,550 cells by up
+# to 45 um, and the incremental global route then sent their rerouted nets
+# over the partitions (a 830 um net got 8.5 mm of guides, 1.56 pF at the
+# slow corner). With the rest locked, 391 cells changed and no net was
+# detoured. BEFORE maps each cell's name to its location and master.
+proc legalize_changed {before} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Route in detail, then repair antennas on the routes
 # Each round takes the fillers out to make room for diodes, fills again
 # and lets the router join the diodes.

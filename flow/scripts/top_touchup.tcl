@@ -278,21 +278,7 @@ puts [format "touchup: functional setup %.3f ns, hold %.3f ns after the edits" \
   [functional_setup] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 # Legalize the new and resized cells around the locked rest
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
-  }
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalize_changed $before
 
 # Unroute the nets of new, moved and resized cells
 set changed 0

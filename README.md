@@ -53,16 +53,24 @@ the hot-bucket bound as a measured figure:
 - The core takes a threshold write into a holding register and passes it
   to the copies three core edges later, only if the resampled ring reset,
   sampled after the take, is still released, so no core register samples
-  a ring-side threshold register while the ring reset clears it. A write
-  reaches the lanes within 9 core edges (6 in simulation, 3 in release
-  1.3).
+  a ring-side threshold register while the ring reset clears it. Each
+  take moves through three stages of its own, so a write reaches the lanes
+  within 9 core edges whatever frames follow it, also in test mode, where
+  the ring runs on `core_clk` (6 in simulation, 3 in release 1.3).
 - The specification states the output-rate bound as a measured figure:
   2 entries per clock hold while s is at most 0.95 (1 - d), that is up to
   a duplicate share of 0.21 at s = 0.75 (record *Hot bucket bound*). The
   hotbank run holds three measurements at d = 0.20 to 2.0.
 - `make ci` adds the MBIST cut run (`make mbist-cut`) and the reset
   crossing check of the RTL (`make reset-crossings`), each with a
-  self-test on the ring of release 1.3.
+  self-test on the ring of release 1.3, and the self-test of the
+  back-to-back threshold writes of the reset_ring run
+  (`make thresh-burst-selftest`).
+- The top's repair, ECO and touch-up stages legalize only the cells that
+  they add or resize, with the rest locked, so that the incremental global
+  route no longer detours the nets of cells moved by legalization.
+- The activity dumps for the idle-power check hold the netlists' nets
+  only, since the timer could not parse the testbench's wide values.
 
 One `make signoff` of 4f958c7 from an empty build folder (record *Release
 1.4, first run*) signed off the partition (signoff fmu_part of 2026-12-28
@@ -213,6 +221,7 @@ to a scratch folder if you want the build outside the checkout.
 | `make lane-test` | The lane test of `fmu_ll_lane` and `fmu_ll_output` alone, with lists of up to 300 entries |
 | `make ring-probe`, `make ring-probe-selftest` | The testbench with probes of the core threshold copies, in ring resets between core edges, and the same run seen to fail on a ring that clears its copies at once |
 | `make mbist-cut`, `make mbist-cut-selftest` | MBIST sessions with a faulty macro cut by a core reset at each core edge around `mbist_done`, each of which must leave cleared results or the session's, and the same run seen to fail on the ring of release 1.3 |
+| `make thresh-burst`, `make thresh-burst-selftest` | The reset_ring run, whose test-mode step sends three threshold writes in back-to-back frames, and the same run seen to fail on a ring whose threshold take restarts at each write |
 | `make reset-crossings`, `make reset-crossings-selftest` | The RTL check for registers that sample a register which another reset clears asynchronously, and the same check seen to fail on the ring of release 1.3 |
 
 CI runs `.ci/run`, which calls `make ci`.
