@@ -83,6 +83,10 @@ for run in workload idle; do
     exit 1
   fi
   echo "idle-power: $run dump $(du -h "$build/$run.vcd" | cut -f1)"
+
+  # Drop the testbench's real variables, which the timer misreads
+  python3 scripts/vcd_reals.py "$build/$run.vcd" "$build/$run.timer.vcd"
+  mv "$build/$run.timer.vcd" "$build/$run.vcd"
 done
 
 # Give the synthesized netlists the clock slew that the specification plans

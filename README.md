@@ -69,8 +69,10 @@ the hot-bucket bound as a measured figure:
 - The top's repair, ECO and touch-up stages legalize only the cells that
   they add or resize, with the rest locked, so that the incremental global
   route no longer detours the nets of cells moved by legalization.
-- The activity dumps for the idle-power check hold the netlists' nets
-  only, since the timer could not parse the testbench's wide values.
+- The idle-power check drops the testbench's real variables from its
+  activity dumps. OpenSTA's read_vcd takes the code of a real that begins
+  with '#' for a time, which stopped the first run's final check with
+  `Error: stoll`.
 
 One `make signoff` of 4f958c7 from an empty build folder (record *Release
 1.4, first run*) signed off the partition (signoff fmu_part of 2026-12-28
