@@ -1591,6 +1591,26 @@ worst over the slow and fast corners.
      - 0
      - 36,237 synthesized
      - SIGNOFF FAIL: slack, electrical (15 slew pins), antenna (4 nets), record; the make signoff of 4f958c7 ended at 02:06:50 after 6 h 3 min 51 s with exit 2, own checks 11 of 13 (flat_timing -0.074 ns, idle_power crashed)
+   * - CI dry run of 76d8dd1
+     - both
+     - CI
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 18 min 1 s
+     - exit 0 on a clean clone with an empty home folder
+   * - CI dry run of 60cedba
+     - both
+     - CI
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 23 min 16 s
+     - exit 0 on a clean clone with an empty home folder, with the self-test of the back-to-back threshold writes, beside the partition flow of the make signoff started at 0bf1548 from an empty folder
 
 The percentages are the utilization of the free rows by the placed cells.
 The cells of a top run are the top's own cells, without the partitions.

@@ -193,6 +193,19 @@ In the release 1.3 run every sign-off check and every own check passed.
   as loads where sign-off passes the net.
 - Mutant survivors that no port-level test reaches are listed with their
   reasons in the run records.
+- The test-mode burst of the reset_ring run (three threshold writes in
+  back-to-back frames) runs `core_clk` at 8.333 ns, since the testbench
+  cannot change the period within a run, where test mode allows up to
+  40 ns. It checks the one list loaded at the 10th core edge after the
+  first data byte, so a later slip of the copies of up to 3 edges (they
+  change at the 6th) would still pass it.
+- `+test=reset_ring` with `+seed=8` fails its own coverage check of the
+  ring reset from 0xFF ("the ring reset left no row-major list on one side
+  of it"), since the reset comes a fixed 250 cycles after the passes are
+  queued; seeds 1 to 7 and sign-off's run without a seed pass.
+- Some progress lines of the testbench's threshold steps still speak of
+  6 edges after a write, where the bound that the testbench holds is 9
+  (`THRESH_WRITE_EDGES`).
 
 The run records, with the worst paths, are in `runs/`. The specification,
 the interface guide and the review table are in `doc/`. The own checks
