@@ -29,9 +29,9 @@ PART_PLACE_SCRIPTS := $(addprefix flow/scripts/,kit.tcl place.tcl checks.tcl glo
 PART_CTS_INPUT := $(if $(wildcard flow/scripts/scan_stitch.tcl),$(PART_BUILD)/stitched.odb,$(PART_BUILD)/placed.odb)
 PART_STITCH_SCRIPTS := $(addprefix flow/scripts/,kit.tcl stitch.tcl scan_stitch.tcl)
 PART_CTS_SCRIPTS := $(addprefix flow/scripts/,corners.tcl cts.tcl cts_repair.tcl repair_test_mode.tcl stage_report.tcl)
-PART_GROUTE_SCRIPTS := $(addprefix flow/scripts/,corners.tcl global_route.tcl repair_test_mode.tcl stage_report.tcl)
+PART_GROUTE_SCRIPTS := $(addprefix flow/scripts/,corners.tcl global_route.tcl macro_diodes.tcl repair_test_mode.tcl stage_report.tcl)
 PART_ROUTE_SCRIPTS := $(addprefix flow/scripts/,corners.tcl route.tcl route_antennas.tcl spef_corners.tcl stage_report.tcl)
-PART_FINAL_SCRIPTS := $(addprefix flow/scripts/,corners.tcl electrical.tcl final.tcl repair_test_mode.tcl route_antennas.tcl spef_corners.tcl stage_report.tcl stream.py)
+PART_FINAL_SCRIPTS := $(addprefix flow/scripts/,corners.tcl electrical.tcl final.tcl macro_diodes.tcl repair_test_mode.tcl route_antennas.tcl spef_corners.tcl stage_report.tcl stream.py)
 
 .PHONY: part-synth part-floorplan part-place part-stitch part-cts part-groute part-route part-final part-force
 

@@ -58,7 +58,7 @@ $(TOP_BUILD)/stitch.digest: $(TOP_BUILD)/placed.odb $(TOP_CONFIG) $(TOP_SDC) $(T
 $(TOP_BUILD)/cts.digest: $(TOP_BUILD)/stitched.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEW_FILES) \
   $(addprefix flow/scripts/top_,load.tcl clock.tcl cts.tcl balance.tcl cts_repair.tcl timing.tcl) flow/scripts/electrical.tcl top-force
 $(TOP_BUILD)/groute.digest: $(TOP_BUILD)/cts.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEW_FILES) \
-  $(addprefix flow/scripts/top_,load.tcl groute.tcl timing.tcl) flow/scripts/electrical.tcl top-force
+  $(addprefix flow/scripts/top_,load.tcl groute.tcl timing.tcl) flow/scripts/macro_diodes.tcl flow/scripts/electrical.tcl top-force
 $(TOP_BUILD)/route.digest: $(TOP_BUILD)/grouted.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEW_FILES) \
   $(addprefix flow/scripts/top_,load.tcl route.tcl timing.tcl) flow/scripts/electrical.tcl top-force
 
@@ -67,7 +67,7 @@ $(TOP_BUILD)/repaired.digest: $(TOP_BUILD)/routed.odb $(TOP_VIEWS)/fmu_part.lef 
 $(TOP_BUILD)/eco.digest: $(TOP_BUILD)/repaired.odb $(TOP_VIEWS)/fmu_part.lef $(TOP_CONFIG) $(TOP_SDC) \
   $(TOP_VIEW_FILES) $(addprefix flow/scripts/top_,load.tcl eco.tcl timing.tcl) flow/scripts/electrical.tcl flow/scripts/spef_corners.tcl top-force
 $(TOP_BUILD)/final.digest: $(TOP_BUILD)/eco.odb $(TOP_VIEWS)/fmu_part.lef $(TOP_CONFIG) $(TOP_SDC) \
-  $(TOP_VIEW_FILES) $(addprefix flow/scripts/top_,load.tcl touchup.tcl timing.tcl stream.py) flow/scripts/electrical.tcl flow/scripts/spef_corners.tcl top-force
+  $(TOP_VIEW_FILES) $(addprefix flow/scripts/top_,load.tcl touchup.tcl timing.tcl stream.py) flow/scripts/macro_diodes.tcl flow/scripts/electrical.tcl flow/scripts/spef_corners.tcl top-force
 
 # The partition's GDS is read where it lies, never built from here, so it is
 # digested without being a prerequisite.

@@ -187,6 +187,14 @@ if {($setup_miss || $hold_miss) && $repair} {
   puts "final: [drt::detailed_route_num_drvs] router markers, [ant::antenna_violation_count] nets over the antenna ratio after repair"
 }
 
+# Every table input keeps a diode beside it
+source $scripts/macro_diodes.tcl
+set unguarded [unguarded_macro_inputs $block {}]
+puts "final: [llength $unguarded] table inputs without a diode beside them"
+foreach pin $unguarded {
+  puts "final: no diode beside $pin"
+}
+
 # Write the database, netlist and DEF
 write_db $build/$out.odb
 write_verilog $build/$out.v

@@ -68,21 +68,26 @@ puts "global_route: $detours nets sent through the east channel"
 # Guard the inputs with diodes
 # The top sees this partition through an abstract without antenna values,
 # so a long top wire into an input pin breaks the rule where neither level
-# can see it. A diode is placed beside the first cell of each input net.
+# can see it. A diode is placed beside each cell that an input net drives.
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT"} continue
   set net [$bterm getNet]
-  set iterms [$net getITerms]
-  if {![llength $iterms]} continue
-  set first [[lindex $iterms 0] getInst]
-  lassign [$first getLocation] x y
-  set inst [odb::dbInst_create $block $diode "input_diode_[string map {\[ _ \] {}} [$bterm getName]]"]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $net
-  incr diodes
+  set count 0
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    lassign [[$load getInst] getLocation] x y
+    set name "input_diode_[string map {\[ _ \] {}} [$bterm getName]]"
+    if {[incr count] > 1} {
+      append name _$count
+    }
+    set inst [odb::dbInst_create $block $diode $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    incr diodes
+  }
 }
 puts "global_route: placed $diodes input diodes"
 global_connect
@@ -208,6 +213,13 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.08 -max_buffer_percent 30
 source $scripts/repair_test_mode.tcl
+
+# Guard the tables' inputs with diodes
+# Placed once repair has settled the nets, so that each diode is on the
+# net that reaches its pin.
+source $scripts/macro_diodes.tcl
+puts "global_route: placed [macro_input_diodes $block 10.0 {}] diodes at table inputs"
+global_connect
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -56,6 +56,10 @@ foreach inst [$block getInsts] {
   }
 }
 puts "top: $input_diodes diodes at partition inputs, $load_diodes at gates driven by partitions"
+
+# Guard the memory macros' inputs with diodes
+source [file join [file dirname [info script]] macro_diodes.tcl]
+puts "top: [macro_input_diodes $block $::env(MACRO_HALO) fmu_part] diodes at macro inputs"
 global_connect
 detailed_placement
 check_placement -verbose
@@ -84,6 +88,9 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
   repair_setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp -skip_gate_cloning
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
   global_route -start_incremental
+  # A repair buffer on a macro input's net leaves the pin without its diode
+  puts "top: [macro_input_diodes $block $::env(MACRO_HALO) fmu_part] more diodes at macro inputs after repair"
+  global_connect
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(TOP_REPORTS)/congestion_repair.rpt
   estimate_parasitics -global_routing

@@ -304,6 +304,14 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 detail_route touchup
 
+# Every memory macro input keeps a diode beside it
+source [file join [file dirname [info script]] macro_diodes.tcl]
+set unguarded [unguarded_macro_inputs $block fmu_part]
+puts "touchup: [llength $unguarded] macro inputs without a diode beside them"
+foreach pin $unguarded {
+  puts "touchup: no diode beside $pin"
+}
+
 # Write the database, netlist and DEF before extraction, which drops the router's patches
 write_db $::env(STAGE_OUT)
 write_verilog $out.v
