@@ -147,7 +147,8 @@ drives them.
 Every failing item of the sign-off command and every own check that misses
 stands in `signoff/pending` with its figure and cause, or in this list.
 In the release 1.3 run every sign-off check and every own check passed.
-`signoff/pending` holds the misses of release 1.4's first run.
+`signoff/pending` is empty for the release 1.4 run that lays out the
+macro input diodes; the misses of release 1.4's first run stand below.
 
 - Release 1.4's top is not signed off. In the make signoff of 4f958c7
   (record *Release 1.4, first run*) the ECO stage's reroute left
