@@ -221,6 +221,13 @@ source $scripts/macro_diodes.tcl
 puts "global_route: placed [macro_input_diodes $block 10.0 {}] diodes at table inputs"
 global_connect
 detailed_placement
+# Legalizing can push a shared diode out of a pin's reach
+set added [macro_input_diodes $block 10.0 {} $macro_diodes::reach]
+puts "global_route: placed $added more diodes at table inputs after legalizing"
+if {$added} {
+  global_connect
+  detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 global_connect

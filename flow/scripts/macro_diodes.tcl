@@ -10,15 +10,20 @@
 # the pin, so that the router joins the diode to the pin with a short low
 # wire.
 #
-# macro_input_diodes block halo_um skip_masters
+# macro_input_diodes block halo_um skip_masters ?reach_um?
 #   Adds a diode for each signal input of each block instance whose master
 #   is not in skip_masters, unless the pin's net already has a diode within
-#   reach of the pin. Returns the number added. The diodes are PLACED; the
+#   reach_um of the pin (insert_reach by default; after legalizing, the
+#   reach that the report takes). Returns the number added. The diodes are PLACED; the
 #   caller legalizes them.
 # unguarded_macro_inputs block skip_masters
-#   Returns the macro inputs whose net has no diode within reach.
+#   Returns the macro inputs whose net has no diode within reach of them.
 
 namespace eval macro_diodes {
+  # A pin gets a diode of its own unless one already stands this near, in
+  # um: pins of one net side by side share a diode, but pins of one net
+  # spread along the edge do not.
+  variable insert_reach 20.0
   # A diode counts as beside the pin up to this far from it, in um: the
   # halo, one row and the spread that legalizing a full row of diodes gives
   variable reach 60.0
@@ -39,8 +44,7 @@ proc macro_diodes::pins {block skip_masters} {
 }
 
 # Whether the pin's net has a diode within reach of the pin
-proc macro_diodes::guarded {iterm} {
-  variable reach
+proc macro_diodes::guarded {iterm reach} {
   set block [[$iterm getInst] getBlock]
   set limit [expr {$reach * [$block getDbUnitsPerMicron]}]
   set box [$iterm getBBox]
@@ -59,14 +63,17 @@ proc macro_diodes::guarded {iterm} {
   return 0
 }
 
-proc macro_input_diodes {block halo_um skip_masters} {
+proc macro_input_diodes {block halo_um skip_masters {reach ""}} {
+  if {$reach eq ""} {
+    set reach $macro_diodes::insert_reach
+  }
   set dbu [$block getDbUnitsPerMicron]
   set diode [[ord::get_db] findMaster sg13g2_antennanp]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set halo [expr {round($halo_um * $dbu)}]
   set added 0
   foreach iterm [macro_diodes::pins $block $skip_masters] {
-    if {[macro_diodes::guarded $iterm]} continue
+    if {[macro_diodes::guarded $iterm $reach]} continue
     set inst [$iterm getInst]
     set macro [$inst getBBox]
     set box [$iterm getBBox]
@@ -105,7 +112,7 @@ proc macro_input_diodes {block halo_um skip_masters} {
 proc unguarded_macro_inputs {block skip_masters} {
   set unguarded {}
   foreach iterm [macro_diodes::pins $block $skip_masters] {
-    if {![macro_diodes::guarded $iterm]} {
+    if {![macro_diodes::guarded $iterm $macro_diodes::reach]} {
       lappend unguarded "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
   }

@@ -62,6 +62,13 @@ source [file join [file dirname [info script]] macro_diodes.tcl]
 puts "top: [macro_input_diodes $block $::env(MACRO_HALO) fmu_part] diodes at macro inputs"
 global_connect
 detailed_placement
+# Legalizing can push a shared diode out of a pin's reach
+set added [macro_input_diodes $block $::env(MACRO_HALO) fmu_part $macro_diodes::reach]
+puts "top: $added more diodes at macro inputs after legalizing"
+if {$added} {
+  global_connect
+  detailed_placement
+}
 check_placement -verbose
 
 # Set the layers
@@ -89,7 +96,7 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
   global_route -start_incremental
   # A repair buffer on a macro input's net leaves the pin without its diode
-  puts "top: [macro_input_diodes $block $::env(MACRO_HALO) fmu_part] more diodes at macro inputs after repair"
+  puts "top: [macro_input_diodes $block $::env(MACRO_HALO) fmu_part $macro_diodes::reach] more diodes at macro inputs after repair"
   global_connect
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(TOP_REPORTS)/congestion_repair.rpt
