@@ -47,14 +47,14 @@ own_flat = $(call own_input,OWN_TOP_SIGNOFF OWN_PART_SIGNOFF,FLAT_TOP_NETLIST=$(
 # read where it lies
 OWN_TOP_BUILT = $(if $(call own_moved,OWN_TOP_GDS),,$(OWN_TOP_GDS_DEFAULT))
 
-.PHONY: own-checks own-selftest own-utilization own-channels own-clock-tree own-metal-spacing own-clock-slew own-link-loads flat-timing
+.PHONY: own-checks own-selftest own-utilization own-channels own-clock-tree own-metal-spacing own-gds-antenna own-clock-slew own-link-loads flat-timing
 
 # Run every check, and fail at the end if any failed
 # The routed top is made here if it is out of date. Each level's sign-off
 # netlist and parasitics are read where sign-off leaves them, and a check
 # fails when its input is missing.
 own-checks:
-	$(MAKE) -k own-utilization own-channels own-clock-tree flat-timing own-metal-spacing own-clock-slew own-link-loads
+	$(MAKE) -k own-utilization own-channels own-clock-tree flat-timing own-metal-spacing own-gds-antenna own-clock-slew own-link-loads
 
 # Utilization of each level on its final database, by the specification's
 # definition: standard cells without fill over the free rows
@@ -99,6 +99,13 @@ own-link-loads:
 	$(call own_flat,slow_1p08V_125C)$(CHECKS_STA) scripts/link_loads.tcl 2>&1 | tee $(CHECKS_BUILD)/link_loads.log
 
 # TopMetal2 spacing beside wide lines in the top's GDS
+# Antenna ratios on the top's GDS, with the metal and gates inside the
+# partitions and the macros, a layer joining a diode or driver only from
+# the layer that reaches it (scripts/gds_antenna.sh)
+own-gds-antenna: $(OWN_TOP_BUILT)
+	@mkdir -p $(CHECKS_BUILD)
+	scripts/gds_antenna.sh $(OWN_TOP_GDS) fmu_top $(CHECKS_BUILD)/gds_antenna 2>&1 | tee $(CHECKS_BUILD)/gds_antenna.log
+
 own-metal-spacing: $(OWN_TOP_BUILT)
 	@mkdir -p $(CHECKS_BUILD)
 	$(call own_input,OWN_TOP_GDS,METAL_GDS=$(OWN_TOP_GDS))$(PYTHON) scripts/check_metal_spacing.py 2>&1 | tee $(CHECKS_BUILD)/metal_spacing.log
@@ -160,4 +167,10 @@ own-selftest: build/fmu_part/placed.odb
 	$(PYTHON) tests/cases/metal_spacing_layout.py $(CHECKS_SELFTEST)/metal_good.gds $(CHECKS_SELFTEST)/metal_bad.gds
 	METAL_GDS=$(CHECKS_SELFTEST)/metal_good.gds $(PYTHON) scripts/check_metal_spacing.py
 	$(call expect_failure,METAL_GDS=$(CHECKS_SELFTEST)/metal_bad.gds $(PYTHON) scripts/check_metal_spacing.py,$(CHECKS_SELFTEST)/metal_spacing.log,metal spacing,^FAIL metal_spacing:)
+	$(PYTHON) tests/cases/antenna_cases.py $(CHECKS_SELFTEST)/antenna
+	scripts/gds_antenna.sh $(CHECKS_SELFTEST)/antenna/low_diode.gds antenna_case $(CHECKS_SELFTEST)/antenna/low_diode > $(CHECKS_SELFTEST)/antenna_low.log 2>&1 \
+	  || { cat $(CHECKS_SELFTEST)/antenna_low.log; echo "own-selftest: the GDS antenna check failed a gate with a diode on Metal1"; exit 1; }
+	$(call expect_failure,scripts/gds_antenna.sh $(CHECKS_SELFTEST)/antenna/bare.gds antenna_case $(CHECKS_SELFTEST)/antenna/bare,$(CHECKS_SELFTEST)/antenna_bare.log,GDS antenna,^gds_antenna: Ant.b_Metal3: 1 markers)
+	$(call expect_failure,scripts/gds_antenna.sh $(CHECKS_SELFTEST)/antenna/high_diode.gds antenna_case $(CHECKS_SELFTEST)/antenna/high_diode,$(CHECKS_SELFTEST)/antenna_high.log,GDS antenna,^gds_antenna: Ant.b_Metal3: 1 markers)
+	$(call expect_failure,scripts/gds_antenna.sh $(CHECKS_SELFTEST)/antenna/missing.gds antenna_case $(CHECKS_SELFTEST)/antenna/missing,$(CHECKS_SELFTEST)/antenna_missing.log,GDS antenna,^gds_antenna: FAIL no GDS)
 	@echo "own-selftest: every check failed its bad input"

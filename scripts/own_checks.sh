@@ -13,6 +13,7 @@ checks=(
   "clock_tree own-clock-tree"
   "flat_timing flat-timing"
   "metal_spacing own-metal-spacing"
+  "gds_antenna own-gds-antenna"
   "clock_slew own-clock-slew"
   "link_loads own-link-loads"
   "port_budgets own-port-budgets"
