@@ -1092,6 +1092,40 @@ pins. The static IR drop of 3% is shared as 2.0% inside a partition and
 and runs beside another for more than 50 um, the grid keeps 5 um between them
 (the kit's TM2.bR), rings and straps included.
 
+Antenna diodes
+--------------
+
+The sign-off antenna check reads each SRAM macro and, at the top, each
+partition through its abstract. It counts the gate area that the abstract
+gives for a pin, but not the metal inside the block up to that gate. On the
+kit's SRAMs that inner wire alone takes up to 41% of the Metal3 limit of
+200, so a wire outside the macro that the check passes can break the kit's
+rule once the macro's own metal is added, and ``repair_antennas`` does not
+see it. The kit's own antenna deck reads the whole GDS but counts a diode
+or driver on a net as soon as any metal joins it, even where only a layer
+above the one checked does, so it passes most such nets. The rule is
+therefore met by construction, with a diode beside every input of a
+hardened block:
+
+- Each input of a memory macro, at both levels, gets a ``sg13g2_antennanp``
+  of its own outside the macro's 10 um halo, straight across from the pin
+  (``flow/scripts/macro_diodes.tcl``). Pins of one net within 20 um of each
+  other share one. The diodes are placed at the global route stage, after
+  the repair there has settled the nets, and a second pass after
+  legalization adds one for any pin left without a diode within 60 um. The
+  last stage of each level prints every macro input without a diode within
+  60 um.
+- Each partition input gets a diode beside every cell that it drives inside
+  the partition, and at the top a diode beside the partition pin, in the
+  spine or in the rows above the partitions.
+- Each top gate that a partition output drives gets a diode beside it.
+
+The own check ``gds_antenna`` (``make own-gds-antenna``) runs a copy of the
+kit's antenna deck on the top's GDS, with the partitions' and the macros'
+own layout in it. In the copy a diode or driver counts for a layer only
+where that layer or one below joins it to the gate; the limits are the
+deck's own. Any marker fails the check.
+
 Timing budgets
 --------------
 
