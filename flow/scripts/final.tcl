@@ -157,6 +157,11 @@ if {($setup_miss || $hold_miss) && $repair} {
   repair_timing -setup -setup_margin 0.1 -repair_tns 100
   repair_timing -hold -hold_margin 0.10 -max_buffer_percent 10
   source $scripts/repair_test_mode.tcl
+  # A buffer that this repair puts on a table input's net leaves the pin
+  # without its diode: a repair round left 211 such pins.
+  source $scripts/macro_diodes.tcl
+  puts "final: placed [macro_input_diodes $block 10.0 {} $macro_diodes::reach] diodes at table inputs after the repair"
+  global_connect
   detailed_placement
 
   # Unroute the nets of new, moved and resized cells

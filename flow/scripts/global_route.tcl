@@ -228,6 +228,18 @@ if {$added} {
   global_connect
   detailed_placement
 }
+# Repair the nets that the diodes lengthened
+# Legalizing pushes diodes up to 100 um from the tables' pins, and a hold
+# delay cell that drove a table address pin alone reached 3.7 ns of slew
+# at sign-off without this repair. A buffer that the repair puts on a table
+# input's net can leave the pin without a diode, so the diodes are checked
+# once more.
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+set added [macro_input_diodes $block 10.0 {} $macro_diodes::reach]
+puts "global_route: placed $added more diodes at table inputs after the repair"
+global_connect
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
