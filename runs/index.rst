@@ -1611,6 +1611,36 @@ worst over the slow and fast corners.
      - not run
      - 23 min 16 s
      - exit 0 on a clean clone with an empty home folder, with the self-test of the back-to-back threshold writes, beside the partition flow of the make signoff started at 0bf1548 from an empty folder
+   * - CI dry run of 4c41f0a
+     - both
+     - CI
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 21 min 34 s
+     - exit 0 on a clean clone with an empty home folder, with the self-test of the GDS antenna check, beside the partition flow of the make signoff of eaf66bd
+   * - top-place of 23:13
+     - top
+     - placement
+     - -12.578
+     - not reported
+     - not reported
+     - not run
+     - not run
+     - 68,637 cells of its own
+     - the make signoff of eaf66bd from an empty folder; the global placement diverged (wire length 2.4 to 29.5 m) and the tree stage's legalization failed at 23:55 on 751 cells, which ended the make (record *Release 1.4 with the macro input diodes, first run*)
+   * - signoff fmu_part of 2026-12-29 23:31
+     - part
+     - sign-off
+     - +0.150
+     - not reported
+     - +0.100
+     - 0
+     - 0
+     - 36,326 synthesized
+     - SIGNOFF FAIL: antenna (1 net, ratio 211.72 of 200), electrical (10 of 28 items; slew 3.7 ns of 2.507 and 563.9 fF of 300 at slow); 28 checks pass, DRC, LVS and record among them (the record against the clone's record run of 23:13 on the same files); the make signoff of eaf66bd, with the macro input diodes
 
 The percentages are the utilization of the free rows by the placed cells.
 The cells of a top run are the top's own cells, without the partitions.
@@ -1649,3 +1679,4 @@ The runs that decided something have a record of their own:
 - *Release 1.3*
 - *Hot bucket bound*
 - *Release 1.4, first run*
+- *Release 1.4 with the macro input diodes, first run*

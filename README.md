@@ -73,13 +73,28 @@ the hot-bucket bound as a measured figure:
   activity dumps. OpenSTA's read_vcd takes the code of a real that begins
   with '#' for a time, which stopped the first run's final check with
   `Error: stoll`.
+- Every input of a memory macro has a diode of its own beside it at both
+  levels, and every cell that a partition input drives has one beside it
+  (the specification, section *Antenna diodes*). The sign-off antenna
+  check reads the macros through their abstracts and misses their own wire
+  to the gate, which takes up to 41% of the Metal3 limit: the top GDS of
+  9ac6a75 had `u_spill1.u_macro/A_BIST_ADDR[5]` at a Metal3 ratio of 236
+  of 200 when read with the macros' own metal. The own check `gds_antenna`
+  (`make own-gds-antenna`) reads the top's GDS with it.
+- The top's global placement grows its density penalty by at most 1.0 a
+  step, since at the placer's 1.05 it diverged on this machine.
 
 One `make signoff` of 4f958c7 from an empty build folder (record *Release
 1.4, first run*) signed off the partition (signoff fmu_part of 2026-12-28
 22:35, SIGNOFF PASS, with release 1.3's layout figures) but not the top,
 whose ECO stage left far more to mend than the touch-up could:
 signoff fmu_top of 2026-12-29 02:06 fails setup by 0.109 ns, 15 slew
-pins, 4 antenna nets and the record check. The figures below are still release 1.3's, on its RTL.
+pins, 4 antenna nets and the record check. The first `make signoff` with
+the macro input diodes, of eaf66bd from an empty build folder (record
+*Release 1.4 with the macro input diodes, first run*), failed the
+partition's antenna and electrical checks and stopped at the top's tree
+stage after its global placement diverged; no layout with the diodes is
+signed off. The figures below are still release 1.3's, on its RTL.
 
 The release 1.2 ECO (the patches, make fragments, configuration and
 scripts now in `eco/`) runs at commit e48e4f9 (tag `v1.2`), where those
@@ -147,9 +162,29 @@ drives them.
 Every failing item of the sign-off command and every own check that misses
 stands in `signoff/pending` with its figure and cause, or in this list.
 In the release 1.3 run every sign-off check and every own check passed.
-`signoff/pending` is empty for the release 1.4 run that lays out the
-macro input diodes; the misses of release 1.4's first run stand below.
+`signoff/pending` holds the partition's misses in the make signoff of
+eaf66bd and the GDS antenna check, which that make could not run; the
+flow has changed since for each of them, so a row whose check passes in
+the next make must go first, or that make fails on it.
 
+- No layout with the macro input diodes is signed off. In the make
+  signoff of eaf66bd the partition fails antenna (one net at a ratio of
+  211.72 of 200, left by the route stage's one repair round) and
+  electrical (slew up to 3.7 ns of 2.507 and a load of 563.9 fF of 300
+  at slow, on nets beside table 1 that the table diodes lengthened), and
+  the top's global placement diverged (wire length 2.4 to 29.5 m, setup
+  -12.578 ns after the placement repair) and its tree stage's
+  legalization failed on 751 cells. Commit 4b1b29d mends each of these in
+  the flow, but no run has yet taken either level through it: a trial of
+  the partition from its global route stage routed with no antenna net
+  left, and its final stage had not ended when this was written; the top
+  placement with the new setting reached +0.064 ns in its first repair
+  round and then stopped with `ORD-2018` (`Pin is not ITerm or BTerm or
+  modITerm`) in `repair_design` after a detour copy, which is not mended.
+- The GDS antenna check has not run on a top GDS. By hand on the
+  partition GDS of the make of eaf66bd it found 30 markers on 7 gates,
+  worst ratio 212.6 of 200, in 860 s on 2 threads; on the whole top it
+  will take longer.
 - Release 1.4's top is not signed off. In the make signoff of 4f958c7
   (record *Release 1.4, first run*) the ECO stage's reroute left
   functional setup at -6.561 ns and 156 pins above 90% of a slew or
@@ -232,6 +267,7 @@ to a scratch folder if you want the build outside the checkout.
 | `make own-checks`, `make flat-timing`, `make own-link-loads`, `make own-port-budgets` | The own target checks, flat timing across both levels, the spill links' capacitance and slew, and both sides of every partition port budget, on the files that sign-off leaves in `build/signoff` |
 | `make views` | The hand-off views in `build/views`: GDS, LEF, Liberty at slow, typical and fast, the final netlist, SPEF per corner and SDC per mode (the top's also in capture) |
 | `make scan-shift-part`, `make scan-shift-top`, `make netlist-mbist` | Shift runs through every chain, and the MBIST runs of the testbench on the netlists |
+| `make own-gds-antenna` | The kit's antenna deck on the top's GDS with the partitions' and macros' own layout, a diode or driver counting for a layer only from the metal that joins it (`scripts/gds_antenna.sh`) |
 | `make idle-power`, `make four-state` | Idle against full-load power, and the four-state simulation after reset |
 | `make pictures` | The small layout pictures in `doc/images` |
 | `make lane-test` | The lane test of `fmu_ll_lane` and `fmu_ll_output` alone, with lists of up to 300 entries |
