@@ -1641,6 +1641,16 @@ worst over the slow and fast corners.
      - 0
      - 36,326 synthesized
      - SIGNOFF FAIL: antenna (1 net, ratio 211.72 of 200), electrical (10 of 28 items; slew 3.7 ns of 2.507 and 563.9 fF of 300 at slow); 28 checks pass, DRC, LVS and record among them (the record against the clone's record run of 23:13 on the same files); the make signoff of eaf66bd, with the macro input diodes
+   * - CI dry run of 4b1b29d
+     - both
+     - CI
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 18 min 9 s
+     - exit 0 on a clean clone with an empty home folder, beside the partition trial of the flow fixes
 
 The percentages are the utilization of the free rows by the placed cells.
 The cells of a top run are the top's own cells, without the partitions.
