@@ -1651,6 +1651,16 @@ worst over the slow and fast corners.
      - not run
      - 18 min 9 s
      - exit 0 on a clean clone with an empty home folder, beside the partition trial of the flow fixes
+   * - CI dry run of a068a4a
+     - both
+     - CI
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 19 min 12 s
+     - exit 0 on a clean clone with an empty home folder, with the pending rows of the make signoff of eaf66bd
 
 The percentages are the utilization of the free rows by the placed cells.
 The cells of a top run are the top's own cells, without the partitions.

@@ -179,8 +179,18 @@ A trial of the partition from its global route stage with the first two
 (00:46 onwards, build ``/var/cache/fmu-exp18``) routed with 0 nets over the
 antenna ratio after two rounds (12 nets, then 1), and the routed database's
 own report still showed ``u_table1/u_macro/A_BIST_EN`` at 123.8% of its
-slew limit. Its final stage was restarted at 01:59 with the third change;
-sign-off was not run on it.
+slew limit. Its final stage was restarted at 01:59 with the third change.
+Its first repair round (``repaired.log``) placed 146 diodes at table
+inputs after its repair and routed with 0 nets over the antenna ratio
+after two rounds (32 nets, then 1), but still left 186 table inputs
+without a diode within 60 um, ``u_table1/u_macro/B_DIN[5]`` at 168.6% of
+its slew limit and 33 pins above 90% of a slew or capacitance limit;
+setup +0.060 ns and hold +0.093 ns at fast on the flow's extraction. The
+rows beside the tables' pins cannot take a diode for each of about 700
+inputs next to the cells that drive them: legalizing pushes diodes beyond
+60 um and lengthens the table input nets. Diodes placed before global
+placement, fixed beside the pins, would let the placer work round them;
+that is not written. Sign-off was not run on the trial.
 
 What this run leaves open
 -------------------------
@@ -189,4 +199,7 @@ What this run leaves open
   and electrical items, the top did not reach its GDS, and the GDS antenna
   check of the whole layout did not run.
 - The top's placement stage stops on ``ORD-2018`` after a detour copy.
+- The table diodes do not fit beside the tables' pins once the cells are
+  placed (186 inputs without a diode within 60 um and table input slews
+  up to 168.6% of the limit in the trial).
 - The GDS antenna check takes 860 s on 2 threads for the partition alone.

@@ -177,7 +177,11 @@ the next make must go first, or that make fails on it.
   legalization failed on 751 cells. Commit 4b1b29d mends each of these in
   the flow, but no run has yet taken either level through it: a trial of
   the partition from its global route stage routed with no antenna net
-  left, and its final stage had not ended when this was written; the top
+  left, but its first final repair round still left 186 table inputs
+  without a diode within 60 um and `u_table1/u_macro/B_DIN[5]` at 168.6%
+  of its slew limit, since the rows beside the tables' pins cannot take
+  about 700 diodes beside the cells that drive them (diodes fixed beside
+  the pins before global placement are not written); the top
   placement with the new setting reached +0.064 ns in its first repair
   round and then stopped with `ORD-2018` (`Pin is not ITerm or BTerm or
   modITerm`) in `repair_design` after a detour copy, which is not mended.
