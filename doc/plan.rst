@@ -1108,13 +1108,16 @@ therefore met by construction, with a diode beside every input of a
 hardened block:
 
 - Each input of a memory macro, at both levels, gets a ``sg13g2_antennanp``
-  of its own outside the macro's 10 um halo, straight across from the pin
-  (``flow/scripts/macro_diodes.tcl``). Pins of one net within 20 um of each
-  other share one. The diodes are placed at the global route stage, after
-  the repair there has settled the nets, and a second pass after
-  legalization adds one for any pin left without a diode within 60 um. The
-  last stage of each level prints every macro input without a diode within
-  60 um.
+  of its own in the floorplan, before any cell is placed
+  (``flow/scripts/macro_diodes.tcl``). The diodes stand fixed in the two
+  rows beyond the macro's 10 um halo on the pins' edge, each as near
+  straight across from its pin as the rows allow, so that placement and
+  every repair work round them. A buffer that a repair puts on a macro
+  input's net leaves the diode on the old net, so after each repair every
+  diode is joined again to the net that reaches its pin (with both nets
+  routed again on a routed database), and any pin still without a diode
+  within 60 um gets one. The last stage of each level prints every macro
+  input without a diode within 60 um.
 - Each partition input gets a diode beside every cell that it drives inside
   the partition, and at the top a diode beside the partition pin, in the
   spine or in the rows above the partitions.

@@ -23,7 +23,7 @@ PART_ORFS_MAKE := $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/f
 
 PART_RTL := rtl/fmu_pkg.sv $(sort $(wildcard rtl/fmu_part*.sv)) rtl/fmu_sram_2p.sv \
   rtl/fmu_mbist_collar.sv rtl/fmu_clock_gate.sv rtl/fmu_reset_sync.sv rtl/fmu_sync.sv
-PART_FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,kit.tcl floorplan.tcl macros.tcl pins.tcl scan.tcl pdn.tcl)
+PART_FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,kit.tcl floorplan.tcl macros.tcl macro_diodes.tcl pins.tcl scan.tcl pdn.tcl)
 PART_PLACE_SCRIPTS := $(addprefix flow/scripts/,kit.tcl place.tcl checks.tcl global_place.tcl read_capture.tcl repair.tcl report.tcl)
 # The tree is built on the placed database until the scan stitcher exists
 PART_CTS_INPUT := $(if $(wildcard flow/scripts/scan_stitch.tcl),$(PART_BUILD)/stitched.odb,$(PART_BUILD)/placed.odb)

@@ -48,7 +48,7 @@ $(TOP_BUILD)/abstract.digest: $(TOP_PART_DB) $(wildcard $(basename $(TOP_PART_DB
   flow/scripts/abstract.tcl top-force
 $(TOP_BUILD)/synth.digest: $(TOP_RTL) $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEW_FILES) top-force
 $(TOP_BUILD)/floorplan.digest: $(TOP_BUILD)/synth.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEW_FILES) \
-  flow/scripts/top_load.tcl $(foreach stage,$(TOP_FLOORPLAN_STAGES),flow/scripts/top_$(stage).tcl) top-force
+  flow/scripts/top_load.tcl flow/scripts/macro_diodes.tcl $(foreach stage,$(TOP_FLOORPLAN_STAGES),flow/scripts/top_$(stage).tcl) top-force
 $(TOP_BUILD)/place.digest: $(TOP_BUILD)/floorplan.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEW_FILES) \
   flow/scripts/top_load.tcl flow/scripts/top_interface.tcl flow/scripts/read_capture.tcl flow/scripts/top_clock.tcl \
   flow/scripts/top_detours.tcl $(foreach stage,$(TOP_PLACE_STAGES) report,flow/scripts/top_$(stage).tcl) top-force
@@ -63,9 +63,9 @@ $(TOP_BUILD)/route.digest: $(TOP_BUILD)/grouted.odb $(TOP_CONFIG) $(TOP_SDC) $(T
   $(addprefix flow/scripts/top_,load.tcl route.tcl timing.tcl) flow/scripts/electrical.tcl top-force
 
 $(TOP_BUILD)/repaired.digest: $(TOP_BUILD)/routed.odb $(TOP_VIEWS)/fmu_part.lef $(TOP_CONFIG) $(TOP_SDC) \
-  $(TOP_VIEW_FILES) $(addprefix flow/scripts/top_,load.tcl final.tcl timing.tcl) flow/scripts/electrical.tcl flow/scripts/spef_corners.tcl top-force
+  $(TOP_VIEW_FILES) $(addprefix flow/scripts/top_,load.tcl final.tcl timing.tcl) flow/scripts/macro_diodes.tcl flow/scripts/electrical.tcl flow/scripts/spef_corners.tcl top-force
 $(TOP_BUILD)/eco.digest: $(TOP_BUILD)/repaired.odb $(TOP_VIEWS)/fmu_part.lef $(TOP_CONFIG) $(TOP_SDC) \
-  $(TOP_VIEW_FILES) $(addprefix flow/scripts/top_,load.tcl eco.tcl timing.tcl) flow/scripts/electrical.tcl flow/scripts/spef_corners.tcl top-force
+  $(TOP_VIEW_FILES) $(addprefix flow/scripts/top_,load.tcl eco.tcl timing.tcl) flow/scripts/macro_diodes.tcl flow/scripts/electrical.tcl flow/scripts/spef_corners.tcl top-force
 $(TOP_BUILD)/final.digest: $(TOP_BUILD)/eco.odb $(TOP_VIEWS)/fmu_part.lef $(TOP_CONFIG) $(TOP_SDC) \
   $(TOP_VIEW_FILES) $(addprefix flow/scripts/top_,load.tcl touchup.tcl timing.tcl stream.py) flow/scripts/macro_diodes.tcl flow/scripts/electrical.tcl flow/scripts/spef_corners.tcl top-force
 

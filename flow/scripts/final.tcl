@@ -157,9 +157,12 @@ if {($setup_miss || $hold_miss) && $repair} {
   repair_timing -setup -setup_margin 0.1 -repair_tns 100
   repair_timing -hold -hold_margin 0.10 -max_buffer_percent 10
   source $scripts/repair_test_mode.tcl
-  # A buffer that this repair puts on a table input's net leaves the pin
-  # without its diode: a repair round left 211 such pins.
+  # A buffer that this repair puts on a table input's net leaves the pin's
+  # fixed diode on the old net: join each diode to its pin's net, and route
+  # both nets again.
   source $scripts/macro_diodes.tcl
+  set diode_nets [macro_diodes::reconnect $block {}]
+  puts "final: [llength $diode_nets] nets changed by joining table diodes to their pins"
   puts "final: placed [macro_input_diodes $block 10.0 {} $macro_diodes::reach] diodes at table inputs after the repair"
   global_connect
   detailed_placement
@@ -172,6 +175,12 @@ if {($setup_miss || $hold_miss) && $repair} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+  }
+  foreach net $diode_nets {
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr unrouted
     }

@@ -113,6 +113,13 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 
 source $scripts/macros.tcl
+
+# Fix a diode beside each table input
+# Placed before the cells, in the two rows beyond each table's halo, so
+# that placement and repair leave them beside their pins (see
+# macro_diodes.tcl).
+source $scripts/macro_diodes.tcl
+puts "floorplan: fixed [macro_fixed_diodes $block $halo {}] diodes at table inputs"
 source $scripts/pins.tcl
 source $scripts/scan.tcl
 source $scripts/pdn.tcl

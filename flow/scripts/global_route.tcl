@@ -214,30 +214,15 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.08 -max_buffer_percent 30
 source $scripts/repair_test_mode.tcl
 
-# Guard the tables' inputs with diodes
-# Placed once repair has settled the nets, so that each diode is on the
-# net that reaches its pin.
+# Keep the tables' inputs guarded by their diodes
+# Each table input has a fixed diode beside it from the floorplan. A buffer
+# that repair put on a table input's net leaves that diode on the old net,
+# so each diode is joined to the net that reaches its pin, and any pin
+# still without a diode within reach gets one.
 source $scripts/macro_diodes.tcl
-puts "global_route: placed [macro_input_diodes $block 10.0 {}] diodes at table inputs"
-global_connect
-detailed_placement
-# Legalizing can push a shared diode out of a pin's reach
+puts "global_route: [llength [macro_diodes::reconnect $block {}]] nets changed by joining table diodes to their pins"
 set added [macro_input_diodes $block 10.0 {} $macro_diodes::reach]
-puts "global_route: placed $added more diodes at table inputs after legalizing"
-if {$added} {
-  global_connect
-  detailed_placement
-}
-# Repair the nets that the diodes lengthened
-# Legalizing pushes diodes up to 100 um from the tables' pins, and a hold
-# delay cell that drove a table address pin alone reached 3.7 ns of slew
-# at sign-off without this repair. A buffer that the repair puts on a table
-# input's net can leave the pin without a diode, so the diodes are checked
-# once more.
-estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
-set added [macro_input_diodes $block 10.0 {} $macro_diodes::reach]
-puts "global_route: placed $added more diodes at table inputs after the repair"
+puts "global_route: placed $added more diodes at table inputs"
 global_connect
 detailed_placement
 optimize_mirroring

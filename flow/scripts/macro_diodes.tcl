@@ -16,6 +16,17 @@
 #   reach_um of the pin (insert_reach by default; after legalizing, the
 #   reach that the report takes). Returns the number added. The diodes are PLACED; the
 #   caller legalizes them.
+# macro_fixed_diodes block halo_um skip_masters ?rows?
+#   Places a fixed (FIRM) diode for each signal input of each block instance whose
+#   master is not in skip_masters, in the first rows beyond the halo of the
+#   edge that the pin lies on, as near straight across from the pin as the
+#   row allows. Run on the floorplan, so that placement and every repair
+#   work round the diodes instead of pushing them away from the pins.
+#   Returns the number placed.
+# macro_diodes::reconnect block skip_masters
+#   Joins each fixed diode to the net that now reaches its pin, since a
+#   buffer that repair puts on the net can leave the diode behind. Returns
+#   the nets whose connections changed, old and new, for rerouting.
 # unguarded_macro_inputs block skip_masters
 #   Returns the macro inputs whose net has no diode within reach of them.
 
@@ -63,6 +74,128 @@ proc macro_diodes::guarded {iterm reach} {
   return 0
 }
 
+# The name of the diode of a macro input
+proc macro_diodes::name {iterm} {
+  set inst [$iterm getInst]
+  return "antenna_[regsub -all {\W+} [$inst getName] _]_[regsub -all {\W+} [[$iterm getMTerm] getName] _]"
+}
+
+proc macro_fixed_diodes {block halo_um skip_masters {rows 2}} {
+  set dbu [$block getDbUnitsPerMicron]
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  set width [$diode getWidth]
+  set halo [expr {round($halo_um * $dbu)}]
+  # Row segments by their lower edge
+  set segments [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend segments [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+  }
+  set row_ys [lsort -integer [dict keys $segments]]
+  # Diodes already placed, by row: lists of {xMin xMax}
+  set taken [dict create]
+  set added 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] in $skip_masters} continue
+    set macro [$inst getBBox]
+    set pins {}
+    foreach iterm [macro_diodes::pins $block $skip_masters] {
+      if {[$iterm getInst] ne $inst} continue
+      set box [$iterm getBBox]
+      set px [expr {([$box xMin] + [$box xMax]) / 2}]
+      set py [expr {([$box yMin] + [$box yMax]) / 2}]
+      set south [expr {$py - [$macro yMin]}]
+      set north [expr {[$macro yMax] - $py}]
+      set side [expr {min($px - [$macro xMin], [$macro xMax] - $px)}]
+      if {$side < min($south, $north)} {
+        error "macro_diodes: [$inst getName]/[[$iterm getMTerm] getName] lies on a west or east edge"
+      }
+      lappend pins [list $px [expr {$south <= $north ? "south" : "north"}] $iterm]
+    }
+    foreach edge {south north} {
+      # The rows beyond the halo, nearest first
+      set candidates {}
+      if {$edge eq "south"} {
+        foreach y [lreverse $row_ys] {
+          set height [[[lindex [$block getRows] 0] getSite] getHeight]
+          if {$y + $height <= [$macro yMin] - $halo} { lappend candidates $y }
+        }
+      } else {
+        foreach y $row_ys {
+          if {$y >= [$macro yMax] + $halo} { lappend candidates $y }
+        }
+      }
+      set candidates [lrange $candidates 0 [expr {$rows - 1}]]
+      foreach entry [lsort -integer -index 0 $pins] {
+        lassign $entry px pin_edge iterm
+        if {$pin_edge ne $edge} continue
+        set best ""
+        set index 0
+        foreach y $candidates {
+          foreach segment [dict get $segments $y] {
+            lassign $segment x0 x1 orient site
+            set target [expr {$x0 + round(double($px - $width / 2 - $x0) / $site) * $site}]
+            set x [expr {max($target, $x0)}]
+            # Step east past the diodes already in this row
+            if {[dict exists $taken $y]} {
+              foreach interval [lsort -integer -index 0 [dict get $taken $y]] {
+                lassign $interval t0 t1
+                if {$x < $t1 && $x + $width > $t0} { set x $t1 }
+              }
+            }
+            if {$x + $width > $x1} continue
+            # Prefer the nearer row by a tenth of a micron
+            set cost [expr {abs($x - $target) + $index * $dbu / 10}]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+              set best [list $cost $x $y $orient]
+            }
+          }
+          incr index
+        }
+        if {$best eq ""} {
+          error "macro_diodes: no room in the rows beyond [$inst getName]'s $edge halo for a diode at [[$iterm getMTerm] getName]"
+        }
+        lassign $best cost x y orient
+        set name [macro_diodes::name $iterm]
+        if {[$block findInst $name] ne "NULL"} {
+          error "macro_diodes: $name exists"
+        }
+        set new [odb::dbInst_create $block $diode $name]
+        if {$new eq "NULL"} {
+          error "macro_diodes: could not create $name"
+        }
+        $new setOrient $orient
+        $new setLocation $x $y
+        $new setPlacementStatus FIRM
+        [$new findITerm A] connect [$iterm getNet]
+        dict lappend taken $y [list $x [expr {$x + $width}]]
+        incr added
+      }
+    }
+  }
+  return $added
+}
+
+proc macro_diodes::reconnect {block skip_masters} {
+  set nets {}
+  foreach iterm [macro_diodes::pins $block $skip_masters] {
+    set diode [$block findInst [macro_diodes::name $iterm]]
+    if {$diode eq "NULL"} continue
+    set anode [$diode findITerm A]
+    set old [$anode getNet]
+    set new [$iterm getNet]
+    if {$old eq $new} continue
+    if {$old ne "NULL"} {
+      $anode disconnect
+      lappend nets $old
+    }
+    $anode connect $new
+    lappend nets $new
+  }
+  return $nets
+}
+
 proc macro_input_diodes {block halo_um skip_masters {reach ""}} {
   if {$reach eq ""} {
     set reach $macro_diodes::insert_reach
@@ -92,7 +225,7 @@ proc macro_input_diodes {block halo_um skip_masters {reach ""}} {
       west  { set x [expr {[$macro xMin] - $halo - [$diode getWidth]}]; set y $py }
       east  { set x [expr {[$macro xMax] + $halo}]; set y $py }
     }
-    set name "antenna_[regsub -all {\W+} [$inst getName] _]_[regsub -all {\W+} [[$iterm getMTerm] getName] _]"
+    set name [macro_diodes::name $iterm]
     set base $name
     for {set count 2} {[$block findInst $name] ne "NULL"} {incr count} {
       set name ${base}_$count

@@ -175,16 +175,9 @@ proc copy_detour {run before nexts number} {
     $next connect $path_net
     lappend moved $old
   }
-  # Take out buffers left without loads, in the order of their net names
-  # Sorting the handles themselves orders the nets by their addresses in
-  # memory, which differ from run to run; the order of removal decides which
-  # free database slots later buffers take, and with them the later stages.
-  set moved_by_name [dict create]
+  # The buffers left without loads are taken out once repair is done
   foreach net $moved {
-    dict set moved_by_name [$net getName] $net
-  }
-  foreach name [lsort [dict keys $moved_by_name]] {
-    remove_unloaded_buffers [dict get $moved_by_name $name]
+    lappend ::detour_moved_nets [$net getName]
   }
   puts [format "top: detour %d: %s copied to (%.0f, %.0f) for %d pins" $number [join $copies {, }] $x $y [llength $nexts]]
 }
@@ -209,6 +202,28 @@ proc remove_unloaded_buffers {net} {
     odb::dbNet_destroy $net
     set net $input
   }
+}
+
+# Take out the buffers that the copies left without loads
+# Run after the session's last repair: a buffer destroyed while the
+# resizer still held it stopped the next repair_design with ORD-2018
+# (also through delete_instance), and remove_buffers left the parasitic
+# estimate inconsistent (EST-0104). The nets are taken in the order of
+# their names: sorting the handles themselves orders them by their
+# addresses in memory, which differ from run to run, and the order of
+# removal decides which free database slots later cells take.
+set ::detour_moved_nets {}
+proc remove_detour_leftovers {} {
+  set removed 0
+  foreach name [lsort -unique $::detour_moved_nets] {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} continue
+    set before [llength [$::block getInsts]]
+    remove_unloaded_buffers $net
+    incr removed [expr {$before - [llength [$::block getInsts]]}]
+  }
+  set ::detour_moved_nets {}
+  puts "top: $removed buffers left without loads by the detour copies taken out"
 }
 
 # Copies are numbered across rounds, so that their names stay unique

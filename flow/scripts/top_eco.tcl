@@ -254,6 +254,15 @@ puts [format "top: setup %.3f ns, hold %.3f ns after the edits" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 legalize_changed $before
 
+# Join each macro input's fixed diode to the net that now reaches its pin,
+# and route both nets again
+source [file join [file dirname [info script]] macro_diodes.tcl]
+foreach net [macro_diodes::reconnect $block fmu_part] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
 # Unroute the nets of new, moved and resized cells
 set changed 0
 foreach inst [$block getInsts] {

@@ -110,6 +110,14 @@ if {$setup_worst < 0 || $hold_worst < 0 || $test_hold_worst < 0 || $electrical_m
   time_test_mode 0
   puts [format "top: flow-mode setup %.3f ns, hold %.3f ns after repair" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
   legalize_changed $before
+  # Join each macro input's fixed diode to the net that now reaches its pin,
+  # and route both nets again
+  source [file join [file dirname [info script]] macro_diodes.tcl]
+  foreach net [macro_diodes::reconnect $block fmu_part] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   set changed 0
   foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -57,18 +57,16 @@ foreach inst [$block getInsts] {
 }
 puts "top: $input_diodes diodes at partition inputs, $load_diodes at gates driven by partitions"
 
-# Guard the memory macros' inputs with diodes
+# Keep the memory macros' inputs guarded by their diodes
+# Each macro input has a fixed diode beside it from the floorplan. A buffer
+# that repair put on a macro input's net leaves that diode on the old net,
+# so each diode is joined to the net that reaches its pin, and any pin
+# still without a diode within reach gets one.
 source [file join [file dirname [info script]] macro_diodes.tcl]
-puts "top: [macro_input_diodes $block $::env(MACRO_HALO) fmu_part] diodes at macro inputs"
+puts "top: [llength [macro_diodes::reconnect $block fmu_part]] nets changed by joining macro diodes to their pins"
+puts "top: [macro_input_diodes $block $::env(MACRO_HALO) fmu_part $macro_diodes::reach] more diodes at macro inputs"
 global_connect
 detailed_placement
-# Legalizing can push a shared diode out of a pin's reach
-set added [macro_input_diodes $block $::env(MACRO_HALO) fmu_part $macro_diodes::reach]
-puts "top: $added more diodes at macro inputs after legalizing"
-if {$added} {
-  global_connect
-  detailed_placement
-}
 check_placement -verbose
 
 # Set the layers
@@ -95,7 +93,8 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
   repair_setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp -skip_gate_cloning
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
   global_route -start_incremental
-  # A repair buffer on a macro input's net leaves the pin without its diode
+  # A repair buffer on a macro input's net leaves the pin's diode behind
+  puts "top: [llength [macro_diodes::reconnect $block fmu_part]] nets changed by joining macro diodes to their pins after repair"
   puts "top: [macro_input_diodes $block $::env(MACRO_HALO) fmu_part $macro_diodes::reach] more diodes at macro inputs after repair"
   global_connect
   detailed_placement

@@ -103,5 +103,12 @@ create_blockage -region [list $core_lx $part_band_ly $core_ux [expr {$part_y + $
 set halo $::env(MACRO_HALO)
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
+# Fix a diode beside each macro input
+# Placed before the cells, in the two rows beyond each macro's halo, so
+# that placement and repair leave them beside their pins (see
+# macro_diodes.tcl).
+source [file join [file dirname [info script]] macro_diodes.tcl]
+puts "top: fixed [macro_fixed_diodes $block $halo fmu_part] diodes at macro inputs"
+
 report_design_area
 write_db $::env(STAGE_OUT)

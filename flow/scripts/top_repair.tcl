@@ -34,6 +34,7 @@ if {$copied > 0} {
   estimate_parasitics -placement
   repair_setup -skip_last_gasp
 }
+remove_detour_leftovers
 detailed_placement
 check_placement -verbose
 global_connect

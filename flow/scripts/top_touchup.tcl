@@ -280,6 +280,15 @@ puts [format "touchup: functional setup %.3f ns, hold %.3f ns after the edits" \
 # Legalize the new and resized cells around the locked rest
 legalize_changed $before
 
+# Join each macro input's fixed diode to the net that now reaches its pin,
+# and route both nets again
+source [file join [file dirname [info script]] macro_diodes.tcl]
+foreach net [macro_diodes::reconnect $block fmu_part] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
 # Unroute the nets of new, moved and resized cells
 set changed 0
 foreach inst [$block getInsts] {
