@@ -31,7 +31,7 @@ PART_STITCH_SCRIPTS := $(addprefix flow/scripts/,kit.tcl stitch.tcl scan_stitch.
 PART_CTS_SCRIPTS := $(addprefix flow/scripts/,corners.tcl cts.tcl cts_repair.tcl repair_test_mode.tcl stage_report.tcl)
 PART_GROUTE_SCRIPTS := $(addprefix flow/scripts/,corners.tcl global_route.tcl macro_diodes.tcl repair_test_mode.tcl stage_report.tcl)
 PART_ROUTE_SCRIPTS := $(addprefix flow/scripts/,corners.tcl route.tcl route_antennas.tcl spef_corners.tcl stage_report.tcl)
-PART_FINAL_SCRIPTS := $(addprefix flow/scripts/,corners.tcl electrical.tcl final.tcl macro_diodes.tcl repair_test_mode.tcl route_antennas.tcl spef_corners.tcl stage_report.tcl stream.py)
+PART_FINAL_SCRIPTS := $(addprefix flow/scripts/,corners.tcl electrical.tcl final.tcl macro_diodes.tcl repair_test_mode.tcl spef_corners.tcl stage_report.tcl stream.py)
 
 .PHONY: part-synth part-floorplan part-place part-stitch part-cts part-groute part-route part-final part-force
 

@@ -18,6 +18,36 @@ set dbu [$block getDbUnitsPerMicron]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set ::clock_tree_built 1
 
+# The gate pins that an antenna report names
+# check_antennas writes "Net: NAME" and, under it, "Pin: INSTANCE/PIN
+# (MASTER)" for each gate over the ratio. A pin that cannot be found in
+# the database stops the stage.
+proc antenna_report_pins {file} {
+  set block [ord::get_db_block]
+  set handle [open $file]
+  set pins {}
+  set seen [dict create]
+  foreach line [split [read $handle] "\n"] {
+    if {![regexp {^\s*Pin:\s+(\S+)} $line -> full]} continue
+    if {[dict exists $seen $full]} continue
+    dict set seen $full 1
+    set slash [string last / $full]
+    set inst_name [string range $full 0 [expr {$slash - 1}]]
+    set pin_name [string range $full [expr {$slash + 1}] end]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
+    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+      close $handle
+      error "final: the antenna report's pin $full is not in the database"
+    }
+    lappend pins [$inst findITerm $pin_name]
+  }
+  close $handle
+  return $pins
+}
+
 # Read the routed slack
 # The route stage's parasitics are read for each corner. Extraction in a
 # session with two corners annotated the clock about 0.6 ns short of a
@@ -196,7 +226,62 @@ if {($setup_miss || $hold_miss) && $repair} {
     -output_drc $build/reports/${out}_drc.rpt \
     -verbose 1
   set stage $out
-  source $scripts/route_antennas.tcl
+  # Repair the antennas left on the routes
+  # repair_antennas on these routes, with three iterations and jumpers or
+  # with one iteration and diodes only, stopped the router's connectivity
+  # check (DRT-0206) after it had repaired 24 nets. Each round is therefore
+  # an ECO of the same kind as the repair above: a diode beside each gate
+  # pin that the check reports, the nets of the diodes and of any cell that
+  # legalizing moves unrouted, and the router joining them again.
+  check_antennas -report_file $build/reports/${out}_antenna_round0.rpt
+  for {set round 1} {$round <= 3 && [ant::antenna_violation_count]} {incr round} {
+    puts "antennas: round $round, [ant::antenna_violation_count] nets over the antenna ratio, repairing"
+    set pins [antenna_report_pins $build/reports/${out}_antenna_round[expr {$round - 1}].rpt]
+    if {![llength $pins]} {
+      error "final: the antenna report of round [expr {$round - 1}] names no pin"
+    }
+    remove_fillers
+    set before {}
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    global_route -start_incremental
+    set added 0
+    foreach iterm $pins {
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set name "${out}_antenna_${round}_$added"
+      set diode_inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] $name]
+      $diode_inst setLocation $x $y
+      $diode_inst setPlacementStatus PLACED
+      [$diode_inst findITerm A] connect [$iterm getNet]
+      incr added
+    }
+    global_connect
+    detailed_placement
+    set unrouted 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr unrouted
+      }
+    }
+    puts "antennas: $added diodes placed, $unrouted nets unrouted"
+    global_route -end_incremental
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    check_placement -verbose
+    global_connect
+    detailed_route \
+      -droute_end_iter 64 \
+      -output_drc $build/reports/${out}_drc.rpt \
+      -verbose 1
+    check_antennas -report_file $build/reports/${out}_antenna_round$round.rpt
+  }
   check_antennas -report_file $build/reports/${out}_antenna.rpt
   puts "final: [drt::detailed_route_num_drvs] router markers, [ant::antenna_violation_count] nets over the antenna ratio after repair"
 }

@@ -74,8 +74,10 @@ the hot-bucket bound as a measured figure:
   with '#' for a time, which stopped the first run's final check with
   `Error: stoll`.
 - Every input of a memory macro has a diode of its own beside it at both
-  levels, and every cell that a partition input drives has one beside it
-  (the specification, section *Antenna diodes*). The sign-off antenna
+  levels, fixed in the floorplan before any cell is placed and joined
+  again to its pin's net after every repair, and every cell that a
+  partition input drives has one beside it (the specification, section
+  *Antenna diodes*). The sign-off antenna
   check reads the macros through their abstracts and misses their own wire
   to the gate, which takes up to 41% of the Metal3 limit: the top GDS of
   9ac6a75 had `u_spill1.u_macro/A_BIST_ADDR[5]` at a Metal3 ratio of 236
@@ -83,6 +85,9 @@ the hot-bucket bound as a measured figure:
   (`make own-gds-antenna`) reads the top's GDS with it.
 - The top's global placement grows its density penalty by at most 1.0 a
   step, since at the placer's 1.05 it diverged on this machine.
+- The placement stage's detour copies leave the buffers that they unload
+  in place until the stage's last repair is done, and take them out then:
+  destroyed at once, they stopped the next repair with `ORD-2018`.
 
 One `make signoff` of 4f958c7 from an empty build folder (record *Release
 1.4, first run*) signed off the partition (signoff fmu_part of 2026-12-28
@@ -198,11 +203,13 @@ the next make must go first, or that make fails on it.
   4 nets over the antenna ratio and the record check. Its rows stand in
   `signoff/pending`. The top needs another repair round after the
   touch-up, or an ECO stage that does not lengthen the nets it reroutes.
-- In the same run the own check `flat_timing` misses setup in func and
+- In the same run the own check `flat_timing` missed setup in func and
   mbist at slow by 0.074 ns (2 endpoints, link 2's `pending[1]` to
   `read_written`), and `idle_power` ended with `Error: stoll` in OpenSTA
-  after writing its activity dumps, with no figure; its cause is not
-  known. Both stand in `signoff/pending`.
+  after writing its activity dumps, with no figure. The cause of the
+  stop is the one that the list of changes gives (a real variable's code
+  read as a time), and the check now drops real variables; neither check
+  has run on a layout since.
 - Release 1.3's layout, the last signed off, carries the faults that
   release 1.4 mends in the RTL: a core reset between the ring's sample of
   the session's end and its capture could leave torn MBIST results
