@@ -1661,6 +1661,116 @@ worst over the slow and fast corners.
      - not run
      - 19 min 12 s
      - exit 0 on a clean clone with an empty home folder, with the pending rows of the make signoff of eaf66bd
+   * - part-place of 2026-12-30 03:12
+     - part
+     - placement
+     - +0.250
+     - 0.000
+     - -0.668
+     - not run
+     - not run
+     - 42,435 cells, 47.9%
+     - 616 table diodes fixed in the floorplan (6fb0282's flow); synthesis of the make of eaf66bd, same content (record *Release 1.4 with fixed macro diodes*)
+   * - part-groute of 03:19
+     - part
+     - global route
+     - -0.140
+     - -1.213
+     - -0.042
+     - 0
+     - not run
+     - 45,140 cells, 53.5%
+     - 404 table diodes joined again to their pins' nets, none added
+   * - part-route of 03:54
+     - part
+     - detailed route
+     - -1.156
+     - -6.254
+     - +0.002
+     - 0
+     - 0
+     - 45,140 cells
+     - 0 nets over the antenna ratio after one repair round on 8 nets
+   * - part-final of 04:43 and 05:05
+     - part
+     - repair on the routes
+     - not reported
+     - not reported
+     - not reported
+     - not run
+     - not run
+     - not reported
+     - both stopped in the first round's antenna repair with DRT-0206 (three iterations with jumpers, then one iteration with diodes only); the second wrote its database at the failure for inspection, outside the repository
+   * - part-final of 06:57
+     - part
+     - GDS
+     - +0.030
+     - 0.000
+     - +0.104
+     - 0
+     - 0
+     - 45,410 cells, 53.8%
+     - 83f2eb1's final stage: antenna ECO rounds 24, 4, 1, 0 and 5, 0 nets; 0 table inputs without a diode within 60 um; 5 pins above 90% of a limit (worst 96.1%)
+   * - top-groute of 03:36 (trial)
+     - top
+     - global route
+     - -3.318
+     - -815.417
+     - +0.056
+     - 0
+     - not run
+     - 41,372 cells of its own
+     - on the partition views of the make of eaf66bd, 6 threads; worst a scan_en max-delay path; 872 macro diodes joined again, none added; placement repair ended at +0.002 ns with 0 detours
+   * - top-route of 04:18 (trial)
+     - top
+     - detailed route
+     - -3.250
+     - -697.175
+     - +0.064
+     - 0
+     - 0
+     - 41,372 cells of its own
+     - the same trial; 2 nets over the antenna ratio after two repair rounds; stopped at 07:01 in the repair on the routes
+   * - CI dry run of 6fb0282
+     - both
+     - CI
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 21 min 28 s
+     - exit 0 on a clean clone with an empty home folder, beside the partition's route stage and the top trial
+   * - top-groute of 07:18
+     - top
+     - global route
+     - -3.296
+     - -617.326
+     - +0.090
+     - 0
+     - not run
+     - see the make
+     - make signoff of 83f2eb1; worst a scan_en max-delay path; 866 macro diodes joined again, none added; placement repair ended with 0 detours
+   * - top-route of 07:44
+     - top
+     - detailed route
+     - -3.386
+     - -994.206
+     - +0.042
+     - 0
+     - 0
+     - see the make
+     - make signoff of 83f2eb1; worst a scan_en max-delay path into the ring; 1 net over the antenna ratio after the route stage's repair rounds
+   * - signoff fmu_part of 2026-12-30 07:47
+     - part
+     - sign-off
+     - +0.030
+     - not reported
+     - +0.104
+     - 0
+     - 0
+     - 36,326 synthesized
+     - SIGNOFF PASS, 30 checks (signoff 1.6d), make signoff of 83f2eb1 on the reused partition stages; record against the clone's record run of 07:20 on the same files; worst slew 96.1% of its limit
 
 The percentages are the utilization of the free rows by the placed cells.
 The cells of a top run are the top's own cells, without the partitions.
@@ -1700,3 +1810,4 @@ The runs that decided something have a record of their own:
 - *Hot bucket bound*
 - *Release 1.4, first run*
 - *Release 1.4 with the macro input diodes, first run*
+- *Release 1.4 with fixed macro diodes*

@@ -19,19 +19,19 @@ fmu_part,bench_refill_worst_cycles,9
 fmu_part,bench_refills_timed,3
 fmu_part,bench_workload_end_ns,102054
 fmu_part,bench_workload_start_ns,18706
-fmu_part,cell_area_um2,753867
+fmu_part,cell_area_um2,760270
 fmu_part,core_area_um2,1.73518e+06
 fmu_part,die_area_um2,1.75997e+06
-fmu_part,excepted_endpoints,2280
+fmu_part,excepted_endpoints,2264
 fmu_part,exceptions,11
-fmu_part,hold_slack_ns,0.086878
+fmu_part,hold_slack_ns,0.103783
 fmu_part,max_delays_ns,4
 fmu_part,period_ns,8.333
-fmu_part,power_mw,59.7955
-fmu_part,setup_slack_ns,0.131025
+fmu_part,power_mw,60.8227
+fmu_part,setup_slack_ns,0.030052
 fmu_part,synth_cells,36326
-fmu_part,timed_endpoints,37942
-fmu_part,wire_length_um,2.1239e+06
+fmu_part,timed_endpoints,37928
+fmu_part,wire_length_um,2.21165e+06
 fmu_top,bench_hot_bucket_edge_1_duplicate_share,0.1993
 fmu_top,bench_hot_bucket_edge_1_entries_per_cycle,2
 fmu_top,bench_hot_bucket_edge_2_duplicate_share,0.1996

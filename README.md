@@ -10,7 +10,7 @@ buffer with two output lanes, the shared memory BIST controller and a
 register ring on its own clock. The design targets IHP SG13G2 at 120 MHz,
 with twelve SRAM macros and its own MBIST and scan.
 
-![Routed partition of release 1.3, 960.00 x 1,833.30 um](doc/images/fmu_part_routed.png)
+![Routed partition of release 1.4 (make signoff of 83f2eb1), 960.00 x 1,833.30 um](doc/images/fmu_part_routed.png)
 
 ![Routed top of release 1.3, 3,927 x 2,434 um, with the four partitions](doc/images/fmu_top_routed.png)
 
@@ -89,17 +89,22 @@ the hot-bucket bound as a measured figure:
   in place until the stage's last repair is done, and take them out then:
   destroyed at once, they stopped the next repair with `ORD-2018`.
 
-One `make signoff` of 4f958c7 from an empty build folder (record *Release
-1.4, first run*) signed off the partition (signoff fmu_part of 2026-12-28
-22:35, SIGNOFF PASS, with release 1.3's layout figures) but not the top,
-whose ECO stage left far more to mend than the touch-up could:
-signoff fmu_top of 2026-12-29 02:06 fails setup by 0.109 ns, 15 slew
-pins, 4 antenna nets and the record check. The first `make signoff` with
-the macro input diodes, of eaf66bd from an empty build folder (record
-*Release 1.4 with the macro input diodes, first run*), failed the
-partition's antenna and electrical checks and stopped at the top's tree
-stage after its global placement diverged; no layout with the diodes is
-signed off. The figures below are still release 1.3's, on its RTL.
+The make signoff of 83f2eb1 (record *Release 1.4 with fixed macro
+diodes*) lays out release 1.4 with the macro input diodes. It reused the
+partition's stage databases, which `make part-final` had built from the
+floorplan on with the same scripts, and its partition signed off:
+signoff fmu_part of 2026-12-30 07:47, SIGNOFF PASS, 30 checks, setup
++0.030 ns in func and mbist at slow (+0.177 ns in shift), hold +0.104 ns
+at fast, worst slew 96.1% of its limit, 0 nets over the antenna ratio,
+DRC and LVS clean, IR drop 0.122%, 60.82 mW. The top of that make is
+not signed off: its flow was past the route stage when this was written,
+and its sign-off run and the own checks, `gds_antenna` on the top's GDS
+among them, had not run. The last layout signed off at both levels is
+release 1.3's, of the make signoff of 5e530d0; the current sources are
+not signed off at the top. Earlier runs of release 1.4 (records *Release
+1.4, first run* and *Release 1.4 with the macro input diodes, first
+run*) failed the top, and the second also the partition. The figures
+below are release 1.3's, on its RTL.
 
 The release 1.2 ECO (the patches, make fragments, configuration and
 scripts now in `eco/`) runs at commit e48e4f9 (tag `v1.2`), where those
@@ -167,42 +172,39 @@ drives them.
 Every failing item of the sign-off command and every own check that misses
 stands in `signoff/pending` with its figure and cause, or in this list.
 In the release 1.3 run every sign-off check and every own check passed.
-`signoff/pending` holds the partition's misses in the make signoff of
-eaf66bd and the GDS antenna check, which that make could not run; the
-flow has changed since for each of them, so a row whose check passes in
-the next make must go first, or that make fails on it.
+`signoff/pending` is empty: the partition signs off in the make signoff
+of 83f2eb1, and the top's checks of that make had not given a verdict
+when this was written.
 
-- No layout with the macro input diodes is signed off. In the make
-  signoff of eaf66bd the partition fails antenna (one net at a ratio of
-  211.72 of 200, left by the route stage's one repair round) and
-  electrical (slew up to 3.7 ns of 2.507 and a load of 563.9 fF of 300
-  at slow, on nets beside table 1 that the table diodes lengthened), and
-  the top's global placement diverged (wire length 2.4 to 29.5 m, setup
-  -12.578 ns after the placement repair) and its tree stage's
-  legalization failed on 751 cells. Commit 4b1b29d mends each of these in
-  the flow, but no run has yet taken either level through it: a trial of
-  the partition from its global route stage routed with no antenna net
-  left, but its first final repair round still left 186 table inputs
-  without a diode within 60 um and `u_table1/u_macro/B_DIN[5]` at 168.6%
-  of its slew limit, since the rows beside the tables' pins cannot take
-  about 700 diodes beside the cells that drive them (diodes fixed beside
-  the pins before global placement are not written); the top
-  placement with the new setting reached +0.064 ns in its first repair
-  round and then stopped with `ORD-2018` (`Pin is not ITerm or BTerm or
-  modITerm`) in `repair_design` after a detour copy, which is not mended.
-- The GDS antenna check has not run on a top GDS. By hand on the
-  partition GDS of the make of eaf66bd it found 30 markers on 7 gates,
-  worst ratio 212.6 of 200, in 860 s on 2 threads; on the whole top it
-  will take longer.
-- Release 1.4's top is not signed off. In the make signoff of 4f958c7
-  (record *Release 1.4, first run*) the ECO stage's reroute left
+- Release 1.4's top with the macro input diodes is not signed off. In
+  the make signoff of 83f2eb1 the partition signed off; the top's flow
+  had routed with 0 router markers and 1 net over the antenna ratio
+  after the route stage (top-route of 07:44), and its repair, ECO and
+  touch-up stages, its sign-off run and the own checks had not ended when
+  this was written.
+- The GDS antenna check has not run on a top GDS with the fixed diodes.
+  The top GDS of 9ac6a75 had `u_spill1.u_macro/A_BIST_ADDR[5]` at a
+  Metal3 ratio of 236 of 200; by hand on the partition GDS of the make of
+  eaf66bd the check found 30 markers on 7 gates, worst 212.6 of 200.
+- The partition of 83f2eb1 keeps 0.030 ns of setup at slow (release 1.3:
+  0.327 ns), and 5 of its pins stand above 90% of a slew or capacitance
+  limit on the final database (worst `u_table1/u_macro/A_BIST_DIN[10]`,
+  0.5723 of 0.5952 ns, 96.1%), against the target of 10% below each
+  limit (part-final of 2026-12-30 06:57, signoff fmu_part of 07:47).
+- The route stages still repair antennas with `repair_antennas` on the
+  detailed routes, which stopped the partition's final stage twice with
+  `DRT-0206`; the partition's final stage now repairs them as an ECO of
+  its own, but its route stage and every top stage do not.
+- In the make signoff of 4f958c7 (record *Release 1.4, first run*),
+  before the fixed diodes, the ECO stage's reroute left
   functional setup at -6.561 ns and 156 pins above 90% of a slew or
   capacitance limit; after the touch-up, signoff fmu_top of 2026-12-29
   02:06 fails setup by 0.109 ns (link 2's `pending[1]` to
   `read_written`), 15 pins over the slew limit (worst 5.77 ns of 2.507),
-  4 nets over the antenna ratio and the record check. Its rows stand in
-  `signoff/pending`. The top needs another repair round after the
-  touch-up, or an ECO stage that does not lengthen the nets it reroutes.
+  4 nets over the antenna ratio and the record check. The repair, ECO
+  and touch-up stages have since legalized only the cells that they add
+  or resize; whether that closes the top is what the make of 83f2eb1
+  will show.
 - In the same run the own check `flat_timing` missed setup in func and
   mbist at slow by 0.074 ns (2 endpoints, link 2's `pending[1]` to
   `read_written`), and `idle_power` ended with `Error: stoll` in OpenSTA
@@ -222,8 +224,9 @@ the next make must go first, or that make fails on it.
   (+0.019 ns) at fast in the port-budget check.
 - No single `make signoff` has signed off a release from an empty build
   folder since release 1.1. Release 1.3 passed in a make that reused the
-  stage databases of an earlier make, and the make of release 1.4 from an
-  empty folder failed the top.
+  stage databases of an earlier make, the makes of release 1.4 from an
+  empty folder failed, and the make of 83f2eb1 reused the partition's
+  stage databases that `make part-final` had built.
 - The top's layout closed only with the touch-up stage after its ECO
   stage. The ECO stage's reroute of every net at a partition pin or port
   can still lengthen a net that no repair looks at; the touch-up measures
