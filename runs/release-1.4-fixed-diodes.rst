@@ -136,6 +136,19 @@ The top's stages after routing, its sign-off run and the own checks had
 not ended when this record was written; the list of runs gives what each
 reached.
 
+The GDS antenna check by hand
+-----------------------------
+
+``scripts/gds_antenna.sh`` on the partition's GDS of this make, on 2
+threads beside the top's flow (07:47 to 08:02, the deck 864 s): FAIL, 8
+markers on 2 gates. Both gates are the two poly fingers of one input of
+``u_table0/a_din[15]`` (a scan flop in the band between the tables, at
+269.93, 1550.52), at a cumulative ratio of 200.7 of 200 from Metal1 to
+Metal4 (171.8 up to Metal3), with no diode joined below Metal4. The
+partition's antenna check passes the net, since it counts the net's
+driver on every layer. On the partition GDS of the make of eaf66bd the
+same check had found 30 markers on 7 gates, worst 212.6.
+
 What it leaves
 --------------
 
@@ -146,3 +159,6 @@ What it leaves
   limit.
 - The route stage still repairs antennas with ``repair_antennas`` on the
   detailed routes, the use that stopped the final stage twice.
+- One register input of the partition stands at 200.7 of 200 in the GDS
+  antenna check, and neither level's flow measures that ratio: both
+  repair on OpenROAD's model, which counts a net's driver on every layer.

@@ -172,9 +172,10 @@ drives them.
 Every failing item of the sign-off command and every own check that misses
 stands in `signoff/pending` with its figure and cause, or in this list.
 In the release 1.3 run every sign-off check and every own check passed.
-`signoff/pending` is empty: the partition signs off in the make signoff
-of 83f2eb1, and the top's checks of that make had not given a verdict
-when this was written.
+`signoff/pending` holds the GDS antenna check, which fails on the
+partition GDS of the make signoff of 83f2eb1; the partition signs off in
+that make, and the top's checks of that make had not given a verdict when
+this was written.
 
 - Release 1.4's top with the macro input diodes is not signed off. In
   the make signoff of 83f2eb1 the partition signed off; the top's flow
@@ -183,9 +184,16 @@ when this was written.
   touch-up stages, its sign-off run and the own checks had not ended when
   this was written.
 - The GDS antenna check has not run on a top GDS with the fixed diodes.
-  The top GDS of 9ac6a75 had `u_spill1.u_macro/A_BIST_ADDR[5]` at a
-  Metal3 ratio of 236 of 200; by hand on the partition GDS of the make of
-  eaf66bd the check found 30 markers on 7 gates, worst 212.6 of 200.
+  By hand (`scripts/gds_antenna.sh` on 2 threads, 864 s) on the
+  partition GDS of the make of 83f2eb1 it finds 8 markers on 2 gates of
+  one register input, `u_table0/a_din[15]` at (269.93, 1550.52), a
+  cumulative ratio of 200.7 of 200 from Metal1 to Metal4, with no diode
+  joined below Metal4; the partition's own antenna check, which counts the
+  net's driver on every layer, passes it. The check holds the limit of
+  200, so it fails, and the top's GDS holds that gate in each of its four
+  partitions. On the partition GDS of the make of eaf66bd it had found
+  30 markers on 7 gates, worst 212.6, and the top GDS of 9ac6a75 had
+  `u_spill1.u_macro/A_BIST_ADDR[5]` at 236.
 - The partition of 83f2eb1 keeps 0.030 ns of setup at slow (release 1.3:
   0.327 ns), and 5 of its pins stand above 90% of a slew or capacitance
   limit on the final database (worst `u_table1/u_macro/A_BIST_DIN[10]`,
