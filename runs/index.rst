@@ -1771,6 +1771,16 @@ worst over the slow and fast corners.
      - 0
      - 36,326 synthesized
      - SIGNOFF PASS, 30 checks (signoff 1.6d), make signoff of 83f2eb1 on the reused partition stages; record against the clone's record run of 07:20 on the same files; worst slew 96.1% of its limit
+   * - CI dry run of 83f2eb1
+     - both
+     - CI
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 19 min 43 s
+     - exit 0 on a clean clone with an empty home folder, beside the top's flow of the make signoff of 83f2eb1
 
 The percentages are the utilization of the free rows by the placed cells.
 The cells of a top run are the top's own cells, without the partitions.
