@@ -1123,6 +1123,19 @@ hardened block:
   spine or in the rows above the partitions.
 - Each top gate that a partition output drives gets a diode beside it.
 
+The flow's own antenna repair works on OpenROAD's model, which counts a
+net's driver on every layer. A net that climbs to a high layer before it
+comes down to a gate, and reaches its driver only through that layer, can
+therefore pass there and still break the kit's rule on the layers below.
+The partition's final stage runs the GDS antenna check below on the
+partition's own GDS (``flow/scripts/part_gds_antenna.sh``). For each gate
+that it marks, ``flow/scripts/antenna_gates.py`` follows the gate's poly
+and contacts to the cell's Metal1 pin, and the final stage's script puts a
+diode beside that pin and routes it, then writes the database, parasitics
+and GDS again. It runs two such rounds at most. At the top, where the check
+takes longer than the other stages, no such round runs: the top's own nets
+are judged by the own check alone.
+
 The own check ``gds_antenna`` (``make own-gds-antenna``) runs a copy of the
 kit's antenna deck on the top's GDS, with the partitions' and the macros'
 own layout in it. In the copy a diode or driver counts for a layer only

@@ -31,7 +31,8 @@ PART_STITCH_SCRIPTS := $(addprefix flow/scripts/,kit.tcl stitch.tcl scan_stitch.
 PART_CTS_SCRIPTS := $(addprefix flow/scripts/,corners.tcl cts.tcl cts_repair.tcl repair_test_mode.tcl stage_report.tcl)
 PART_GROUTE_SCRIPTS := $(addprefix flow/scripts/,corners.tcl global_route.tcl macro_diodes.tcl repair_test_mode.tcl stage_report.tcl)
 PART_ROUTE_SCRIPTS := $(addprefix flow/scripts/,corners.tcl route.tcl route_antennas.tcl spef_corners.tcl stage_report.tcl)
-PART_FINAL_SCRIPTS := $(addprefix flow/scripts/,corners.tcl electrical.tcl final.tcl macro_diodes.tcl repair_test_mode.tcl spef_corners.tcl stage_report.tcl stream.py)
+PART_FINAL_SCRIPTS := $(addprefix flow/scripts/,corners.tcl electrical.tcl final.tcl macro_diodes.tcl repair_test_mode.tcl spef_corners.tcl stage_report.tcl stream.py \
+  part_gds_antenna.sh antenna_gates.py) scripts/gds_antenna.sh
 
 .PHONY: part-synth part-floorplan part-place part-stitch part-cts part-groute part-route part-final part-force
 
@@ -99,7 +100,8 @@ $(PART_BUILD)/routed.odb: $(PART_BUILD)/route.digest
 
 # Timing repair on the routes, netlist, parasitics and GDS
 # Two rounds, each in a session of its own: the first on the route stage's
-# extraction, the second on the first one's.
+# extraction, the second on the first one's. Then the antenna repair from
+# the GDS check, which writes the final files again where it adds diodes.
 PART_ECO ?= 1
 $(PART_BUILD)/final.gds: $(PART_BUILD)/final.digest
 	PART_ECO=$(PART_ECO) PART_FINAL_IN=routed PART_FINAL_OUT=repaired \
@@ -107,3 +109,4 @@ $(PART_BUILD)/final.gds: $(PART_BUILD)/final.digest
 	PART_ECO=$(PART_ECO) PART_FINAL_IN=repaired PART_FINAL_OUT=final \
 	  $(PART_OPENROAD) -log $(PART_BUILD)/final.log flow/scripts/final.tcl
 	$(PYTHON_EXE) flow/scripts/stream.py $(PART_BUILD)/final.def $@
+	PART_BUILD=$(PART_BUILD) PART_SDC=$(PART_SDC) PART_THREADS=$(PART_THREADS) flow/scripts/part_gds_antenna.sh

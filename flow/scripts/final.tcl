@@ -48,6 +48,116 @@ proc antenna_report_pins {file} {
   return $pins
 }
 
+# The gate pins under the Metal1 shapes that flow/scripts/antenna_gates.py
+# wrote for the gates that the GDS antenna check marks
+# Each line gives a gate's centre and a Metal1 shape's box in um. The pin
+# is the input of a cell there whose shape overlaps the box. A box that
+# meets no input pin stops the stage.
+proc antenna_gate_pins {file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set handle [open $file]
+  set lines [split [string trim [read $handle]] "\n"]
+  close $handle
+  set pins {}
+  set seen [dict create]
+  foreach line $lines {
+    if {[llength $line] != 6} {
+      error "final: cannot read the gate line '$line' of $file"
+    }
+    lassign [lmap value $line {expr {round($value * $dbu)}}] gx gy x1 y1 x2 y2
+    set found 0
+    foreach inst [$block getInsts] {
+      set ibox [$inst getBBox]
+      if {[$ibox xMax] <= $x1 || [$ibox xMin] >= $x2 || [$ibox yMax] <= $y1 || [$ibox yMin] >= $y2} continue
+      if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set pbox [$iterm getBBox]
+        if {[$pbox xMax] <= $x1 || [$pbox xMin] >= $x2 || [$pbox yMax] <= $y1 || [$pbox yMin] >= $y2} continue
+        set found 1
+        set name "[$inst getName]/[[$iterm getMTerm] getName]"
+        if {[dict exists $seen $name]} continue
+        dict set seen $name 1
+        puts "final: the GDS antenna check marks a gate of $name"
+        lappend pins $iterm
+      }
+    }
+    if {!$found} {
+      error "final: no input pin lies under the Metal1 shape of the gate line '$line'"
+    }
+  }
+  return $pins
+}
+
+# One antenna ECO: a diode beside each pin, the nets of the diodes and of
+# any cell that legalizing moves unrouted, and the router joining them
+# again
+proc antenna_diode_eco {pins tag} {
+  set block [ord::get_db_block]
+  remove_fillers
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  global_route -start_incremental
+  set added 0
+  foreach iterm $pins {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set name "${::out}_antenna_${tag}_$added"
+    set diode_inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] $name]
+    $diode_inst setLocation $x $y
+    $diode_inst setPlacementStatus PLACED
+    [$diode_inst findITerm A] connect [$iterm getNet]
+    incr added
+  }
+  global_connect
+  detailed_placement
+  set unrouted 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+  }
+  puts "antennas: $added diodes placed, $unrouted nets unrouted"
+  global_route -end_incremental
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  check_placement -verbose
+  global_connect
+  detailed_route \
+    -droute_end_iter 64 \
+    -output_drc $::build/reports/${::out}_drc.rpt \
+    -verbose 1
+}
+
+# Repair the antennas left on the routes
+# repair_antennas on these routes, with three iterations and jumpers or
+# with one iteration and diodes only, stopped the router's connectivity
+# check (DRT-0206) after it had repaired 24 nets. Each round is therefore
+# an ECO of the same kind as the timing repair: a diode beside each gate
+# pin that the check reports, the nets of the diodes and of any cell that
+# legalizing moves unrouted, and the router joining them again.
+proc antenna_rounds {{prefix ""}} {
+  set reports $::build/reports/${::out}_${prefix}antenna_round
+  check_antennas -report_file ${reports}0.rpt
+  for {set round 1} {$round <= 3 && [ant::antenna_violation_count]} {incr round} {
+    puts "antennas: round $round, [ant::antenna_violation_count] nets over the antenna ratio, repairing"
+    set pins [antenna_report_pins $reports[expr {$round - 1}].rpt]
+    if {![llength $pins]} {
+      error "final: the antenna report of round [expr {$round - 1}] names no pin"
+    }
+    antenna_diode_eco $pins $prefix$round
+    check_antennas -report_file $reports$round.rpt
+  }
+}
+
 # Read the routed slack
 # The route stage's parasitics are read for each corner. Extraction in a
 # session with two corners annotated the clock about 0.6 ns short of a
@@ -227,63 +337,29 @@ if {($setup_miss || $hold_miss) && $repair} {
     -verbose 1
   set stage $out
   # Repair the antennas left on the routes
-  # repair_antennas on these routes, with three iterations and jumpers or
-  # with one iteration and diodes only, stopped the router's connectivity
-  # check (DRT-0206) after it had repaired 24 nets. Each round is therefore
-  # an ECO of the same kind as the repair above: a diode beside each gate
-  # pin that the check reports, the nets of the diodes and of any cell that
-  # legalizing moves unrouted, and the router joining them again.
-  check_antennas -report_file $build/reports/${out}_antenna_round0.rpt
-  for {set round 1} {$round <= 3 && [ant::antenna_violation_count]} {incr round} {
-    puts "antennas: round $round, [ant::antenna_violation_count] nets over the antenna ratio, repairing"
-    set pins [antenna_report_pins $build/reports/${out}_antenna_round[expr {$round - 1}].rpt]
-    if {![llength $pins]} {
-      error "final: the antenna report of round [expr {$round - 1}] names no pin"
-    }
-    remove_fillers
-    set before {}
-    foreach inst [$block getInsts] {
-      dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-    }
-    global_route -start_incremental
-    set added 0
-    foreach iterm $pins {
-      set box [$iterm getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      set name "${out}_antenna_${round}_$added"
-      set diode_inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] $name]
-      $diode_inst setLocation $x $y
-      $diode_inst setPlacementStatus PLACED
-      [$diode_inst findITerm A] connect [$iterm getNet]
-      incr added
-    }
-    global_connect
-    detailed_placement
-    set unrouted 0
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        incr unrouted
-      }
-    }
-    puts "antennas: $added diodes placed, $unrouted nets unrouted"
-    global_route -end_incremental
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    check_placement -verbose
-    global_connect
-    detailed_route \
-      -droute_end_iter 64 \
-      -output_drc $build/reports/${out}_drc.rpt \
-      -verbose 1
-    check_antennas -report_file $build/reports/${out}_antenna_round$round.rpt
-  }
+  antenna_rounds
   check_antennas -report_file $build/reports/${out}_antenna.rpt
   puts "final: [drt::detailed_route_num_drvs] router markers, [ant::antenna_violation_count] nets over the antenna ratio after repair"
+}
+
+# Diodes at the gates that the GDS antenna check marks
+# OpenROAD's antenna model counts a net's driver on every layer, and the
+# check of the GDS (scripts/gds_antenna.sh) counts it only on the layers
+# that join it to the gate from below. PART_ANTENNA_GATES names the file
+# of Metal1 shapes that flow/scripts/antenna_gates.py found under the
+# check's markers, and PART_ANTENNA_ROUND the round of that repair.
+if {[info exists ::env(PART_ANTENNA_GATES)]} {
+  set gds_round $::env(PART_ANTENNA_ROUND)
+  set pins [antenna_gate_pins $::env(PART_ANTENNA_GATES)]
+  if {![llength $pins]} {
+    error "final: $::env(PART_ANTENNA_GATES) names no gate"
+  }
+  puts "final: diodes at [llength $pins] pins that the GDS antenna check marks (round $gds_round)"
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  antenna_diode_eco $pins gds$gds_round
+  antenna_rounds gds${gds_round}_
+  check_antennas -report_file $build/reports/${out}_antenna.rpt
+  puts "final: [drt::detailed_route_num_drvs] router markers, [ant::antenna_violation_count] nets over the antenna ratio after the GDS round"
 }
 
 # Every table input keeps a diode beside it

@@ -172,28 +172,26 @@ drives them.
 Every failing item of the sign-off command and every own check that misses
 stands in `signoff/pending` with its figure and cause, or in this list.
 In the release 1.3 run every sign-off check and every own check passed.
-`signoff/pending` holds the GDS antenna check, which fails on the
-partition GDS of the make signoff of 83f2eb1; the partition signs off in
-that make, and the top's checks of that make had not given a verdict when
-this was written.
+`signoff/pending` is empty: the current sources have not finished a make
+signoff, and no item of theirs is known to miss.
 
 - Release 1.4's top with the macro input diodes is not signed off. In
   the make signoff of 83f2eb1 the partition signed off; the top's flow
   had routed with 0 router markers and 1 net over the antenna ratio
   after the route stage (top-route of 07:44), and its repair, ECO and
   touch-up stages, its sign-off run and the own checks had not ended when
-  this was written.
+  that machine was replaced.
 - The GDS antenna check has not run on a top GDS with the fixed diodes.
   By hand (`scripts/gds_antenna.sh` on 2 threads, 864 s) on the
-  partition GDS of the make of 83f2eb1 it finds 8 markers on 2 gates of
+  partition GDS of the make of 83f2eb1 it found 8 markers on 2 gates of
   one register input, `u_table0/a_din[15]` at (269.93, 1550.52), a
   cumulative ratio of 200.7 of 200 from Metal1 to Metal4, with no diode
   joined below Metal4; the partition's own antenna check, which counts the
-  net's driver on every layer, passes it. The check holds the limit of
-  200, so it fails, and the top's GDS holds that gate in each of its four
-  partitions. On the partition GDS of the make of eaf66bd it had found
-  30 markers on 7 gates, worst 212.6, and the top GDS of 9ac6a75 had
-  `u_spill1.u_macro/A_BIST_ADDR[5]` at 236.
+  net's driver on every layer, passes it. The partition's final stage now
+  runs the check on its own GDS and puts a diode at each gate that it
+  marks (the specification, section *Antenna diodes*); no layout has yet
+  been made with that stage. The top's own nets get no such round and are
+  judged by the own check alone.
 - The partition of 83f2eb1 keeps 0.030 ns of setup at slow (release 1.3:
   0.327 ns), and 5 of its pins stand above 90% of a slew or capacitance
   limit on the final database (worst `u_table1/u_macro/A_BIST_DIN[10]`,
