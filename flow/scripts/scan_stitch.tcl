@@ -177,8 +177,10 @@ proc serpentine {group} {
   return [lmap item $ordered {lindex $item 2}]
 }
 
-# Move a synchronizer flop off the end of the chain
-# Its first stage would otherwise drive the scan output straight.
+# Move a synchronizer flop off the end of a chain or of a branch's segment
+# Its first stage would otherwise drive the scan output straight, or the
+# lockup latch ahead of the next branch, which the sign-off crossing check
+# fails.
 proc end_off_sync {order} {
   set last [expr {[llength $order] - 1}]
   if {![is_sync_flop [lindex $order $last 0]]} {
@@ -207,6 +209,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   incr start $size
   if {[dict exists $minor_flops $chain]} {
     foreach group [dict get $minor_flops $chain] {
+      if {[llength $order]} {
+        set order [end_off_sync $order]
+      }
       set order [concat $order [serpentine $group]]
     }
   }

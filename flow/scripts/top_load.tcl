@@ -131,23 +131,90 @@ proc legalize_changed {before} {
   }
 }
 
+# The gate pins that an antenna report names
+# check_antennas writes "Pin: INSTANCE/PIN (MASTER)" under each net over
+# the ratio. A pin that cannot be found in the database stops the stage.
+proc antenna_report_pins {file} {
+  set channel [open $file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set pins {}
+  set seen [dict create]
+  foreach line $lines {
+    if {![regexp {^\s*Pin:\s+(\S+)} $line -> full] || [dict exists $seen $full]} {
+      continue
+    }
+    dict set seen $full 1
+    set slash [string last / $full]
+    set inst [$::block findInst [string range $full 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      set inst [$::block findInst [string map {\\ ""} [string range $full 0 [expr {$slash - 1}]]]]
+    }
+    if {$inst eq "NULL" || [$inst findITerm [string range $full [expr {$slash + 1}] end]] eq "NULL"} {
+      error "top: the antenna report's pin $full is not in the database"
+    }
+    lappend pins [$inst findITerm [string range $full [expr {$slash + 1}] end]]
+  }
+  return $pins
+}
+
 # Route in detail, then repair antennas on the routes
-# Each round takes the fillers out to make room for diodes, fills again
-# and lets the router join the diodes.
+# repair_antennas on the detailed routes can leave a net over the ratio
+# after each of its rounds, since a round's reroute breaks another. Each
+# round is therefore an ECO of its own, as in the partition's final stage: a diode beside each
+# gate pin that the check names, legalized with every other cell locked,
+# the nets of the diodes, of any cell moved and at block pins and ports
+# unrouted, and the router joining them again. Up to four rounds.
 proc detail_route {tag} {
   set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   detailed_route -droute_end_iter 64 -output_drc $::env(TOP_REPORTS)/${tag}_drc.rpt -verbose 1
-  check_antennas -report_file $::env(TOP_REPORTS)/${tag}_antenna.rpt
-  for {set round 1} {$round <= 2 && [ant::antenna_violation_count] > 0} {incr round} {
+  set report $::env(TOP_REPORTS)/${tag}_antenna.rpt
+  check_antennas -report_file $report
+  for {set round 1} {$round <= 4 && [ant::antenna_violation_count] > 0} {incr round} {
     puts "top: antenna repair round $round on [ant::antenna_violation_count] nets"
+    set pins [antenna_report_pins $report]
+    if {![llength $pins]} {
+      error "top: $report names no pin"
+    }
     remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
-    detailed_placement
+    set before {}
+    foreach inst [$::block getInsts] {
+      dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    global_route -start_incremental
+    set added 0
+    foreach iterm $pins {
+      set box [$iterm getBBox]
+      set diode [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_antennanp] ${tag}_antenna_${round}_$added]
+      $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect [$iterm getNet]
+      incr added
+    }
+    global_connect
+    legalize_changed $before
+    set unrouted 0
+    foreach inst [$::block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr unrouted
+        }
+      }
+    }
+    puts "top: $added diodes placed, $unrouted nets unrouted"
+    unroute_boundary_nets
+    global_route -end_incremental
     filler_placement $fillers
     global_connect
-    unroute_boundary_nets
     detailed_route -droute_end_iter 64 -output_drc $::env(TOP_REPORTS)/${tag}_drc_antenna$round.rpt -verbose 1
-    check_antennas -report_file $::env(TOP_REPORTS)/${tag}_antenna_after$round.rpt
+    set report $::env(TOP_REPORTS)/${tag}_antenna_after$round.rpt
+    check_antennas -report_file $report
   }
   set markers [drt::detailed_route_num_drvs]
   set antenna_nets [ant::antenna_violation_count]
