@@ -974,6 +974,13 @@ touch-up stage (top-final of 2026-12-28 15:33) left functional setup at
 +0.069 ns, the worst slew at 81.4% and the worst capacitance at 81.9% of
 their limits, and no net over the antenna ratio.
 
+Every detailed route at the top ends with up to four antenna rounds, each
+an ECO of its own: a diode beside each gate pin that ``check_antennas``
+names, legalized with every other cell locked, the changed nets and the
+nets at block pins and ports unrouted, and the router joining them again.
+``repair_antennas`` on the detailed routes had left one net over the
+ratio after each of its rounds, since each round's reroute broke another.
+
 Inside the partition the tree builder builds one tree in clusters of at most 8
 sinks with a buffer every 100 um. Before it runs, a clock gate whose
 registers lie on both sides of the lower table gets a twin for the smaller
@@ -1719,7 +1726,9 @@ longest chain of a level is at most 10% longer than its shortest. Chains are
 stitched by location after placement and shift at 25 MHz. Each clock
 branch other than the main one goes whole to one chain behind a lockup
 latch. At the top that is the ring registers, which shift behind the ring
-clock mux. A scan shift simulation passes a pattern through every chain.
+clock mux. No synchronizer flop ends a chain or a branch's segment, so a
+synchronizer's first stage never drives a scan output or a lockup latch.
+A scan shift simulation passes a pattern through every chain.
 
 March C- makes 10 operations on each of the 512 words. Port A of all twelve
 macros takes 5,120 cycles and port B of the ten two-port macros another

@@ -10,9 +10,9 @@ buffer with two output lanes, the shared memory BIST controller and a
 register ring on its own clock. The design targets IHP SG13G2 at 120 MHz,
 with twelve SRAM macros and its own MBIST and scan.
 
-![Routed partition of release 1.4 (make signoff of 83f2eb1), 960.00 x 1,833.30 um](doc/images/fmu_part_routed.png)
+![Routed partition of release 1.4 (make signoff of 389be96), 960.00 x 1,833.30 um](doc/images/fmu_part_routed.png)
 
-![Routed top of release 1.3, 3,927 x 2,434 um, with the four partitions](doc/images/fmu_top_routed.png)
+![Routed top of release 1.4 (make signoff of 389be96, not signed off), 3,927 x 2,434 um, with the four partitions](doc/images/fmu_top_routed.png)
 
 Release 1.3 is signed off at both levels: `make signoff` of 5e530d0
 exited 0 with SIGNOFF PASS on `fmu_part` and `fmu_top` and every own check
@@ -88,23 +88,33 @@ the hot-bucket bound as a measured figure:
 - The placement stage's detour copies leave the buffers that they unload
   in place until the stage's last repair is done, and take them out then:
   destroyed at once, they stopped the next repair with `ORD-2018`.
+- The partition's final stage runs the GDS antenna check on the
+  partition's own GDS and puts a diode beside each input whose gate it
+  marks, up to two rounds (the specification, section *Antenna diodes*).
+- The top repairs antennas on its detailed routes by diode ECO rounds, up
+  to four, as the partition's final stage does, in place of
+  `repair_antennas` on the routes.
+- The scan stitcher keeps synchronizer flops off the end of each branch's
+  segment, ahead of a lockup latch, as well as off the end of a chain.
 
-The make signoff of 83f2eb1 (record *Release 1.4 with fixed macro
-diodes*) lays out release 1.4 with the macro input diodes. It reused the
-partition's stage databases, which `make part-final` had built from the
-floorplan on with the same scripts, and its partition signed off:
-signoff fmu_part of 2026-12-30 07:47, SIGNOFF PASS, 30 checks, setup
-+0.030 ns in func and mbist at slow (+0.177 ns in shift), hold +0.104 ns
-at fast, worst slew 96.1% of its limit, 0 nets over the antenna ratio,
-DRC and LVS clean, IR drop 0.122%, 60.82 mW. The top of that make is
-not signed off: its flow was past the route stage when this was written,
-and its sign-off run and the own checks, `gds_antenna` on the top's GDS
-among them, had not run. The last layout signed off at both levels is
-release 1.3's, of the make signoff of 5e530d0; the current sources are
-not signed off at the top. Earlier runs of release 1.4 (records *Release
-1.4, first run* and *Release 1.4 with the macro input diodes, first
-run*) failed the top, and the second also the partition. The figures
-below are release 1.3's, on its RTL.
+The make signoff of 389be96, from a clean checkout (record *Release 1.4,
+clean make with the GDS antenna repair*), ended after 4 h 22 min with
+exit 2. Its partition signed off: signoff fmu_part of 2026-12-31 00:38,
+SIGNOFF PASS, 30 checks, setup +0.030 ns in func and mbist at slow
+(+0.177 ns in shift), hold +0.104 ns at fast, worst slew 96.1% of its
+limit, 0 nets over the antenna ratio, DRC and LVS clean, IR drop 0.122%,
+60.82 mW; its GDS passed the GDS antenna check after one round of repair
+from it. Its top did not: signoff fmu_top of 2026-12-31 02:51 passed 29
+checks (setup +0.142 ns, hold +0.090 ns, every electrical item, DRC, LVS
+and IR drop) and failed two, the antenna check on one net and the
+crossing check on one synchronizer that a scan segment ended on; the own
+check `gds_antenna` failed on the same gate as the antenna check, and
+the other 13 own checks passed. Both causes are mended in the flow at
+3a50105, and each mend has run on one stage of that make's databases,
+but no make of 3a50105 has run: the current sources are not signed off
+at the top. The last layout signed off at both levels is release 1.3's,
+of the make signoff of 5e530d0. The figures below are release 1.3's, on
+its RTL.
 
 The release 1.2 ECO (the patches, make fragments, configuration and
 scripts now in `eco/`) runs at commit e48e4f9 (tag `v1.2`), where those
@@ -172,52 +182,38 @@ drives them.
 Every failing item of the sign-off command and every own check that misses
 stands in `signoff/pending` with its figure and cause, or in this list.
 In the release 1.3 run every sign-off check and every own check passed.
-`signoff/pending` is empty: the current sources have not finished a make
-signoff, and no item of theirs is known to miss.
+`signoff/pending` holds the two sign-off items and the own check that the
+make signoff of 389be96 failed at the top.
 
-- Release 1.4's top with the macro input diodes is not signed off. In
-  the make signoff of 83f2eb1 the partition signed off; the top's flow
-  had routed with 0 router markers and 1 net over the antenna ratio
-  after the route stage (top-route of 07:44), and its repair, ECO and
-  touch-up stages, its sign-off run and the own checks had not ended when
-  that machine was replaced.
-- The GDS antenna check has not run on a top GDS with the fixed diodes.
-  By hand (`scripts/gds_antenna.sh` on 2 threads, 864 s) on the
-  partition GDS of the make of 83f2eb1 it found 8 markers on 2 gates of
-  one register input, `u_table0/a_din[15]` at (269.93, 1550.52), a
-  cumulative ratio of 200.7 of 200 from Metal1 to Metal4, with no diode
-  joined below Metal4; the partition's own antenna check, which counts the
-  net's driver on every layer, passes it. The partition's final stage now
-  runs the check on its own GDS and puts a diode at each gate that it
-  marks (the specification, section *Antenna diodes*); no layout has yet
-  been made with that stage. The top's own nets get no such round and are
-  judged by the own check alone.
-- The partition of 83f2eb1 keeps 0.030 ns of setup at slow (release 1.3:
-  0.327 ns), and 5 of its pins stand above 90% of a slew or capacitance
-  limit on the final database (worst `u_table1/u_macro/A_BIST_DIN[10]`,
-  0.5723 of 0.5952 ns, 96.1%), against the target of 10% below each
-  limit (part-final of 2026-12-30 06:57, signoff fmu_part of 07:47).
-- The route stages still repair antennas with `repair_antennas` on the
-  detailed routes, which stopped the partition's final stage twice with
-  `DRT-0206`; the partition's final stage now repairs them as an ECO of
-  its own, but its route stage and every top stage do not.
-- In the make signoff of 4f958c7 (record *Release 1.4, first run*),
-  before the fixed diodes, the ECO stage's reroute left
-  functional setup at -6.561 ns and 156 pins above 90% of a slew or
-  capacitance limit; after the touch-up, signoff fmu_top of 2026-12-29
-  02:06 fails setup by 0.109 ns (link 2's `pending[1]` to
-  `read_written`), 15 pins over the slew limit (worst 5.77 ns of 2.507),
-  4 nets over the antenna ratio and the record check. The repair, ECO
-  and touch-up stages have since legalized only the cells that they add
-  or resize; whether that closes the top is what the make of 83f2eb1
-  will show.
-- In the same run the own check `flat_timing` missed setup in func and
-  mbist at slow by 0.074 ns (2 endpoints, link 2's `pending[1]` to
-  `read_written`), and `idle_power` ended with `Error: stoll` in OpenSTA
-  after writing its activity dumps, with no figure. The cause of the
-  stop is the one that the list of changes gives (a real variable's code
-  read as a time), and the check now drops real variables; neither check
-  has run on a layout since.
+- Release 1.4's top is not signed off. In the make signoff of 389be96
+  it failed the antenna check (`bank_wdata[33]` at
+  `u_spill1.din[33]$_DFF_P_/D`, 310.07 of 200 on Metal3, left by the
+  touch-up stage's two rounds of `repair_antennas` on the routes) and the
+  crossing check (`u_ring.u_core_ring_reset.u_sync.meta`, a
+  synchronizer's first stage, fed the lockup latch `scan_lockup_18_0`,
+  since the scan stitcher kept such flops off the end of a chain but not
+  off the end of a branch's segment). The own check `gds_antenna` failed
+  on the top's GDS at the same flop, 311.0 of 200 from Metal3 up. The
+  flow of 3a50105 mends both causes: the touch-up stage rerun with its
+  antenna rounds on that make's ECO database ended with 0 nets over the
+  ratio and 0 router markers, and the stitch stages rerun on its placed
+  databases moved the synchronizer off the segment's end and left the
+  partition's chains unchanged. Neither has run in a make, in sign-off or
+  in the GDS antenna check.
+- The top's own nets get no repair round from the GDS antenna check,
+  which takes about 19 minutes on the top's GDS; only the own check reads
+  them. The partition's round picks every input whose pin box overlaps
+  the marked gate's Metal1, so it can add a diode to a neighbouring input
+  too (it did so at the SCD input of `u_table0/a_din[15]`).
+- The partition keeps 0.030 ns of setup at slow (release 1.3: 0.327 ns),
+  and 5 of its pins stand above 90% of a slew or capacitance limit on the
+  final database (worst `u_table1/u_macro/A_BIST_DIN[10]`, 0.5723 of
+  0.5952 ns, 96.1%), against the target of 10% below each limit
+  (part-final of 2026-12-31 00:07, signoff fmu_part of 00:38).
+- The partition's route stage still repairs antennas with
+  `repair_antennas` on the detailed routes, the use that stopped its
+  final stage twice with `DRT-0206` in earlier runs; it routed without
+  fault in the make of 389be96 (8 nets, then 0).
 - Release 1.3's layout, the last signed off, carries the faults that
   release 1.4 mends in the RTL: a core reset between the ring's sample of
   the session's end and its capture could leave torn MBIST results
@@ -230,9 +226,8 @@ signoff, and no item of theirs is known to miss.
   (+0.019 ns) at fast in the port-budget check.
 - No single `make signoff` has signed off a release from an empty build
   folder since release 1.1. Release 1.3 passed in a make that reused the
-  stage databases of an earlier make, the makes of release 1.4 from an
-  empty folder failed, and the make of 83f2eb1 reused the partition's
-  stage databases that `make part-final` had built.
+  stage databases of an earlier make, and every make of release 1.4 from
+  an empty folder (the last of 389be96) failed at the top.
 - The top's layout closed only with the touch-up stage after its ECO
   stage. The ECO stage's reroute of every net at a partition pin or port
   can still lengthen a net that no repair looks at; the touch-up measures
